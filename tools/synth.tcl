@@ -17,6 +17,13 @@ set_design_rules -same_polarity
 set_register_policy keep
 set_keep_registers
 
+# Keep the units that the floorplan places by region
+# Their cells then carry the unit's path in the flat netlist, so that the
+# placement script can find them by name.
+if {[info exists ::env(SYNTH_KEEP_MODULES)] && $::env(SYNTH_KEEP_MODULES) ne ""} {
+  set_keep_hierarchy {*}$::env(SYNTH_KEEP_MODULES)
+}
+
 # Read the design
 set boxes {}
 foreach box $::env(SYNTH_BLACKBOXES) {
@@ -42,7 +49,7 @@ if {[llength $kept]} {
 # Build and write the netlist
 file mkdir $out
 synthesize -stages $out/stages
-write_netlist $out/$top.v
+write_netlist -flat -paths $out/$top.v
 
 # Write the reports
 report_results > $out/results.txt
