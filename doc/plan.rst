@@ -135,7 +135,10 @@ Rules between the top and a partition:
 * Fill words reach a partition only while no batch scans: after its
   ``scan_done`` has risen for the batch before (or after reset), and before
   the first code beat of the next batch. A partition needs no fill
-  back-pressure.
+  back-pressure. Each lane registers the fill word next to its tables, so a
+  word is written two cycles after it reaches the pins, which is still ahead
+  of the first table read of a code beat that arrives in the next cycle (at
+  least three cycles after it arrives).
 * A partition forwards every upstream drain word unchanged, until the word
   with ``last_query`` set for query 8G-1. It then sends its own queries 8G to
   8G+7, in order, once its ``scan_done`` is high. Partition 0 has no upstream

@@ -55,20 +55,42 @@ module ivfs_lane
     lookup_code <= head_code;
   end
 
+  // Register the fill next to the tables
+  // Each lane writes from its own copy, so that the write data never runs
+  // between the table columns of two lanes.
+  logic [SUBQUANTIZERS-1:0] write_select;
+  logic [7:0]               write_address;
+  logic [63:0]              write_data;
+
+  always_ff @(posedge clk) begin
+    if (!reset_n) begin
+      write_select <= '0;
+    end else begin
+      write_select <= fill_enable;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (fill_enable != '0) begin
+      write_address <= fill_address;
+      write_data <= fill_data;
+    end
+  end
+
   // Read one byte per query from each table
   for (genvar table_index = 0; table_index < SUBQUANTIZERS; table_index++) begin : g_table
     logic       chip_enable;
     logic [7:0] address;
 
-    assign chip_enable = (advance && lookup_valid) || fill_enable[table_index];
-    assign address = fill_enable[table_index] ? fill_address : lookup_code[8*table_index +: 8];
+    assign chip_enable = (advance && lookup_valid) || write_select[table_index];
+    assign address = write_select[table_index] ? write_address : lookup_code[8*table_index +: 8];
 
     ivfs_table_ram u_table (
       .clk          (clk),
       .chip_enable  (chip_enable),
-      .write_enable (fill_enable[table_index]),
+      .write_enable (write_select[table_index]),
       .address      (address),
-      .write_data   (fill_data),
+      .write_data   (write_data),
       .read_data    (read_data[table_index])
     );
   end
