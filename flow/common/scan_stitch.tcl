@@ -68,17 +68,32 @@ foreach spec $::env(SCAN_CHAINS) {
   }
 
   # Cut the flops into vertical stripes of equal count, one a chain. A chain
-  # runs up the west half of its stripe and down the east half, so that both
-  # of its ends lie low, near the pins.
+  # runs up and down narrow columns of its stripe in turn, an even number of
+  # them, so that both of its ends lie low, near the pins. The columns are
+  # narrower than a macro, so that no hop between neighbours in a column
+  # crosses one.
+  set column_um [expr {[info exists ::env(SCAN_COLUMN_WIDTH)] ? $::env(SCAN_COLUMN_WIDTH) : 8.0}]
+  set column_width [expr {round($column_um * [$block getDbUnitsPerMicron])}]
   set flops [lsort -integer -index 0 $flops]
   for {set chain 0} {$chain < $chain_count} {incr chain} {
     set begin [expr {$chain * $flop_count / $chain_count}]
     set end [expr {($chain + 1) * $flop_count / $chain_count - 1}]
     set stripe [lrange $flops $begin $end]
-    set half [expr {[llength $stripe] / 2}]
-    set up [lsort -integer -index 1 [lrange $stripe 0 [expr {$half - 1}]]]
-    set down [lsort -integer -decreasing -index 1 [lrange $stripe $half end]]
-    set order [lmap entry [concat $up $down] {lindex $entry 2}]
+    set stripe_lx [lindex $stripe 0 0]
+    set stripe_width [expr {[lindex $stripe end 0] - $stripe_lx + 1}]
+    set columns [expr {2 * max(1, int(ceil($stripe_width / (2.0 * $column_width))))}]
+    set column_flops [lrepeat $columns {}]
+    foreach entry $stripe {
+      set column [expr {min($columns - 1, ([lindex $entry 0] - $stripe_lx) * $columns / $stripe_width)}]
+      lset column_flops $column [concat [lindex $column_flops $column] [list $entry]]
+    }
+    set order {}
+    for {set column 0} {$column < $columns} {incr column} {
+      set direction [expr {$column % 2 ? "-decreasing" : "-increasing"}]
+      foreach entry [lsort -integer $direction -index 1 [lindex $column_flops $column]] {
+        lappend order [lindex $entry 2]
+      }
+    }
 
     # Keep a flop that must not end a chain off its end
     set last_index [expr {[llength $order] - 1}]
@@ -117,7 +132,8 @@ foreach spec $::env(SCAN_CHAINS) {
     }
 
     # The RTL drives scan_out low. A port that shares its tied net with other
-    # ports, as after buffer removal, gets a net and buffer of its own. A port
+    # ports or with tied cell inputs, as after buffer removal, gets a net and
+    # buffer of its own, so that the chain never drives those inputs. A port
     # with a net of its own keeps its buffers, and the first of them is moved
     # from the tie to the chain.
     set out_name "$::env(SCAN_OUT_PORT)\[$bit\]"
@@ -128,7 +144,7 @@ foreach spec $::env(SCAN_CHAINS) {
     set out_net [$out_port getNet]
     set tie NULL
     set buffer NULL
-    if {$out_net ne "NULL" && [llength [$out_net getBTerms]] > 1} {
+    if {$out_net ne "NULL" && ([llength [$out_net getBTerms]] > 1 || [llength [$out_net getITerms]] > 1)} {
       set driver [driver_of $out_net]
       if {$driver ne "NULL"} {
         if {![string match TIE* [[[$driver getInst] getMaster] getName]]} {

@@ -4,17 +4,36 @@ foreach lib $::env(SLOW_LIB_FILES) {
   read_liberty $lib
 }
 read_db $::env(RESULTS_DIR)/$::env(STAGE_ODB)
-read_sdc $::env(TIMING_SDC)
-source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
-
 set stage [file rootname $::env(STAGE_ODB)]
+
+# Propagate the clocks once the tree stands, before the constraints count the
+# port budgets from it
+if {![string match {[123]_*} $stage]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(TIMING_SDC)
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
+source $::env(PLATFORM_DIR)/setRC.tcl
+
+# Take wires from the latest step that has them
+if {[string match {[56]_*} $stage] && ![string match 5_1_* $stage]} {
+  set parasitics extracted
+  extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
+} elseif {[string match 5_1_* $stage]} {
+  set parasitics "global routes"
+  estimate_parasitics -global_routing
+} else {
+  set parasitics placement
+  estimate_parasitics -placement
+}
 set report $::env(REPORTS_DIR)/${stage}_timing.rpt
-puts "timing: $stage at the slow corner with [file tail $::env(TIMING_SDC)], into $report"
+puts "timing: $stage at the slow corner with [file tail $::env(TIMING_SDC)] and $parasitics parasitics, into $report"
 
 # Sum up setup and hold, then the worst paths
 set file [open $report w]
-puts $file "$stage, slow corner, [file tail $::env(TIMING_SDC)], placement parasitics"
+puts $file "$stage, slow corner, [file tail $::env(TIMING_SDC)], $parasitics parasitics"
 close $file
 foreach command {
   {report_worst_slack -max} {report_tns -max} {report_worst_slack -min} {report_tns -min}

@@ -22,11 +22,13 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # Floorplan
-export DIE_AREA = 0 0 274.32 223.56
-export CORE_AREA = 1.08 2.16 273.24 222.48
+export DIE_AREA = 0 0 285.12 223.56
+export CORE_AREA = 1.08 2.16 284.04 222.48
 export LANE_CHANNEL = 18.5
-export LANE_MID_CHANNEL = 10.0
+export LANE_MID_CHANNEL = 19.9
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl
+export REGIONS_TCL = $(LEVEL_DIR)/regions.tcl
+export PIN_STRIP_HEIGHT = 20.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.3
 export MACRO_PLACE_HALO = 1 1
@@ -42,12 +44,13 @@ export SCAN_OUT_PORT = scan_out
 export SCAN_CHAINS = clk:0-7
 export SCAN_EXCLUDE = *u_stage1* *u_stage2* *u_stage3*
 export SCAN_BUFFER = BUFx2_ASAP7_75t_R A Y
+export SCAN_COLUMN_WIDTH = 8.0
 
 # Taps and power grid
 export TAPCELL_TCL = $(COMMON_DIR)/taps.tcl
 export TAP_DISTANCE = 25
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
-export M5_STRAP_PITCH = 2.7
+export M5_STRAP_PITCH = 5.4
 
 # Placement
 export MIN_ROUTING_LAYER = M2
@@ -55,6 +58,18 @@ export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.60
 export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/repair_setup.tcl
 export TNS_END_PERCENT = 100
+
+# Clock tree
+# The tree is built with a bound on skew and none on purpose, so that the port
+# registers stay near the mean arrival that the port budgets count from.
+export CTS_ARGS = -max_skew 40 -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
+export FUNC_SDC = $(PROJECT_ROOT)/constraints/ivfs_group_func.sdc
+export SHIFT_SDC = $(PROJECT_ROOT)/constraints/ivfs_group_shift.sdc
+export SETUP_SLACK_MARGIN = 0
+export HOLD_SLACK_MARGIN = 5
+export HOLD_BUFFER_PERCENT = 10
 
 # Reports
 export TIMING_SDC = $(PROJECT_ROOT)/constraints/ivfs_group_func.sdc

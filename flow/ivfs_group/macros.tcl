@@ -125,3 +125,6 @@ foreach inst [$block getInsts] {
     $inst setPlacementStatus FIRM
   }
 }
+
+# Hold the units to their parts of the floorplan
+source $::env(REGIONS_TCL)
