@@ -217,12 +217,18 @@ probes is closed by a single word with ``first`` and ``last`` set and
 * Probes of one set may come in any order. Two probes for the same list, or
   for lists in the same mask word, in consecutive cycles both take effect.
 
-The probe port takes at most one word a cycle, and only while consecutive
-probes fall in different mask banks (list bits 11:10 differ). Otherwise
-``probe_ready`` falls for a cycle. The mask table has two buffers. After the
-word with ``last`` is accepted, ``probe_ready`` stays low until the other
-buffer is free, that is until the walk of the batch before has finished and
-cleared it. After ``rst_n`` is released, ``probe_ready`` stays low for
+The probe port registers each word in a two-entry input buffer before it
+reads any field. A word therefore reaches the mask table two cycles after its
+transfer at the earliest, one of them spent in the buffer.
+The port takes one word a cycle while consecutive probes fall in different
+mask banks (list bits 11:10 differ). Probes into one bank are taken one every
+two cycles, and ``probe_ready`` falls whenever the input buffer is full.
+
+The mask table has two buffers. ``probe_ready`` is low from the cycle after a
+word with ``last`` is accepted until the input buffer has emptied and the
+other mask buffer is free, that is until the walk of the batch before has
+finished and cleared it. It is low for at least two cycles after every word
+with ``last``. After ``rst_n`` is released, ``probe_ready`` stays low for
 1,100 cycles while both buffers are cleared.
 
 Table fill
@@ -381,7 +387,8 @@ Each reset is asynchronous at its pin and is synchronised to its own clock.
 Both edges are synchronised, so every port output changes only after a clock
 edge. While a reset is asserted, and until it has passed through its
 synchroniser after release, no port behind it accepts a transfer and no valid
-output is high.
+output is high. All ports behind one reset leave it in the same clock cycle,
+whichever edge of the block they are on.
 
 .. list-table::
    :header-rows: 1
@@ -392,8 +399,9 @@ output is high.
      - Effect
    * - ``rst_n``
      - 32 ``clk`` cycles
-     - Clears the whole engine: probe sets, fill state (the tables become
-       invalid), batches in progress, heaps, results in flight, ``ERROR``,
+     - Clears the whole engine: probe sets and the probe port's input buffer,
+       fill state (the tables become invalid), batches in progress, heaps,
+       results in flight, ``ERROR``,
        ``DIR_BASE``, ``STATUS`` and the counters. The directory keeps its
        contents. ``probe_ready``, ``fill_ready``, ``rdresp_ready``,
        ``rdreq_valid`` and ``result_valid`` are low while it is asserted.
@@ -422,8 +430,11 @@ register's value after the reset.
 
 After ``rst_n``, a probe word or fill beat that the sender held across the
 reset is discarded unless it carries ``first`` or ``fill_first``, as described
-above. Read returns of requests issued before the reset are absorbed by the
-quiet window.
+above. Probe words that were accepted but still wait in the probe port's input
+buffer when ``rst_n`` is asserted are discarded. They belong to the set that
+was open, because the port takes no word after a ``last`` until the buffer has
+emptied, so send that set again from its first word. Read returns of requests
+issued before the reset are absorbed by the quiet window.
 
 All three resets can be asserted together or in any order.
 
@@ -447,8 +458,9 @@ Ordering where requests meet
    * - Case
      - Outcome
    * - Two probes for one mask word or bank in consecutive cycles
-     - Both bits are set. A second probe to the same bank waits a cycle
-       (``probe_ready`` low).
+     - Both bits are set. A second probe to the same bank waits a cycle in
+       the probe port's input buffer, and ``probe_ready`` falls once the
+       buffer is full.
    * - A directory write during a walk
      - Each list uses one whole entry, the old or the new, never a mix. Which
        one is free. Write the directory between batches for a defined result.

@@ -289,6 +289,30 @@ table maps the slot to its word. A 2-entry hold queue remains for the cycles in
 which neither macro can take the beat, with ``rdresp_ready`` as the last
 resort. The workload then measured at most 1,076 cycles a list over 20 seeds.
 
+Probe port
+----------
+
+The probe pins lie on the south edge, 224 um below the band that holds the
+probe inverter and the mask table. When the inverter decoded ``first``,
+``present`` and ``last`` straight from the pins, the paths into its ready
+register were the worst of the top at placement. The port is therefore a
+two-entry register slice (``ivfs_slice``) with a registered ready, beside the
+pins, and the inverter decodes only the slice's outputs. The slice adds one
+cycle between a probe's transfer and its read-modify-write, and two words to
+the inverter's own two-entry queue.
+
+One bit still passes a gate before a register. A transfer with ``last`` set
+clears the port's open flag, so that ``probe_ready`` is low in the next
+cycle, as the Interface document requires. The flag is set again once the
+slice is empty and the inverter's registered ready is high, which means that
+the set was taken and the other mask buffer is free. ``probe_ready`` is the
+AND of the slice's ready, the open flag and the south edge's reset copy, three
+flops beside the pins.
+
+The fill port also decodes ``fill_first`` and ``fill_last`` before its first
+register. Its input budget is 420 ps, and no fill path was among the worst at
+placement, so it keeps its structure.
+
 Resets
 ------
 
@@ -296,8 +320,51 @@ Each reset is asserted asynchronously at the first two stages of its
 synchronizer (``ivfs_reset_sync``, two ``DFFASRHQNx1`` cells and a third,
 plain flop). The third stage has no clear, so the synchronized reset rises and
 falls only at a clock edge, and every ready output and every synchronous reset
-is driven from it. No scanned flop has an asynchronous reset. While
-``scan_en`` is high every synchronized reset is held inactive.
+is driven from it or from a copy of it. No scanned flop has an asynchronous
+reset. While ``scan_en`` is high every synchronized reset is held inactive.
+
+With one third stage for ports on opposite edges, its output crossed the
+whole top in front of the ports' output budgets, and those paths were among
+the worst at placement. The third stage is therefore copied for each edge that
+it gates, so that each copy is placed beside that edge's port registers. A copy
+is a plain flop on ``clk`` with the same D as the third stage, so all copies
+release in the same cycle as the stage, and every port leaves reset in the
+same cycle as with a single stage.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 24 54
+
+   * - Synchronizer
+     - Flop
+     - Drives
+   * - ``u_core_reset``
+     - ``u_stage3``
+     - The two pipeline stages to the units and the partitions
+   * - ``u_core_reset``
+     - ``g_copy[1].u_stage4``
+     - North edge: ``rdreq_valid``, ``rdreq_ready``, ``rdresp_ready``
+   * - ``u_core_reset``
+     - ``g_copy[2].u_stage4``
+     - South edge: ``probe_ready``, ``fill_ready``, ``result_valid``,
+       ``result_ready``
+   * - ``u_dma_reset``
+     - ``u_stage3``
+     - West edge: ``dma_west_valid``, ``dma_west_ready`` and the first DMA
+       stage
+   * - ``u_dma_reset``
+     - ``g_copy[1].u_stage4``
+     - East edge: ``dma_east_valid``, ``dma_east_ready`` and the second DMA
+       stage
+   * - ``u_register_reset``
+     - ``u_stage3``
+     - The ``reg_clk`` side of the register port
+
+Synthesis keeps the instantiated synchronizer cells by their names
+(``u_stage`` and one more character), and the copies are named
+``u_stage4`` to fall under that rule, because equal registers would otherwise
+be merged into one. The scan swap leaves out only ``u_stage1`` to
+``u_stage3``, so the copies are ordinary scanned flops.
 
 The minimum lengths of the Interface document are derived as follows.
 
@@ -318,7 +385,8 @@ The minimum lengths of the Interface document are derived as follows.
 Test
 ----
 
-Every flop but the reset synchronizer stages is a muxed-D scan flop. ASAP7's
+Every flop but the three stages of each reset synchronizer is a muxed-D scan
+flop, the copies of the third stage included. ASAP7's
 scan flop (``SDFHx1``) has only an inverted output, so chains invert. Clock
 gates are ``ICGx1`` cells behind ``ivfs_clock_gate``, with their test enable on
 ``scan_en``. Each partition has eight chains. The top has four chains on

@@ -3,6 +3,7 @@
 module ivfs_probe (
   input  logic        clk,
   input  logic        reset_n,
+  input  logic        scan_en,
   input  logic        port_live,
 
   // probe port
@@ -31,8 +32,13 @@ module ivfs_probe (
   output logic        error_first
 );
 
+  localparam int PORT_BITS = 20;
   localparam int ENTRY_BITS = 19;
 
+  logic                  port_open;
+  logic                  port_ready;
+  logic                  word_valid;
+  logic [PORT_BITS-1:0]  word;
   logic                  ready_q;
   logic                  port_buffer;
   logic [1:0]            busy;
@@ -61,13 +67,44 @@ module ivfs_probe (
   logic [2:0]            close_delay;
   logic [2:0]            close_buffer;
 
-  assign probe_ready = ready_q & port_live;
+  // Close the port on every last flag, and open it again once the slice is
+  // empty and the inverter takes words
+  // The last flag is the one bit that passes a gate before a register,
+  // because probe_ready must be low from the cycle after a set closes until
+  // the other buffer is free. The sender then still holds the next set.
+  always_ff @(posedge clk) begin
+    if (!reset_n)
+      port_open <= 1'b0;
+    else if (probe_valid & probe_ready & probe_data[31])
+      port_open <= 1'b0;
+    else if (ready_q & ~word_valid)
+      port_open <= 1'b1;
+  end
 
-  // Classify the word at the port
-  assign accept = probe_valid & probe_ready;
-  assign word_first = probe_data[29];
-  assign word_present = probe_data[30];
-  assign word_last = probe_data[31];
+  // Register the port before any decode
+  // The probe pins lie 224 um from the mask table, so words are classified
+  // only after the slice's registers.
+  assign probe_ready = port_ready & port_open & port_live;
+
+  ivfs_slice #(
+    .WIDTH (PORT_BITS)
+  ) u_port (
+    .clk       (clk),
+    .reset_n   (reset_n),
+    .scan_en   (scan_en),
+    .in_valid  (probe_valid & port_open & port_live),
+    .in_ready  (port_ready),
+    .in_data   ({probe_data[31:29], probe_data[16:0]}),
+    .out_valid (word_valid),
+    .out_ready (ready_q),
+    .out_data  (word)
+  );
+
+  // Classify the word that leaves the slice
+  assign accept = word_valid & ready_q;
+  assign word_first = word[17];
+  assign word_present = word[18];
+  assign word_last = word[19];
   assign discard = ~set_open & ~word_first;
   assign enqueue = accept & ~discard;
   assign closing = enqueue & word_last;
@@ -97,8 +134,8 @@ module ivfs_probe (
     end
   end
 
-  // Queue two words, so the port keeps a registered ready
-  assign push_entry = {word_present, word_last, probe_data[16:12], probe_data[11:0]};
+  // Queue two words, so the slice sees a registered ready
+  assign push_entry = {word_present, word_last, word[16:0]};
 
   ivfs_queue #(
     .WIDTH (ENTRY_BITS),

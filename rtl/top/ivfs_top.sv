@@ -63,8 +63,11 @@ module ivfs_top (
 
   // Resets
   logic         core_live;
+  logic         north_live;
+  logic         south_live;
   logic         register_reset_n;
-  logic         dma_live;
+  logic         west_live;
+  logic         east_live;
   logic         engine_reset_stage;
   logic         engine_reset_n;
 
@@ -185,11 +188,16 @@ module ivfs_top (
   assign scan_out[36:32] = 5'd0;
 
   // Reset synchronizers
-  ivfs_reset_sync u_core_reset (
+  // Each edge gates its ports from a last-stage flop of its own. The core
+  // reset's u_stage3 drives only the pipeline to the units, and the DMA
+  // reset's drives the west edge.
+  ivfs_reset_sync #(
+    .COPIES (3)
+  ) u_core_reset (
     .clk         (clk),
     .reset_in_n  (rst_n),
     .scan_en     (scan_en),
-    .reset_out_n (core_live)
+    .reset_out_n ({south_live, north_live, core_live})
   );
 
   ivfs_reset_sync u_register_reset (
@@ -199,11 +207,13 @@ module ivfs_top (
     .reset_out_n (register_reset_n)
   );
 
-  ivfs_reset_sync u_dma_reset (
+  ivfs_reset_sync #(
+    .COPIES (2)
+  ) u_dma_reset (
     .clk         (clk),
     .reset_in_n  (dma_rst_n),
     .scan_en     (scan_en),
-    .reset_out_n (dma_live)
+    .reset_out_n ({east_live, west_live})
   );
 
   // Carry the core reset to the units and the groups
@@ -224,7 +234,8 @@ module ivfs_top (
   ivfs_probe u_probe (
     .clk              (clk),
     .reset_n          (engine_reset_n),
-    .port_live        (core_live),
+    .scan_en          (scan_en),
+    .port_live        (south_live),
     .probe_valid      (probe_valid),
     .probe_ready      (probe_ready),
     .probe_data       (probe_data),
@@ -321,7 +332,7 @@ module ivfs_top (
     .clk                   (clk),
     .reset_n               (engine_reset_n),
     .scan_en               (scan_en),
-    .port_live             (core_live),
+    .port_live             (north_live),
     .quiet                 (quiet),
     .list_valid            (list_valid),
     .list_number           (list_number),
@@ -354,7 +365,7 @@ module ivfs_top (
     .clk                   (clk),
     .reset_n               (engine_reset_n),
     .scan_en               (scan_en),
-    .port_live             (core_live),
+    .port_live             (north_live),
     .rdresp_valid          (rdresp_valid),
     .rdresp_ready          (rdresp_ready),
     .rdresp_tag            (rdresp_tag),
@@ -388,7 +399,7 @@ module ivfs_top (
     .clk           (clk),
     .reset_n       (engine_reset_n),
     .scan_en       (scan_en),
-    .port_live     (core_live),
+    .port_live     (south_live),
     .fill_valid    (fill_valid),
     .fill_ready    (fill_ready),
     .fill_first    (fill_first),
@@ -656,18 +667,18 @@ module ivfs_top (
 
   // Result port
   assign result_slice_valid = drain_valid[4];
-  assign result_valid = result_slice_valid & core_live;
-  assign drain_ready[4] = result_ready & core_live;
+  assign result_valid = result_slice_valid & south_live;
+  assign drain_ready[4] = result_ready & south_live;
   assign result_data = drain_data[4];
 
-  // DMA stages, on their own reset
+  // DMA stages, each on its own flop of the DMA reset
   ivfs_slice #(
     .WIDTH (512)
   ) u_dma_west (
     .clk       (clk),
-    .reset_n   (dma_live),
+    .reset_n   (west_live),
     .scan_en   (scan_en),
-    .in_valid  (dma_west_valid & dma_live),
+    .in_valid  (dma_west_valid & west_live),
     .in_ready  (dma_slice_ready),
     .in_data   (dma_west_data),
     .out_valid (dma_middle_valid),
@@ -675,22 +686,22 @@ module ivfs_top (
     .out_data  (dma_middle_data)
   );
 
-  assign dma_west_ready = dma_slice_ready & dma_live;
+  assign dma_west_ready = dma_slice_ready & west_live;
 
   ivfs_slice #(
     .WIDTH (512)
   ) u_dma_east (
     .clk       (clk),
-    .reset_n   (dma_live),
+    .reset_n   (east_live),
     .scan_en   (scan_en),
     .in_valid  (dma_middle_valid),
     .in_ready  (dma_middle_ready),
     .in_data   (dma_middle_data),
     .out_valid (dma_slice_valid),
-    .out_ready (dma_east_ready & dma_live),
+    .out_ready (dma_east_ready & east_live),
     .out_data  (dma_east_data)
   );
 
-  assign dma_east_valid = dma_slice_valid & dma_live;
+  assign dma_east_valid = dma_slice_valid & east_live;
 
 endmodule
