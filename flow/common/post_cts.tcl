@@ -1,25 +1,38 @@
 # Timing repair on the built clock tree
 
-# Read the constraints of both modes again once the tree stands, so that the
-# port budgets count from the tree's mean arrival at the port registers. The
-# shift mode times the paths into the scan inputs, which the functional mode
-# leaves untimed because it holds scan_en low.
+# Stitch the scan chains again by leaves of the tree
+set ::scan_by_leaf 1
+source $::env(COMMON_DIR)/scan_stitch.tcl
+
+# Read the functional constraints again once the tree stands, so that the
+# port budgets count from the tree's mean arrival at the port registers
 set ::clock_tree_built 1
-read_sdc -mode func $::env(FUNC_SDC)
-read_sdc -mode shift $::env(SHIFT_SDC)
+read_sdc $::env(FUNC_SDC)
 estimate_parasitics -placement
-puts "post cts: both modes read again on the built tree"
+puts "post cts: functional constraints read again on the built tree"
 report_worst_slack -max
 report_worst_slack -min
 
-# Repair setup, then hold, at both corners and in both modes
+# Repair setup, then hold, at both corners
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
-repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count
 
-# Place the new cells
+# Repair hold on the scan paths
+# The functional constraints hold scan_en low and leave the paths into the
+# scan inputs untimed. The shift constraints replace the clock, the case
+# analysis and the port delays, and time those paths.
+read_sdc $::env(SHIFT_SDC)
+estimate_parasitics -placement
+puts "post cts: shift constraints"
+report_worst_slack -min
+repair_timing -hold -hold_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count
+
+# Place the new cells and report on the functional constraints
+read_sdc $::env(FUNC_SDC)
 detailed_placement
 utl::info FLW 945 "Placement violations [check_placement -verbose]."
 estimate_parasitics -placement
+puts "post cts: functional constraints"
 report_worst_slack -max
 report_tns -max
 report_worst_slack -min

@@ -31,6 +31,7 @@ proc centre_of {inst} {
 }
 
 set keep_off_end [expr {[info exists ::env(SCAN_KEEP_OFF_END)] ? $::env(SCAN_KEEP_OFF_END) : {}}]
+set by_leaf [expr {[info exists ::scan_by_leaf] && $::scan_by_leaf}]
 
 # Count every scan flop, so that none is missed by the clocks below
 set all_scan_flops 0
@@ -61,6 +62,34 @@ foreach spec $::env(SCAN_CHAINS) {
     if {[string match SDF* [[$inst getMaster] getName]]} {
       lappend flops [concat [centre_of $inst] [list $inst]]
     }
+  }
+
+  # Once the clock tree stands, take each flop at the centre of the flops on
+  # its leaf of the tree, so that a chain runs through a leaf's flops in one
+  # go. A hop between two flops of one leaf shares the whole clock path and
+  # needs no hold buffer, while a hop between leaves takes the derated
+  # difference of their branches.
+  if {$by_leaf} {
+    set leaf_flops [dict create]
+    foreach entry $flops {
+      set leaf [[[lindex $entry 2] findITerm CLK] getNet]
+      dict lappend leaf_flops $leaf $entry
+    }
+    set flops {}
+    dict for {leaf members} $leaf_flops {
+      set x 0
+      set y 0
+      foreach entry $members {
+        incr x [lindex $entry 0]
+        incr y [lindex $entry 1]
+      }
+      set x [expr {$x / [llength $members]}]
+      set y [expr {$y / [llength $members]}]
+      foreach entry $members {
+        lappend flops [list $x $y [lindex $entry 2]]
+      }
+    }
+    puts "scan: $clock flops ordered by [dict size $leaf_flops] leaves of the clock tree"
   }
   set flop_count [llength $flops]
   if {$flop_count < $chain_count} {
@@ -122,7 +151,9 @@ foreach spec $::env(SCAN_CHAINS) {
     set bit [expr {$first + $chain}]
     set previous_net [port_net $block "$::env(SCAN_IN_PORT)\[$bit\]"]
     foreach inst $order {
-      [$inst findITerm SI] connect $previous_net
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous_net
       set output [$inst findITerm QN]
       set previous_net [$output getNet]
       if {$previous_net eq "NULL"} {
@@ -140,6 +171,18 @@ foreach spec $::env(SCAN_CHAINS) {
     set out_port [$block findBTerm $out_name]
     if {$out_port eq "NULL"} {
       utl::error FLW 931 "scan: no port $out_name"
+    }
+
+    # A chain stitched before keeps its output buffer, which takes the new end
+    set old_buffer [$block findInst "scan_out_buffer_$bit"]
+    if {$old_buffer ne "NULL"} {
+      lassign $::env(SCAN_BUFFER) buffer_master buffer_in buffer_out
+      set old_input [$old_buffer findITerm $buffer_in]
+      $old_input disconnect
+      $old_input connect $previous_net
+      puts "scan: chain $bit ($clock) holds [llength $order] flops"
+      incr stitched [llength $order]
+      continue
     }
     set out_net [$out_port getNet]
     set tie NULL
@@ -167,6 +210,9 @@ foreach spec $::env(SCAN_CHAINS) {
     while {[set driver [driver_of $net]] ne "NULL"} {
       set driver_inst [$driver getInst]
       set driver_master [[$driver_inst getMaster] getName]
+      if {[string match SDF* $driver_master]} {
+        break
+      }
       if {[string match TIE* $driver_master]} {
         set tie $driver_inst
         if {$buffer eq "NULL"} {

@@ -37,7 +37,7 @@ export PIN_PITCH = 0.144
 
 # Scan
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl
-export POST_GLOBAL_PLACE_TCL = $(COMMON_DIR)/scan_stitch.tcl
+export POST_GLOBAL_PLACE_TCL = $(LEVEL_DIR)/post_global_place.tcl
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
@@ -62,7 +62,7 @@ export TNS_END_PERCENT = 100
 # Clock tree
 # The tree is built with a bound on skew and none on purpose, so that the port
 # registers stay near the mean arrival that the port budgets count from.
-export CTS_ARGS = -max_skew 40 -buf_list {BUFx4_ASAP7_75t_R BUFx8_ASAP7_75t_R BUFx12f_ASAP7_75t_R}
+export CTS_ARGS = -sink_clustering_enable -clone_clock_gates
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export FUNC_SDC = $(PROJECT_ROOT)/constraints/ivfs_group_func.sdc
