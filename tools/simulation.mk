@@ -18,3 +18,7 @@ sim:
 	  $(SIM_MODELS) $(BENCH_FILES) --top ivfs_tb --seed $(SIM_SEED) $(SIM_RUN) +period_ns=0.833 \
 	  2>&1 | tee $(SIM_DIR)/run.log; test $${PIPESTATUS[0]} -eq 0
 	@tail -1 $(SIM_DIR)/run.log | grep -q "^BENCH PASS" || { echo "simulation: no BENCH PASS"; exit 1; }
+
+# Gate-level checks: the drivers in checks/ fill in {top} and {files}, a list
+# of sources that holds the netlists, the kit's cell models and the harness
+CHECK_SIMULATE = $(SIM_EXE) sim -nospecify --top {top} -f {files}
