@@ -23,6 +23,9 @@ TOP_RTL := $(COMMON_RTL) $(sort $(wildcard rtl/top/*.sv))
 GROUP_MEMORIES := fakeram_256x64 fakeram7_128x64
 TOP_MEMORIES := fakeram_256x128 fakeram7_2048x39 fakeram7_64x256
 
+# Units of the partition that its floorplan holds to regions
+GROUP_REGION_MODULES := ivfs_lane ivfs_filter ivfs_heap_bank ivfs_code_input ivfs_lane_control ivfs_drain
+
 # The top takes the partition's slow timing view once its layout has written one,
 # and until then its module as a black box.
 GROUP_VIEW := $(BUILD)/ivfs_group/views/ivfs_group_slow.lib
@@ -41,7 +44,7 @@ synth-group: $(BUILD)/ivfs_group/synth/ivfs_group.v
 synth-top: $(BUILD)/ivfs_top/synth/ivfs_top.v
 
 $(BUILD)/ivfs_group/synth/ivfs_group.v: $(GROUP_RTL) constraints/ivfs_group_func.sdc tools/synth.tcl tools/synthesis.mk
-	$(call synthesize,ivfs_group,$(GROUP_RTL),constraints/ivfs_group_func.sdc,$(call synth_macro_libs,$(GROUP_MEMORIES)),,$(BUILD)/ivfs_group/synth)
+	$(call synthesize,ivfs_group,$(GROUP_RTL),constraints/ivfs_group_func.sdc,$(call synth_macro_libs,$(GROUP_MEMORIES)),,$(BUILD)/ivfs_group/synth,$(GROUP_REGION_MODULES))
 
 $(BUILD)/ivfs_top/synth/ivfs_top.v: $(TOP_SOURCES) $(TOP_BLOCKS) constraints/ivfs_top_func.sdc tools/synth.tcl tools/synthesis.mk
 	$(call synthesize,ivfs_top,$(TOP_SOURCES),constraints/ivfs_top_func.sdc,$(call synth_macro_libs,$(TOP_MEMORIES)) $(TOP_BLOCKS),$(TOP_BOXES),$(BUILD)/ivfs_top/synth)
@@ -107,6 +110,149 @@ $(addprefix floorplan-check-,$(LEVELS)): floorplan-check-%:
 .PHONY: $(addprefix early-,$(LEVELS))
 $(addprefix early-,$(LEVELS)): early-%:
 	signoff run signoff/$*.toml --early $(call placed_def,$*)
+
+# Scan shift through every chain of the latest stitched layout of a level, and
+# the check's own test on damaged copies of that netlist
+SCANSIM := $(BUILD)/scansim
+scan_netlist = $(SCANSIM)/$(1)/$(call pnr_latest_stage,$(1)).v
+macro_models = $(foreach macro,$(1),sim/macros/$(macro).v)
+SCAN_SHIFT_ivfs_group = --clock clk --reset rst_n \
+	$(addprefix --macro ,$(call macro_models,$(GROUP_MEMORIES)))
+SCAN_SHIFT_ivfs_top = --block $(call scan_netlist,ivfs_group) --clock clk --clock reg_clk \
+	--reset rst_n --reset reg_rst_n --reset dma_rst_n \
+	$(addprefix --macro ,$(call macro_models,$(GROUP_MEMORIES) $(TOP_MEMORIES)))
+scan_shift_args = --level $(1) --netlist $(call scan_netlist,$(1)) $(SCAN_SHIFT_$(1)) \
+	--work $(SCANSIM)/$(1)/shift --simulate '$(CHECK_SIMULATE)'
+
+.PHONY: $(addprefix scan-shift-,$(LEVELS))
+scan-shift-ivfs_group: netlist-group
+scan-shift-ivfs_top: netlist-group netlist-top
+$(addprefix scan-shift-,$(LEVELS)): scan-shift-%:
+	@test -x "$(SIM_EXE)" || { echo "scan-shift: the simulator is not found"; exit 1; }
+	python3 checks/scan_shift.py $(call scan_shift_args,$*)
+	python3 tests/checks/scan_shift_bad_input.py -- $(call scan_shift_args,$*)
+
+# Four-state reset of the synthesized netlist and of the RTL, and the check's
+# own test on a netlist copy whose control output is unknown
+FOUR_STATE_ivfs_group = --clock clk:0.833 --reset rst_n:clk:32
+FOUR_STATE_ivfs_top = --clock clk:0.833 --clock reg_clk:4 \
+	--reset rst_n:clk:32 --reset reg_rst_n:reg_clk:8 --reset dma_rst_n:clk:8
+FOUR_STATE_NETLISTS_ivfs_group = $(BUILD)/ivfs_group/synth/ivfs_group.v $(call macro_models,$(GROUP_MEMORIES))
+FOUR_STATE_NETLISTS_ivfs_top = $(BUILD)/ivfs_top/synth/ivfs_top.v $(BUILD)/ivfs_group/synth/ivfs_group.v \
+	$(call macro_models,$(GROUP_MEMORIES) $(TOP_MEMORIES))
+FOUR_STATE_RTL_ivfs_group = $(GROUP_RTL) sim/cells/asap7_cells.v $(call macro_models,$(GROUP_MEMORIES))
+FOUR_STATE_RTL_ivfs_top = $(TOP_RTL) $(sort $(wildcard rtl/group/*.sv)) sim/cells/asap7_cells.v \
+	$(call macro_models,$(GROUP_MEMORIES) $(TOP_MEMORIES))
+FOUR_STATE_DAMAGED_ivfs_group = drain_in_ready
+FOUR_STATE_DAMAGED_ivfs_top = reg_ack
+four_state_args = --level $(1) --ports $(BUILD)/$(1)/synth/$(1).v $(FOUR_STATE_$(1)) \
+	--control '*_valid' --control '*_ready' --control reg_ack --control code_stall \
+	--simulate '$(CHECK_SIMULATE)'
+four_state_netlist_args = $(call four_state_args,$(1)) --label netlist --cell-models \
+	$(addprefix --source ,$(FOUR_STATE_NETLISTS_$(1))) --work $(SCANSIM)/$(1)/four_state_netlist
+
+.PHONY: $(addprefix four-state-,$(LEVELS))
+$(addprefix four-state-,$(LEVELS)): four-state-%:
+	@test -x "$(SIM_EXE)" || { echo "four-state: the simulator is not found"; exit 1; }
+	python3 checks/four_state.py $(call four_state_netlist_args,$*)
+	python3 checks/four_state.py $(call four_state_args,$*) --label rtl \
+	  $(addprefix --source ,$(FOUR_STATE_RTL_$*)) --work $(SCANSIM)/$*/four_state_rtl
+	python3 tests/checks/four_state_bad_input.py --output $(FOUR_STATE_DAMAGED_$*) -- $(call four_state_netlist_args,$*)
+
+# Flat timing and clock targets of the whole block at SS and FF, from each
+# level's netlist and parasitics. At 6_final these are the flow's routed netlist
+# and extraction, or sign-off's extraction with FLAT_PARASITICS=signoff. An
+# earlier stage, such as 3_place, is timed from a netlist and estimated
+# parasitics written from its database, with FLAT_CLOCKS=ideal before the trees.
+FLAT_STAGE ?= 6_final
+FLAT_CLOCKS ?= propagated
+FLAT_PARASITICS ?= flow
+FLAT_INPUTS := $(BUILD)/ownchecks/flat/$(FLAT_STAGE)
+FLAT_DIR := $(FLAT_INPUTS)/$(FLAT_CLOCKS)$(if $(filter signoff,$(FLAT_PARASITICS)),-signoff)
+FLAT_CORNERS := SS FF
+PARTITIONS := u_group0 u_group1 u_group2 u_group3
+flat_libs = $(foreach vt,RVT LVT SLVT,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz) \
+	$(foreach macro,$(GROUP_MEMORIES) $(TOP_MEMORIES),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+
+ifeq ($(FLAT_STAGE),6_final)
+flat_netlist = $(call pnr_results,$(1))/6_final.v
+flat_spef = $(if $(filter signoff,$(FLAT_PARASITICS)),$(BUILD)/signoff/$(1)/parasitics/$(2).spef,$(call pnr_results,$(1))/6_final.spef)
+FLAT_SOURCES := $(sort $(foreach level,$(LEVELS),$(call flat_netlist,$(level)) \
+	$(foreach corner,$(FLAT_CORNERS),$(call flat_spef,$(level),$(corner)))))
+else
+flat_netlist = $(FLAT_INPUTS)/$(1).v
+flat_spef = $(FLAT_INPUTS)/$(1).spef
+
+# Netlist and estimated parasitics of level $(1) at an earlier stage
+define flat_inputs
+$(FLAT_INPUTS)/$(1).v $(FLAT_INPUTS)/$(1).spef &: $(call pnr_results,$(1))/$(FLAT_STAGE).odb checks/timing_inputs.tcl
+	@test -n "$(PNR_SESSION)" -a -x "$(PNR_EXE)" || { echo "flat: the layout tool is not found"; exit 1; }
+	mkdir -p $(FLAT_INPUTS)
+	INPUT_DB=$(call pnr_results,$(1))/$(FLAT_STAGE).odb INPUT_LIBS="$(call flat_libs,SS)" \
+	  INPUT_ESTIMATE=$(if $(filter 5_%,$(FLAT_STAGE)),global_routing,placement) \
+	  INPUT_NETLIST=$(FLAT_INPUTS)/$(1).v INPUT_SPEF=$(FLAT_INPUTS)/$(1).spef PLATFORM_DIR=$(PLATFORM_DIR) \
+	  $(call pnr_session,checks/timing_inputs.tcl,$(FLAT_INPUTS)/$(1).log) || { tail -5 $(FLAT_INPUTS)/$(1).log; exit 1; }
+	@test -s $(FLAT_INPUTS)/$(1).spef || { echo "flat: the session wrote no $(FLAT_INPUTS)/$(1).spef"; exit 1; }
+endef
+$(foreach level,$(LEVELS),$(eval $(call flat_inputs,$(level))))
+FLAT_SOURCES := $(foreach level,$(LEVELS),$(call pnr_results,$(level))/$(FLAT_STAGE).odb)
+endif
+
+$(FLAT_SOURCES):
+	@echo "flat: $@ is missing"
+	@exit 1
+
+# One session a corner, which writes the summary, the crossing paths and the
+# clock arrival at every register
+$(FLAT_DIR)/%/timing.txt: $(call flat_netlist,ivfs_top) $(call flat_netlist,ivfs_group) \
+		$(call flat_spef,ivfs_top,%) $(call flat_spef,ivfs_group,%) \
+		constraints/ivfs_top_func.sdc constraints/ivfs_group_func.sdc checks/flat_timing.tcl
+	@test -n "$(PNR_SESSION)" -a -x "$(PNR_EXE)" || { echo "flat: the layout tool is not found"; exit 1; }
+	mkdir -p $(FLAT_DIR)/$*
+	FLAT_CORNER=$* FLAT_OUT=$(FLAT_DIR)/$* FLAT_LIBS="$(call flat_libs,$*)" FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	  FLAT_TOP=ivfs_top FLAT_PARTITIONS="$(PARTITIONS)" \
+	  FLAT_TOP_NETLIST=$(call flat_netlist,ivfs_top) FLAT_GROUP_NETLIST=$(call flat_netlist,ivfs_group) \
+	  FLAT_TOP_SPEF=$(call flat_spef,ivfs_top,$*) FLAT_GROUP_SPEF=$(call flat_spef,ivfs_group,$*) \
+	  FLAT_TOP_SDC=constraints/ivfs_top_func.sdc FLAT_GROUP_SDC=constraints/ivfs_group_func.sdc \
+	  $(call pnr_session,checks/flat_timing.tcl,$(FLAT_DIR)/$*/session.log) || { tail -5 $(FLAT_DIR)/$*/session.log; exit 1; }
+	@test -s $@ || { echo "flat: the session wrote no $@"; exit 1; }
+
+FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(corner)/timing.txt)
+
+.PHONY: flat-timing clock-targets
+flat-timing: $(FLAT_REPORTS)
+	tests/checks/flat_timing_bad_input.sh '$(PNR_SESSION)'
+	python3 checks/flat_timing.py --reports $(FLAT_DIR) $(addprefix --corner ,$(FLAT_CORNERS)) \
+	  --sdc constraints/ivfs_top_func.sdc --sdc constraints/ivfs_group_func.sdc $(addprefix --partition ,$(PARTITIONS))
+
+clock-targets: $(FLAT_REPORTS)
+	tests/checks/clock_targets_bad_input.sh
+	python3 checks/clock_targets.py --reports $(FLAT_DIR) $(addprefix --corner ,$(FLAT_CORNERS)) \
+	  $(addprefix --partition ,$(PARTITIONS))
+
+# Hold buffer and SLVT shares of each level's layout, with the partition counted
+# once for each copy. Stages from 4_cts on come after hold repair.
+LAYOUT_STAGE ?= 6_final
+layout_def = $(BUILD)/$(1)/flow/results/asap7/$(1)/base/$(LAYOUT_STAGE).def
+LAYOUT_DEFS := $(call layout_def,ivfs_group) $(call layout_def,ivfs_top)
+LAYOUT_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
+	$(foreach macro,$(GROUP_MEMORIES) $(TOP_MEMORIES),$(PLATFORM_DIR)/lef/$(macro).lef) \
+	$(VIEW_DIR)/ivfs_group.lef
+layout_args = $(addprefix --def ,$(LAYOUT_DEFS)) $(addprefix --lef ,$(LAYOUT_LEFS)) --copies ivfs_group=$(words $(PARTITIONS))
+
+.PHONY: hold-share slvt-share
+hold-share:
+	tests/checks/hold_buffers_bad_input.sh $(layout_args)
+	python3 checks/hold_buffers.py $(layout_args) $(if $(filter 1_% 2_% 3_%,$(LAYOUT_STAGE)),,--after-hold-repair)
+
+slvt-share:
+	tests/checks/slvt_share_bad_input.sh $(layout_args)
+	python3 checks/slvt_share.py $(layout_args)
 
 # Continuous integration: the bench at both levels, then each level synthesized,
 # placed and held to its floorplan, scan and constraint targets

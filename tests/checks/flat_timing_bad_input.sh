@@ -1,0 +1,129 @@
+#!/usr/bin/env bash
+# Flat timing check on damaged reports and a missing SPEF
+set -euo pipefail
+session=${1:?usage: flat_timing_bad_input.sh SESSION_COMMAND}
+work=$(mktemp -d)
+trap 'rm -rf "$work"' EXIT
+sdcs=(--sdc constraints/ivfs_top_func.sdc --sdc constraints/ivfs_group_func.sdc)
+failed=0
+
+# Write reports of a clean run at both corners
+write_reports() {
+  local folder=$1
+  local corner
+  for corner in SS FF; do
+    mkdir -p "$folder/$corner"
+    {
+      echo "corner $corner"
+      echo "clocks propagated"
+      echo "partitions u_group0 u_group1"
+      echo "partition_derates 6"
+      echo "parasitics top.spef group.spef"
+      echo "setup wns_ps 12.50 tns_ps 0.00 failing 0"
+      echo "hold wns_ps 4.20 tns_ps 0.00 failing 0"
+      for check in setup hold; do
+        for partition in u_group0 u_group1; do
+          echo "crossing $check group_to_top $partition slack_ps 30.00 from $partition/a/QN to b/D"
+          echo "crossing $check group_to_group $partition none"
+          echo "crossing $check top_to_group $partition slack_ps 40.00 from c/QN to $partition/d/D"
+        done
+      done
+      echo "end"
+    } > "$folder/$corner/timing.txt"
+    printf '                 -25.00  808.00   clock uncertainty\n' > "$folder/$corner/worst_setup.rpt"
+    printf '                  10.00   10.00   clock uncertainty\n' > "$folder/$corner/worst_hold.rpt"
+  done
+}
+
+judge() {
+  python3 checks/flat_timing.py --reports "$1" --corner SS --corner FF "${sdcs[@]}" \
+    --partition u_group0 --partition u_group1 "${@:2}"
+}
+
+# Expect the check to fail on a damaged copy, and for the reason given
+expect_failure() {
+  local name=$1
+  local reason=$2
+  local folder="$work/$name"
+  if judge "$folder" "${@:3}" > "$work/$name.log" 2>&1; then
+    cat "$work/$name.log"
+    echo "[flat-bad] FAIL: $name passed"
+    failed=1
+  elif ! grep -q -- "$reason" "$work/$name.log"; then
+    cat "$work/$name.log"
+    echo "[flat-bad] FAIL: $name failed, but not for \"$reason\""
+    failed=1
+  else
+    echo "[flat-bad] $name fails as it should"
+  fi
+}
+
+echo "[flat-bad] judging clean reports"
+write_reports "$work/clean"
+if ! judge "$work/clean" > "$work/clean.log" 2>&1; then
+  cat "$work/clean.log"
+  echo "[flat-bad] FAIL: the check fails clean reports, so its other failures prove nothing"
+  exit 1
+fi
+
+# Damage one thing in each copy
+write_reports "$work/setup_slack"
+sed -i 's/^setup wns_ps 12.50 tns_ps 0.00 failing 0/setup wns_ps -3.10 tns_ps -5.20 failing 2/' "$work/setup_slack/SS/timing.txt"
+expect_failure setup_slack "SS setup WNS -3.10 ps"
+
+write_reports "$work/hold_slack"
+sed -i 's/^hold wns_ps 4.20 tns_ps 0.00 failing 0/hold wns_ps -0.40 tns_ps -0.40 failing 1/' "$work/hold_slack/FF/timing.txt"
+expect_failure hold_slack "FF hold WNS -0.40 ps"
+
+write_reports "$work/unreadable"
+sed -i 's/^hold wns_ps 4.20/hold wns_ps n\/a/' "$work/unreadable/SS/timing.txt"
+expect_failure unreadable "cannot read"
+
+write_reports "$work/cut_short"
+sed -i '/^end$/d' "$work/cut_short/FF/timing.txt"
+expect_failure cut_short "no end line"
+
+write_reports "$work/no_corner"
+rm -r "$work/no_corner/FF"
+expect_failure no_corner "FF/timing.txt is missing"
+
+write_reports "$work/ideal"
+sed -i 's/^clocks propagated/clocks ideal/' "$work/ideal/SS/timing.txt"
+expect_failure ideal "ideal clocks"
+
+write_reports "$work/uncertainty"
+printf '                   0.00  833.00   clock uncertainty\n' > "$work/uncertainty/SS/worst_setup.rpt"
+expect_failure uncertainty "carry 0 ps of uncertainty"
+
+write_reports "$work/partitions"
+sed -i 's/^partitions u_group0 u_group1$/partitions u_group0/; / u_group1 /d' "$work/partitions/FF/timing.txt"
+expect_failure partitions "timed with the partitions u_group0"
+
+write_reports "$work/derate"
+grep -v 'set_timing_derate -late 1.05 -net_delay' constraints/ivfs_group_func.sdc > "$work/group_func.sdc"
+expect_failure derate "lacks set_timing_derate -late 1.05 -net_delay" --sdc "$work/group_func.sdc"
+
+# Expect the session to stop on a missing SPEF before it reads anything
+echo "[flat-bad] running a session without the partition's SPEF"
+touch "$work/empty.lib" "$work/top.v" "$work/group.v" "$work/top.spef"
+if FLAT_CORNER=SS FLAT_OUT="$work/session" FLAT_LIBS="$work/empty.lib" FLAT_CLOCKS=propagated \
+  FLAT_TOP=ivfs_top FLAT_PARTITIONS="u_group0" \
+  FLAT_TOP_NETLIST="$work/top.v" FLAT_GROUP_NETLIST="$work/group.v" \
+  FLAT_TOP_SPEF="$work/top.spef" FLAT_GROUP_SPEF="$work/no_such.spef" \
+  FLAT_TOP_SDC=constraints/ivfs_top_func.sdc FLAT_GROUP_SDC=constraints/ivfs_group_func.sdc \
+  $session checks/flat_timing.tcl > "$work/session.log" 2>&1; then
+  cat "$work/session.log"
+  echo "[flat-bad] FAIL: the session ran without the partition's SPEF"
+  failed=1
+elif ! grep -q "flat: $work/no_such.spef is missing" "$work/session.log"; then
+  cat "$work/session.log"
+  echo "[flat-bad] FAIL: the session failed, but not on the missing SPEF"
+  failed=1
+else
+  echo "[flat-bad] missing_spef fails as it should"
+fi
+
+if [ $failed -ne 0 ]; then
+  exit 1
+fi
+echo "[flat-bad] PASS: the check failed on every damaged input"
