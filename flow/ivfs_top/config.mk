@@ -103,8 +103,34 @@ export TIMING_SDC = $(TOP_DIR)/ideal_clock.sdc
 
 # Clock tree
 # The H-tree is built ahead of the tree builder, which then fills only the
-# branch of the top's own sinks and the nets behind clock gates.
+# branch of the top's own sinks, the nets behind clock gates and reg_clk. The
+# H uses the tree builder's own buffer family, so that both scale alike
+# between corners.
 export PRE_CTS_TCL = $(TOP_DIR)/htree.tcl
-export HTREE_BUFFER = BUFx12f_ASAP7_75t_R
+export HTREE_BUFFER = BUFx12f_ASAP7_75t_L
 export HTREE_SEGMENT = 150
 export HTREE_TAP_SPREAD = 15
+export CLOCK_MAX_SKEW = 40
+# The partitions' internal insertion at FF in ps. A trial tree in the placed
+# partition was 0.60 times as long at FF as at SS, where GROUP_INSERTION holds.
+export GROUP_INSERTION_FAST = 180
+# Clock pin load of a partition with its own tree, in fF (one BUFx12f input
+# and its stub), for views written before that tree existed
+export GROUP_CLOCK_PIN_CAP = 3.0
+# The branch of the top's sinks is delayed by a chain of HTREE_BUFFER cells,
+# BRANCH_STAGES_MAX at most, whose wire is set so that the sinks meet the
+# partitions' registers at both corners.
+export BRANCH_STAGES_MAX = 12
+export BRANCH_SPAN_MAX = 120
+export BRANCH_TOLERANCE = 10
+
+# Timing repair after the tree
+# The port budgets count from the tree's mean arrival, so timing is repaired
+# in the hook once the constraints are read again.
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+export HOLD_SLACK_MARGIN = 5
+
+# Global route
+# Clock nets above the leaves stay on M6 and M7, with the H.
+export MIN_CLK_ROUTING_LAYER = M6

@@ -1,13 +1,10 @@
 # Clock H-tree
 
-# The trunk runs from the clk pin at the south centre up the south channel to
-# the centre of the band. From there two arms run west and east to the x of the
-# partitions' clock pins, and at each end a corner buffer feeds one tap north
-# and one south, next to each partition's pin. Every buffer stands in the
-# channel or the band, the east half mirrors the west and the south half the
-# north, so the four taps see the same cells and the same wire. The top's own
-# sinks hang on a branch from the centre, which the tree builder then fills.
+source $::env(TOP_DIR)/clock_procs.tcl
 
+# The flow sources this file inside a procedure, so the values that the
+# procedures below share are global.
+global block db dbu buffer_master buffer_width row_height site_width
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -22,17 +19,21 @@ set buffer_width [expr {[$buffer_master getWidth] / double($dbu)}]
 set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
 set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
 
-# Find the clock port and the partitions' clock pins
+# Find the clock port, the partitions' clock pins and the memories' clock pins
 set port [$block findBTerm clk]
 if {$port eq "NULL" || [$port getNet] eq "NULL"} {
   utl::error FLW 952 "htree: no clk port"
 }
 set root_net [$port getNet]
 set taps {}
+set memories {}
 set sinks {}
 foreach iterm [$root_net getITerms] {
-  if {[[$iterm getInst] getMaster] eq [$db findMaster ivfs_group]} {
+  set master [[$iterm getInst] getMaster]
+  if {$master eq [$db findMaster ivfs_group]} {
     lappend taps $iterm
+  } elseif {[$master isBlock]} {
+    lappend memories $iterm
   } elseif {[$iterm isInputSignal] || [[$iterm getMTerm] getSigType] eq "CLOCK"} {
     lappend sinks $iterm
   }
@@ -40,87 +41,17 @@ foreach iterm [$root_net getITerms] {
 if {[llength $taps] != 4} {
   utl::error FLW 953 "htree: found [llength $taps] partition clock pins on clk, not 4"
 }
-puts "htree: 4 partition clock pins and [llength $sinks] sinks of the top on clk"
-
-# Buffer placement, centred on a point, on a row and the site grid
-# An east buffer is flipped, so that its pins mirror those of its west twin.
-# A buffer that would overlap a tap or another fixed cell moves by whole sites
-# to the nearest free place; a few sites change no delay that matters.
-proc place_buffer {inst x y east} {
-  upvar site_width site_width row_height row_height buffer_width buffer_width dbu dbu
-  set block [ord::get_db_block]
-  set width [expr {round($buffer_width * $dbu)}]
-  set site [expr {round($site_width * $dbu)}]
-  set row_y [expr {round(floor($y / $row_height) * $row_height * $dbu)}]
-  set left [expr {round(round(($x - $buffer_width / 2.0) / $site_width) * $site_width * $dbu)}]
-  if {$east} {
-    set left [expr {round(round(($x + $buffer_width / 2.0) / $site_width) * $site_width * $dbu) - $width}]
-  }
-  set fixed {}
-  foreach other [$block getInsts] {
-    set box [$other getBBox]
-    if {[$other isFixed] && [$box yMin] <= $row_y && [$box yMax] > $row_y} {
-      lappend fixed [list [$box xMin] [$box xMax]]
-    }
-  }
-  set shifts {0}
-  for {set step 1} {$step <= 2 * $width / $site} {incr step} {
-    lappend shifts $step [expr {-$step}]
-  }
-  foreach shift $shifts {
-    set start [expr {$left + $shift * $site}]
-    set clear 1
-    foreach span $fixed {
-      if {[lindex $span 0] < $start + $width && [lindex $span 1] > $start} {
-        set clear 0
-        break
-      }
-    }
-    if {$clear} {
-      break
-    }
-  }
-  if {!$clear} {
-    utl::error FLW 956 "htree: no free place for a buffer at $x, $y um"
-  }
-  set orient ""
-  foreach row [$block getRows] {
-    set box [$row getBBox]
-    if {[$box yMin] == $row_y && [$box xMin] <= $start && [$box xMax] >= $start + $width} {
-      set orient [$row getOrient]
-      break
-    }
-  }
-  if {$orient eq ""} {
-    utl::error FLW 955 "htree: no row under a buffer at $x, $y um"
-  }
-  if {$east} {
-    set orient [dict get {R0 MY MX R180} $orient]
-  }
-  $inst setOrient $orient
-  $inst setLocation $start $row_y
-  $inst setPlacementStatus FIRM
-}
-
-# Create a buffer between a driving net and a new net
-proc add_buffer {name input_net x y east} {
-  upvar block block buffer_master buffer_master site_width site_width \
-    row_height row_height buffer_width buffer_width dbu dbu
-  set inst [odb::dbInst_create $block $buffer_master $name]
-  set output_net [odb::dbNet_create $block ${name}_out]
-  $output_net setSigType CLOCK
-  [$inst findITerm A] connect $input_net
-  [$inst findITerm Y] connect $output_net
-  place_buffer $inst $x $y $east
-  return $output_net
-}
+puts "htree: 4 partition clock pins, [llength $memories] memory clock pins and [llength $sinks] sinks of the top on clk"
 
 # Take every load off the port's net
-foreach iterm [concat $taps $sinks] {
+# The memories stay off until the tree is built, and are then hung on the
+# register tree. The tree builder would give them a tree of their own, which
+# clocks them well ahead of the registers that they talk to.
+foreach iterm [concat $taps $memories $sinks] {
   $iterm disconnect
 }
 
-# Trunk up the south channel
+# Run the trunk up the south channel to the centre of the band
 # The first buffer stands next to the pin, the others at equal steps up to the
 # centre, at most HTREE_SEGMENT apart.
 set pin_y [expr {$row_height * 2}]
@@ -132,8 +63,9 @@ for {set step 0} {$step <= $steps} {incr step} {
 }
 set centre_net $net
 
-# Arms west and east to the x of the clock pins, then the corners
-set branch_nets {}
+# Run the arms west and east to the x of the clock pins
+# The east half mirrors the west and the south taps the north ones, so the
+# four taps see the same cells and the same wire.
 set tap_nets {}
 foreach side {west east} {
   set east [expr {$side eq "east"}]
@@ -163,13 +95,23 @@ foreach side {west east} {
   }
   set corner_net $net
 
-  # One tap a partition, in the first row of the band beside its pin edge
+  # Place one tap a partition in the first row of the band beside its pin edge
   foreach entry [lsort -real -index 0 $side_taps] end {south north} {
     lassign $entry edge_y pin_x iterm
-    if {$end eq "south"} {
-      set y [expr {$edge_y + $::env(MACRO_ROWS_HALO_Y) + $row_height / 2.0}]
-    } else {
-      set y [expr {$edge_y - $::env(MACRO_ROWS_HALO_Y) - $row_height / 2.0}]
+    set y ""
+    foreach row [$block getRows] {
+      set box [$row getBBox]
+      if {[$box xMin] > $pin_x * $dbu || [$box xMax] < $pin_x * $dbu} {
+        continue
+      }
+      set middle [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      if {($end eq "south" && $middle > $edge_y && ($y eq "" || $middle < $y))
+          || ($end eq "north" && $middle < $edge_y && ($y eq "" || $middle > $y))} {
+        set y $middle
+      }
+    }
+    if {$y eq ""} {
+      utl::error FLW 959 "htree: no row in the band beside [[$iterm getInst] getName]"
     }
     set tap_net [add_buffer htree_${side}_${end}_tap $corner_net $pin_x $y $east]
     $iterm connect $tap_net
@@ -178,7 +120,9 @@ foreach side {west east} {
   }
 }
 
-# Branch of the top's own sinks from the centre
+# Hang the top's own sinks on a branch from the centre
+# Its buffer is the root of the top's tree. The chain that delays it to the
+# partitions' insertion is added once the tree is built and measured.
 set branch_net [add_buffer htree_branch $centre_net $centre_x [expr {$band_middle + $row_height}] 0]
 foreach iterm $sinks {
   $iterm connect $branch_net
@@ -200,50 +144,85 @@ foreach net $htree_nets {
   }
 }
 
-# Route the tree's nets at double width and spacing
-create_ndr -name htree -width {M6 0.064 M7 0.064} -spacing {M6 0.064 M7 0.064}
+# Route the tree's nets at double spacing, above the leaves
+# The widths stay as they are, because the estimates of a later session
+# would not see a wider wire.
+set widths {}
+set spacings {}
+foreach layer [[$db getTech] getLayers] {
+  if {[$layer getType] ne "ROUTING"} {
+    continue
+  }
+  lappend widths [$layer getName] [expr {[$layer getWidth] / double($dbu)}]
+  if {[$layer getRoutingLevel] >= [[[$db getTech] findLayer $::env(MIN_CLK_ROUTING_LAYER)] getRoutingLevel]} {
+    lappend spacings [$layer getName] [expr {2 * [$layer getSpacing] / double($dbu)}]
+  }
+}
+create_ndr -name htree -width $widths -spacing $spacings
 foreach net $htree_nets {
   if {$net ne $branch_net} {
     assign_ndr -ndr htree -net [$net getName]
   }
 }
+set top_layer [[[$db getTech] findRoutingLayer [$block getMaxRoutingLayer]] getName]
+set_routing_layers -clock $::env(MIN_CLK_ROUTING_LAYER)-$top_layer
 
-# Let the tree builder fill only the branch and the nets behind clock gates
+# Find the nets behind clock gates on the branch
 set built [list [$branch_net getName]]
-set reg_clk [$block findBTerm reg_clk]
-if {$reg_clk ne "NULL" && [$reg_clk getNet] ne "NULL"} {
-  lappend built [[$reg_clk getNet] getName]
-}
-foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]]} {
-    set gated [[$inst findITerm GCLK] getNet]
-    if {$gated ne "NULL"} {
-      lappend built [$gated getName]
+set pending [list $branch_net]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    foreach output [[$iterm getInst] getITerms] {
+      set gated_net [$output getNet]
+      if {[$output isOutputSignal] && $gated_net ne "NULL" && [sta::is_clock [get_pins [$output getName]]]} {
+        lappend built [$gated_net getName]
+        lappend pending $gated_net
+      }
     }
   }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -clk_nets $built]
-if {[info exists ::env(CTS_BUF_LIST)]} {
-  lappend ::env(CTS_ARGS) -buf_list $::env(CTS_BUF_LIST)
-}
-puts "htree: [llength $htree_nets] nets in the H, [llength $built] nets left to the tree builder"
 
-# Report the taps at the slow corner from placement parasitics
+# Build the trees behind the clock gates first
+# The tree builder balances a net against the trees that stand behind its
+# sinks, but not against a net that it builds in the same call.
+set gated [lrange $built 1 end]
+set tree_args [list -sink_clustering_enable -repair_clock_nets -max_skew $::env(CLOCK_MAX_SKEW)]
+if {[info exists ::env(CTS_BUF_LIST)]} {
+  lappend tree_args -buf_list $::env(CTS_BUF_LIST)
+}
+if {[llength $gated]} {
+  clock_tree_synthesis {*}$tree_args -clk_nets [lreverse $gated]
+}
+
+# Leave the branch and reg_clk to the flow's tree step
+set reg_clk [$block findBTerm reg_clk]
+if {$reg_clk eq "NULL" || [$reg_clk getNet] eq "NULL"} {
+  utl::error FLW 958 "htree: no reg_clk port"
+}
+set ::env(CTS_ARGS) [concat $tree_args [list -clk_nets [list [$branch_net getName] [[$reg_clk getNet] getName]]]]
+puts "htree: [llength $htree_nets] nets in the H, [llength $gated] gated nets built, the branch and reg_clk left to the tree step"
+
+# Report the taps at each corner from placement parasitics
 # The taps must match within HTREE_TAP_SPREAD ps. This estimate holds the
-# structure to it; routed parasitics give the figure that counts.
+# structure to it, and routed parasitics give the figure that counts.
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-set arrivals {}
-foreach iterm $taps {
-  set pin [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
-  set arrival [get_property $pin arrival_max_rise]
-  lappend arrivals $arrival
-  puts [format "htree: %-28s clk at %.1f ps" [[$iterm getInst] getName] $arrival]
-}
-set arrivals [lsort -real $arrivals]
-set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
-puts [format "htree: taps from %.1f to %.1f ps, spread %.2f ps" [lindex $arrivals 0] \
-  [lindex $arrivals end] $spread]
-if {$spread > $::env(HTREE_TAP_SPREAD)} {
-  utl::error FLW 957 "htree: the taps spread over [format %.1f $spread] ps"
+foreach corner $::env(CORNERS) {
+  set arrivals {}
+  foreach iterm $taps {
+    set arrival [clock_arrival [get_pins [$iterm getName]] $corner]
+    lappend arrivals $arrival
+    puts [format "htree: %-5s %-10s clk at %.1f ps" $corner [[$iterm getInst] getName] $arrival]
+  }
+  set arrivals [lsort -real $arrivals]
+  set spread [expr {[lindex $arrivals end] - [lindex $arrivals 0]}]
+  puts [format "htree: %-5s taps from %.1f to %.1f ps, spread %.2f ps" $corner \
+    [lindex $arrivals 0] [lindex $arrivals end] $spread]
+  if {$spread > $::env(HTREE_TAP_SPREAD)} {
+    utl::error FLW 957 "htree: the taps spread over [format %.1f $spread] ps at $corner"
+  }
 }

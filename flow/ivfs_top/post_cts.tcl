@@ -1,0 +1,292 @@
+# After the clock tree
+
+source $::env(TOP_DIR)/clock_procs.tcl
+
+# The flow sources this file inside a procedure, so the values that the
+# procedures below share are global.
+global block db dbu buffer_master buffer_width row_height site_width
+global centre_net centre_pin branch centre_x chain_y band_middle
+set block [ord::get_db_block]
+set db [ord::get_db]
+set dbu [$block getDbUnitsPerMicron]
+set buffer_master [$db findMaster $::env(HTREE_BUFFER)]
+set buffer_width [expr {[$buffer_master getWidth] / double($dbu)}]
+set row_height [expr {[[[lindex [$block getRows] 0] getSite] getHeight] / double($dbu)}]
+set site_width [expr {[[[lindex [$block getRows] 0] getSite] getWidth] / double($dbu)}]
+set die [$block getDieArea]
+set centre_x [expr {([$die xMin] + [$die xMax]) / 2.0 / $dbu}]
+set band_middle [expr {([$die yMin] + [$die yMax]) / 2.0 / $dbu}]
+
+# Find the H's centre, the branch buffer and the partitions' clock pins
+set branch [$block findInst htree_branch]
+if {$branch eq "NULL"} {
+  utl::error FLW 971 "post cts: no htree_branch, so the H-tree was not built"
+}
+set centre_net [[$branch findITerm A] getNet]
+set centre_pin ""
+foreach iterm [$centre_net getITerms] {
+  if {[$iterm isOutputSignal]} {
+    set centre_pin [get_pins [$iterm getName]]
+  }
+}
+set branch_net [[$branch findITerm Y] getNet]
+set taps {}
+set band_bottom $band_middle
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq "ivfs_group"} {
+    lappend taps [get_pins [$inst getName]/clk]
+    set top [expr {[[$inst getBBox] yMax] / double($dbu)}]
+    if {$top < $band_middle} {
+      set band_bottom [expr {min($band_bottom, $top)}]
+    }
+  }
+}
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Find the leaves of the register tree
+# A leaf drives registers. Leaves behind clock gates are left out, because
+# the memories run on the free clock.
+set leaves {}
+set pending [list $branch_net]
+while {[llength $pending]} {
+  set pending [lassign $pending net]
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    set output [signal_term $inst output]
+    if {[signal_term $inst input] ne "" && $output ne "" && [$output getNet] ne "NULL"} {
+      lappend pending [$output getNet]
+    } elseif {$output eq "" || ![sta::is_clock [get_pins [$output getName]]]} {
+      incr registers
+    }
+  }
+  if {$registers > 0 && $net ne $branch_net} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        lappend leaves [$iterm getInst]
+      }
+    }
+  }
+}
+if {![llength $leaves]} {
+  utl::error FLW 972 "post cts: no leaf buffers below htree_branch"
+}
+
+# Hang the memories on the register tree
+# Each memory's clock pin gets a buffer beside the nearest leaf, fed from that
+# leaf's own input, so that it sees the same cells as the registers there. The
+# buffer stands at the leaf, not at the memory, because a long wire on the
+# leaf's input would make all of that leaf's registers late.
+set hung 0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {![$master isBlock] || [$master getName] eq "ivfs_group"} {
+    continue
+  }
+  set pin [$inst findITerm clk]
+  if {$pin eq "NULL" || [$pin getNet] ne "NULL"} {
+    continue
+  }
+  lassign [$pin getAvgXY] found pin_x pin_y
+  set nearest ""
+  set best 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+  incr hung
+  set copy [odb::dbInst_create $block $buffer_master memory_clock_buf_$hung]
+  set net [odb::dbNet_create $block memory_clock_$hung]
+  $net setSigType CLOCK
+  [$copy findITerm A] connect [[signal_term $nearest input] getNet]
+  [$copy findITerm Y] connect $net
+  $pin connect $net
+  lassign [$nearest getLocation] x y
+  $copy setLocation [expr {$x + [[$nearest getMaster] getWidth]}] $y
+  $copy setPlacementStatus PLACED
+  puts [format "post cts: %s clocked beside %s, %.1f um away" [$inst getName] [$nearest getName] \
+    [expr {$best / double($dbu)}]]
+}
+puts "post cts: $hung memories hung on the register tree"
+detailed_placement
+estimate_parasitics -placement
+
+# Measure the partitions and the top's registers without a delay chain
+set ::clock_tree_built 1
+set registers [register_clock_pins clk]
+foreach corner $::env(CORNERS) {
+  set tap($corner) 0.0
+  foreach pin $taps {
+    set tap($corner) [expr {$tap($corner) + [clock_arrival $pin $corner] / [llength $taps]}]
+  }
+  set target($corner) [expr {$tap($corner) + [group_insertion $corner [get_property [lindex $taps 0] slew_max_rise]]}]
+  set mean($corner) [mean_arrival $registers $corner]
+  set need($corner) [expr {$target($corner) - $mean($corner)}]
+  set base($corner) [expr {[clock_arrival [get_pins htree_branch/A] $corner] - [clock_arrival $centre_pin $corner]}]
+  puts [format "post cts: %-5s taps %.1f ps, partitions' registers %.1f ps, top's %d registers %.1f ps, %.1f ps short" \
+    $corner $tap($corner) $target($corner) [llength $registers] $mean($corner) $need($corner)]
+}
+
+# Delay the branch to the partitions' registers
+# A chain of buffers stands between the H's centre and htree_branch. Its
+# first stage stands at the centre, so that the arms see the same load, and
+# the others run back and forth across the band below the stream buffer, span
+# apart. The cells' delay shrinks at FF and the wire's does not, so the span
+# sets how the chain scales between corners and the count sets its length.
+set chain_y [expr {($band_bottom + $band_middle) / 2.0}]
+proc build_chain {stages span} {
+  global block centre_net branch centre_x chain_y row_height band_middle
+  unset_dont_touch [get_nets [$centre_net getName]]
+  unset_dont_touch [get_cells [$branch getName]]
+  foreach inst [$block getInsts] {
+    if {[string match htree_delay_* [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  set net $centre_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$centre_x + ($stage % 2 ? -0.5 : 0.5) * $span}]
+    set y [expr {$chain_y + $stage * $row_height}]
+    if {$stage == 1} {
+      set x $centre_x
+      set y [expr {$band_middle + 2 * $row_height}]
+    }
+    set net [add_buffer htree_delay_$stage $net $x $y 0]
+  }
+  [$branch findITerm A] disconnect
+  [$branch findITerm A] connect $net
+  set_dont_touch [get_nets [$centre_net getName]]
+  set_dont_touch [get_cells [$branch getName]]
+  estimate_parasitics -placement
+}
+
+# Return the delay from the H's centre to the branch buffer at each corner
+proc chain_delay {} {
+  global centre_pin
+  set delays {}
+  foreach corner $::env(CORNERS) {
+    dict set delays $corner [expr {[clock_arrival [get_pins htree_branch/A] $corner] - [clock_arrival $centre_pin $corner]}]
+  }
+  return $delays
+}
+
+# Calibrate one stage and the chain's ends at each span, from chains of two and six
+set choice {}
+if {$need(slow) > $::env(BRANCH_TOLERANCE)} {
+  for {set span 0} {$span <= $::env(BRANCH_SPAN_MAX)} {incr span 10} {
+    build_chain 2 $span
+    set short [chain_delay]
+    build_chain 6 $span
+    set long [chain_delay]
+    foreach corner $::env(CORNERS) {
+      set stage($corner) [expr {([dict get $long $corner] - [dict get $short $corner]) / 4.0}]
+      set ends($corner) [expr {[dict get $short $corner] - 2 * $stage($corner) - $base($corner)}]
+    }
+    for {set stages 1} {$stages <= $::env(BRANCH_STAGES_MAX)} {incr stages} {
+      set error 0.0
+      foreach corner $::env(CORNERS) {
+        set miss [expr {$ends($corner) + $stages * $stage($corner) - $need($corner)}]
+        set error [expr {max($error, abs($miss))}]
+      }
+      if {![llength $choice] || $error < [lindex $choice 0]} {
+        set choice [list $error $stages $span]
+      }
+    }
+    puts [format "post cts: span %3d um, stage %.1f ps at SS and %.1f ps at FF" $span $stage(slow) $stage(fast)]
+  }
+}
+
+# Build the best chain, or none
+if {[llength $choice]} {
+  lassign $choice error stages span
+  build_chain $stages $span
+  puts [format "post cts: delay chain of %d stages %d um apart, expected within %.1f ps at every corner" \
+    $stages $span $error]
+} else {
+  build_chain 0 0
+  puts "post cts: no delay chain, the top's registers need no delay"
+}
+set delays [chain_delay]
+foreach corner $::env(CORNERS) {
+  set shift [expr {[dict get $delays $corner] - $base($corner)}]
+  set miss [expr {$shift - $need($corner)}]
+  puts [format "post cts: %-5s chain %.1f ps, top's registers %.1f ps from the partitions' registers" $corner $shift $miss]
+  if {abs($miss) > $::env(BRANCH_TOLERANCE)} {
+    utl::warn FLW 973 "the top's registers miss the partitions' by [format %.1f $miss] ps at $corner"
+  }
+}
+
+# Keep the chain as built, on the H's rule
+foreach inst [$block getInsts] {
+  if {[string match htree_delay_* [$inst getName]]} {
+    set_dont_touch [get_cells [$inst getName]]
+    set net [[$inst findITerm Y] getNet]
+    set_dont_touch [get_nets [$net getName]]
+    assign_ndr -ndr htree -net [$net getName]
+  }
+}
+
+# Keep the clock trees as built
+# The repairs would otherwise resize tree cells for setup and hold, which
+# moves whole leaves away from the balanced arrival.
+set kept 0
+foreach inst [$block getInsts] {
+  foreach iterm [$inst getITerms] {
+    if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL" && [sta::is_clock [get_pins [$iterm getName]]]} {
+      set_dont_touch [get_cells [$inst getName]]
+      incr kept
+      break
+    }
+  }
+}
+puts "post cts: $kept cells of the clock trees kept as built"
+detailed_placement
+
+# Read the constraints again, so that the port budgets count from the tree
+source $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+# Repair setup, then hold, and count the hold buffers that both add
+set before {}
+foreach inst [$block getInsts] {
+  dict set before [$inst getName] 1
+}
+repair_timing_helper -setup
+repair_timing_helper -hold
+set hold_count 0
+set hold_area 0.0
+set cell_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  if {[$master isBlock] || [$master getType] ne "CORE"} {
+    continue
+  }
+  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+  set cell_area [expr {$cell_area + $area}]
+  if {![dict exists $before [$inst getName]] && [string match hold* [$inst getName]]} {
+    incr hold_count
+    set hold_area [expr {$hold_area + $area}]
+  }
+}
+puts [format "post cts: %d hold buffers, %.1f um2, %.2f%% of %.0f um2 of cells" $hold_count $hold_area \
+  [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+report_worst_slack -max
+report_tns -max
+report_worst_slack -min
+report_tns -min
