@@ -23,9 +23,30 @@ DIRECTORY = {
     4095: (0x000_0400, 13),
 }
 
+# Lists of the last batch. The filler fills every heap with 64 codes of score 8, and a full
+# heap then drops the tail's codes of score 248 up to the tail's last beat, whose code 2 scores 0.
+# The even queries read only the last five beats of the tail, so in every heap bank the even
+# query's lane-2 key arrives alone, just after the odd query's one has been taken.
+FILLER_BASE = 0x000_1000
+TAIL_BASE = 0x000_2000
+TAIL_BEATS = 400
+FILLER = 3000
+LONG_TAIL = 3001
+SHORT_TAIL = 3002
+LATE_LISTS = {
+    FILLER: (FILLER_BASE, 64),
+    LONG_TAIL: (TAIL_BASE, 4 * TAIL_BEATS + 4),
+    SHORT_TAIL: (TAIL_BASE + TAIL_BEATS - 4, 20),
+}
+
+# centroids of the last batch, scoring 1, 31 and 0 in every table
+FILLER_CENTROID = 0xFE
+BAD_CENTROID = 0xFF
+GOOD_CENTROID = 0x80
+
 
 def batch_probes():
-    """Probe words of three batches."""
+    """Probe words of four batches."""
     first = [
         (2, 5), (2, 1500),
         (3, 6), (3, 7), (3, 8), (3, 9),
@@ -51,7 +72,15 @@ def batch_probes():
     words.append(model.probe_word(12, 4095))
     words.append(model.probe_word(5, 0, present=False))
     words.append(model.probe_word(31, 10, last=True))
-    return words
+
+    # every query on the filler, odd queries on the long tail, even ones on the short tail
+    late = []
+    for query in range(model.QUERIES):
+        late.append(model.probe_word(query, FILLER))
+        late.append(model.probe_word(query, LONG_TAIL if query % 2 else SHORT_TAIL))
+    late[0] |= model.PROBE_FIRST
+    late[-1] |= model.PROBE_LAST
+    return words + late
 
 
 def make_memory(generator):
@@ -70,13 +99,32 @@ def make_memory(generator):
     return memory
 
 
+def make_late_memory():
+    """Beats of the last batch's lists, every code made of one centroid."""
+    def beat(centroids):
+        data = 0
+        for position, centroid in enumerate(centroids):
+            data |= int.from_bytes(bytes([centroid] * 8), "little") << (64 * position)
+        return data
+
+    memory = {}
+    for index in range(LATE_LISTS[FILLER][1] // 4):
+        memory[FILLER_BASE + index] = beat([FILLER_CENTROID] * 4)
+    for index in range(TAIL_BEATS):
+        memory[TAIL_BASE + index] = beat([BAD_CENTROID] * 4)
+    memory[TAIL_BASE + TAIL_BEATS] = beat([BAD_CENTROID, BAD_CENTROID, GOOD_CENTROID, BAD_CENTROID])
+    return memory
+
+
 def make_tables(generator):
-    """Small entries for centroids 0 to 7, zero elsewhere, so that scores tie often."""
+    """Small entries for centroids 0 to 7, so that scores tie often, and the last batch's fixed ones."""
     tables = [[[0] * model.CENTROIDS for _ in range(model.SUBQUANTIZERS)] for _ in range(model.QUERIES)]
     for query in range(model.QUERIES):
         for subquantizer in range(model.SUBQUANTIZERS):
             for centroid in range(8):
                 tables[query][subquantizer][centroid] = generator.randrange(4) * (1 + query % 3)
+            tables[query][subquantizer][FILLER_CENTROID] = 1
+            tables[query][subquantizer][BAD_CENTROID] = 31
     return tables
 
 
@@ -93,13 +141,15 @@ def main():
 
     memory = make_memory(generator)
     tables = make_tables(generator)
+    directory = {**DIRECTORY, **LATE_LISTS}
+    memory.update(make_late_memory())
     words = batch_probes()
-    batches, errors = model.run_batches(DIRECTORY, words, tables, memory)
+    batches, errors = model.run_batches(directory, words, tables, memory)
     if errors:
         raise SystemExit(f"probe words raise errors {errors:#x}")
 
     write(folder / "directory.hex",
-          [f"{number:03x}_{length:04x}_{base:08x}" for number, (base, length) in sorted(DIRECTORY.items())])
+          [f"{number:03x}_{length:04x}_{base:08x}" for number, (base, length) in sorted(directory.items())])
     write(folder / "probes.hex", [f"{word:08x}" for word in words])
     table_lines = []
     for beat, data in enumerate(model.fill_beats(tables)):

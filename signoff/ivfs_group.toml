@@ -63,3 +63,14 @@ model = ["sim/macros/fakeram7_2048x39.v"]
 [[macro]]
 name = "fakeram7_64x256"
 model = ["sim/macros/fakeram7_64x256.v"]
+
+# Lane phases, of which four lanes use one
+[[coverage.exclude]]
+module = "ivfs_lane_control"
+text = ["if (beat_valid && !last_phase) begin"]
+reason = "with one lane phase, reset clears beat_phase and last_phase is always true, so the phase step is never taken"
+
+[[coverage.exclude]]
+module = "ivfs_lane_control"
+text = ["if (phase * LANES + lane < 4 && beat_phase == PHASE_BITS'(phase)) begin"]
+reason = "with one lane phase the loop holds only phase 0, every lane number is below 4 and beat_phase stays 0, so the condition never fails"

@@ -261,6 +261,7 @@ module ivfs_tb;
   logic [31:0] rdata_held = '0;
   bit          previous_ack = 0;
   bit          previous_req = 0;
+  logic [31:0] previous_rdata = '0;
   int          lanes = 4;
 
   // next random word
@@ -653,9 +654,16 @@ module ivfs_tb;
       if (rdata_held_valid && !reg_reading && sampled_rdata !== rdata_held) begin
         bench_fail($sformatf("reg_rdata changed from %h to %h without a read", rdata_held, sampled_rdata));
       end
+
+      // A read completes when reg_ack rises, and reg_rdata holds until then.
+      if (sampled_rdata !== previous_rdata && !(sampled_ack && !previous_ack && !reg_write)) begin
+        bench_fail($sformatf("reg_rdata changed from %h to %h other than as a read was acknowledged",
+                             previous_rdata, sampled_rdata));
+      end
     end
     previous_ack = sampled_ack;
     previous_req = reg_req;
+    previous_rdata = sampled_rdata;
   end
 
   // register host
@@ -1305,6 +1313,9 @@ module ivfs_tb;
     finish_checks(0);
   endtask
 
+  // one-beat lists of the last lengths batch
+  localparam int ONE_BEAT_LISTS = 40;
+
   // list lengths at the edges, idle queries and empty batches
   task automatic test_lengths();
     int batch;
@@ -1326,6 +1337,9 @@ module ivfs_tb;
     plan_list(4000, 26'h000_3000, 0);
     plan_list(4001, 26'h000_4000, 5);
     plan_list(4090, 26'h001_0000, 8191);
+    for (int index = 0; index < ONE_BEAT_LISTS; index++) begin
+      plan_list(600 + index, 26'h000_5000 + 26'(4 * index), 1 + index % 4);
+    end
     read_id();
 
     // short lists, a long one, queries 0 to 7 idle, the last list for one query
@@ -1373,6 +1387,20 @@ module ivfs_tb;
     scoreboard.add_probe(3, 5, 4090);
     scoreboard.add_probe(3, 31, 2);
     batch = commit_batch(TABLE_RANDOM, 32'h1E46_0004, 1);
+    push_probes(batch, 1);
+
+    // Forty one-beat lists whose returns take 200 to 300 cycles. Reads of
+    // later lists could start long before the first list is scanned, so
+    // the engine must hold them back while it tracks its lists in flight.
+    wait_drained(batches_committed, 40000);
+    memory_latency_min = 200;
+    memory_latency_max = 300;
+    scoreboard.clear_mask(4);
+    for (int index = 0; index < ONE_BEAT_LISTS; index++) begin
+      scoreboard.add_probe(4, index % QUERIES, 600 + index);
+      scoreboard.add_probe(4, (7 * index + 3) % QUERIES, 600 + index);
+    end
+    batch = commit_batch(TABLE_RANDOM, 32'h1E46_0005, 1);
     push_probes(batch, 1);
     finish_checks(0);
   endtask
