@@ -70,10 +70,6 @@ partition's pins.
      - 3
      - Number of valid codes in the beat, 1 to 4. Codes ``k >= code_count`` are
        never scored.
-   * - ``code_last``
-     - in
-     - 1
-     - Last beat of the list.
    * - ``code_mask``
      - in
      - 8

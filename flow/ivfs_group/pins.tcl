@@ -31,7 +31,6 @@ set west [concat \
   [ports_by_bit {fill_data*}] \
   [ports_by_bit {code_data*} 0 127] \
   [ports_by_bit code_valid] \
-  [ports_by_bit code_last] \
   [ports_by_bit {code_count*}] \
   [ports_by_bit {code_beat*}] \
   [ports_by_bit {code_list*}] \

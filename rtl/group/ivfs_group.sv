@@ -13,7 +13,6 @@ module ivfs_group
   input  logic [BEAT_BITS-1:0]   code_beat,
   input  logic [2:0]             code_count,
   /* verilator lint_off UNUSEDSIGNAL */
-  input  logic                   code_last,
   /* verilator lint_on UNUSEDSIGNAL */
   input  logic [7:0]             code_mask,
   output logic                   code_stall,

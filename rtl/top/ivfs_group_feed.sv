@@ -11,7 +11,6 @@ module ivfs_group_feed (
   input  logic [11:0]  beat_list,
   input  logic [9:0]   beat_index,
   input  logic [2:0]   beat_count,
-  input  logic         beat_last,
   input  logic [7:0]   beat_mask,
   input  logic         batch_end_in,
 
@@ -31,7 +30,6 @@ module ivfs_group_feed (
   output logic [11:0]  code_list,
   output logic [9:0]   code_beat,
   output logic [2:0]   code_count,
-  output logic         code_last,
   output logic [7:0]   code_mask,
   input  logic         code_stall,
   output logic         batch_end,
@@ -79,7 +77,6 @@ module ivfs_group_feed (
     code_list <= beat_list;
     code_beat <= beat_index;
     code_count <= beat_count;
-    code_last <= beat_last;
     code_mask <= beat_mask;
   end
 

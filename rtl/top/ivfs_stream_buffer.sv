@@ -35,7 +35,6 @@ module ivfs_stream_buffer #(
   output logic [11:0]  beat_list,
   output logic [9:0]   beat_index,
   output logic [2:0]   beat_count,
-  output logic         beat_last,
   output logic [31:0]  beat_mask,
   output logic         batch_end,
 
@@ -107,11 +106,11 @@ module ivfs_stream_buffer #(
   logic                 end_go;
   logic                 stage_read;
   logic                 stage_end;
-  logic [57:0]          stage_meta;
+  logic [56:0]          stage_meta;
   logic                 data_read;
   logic                 data_end;
   logic                 data_bank;
-  logic [57:0]          data_meta;
+  logic [56:0]          data_meta;
   logic                 beat_clk;
 
   // Discard returns during the quiet window after reset
@@ -380,7 +379,7 @@ module ivfs_stream_buffer #(
   always_ff @(posedge clk) begin
     if (read_go) begin
       read_address <= head_location[5:0];
-      stage_meta <= {head_list, head_beat, head_last ? head_last_count : 3'd4, head_last, head_mask};
+      stage_meta <= {head_list, head_beat, head_last ? head_last_count : 3'd4, head_mask};
     end
     data_bank <= read_q[1];
     data_meta <= stage_meta;
@@ -406,7 +405,7 @@ module ivfs_stream_buffer #(
 
   always_ff @(posedge beat_clk) begin
     beat_data <= read_data[data_bank];
-    {beat_list, beat_index, beat_count, beat_last, beat_mask} <= data_meta;
+    {beat_list, beat_index, beat_count, beat_mask} <= data_meta;
   end
 
   // Arm the checks at the first reset. Only the checks read this flop, so

@@ -125,7 +125,6 @@ module ivfs_top (
   logic [11:0]  beat_list;
   logic [9:0]   beat_index;
   logic [2:0]   beat_count;
-  logic         beat_last;
   logic [31:0]  beat_mask;
   logic         batch_end;
   logic         end_sent;
@@ -387,7 +386,6 @@ module ivfs_top (
     .beat_list             (beat_list),
     .beat_index            (beat_index),
     .beat_count            (beat_count),
-    .beat_last             (beat_last),
     .beat_mask             (beat_mask),
     .batch_end             (batch_end),
     .end_sent              (end_sent),
@@ -492,7 +490,6 @@ module ivfs_top (
   logic [11:0]  code_list [4];
   logic [9:0]   code_beat [4];
   logic [2:0]   code_count [4];
-  logic         code_last [4];
   logic [7:0]   code_mask [4];
   logic         code_stall [4];
   logic         group_batch_end [4];
@@ -511,7 +508,6 @@ module ivfs_top (
       .beat_list     (beat_list),
       .beat_index    (beat_index),
       .beat_count    (beat_count),
-      .beat_last     (beat_last),
       .beat_mask     (beat_mask[8*g +: 8]),
       .batch_end_in  (batch_end),
       .fill_valid_in (fill_write_valid),
@@ -525,7 +521,6 @@ module ivfs_top (
       .code_list     (code_list[g]),
       .code_beat     (code_beat[g]),
       .code_count    (code_count[g]),
-      .code_last     (code_last[g]),
       .code_mask     (code_mask[g]),
       .code_stall    (code_stall[g]),
       .batch_end     (group_batch_end[g]),
@@ -562,7 +557,6 @@ module ivfs_top (
     .code_list       (code_list[0]),
     .code_beat       (code_beat[0]),
     .code_count      (code_count[0]),
-    .code_last       (code_last[0]),
     .code_mask       (code_mask[0]),
     .code_stall      (code_stall[0]),
     .batch_end       (group_batch_end[0]),
@@ -590,7 +584,6 @@ module ivfs_top (
     .code_list       (code_list[1]),
     .code_beat       (code_beat[1]),
     .code_count      (code_count[1]),
-    .code_last       (code_last[1]),
     .code_mask       (code_mask[1]),
     .code_stall      (code_stall[1]),
     .batch_end       (group_batch_end[1]),
@@ -618,7 +611,6 @@ module ivfs_top (
     .code_list       (code_list[2]),
     .code_beat       (code_beat[2]),
     .code_count      (code_count[2]),
-    .code_last       (code_last[2]),
     .code_mask       (code_mask[2]),
     .code_stall      (code_stall[2]),
     .batch_end       (group_batch_end[2]),
@@ -646,7 +638,6 @@ module ivfs_top (
     .code_list       (code_list[3]),
     .code_beat       (code_beat[3]),
     .code_count      (code_count[3]),
-    .code_last       (code_last[3]),
     .code_mask       (code_mask[3]),
     .code_stall      (code_stall[3]),
     .batch_end       (group_batch_end[3]),
