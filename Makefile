@@ -60,7 +60,7 @@ $(eval $(call pnr_level,ivfs_group,group))
 # Partition views for the top: an abstract and one timing view a corner, each
 # corner in a session of its own, from the placed partition until it is routed
 VIEW_DIR := $(BUILD)/ivfs_group/views
-VIEW_DB := $(BUILD)/ivfs_group/flow/results/asap7/ivfs_group/base/3_place.odb
+VIEW_DB = $(call pnr_results,ivfs_group)/$(call pnr_latest_stage,ivfs_group).odb
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 corner_libs = $(foreach vt,RVT LVT,\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \

@@ -5,12 +5,28 @@ foreach lib $::env(VIEW_LIBS) {
   read_liberty $lib
 }
 read_db $::env(VIEW_DB)
+set stage [file rootname [file tail $::env(VIEW_DB)]]
 
 # Read the constraints without the port driver, which would be counted into every arc
+# Once the tree stands, the clocks are propagated, so that the view carries the
+# partition's own clock latency.
 set ::env(SDC_FOR_VIEWS) 1
+if {![string match {[123]_*} $stage]} {
+  set ::clock_tree_built 1
+}
 read_sdc $::env(VIEW_SDC)
+if {[info exists ::clock_tree_built]} {
+  set_propagated_clock [all_clocks]
+}
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+
+# Take wires from the latest step that has them
+if {[string match {[56]_*} $stage] && ![string match 5_1_* $stage]} {
+  extract_parasitics -for_timing -ext_model_file $::env(PLATFORM_DIR)/rcx_patterns.rules
+} else {
+  estimate_parasitics -placement
+}
+puts "views: from $stage"
 
 # Write the view of this corner
 set design [[ord::get_db_block] getName]

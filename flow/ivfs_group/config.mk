@@ -53,6 +53,9 @@ export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
 export M5_STRAP_PITCH = 5.4
 
 # Placement
+# The constraints leave scan_en free in the layout, so that repair buffers its
+# net and repairs hold on the shift paths too.
+export SDC_SCAN_EN_FREE = 1
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M5
 export PLACE_DENSITY = 0.60
@@ -67,7 +70,7 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export FUNC_SDC = $(PROJECT_ROOT)/constraints/ivfs_group_func.sdc
 export SHIFT_SDC = $(PROJECT_ROOT)/constraints/ivfs_group_shift.sdc
-export SETUP_SLACK_MARGIN = 0
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 export HOLD_BUFFER_PERCENT = 10
 
