@@ -50,7 +50,7 @@ export SCAN_COLUMN_WIDTH = 8.0
 export TAPCELL_TCL = $(COMMON_DIR)/taps.tcl
 export TAP_DISTANCE = 25
 export PDN_TCL = $(LEVEL_DIR)/pdn.tcl
-export M5_STRAP_PITCH = 5.4
+export M5_STRAP_PITCH = 2.7
 
 # Placement
 # The constraints leave scan_en free in the layout, so that repair buffers its

@@ -61,6 +61,7 @@ export IO_CONSTRAINTS = $(TOP_DIR)/pins.tcl
 export IO_PLACER_H = M6
 export IO_PLACER_V = M7
 export PORT_PITCH = 0.128
+export DMA_PORT_PITCH = 0.256
 
 # Scan
 export POST_FLOORPLAN_TCL = $(COMMON_DIR)/scan_swap.tcl

@@ -23,12 +23,14 @@ proc port_bits {patterns} {
 
 # Place bits in a row along an edge, on the layer's tracks, the row's anchor
 # bit at the given position
-proc place_row {bits edge layer position {anchor ""}} {
+proc place_row {bits edge layer position {anchor ""} {pitch ""}} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
   set die_width [expr {[[$block getDieArea] xMax] / double($dbu)}]
   set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
-  set pitch $::env(PORT_PITCH)
+  if {$pitch eq ""} {
+    set pitch $::env(PORT_PITCH)
+  }
   set tech_layer [[ord::get_db_tech] findLayer $layer]
   set width [expr {[$tech_layer getWidth] / double($dbu)}]
   if {$edge in {north south}} {
@@ -77,8 +79,11 @@ set south [port_bits {probe_valid probe_ready probe_data* result_valid result_re
 place_row $south south M7 $centre_x clk
 
 # DMA bus across the band, each bit at the same height on both edges
-place_row [port_bits {dma_west_valid dma_west_ready dma_west_data*}] west M6 $band_middle
-place_row [port_bits {dma_east_valid dma_east_ready dma_east_data*}] east M6 $band_middle
+# The bus is spread over most of the band's height, because its M6 wires run
+# over the mask table, where the supply stacks take many of the M6 tracks.
+set dma_pitch $::env(DMA_PORT_PITCH)
+place_row [port_bits {dma_west_valid dma_west_ready dma_west_data*}] west M6 $band_middle "" $dma_pitch
+place_row [port_bits {dma_east_valid dma_east_ready dma_east_data*}] east M6 $band_middle "" $dma_pitch
 
 # Check that every port is placed
 set unplaced 0
