@@ -25,6 +25,11 @@ pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	-o $(call pnr_results,$(1))/1_2_yosys.v \
 	-o $(call pnr_results,$(1))/1_2_yosys.sdc
 
+# Each stage target starts its stage again: the flow's own rules look only at
+# dates, and a changed hook script is not among them. $(2) holds the prefixes
+# of the results to remove.
+pnr_clear = rm -f $(foreach prefix,$(2),$(call pnr_results,$(1))/$(prefix)*)
+
 # Latest saved stage of a level, whose netlist the scan checks read
 pnr_stages := 3_place 4_cts 5_route 6_final
 pnr_latest_stage = $(basename $(notdir $(lastword $(wildcard $(foreach stage,$(pnr_stages),$(call pnr_results,$(1))/$(stage).odb)))))
@@ -44,11 +49,13 @@ $(call pnr_results,$(1))/1_2_yosys.v: $(call pnr_netlist,$(1))
 .PHONY: floorplan-$(2) place-$(2) cts-$(2) grt-$(2) route-$(2) final-$(2) netlist-$(2) picture-$(2) clean-layout-$(2)
 
 floorplan-$(2): $(call pnr_results,$(1))/1_2_yosys.v
+	$(call pnr_clear,$(1),2_ 3_ 4_ 5_ 6_)
 	$(call pnr_make,$(1)) floorplan
 	$(call pnr_make,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/write_def.tcl \
 		RUN_LOG_NAME_STEM=2_write_def STAGE_ODB=2_floorplan.odb
 
 place-$(2): $(call pnr_results,$(1))/1_2_yosys.v
+	$(call pnr_clear,$(1),2_ 3_ 4_ 5_ 6_)
 	$(call pnr_make,$(1)) place
 	$(call pnr_make,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/write_def.tcl \
 		RUN_LOG_NAME_STEM=3_write_def STAGE_ODB=3_place.odb
@@ -58,6 +65,7 @@ place-$(2): $(call pnr_results,$(1))/1_2_yosys.v
 # Later stages, each from the saved database of the one before
 cts-$(2):
 	@test -f $(call pnr_results,$(1))/3_place.odb || { echo "pnr: $(1) is not placed"; exit 1; }
+	$(call pnr_clear,$(1),4_ 5_ 6_)
 	$(call pnr_make,$(1)) cts
 	$(call pnr_make,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/write_def.tcl \
 		RUN_LOG_NAME_STEM=4_write_def STAGE_ODB=4_cts.odb
@@ -66,18 +74,21 @@ cts-$(2):
 
 grt-$(2):
 	@test -f $(call pnr_results,$(1))/4_cts.odb || { echo "pnr: $(1) has no clock tree"; exit 1; }
+	$(call pnr_clear,$(1),5_ 6_)
 	$(call pnr_make,$(1)) grt
 	$(call pnr_make,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/timing_report.tcl \
 		RUN_LOG_NAME_STEM=5_1_timing STAGE_ODB=5_1_grt.odb
 
 route-$(2):
 	@test -f $(call pnr_results,$(1))/5_1_grt.odb || { echo "pnr: $(1) is not globally routed"; exit 1; }
+	$(call pnr_clear,$(1),5_2 5_3 5_route 6_)
 	$(call pnr_make,$(1)) route
 	$(call pnr_make,$(1)) run RUN_SCRIPT=$(ROOT)/flow/common/timing_report.tcl \
 		RUN_LOG_NAME_STEM=5_timing STAGE_ODB=5_route.odb
 
 final-$(2):
 	@test -f $(call pnr_results,$(1))/5_route.odb || { echo "pnr: $(1) is not routed"; exit 1; }
+	$(call pnr_clear,$(1),6_)
 	$(call pnr_make,$(1)) finish
 
 # Write the stitched netlist of the latest stage into the scan checks' folder
