@@ -7,11 +7,14 @@ read_db $::env(RESULTS_DIR)/$::env(STAGE_ODB)
 set stage [file rootname $::env(STAGE_ODB)]
 
 # Propagate the clocks once the tree stands, before the constraints count the
-# port budgets from it
+# port budgets from it. The tree replaces any clock model of the placement
+# stages, so the functional constraints are read from then on.
+set sdc $::env(TIMING_SDC)
 if {![string match {[123]_*} $stage]} {
   set ::clock_tree_built 1
+  set sdc $::env(FUNC_SDC)
 }
-read_sdc $::env(TIMING_SDC)
+read_sdc $sdc
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
@@ -29,11 +32,11 @@ if {[string match {[56]_*} $stage] && ![string match 5_1_* $stage]} {
   estimate_parasitics -placement
 }
 set report $::env(REPORTS_DIR)/${stage}_timing.rpt
-puts "timing: $stage at the slow corner with [file tail $::env(TIMING_SDC)] and $parasitics parasitics, into $report"
+puts "timing: $stage at the slow corner with [file tail $sdc] and $parasitics parasitics, into $report"
 
 # Sum up setup and hold, then the worst paths
 set file [open $report w]
-puts $file "$stage, slow corner, [file tail $::env(TIMING_SDC)], $parasitics parasitics"
+puts $file "$stage, slow corner, [file tail $sdc], $parasitics parasitics"
 close $file
 foreach command {
   {report_worst_slack -max} {report_tns -max} {report_worst_slack -min} {report_tns -min}

@@ -64,8 +64,11 @@ export TNS_END_PERCENT = 100
 
 # Clock tree
 # The tree is built with a bound on skew and none on purpose, so that the port
-# registers stay near the mean arrival that the port budgets count from.
-export CTS_ARGS = -sink_clustering_enable -clone_clock_gates
+# registers stay near the mean arrival that the port budgets count from. Its
+# buffers are LVT: with the RVT family that the tree builder takes by default,
+# insertion was 475 to 518 ps at SS, against 368 to 395 ps with these.
+export CTS_ARGS = -sink_clustering_enable -clone_clock_gates \
+	-buf_list "BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
 export FUNC_SDC = $(PROJECT_ROOT)/constraints/ivfs_group_func.sdc

@@ -25,6 +25,7 @@ export CORNERS = slow fast
 MACROS = fakeram_256x128 fakeram7_2048x39 fakeram7_64x256
 MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
 export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(GROUP_LEF)
+export ADDITIONAL_GDS = $(GROUP_ABSTRACT)/ivfs_group.gds
 export ADDITIONAL_LIBS = $(MACRO_LIBS) $(GROUP_ABSTRACT)/ivfs_group_slow.lib
 export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(GROUP_ABSTRACT)/ivfs_group_slow.lib
 export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(GROUP_ABSTRACT)/ivfs_group_fast.lib
@@ -81,6 +82,7 @@ export PDN_TCL = $(TOP_DIR)/pdn.tcl
 export BUMP_PITCH = 40.0
 export BUMP_SIZE = 16.0
 export POST_PDN_TCL = $(TOP_DIR)/bumps.tcl
+export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl
 export BUMP_MAP = $(TOP_DIR)/bumps.toml
 
 # Placement
