@@ -29,3 +29,66 @@ define prove
 	cd $(5) && /usr/bin/time -f "equivalence: %e s" $(EQUIV_EXE) --config job.yaml 2>&1 | tee run.log; \
 	test $${PIPESTATUS[0]} -eq 0
 endef
+
+# Layout netlists
+
+# The layout netlist of a level is proved against a reference without the scan
+# outputs, which the RTL ties low, and with scan_en held at 0. The top's
+# partitions are black boxes in both designs.
+EQUIV_RUN ?= layout
+EQUIV_SCAN_OUT := scan_out
+
+# The flow writes a netlist only at 6_final. Before that, the target takes the
+# netlist of the latest stage that make netlist-LEVEL writes into build/scansim.
+equiv_layout_netlist = $(or $(EQUIV_NETLIST),$(firstword $(wildcard $(call pnr_results,$(1))/6_final.v) \
+	$(BUILD)/scansim/$(1)/$(or $(call pnr_latest_stage,$(1)),unplaced).v))
+
+# Copy a netlist without the scan output port and without pinless instances.
+# Stage netlists keep the tap, fill and decap cells, which no Liberty holds.
+equiv_layout_copy = perl -0777 -pe ' \
+	s/^(module\s+\S+\s*\()(.*?)\);/$$1 . join(",\n    ", grep { $$_ ne "$(EQUIV_SCAN_OUT)" } split(m{\s*,\s*}, $$2 =~ s{^\s+|\s+$$}{}gr)) . ");"/mse; \
+	s/^(\s*)output(\s+(?:\[[^\]]*\]\s*)?)$(EQUIV_SCAN_OUT);/$$1wire$$2$(EQUIV_SCAN_OUT);/m' $(1) \
+	| sed -E '/^\s*\S+\s+\S+\s*\(\s*\);$$/d'
+
+# Prove a layout: $(1) top, $(2) sources, $(3) memory Liberty, $(4) black boxes,
+# $(5) netlist, $(6) working folder, $(7) job template, $(8) synthesis stages.
+# The stages only guide the search, so a job runs without them where they are
+# gone, more slowly.
+define prove_layout
+	@test -x "$(EQUIV_EXE)" || { echo "equivalence: eqcheck not found"; exit 1; }
+	@test -x "$(SYNTH_EXE)" || { echo "equivalence: gatesyn not found"; exit 1; }
+	@test -n "$(realpath $(BUILD))" || { echo "equivalence: $(BUILD) is missing"; exit 1; }
+	@test -f "$(5)" || { echo "equivalence: $(5) is missing (make netlist-group or netlist-top writes the latest stage's)"; exit 1; }
+	@echo "equivalence: $(1): netlist $(5)"
+	rm -rf $(6)
+	mkdir -p $(6)/in
+	$(SYNTH_EXE) ref --top $(1) $(addprefix --lib ,$(synth_cell_libs) $(3)) $(addprefix --blackbox ,$(4)) \
+		--remove-port $(EQUIV_SCAN_OUT) --threads $(EQUIV_THREADS) \
+		-o $(6)/in/ref.v --findings $(6)/in/ref.found $(2)
+	$(call equiv_layout_copy,$(5)) > $(6)/in/net.v
+	if [ -n "$(8)" ] && [ -d "$(8)" ]; then cp -r $(8) $(6)/in/stages; hints=; else hints='/^hints:/d'; fi; \
+	sed -e "s|@LIBRARIES@|$(call equiv_quoted,$(synth_cell_libs) $(3))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
+		-e "$$hints" $(7) > $(6)/job.yaml
+	cd $(6) && /usr/bin/time -f "equivalence: %e s" $(EQUIV_EXE) --config job.yaml 2>&1 | tee run.log; \
+	status=$${PIPESTATUS[0]}; \
+	case $$status in \
+	  0) echo "equivalence: $(1): equivalent" ;; \
+	  1) echo "equivalence: $(1): not equivalent" ;; \
+	  *) echo "equivalence: $(1): no verdict (exit $$status)" ;; \
+	esac; \
+	test $$status -eq 0
+endef
+
+equiv_layout_work = $(realpath $(BUILD))/$(1)/equiv_final/$(EQUIV_RUN)
+
+# The damaged-input test calls these targets again with EQUIV_NETLIST set, so
+# it runs only after the proof of the layout's own netlist.
+.PHONY: equiv-final-group equiv-final-top
+
+equiv-final-group:
+	$(call prove_layout,ivfs_group,$(GROUP_RTL),$(call synth_macro_libs,$(GROUP_MEMORIES)),,$(call equiv_layout_netlist,ivfs_group),$(call equiv_layout_work,ivfs_group),tools/equivalence_final_group.yaml,$(BUILD)/ivfs_group/synth/stages)
+	$(if $(EQUIV_NETLIST),,tests/checks/equiv_bad_input.sh group $(call equiv_layout_netlist,ivfs_group))
+
+equiv-final-top:
+	$(call prove_layout,ivfs_top,$(TOP_RTL) rtl/group/ivfs_group.sv,$(call synth_macro_libs,$(TOP_MEMORIES)),ivfs_group,$(call equiv_layout_netlist,ivfs_top),$(call equiv_layout_work,ivfs_top),tools/equivalence_final_top.yaml,)
+	$(if $(EQUIV_NETLIST),,tests/checks/equiv_bad_input.sh top $(call equiv_layout_netlist,ivfs_top))
