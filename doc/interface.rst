@@ -10,7 +10,7 @@ built from it alone.
 All ports except the register port are synchronous to ``clk`` and sampled on
 its rising edge. Every stream uses valid/ready: a transfer happens in a cycle
 in which both are high. A sender keeps valid and its data stable until the
-transfer happens. The block never makes its own valid depend on its ready
+transfer happens. Data is undefined while valid is low. The block never makes its own valid depend on its ready
 input in the same cycle.
 
 Ports

@@ -92,9 +92,12 @@ module ivfs_fill #(
       write_valid <= take;
   end
 
+  // Load the data register whenever the port is ready, not on the port's valid,
+  // because the gate's clock comes ahead of the port registers' clock and the
+  // enable then missed setup. write_valid marks the beats that count.
   ivfs_clock_gate u_data_gate (
     .clk       (clk),
-    .enable    (take),
+    .enable    (fill_ready),
     .scan_en   (scan_en),
     .gated_clk (data_clk)
   );

@@ -124,7 +124,8 @@ module ivfs_read_issue #(
 
   // Request port
   ivfs_slice #(
-    .WIDTH (33)
+    .WIDTH    (33),
+    .OUT_PORT (1'b1)
   ) u_request (
     .clk       (clk),
     .reset_n   (reset_n),

@@ -1,7 +1,8 @@
 // Two-entry register slice
 
 module ivfs_slice #(
-  parameter int WIDTH = 64
+  parameter int WIDTH = 64,
+  parameter bit OUT_PORT = 1'b0
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -18,15 +19,10 @@ module ivfs_slice #(
   logic [WIDTH-1:0] skid_data;
   logic             in_fire;
   logic             main_free;
-  logic             main_load;
-  logic             skid_load;
-  logic             main_clk;
   logic             skid_clk;
 
   assign in_fire = in_valid & in_ready;
   assign main_free = out_ready | ~out_valid;
-  assign main_load = main_free & (skid_valid | in_fire);
-  assign skid_load = ~main_free & in_fire;
 
   // Control
   always_ff @(posedge clk) begin
@@ -45,27 +41,44 @@ module ivfs_slice #(
     end
   end
 
-  // Storage on gated clocks
-  ivfs_clock_gate u_main_gate (
-    .clk       (clk),
-    .enable    (main_load),
-    .scan_en   (scan_en),
-    .gated_clk (main_clk)
-  );
-
+  // Storage
+  // No clock gate takes its enable from in_valid or out_ready, which can come
+  // straight from a port. A gate's clock arrives one subtree ahead of its
+  // registers' clock, from which the port budgets count, so an enable from a
+  // port missed setup by up to 55 ps after the tree. The skid register loads
+  // whenever in_ready is high, since the skid entry is then always empty, and
+  // the main register whenever it is free, so out_data is undefined while
+  // out_valid is low. Where out_ready is a port, the main register has a plain
+  // enable instead of a gate, and that enable is one gate from the port.
   ivfs_clock_gate u_skid_gate (
     .clk       (clk),
-    .enable    (skid_load),
+    .enable    (in_ready),
     .scan_en   (scan_en),
     .gated_clk (skid_clk)
   );
 
-  always_ff @(posedge main_clk) begin
-    out_data <= skid_valid ? skid_data : in_data;
-  end
-
   always_ff @(posedge skid_clk) begin
     skid_data <= in_data;
+  end
+
+  if (OUT_PORT) begin : g_port_out
+    always_ff @(posedge clk) begin
+      if (main_free)
+        out_data <= skid_valid ? skid_data : in_data;
+    end
+  end else begin : g_gated_out
+    logic main_clk;
+
+    ivfs_clock_gate u_main_gate (
+      .clk       (clk),
+      .enable    (main_free),
+      .scan_en   (scan_en),
+      .gated_clk (main_clk)
+    );
+
+    always_ff @(posedge main_clk) begin
+      out_data <= skid_valid ? skid_data : in_data;
+    end
   end
 
 endmodule

@@ -140,9 +140,12 @@ module ivfs_stream_buffer #(
     end
   end
 
+  // Load the data register whenever the port is ready, not on the port's valid,
+  // because the gate's clock comes ahead of the port registers' clock and the
+  // enable then missed setup. in_valid marks the beats that count.
   ivfs_clock_gate u_in_gate (
     .clk       (clk),
-    .enable    (accept),
+    .enable    (rdresp_ready),
     .scan_en   (scan_en),
     .gated_clk (in_clk)
   );

@@ -533,7 +533,8 @@ module ivfs_top (
 
     // Register slice on the hop to the next group, or to the result port
     ivfs_slice #(
-      .WIDTH (64)
+      .WIDTH    (64),
+      .OUT_PORT (g == 3)
     ) u_drain_hop (
       .clk       (clk),
       .reset_n   (engine_reset_n),
@@ -680,7 +681,8 @@ module ivfs_top (
   assign dma_west_ready = dma_slice_ready & west_live;
 
   ivfs_slice #(
-    .WIDTH (512)
+    .WIDTH    (512),
+    .OUT_PORT (1'b1)
   ) u_dma_east (
     .clk       (clk),
     .reset_n   (east_live),
