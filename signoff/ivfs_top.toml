@@ -1,5 +1,6 @@
 # reghin-ivfs top level
-include = "signoff/ivfs_top.limits.toml"
+# The bump map is written by the layout's power grid step and committed with it
+include = ["signoff/ivfs_top.limits.toml", "flow/ivfs_top/bumps.toml"]
 design = "designs/ivfs_top.json"
 
 [vars]

@@ -135,5 +135,9 @@ export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 export HOLD_SLACK_MARGIN = 5
 
 # Global route
+# The stock repair after global routing reads the constraints as the tree step
+# wrote them, so the hook repairs instead, on constraints read again.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
 # Clock nets above the leaves stay on M6 and M7, with the H.
 export MIN_CLK_ROUTING_LAYER = M6

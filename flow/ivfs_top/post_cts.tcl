@@ -264,6 +264,12 @@ foreach inst [$block getInsts] {
   dict set before [$inst getName] 1
 }
 repair_timing_helper -setup
+
+# Let hold repair use delay cells
+# The platform's list bars them with every other xp cell. A hold miss at the
+# top is mostly at port inputs with setup to spare, where one delay cell
+# replaces a chain of buffers at a fraction of the area.
+unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing_helper -hold
 set hold_count 0
 set hold_area 0.0
