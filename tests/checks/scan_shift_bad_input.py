@@ -45,7 +45,11 @@ def consecutive_pair(flops):
 
 def rewire(text, flop, pin, net):
     body = text[flop['start']:flop['end']]
-    body, count = re.subn(r'\.' + pin + r'\([^()]*\)', f'.{pin}({net})', body)
+    # The new connection goes in as given, since escaped net names hold backslashes,
+    # and an escaped name ends at a space
+    if net.startswith('\\') and not net.endswith(' '):
+        net += ' '
+    body, count = re.subn(r'\.' + pin + r'\([^()]*\)', lambda match: f'.{pin}({net})', body)
     if count != 1:
         raise SystemExit(f'[scan-shift-bad] FAIL: {flop["name"]} has no single pin {pin}')
     return body
