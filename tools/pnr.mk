@@ -14,8 +14,15 @@ pnr_sdc = $(BUILD)/$(1)/synth/$(1).sdc
 # Stock flow for level $(1), with laypnr in place of openroad. The netlist and
 # SDC of synthesis are copied in by the rule below, and -o keeps the flow from
 # synthesizing again.
-pnr_make = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+# The route ECO hook goes in through the environment, so that a level's config
+# can still name its own. The route step erases the slack margins of earlier
+# steps, so they reach the hook as ROUTE_SETUP_MARGIN and ROUTE_HOLD_MARGIN,
+# which the flow's make expands once it has read the config.
+pnr_make = POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/hooks/route_eco.tcl \
+	$(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
+	ROUTE_SETUP_MARGIN='$$$$(SETUP_SLACK_MARGIN)' \
+	ROUTE_HOLD_MARGIN='$$$$(HOLD_SLACK_MARGIN)' \
 	PROJECT_ROOT=$(ROOT) \
 	WORK_HOME=$(call pnr_work,$(1)) \
 	OPENROAD_EXE=$(PNR_EXE) \

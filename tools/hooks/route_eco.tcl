@@ -1,0 +1,62 @@
+# Route ECO
+
+# Read the functional constraints on the routed tree
+# The shift constraints hold scan_en at 1, and the stage's SDC keeps that from
+# the clock tree step. The functional ones leave scan_en free in the layout, so
+# the case is taken off before they are read.
+proc ::route_eco_functional {} {
+  set ::clock_tree_built 1
+  unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
+  read_sdc $::env(FUNC_SDC)
+  set_propagated_clock [all_clocks]
+}
+
+proc ::route_eco_summary {stage violations} {
+  set cells [llength [[ord::get_db_block] getInsts]]
+  puts [format "route eco: %-6s setup WNS %6.1f ps, TNS %7.1f ps, hold WNS %6.1f ps, %d violations, %d cells" \
+    $stage [worst_slack -max] [total_negative_slack -max] [worst_slack -min] $violations $cells]
+  return $cells
+}
+
+# Time the route as it stands
+set rules $::env(PLATFORM_DIR)/rcx_patterns.rules
+route_eco_functional
+extract_parasitics -for_timing -ext_model_file $rules
+set cells_before [route_eco_summary before [detailed_route_num_drvs]]
+
+# Repair setup and hold
+# The route step erases the slack margins of the earlier steps, so they come
+# in as ROUTE_SETUP_MARGIN and ROUTE_HOLD_MARGIN.
+set setup_margin 0
+set hold_margin 0
+if {[env_var_exists_and_non_empty ROUTE_SETUP_MARGIN]} {
+  set setup_margin $::env(ROUTE_SETUP_MARGIN)
+}
+if {[env_var_exists_and_non_empty ROUTE_HOLD_MARGIN]} {
+  set hold_margin $::env(ROUTE_HOLD_MARGIN)
+}
+log_cmd repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $rules]
+
+# Repair hold in shift mode
+if {[env_var_exists_and_non_empty SHIFT_SDC]} {
+  read_sdc $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  puts [format "route eco: shift mode, hold WNS %.1f ps" [worst_slack -min]]
+  log_cmd repair_routed_timing -hold_margin 0 -extract_args [list -ext_model_file $rules]
+  route_eco_functional
+}
+
+# Mend what the router left and check the wiring
+finish_route
+detailed_route -check_only -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt
+set violations [detailed_route_num_drvs]
+set faults [check_wiring]
+
+# Report, and stop on what remains
+extract_parasitics -for_timing -ext_model_file $rules
+set cells_after [route_eco_summary after $violations]
+puts "route eco: [expr {$cells_after - $cells_before}] cells added, $faults wiring faults"
+if {$violations > 0 || $faults > 0} {
+  utl::error FLW 981 "route eco: $violations violations and $faults wiring faults remain"
+}
