@@ -39,7 +39,7 @@ set core [at_mean_arrival clk]
 set outside 500
 
 # Code stream and stall
-set code_inputs [get_ports {code_valid code_data* code_list* code_beat* code_count* code_last code_mask*}]
+set code_inputs [get_ports {code_valid code_data* code_list* code_beat* code_count* code_mask*}]
 set_input_delay {*}$core -max $outside $code_inputs
 set_input_delay {*}$core -min 0 $code_inputs
 set_output_delay {*}$core -max $outside [get_ports code_stall]

@@ -114,10 +114,11 @@ set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n dma_rs
 set_false_path -hold -from [get_ports {rst_n reg_rst_n dma_rst_n}]
 
 # Layout variant with scan_en free
-# scan_en reaches the ready and acknowledge outputs only through the reset gates, where it
-# would leave about 100 ps between an input and an output budget, and reg_ack lies on reg_clk,
-# which no one-period bound can hold. Both sign-off modes hold scan_en constant, so the layout
-# variant leaves the setup of these paths untimed.
+# Drop setup from scan_en while it is free, because it is static in functional operation and
+# the shift constraints time it. It also reaches the reset gates of the ready and acknowledge
+# outputs and the register port's flops on reg_clk, where setup from a clk input has no
+# meaning. Both sign-off modes hold scan_en constant, so only the layout sees this variant,
+# whose purpose is hold repair on the shift paths and a buffer tree on the scan_en net.
 if {[info exists ::env(SDC_SCAN_EN_FREE)] && $::env(SDC_SCAN_EN_FREE)} {
-  set_false_path -setup -from [get_ports scan_en] -to [all_outputs]
+  set_false_path -setup -from [get_ports scan_en]
 }

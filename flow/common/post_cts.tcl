@@ -28,6 +28,8 @@ report_worst_slack -min
 repair_timing -hold -hold_margin 0 -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count
 
 # Place the new cells and report on the functional constraints
+# The shift constraints' case analysis on scan_en stays unless it is taken off.
+unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
 read_sdc $::env(FUNC_SDC)
 detailed_placement
 utl::info FLW 945 "Placement violations [check_placement -verbose]."

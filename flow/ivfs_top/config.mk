@@ -52,6 +52,7 @@ export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/floorplan.tcl
 export ZONE_WIDTH = 70
 export MASK_CHANNEL = 9.72
+export MASK_GAP = 0.216
 export DIRECTORY_CHANNEL = 8.64
 export STREAM_CHANNEL = 21.6
 export DMA_REGION_WIDTH = 24.0
@@ -100,6 +101,10 @@ export PLACE_DENSITY = 0.60
 # leave port buffers as they are, so every port gets a strong one.
 export BUFFER_PORTS_ARGS = -buffer_cell BUFx4f_ASAP7_75t_R
 export POST_RESIZE_TCL = $(COMMON_DIR)/repair_setup.tcl
+# The constraints leave scan_en free in the layout, so that repair buffers its
+# net. Held by case analysis, it reached its 10,000 loads unbuffered and sign-off
+# read 5.7 ns of slew on it.
+export SDC_SCAN_EN_FREE = 1
 export TNS_END_PERCENT = 100
 export FUNC_SDC = $(PROJECT_ROOT)/constraints/ivfs_top_func.sdc
 export TIMING_SDC = $(TOP_DIR)/ideal_clock.sdc

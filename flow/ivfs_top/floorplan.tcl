@@ -64,7 +64,9 @@ place_block [lindex $ivfs_group 2] $east_x 0 MX
 place_block [lindex $ivfs_group 3] 0 0 MX
 
 # Mask table at the west end: two rows of four, in pairs whose pins face a
-# shared channel, flush with the west edge
+# shared channel, flush with the west edge. Back-to-back columns and the two
+# rows stand MASK_GAP and one row grid apart, because abutting macros left M4
+# spacing violations along their shared edges that no route could clear.
 set mask_master [[lindex $fakeram_256x128 0] getMaster]
 set mask_width [expr {[$mask_master getWidth] / double($dbu)}]
 set mask_height [expr {[$mask_master getHeight] / double($dbu)}]
@@ -72,7 +74,7 @@ set mask_channel $::env(MASK_CHANNEL)
 set mask_y [snap [expr {$band_middle - $mask_height}] $y_grid]
 set column_x {}
 set x 0.0
-foreach gap [list 0.0 $mask_channel 0.0 $mask_channel] {
+foreach gap [list 0.0 $mask_channel $::env(MASK_GAP) $mask_channel] {
   set x [expr {ceil(($x + $gap) / $site_width - 1e-6) * $site_width}]
   lappend column_x $x
   set x [expr {$x + $mask_width}]
@@ -82,7 +84,7 @@ for {set bank 0} {$bank < 8} {incr bank} {
   set column [expr {$bank % 4}]
   set orient [expr {$column % 2 ? "R0" : "MY"}]
   place_block [lindex $fakeram_256x128 $bank] [lindex $column_x $column] \
-    [expr {$mask_y + $row * $mask_height}] $orient
+    [expr {$mask_y + $row * ($mask_height + $y_grid)}] $orient
 }
 set mask_east $x
 
@@ -115,7 +117,7 @@ place_block [lindex $fakeram7_64x256 1] [snap [expr {$centre_x + $half_channel}]
 # would draw their current along the rails from tens of microns away. The
 # blockages are soft because the slivers keep their taps.
 set directory_top [expr {$directory_y + $directory_height}]
-set mask_top [expr {$mask_y + 2 * $mask_height}]
+set mask_top [expr {$mask_y + 2 * $mask_height + $y_grid}]
 foreach {low_x high_x low_y high_y} [list \
   0 $mask_east $band_low $mask_y \
   0 $mask_east $mask_top $band_high \
