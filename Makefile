@@ -8,7 +8,12 @@ BUILD := build
 all: help
 
 help:
-	@echo "targets: bench synth-group synth-top equiv-group place-group views-group place-top picture-group picture-top ci"
+	@echo "test:      ci (bench, both levels to GDS with their routed checks and proofs)"
+	@echo "sign-off:  signoff (clean rebuild, whole sign-off at both levels, own checks)"
+	@echo "layout:    {place,cts,grt,route,final}-{group,top} views-group picture-{group,top}"
+	@echo "checks:    bench-LEVEL early-LEVEL routed-LEVEL floorplan-check-LEVEL scan-shift-LEVEL"
+	@echo "           four-state-LEVEL flat-timing clock-targets hold-share slvt-share"
+	@echo "proofs:    equiv-group equiv-final-group equiv-final-top"
 
 # Tool commands and flow invocation
 include tools/synthesis.mk
@@ -58,7 +63,8 @@ equiv-group: $(BUILD)/ivfs_group/synth/ivfs_group.v
 $(eval $(call pnr_level,ivfs_group,group))
 
 # Partition views for the top: an abstract and one timing view a corner, each
-# corner in a session of its own, from the placed partition until it is routed
+# corner in a session of its own, from the placed partition until it is routed,
+# and the layout once it is finished
 VIEW_DIR := $(BUILD)/ivfs_group/views
 VIEW_DB = $(call pnr_results,ivfs_group)/$(call pnr_latest_stage,ivfs_group).odb
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
@@ -85,6 +91,11 @@ $(VIEW_DIR)/ivfs_group.lef: $(VIEW_DB) constraints/ivfs_group_func.sdc flow/comm
 	    || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
 	  grep "^views:" $(VIEW_DIR)/$$corner.log; \
 	done
+	rm -f $(VIEW_DIR)/ivfs_group.gds
+	if test "$(call pnr_latest_stage,ivfs_group)" = 6_final; then \
+	  cp $(call pnr_results,ivfs_group)/6_final.gds $(VIEW_DIR)/ivfs_group.gds; \
+	  echo "views: layout $(VIEW_DIR)/ivfs_group.gds"; \
+	fi
 
 # Top layout
 $(eval $(call pnr_level,ivfs_top,top))
@@ -96,7 +107,7 @@ LEVELS := ivfs_group ivfs_top
 bench: $(addprefix bench-,$(LEVELS))
 
 $(addprefix bench-,$(LEVELS)): bench-%:
-	signoff run signoff/$*.toml --only lock,design,bench,mutants
+	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage
 
 # Floorplan and scan targets of a placed level, and the check's own test on a damaged copy
 placed_def = $(BUILD)/$(1)/flow/results/asap7/$(1)/base/3_place.def
@@ -254,11 +265,28 @@ slvt-share:
 	tests/checks/slvt_share_bad_input.sh $(layout_args)
 	python3 checks/slvt_share.py $(layout_args)
 
-# Continuous integration: the bench at both levels, then each level synthesized,
-# placed and held to its floorplan, scan and constraint targets
+# Sign-off's routing, constraint and timing checks on a level's routed layout.
+# They fail on an unrouted net, a router violation, an illegal macro, an
+# unconnected supply, an unconstrained endpoint, a constraint that matches
+# nothing or negative slack, unless signoff/pending lists it.
+ROUTED_CHECKS := routing,antenna,macros,grid,sdc,constrained,slack
+
+.PHONY: $(addprefix routed-,$(LEVELS))
+$(addprefix routed-,$(LEVELS)): routed-%:
+	signoff run signoff/$*.toml --only $(ROUTED_CHECKS) --out $(BUILD)/signoff-routed/$*
+
+# Continuous integration: the bench with mutants and coverage at both levels,
+# then each level synthesized and proved, placed and held to its floorplan,
+# scan and constraint targets, routed to GDS with its routed checks, and its
+# final netlist proved. The top is built on the routed partition's views.
+GROUP_LAYOUT_STEPS := place-group cts-group grt-group route-group final-group views-group
+TOP_LAYOUT_STEPS := place-top cts-top grt-top route-top final-top
 CI_STEPS := bench-ivfs_group bench-ivfs_top \
-	synth-group equiv-group place-group views-group floorplan-check-ivfs_group early-ivfs_group \
-	synth-top place-top floorplan-check-ivfs_top early-ivfs_top
+	synth-group equiv-group \
+	place-group floorplan-check-ivfs_group early-ivfs_group \
+	cts-group grt-group route-group final-group views-group routed-ivfs_group equiv-final-group \
+	synth-top place-top floorplan-check-ivfs_top early-ivfs_top \
+	cts-top grt-top route-top final-top routed-ivfs_top equiv-final-top
 FLOORPLAN_LEFS_ivfs_top = --lef $(VIEW_DIR)/ivfs_group.lef
 
 .PHONY: ci
@@ -270,4 +298,28 @@ ci:
 	done; \
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
+
+# Sign-off of the whole block from a clean build: both levels to GDS, the whole
+# sign-off run at each level (the partition first, which the top's levels check
+# reads), then the project's own checks. Every step runs, and the failures are
+# listed at the end.
+SIGNOFF_STEPS := synth-group $(GROUP_LAYOUT_STEPS) synth-top $(TOP_LAYOUT_STEPS) \
+	signoff-ivfs_group signoff-ivfs_top \
+	floorplan-check-ivfs_group floorplan-check-ivfs_top \
+	scan-shift-ivfs_group scan-shift-ivfs_top four-state-ivfs_group four-state-ivfs_top \
+	flat-timing clock-targets hold-share slvt-share
+
+.PHONY: $(addprefix signoff-,$(LEVELS)) signoff
+$(addprefix signoff-,$(LEVELS)): signoff-%:
+	signoff run signoff/$*.toml -j 4 --record
+
+signoff:
+	rm -rf $(BUILD)/ivfs_group $(BUILD)/ivfs_top $(BUILD)/scansim $(BUILD)/ownchecks
+	@failed=""; \
+	for step in $(SIGNOFF_STEPS); do \
+	  echo "[signoff] $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if test -n "$$failed"; then echo "[signoff] failed:$$failed"; exit 1; fi; \
+	echo "[signoff] every step passed"
 
