@@ -264,6 +264,14 @@ module ivfs_tb;
   logic [31:0] previous_rdata = '0;
   int          lanes = 4;
 
+  // register port latency, in reg_clk edges
+  int          release_edges = 0;
+  int          request_edges = 0;
+  int          request_from = 0;
+  int          settled_ack_edges = 0;
+  int          release_ack_edges = 0;
+  int          release_checks = 0;
+
   // next random word
   function automatic logic [31:0] draw();
     random_state = next_state(random_state);
@@ -637,10 +645,22 @@ module ivfs_tb;
   always @(posedge reg_clk) begin
     if (!reg_rst_n) begin
       register_low_edges = register_low_edges + 1;
+      release_edges = 0;
       rdata_held_valid = 0;
     end else begin
       register_low_edges = 0;
+      release_edges = release_edges + 1;
     end
+
+    // count edges from the request and from the release
+    if (reg_req && !previous_req) begin
+      request_edges = 0;
+      request_from = release_edges;
+    end
+    if (reg_req) begin
+      request_edges = request_edges + 1;
+    end
+
     if (register_low_edges > RESET_ALLOWANCE) begin
       register_reset_acted = 1;
       if (sampled_ack) begin
@@ -651,6 +671,23 @@ module ivfs_tb;
       if (sampled_ack && !previous_ack && !previous_req) begin
         bench_fail("reg_ack rose without reg_req");
       end
+
+      // The port leaves reset only when reg_rst_n has passed its
+      // synchronizer, so a request raised before then is answered that many
+      // edges later than on a settled port.
+      if (sampled_ack && !previous_ack && request_from > RESET_SYNC_STAGES) begin
+        if (settled_ack_edges == 0 || request_edges < settled_ack_edges) begin
+          settled_ack_edges = request_edges;
+        end
+      end else if (sampled_ack && !previous_ack && settled_ack_edges > 0) begin
+        release_ack_edges = release_edges;
+        release_checks = release_checks + 1;
+        if (release_edges < settled_ack_edges + RESET_SYNC_STAGES) begin
+          bench_fail($sformatf("reg_ack %0d reg_clk edges after reg_rst_n rose, a settled port takes %0d from the request",
+                               release_edges, settled_ack_edges));
+        end
+      end
+
       if (rdata_held_valid && !reg_reading && sampled_rdata !== rdata_held) begin
         bench_fail($sformatf("reg_rdata changed from %h to %h without a read", rdata_held, sampled_rdata));
       end
@@ -2079,7 +2116,11 @@ module ivfs_tb;
         read_id();
       end
     end
-    $display("[ivfs_tb] reg_rst_n swept over a register transfer");
+    $display("[ivfs_tb] reg_rst_n swept over a register transfer, reg_ack %0d edges after the release, %0d from a request on a settled port",
+             release_ack_edges, settled_ack_edges);
+    if (release_checks == 0) begin
+      bench_fail("no access was timed right after reg_rst_n");
+    end
 
     // the engine after all of it
     random_probes(batches_committed, pool, 3);

@@ -29,6 +29,9 @@ package ivfs_tb_pkg;
   // the first edges after the pin falls.
   localparam int RESET_ALLOWANCE = 3;
 
+  // flops of each reset synchronizer, all on its own clock
+  localparam int RESET_SYNC_STAGES = 3;
+
   // registers
   localparam logic [12:0] REG_ID = 13'h1000;
   localparam logic [12:0] REG_STATUS = 13'h1001;
