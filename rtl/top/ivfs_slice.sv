@@ -2,7 +2,8 @@
 
 module ivfs_slice #(
   parameter int WIDTH = 64,
-  parameter bit OUT_PORT = 1'b0
+  parameter bit OUT_PORT = 1'b0,
+  parameter int SECTIONS = 1
 ) (
   input  logic             clk,
   input  logic             reset_n,
@@ -62,9 +63,30 @@ module ivfs_slice #(
   end
 
   if (OUT_PORT) begin : g_port_out
-    always_ff @(posedge clk) begin
-      if (main_free)
-        out_data <= skid_valid ? skid_data : in_data;
+    // Each section of the data has its own copy of out_valid, so that out_ready
+    // from the port drives SECTIONS enables instead of all WIDTH registers. The
+    // copies take the same next state as out_valid and so always equal it.
+    localparam int SECTION_BITS = WIDTH / SECTIONS;
+
+    for (genvar section = 0; section < SECTIONS; section++) begin : g_section
+      logic valid_copy;
+      logic section_free;
+
+      assign section_free = out_ready | ~valid_copy;
+
+      always_ff @(posedge clk) begin
+        if (!reset_n)
+          valid_copy <= 1'b0;
+        else if (section_free)
+          valid_copy <= skid_valid | in_fire;
+      end
+
+      always_ff @(posedge clk) begin
+        if (section_free)
+          out_data[section * SECTION_BITS +: SECTION_BITS] <= skid_valid
+            ? skid_data[section * SECTION_BITS +: SECTION_BITS]
+            : in_data[section * SECTION_BITS +: SECTION_BITS];
+      end
     end
   end else begin : g_gated_out
     logic main_clk;

@@ -682,7 +682,8 @@ module ivfs_top (
 
   ivfs_slice #(
     .WIDTH    (512),
-    .OUT_PORT (1'b1)
+    .OUT_PORT (1'b1),
+    .SECTIONS (8)
   ) u_dma_east (
     .clk       (clk),
     .reset_n   (east_live),
