@@ -87,10 +87,10 @@ export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl
 export BUMP_MAP = $(TOP_DIR)/bumps.toml
 
 # Placement
-# GROUP_INSERTION is the partitions' internal clock insertion at SS in ps, from
-# their clock tree report; it sets the ideal latency of the top's sinks until
-# the H-tree is built.
-export GROUP_INSERTION = 300
+# GROUP_INSERTION, the partitions' internal clock insertion at SS in ps, is
+# the ideal latency of the top's sinks before the H-tree while the partition's
+# view has no tree of its own (see clock_model.tcl).
+export GROUP_INSERTION = 345
 export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/clock_model.tcl
 export PRE_RESIZE_TCL = $(TOP_DIR)/clock_model.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/clock_model.tcl
@@ -119,9 +119,9 @@ export HTREE_BUFFER = BUFx12f_ASAP7_75t_L
 export HTREE_SEGMENT = 150
 export HTREE_TAP_SPREAD = 15
 export CLOCK_MAX_SKEW = 40
-# The partitions' internal insertion at FF in ps. A trial tree in the placed
-# partition was 0.60 times as long at FF as at SS, where GROUP_INSERTION holds.
-export GROUP_INSERTION_FAST = 180
+# The partitions' internal insertion at FF in ps, for views without a tree.
+# The routed partition's fast view gives 217 ps against 345 ps at SS.
+export GROUP_INSERTION_FAST = 217
 # Clock pin load of a partition with its own tree, in fF (one BUFx12f input
 # and its stub), for views written before that tree existed
 export GROUP_CLOCK_PIN_CAP = 3.0
