@@ -1,10 +1,13 @@
 Runs
 ====
 
-Each row is a run that decided something. Timing is at SS in ``func`` with
-ideal clocks at placement; hold is before any hold repair. Overflow and DRC
-count are blank where the stage does not reach global or detailed routing.
-Area is the die. The records in records/ give the paths and the reasons.
+Each row is a run that decided something. Timing is at SS in ``func``: with
+ideal clocks and before hold repair at placement, with the trees and after
+repair from the clock tree on. The stage says whose timing it is, the flow's
+own report or sign-off's. Overflow is global routing's, DRC the detailed
+router's violations; both are blank where the run did not reach that step or
+the figure was not kept. Area is the die. The records in records/ give the
+paths and the reasons.
 
 .. list-table::
    :header-rows: 1
@@ -140,3 +143,143 @@ Area is the die. The records in records/ give the paths and the reasons.
      -
      - 348,554
      - First placement of both levels
+   * - P5
+     - trial before 8f0bcdc
+     - partition placed, trial global route
+     - +32.3
+     -
+     -
+     - 7,040 (trial)
+     -
+     - 63,741
+     - Partition congestion
+   * - P6
+     - trial before 8f0bcdc
+     - partition placed, trial global route
+     - -50.7
+     -
+     -
+     - 1,138 (trial)
+     -
+     - 63,741
+     - Partition congestion
+   * - P7
+     - trial before 8f0bcdc
+     - partition placed, trial global route
+     - +28.9
+     -
+     -
+     - 611 (trial)
+     -
+     - 63,741
+     - Partition congestion
+   * - P8
+     - 8f0bcdc
+     - partition placed, trial global route
+     - +35.7
+     -
+     -
+     - 12 (trial)
+     -
+     - 63,741
+     - Partition congestion
+   * - C1
+     - 85660b4 (trial)
+     - partition clock tree, regions kept
+     -
+     -
+     -
+     -
+     -
+     - 63,741
+     - Partition clock tree, route and first sign-off
+   * - C3
+     - 85660b4
+     - partition clock tree, chains stitched by leaf
+     -
+     -
+     -
+     -
+     -
+     - 63,741
+     - Partition clock tree, route and first sign-off
+   * - R1
+     - 85660b4
+     - partition routed (flow timing, SS)
+     - +7.8
+     -
+     -
+     - 47
+     - 0
+     - 63,741
+     - Partition clock tree, route and first sign-off
+   * - S2
+     - 85660b4
+     - partition, whole sign-off
+     - -6.0
+     -
+     - +0.6
+     -
+     - 0
+     - 63,741
+     - Partition clock tree, route and first sign-off
+   * - C4
+     - c762dcb
+     - partition clock tree in LVT buffers
+     -
+     -
+     -
+     -
+     -
+     - 63,741
+     - Partition clock tree in LVT buffers
+   * - R2
+     - c762dcb
+     - partition routed (flow timing, SS)
+     - +20.7
+     - 0
+     - +32.3
+     - 38
+     - 0
+     - 63,741
+     - Partition clock tree in LVT buffers
+   * - S3a
+     - c762dcb
+     - partition, sign-off slack, electrical, clocks, routing
+     - +16.4
+     - 0
+     - +4.1
+     -
+     - 0
+     - 63,741
+     - Partition clock tree in LVT buffers
+   * - R3
+     - c762dcb
+     - top routed (flow timing, SS)
+     - -59.9
+     - -364
+     - +28.0
+     -
+     -
+     - 361,991
+     - Top clock tree, route and the port paths
+   * - R5
+     - 5390bb6
+     - top routed (flow timing, SS)
+     - -23.4
+     - -463
+     - +39.5
+     -
+     - 10
+     - 361,991
+     - Top clock tree, route and the port paths
+   * - R6
+     - 3eb8580
+     - top routed (flow timing, SS)
+     - -21.1
+     - -1,490
+     - +20.4
+     -
+     - 10
+     - 361,991
+     - Top clock tree, route and the port paths

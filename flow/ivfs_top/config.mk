@@ -137,6 +137,10 @@ export BRANCH_TOLERANCE = 10
 # in the hook once the constraints are read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+# Repair counts the port budgets from a reference register picked with both
+# corners loaded, and sign-off from one picked at SS alone: on the routed top
+# sign-off read port paths about 11 ps worse than the repair's own figure.
+export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
 
 # Global route
