@@ -99,7 +99,8 @@ export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 # Ports on the north and south edges lie 200 um from the band, and the repairs
 # leave port buffers as they are, so every port gets a strong one.
-export BUFFER_PORTS_ARGS = -buffer_cell BUFx4f_ASAP7_75t_R
+export PORT_BUFFER = BUFx4f_ASAP7_75t_R
+export BUFFER_PORTS_ARGS = -buffer_cell $(PORT_BUFFER)
 export POST_RESIZE_TCL = $(COMMON_DIR)/repair_setup.tcl
 # The constraints leave scan_en free in the layout, so that repair buffers its
 # net. Held by case analysis, it reached its 10,000 loads unbuffered and sign-off

@@ -12,6 +12,37 @@ puts "post grt: functional constraints read again on global routes"
 report_worst_slack -max
 report_worst_slack -min
 
+# Buffer the inputs that reach logic directly
+# Placement repair removes port buffers that lie on its worst paths, and
+# sign-off wants a buffer or delay cell between every port and its logic. The
+# new buffers are kept from later repairs.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $source]
+  }
+}
+set port_buffers 0
+foreach port [get_ports -filter "direction == input"] {
+  set net [get_nets -quiet -of_objects $port]
+  if {[get_full_name $port] in $clock_ports || $net eq ""} {
+    continue
+  }
+  set bare 0
+  foreach pin [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    if {![regexp {^(BUF|HB)} [get_property [get_cells -of_objects $pin] ref_name]]} {
+      set bare 1
+    }
+  }
+  if {$bare} {
+    incr port_buffers
+    set buffer [insert_buffer -net [get_full_name $net] -buffer_cell $::env(PORT_BUFFER) \
+      -buffer_name port_buffer_$port_buffers -net_name port_net_$port_buffers]
+    set_dont_touch $buffer
+  }
+}
+puts "post grt: $port_buffers input ports buffered again"
+
 # Repair setup, then hold, with delay cells for hold
 repair_timing_helper -setup
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
