@@ -60,8 +60,9 @@ come from a second reading of the plan.
      - The synchronizer stages are unscanned. Every scanned flop has a
        synchronous reset. Synchronized resets gate the ready outputs and are
        held inactive while ``scan_en`` is high.
-     - Scan shift simulation of every chain and the crossings check (layout
-       milestone); ``test=reset_core``, ``test=reset_min``
+     - Scan shift simulation of every chain at both levels (``make
+       scan-shift-ivfs_group``, ``make scan-shift-ivfs_top``) and sign-off's
+       crossings check; ``test=reset_core``, ``test=reset_min``
    * - 6
      - Queries 0 to 7 send no probe. Partition 0 emits nothing, partition 1
        waits for it forever, and the next batch never starts. A batch with no
@@ -93,8 +94,8 @@ come from a second reading of the plan.
      - The 2% drop is split 0.3% in the partition and 1.7% in the top. Bumps on
        M9 at most 40 um apart on each rail, with the sources on the straps
        under the pads.
-     - Sign-off ``ir`` at both levels with the bump map as sources (layout
-       milestone)
+     - Sign-off ``ir`` at both levels, the top with the bump map as sources
+       (run S3: 0.262% in the partition)
    * - 9
      - A top clock branch matched to the partitions' delay at SS is mostly
        cells, while the partitions' trees carry long M5 wires. At FF the cells
@@ -104,7 +105,9 @@ come from a second reading of the plan.
      - The top's branch uses the same buffers and a similar share of wire as
        the partitions' trees, and is matched at FF as well as SS. Hold buffers
        are counted at each level and block-wide.
-     - Flat timing at FF and the hold-buffer share script (layout milestone)
+     - ``make flat-timing`` at SS and FF (every partition-to-top and
+       top-to-partition path meets hold by at least 40.6 ps at FF) and
+       ``make hold-share`` (top 5.60%, block 3.03%)
    * - 10
      - After batch N+1's probes close, batch N+2's probes go into the buffer
        that batch N is still walking, so bits ahead of the walker are scanned

@@ -10,6 +10,10 @@ in ASAP7 for 1.2 GHz at the slow corner (SS, 0.63 V, 100 C), as one top level,
 What is visible at the ports and registers is given in the Interface
 document. This document gives the structure behind it.
 
+The RTL is frozen at commit ``3ca1ed1``. A later change to the RTL needs a
+reason from a report, a review or a failing test, and its commit names that
+reason.
+
 Structure
 ---------
 
@@ -385,10 +389,40 @@ Every flop but the three stages of each reset synchronizer is a muxed-D scan
 flop, the copies of the third stage included. ASAP7's
 scan flop (``SDFHx1``) has only an inverted output, so chains invert. Clock
 gates are ``ICGx1`` cells behind ``ivfs_clock_gate``, with their test enable on
-``scan_en``. Each partition has eight chains. The top has four chains on
-``clk`` and one on ``reg_clk``, which are never mixed, so no lock-up latch is
-needed. Scan flops are swapped in after the floorplan and the chains are
-stitched by location after global placement.
+``scan_en``. Each chain runs on one clock, and the clocks are never mixed, so
+no lock-up latch is needed.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Bits of ``scan_in`` and ``scan_out``
+     - Clock
+     - Flops a chain
+   * - 8G to 8G+7
+     - ``clk`` in partition G
+     - 3,195
+   * - 32 to 35
+     - ``clk`` in the top
+     - 2,517
+   * - 36
+     - ``reg_clk``
+     - 76
+
+Scan flops are swapped in after the floorplan, and the chains are stitched
+after global placement. Each clock's flops are cut into vertical stripes of
+equal count, one a chain, and a chain runs up and down 8 um columns of its
+stripe, an even number of them. Both of its ends then lie low, near the pins,
+and no hop between neighbours in a column crosses a macro. No chain of the top
+ends on a flop of a reset synchronizer.
+
+Once the clock tree stands, the chains are stitched again in the same way,
+with every flop taken at the centre of the flops on its leaf of the tree, so
+that a chain passes through a leaf's flops in one run. A hop between two flops
+of one leaf shares the whole clock path and needs no hold buffer, while a hop
+between leaves takes the derated difference of their branches. With the chains
+stitched by location alone, 9,171 partition endpoints missed hold in shift
+mode (run record "Partition clock tree, route and first sign-off").
 
 Lanes and survivor queues
 -------------------------
@@ -457,20 +491,502 @@ Sizes
 
 The partition's macros take 32 x 16.72 x 42.0 + 4 x 16.72 x 21.6 = 23,916 um2.
 The first synthesis gave 11,835 um2 of cells, the scan swap adds 1,840 um2 and
-taps about 205 um2, so 63% utilization needs a core of 59,994 um2. The core is
-272.16 x 220.32 um and the partition 274.32 x 223.56 um (aspect 1.23). Across,
-four lane strips of 51.94 um (two SRAM columns and an 18.5 um adder channel)
-flank a 64.4 um centre column. Upwards, a 38.88 um strip along the pin edge
-holds the code input and the drain, then two rows of tables with a 9.84 um
-channel between them, where the adder trees close.
+taps about 205 um2, so 63% utilization needs a core of 59,994 um2. The first
+outline was therefore a core of 272.16 x 220.32 um in a partition of 274.32 x
+223.56 um (aspect 1.23). Its trial global route overflowed, and the partition
+was widened from 274.32 to 285.12 um for routing, all of it in the centre
+column (run record "Partition global route congestion"). Its height is
+unchanged.
 
-The top is 560.30 x 622.08 um: the east partitions start 11.66 um east of the
-west ones (the widest gap under 12 um on which site and M5 track grids meet),
-and the band between the rows is 174.96 um, set by the 166.6 um directory
-macros.
+The top's outline follows from the partition's. The east partitions start on
+a multiple of 0.432 um, where the 0.054 um sites and the 0.048 um M5 tracks
+meet, so that their pins stay on track. The channel between the two columns
+may be at most 12 um, and the widest channel on that grid is 11.66 um, so the
+east partitions start at 296.784 um. The band between the rows must hold the
+directory macros, which are the tallest macros of the top at 166.6 um, with
+their 1.08 um halos, on the 2.16 um grid in y on which macros are placed
+(see Floorplan). The band is 81 such grids (174.96 um), which leaves 3.24 um
+below the directory and 5.12 um above it.
 
-The block's cells are over the plan's estimate: 84,620 logic cells a
-partition and 30,345 at the top at synthesis, about 368,800 in all against
-about 285,000 planned as placed. ``LANES`` stays at 4, because with fewer
-lanes a beat stays two cycles and a list of 4,096 codes takes at least 2,048
-cycles.
+.. list-table::
+   :header-rows: 1
+   :widths: 12 30 12 46
+
+   * - Level
+     - Outline (um)
+     - Area (um2)
+     - Notes
+   * - Partition
+     - 285.12 x 223.56, core 282.96 x 220.32
+     - 63,741
+     - Aspect 1.275. Utilization 64.2% as sign-off measures the routed partition (run S3).
+   * - Top
+     - 581.904 x 622.08, core equal to the die
+     - 361,991
+     - Width 296.784 + 285.12, height 2 x 223.56 + 174.96.
+
+The top reads the partition's outline from the partition's abstract, so you
+must lay out the partition before the top.
+
+The block's cells are over the plan's estimate of about 285,000 as placed.
+The counts below are logic cells. In the layout they include the clock tree
+and the repair buffers, but no taps, fillers or decaps.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Level
+     - At synthesis
+     - In the final layout
+   * - Partition
+     - 86,292
+     - 103,150
+   * - Top
+     - 31,379
+     - 49,016
+   * - Block (four partitions and the top)
+     - 376,547
+     - 461,616
+
+``LANES`` stays at 4, because with fewer lanes a beat stays two cycles and a
+list of 4,096 codes takes at least 2,048 cycles.
+
+Floorplan
+---------
+
+Partition floorplan
+~~~~~~~~~~~~~~~~~~~
+
+Every signal pin of the partition is on M5 along its south edge, which faces
+the band, at a pitch of 0.144 um (522 pins from x = 107.0 to 182.0 um).
+``clk`` is on the M5 track nearest the middle of the edge. The code data of
+the west lanes lie west of it and those of the east lanes east of it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 84
+
+   * - Side of ``clk``
+     - Ports, from west to east
+   * - West
+     - ``scan_in``, ``scan_en``, ``fill_valid``, ``fill_addr``, ``fill_data``,
+       ``code_data[127:0]``, ``code_valid``, ``code_count``, ``code_beat``,
+       ``code_list``, ``code_mask``
+   * - East
+     - ``rst_n``, ``group_id``, ``batch_end``, ``code_stall``, ``scan_done``,
+       ``code_data[255:128]``, the ``drain_in`` ports, the ``drain_out``
+       ports, ``scan_out``
+
+Across, four lane strips flank the centre column, lanes 0 and 1 to the west
+and 2 and 3 to the east. A lane strip holds two facing columns of four tables
+with the lane channel between them, and the tables' pins face the channel.
+Upwards, the tables stand against the north edge of the core in two pairs of
+rows, split by the middle channel, and the band along the pins lies below
+them. Tables s and s+4 of a lane share a height, with tables 0 and 4 lowest.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Across, from the west edge
+     - Width (um)
+     - Contents
+   * - Core margin
+     - 1.08
+     -
+   * - Lanes 0 and 1
+     - 2 x 51.94
+     - Each two table columns of 16.72 um and an 18.5 um lane channel
+   * - Centre column
+     - 75.20
+     - Heap banks, filters, code input, lane control and drain
+   * - Lanes 2 and 3
+     - 2 x 51.94
+     - As lanes 0 and 1
+   * - Core margin
+     - 1.08
+     -
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 16 54
+
+   * - Upwards, from the south edge
+     - Height (um)
+     - Contents
+   * - Core margin
+     - 2.16
+     -
+   * - Band
+     - 28.08
+     - Code input and drain, with the 20 um pin strip along the pins
+   * - Table rows 0 and 1
+     - 85.20
+     - Two rows of 42.0 um tables, 1.2 um apart
+   * - Middle channel
+     - 20.64
+     - Lane scores towards the centre column
+   * - Table rows 2 and 3
+     - 85.20
+     - As rows 0 and 1
+   * - Up to the core edge
+     - 1.20
+     -
+   * - Core margin
+     - 1.08
+     -
+
+Macros are placed on a 2.16 um grid in y, where the cell rows and the M4
+tracks meet, so that the M4 pins on their left edges are on track. The middle channel is set to 19.9 um
+(``LANE_MID_CHANNEL``) and comes to 20.64 um on that grid. The four heap banks
+stand in the centre column against the backs of the inner lanes' tables with
+their pins inward, banks 0 and 1 on its west side and 2 and 3 on its east
+side. Each bank is centred on one half of the stack (banks 0 and 2 on the
+upper half), so that its own registers can gather above and below it.
+
+The channels and the column are sized as follows.
+
+* A lane channel holds the lane's adder trees and catch registers, about
+  830 um2 of cells in 3,556 um2 at global placement. Rows under 14 um wide beside a macro get no
+  tap from the flow's tap step, so a lane channel is at least 18 um (Design
+  review, row 16). At 18.5 um a strip is 2 x 16.72 + 18.5 = 51.94 um.
+* The tables block M1 to M4, so a horizontal wire can cross a table column
+  only in the band, in the middle channel or in the 1.2 um gaps between table
+  rows. Each lane's scores leave for the centre column through the middle
+  channel. With soft placement blockages over the table columns,
+  which keep cells off its tracks, the trial global route overflowed by 2,144
+  tracks, and by 12 once the channel was 19.9 um tall (run P8).
+* The heap banks hold more than half of the partition's cells. Held between
+  the tables alone, they filled the centre column to 76% in a trial, so the
+  banks and filters reach down into the band, to 20 um above the bottom of
+  the core (``PIN_STRIP_HEIGHT``). The strip below is left to the code input,
+  whose 256 data pins lie under the column. The column is 75.20 um wide and took all of the 10.8 um by
+  which the partition was widened.
+
+During global placement, regions hold each lane's trees and catch registers to
+its channel, and the filters and heap banks to the centre column above the pin
+strip. The code input, lane control and drain are left free and gather at the
+pins. The regions are inclusive, and they are dropped right after global
+placement, because left in place they kept the clock tree's and the repairs'
+buffers out of them, and the first tree then reached its sinks at 535.8 to
+787.5 ps (run C1).
+
+Top floorplan
+~~~~~~~~~~~~~
+
+The partitions stand in two rows with the band between them, and every
+partition's pins face the band. The north row is placed R0 with its pins
+facing south, and the south row is mirrored (MX) with its pins facing north.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 40 30
+
+   * - Instance
+     - Origin (um)
+     - Orientation
+   * - ``u_group0``
+     - 0, 398.52
+     - R0
+   * - ``u_group1``
+     - 296.784, 398.52
+     - R0
+   * - ``u_group2``
+     - 296.784, 0
+     - MX
+   * - ``u_group3``
+     - 0, 0
+     - MX
+
+The band runs from y = 223.56 to 398.52 um and holds the top's macros.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 20 8 18 34
+
+   * - Unit
+     - Macro
+     - Count
+     - Size (um)
+     - Place
+   * - Mask table
+     - ``fakeram_256x128``
+     - 8
+     - 16.72 x 84.0
+     - West end, x = 0 to 86.60 um, two rows of four at y = 226.80 and
+       312.96 um
+   * - Directory
+     - ``fakeram7_2048x39``
+     - 2
+     - 20.33 x 166.6
+     - East end, x = 532.602 and 561.546 um, y = 226.80 um
+   * - Stream buffer
+     - ``fakeram7_64x256``
+     - 2
+     - 33.25 x 46.8
+     - Centre, x = 246.888 and 301.752 um, y = 287.28 um
+
+The mask table is flush with the west edge, and its columns are in pairs whose
+pins face a shared 9.72 um channel (``MASK_CHANNEL``). Back-to-back columns
+stand at least 0.216 um apart (``MASK_GAP``, 0.236 um on the site grid) and
+the two rows one 2.16 um grid apart, because abutting macros left M4 spacing
+violations along their shared edges that no route could clear (run record
+"Top clock tree, route and the port paths"). Both directory macros have their
+pins facing west, towards the read issue logic, with an 8.64 um channel
+between them (``DIRECTORY_CHANNEL``). The stream buffer's two macros face each
+other across the 21.6 um broadcast channel (``STREAM_CHANNEL``), which is also
+the centre of the clock H.
+
+No macro stands in the 70 um zones (``ZONE_WIDTH``) that face the
+partitions' pins, from x = 107.56 to 177.56 um and from 404.34 to 474.34 um,
+and the floorplan step stops if one does (Design review, row 14). Soft
+blockages keep cells off the slivers of rows between the end macros and the
+partitions. They are a few rows tall, too short for the M5 straps, so a cell
+there would draw its current along the rails from tens of microns away.
+
+Each DMA stage is held during global placement to a 24 x 120 um region at
+the middle of the band, centred on a partition column (x = 142.56 and
+439.34 um). The stages share no logic with the engine, so nothing else pulls
+them into place. The hop from each edge has about 390 ps after its port budget
+and the hop between the stages a whole cycle, so the outer hops are kept the
+shorter. The regions are dropped after global placement, because left in
+place they made the detailed placer move the bus's repair buffers by up to
+200 um.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 8 10 72
+
+   * - Edge
+     - Layer
+     - Pitch (um)
+     - Ports
+   * - North
+     - M7
+     - 0.128
+     - Read returns and requests, centred on the die (300 bits)
+   * - South
+     - M7
+     - 0.128
+     - Probes, results, the register port, the resets and ``scan_en`` west
+       of ``clk``, then ``clk`` at the middle of the edge, ``scan_in`` and
+       ``scan_out`` east of it and the table fill beyond (520 bits)
+   * - West
+     - M6
+     - 0.256
+     - DMA input, centred on the band (514 bits)
+   * - East
+     - M6
+     - 0.256
+     - DMA output, each bit at the height of its west twin (514 bits)
+
+The DMA bus is spread over most of the band's height, because its M6 wires
+run over the mask table, where the supply stacks take many of the M6 tracks.
+Every port gets a ``BUFx4f`` port buffer, because the north and south ports
+lie about 200 um from the band and the repairs leave port buffers as they
+are.
+
+Clocks
+------
+
+Both levels take ``clk`` at the middle of their south edge. The top brings
+it through a scripted H-tree to one tap for each partition, and each partition
+has its own tree from its pin to its registers. The top's own registers hang
+on a branch that is delayed so that they meet the partitions' registers.
+
+The limits below are judged at SS by the project's clock check, which reads
+the flat timing of both routed levels. The partitions' own figures from the
+tree builder are those of run C4.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 50 14 36
+
+   * - Figure at SS
+     - Limit
+     - Measured
+   * - Insertion, top ``clk`` pin to any register
+     - 650 ps
+     - 560.3 to 610.9 ps
+   * - Skew over the block
+     - 120 ps
+     - 50.6 ps
+   * - Skew inside a partition
+     - 60 ps
+     - 37.3 ps
+   * - Spread of the four H-tree taps
+     - 15 ps
+     - 1.3 ps
+   * - Top ``clk`` pin to a partition's ``clk`` pin
+     -
+     - 247.2 to 248.5 ps
+   * - Partition ``clk`` pin to its registers
+     -
+     - 325.1 to 362.5 ps
+   * - Partition tree, tree builder's estimate
+     -
+     - 367.8 to 394.5 ps, skew 26.7 ps
+
+Partition tree
+~~~~~~~~~~~~~~
+
+The partition's tree is built by the layout flow's tree builder, with sink
+clustering and clock gates cloned, from LVT buffers (``BUFx4f``, ``BUFx8``
+and ``BUFx12f``). The registers stay RVT. With the RVT family that the tree
+builder takes by default, insertion was 474.7 to 517.6 ps (run record
+"Partition clock tree in LVT buffers"). The tree is 11 to 15 cells deep.
+
+Top tree
+~~~~~~~~
+
+The H-tree is built by script before the tree builder runs, from ``BUFx12f``
+LVT cells (``HTREE_BUFFER``), the tree builder's own family, so that both
+scale alike between corners.
+
+* The trunk runs from the ``clk`` pin up the channel between the south
+  partitions to the centre of the band, with its buffers at equal steps at
+  most 150 um apart (``HTREE_SEGMENT``).
+* Two arms run west and east along the middle of the band to the x of the
+  partitions' clock pins.
+* Each arm ends in two tap buffers, one for each partition, in the first band
+  row beside that partition's pin edge.
+
+The east half mirrors the west and the south taps mirror the north ones, so
+the four taps see the same cells and the same wire. The H's cells and nets are
+kept as built, and its nets are routed on M6 and M7 at double spacing, with
+the widths left as they are because the estimates would not see a wider
+wire. The tree step stops if the taps spread over more than 15 ps in its
+placement estimate.
+
+The top's own registers hang on a branch buffer at the centre of the H. Once
+the tree is built, the tree step measures the partitions' registers (the
+taps plus the partitions' insertion, read from their timing views) and the
+top's registers at SS and FF, and puts a chain of ``BUFx12f`` cells between
+the H's centre and the branch to close the difference. A cell's delay shrinks
+at FF and a wire's does not, so the span between the chain's stages sets how
+the chain scales between corners, and the count sets its length. The step
+tries spans up to 120 um and counts up to 12, keeps the chain whose worst
+miss over both corners is smallest, and warns if a miss exceeds 10 ps. In the
+current layout the chain has five stages 60 um apart, and the top's registers
+land 7.3 ps after the partitions' registers at SS and 10.2 ps before them at
+FF. A branch matched at SS alone would be mostly cells and would come early at
+FF, where the partitions' long M5 wires do not speed up (Design review,
+row 9).
+
+Before the tree builder runs, the script takes every load off the port's net,
+builds the trees behind the top's clock gates (24 gated nets, skew bound
+40 ps), and leaves the branch and ``reg_clk`` to the flow's tree step. The
+twelve memories stay off the clock until the tree stands. Each is then
+clocked by a buffer beside the nearest leaf of the register tree, fed from
+that leaf's input, so that it sees the same cells as the registers there. A
+tree of their own would clock them well ahead of the registers that they talk
+to.
+
+No clock gate of the top takes its enable from a port. After the tree a
+gate's clock comes one subtree (about 214 ps) ahead of its registers', while
+the port budgets count from the registers' mean arrival, so a gate enabled
+from a port loses that time from its budget (run record "Top clock tree,
+route and the port paths").
+
+After the tree
+~~~~~~~~~~~~~~
+
+At both levels the functional constraints are read again once the tree
+stands, so that the port budgets count from the tree's mean arrival at the
+port registers. Setup is then repaired with a 10 ps margin, and hold with a
+5 ps margin. The partition also repairs hold on the shift paths under the
+shift constraints. The top keeps its tree's cells as built, because resizing
+them for setup or hold would move whole leaves away from the balanced
+arrival. Hold repair at the top may use the
+kit's delay cells (``HB*xp67``), which the flow otherwise bars with every
+other xp cell, because most of the top's hold misses are port inputs with
+setup to spare.
+
+Before the H-tree exists, the top is placed with ideal clocks. A partition
+view written from a layout with its own tree carries the partition's
+insertion in its arcs, so the top's sinks then get no latency. With a view
+that has no tree, the top's sinks get ``GROUP_INSERTION`` (345 ps) instead.
+One latency cannot follow the insertion at both corners, so hold from the
+partitions' outputs is left to the timing after the tree.
+
+Power grid
+----------
+
+The supply may drop 2% on each rail. The partition takes 0.3% of it and the
+top 1.7%, because the table macros draw about 2.15 W/mm2 over a partition,
+and a top grid on this kit dropped 1.3% at 1.6 W/mm2 (Design review, row 8).
+The partition's drop is measured from its own M5 supply pins, and the top's
+from the bumps.
+
+Partition grid
+~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Layer
+     - Shapes
+     - Joined to
+   * - M1, M2
+     - 0.018 um rails along the cell rows
+     - Each other
+   * - M5
+     - 0.12 um straps, VDD and VSS 0.072 um apart, a pair every 2.7 um
+       (``M5_STRAP_PITCH``)
+     - M2, and the macros' M4 supply rails
+
+The M5 straps are the partition's supply pins, which the top joins from
+above. The partition routes its signals on M2 to M5, so M6 and above over it
+belong to the top.
+
+The strap pitch comes from the drop share. The routing trials of the first
+floorplan had the straps at 5.4 um, whose via stacks take half as many M3 and
+M4 tracks, and sign-off run S2 then read 0.585% on VDD and 0.723% on VSS. At
+2.7 um, sign-off run S3 passed its ir check with 0.258% on VDD and 0.262%
+(1.83 mV) on VSS. The partition still routes at that pitch, with 38 tracks of
+global-route overflow that the detailed router clears (run R2).
+
+Top grid
+~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Layer
+     - Shapes
+     - Where
+   * - M1, M2
+     - 0.018 um rails along the cell rows
+     - The top's rows
+   * - M5
+     - 0.12 um straps, VDD and VSS 1.23 um apart, a pair every 2.7 um
+     - The top's rows and over the band macros' M4 supply pins
+   * - M8
+     - 1.6 um straps, 1.1 um apart, a pair every 5.4 um
+     - Across the whole block
+   * - M9
+     - 1.6 um straps, 4 um apart, four of one rail under each bump column
+     - Under the bump columns
+
+Stacks join M5 to M8 with a 0.08 um cut pitch and M8 to M9 with a 0.114 um
+cut pitch, because the kit's default via arrays break the cut spacing rules
+above M5. Over the top's rows and the band macros, the M5 to M8 stacks are
+held to four rows of cuts, so that they leave most M6 tracks under each M8
+strap to the band's signals. The partitions are joined by stacks from M8
+down to their M5 supply pins.
+
+Each rail has a bump every 40 um (``BUMP_PITCH``) in x and y, which is the
+bound that the design review set for the top's 1.7% share (row 8). The pads
+are 16 um wide. Bump columns alternate between VDD and VSS every 20 um, and their
+count is even, so that both rails get as many bumps and the same distance to
+the edges. On this die that gives 28 columns and 16 rows, so 224 bumps a rail.
+A bump feeds the grid through the four M9 straps of its rail under its pad,
+so the bump map has a source point on each of them, 896 a rail.
+
+The top's power grid step writes the bump map from the M9 straps that it has
+laid, and the top's sign-off reads the map as its power sources. The map is
+kept with the top's layout settings, so when the outline changes you must
+commit the new map with the change.
