@@ -21,11 +21,13 @@ set width [expr {[info exists ::env(PICTURE_WIDTH)] ? $::env(PICTURE_WIDTH) : 16
 if {[info exists ::env(PICTURE_FILE)]} {
   set image $::env(PICTURE_FILE)
 }
+# Show the signal and clock wires of a routed stage
+set wires [expr {[string match {[56]_*} $stage] ? "true" : "false"}]
 save_image -width $width \
   -display_option {Nets/Power false} \
   -display_option {Nets/Ground false} \
-  -display_option {Nets/Signal false} \
-  -display_option {Nets/Clock false} \
+  -display_option [list Nets/Signal $wires] \
+  -display_option [list Nets/Clock $wires] \
   -display_option {Instances/Physical/* false} \
   -display_option {Misc/Instances/Names false} \
   -display_option {{Misc/Scale bar} true} \
