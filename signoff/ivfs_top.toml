@@ -103,3 +103,22 @@ reason = "with one lane phase, reset clears beat_phase and last_phase is always 
 module = "ivfs_lane_control"
 text = ["if (phase * LANES + lane < 4 && beat_phase == PHASE_BITS'(phase)) begin"]
 reason = "with one lane phase the loop holds only phase 0, every lane number is below 4 and beat_phase stays 0, so the condition never fails"
+
+# Input bits that the interface reserves or leaves unused
+[[allow]]
+what = "unread_input"
+names = ["probe_data[17]", "probe_data[18]", "probe_data[19]", "probe_data[20]", "probe_data[21]", "probe_data[22]", "probe_data[23]", "probe_data[24]", "probe_data[25]", "probe_data[26]", "probe_data[27]", "probe_data[28]"]
+reason = "bits 28:17 of a probe word are reserved and ignored, as the interface specifies"
+
+[[allow]]
+what = "unread_input"
+names = ["reg_wdata[26]", "reg_wdata[27]", "reg_wdata[28]", "reg_wdata[29]", "reg_wdata[30]", "reg_wdata[31]"]
+reason = "the widest writable register is DIR_BASE with 26 bits, so no write reads bits 31:26"
+
+# Scan inputs of the partitions' chains
+[[crossing]]
+scheme = "static"
+from = ["scan_in"]
+to = ["u_group*.scan_in"]
+modes = ["func"]
+reason = "the top's scan_in ports pass straight to the partitions' chains; in functional mode scan_en holds every scan flop on its functional input, so these pins are static, and shift mode times them"

@@ -249,6 +249,14 @@ foreach spec $::env(SCAN_CHAINS) {
       $buffer setPlacementStatus PLACED
     }
 
+    # Rename a tied net that still carries the port's name once the port has a
+    # net of its own. Read from DEF, a net of that name is taken for the port's,
+    # and sign-off then saw the chain's end fight a tie on scan_out[32].
+    set named [$block findNet $out_name]
+    if {$named ne "NULL" && $named ne [$out_port getNet]} {
+      $named rename "$::env(SCAN_OUT_PORT)_tied_$bit"
+    }
+
     # Drop the tie once nothing else hangs on it
     if {$tie ne "NULL"} {
       set tie_net NULL
