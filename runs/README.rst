@@ -283,3 +283,53 @@ paths and the reasons.
      - 10
      - 361,991
      - Top clock tree, route and the port paths
+   * - S3
+     - e798e2d
+     - partition, whole sign-off: PASS
+     - +23.0
+     - 0
+     - +8.3
+     -
+     - 0
+     - 63,741
+     - Whole sign-off of both levels
+   * - R7
+     - trial after e798e2d
+     - top routed (repair's timing)
+     - +2.1
+     - 0
+     - +11.0
+     -
+     - 0
+     - 361,991
+     - Top clock tree, route and the port paths
+   * - R8
+     - trial before 3ca1ed1
+     - top routed (repair's timing)
+     - -28.3
+     - -2,637
+     - +12.2
+     -
+     - 0
+     - 361,991
+     - Top clock tree, route and the port paths
+   * - R9
+     - b6cb65f
+     - top routed (repair's timing)
+     - +4.4
+     - 0
+     - +11.0
+     -
+     - 0
+     - 361,991
+     - Top clock tree, route and the port paths
+   * - S4
+     - 7e7e5c4
+     - top, whole sign-off
+     - +0.8
+     - 0
+     - +10.8
+     -
+     - 0
+     - 361,991
+     - Whole sign-off of both levels

@@ -1,0 +1,17 @@
+name,figure,value
+ivfs_group,bench_list_cycles,1073
+ivfs_group,bench_scan_cycles,8598
+ivfs_group,bench_workload_end_ns,10761
+ivfs_group,bench_workload_start_ns,1807
+ivfs_group,cell_area_um2,15881.1
+ivfs_group,core_area_um2,62341.7
+ivfs_group,die_area_um2,63741.4
+ivfs_group,excepted_endpoints,16
+ivfs_group,exceptions,4
+ivfs_group,hold_slack_ns,0.008262
+ivfs_group,period_ns,0.833
+ivfs_group,power_mw,262.092
+ivfs_group,setup_slack_ns,0.022955
+ivfs_group,synth_cells,86297
+ivfs_group,timed_endpoints,107472
+ivfs_group,wire_length_um,976182
