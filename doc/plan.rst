@@ -808,19 +808,19 @@ tree builder are those of run C4.
      - Measured
    * - Insertion, top ``clk`` pin to any register
      - 650 ps
-     - 560.3 to 610.9 ps
+     - 561.6 to 612.9 ps
    * - Skew over the block
      - 120 ps
-     - 50.6 ps
+     - 51.3 ps
    * - Skew inside a partition
      - 60 ps
      - 37.3 ps
    * - Spread of the four H-tree taps
      - 15 ps
-     - 1.3 ps
+     - 2.2 ps
    * - Top ``clk`` pin to a partition's ``clk`` pin
      -
-     - 247.2 to 248.5 ps
+     - 248.3 to 250.5 ps
    * - Partition ``clk`` pin to its registers
      -
      - 325.1 to 362.5 ps

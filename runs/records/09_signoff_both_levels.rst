@@ -72,10 +72,29 @@ power, bench and coverage passed; the slack check read +0.8 ps setup and
   partitions at the height of those nodes (up to 2.5%). The average drop is
   0.14% on VDD and 0.22% on VSS.
 
+DRC time and run S5
+-------------------
+
+The top's DRC runs the flow's deck on 744 windows of 10 um, a fifth of the
+die. After 35 minutes at four jobs 93 windows had run, which puts the whole
+check at about 4.5 hours, so S4 was stopped in it and wrote no report. The
+fixes above went into the layout of commit 6d2a76a, and run S5 ran every
+check but DRC on it::
+
+  SIGNOFF FAIL ivfs_top (not signed off): 26 passed; failed: routing, record;
+  open: ir; not applicable: frozen, antenna, rebuilt, faults; not run: drc
+
+Structure, crossings, equiv and rtl now pass, and so do slack, electrical,
+clocks, lvs, gatesim, mutants and the levels check, which read the
+partition's passing run. The routing check's rule step was killed by the
+kernel for memory (``Out of memory: Killed process ... openroad.bin``,
+10.6 GB), because a CI run on a clean checkout was routing beside it; S4 had
+passed that check on the same wiring. The record check found no row for the
+top in runs/signoff.csv, since S4 never finished.
+
 Not checked
 -----------
 
 Sign-off's timing of the top uses the partition's Liberty views as given;
-the project's flat timing covers the paths inside the partitions. DRC of the
-top in S4 and the levels check are in the run's report. No whole run has
-been made yet on the layout with the stitch fix.
+the project's flat timing covers the paths inside the partitions. The top's DRC
+has not been judged.
