@@ -325,7 +325,27 @@ paths and the reasons.
      - Top clock tree, route and the port paths
    * - S4
      - 7e7e5c4
-     - top, whole sign-off
+     - top, whole sign-off, stopped in DRC
+     - +0.8
+     - 0
+     - +10.8
+     -
+     - 0
+     - 361,991
+     - Whole sign-off of both levels
+   * - S5
+     - 6d2a76a
+     - top, every sign-off check but DRC
+     - +0.8
+     - 0
+     - +10.8
+     -
+     - 0
+     - 361,991
+     - Whole sign-off of both levels
+   * - S6
+     - 6d2a76a
+     - top, sign-off size to clocks with the record
      - +0.8
      - 0
      - +10.8

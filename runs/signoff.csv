@@ -15,3 +15,12 @@ ivfs_group,setup_slack_ns,0.022955
 ivfs_group,synth_cells,86297
 ivfs_group,timed_endpoints,107472
 ivfs_group,wire_length_um,976182
+ivfs_top,cell_area_um2,7074.9
+ivfs_top,core_area_um2,361991
+ivfs_top,die_area_um2,361991
+ivfs_top,hold_slack_ns,0.010827
+ivfs_top,period_ns,0.833
+ivfs_top,power_mw,1179.21
+ivfs_top,setup_slack_ns,0.0008
+ivfs_top,synth_cells,31381
+ivfs_top,wire_length_um,1.19153e+06

@@ -92,6 +92,14 @@ kernel for memory (``Out of memory: Killed process ... openroad.bin``,
 passed that check on the same wiring. The record check found no row for the
 top in runs/signoff.csv, since S4 never finished.
 
+Run S6 then ran the size, placement, routing, power, ir, slack, clocks and
+electrical checks with ``--record`` on the same layout, alone on the
+machine, and wrote the top's rows of runs/signoff.csv::
+
+  PASS  routing      6 of 6 items passed, 2994 s
+  PASS  clocks       16 of 16 items passed, 3209 s
+  SIGNOFF PARTIAL ivfs_top (not signed off): 7 passed; open: ir
+
 Not checked
 -----------
 
