@@ -66,6 +66,16 @@ $(eval $(call pnr_level,ivfs_group,group))
 # corner in a session of its own, from the placed partition until it is routed,
 # and the layout once it is finished
 VIEW_DIR := $(BUILD)/ivfs_group/views
+# The abstract gives the partition's M5 supply stripes in pieces of one top M8
+# strap pitch, so that an IR analysis at the top loads them along their length,
+# as the partition's rail stacks do, and not at their middle. The cuts stay
+# clear of the top's straps in all four copies: north R0 above the band, south
+# MX at the origin.
+top_setting = $(shell awk '$$1 == "export" && $$2 == "$(1)" { print $$4 }' flow/ivfs_top/config.mk)
+SPLIT_ARGS = --pitch $(call top_setting,M8_STRAP_PITCH) --width $(call top_setting,M8_STRAP_WIDTH) \
+	--strap VDD:$(call top_setting,M8_STRAP_OFFSET) \
+	--strap VSS:$(shell awk 'BEGIN { print $(call top_setting,M8_STRAP_OFFSET) + $(call top_setting,M8_STRAP_WIDTH) + $(call top_setting,M8_STRAP_SPACING) }') \
+	--copy MX:0
 VIEW_DB = $(call pnr_results,ivfs_group)/$(call pnr_latest_stage,ivfs_group).odb
 PLATFORM_DIR := $(FLOW_HOME)/platforms/asap7
 corner_libs = $(foreach vt,RVT LVT,\
@@ -79,7 +89,8 @@ corner_libs = $(foreach vt,RVT LVT,\
 .PHONY: views-group
 views-group: $(VIEW_DIR)/ivfs_group.lef
 
-$(VIEW_DIR)/ivfs_group.lef: $(VIEW_DB) constraints/ivfs_group_func.sdc flow/common/write_views.tcl
+$(VIEW_DIR)/ivfs_group.lef: $(VIEW_DB) constraints/ivfs_group_func.sdc flow/common/write_views.tcl \
+		flow/common/split_supply_pins.py flow/ivfs_top/config.mk
 	@test -x "$(PNR_EXE)" || { echo "views: the layout tool is not found"; exit 1; }
 	mkdir -p $(VIEW_DIR)
 	for pair in fast:FF typical:TT slow:SS; do \
@@ -91,6 +102,10 @@ $(VIEW_DIR)/ivfs_group.lef: $(VIEW_DB) constraints/ivfs_group_func.sdc flow/comm
 	    || { tail -20 $(VIEW_DIR)/$$corner.log; exit 1; }; \
 	  grep "^views:" $(VIEW_DIR)/$$corner.log; \
 	done
+	height=$$(awk '$$1 == "SIZE" { print $$4; exit }' $(VIEW_DIR)/ivfs_group_abstract.lef); \
+	north=$$(awk "BEGIN { print $$height + $(call top_setting,BAND_HEIGHT) }"); \
+	python3 flow/common/split_supply_pins.py --in $(VIEW_DIR)/ivfs_group_abstract.lef \
+	  --out $(VIEW_DIR)/ivfs_group.lef $(SPLIT_ARGS) --copy R0:$$north
 	rm -f $(VIEW_DIR)/ivfs_group.gds
 	if test "$(call pnr_latest_stage,ivfs_group)" = 6_final; then \
 	  cp $(call pnr_results,ivfs_group)/6_final.gds $(VIEW_DIR)/ivfs_group.gds; \
@@ -309,9 +324,11 @@ SIGNOFF_STEPS := synth-group $(GROUP_LAYOUT_STEPS) synth-top $(TOP_LAYOUT_STEPS)
 	scan-shift-ivfs_group scan-shift-ivfs_top four-state-ivfs_group four-state-ivfs_top \
 	flat-timing clock-targets hold-share slvt-share
 
+# Jobs of a whole sign-off run; the top's DRC windows take most of its time.
+SIGNOFF_JOBS ?= 8
 .PHONY: $(addprefix signoff-,$(LEVELS)) signoff
 $(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml -j 4 --record
+	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record
 
 signoff:
 	rm -rf $(BUILD)/ivfs_group $(BUILD)/ivfs_top $(BUILD)/scansim $(BUILD)/ownchecks

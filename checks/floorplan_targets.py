@@ -45,6 +45,25 @@ def unescape(name):
     return name.replace('\\', '')
 
 
+def read_supply_vias(path):
+    """Via name and place of every via of the supply nets' special wiring."""
+    vias = []
+    inside = False
+    with open(path) as handle:
+        for line in handle:
+            stripped = line.strip()
+            if stripped.startswith('SPECIALNETS '):
+                inside = True
+                continue
+            if stripped.startswith('END SPECIALNETS'):
+                break
+            if inside:
+                for x, y, name in re.findall(r'\( (-?\d+) (-?\d+) \) ([A-Za-z]\S*)', stripped):
+                    if name not in ('NEW',):
+                        vias.append((name, int(x), int(y)))
+    return vias
+
+
 def read_def(path):
     design = {'components': {}, 'pins': {}, 'nets': {}, 'rows': 0}
     section = None
@@ -307,6 +326,32 @@ def main():
                         box = macro_box(design, sizes, macro)
                         if box[0] < zone[2] and box[2] > zone[0] and box[1] < zone[3] and box[3] > zone[1]:
                             intruders.append(f'{macro} in the zone of {name}')
+                # the mesh's stacks onto the partitions' M5 supply stripes are
+                # whole: a stack that a cut of the abstract's stripes runs
+                # through comes out with fewer cuts and another via name. Only
+                # where a strap overhangs the stripes' ends, within 4 um of a
+                # partition's north or south edge, is a smaller stack expected.
+                stacks = {name: [] for name in groups}
+                for via, x, y in read_supply_vias(arguments.def_path):
+                    if not via.upper().startswith('VIA56'):
+                        continue
+                    for name, box in boxes.items():
+                        if box[0] <= x / units <= box[2] and box[1] <= y / units <= box[3]:
+                            stacks[name].append((via, y / units))
+                kinds = defaultdict(int)
+                for found in stacks.values():
+                    for via, _y in found:
+                        kinds[via] += 1
+                whole_kind = max(kinds, key=kinds.get) if kinds else None
+                inner = []
+                for name, found in stacks.items():
+                    box = boxes[name]
+                    for via, y in found:
+                        if via != whole_kind and box[1] + 4.0 < y < box[3] - 4.0:
+                            inner.append(f'{via} in {name} at y {y:.3f}')
+                totals = {name: len(found) for name, found in stacks.items()}
+                whole = bool(kinds) and not inner and min(totals.values()) > 0 and len(set(totals.values())) == 1
+                report.item(whole, 'partition_stacks', ', '.join(f'{name} {totals[name]}' for name in sorted(totals)) + f' M5 stacks, whole ones {whole_kind}, ' + (f'{len(inner)} smaller ones away from the stripe ends, first {inner[0]}' if inner else 'smaller ones only at the stripe ends') + ', target the same count on each copy')
                 report.item(not intruders, 'keep_out_zones', f'{zone_width:.0f} um zones facing the partitions\' pins' + (f', {intruders[:3]}' if intruders else ' hold no macro'))
             # ports by edge
             edges = {'north': ('rdreq_', 'rdresp_'), 'south': ('probe_', 'fill_', 'result_', 'reg_', 'clk', 'rst_n', 'scan_'), 'west': ('dma_west_',), 'east': ('dma_east_',)}

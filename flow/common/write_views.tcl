@@ -34,8 +34,9 @@ set view $::env(VIEW_DIR)/${design}_$::env(VIEW_CORNER).lib
 puts "views: $design at the $::env(VIEW_CORNER) corner into $view"
 write_timing_model -library_name ${design}_$::env(VIEW_CORNER) $view
 
-# Write the abstract once, with the slow corner
+# Write the abstract once, with the slow corner; the make rule then splits its
+# supply stripes into the abstract that the top reads
 if {$::env(VIEW_CORNER) eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/$design.lef
-  puts "views: abstract $::env(VIEW_DIR)/$design.lef"
+  write_abstract_lef -bloat_occupied_layers $::env(VIEW_DIR)/${design}_abstract.lef
+  puts "views: abstract $::env(VIEW_DIR)/${design}_abstract.lef"
 }

@@ -48,6 +48,15 @@ DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.3f", 2 * $(GROUP_HEIGHT) + $(BAND_H
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 
+# Power grid
+# M8 straps across the block, VDD centred at the offset and VSS one width and
+# spacing above it. The partition's abstract cuts its supply stripes between
+# these straps (see the partition's view rule), so they are read from here.
+export M8_STRAP_WIDTH = 1.6
+export M8_STRAP_SPACING = 1.1
+export M8_STRAP_PITCH = 5.4
+export M8_STRAP_OFFSET = 1.6
+
 # Floorplan
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/floorplan.tcl
 export ZONE_WIDTH = 70
@@ -140,8 +149,11 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 # Repair counts the port budgets from a reference register picked with both
 # corners loaded, and sign-off from one picked at SS alone: on the routed top
-# sign-off read port paths about 11 ps worse than the repair's own figure.
-export SETUP_SLACK_MARGIN = 10
+# sign-off read port paths about 11 ps worse than the repair's own figure, and
+# the flat timing of both levels, whose mean arrival counts the partitions'
+# registers too, 13 ps worse (run S6: +11.9 ps after the route repair, +0.8 in
+# sign-off, -1.18 flat, on the fill_data inputs).
+export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 5
 
 # Global route

@@ -22,7 +22,8 @@ add_pdn_connect -grid top -layers {M2 M5}
 # Bump columns alternate VDD and VSS at half the bump pitch. Their count is
 # even, so that both rails get as many bumps and the same distance to the
 # edges. Each pad covers four M9 straps of its own rail.
-add_pdn_stripe -grid top -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.6
+add_pdn_stripe -grid top -layer M8 -width $::env(M8_STRAP_WIDTH) -spacing $::env(M8_STRAP_SPACING) \
+  -pitch $::env(M8_STRAP_PITCH) -offset $::env(M8_STRAP_OFFSET)
 set column_pitch [expr {$::env(BUMP_PITCH) / 2.0}]
 set columns [expr {int(($die_width - $::env(BUMP_SIZE)) / $column_pitch) + 1}]
 set columns [expr {$columns - $columns % 2}]

@@ -13,6 +13,7 @@ echo "[floorplan-bad] damaging a copy of $def"
 awk '
   /fakeram|u_group/ && /FIXED/ && !turned { turned = sub(/\) (FN|N|FS|S) ;/, ") E ;") }
   /\( PIN scan_in\[0\] \)/ && !cut { cut = sub(/\( PIN scan_in\[0\] \)/, "") }
+  /\) VIA56[A-Za-z0-9_]*/ { stacks++; if (stacks % 2 == 0) sub(/\) VIA56[A-Za-z0-9_]*/, ") VIA56_cut_stack") }
   { print }
 ' "$def" > "$work/bad.def"
 if cmp -s "$def" "$work/bad.def"; then
@@ -27,4 +28,14 @@ if python3 checks/floorplan_targets.py --level "$level" --def "$work/bad.def" --
   exit 1
 fi
 grep "FAIL" "$work/log"
+expected="chains"
+if [ "$level" = ivfs_top ]; then
+  expected="chains partition_stacks"
+fi
+for item in $expected; do
+  if ! grep -q "FAIL $item:" "$work/log"; then
+    echo "[floorplan-bad] FAIL: the damage to $item went unseen"
+    exit 1
+  fi
+done
 echo "[floorplan-bad] PASS: the check failed on the damaged layout"
