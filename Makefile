@@ -261,6 +261,18 @@ clock-targets: $(FLAT_REPORTS)
 	python3 checks/clock_targets.py --reports $(FLAT_DIR) $(addprefix --corner ,$(FLAT_CORNERS)) \
 	  $(addprefix --partition ,$(PARTITIONS))
 
+# Stand-in for the top's DRC rules that sign-off's windows fail while they
+# leave out wires and cell shapes of the GDS (signoff/pending, ivfs_top:drc):
+# the flow's deck re-runs around each of their markers on the whole GDS.
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
+.PHONY: drc-sites
+drc-sites:
+	PYTHON_EXE=$(KLAYOUT_PYTHON) tests/checks/drc_sites_bad_input.sh $(DRC_DECK)
+	$(KLAYOUT_PYTHON) checks/drc_sites.py --gds $(call pnr_results,ivfs_top)/6_final.gds \
+	  --violations $(BUILD)/signoff/ivfs_top/drc/violations.txt --report $(BUILD)/signoff/ivfs_top/report.json \
+	  --deck-source $(DRC_DECK) --work $(BUILD)/ownchecks/drc_sites
+
 # Hold buffer and SLVT shares of each level's layout, with the partition counted
 # once for each copy. Stages from 4_cts on come after hold repair.
 LAYOUT_STAGE ?= 6_final
@@ -319,7 +331,7 @@ ci:
 # reads), then the project's own checks. Every step runs, and the failures are
 # listed at the end.
 SIGNOFF_STEPS := synth-group $(GROUP_LAYOUT_STEPS) synth-top $(TOP_LAYOUT_STEPS) \
-	signoff-ivfs_group signoff-ivfs_top \
+	signoff-ivfs_group signoff-ivfs_top drc-sites \
 	floorplan-check-ivfs_group floorplan-check-ivfs_top \
 	scan-shift-ivfs_group scan-shift-ivfs_top four-state-ivfs_group four-state-ivfs_top \
 	flat-timing clock-targets hold-share slvt-share

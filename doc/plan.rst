@@ -978,6 +978,21 @@ held to four rows of cuts, so that they leave most M6 tracks under each M8
 strap to the band's signals. The partitions are joined by stacks from M8
 down to their M5 supply pins.
 
+The partition's abstract gives each of its M5 supply stripes as pieces one
+M8 pitch (5.4 um) long, which together cover the same metal as the stripe.
+An IR analysis at the top loads a hardened block at the middle of each of its
+supply pin shapes; with one shape a stripe, each partition's whole current
+(about 374 mA) came in at the stripes' middles, and the M8 straps at that
+height carried it, which read 5.84% on VDD and 7.44% on VSS in run S4. The
+partition draws its current into the stripes along their length, through the
+rail stacks of every row, and the pieces load them that way: run S7 read
+0.76% and 1.51%. The cuts between pieces lie between the top's M8 straps of
+the same net in all four copies (VDD at 4.32 um and VSS at 1.62 um past each
+multiple of 5.4 um in the partition's own y), so that every stack onto a
+stripe stays whole; the view rule derives them from the top's strap settings
+and the band height, and the floorplan check fails on a stack that a cut
+runs through.
+
 Each rail has a bump every 40 um (``BUMP_PITCH``) in x and y, which is the
 bound that the design review set for the top's 1.7% share (row 8). The pads
 are 16 um wide. Bump columns alternate between VDD and VSS every 20 um, and their
