@@ -12,7 +12,7 @@ help:
 	@echo "sign-off:  signoff (clean rebuild, whole sign-off at both levels, own checks)"
 	@echo "layout:    {place,cts,grt,route,final}-{group,top} views-group picture-{group,top}"
 	@echo "checks:    bench-LEVEL early-LEVEL routed-LEVEL floorplan-check-LEVEL scan-shift-LEVEL"
-	@echo "           four-state-LEVEL flat-timing clock-targets hold-share slvt-share"
+	@echo "           four-state-LEVEL flat-timing clock-targets hold-share slvt-share drc-sites"
 	@echo "proofs:    equiv-group equiv-final-group equiv-final-top"
 
 # Tool commands and flow invocation
@@ -261,9 +261,9 @@ clock-targets: $(FLAT_REPORTS)
 	python3 checks/clock_targets.py --reports $(FLAT_DIR) $(addprefix --corner ,$(FLAT_CORNERS)) \
 	  $(addprefix --partition ,$(PARTITIONS))
 
-# Stand-in for the top's DRC rules that sign-off's windows fail while they
-# leave out wires and cell shapes of the GDS (signoff/pending, ivfs_top:drc):
-# the flow's deck re-runs around each of their markers on the whole GDS.
+# Places of the DRC markers of the top's last sign-off run (the rules that it
+# failed), re-checked with the flow's deck on the top's current GDS: whether a
+# layout fix cleared them, before the next whole run.
 KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
 DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
 .PHONY: drc-sites
@@ -331,7 +331,7 @@ ci:
 # reads), then the project's own checks. Every step runs, and the failures are
 # listed at the end.
 SIGNOFF_STEPS := synth-group $(GROUP_LAYOUT_STEPS) synth-top $(TOP_LAYOUT_STEPS) \
-	signoff-ivfs_group signoff-ivfs_top drc-sites \
+	signoff-ivfs_group signoff-ivfs_top \
 	floorplan-check-ivfs_group floorplan-check-ivfs_top \
 	scan-shift-ivfs_group scan-shift-ivfs_top four-state-ivfs_group four-state-ivfs_top \
 	flat-timing clock-targets hold-share slvt-share

@@ -1,19 +1,21 @@
 #!/usr/bin/env python3
-"""Re-check the sites of DRC markers on the whole GDS, with their context.
+"""Re-check the sites of sign-off's DRC markers on a GDS, with their context.
 
-Stand-in for the DRC rules that sign-off's windowed DRC fails at the top while
-its windows leave out wires and cell shapes that the GDS holds (signoff/pending,
-row ivfs_top:drc). For every marker of the given rules, the layout around it
-(the marker's box and CONTEXT um on every side) is cut from the whole GDS with
-all its levels, cell contents included, and the pieces are laid out side by
-side in one GDS. The flow's own KLayout deck for the kit then runs on that GDS,
-and a marker of the same rule that touches a site's core (the marker's box and
-CORE um) means that the layout breaks the rule there. Markers near the edges
-of a piece come from the cut and are not counted.
+A whole sign-off run of the top takes hours, most of them in its DRC. When a
+run has failed DRC rules and the layout has been changed to fix them, this
+check shows on the new GDS whether the places of the run's markers still
+break their rules, before the next whole run judges the whole layout again.
+For every marker of the given rules, the layout around it (the marker's box
+and CONTEXT um on every side) is cut from the GDS with all its levels, cell
+contents included, and the pieces are laid out side by side in one GDS. The
+flow's own KLayout deck for the kit then runs on that GDS, and a marker of
+the same rule that touches a site's core (the marker's box and CORE um) means
+that the layout still breaks the rule there. Markers near the edges of a
+piece come from the cut and are not counted. It judges only those places,
+not the rest of the layout.
 
 Black boxes (the kit's fakeram macros) have no layout in the GDS, so their
-LEF shapes are not drawn here: a site between a black box's pin and its own
-obstruction has no drawn metal of the macro to judge.
+LEF shapes are not drawn here.
 
 Usage:
   drc_sites.py --gds TOP.gds --violations violations.txt --rule RULE ...
@@ -49,7 +51,7 @@ def read_rules_from_report(path):
     if not isinstance(checks, dict) or 'drc' not in checks:
         raise CannotRun(f'{path} has no drc check')
     drc = checks['drc']
-    if drc.get('status') not in ('pass', 'fail'):
+    if drc.get('status') not in ('pass', 'fail', 'open'):
         raise CannotRun(f'the drc check of {path} did not run to an end: {drc.get("status")}')
     rules = []
     for item in drc.get('items', []):

@@ -51,7 +51,10 @@ add_pdn_stripe -grid memories -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -of
 add_pdn_connect -grid memories -layers {M4 M5}
 add_pdn_connect -grid memories -layers {M5 M8} -cut_pitch 0.08 -max_rows 4
 
-# Partitions: stacks from the mesh down to their M5 supply pins
+# Partitions: stacks from the mesh down to their M5 supply pins. The M6
+# patch of a stack may be at most 0.64 um tall (M6.W.2): seven rows of cuts
+# at 0.08 um make it 0.53 um, where a stack as tall as the 1.6 um strap broke
+# the rule at every crossing (run S8).
 define_pdn_grid -macro -name partitions -cells ivfs_group -voltage_domains CORE \
   -halo {0 0 0 0} -grid_over_pg_pins
-add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.08
+add_pdn_connect -grid partitions -layers {M5 M8} -cut_pitch 0.08 -max_rows 7
