@@ -95,7 +95,8 @@ come from a second reading of the plan.
        M9 at most 40 um apart on each rail, with the sources on the straps
        under the pads.
      - Sign-off ``ir`` at both levels, the top with the bump map as sources
-       (run S3: 0.262% in the partition)
+       (run S3: 0.262% in the partition; run S8: 0.76% on VDD and 1.51% on
+       VSS at the top)
    * - 9
      - A top clock branch matched to the partitions' delay at SS is mostly
        cells, while the partitions' trees carry long M5 wires. At FF the cells

@@ -353,3 +353,23 @@ paths and the reasons.
      - 0
      - 361,991
      - Whole sign-off of both levels
+   * - S7
+     - 0f7d343
+     - top, whole sign-off, stopped in DRC
+     - +5.9
+     - 0
+     - +10.6
+     -
+     - 0
+     - 361,991
+     - Top IR drop, port margin and the top's DRC windows
+   * - S8
+     - 0f7d343
+     - top, whole sign-off: OPEN, DRC rule M6.W.2
+     - +5.9
+     - 0
+     - +10.6
+     -
+     - 0
+     - 361,991
+     - Top IR drop, port margin and the top's DRC windows

@@ -15,12 +15,20 @@ ivfs_group,setup_slack_ns,0.022955
 ivfs_group,synth_cells,86297
 ivfs_group,timed_endpoints,107472
 ivfs_group,wire_length_um,976182
-ivfs_top,cell_area_um2,7074.9
+ivfs_top,bench_list_cycles,1073
+ivfs_top,bench_scan_cycles,8598
+ivfs_top,bench_workload_end_ns,10761
+ivfs_top,bench_workload_start_ns,1807
+ivfs_top,cell_area_um2,6994.54
 ivfs_top,core_area_um2,361991
 ivfs_top,die_area_um2,361991
-ivfs_top,hold_slack_ns,0.010827
+ivfs_top,excepted_endpoints,394
+ivfs_top,exceptions,16
+ivfs_top,hold_slack_ns,0.010602
+ivfs_top,max_delays_ns,0.833
 ivfs_top,period_ns,0.833
-ivfs_top,power_mw,1179.21
-ivfs_top,setup_slack_ns,0.0008
+ivfs_top,power_mw,1179.05
+ivfs_top,setup_slack_ns,0.005868
 ivfs_top,synth_cells,31381
-ivfs_top,wire_length_um,1.19153e+06
+ivfs_top,timed_endpoints,48791
+ivfs_top,wire_length_um,1.19158e+06
