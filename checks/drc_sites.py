@@ -10,7 +10,9 @@ and CONTEXT um on every side) is cut from the GDS with all its levels, cell
 contents included, and the pieces are laid out side by side in one GDS. The
 flow's own KLayout deck for the kit then runs on that GDS, and a marker of
 the same rule that touches a site's core (the marker's box and CORE um) means
-that the layout still breaks the rule there. Markers near the edges of a
+that the layout still breaks the rule there. When every rule is a metal or
+via rule, only the layers that the rules name are cut, which is all that such
+a rule reads. Markers near the edges of a
 piece come from the cut and are not counted. It judges only those places,
 not the rest of the layout.
 
@@ -113,7 +115,27 @@ def write_deck(source, target):
         handle.write(body)
 
 
-def cut_pieces(gds, pieces, target):
+# GDS layers of the kit by the names that its rules start with
+LAYERS = {'NWELL': (1, 0), 'FIN': (2, 0), 'GATE': (7, 0), 'GCUT': (10, 0), 'ACTIVE': (11, 0),
+          'NSELECT': (12, 0), 'PSELECT': (13, 0), 'LIG': (16, 0), 'LISD': (17, 0), 'V0': (18, 0),
+          'M1': (19, 0), 'M2': (20, 0), 'V1': (21, 0), 'V2': (25, 0), 'M3': (30, 0), 'V3': (35, 0),
+          'M4': (40, 0), 'V4': (45, 0), 'M5': (50, 0), 'V5': (55, 0), 'M6': (60, 0), 'V6': (65, 0),
+          'M7': (70, 0), 'V7': (75, 0), 'M8': (80, 0), 'V8': (85, 0), 'M9': (90, 0)}
+
+
+def rule_layers(rules):
+    """Layers that the rules name, when every rule is a metal or via rule
+    (such as M6.W.2 or V4.M5.AUX.2); None, for all layers, otherwise."""
+    wanted = set()
+    for rule in rules:
+        names = [word for word in rule.split('.') if re.fullmatch(r'[MV]\d', word)]
+        if not names or not rule.split('.')[0] in names:
+            return None
+        wanted.update(LAYERS[name] for name in names)
+    return wanted
+
+
+def cut_pieces(gds, pieces, target, wanted=None):
     layout = kdb.Layout()
     layout.read(gds)
     top = layout.top_cell()
@@ -122,6 +144,8 @@ def cut_pieces(gds, pieces, target):
     out.dbu = dbu
     cell = out.create_cell('sites')
     layers = [(index, layout.get_info(index)) for index in layout.layer_indexes()]
+    if wanted is not None:
+        layers = [(index, info) for index, info in layers if (info.layer, info.datatype) in wanted]
     targets = {index: out.layer(info) for index, info in layers}
     pitch = max(max(p['box'][2] - p['box'][0], p['box'][3] - p['box'][1]) for p in pieces) + 10.0
     columns = max(1, int(len(pieces) ** 0.5 + 0.999))
@@ -187,6 +211,7 @@ def main():
         if args.report:
             rules += read_rules_from_report(args.report)
         rules = sorted(set(rules))
+        args.work = os.path.abspath(args.work)
         os.makedirs(args.work, exist_ok=True)
         sites = read_sites(args.violations, set(rules))
         print(f'drc-sites: rules {", ".join(rules) if rules else "none"}; {len(sites)} markers of them')
@@ -198,8 +223,11 @@ def main():
             raise CannotRun(f'no marker of {", ".join(missing)} in {args.violations}')
         pieces = clusters(sites, args.context, args.largest)
         gds = os.path.join(args.work, 'sites.gds')
-        cut_pieces(args.gds, pieces, gds)
-        print(f'drc-sites: {len(pieces)} pieces of layout cut around them, {sum(p["shapes"] for p in pieces)} shapes')
+        wanted = rule_layers(rules)
+        cut_pieces(args.gds, pieces, gds, wanted)
+        kept = 'every layer' if wanted is None else 'the layers that the rules name, ' + ', '.join(
+            name for name, layer in LAYERS.items() if layer in wanted)
+        print(f'drc-sites: {len(pieces)} pieces of layout cut around them, {sum(p["shapes"] for p in pieces)} shapes on {kept}')
         deck = os.path.join(args.work, 'deck.drc')
         write_deck(args.deck_source, deck)
         report = os.path.join(args.work, 'sites.lyrdb')

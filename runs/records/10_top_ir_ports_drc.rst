@@ -97,11 +97,19 @@ the floorplan check finds all 8,610 stacks a copy whole (``VIA56_7_1_80_80``).
 
 A whole run of the rebuilt top was not made in this session. The project's
 check ``make drc-sites`` cuts the rebuilt GDS around each of S8's 4,960
-markers (1 um on every side, cell contents included), runs the flow's deck
-for the kit on the pieces, and counts a marker of M6.W.2 at a site; its
-result is below. It fails on a small layout with an M2 square under the
-minimum area and a gate cut without a gate, and stops when the deck is
-missing. It judges those places only; the next whole run judges the rest.
+markers (1 um on every side; for a metal rule such as this one, on the
+layers that the rule names), runs the flow's deck for the kit on the pieces,
+and counts a marker of M6.W.2 at a site::
+
+  drc-sites: rules M6.W.2; 4960 markers of them
+  drc-sites: 2607 pieces of layout cut around them, 20161 shapes on the layers that the rules name, M6
+  drc-sites: M6.W.2: 4960 sites, 0 break the rule on the whole GDS
+  PASS: none of the 4960 sites breaks its rule on the whole GDS
+
+It fails on a small layout with an M2 square under the minimum area, a gate
+cut without a gate and an M6 patch 1.57 um tall (cut on every layer, and on
+M6 alone), and stops when the deck is missing. It judges those places only;
+the next whole run judges the rest.
 
 S7's first 66 windows had also shown markers of GCUT.AUX.1, M4.S.2, M4.W.5,
 M2.A.1, M5.W.5, M3.A.1 and M3.W.1 in the windows' report files. Looked at on
@@ -110,4 +118,5 @@ whose wire or gate that window's GDS did not hold, while the whole GDS did
 (for example window 52: the M4 wire of net ``_05132_`` from x = 276.765 to
 278.193 um at y = 266.6 um), or between the M4 obstruction drawn for a
 fakeram_256x128 black box and the macro's own pin. S8 counted none of them,
-and the site re-check found none of them on the whole GDS.
+and the site re-check, run on S7's 326 markers of them, found none of them
+on the whole GDS.
