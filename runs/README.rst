@@ -373,3 +373,13 @@ paths and the reasons.
      - 0
      - 361,991
      - Top IR drop, port margin and the top's DRC windows
+   * - S9
+     - e71ba29
+     - rebuilt top, sign-off power, ir, routing and slack
+     - +8.2
+     - 0
+     - +9.9
+     -
+     - 0
+     - 361,991
+     - Top IR drop, port margin and the top's DRC windows

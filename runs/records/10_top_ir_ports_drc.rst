@@ -95,7 +95,16 @@ already held to four rows for the band's M6 tracks, and have none. The
 partitions' stacks are now held to seven rows (an M6 patch of 0.53 um), and
 the floorplan check finds all 8,610 stacks a copy whole (``VIA56_7_1_80_80``).
 
-A whole run of the rebuilt top was not made in this session. The project's
+A whole run of the rebuilt top was not made in this session. Run S9 ran
+sign-off's power, ir, routing and slack checks on it, all passing::
+
+  PASS  slack        42 of 42 items passed    setup +8.2 ps, hold +9.9 ps
+  PASS  power        4 of 4 items passed      1,179 mW
+  PASS  routing      6 of 6 items passed      0 router violations
+  PASS  ir           2 of 2 items passed
+        drop/VDD 0.71586 % (at most 1.7), 5.01 mV at u_stream_buffer.g_bank[1].u_ram.u_macro
+        drop/VSS 1.5196 % (at most 1.7), 10.6 mV at u_mask_table.g_bank[4].u_ram.u_macro
+ The project's
 check ``make drc-sites`` cuts the rebuilt GDS around each of S8's 4,960
 markers (1 um on every side; for a metal rule such as this one, on the
 layers that the rule names), runs the flow's deck for the kit on the pieces,
