@@ -383,3 +383,13 @@ paths and the reasons.
      - 0
      - 361,991
      - Top IR drop, port margin and the top's DRC windows
+   * - S10
+     - e71ba29
+     - rebuilt top, sign-off DRC alone: 0 violations beyond the stock rules
+     -
+     -
+     -
+     -
+     - 0
+     - 361,991
+     - Top IR drop, port margin and the top's DRC windows
