@@ -24,3 +24,8 @@ macro_mw = { fakeram_256x64 = 3.0, fakeram7_128x64 = 3.0 }
 [routing]
 top_layer = "M5"
 top_supply_layer = "M5"
+
+# outline at RTL freeze: 63% utilization, aspect 1.0 to 1.3 (285.12 x 223.56 um)
+[[goal]]
+figure = "die_area_um2"
+max = 63750

@@ -92,3 +92,8 @@ top_supply_layer = "M9"
 [[goal]]
 figure = "bench_list_cycles"
 max = 1100
+
+# outline at RTL freeze: two partition rows at 63% utilization, one channel and the band (581.904 x 622.08 um)
+[[goal]]
+figure = "die_area_um2"
+max = 362000
