@@ -12,7 +12,7 @@ help:
 	@echo "sign-off:  signoff (clean rebuild, whole sign-off at both levels, own checks)"
 	@echo "layout:    {place,cts,grt,route,final}-{group,top} views-group picture-{group,top}"
 	@echo "checks:    bench-LEVEL early-LEVEL routed-LEVEL floorplan-check-LEVEL scan-shift-LEVEL"
-	@echo "           four-state-LEVEL flat-timing clock-targets hold-share slvt-share drc-sites"
+	@echo "           four-state-LEVEL flat-timing clock-targets hold-share slvt-share"
 	@echo "proofs:    equiv-group equiv-final-group equiv-final-top"
 
 # Tool commands and flow invocation
@@ -260,18 +260,6 @@ clock-targets: $(FLAT_REPORTS)
 	tests/checks/clock_targets_bad_input.sh
 	python3 checks/clock_targets.py --reports $(FLAT_DIR) $(addprefix --corner ,$(FLAT_CORNERS)) \
 	  $(addprefix --partition ,$(PARTITIONS))
-
-# Places of the DRC markers of the top's last sign-off run (the rules that it
-# failed), re-checked with the flow's deck on the top's current GDS: whether a
-# layout fix cleared them, before the next whole run.
-KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
-DRC_DECK := $(FLOW_HOME)/platforms/asap7/drc/asap7.lydrc
-.PHONY: drc-sites
-drc-sites:
-	PYTHON_EXE=$(KLAYOUT_PYTHON) tests/checks/drc_sites_bad_input.sh $(DRC_DECK)
-	$(KLAYOUT_PYTHON) checks/drc_sites.py --gds $(call pnr_results,ivfs_top)/6_final.gds \
-	  --violations $(BUILD)/signoff/ivfs_top/drc/violations.txt --report $(BUILD)/signoff/ivfs_top/report.json \
-	  --deck-source $(DRC_DECK) --work $(BUILD)/ownchecks/drc_sites
 
 # Hold buffer and SLVT shares of each level's layout, with the partition counted
 # once for each copy. Stages from 4_cts on come after hold repair.
