@@ -13,6 +13,7 @@ help:
 	@echo "layout:    {place,cts,grt,route,final}-{group,top} views-group picture-{group,top}"
 	@echo "checks:    bench-LEVEL early-LEVEL routed-LEVEL floorplan-check-LEVEL scan-shift-LEVEL"
 	@echo "           four-state-LEVEL flat-timing clock-targets hold-share slvt-share"
+	@echo "reports:   port-budgets"
 	@echo "proofs:    equiv-group equiv-final-group equiv-final-top"
 
 # Tool commands and flow invocation
@@ -261,6 +262,22 @@ clock-targets: $(FLAT_REPORTS)
 	python3 checks/clock_targets.py --reports $(FLAT_DIR) $(addprefix --corner ,$(FLAT_CORNERS)) \
 	  $(addprefix --partition ,$(PARTITIONS))
 
+# Port budgets: the worst setup path of each edge's inputs and outputs in the
+# flat block at SS, split into outside delay, buffers, wires, logic, clock
+# branches, derate, uncertainty and setup time
+BUDGET_DIR := $(FLAT_INPUTS)/port_budgets
+.PHONY: port-budgets
+port-budgets: $(call flat_netlist,ivfs_top) $(call flat_netlist,ivfs_group) \
+		$(call flat_spef,ivfs_top,SS) $(call flat_spef,ivfs_group,SS) scripts/port_budgets.tcl
+	@test -n "$(PNR_SESSION)" -a -x "$(PNR_EXE)" || { echo "port-budgets: the layout tool is not found"; exit 1; }
+	rm -rf $(BUDGET_DIR)
+	BUDGET_OUT=$(BUDGET_DIR) FLAT_LIBS="$(call flat_libs,SS)" \
+	  FLAT_TOP_NETLIST=$(call flat_netlist,ivfs_top) FLAT_GROUP_NETLIST=$(call flat_netlist,ivfs_group) \
+	  FLAT_TOP_SPEF=$(call flat_spef,ivfs_top,SS) FLAT_GROUP_SPEF=$(call flat_spef,ivfs_group,SS) \
+	  FLAT_TOP_SDC=constraints/ivfs_top_func.sdc FLAT_GROUP_SDC=constraints/ivfs_group_func.sdc \
+	  $(call pnr_session,scripts/port_budgets.tcl,$(BUDGET_DIR).log) || { tail -5 $(BUDGET_DIR).log; exit 1; }
+	python3 scripts/port_budget_table.py --reports $(BUDGET_DIR) | tee $(BUDGET_DIR)/table.rst
+
 # Hold buffer and SLVT shares of each level's layout, with the partition counted
 # once for each copy. Stages from 4_cts on come after hold repair.
 LAYOUT_STAGE ?= 6_final
@@ -314,29 +331,47 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of the whole block from a clean build: both levels to GDS, the whole
-# sign-off run at each level (the partition first, which the top's levels check
-# reads), then the project's own checks. Every step runs, and the failures are
-# listed at the end.
-SIGNOFF_STEPS := synth-group $(GROUP_LAYOUT_STEPS) synth-top $(TOP_LAYOUT_STEPS) \
-	signoff-ivfs_group signoff-ivfs_top \
-	floorplan-check-ivfs_group floorplan-check-ivfs_top \
+# Sign-off of the whole block from a clean build: both levels to GDS, then the
+# partition's whole sign-off run side by side with the project's own checks,
+# then the top's whole run, which reads the partition's verdict. Every step
+# runs, each step's time goes into the step log, and the failures are listed
+# at the end.
+SIGNOFF_LAYOUT_STEPS := synth-group $(GROUP_LAYOUT_STEPS) synth-top $(TOP_LAYOUT_STEPS)
+SIGNOFF_OWN_STEPS := floorplan-check-ivfs_group floorplan-check-ivfs_top \
+	equiv-final-group equiv-final-top \
 	scan-shift-ivfs_group scan-shift-ivfs_top four-state-ivfs_group four-state-ivfs_top \
-	flat-timing clock-targets hold-share slvt-share
+	flat-timing clock-targets port-budgets hold-share slvt-share
 
-# Jobs of a whole sign-off run; the top's DRC windows take most of its time.
+# Jobs of the whole sign-off runs; the top's DRC windows take most of its time.
 SIGNOFF_JOBS ?= 8
+SIGNOFF_TOP_JOBS ?= 12
+SIGNOFF_LOG := $(BUILD)/signoff_steps.txt
 .PHONY: $(addprefix signoff-,$(LEVELS)) signoff
-$(addprefix signoff-,$(LEVELS)): signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_JOBS) --record
+signoff-ivfs_group:
+	signoff run signoff/ivfs_group.toml -j $(SIGNOFF_JOBS) --record
+signoff-ivfs_top:
+	signoff run signoff/ivfs_top.toml -j $(SIGNOFF_TOP_JOBS) --record
+
+# Run steps $(2) one after another, with their times and verdicts in $(1)
+define signoff_steps
+for step in $(2); do \
+  start=$$(date +%s); echo "[signoff] $$step"; \
+  if $(MAKE) --no-print-directory $$step; then verdict=pass; else verdict=FAIL; fi; \
+  echo "$$step $$verdict $$(( $$(date +%s) - start )) s" >> $(1); \
+done
+endef
 
 signoff:
-	rm -rf $(BUILD)/ivfs_group $(BUILD)/ivfs_top $(BUILD)/scansim $(BUILD)/ownchecks
-	@failed=""; \
-	for step in $(SIGNOFF_STEPS); do \
-	  echo "[signoff] $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
+	rm -rf $(BUILD)/ivfs_group $(BUILD)/ivfs_top $(BUILD)/scansim $(BUILD)/ownchecks $(SIGNOFF_LOG)*
+	mkdir -p $(BUILD)
+	echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes'), start $$(date -u +%FT%TZ)" > $(SIGNOFF_LOG)
+	@$(call signoff_steps,$(SIGNOFF_LOG),$(SIGNOFF_LAYOUT_STEPS))
+	@$(call signoff_steps,$(SIGNOFF_LOG).own,$(SIGNOFF_OWN_STEPS)) & own=$$!; \
+	$(call signoff_steps,$(SIGNOFF_LOG),signoff-ivfs_group); \
+	wait $$own; cat $(SIGNOFF_LOG).own >> $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG).own
+	@$(call signoff_steps,$(SIGNOFF_LOG),signoff-ivfs_top)
+	echo "end $$(date -u +%FT%TZ)" >> $(SIGNOFF_LOG)
+	@cat $(SIGNOFF_LOG); \
+	failed=$$(awk '$$2 == "FAIL" { printf " %s", $$1 }' $(SIGNOFF_LOG)); \
 	if test -n "$$failed"; then echo "[signoff] failed:$$failed"; exit 1; fi; \
 	echo "[signoff] every step passed"
-
