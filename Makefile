@@ -13,7 +13,7 @@ help:
 	@echo "layout:    {place,cts,grt,route,final}-{group,top} views-group picture-{group,top}"
 	@echo "checks:    bench-LEVEL early-LEVEL routed-LEVEL floorplan-check-LEVEL scan-shift-LEVEL"
 	@echo "           four-state-LEVEL flat-timing clock-targets hold-share slvt-share"
-	@echo "reports:   port-budgets"
+	@echo "reports:   port-budgets cell-classes"
 	@echo "proofs:    equiv-group equiv-final-group equiv-final-top"
 
 # Tool commands and flow invocation
@@ -297,6 +297,19 @@ slvt-share:
 	tests/checks/slvt_share_bad_input.sh $(layout_args)
 	python3 checks/slvt_share.py $(layout_args)
 
+# Placed cells of each level by class and unit against its synthesis, with the
+# partition counted once for each copy, and the check's own test on a damaged
+# copy of the partition
+CELL_CLASSES_DIR := $(BUILD)/ownchecks/cell_classes
+cell_class_level = --level $(1) $(call pnr_results,$(1))/6_final.def $(call pnr_results,$(1))/6_final.v \
+	$(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/counts.txt
+
+.PHONY: cell-classes
+cell-classes:
+	tests/checks/cell_classes_bad_input.sh $(call cell_class_level,ivfs_group) $(addprefix --lef ,$(LAYOUT_LEFS))
+	python3 checks/cell_classes.py $(foreach level,$(LEVELS),$(call cell_class_level,$(level))) \
+	  $(addprefix --lef ,$(LAYOUT_LEFS)) --copies ivfs_group=$(words $(PARTITIONS)) --csv $(CELL_CLASSES_DIR)/cells.csv
+
 # Sign-off's routing, constraint and timing checks on a level's routed layout.
 # They fail on an unrouted net, a router violation, an illegal macro, an
 # unconnected supply, an unconstrained endpoint, a constraint that matches
@@ -340,7 +353,7 @@ SIGNOFF_LAYOUT_STEPS := synth-group $(GROUP_LAYOUT_STEPS) synth-top $(TOP_LAYOUT
 SIGNOFF_OWN_STEPS := floorplan-check-ivfs_group floorplan-check-ivfs_top \
 	equiv-final-group equiv-final-top \
 	scan-shift-ivfs_group scan-shift-ivfs_top four-state-ivfs_group four-state-ivfs_top \
-	flat-timing clock-targets port-budgets hold-share slvt-share
+	flat-timing clock-targets port-budgets hold-share slvt-share cell-classes
 
 # Jobs of the whole sign-off runs; the top's DRC windows take most of its time.
 SIGNOFF_JOBS ?= 8
