@@ -528,29 +528,353 @@ below the directory and 5.12 um above it.
 The top reads the partition's outline from the partition's abstract, so you
 must lay out the partition before the top.
 
-The block's cells are over the plan's estimate of about 285,000 as placed.
-The counts below are logic cells. In the layout they include the clock tree
-and the repair buffers, but no taps, fillers or decaps.
+The block has about 462,000 cells as placed, against the first estimate of
+about 285,000. ``LANES`` stays at 4, because with fewer lanes a beat stays two
+cycles and a list of 4,096 codes takes at least 2,048 cycles.
+
+Cells by unit
+~~~~~~~~~~~~~
+
+The heap banks, the lanes and the skid buffer make up most of the
+partition, and the stream buffer, the two DMA stages and the band registers
+that feed the partitions make up most of the top. The table below gives each
+unit's size at synthesis and in the final layout, and the size that the plan
+now takes for it. The first plan gave about 285,000 cells for the block,
+65,000 a partition and 25,000 at the top, with no figure by unit.
+
+The counts come from the cell class check, which you run with
+``make cell-classes``. It reads each level's final DEF and netlist and its
+synthesized netlist, and puts every placed cell in exactly one class: logic,
+clock tree (tree buffers and clock gates), hold buffers, setup repair
+(rebuffers and rebuilt logic), design repair (slew, capacitance and port
+buffers), ties, scan (chain output buffers) and physical-only cells (taps,
+end caps, fillers and decaps). Physical-only cells, memories and partitions
+are left out of the count. A cell belongs to the unit in its name. Synthesis
+keeps the partition's units by name, but not the top's, so a cell without a
+unit in its name goes to the one unit whose cells it feeds, or else to the
+one unit among those that drive it. Cells that serve several units are
+listed as shared, and the top's cells that only drive partition pins are
+listed under those pins. The figures below were counted on the current final
+layouts of both levels, the rebuilt top of runs S9 and S10 and its partition.
 
 .. list-table::
    :header-rows: 1
-   :widths: 40 30 30
+   :widths: 34 8 14 14 14 16
 
-   * - Level
-     - At synthesis
-     - In the final layout
-   * - Partition
-     - 86,292
+   * - Unit
+     - Copies
+     - Planned before
+     - Synthesized
+     - Placed
+     - Planned now
+   * - Heap banks (``g_bank[*].u_bank``)
+     - 4
+     -
+     - 53,712
+     - 60,316
+     - 60,300
+   * - Lanes (``g_lane[*].u_lane``)
+     - 4
+     -
+     - 16,206
+     - 21,132
+     - 21,100
+   * - Code input and skid buffer (``u_code_input``)
+     - 1
+     -
+     - 8,846
+     - 10,736
+     - 10,700
+   * - Filters (``g_lane[*].u_filter``)
+     - 4
+     -
+     - 3,453
+     - 3,691
+     - 3,700
+   * - Drain (``u_drain``)
+     - 1
+     -
+     - 2,581
+     - 3,323
+     - 3,300
+   * - Port registers of the partition
+     - 1
+     -
+     - 452
+     - 2,064
+     - 2,100
+   * - Lane control (``u_lane_control``)
+     - 1
+     -
+     - 1,024
+     - 1,134
+     - 1,100
+   * - Shared in the partition
+     -
+     -
+     - 23
+     - 754
+     - 800
+   * - **Partition**
+     -
+     - 65,000
+     - 86,297
      - 103,150
-   * - Top
-     - 31,379
-     - 49,016
-   * - Block (four partitions and the top)
-     - 376,547
-     - 461,616
+     - 103,100
+   * - Stream buffer (``u_stream_buffer``)
+     - 1
+     -
+     - 12,466
+     - 15,137
+     - 15,100
+   * - DMA east stage (``u_dma_east``)
+     - 1
+     -
+     - 3,131
+     - 6,596
+     - 6,600
+   * - Band registers (``g_group[*].u_feed``)
+     - 4
+     -
+     - 3,553
+     - 6,524
+     - 6,500
+   * - DMA west stage (``u_dma_west``)
+     - 1
+     -
+     - 2,068
+     - 5,791
+     - 5,800
+   * - Directory (``u_directory``)
+     - 1
+     -
+     - 2,347
+     - 2,896
+     - 2,900
+   * - Mask table (``u_mask_table``)
+     - 1
+     -
+     - 1,980
+     - 2,346
+     - 2,300
+   * - Drain hops (``g_group[*].u_drain_hop``)
+     - 4
+     -
+     - 1,399
+     - 2,218
+     - 2,200
+   * - Walker (``u_walker``)
+     - 1
+     -
+     - 1,553
+     - 2,015
+     - 2,000
+   * - Fill distributor (``u_fill``)
+     - 1
+     -
+     - 385
+     - 1,467
+     - 1,500
+   * - Read issue (``u_read_issue``)
+     - 1
+     -
+     - 1,032
+     - 1,276
+     - 1,300
+   * - Probe port (``u_probe``)
+     - 1
+     -
+     - 263
+     - 552
+     - 600
+   * - Register file and port (``u_register_file``, ``u_register_port``)
+     - 1
+     -
+     - 713
+     - 948
+     - 900
+   * - Batch control (``u_batch_control``)
+     - 1
+     -
+     - 430
+     - 456
+     - 500
+   * - Partition pins, resets and the top's own registers
+     -
+     -
+     - 28
+     - 305
+     - 300
+   * - Shared in the top
+     -
+     -
+     - 33
+     - 675
+     - 700
+   * - **Top**
+     -
+     - 25,000
+     - 31,381
+     - 49,202
+     - 49,200
+   * - **Block (four partitions and the top)**
+     -
+     - 285,000
+     - 376,569
+     - 461,802
+     - about 462,000
 
-``LANES`` stays at 4, because with fewer lanes a beat stays two cycles and a
-list of 4,096 codes takes at least 2,048 cycles.
+Synthesized counts include the ties (5 in the partition and 2 in the top),
+so they are 5 and 2 above the logic cells that synthesis reports.
+
+Causes of the large units
+^^^^^^^^^^^^^^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 24 76
+
+   * - Unit
+     - What sets its size
+   * - Heap bank
+     - 2,716 flops a bank. Levels 0 to 3 and node 63 of two heaps are 1,120
+       flops (2 x 16 nodes of 35 bits), and the eight survivor queues are as
+       many again (8 x 4 entries of 35 bits). An insert decides levels 0 to 3
+       in one cycle with 23 compares of 35 bits (the new key against the two
+       roots and nodes 1 to 14, and the seven sibling orders), behind a
+       two-way query select of 15 nodes (525 bits). The compares and the node
+       write paths take 6,230 setup repair cells over four banks.
+   * - Lane
+     - 1,706 flops a lane: the table read and its catch register (2 x 512
+       bits), the adder tree registers (288, 160 and 88 bits) and the lookup
+       and fill words. The adder tree is 56 adders a lane (eight queries, each
+       with four 9-bit, two 10-bit and one 11-bit adder). Of the 2,868 hold
+       buffers of the four lanes, 1,872 sit in front of the ``read_word``
+       registers, which take the table output or the catch register and are
+       clocked through the lane's clock gate.
+   * - Code input
+     - The skid buffer holds 18 beats of 289 bits (5,202 flops, 18 clock
+       gates) and reads them through an 18-way select of 289 bits. Each gate
+       clocks 289 registers across the band, and the unit takes 471 clock
+       tree cells.
+   * - Port registers of the partition
+     - 437 port registers. The layout adds 432 port and slew buffers and 1,125 hold
+       buffers, 1,010 of them between an input buffer and its port register,
+       because every input has a minimum delay of 0 ps.
+   * - Stream buffer
+     - 3,536 flops: the 128-entry location table (896 bits), the descriptors
+       (938), the write buffers (530), the input and broadcast beats
+       (2 x 256) and three 128-bit slot maps.
+   * - DMA stages
+     - A skid register and an output register of 512 bits in each stage. The
+       west stage takes 2,839 hold buffers at its input registers (2,269 in
+       front of the skid and output data). The east stage takes 2,205 setup
+       repair cells and 631 port and slew buffers on the bus towards the east
+       edge.
+   * - Band registers
+     - 370 flops for each partition. A beat is broadcast to the four sets,
+       which stand in the zones facing the partitions' pins, and those wires
+       take 2,732 setup repair cells.
+
+Repair growth
+^^^^^^^^^^^^^
+
+Every unit keeps its synthesized cells in the layout, less the 8,789 over
+the block that the repairs remove or rebuild. The growth therefore comes from
+the 94,022 cells that the layout flow inserts, and setup and hold repair give
+79,185 of them.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 20 20 20
+
+   * - Class
+     - Partition
+     - Top
+     - Block
+   * - Synthesized
+     - 86,297
+     - 31,381
+     - 376,569
+   * - Logic
+     - 83,939
+     - 31,304
+     - 367,060
+   * - Clock tree (with 172 and 24 clock gates of the RTL)
+     - 1,951
+     - 593
+     - 8,397
+   * - Hold buffers
+     - 5,568
+     - 5,899
+     - 28,171
+   * - Setup repair
+     - 10,174
+     - 10,318
+     - 51,014
+   * - Design repair
+     - 1,228
+     - 1,006
+     - 5,918
+   * - Ties
+     - 284
+     - 79
+     - 1,215
+   * - Scan
+     - 6
+     - 3
+     - 27
+   * - Placed
+     - 103,150
+     - 49,202
+     - 461,802
+
+The partition holds 8,652 rebuffers after placement, before the clock tree
+and its margins, and 9,087 in the final layout, so most setup repair follows
+the wires and fan-outs of the compare and broadcast nets rather than the
+repair margins. Hold buffers
+have three sources. At the port inputs they come from the 0 ps minimum
+delay. On the shift paths, about 950 a partition and 1,612 at the top end
+at a scan input. The rest sit inside units, most of them in front of the
+lanes' ``read_word`` registers.
+
+Two changes to the layout settings could remove part of the growth without
+adding cells elsewhere or changing the function. Neither has been tried in a
+layout run, so the savings are estimates from the current logs.
+
+* Lower the partition's hold margin (``HOLD_SLACK_MARGIN`` in the
+  partition's layout settings) from 5 ps to 2 ps. The hold repair after
+  global routing inserted 2,366 buffers at 90 endpoints, most of them port
+  registers and the drain's output registers. Its worst slack was already
+  +1.7 ps after 513 buffers, so about 1,850 buffers a partition (about 7,400
+  over the block) bought the last 3.5 ps. The partition's hold slack at
+  sign-off is +8.3 ps at FF (run S3), so it should stay positive, but you
+  must confirm that with sign-off after the change.
+* Stitch the top's chains again by leaves of the clock tree once the tree
+  stands, as the partition's post-tree script already does. The top stitches
+  by location only, and 1,612 of its hold buffers (16% of its 10,144 scan
+  flops) end at a scan input, against about 950 for the partition's 25,560
+  flops (3.7%). At the partition's rate the top would need about 380, which
+  saves about 1,200 cells. This is a change to the top's post-tree script,
+  not to a setting.
+
+These were looked at and are not candidates:
+
+* Synthesis keeps every register one for one in the polarity of the RTL,
+  which costs about 5% of cells in output inverters, because sign-off's RTL
+  check pairs the registers by name and polarity.
+* Without the partition's port buffers (432 a partition), the inputs would
+  lose the buffer's delay, and the 1,010 hold buffers that the inputs already
+  need show that most of the saving would come back as hold buffers.
+* The top's setup margin of 20 ps covers the 11 to 13 ps by which sign-off
+  and flat timing read the port paths worse than the repair does.
+* The broadcast to the band registers and the DMA bus cross the band by the
+  floorplan's distances. Their buffers carry the wire and cannot be removed
+  by a setting.
+* The 0 ps minimum input delay of the partition covers the clock offset
+  between the levels, up to the block's 120 ps skew. Raising it needs a flat
+  hold analysis of both levels first, and is a change of constraints, not of
+  settings.
 
 Floorplan
 ---------
