@@ -393,3 +393,13 @@ paths and the reasons.
      - 0
      - 361,991
      - Top IR drop, port margin and the top's DRC windows
+   * - R1
+     - e62f147 (two clean checkouts)
+     - both levels to GDS twice: the same DEF at every stage
+     -
+     -
+     -
+     -
+     -
+     - 361,991
+     - Repeatability of the layout
