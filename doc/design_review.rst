@@ -5,7 +5,7 @@ The plan was reviewed before design work against the requirements alone.
 Each row is a case that failed on the plan as first written, worked through
 step by step, with the change that followed and the test or run that shows
 it. Runs are named by their testbench plusargs (``test=...``). Rows 18 to 21
-come from a second reading of the plan.
+come from a second reading of the plan, and rows 22 and 23 from the layout.
 
 .. list-table::
    :header-rows: 1
@@ -198,3 +198,26 @@ come from a second reading of the plan.
      - A ``present`` flag in the probe word. A word with ``last`` set and
        ``present`` clear closes the set without setting a mask bit.
      - ``test=lengths`` (batch with no probes)
+   * - 22
+     - The worst input and output of the top close by +4 to +14 ps at SS.
+       Each valid or ready pin passes four to six cells of handshake logic
+       before it reaches the enables of a 256-bit or 512-bit register, and
+       the 5% derate on about 600 ps of clock latency takes about 59 ps from
+       every port path.
+     - moderate
+     - None in the frozen RTL. A registered ready at each port would remove
+       the handshake logic from the port paths. The flow gives the same
+       layout on every rebuild of a commit, so the slack does not move
+       without a change of inputs.
+     - ``make port-budgets`` (budget table in the release run's record),
+       flat timing, run R1
+   * - 23
+     - The plan estimated about 285,000 cells for the block. The layout has
+       about 462,000, because the heap banks, lanes and skid buffer are
+       larger than estimated and setup and hold repair add about 79,000
+       cells.
+     - moderate
+     - The specification's Sizes section gives each unit's size as
+       synthesized and as placed and the plan's size from them, with the
+       causes and two layout changes that could cut the repair growth.
+     - ``make cell-classes``
