@@ -388,3 +388,6 @@ signoff:
 	failed=$$(awk '$$2 == "FAIL" { printf " %s", $$1 }' $(SIGNOFF_LOG)); \
 	if test -n "$$failed"; then echo "[signoff] failed:$$failed"; exit 1; fi; \
 	echo "[signoff] every step passed"
+
+# Hand-off views
+include flow/views.mk

@@ -1,0 +1,227 @@
+#!/usr/bin/env python3
+"""Timing models and constraints of the hand-off views against flat timing"""
+import argparse
+import math
+import os
+import re
+import sys
+
+UNCONSTRAINED = 1e20
+CHECKS = ("setup", "hold")
+
+
+class CheckError(Exception):
+    pass
+
+
+class Report:
+    def __init__(self, level):
+        self.level = level
+        self.passed = 0
+        self.failed = 0
+
+    def item(self, ok, name, detail):
+        print(f"[views-timing] {self.level} {'PASS' if ok else 'FAIL'} {name}: {detail}")
+        if ok:
+            self.passed += 1
+        else:
+            self.failed += 1
+
+
+def read_ports(path, source):
+    if not os.path.isfile(path):
+        raise CheckError(f"{path} is missing")
+    ports = {}
+    ended = False
+    with open(path) as handle:
+        lines = handle.read().splitlines()
+    if not lines or lines[0] != f"source {source}":
+        raise CheckError(f"{path} does not begin with 'source {source}'")
+    for line in lines[1:]:
+        if line == "end":
+            ended = True
+            continue
+        match = re.fullmatch(r"port (\S+) (input|output|bidirect) setup (\S+) hold (\S+)", line)
+        if not match or ended:
+            raise CheckError(f"{path}: cannot read '{line}'")
+        try:
+            setup, hold = float(match.group(3)), float(match.group(4))
+        except ValueError:
+            raise CheckError(f"{path}: cannot read '{line}'")
+        if math.isnan(setup) or math.isnan(hold):
+            raise CheckError(f"{path}: cannot read '{line}'")
+        ports[match.group(1)] = {"direction": match.group(2), "setup": setup, "hold": hold}
+    if not ended:
+        raise CheckError(f"{path} has no end line")
+    if not ports:
+        raise CheckError(f"{path} lists no port")
+    return ports
+
+
+def reference_spread(path):
+    """Largest gap between late and early arrival at the constraints' reference pins."""
+    if not os.path.isfile(path):
+        raise CheckError(f"{path} is missing")
+    spreads = []
+    with open(path) as handle:
+        for line in handle:
+            if "-reference_pin" in line or "at_mean_arrival" in line or line.startswith("source "):
+                raise CheckError(f"{path} still holds a reference: {line.strip()}")
+            match = re.match(r"# reference \S+ early (\S+) late (\S+)$", line.strip())
+            if match:
+                spreads.append(float(match.group(2)) - float(match.group(1)))
+    if not spreads:
+        raise CheckError(f"{path} notes no reference arrival")
+    return max(spreads)
+
+
+def exception_ports(path):
+    """Ports that a set_max_delay of the constraints starts from, which a timing model cannot carry."""
+    with open(path) as handle:
+        text = handle.read().replace("\\\n", " ")
+    ports = set()
+    for line in text.splitlines():
+        if line.startswith("set_max_delay") and "-from" in line:
+            start = line.split("-from", 1)[1].split(" -to ")[0]
+            ports.update(re.findall(r"get_ports \{([^}]+)\}", start))
+    return ports
+
+
+def constrained(value):
+    return abs(value) < UNCONSTRAINED
+
+
+def differences(first, second, direction, check):
+    """(difference, port) of every port that both time, and the ports that only one times."""
+    found = []
+    odd = []
+    for port, values in second.items():
+        if values["direction"] != direction:
+            continue
+        one, other = first[port][check], values[check]
+        if constrained(one) and constrained(other):
+            found.append((one - other, port))
+        elif constrained(one) != constrained(other):
+            odd.append(port)
+    return found, odd
+
+
+def spread_text(found):
+    if not found:
+        return "no timed port"
+    low, high = min(found), max(found)
+    return f"{low[0]:+.2f} ps ({low[1]}) to {high[0]:+.2f} ps ({high[1]}) over {len(found)} ports"
+
+
+def flat_summary(path):
+    if not os.path.isfile(path):
+        raise CheckError(f"{path} is missing")
+    figures = {}
+    ended = False
+    with open(path) as handle:
+        for line in handle:
+            match = re.match(r"(setup|hold) wns_ps (\S+) tns_ps (\S+) failing (\d+)$", line.strip())
+            if match:
+                figures[match.group(1)] = float(match.group(2))
+            ended = ended or line.strip() == "end"
+    if not ended or set(figures) != set(CHECKS):
+        raise CheckError(f"{path} is incomplete")
+    return figures
+
+
+def judge_corner(report, args, corner):
+    folder = args.reports
+    layout = read_ports(os.path.join(folder, f"{corner}_layout.txt"), "layout")
+    flat = read_ports(os.path.join(folder, f"{corner}_flat.txt"), "flat")
+    model = read_ports(os.path.join(folder, f"{corner}_model.txt"), "model")
+    spread = reference_spread(os.path.join(args.sdc_dir, f"{args.level}_func_{corner}.sdc"))
+
+    # Leave out of the model comparison the ports under a max-delay exception
+    excepted = exception_ports(os.path.join(args.sdc_dir, f"{args.level}_func_{corner}.sdc"))
+    if excepted:
+        print(f"[views-timing] {args.level} note {corner}: not compared with the model, because a timing "
+              f"model cannot carry their set_max_delay exception: {', '.join(sorted(excepted))}")
+
+    # Same ports everywhere
+    names = set(layout)
+    same = names == set(flat) == set(model)
+    report.item(same, f"{corner} ports", f"{len(names)} in the layout, {len(flat)} flat, {len(model)} in the model")
+    if not same:
+        return
+
+    for check in CHECKS:
+        # Resolved constraints on the netlist against the original ones on the layout.
+        # Inputs must agree. An output loses the credit for the clock path that its
+        # register shares with the reference, at most the reference's early-late gap.
+        found, odd = differences(flat, layout, "input", check)
+        worst = max((abs(value) for value, _ in found), default=0.0)
+        report.item(not odd and worst <= args.exact, f"{corner} {check} constraints inputs",
+                    f"flat with plain numbers minus layout with the reference pin: {spread_text(found)}"
+                    f"{f', timed on one side only: {odd[:3]}' if odd else ''} (tolerance {args.exact} ps)")
+        found, odd = differences(flat, layout, "output", check)
+        bad = [(value, port) for value, port in found if value > args.exact or value < -spread - args.exact]
+        report.item(not odd and not bad, f"{corner} {check} constraints outputs",
+                    f"flat with plain numbers minus layout with the reference pin: {spread_text(found)}"
+                    f"{f', timed on one side only: {odd[:3]}' if odd else ''}"
+                    f" (allowed 0 to -{spread:.2f} ps, the reference's early-late gap)")
+
+        # Model in a wrapper against the flat netlist, both with the same numbers
+        for direction, low, high in (("input", -args.tolerance, args.tolerance),
+                                     ("output", -args.tolerance, args.tolerance)):
+            found, odd = differences(model, flat, direction, check)
+            found = [(value, port) for value, port in found if port not in excepted]
+            bad = [(value, port) for value, port in found if value < low or value > high]
+            report.item(not odd and not bad and found, f"{corner} {check} model {direction}s",
+                        f"model minus flat: {spread_text(found)}"
+                        f"{f', timed on one side only: {odd[:3]}' if odd else ''}"
+                        f" (allowed {low:+.1f} to {high:+.1f} ps)")
+
+        # Port budgets met with the reference pins, and with the plain numbers, which
+        # take an output's budget from the reference's early arrival without the
+        # credit for the shared clock path, so they may read up to that gap worse
+        for source, ports, allowance in (("layout", layout, 0.0), ("model", model, spread), ("flat", flat, spread)):
+            timed = [(values[check], port, values["direction"]) for port, values in ports.items()
+                     if constrained(values[check])]
+            worst = min(timed) if timed else None
+            bad = [(value, port) for value, port, direction in timed
+                   if value < (-allowance if direction == "output" else 0.0)]
+            below = sorted((value, port) for value, port, _ in timed if value < 0)
+            detail = f"worst port slack {worst[0]:.2f} ps at {worst[1]}" if worst else "no timed port"
+            if below and not bad:
+                detail += (f"; {len(below)} outputs below 0 by at most the plain numbers' lost clock credit"
+                           f" ({spread:.2f} ps)")
+            report.item(worst is not None and not bad, f"{corner} {check} budgets {source}", detail)
+
+    # The project's own flat timing of the same layout, for reference
+    if args.flat_reports:
+        figures = flat_summary(os.path.join(args.flat_reports, corner, "timing.txt"))
+        timed = [(values["setup"], port) for port, values in flat.items() if constrained(values["setup"])]
+        print(f"[views-timing] {args.level} note {corner}: the project's flat timing reads setup WNS "
+              f"{figures['setup']:.2f} ps and hold WNS {figures['hold']:.2f} ps over every endpoint, with port "
+              f"budgets from the mean arrival over the partitions' registers too; the ports here read "
+              f"{min(timed)[0]:.2f} ps of setup at worst")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--level", required=True)
+    parser.add_argument("--reports", required=True, help="folder of CORNER_{layout,flat,model}.txt")
+    parser.add_argument("--corner", action="append", required=True)
+    parser.add_argument("--sdc-dir", required=True, help="folder of the resolved constraints")
+    parser.add_argument("--flat-reports", help="the project's flat timing reports, one folder a corner")
+    parser.add_argument("--exact", type=float, default=0.05, help="ps between equal timings")
+    parser.add_argument("--tolerance", type=float, default=5.0, help="ps between the model and the netlist")
+    args = parser.parse_args()
+
+    report = Report(args.level)
+    try:
+        for corner in args.corner:
+            judge_corner(report, args, corner)
+    except CheckError as error:
+        report.item(False, "inputs", str(error))
+    print(f"views-timing: {report.passed} passed, {report.failed} failed")
+    return 0 if report.failed == 0 and report.passed > 0 else 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())

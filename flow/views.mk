@@ -1,0 +1,180 @@
+# Hand-off views
+
+# Each corner is written in a session of its own, so that its model carries
+# only that corner's delays.
+VIEWS_DIR := $(BUILD)/views
+VIEWS_THREADS ?= 4
+VIEWS_CORNERS := SS TT FF
+VIEWS_TIMED_CORNERS := SS FF
+VIEWS_MODES := func shift
+VIEWS_RULES := $(PLATFORM_DIR)/rcx_patterns.rules
+VIEWS_LYT := $(PLATFORM_DIR)/KLayout/asap7.lyt
+VIEWS_SUPPLY_LAYER_ivfs_group := M5
+VIEWS_SUPPLY_LAYER_ivfs_top := M9
+VIEWS_OBSTRUCT_ivfs_group := M1 M2 M3 M4 M5
+VIEWS_OBSTRUCT_ivfs_top := M1 M2 M3 M4 M5 M6 M7 M8
+VIEWS_MEMORIES_ivfs_group := $(GROUP_MEMORIES)
+VIEWS_MEMORIES_ivfs_top := $(GROUP_MEMORIES) $(TOP_MEMORIES)
+
+views_cell_libs = $(foreach vt,RVT LVT,\
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_$(vt)_$(1)_nldm_220122.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SIMPLE_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_AO_$(vt)_$(1)_nldm_211120.lib.gz \
+	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_OA_$(vt)_$(1)_nldm_211120.lib.gz)
+views_macro_libs = $(foreach macro,$(1),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
+views_macro_lefs = $(foreach macro,$(1),$(PLATFORM_DIR)/lef/$(macro).lef)
+
+# Libraries of level $(1) at corner $(2): the top reads the partition's model
+# of the same corner
+VIEWS_LIBS_ivfs_group = $(call views_cell_libs,$(1)) $(call views_macro_libs,$(GROUP_MEMORIES))
+VIEWS_LIBS_ivfs_top = $(call views_cell_libs,$(1)) $(call views_macro_libs,$(TOP_MEMORIES)) \
+	$(VIEWS_DIR)/ivfs_group/ivfs_group_$(1).lib
+views_libs = $(call VIEWS_LIBS_$(1),$(2))
+
+# Flat timing of the whole block reads both levels' cells at once
+VIEWS_FLAT_LIBS = $(call views_cell_libs,$(1)) $(call views_macro_libs,$(GROUP_MEMORIES) $(TOP_MEMORIES))
+VIEWS_NETLISTS_ivfs_group = $(VIEWS_DIR)/ivfs_group/ivfs_group.v
+VIEWS_NETLISTS_ivfs_top = $(VIEWS_DIR)/ivfs_group/ivfs_group.v $(VIEWS_DIR)/ivfs_top/ivfs_top.v
+VIEWS_PARTITIONS_ivfs_group =
+VIEWS_PARTITIONS_ivfs_top = $(PARTITIONS)
+
+define views_newline
+
+
+endef
+
+views views%: PNR_THREADS = $(VIEWS_THREADS)
+
+.PHONY: views views-write views-lef views-gds views-check-lef views-check-timing views-check-netlist help-views
+help: help-views
+help-views:
+	@echo "hand-off:  views (GDS, LEF, Liberty, SPEF, netlists and SDC of both levels in $(VIEWS_DIR), read back)"
+
+# Every read-back runs, and the failures are listed at the end
+views:
+	@test -n "$(PNR_SESSION)" -a -x "$(PNR_EXE)" || { echo "views: the layout tool is not found"; exit 1; }
+	@test -n "$(BUILD)" || { echo "views: BUILD is not set"; exit 1; }
+	rm -rf $(VIEWS_DIR)
+	mkdir -p $(VIEWS_DIR)
+	@start=$$(date +%s); failed=""; \
+	for step in views-write views-lef views-gds; do \
+	  echo "[views] $$step"; \
+	  $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step || { failed="$$failed $$step"; break; }; \
+	done; \
+	if test -z "$$failed"; then \
+	  for step in views-check-lef views-check-timing views-check-netlist; do \
+	    echo "[views] $$step"; \
+	    $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) $$step || failed="$$failed $$step"; \
+	  done; \
+	fi; \
+	echo "[views] $$(( $$(date +%s) - start )) s"; \
+	if test -n "$$failed"; then echo "[views] failed:$$failed"; exit 1; fi; \
+	echo "[views] every step passed"
+
+# Model, parasitics, abstract and netlists of level $(1) at corner $(2)
+define views_corner
+	mkdir -p $(VIEWS_DIR)/$(1)/logs
+	VIEW_CORNER=$(2) VIEW_LIBS="$(call views_libs,$(1),$(2))" VIEW_DB=$(call pnr_results,$(1))/6_final.odb \
+	  VIEW_SDC=constraints/$(1)_func.sdc VIEW_RULES=$(VIEWS_RULES) VIEW_OUT=$(VIEWS_DIR)/$(1) \
+	  VIEW_SUPPLY_LAYER=$(VIEWS_SUPPLY_LAYER_$(1)) \
+	  $(call pnr_session,flow/views/write_corner.tcl,$(VIEWS_DIR)/$(1)/logs/$(2).log) \
+	  || { tail -20 $(VIEWS_DIR)/$(1)/logs/$(2).log; exit 1; }
+	grep "^views:" $(VIEWS_DIR)/$(1)/logs/$(2).log
+endef
+
+# Constraints of level $(1) at corner $(2) in mode $(3)
+define views_sdc
+	VIEW_CORNER=$(2) VIEW_LIBS="$(call views_libs,$(1),$(2))" VIEW_DB=$(call pnr_results,$(1))/6_final.odb \
+	  VIEW_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(2).spef VIEW_MODE=$(3) VIEW_MODE_SDC=constraints/$(1)_$(3).sdc \
+	  VIEW_SDC_OUT=$(VIEWS_DIR)/$(1)/$(1)_$(3)_$(2).sdc \
+	  $(call pnr_session,flow/views/write_sdc.tcl,$(VIEWS_DIR)/$(1)/logs/$(3)_$(2).log) \
+	  || { tail -20 $(VIEWS_DIR)/$(1)/logs/$(3)_$(2).log; exit 1; }
+	grep "^views:" $(VIEWS_DIR)/$(1)/logs/$(3)_$(2).log
+endef
+
+views-write:
+	@for level in $(LEVELS); do \
+	  test -f $(call pnr_results,$$level)/6_final.odb || { echo "views: $$level is not finished"; exit 1; }; \
+	done
+	$(foreach level,$(LEVELS),$(foreach corner,$(VIEWS_CORNERS),$(call views_corner,$(level),$(corner))$(views_newline)$(foreach mode,$(VIEWS_MODES),$(call views_sdc,$(level),$(corner),$(mode))$(views_newline))))
+
+# Abstracts: obstructions clipped to the outline, supply pins on the layer where
+# the next level connects
+views_abstract = python3 flow/views/abstract.py --in $(VIEWS_DIR)/$(1)/$(1)_abstract.lef \
+	--supply $(VIEWS_DIR)/$(1)/$(1)_supply.txt $(addprefix --obstruct ,$(VIEWS_OBSTRUCT_$(1))) \
+	--out $(VIEWS_DIR)/$(1)/$(1).lef
+
+views-lef:
+	$(foreach level,$(LEVELS),$(call views_abstract,$(level))$(views_newline))
+
+# Layouts with the memories drawn from their abstracts, since the kit has no
+# layout for them
+KLAYOUT_PYTHON ?= $(or $(PYTHON_EXE),python3)
+views_merge = $(KLAYOUT_PYTHON) flow/views/merge_gds.py --gds $(call pnr_results,$(1))/6_final.gds \
+	--tech $(VIEWS_LYT) $(addprefix --lef ,$(call views_macro_lefs,$(VIEWS_MEMORIES_$(1)))) \
+	$(if $(filter ivfs_top,$(1)),--block ivfs_group=$(call pnr_results,ivfs_group)/6_final.gds) \
+	--out $(VIEWS_DIR)/$(1)/$(1).gds
+
+views-gds:
+	$(foreach level,$(LEVELS),$(call views_merge,$(level))$(views_newline))
+
+# Read-back: abstracts against the floorplan and the DEF
+views_lef_args = --level $(1) --lef $(VIEWS_DIR)/$(1)/$(1).lef --def $(call pnr_results,$(1))/6_final.def \
+	--config flow/$(1)/config.mk --pins flow/$(1)/pins.tcl --supply-layer $(VIEWS_SUPPLY_LAYER_$(1)) \
+	$(addprefix --obstruct ,$(VIEWS_OBSTRUCT_$(1)))
+
+views-check-lef:
+	$(foreach level,$(LEVELS),tests/checks/views_lef_bad_input.sh $(call views_lef_args,$(level))$(views_newline)python3 checks/views_lef.py $(call views_lef_args,$(level))$(views_newline))
+
+# Read-back: the timing models in a wrapper against flat timing of the netlists,
+# and the resolved constraints against the original ones on the layout, at SS and FF
+VIEWS_CHECKS := $(VIEWS_DIR)/checks
+
+# Slack at the ports of level $(1) at corner $(2)
+define views_ports
+	mkdir -p $(VIEWS_CHECKS)/$(1)
+	PORTS_SOURCE=layout PORTS_LEVEL=$(1) PORTS_OUT=$(VIEWS_CHECKS)/$(1)/$(2)_layout.txt \
+	  PORTS_LIBS="$(call views_libs,$(1),$(2))" PORTS_SDC=constraints/$(1)_func.sdc \
+	  PORTS_DB=$(call pnr_results,$(1))/6_final.odb PORTS_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(2).spef \
+	  $(call pnr_session,checks/views_ports.tcl,$(VIEWS_CHECKS)/$(1)/$(2)_layout.log) \
+	  || { tail -20 $(VIEWS_CHECKS)/$(1)/$(2)_layout.log; exit 1; }
+	PORTS_SOURCE=flat PORTS_LEVEL=$(1) PORTS_OUT=$(VIEWS_CHECKS)/$(1)/$(2)_flat.txt \
+	  PORTS_LIBS="$(call VIEWS_FLAT_LIBS,$(2))" PORTS_SDC=$(VIEWS_DIR)/$(1)/$(1)_func_$(2).sdc \
+	  PORTS_NETLISTS="$(VIEWS_NETLISTS_$(1))" PORTS_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(2).spef \
+	  PORTS_PARTITIONS="$(VIEWS_PARTITIONS_$(1))" \
+	  PORTS_PARTITION_SPEF="$(if $(VIEWS_PARTITIONS_$(1)),$(VIEWS_DIR)/ivfs_group/ivfs_group_$(2).spef)" \
+	  $(call pnr_session,checks/views_ports.tcl,$(VIEWS_CHECKS)/$(1)/$(2)_flat.log) \
+	  || { tail -20 $(VIEWS_CHECKS)/$(1)/$(2)_flat.log; exit 1; }
+	PORTS_SOURCE=model PORTS_LEVEL=$(1) PORTS_OUT=$(VIEWS_CHECKS)/$(1)/$(2)_model.txt \
+	  PORTS_LIBS="$(filter %/asap7sc7p5t_INVBUF_RVT_$(2)_nldm_220122.lib.gz,$(call views_cell_libs,$(2))) $(VIEWS_DIR)/$(1)/$(1)_$(2).lib" \
+	  PORTS_SDC=$(VIEWS_DIR)/$(1)/$(1)_func_$(2).sdc PORTS_NETLISTS=$(VIEWS_DIR)/$(1)/$(1).v \
+	  $(call pnr_session,checks/views_ports.tcl,$(VIEWS_CHECKS)/$(1)/$(2)_model.log) \
+	  || { tail -20 $(VIEWS_CHECKS)/$(1)/$(2)_model.log; exit 1; }
+endef
+
+# At the top the layout times the partitions by their model and the flat
+# netlist by their gates, so paths into them may differ by a little.
+VIEWS_EXACT_ivfs_group := 0.05
+VIEWS_EXACT_ivfs_top := 2.0
+# A model gives each input pin its whole net as a lumped load, so the driver's
+# delay comes out without the wire's resistive shielding. The top's north and
+# west inputs carry up to 17 fF of wire and read up to 11 ps later in its model.
+VIEWS_TOLERANCE_ivfs_group := 5
+VIEWS_TOLERANCE_ivfs_top := 12
+views_timing_args = --level $(1) --reports $(VIEWS_CHECKS)/$(1) $(addprefix --corner ,$(VIEWS_TIMED_CORNERS)) \
+	--sdc-dir $(VIEWS_DIR)/$(1) --exact $(VIEWS_EXACT_$(1)) --tolerance $(VIEWS_TOLERANCE_$(1)) \
+	$(if $(filter ivfs_top,$(1)),--flat-reports $(FLAT_INPUTS)/propagated)
+
+views-check-timing:
+	$(foreach level,$(LEVELS),$(foreach corner,$(VIEWS_TIMED_CORNERS),$(call views_ports,$(level),$(corner))$(views_newline)))
+	tests/checks/views_timing_bad_input.sh $(call views_timing_args,ivfs_group)
+	status=0; $(foreach level,$(LEVELS),python3 checks/views_timing.py $(call views_timing_args,$(level)) || status=1;) exit $$status
+
+# Read-back: each hand-off netlist proved equal to the RTL by the layout proof,
+# which then fails on damaged copies of it
+views-check-netlist:
+	$(MAKE) --no-print-directory equiv-final-group EQUIV_NETLIST=$(VIEWS_DIR)/ivfs_group/ivfs_group.v EQUIV_RUN=views
+	tests/checks/equiv_bad_input.sh group $(VIEWS_DIR)/ivfs_group/ivfs_group.v
+	$(MAKE) --no-print-directory equiv-final-top EQUIV_NETLIST=$(VIEWS_DIR)/ivfs_top/ivfs_top.v EQUIV_RUN=views
+	tests/checks/equiv_bad_input.sh top $(VIEWS_DIR)/ivfs_top/ivfs_top.v
