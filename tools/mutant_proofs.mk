@@ -1,0 +1,38 @@
+# Mutant proofs
+
+# Each case proves with tools/prove_mutant.sh that one mutant patch of
+# tests/cases/mutants leaves the ports of its top module unchanged. Every case first
+# requires the proof to fail on bad inputs. make mutant-proofs runs the cases
+# that are proved, and a case that ends without a verdict fails.
+
+MUTANT_WORK = $(realpath $(BUILD))/mutant_proofs
+MUTANT_THREADS := 4
+MUTANT_CELL_LIBS = $(synth_cell_libs)
+MUTANT_PROVE = tools/prove_mutant.sh --threads $(MUTANT_THREADS) $(addprefix --lib ,$(MUTANT_CELL_LIBS))
+
+# The drain's spare word loaded in a cycle that pops the output (top #91)
+MUTANT_drain_91 = --top ivfs_drain \
+	--rtl rtl/common/ivfs_pkg.sv --rtl rtl/common/ivfs_clock_gate.sv \
+	--rtl rtl/group/ivfs_gated_fifo.sv --rtl rtl/group/ivfs_drain.sv
+
+# A heap node write that reset does not block (top #90), on the bank and the
+# drain behind the top's core reset path. No verdict within 900 s yet.
+MUTANT_heap_node_90 = --top bank_behind_core_reset \
+	--rtl rtl/common/ivfs_pkg.sv --rtl rtl/common/ivfs_clock_gate.sv --rtl rtl/common/ivfs_reset_sync.sv \
+	--rtl rtl/group/ivfs_gated_fifo.sv --rtl rtl/group/ivfs_heap_ram.sv \
+	--rtl rtl/group/ivfs_heap_bank.sv --rtl rtl/group/ivfs_drain.sv \
+	--source tests/cases/mutants/bank_behind_core_reset.sv --lib $(call synth_macro_libs,fakeram7_128x64) \
+	--reset rst_n=0 --reset-cycles 8 --wall 900
+
+MUTANT_PROVED := drain_91
+MUTANT_CASES := drain_91 heap_node_90
+
+.PHONY: mutant-proofs mutant-proof-bad-input $(addprefix mutant-proof-,$(MUTANT_CASES))
+mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROVED))
+
+mutant-proof-bad-input:
+	@test -n "$(realpath $(BUILD))" || { echo "mutant proofs: $(BUILD) is missing"; exit 1; }
+	tests/checks/mutant_proof_bad_input.sh $(MUTANT_WORK)/bad_input $(MUTANT_PROVE) $(MUTANT_drain_91)
+
+$(addprefix mutant-proof-,$(MUTANT_CASES)): mutant-proof-%: mutant-proof-bad-input
+	$(MUTANT_PROVE) --name $* --patch tests/cases/mutants/$*.patch --work $(MUTANT_WORK)/$* $(MUTANT_$*)
