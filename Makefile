@@ -14,13 +14,14 @@ help:
 	@echo "checks:    bench-LEVEL early-LEVEL routed-LEVEL floorplan-check-LEVEL scan-shift-LEVEL"
 	@echo "           four-state-LEVEL flat-timing clock-targets hold-share slvt-share"
 	@echo "reports:   port-budgets cell-classes"
-	@echo "proofs:    equiv-group equiv-final-group equiv-final-top"
+	@echo "proofs:    equiv-group equiv-final-group equiv-final-top mutant-proofs"
 
 # Tool commands and flow invocation
 include tools/synthesis.mk
 include tools/equivalence.mk
 include tools/pnr.mk
 include tools/simulation.mk
+include tools/mutant_proofs.mk
 
 # Synthesis
 COMMON_RTL := rtl/common/ivfs_pkg.sv $(filter-out rtl/common/ivfs_pkg.sv,$(sort $(wildcard rtl/common/*.sv)))
