@@ -44,7 +44,7 @@ define views_newline
 
 endef
 
-views views%: PNR_THREADS = $(VIEWS_THREADS)
+views views-write views-lef views-gds views-check-lef views-check-timing views-check-netlist: PNR_THREADS = $(VIEWS_THREADS)
 
 .PHONY: views views-write views-lef views-gds views-check-lef views-check-timing views-check-netlist help-views
 help: help-views
