@@ -403,3 +403,13 @@ paths and the reasons.
      -
      - 361,991
      - Repeatability of the layout
+   * - S11
+     - 3a5741e (clean clone, make signoff)
+     - both levels rebuilt and signed off: SIGNOFF PASS at the partition and the top, every own check passes
+     - +8.2
+     - 0
+     - +9.9
+     -
+     - 0
+     - 361,991
+     - Release sign-off run

@@ -19,16 +19,16 @@ ivfs_top,bench_list_cycles,1073
 ivfs_top,bench_scan_cycles,8598
 ivfs_top,bench_workload_end_ns,10761
 ivfs_top,bench_workload_start_ns,1807
-ivfs_top,cell_area_um2,6994.54
+ivfs_top,cell_area_um2,6972.14
 ivfs_top,core_area_um2,361991
 ivfs_top,die_area_um2,361991
 ivfs_top,excepted_endpoints,394
 ivfs_top,exceptions,16
-ivfs_top,hold_slack_ns,0.010602
+ivfs_top,hold_slack_ns,0.009937
 ivfs_top,max_delays_ns,0.833
 ivfs_top,period_ns,0.833
-ivfs_top,power_mw,1179.05
-ivfs_top,setup_slack_ns,0.005868
+ivfs_top,power_mw,1179.04
+ivfs_top,setup_slack_ns,0.008191
 ivfs_top,synth_cells,31381
 ivfs_top,timed_endpoints,48791
-ivfs_top,wire_length_um,1.19158e+06
+ivfs_top,wire_length_um,1.18877e+06
