@@ -1,0 +1,496 @@
+Integration
+===========
+
+``ivfs_top`` is delivered as a hard block of 581.904 x 622.08 um in ASAP7,
+timed for 1.2 GHz at the slow corner. It holds four copies of the hardened
+partition ``ivfs_group`` in two rows, with the band of the top's own logic
+and memories between them (Specification, sections Sizes and Top floorplan).
+The chip places 32 of these blocks, eight for each HBM stack.
+
+Every figure names the run of the Runs table that made it. The layout that
+you receive is that of run S11 (commit 3a5741e), the release run, which
+rebuilt both levels from a clean clone and gave SIGNOFF PASS at the partition
+and at the top. Figures marked *flat* come from the project's own flat
+timing and clock checks of the same run, and figures marked *clock step* from
+the layout flow's clock tree step of that layout.
+
+Outline
+-------
+
+The die and the core are the same rectangle, from (0, 0) to
+(581.904, 622.08) um, 361,991 um2, so the block's cells and wires reach its
+edges. Its rows are 0.27 um tall on the kit's 0.054 um site, and its pins lie
+on its own M6 and M7 tracks, which start 0.016 um from its origin at a pitch
+of 0.064 um. If your chip uses the kit's track settings, place the block's
+origin on a multiple of 8.64 um in x and in y. That is where the sites, the
+rows and the tracks of M2 to M9 all meet, so the block's pins and straps
+stay on your tracks.
+
+Pins
+----
+
+Every signal pin reaches 0.5 um into the die from its edge and is 0.032 um
+wide. The 300 north pins and the 520 south pins are on M7 at a pitch of
+0.128 um. The 514 west pins and the 514 east pins are on M6 at a pitch of
+0.256 um, across the band. The bits of a bus run in ascending order from
+west to east, or from south to north. The table lists the ports along each
+edge in the order in which they lie, with the positions of the S11 layout.
+The meaning of each port is given in the Interface document, section Ports.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 54 30
+
+   * - Interface
+     - Ports, in order along the edge
+     - Pin centres (um)
+   * - Read returns
+     - ``rdresp_data[255:0]``, ``rdresp_tag[6:0]``, ``rdresp_valid``,
+       ``rdresp_ready``
+     - North, x = 271.760 to 305.552
+   * - Read requests
+     - ``rdreq_ready``, ``rdreq_valid``, ``rdreq_tag[6:0]``,
+       ``rdreq_addr[25:0]``
+     - North, x = 305.680 to 310.032
+   * - Probes, results
+     - ``probe_valid``, ``probe_ready``, ``probe_data[31:0]``,
+       ``result_valid``, ``result_ready``, ``result_data[63:0]``
+     - South, x = 267.280 to 279.952
+   * - Register port
+     - ``reg_clk``, ``reg_rst_n``, ``reg_req``, ``reg_ack``, ``reg_write``,
+       ``reg_addr[12:0]``, ``reg_wdata[31:0]``, ``reg_rdata[31:0]``
+     - South, x = 280.080 to 290.448
+   * - Resets, clock
+     - ``rst_n``, ``dma_rst_n``, ``scan_en``, ``clk``
+     - South, x = 290.576 to 290.960
+   * - Scan chains
+     - ``scan_in[36:0]``, ``scan_out[36:0]``
+     - South, x = 291.088 to 300.432
+   * - Table fill
+     - ``fill_valid``, ``fill_ready``, ``fill_first``, ``fill_last``,
+       ``fill_data[255:0]``
+     - South, x = 300.560 to 333.712
+   * - DMA bus in
+     - ``dma_west_valid``, ``dma_west_ready``, ``dma_west_data[511:0]``
+     - West, y = 245.264 to 376.592
+   * - DMA bus out
+     - ``dma_east_valid``, ``dma_east_ready``, ``dma_east_data[511:0]``
+     - East, y = 245.264 to 376.592
+
+``clk`` is at x = 290.960 um and drives a single ``BUFx12f`` beside its pin,
+the first buffer of the H-tree. Each east DMA pin lies at the height of its
+west twin, so two blocks placed side by side in the same orientation meet
+pin to pin.
+
+Port budgets
+------------
+
+The functional constraints give each port a budget against its clock. An
+input budget is the time that your logic may take before the pin, and an
+output budget is the time that your logic needs after it, including your
+register's setup. The minimum is 0 ps both ways. The budgets count from the
+mean arrival of the clock at the top's own registers, not from its pin, so
+you must balance your registers against the block's registers (see Clock).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 56 14 30
+
+   * - Ports
+     - Clock
+     - Input / output (ps)
+   * - ``rdreq_*``, ``rdresp_*``, ``probe_*``, ``result_*``
+     - ``clk``
+     - 375 / 330
+   * - ``fill_*``
+     - ``clk``
+     - 420 / 330
+   * - ``dma_west_*``, ``dma_east_*``
+     - ``clk``
+     - 420 / 420
+   * - ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
+     - ``clk``
+     - 375 / 330
+   * - ``scan_in[36]``, ``scan_out[36]``
+     - ``reg_clk``
+     - 375 / 330
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``, ``reg_ack``,
+       ``reg_rdata``
+     - ``reg_clk``
+     - 2,000 / 2,000
+
+The budgets assume a ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on
+every output. A weaker driver or a heavier load takes time from the budget,
+so time such a port at the chip with its real driver and load. Setup is not
+checked on ``scan_en`` and the scan ports in ``func``, because ``scan_en`` is
+low there. The uncertainty is 25 ps for setup and 10 ps for hold, and the
+derate is 5% on cells and wires (10% on the memories, see Estimates). Paths
+between ``reg_clk`` and ``clk`` are bounded to 833 ps without hold, because
+the register port synchronizes its handshake. In ``shift`` both clocks run
+at 10 ns and every port gets 40% of the period both ways.
+
+Little margin is left behind the budgets. S11 read +8.2 ps of setup at SS and
++9.9 ps of hold at FF. The port paths have the least setup slack, because the
+5% derate on about 600 ps of clock latency takes about 60 ps from every
+budget (reghin-ivfs, section What is closed and what is open). A budget
+overrun of a few picoseconds therefore fails.
+
+Clock
+-----
+
+``clk`` enters at the middle of the south edge. A scripted H-tree carries it
+up the channel between the south partitions to the centre of the band, and
+from there to one tap for each partition. Each partition has its own tree,
+and the top's registers hang on a branch that is delayed to meet them
+(Specification, sections Clocks and Top tree). ``reg_clk`` has a small tree
+of its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 52 18 12 18
+
+   * - Figure (ps)
+     - SS
+     - TT
+     - FF
+   * - Mean arrival of ``clk`` at the top's registers (S11)
+     - 595.4
+     - 455.4
+     - 376.4
+   * - Mean arrival of ``reg_clk`` at its registers (S11)
+     - 151.4
+     - 120.9
+     - 103.7
+   * - ``clk`` pin to every register of both levels (flat)
+     - 565.9 to 611.8, mean 590.0
+     -
+     - 350.0 to 396.3, mean 375.4
+   * - ``clk`` pin to the partitions' ``clk`` pins (flat)
+     - 247.9 to 249.4
+     -
+     - 164.0 to 165.4
+
+Your tree must deliver ``clk`` to the block's pin earlier than to your own
+sinks by the block's insertion, about 590 ps at SS and 375 ps at FF, so that
+the block's registers meet yours at both corners. The insertion shrinks by
+more than a third from SS to FF. The block's trees are built from LVT
+buffers, and the partitions' trees carry long M5 wires whose delay does not
+shrink at FF (Specification, sections Partition tree and Top tree). A chip
+tree that scales differently leaves the difference as skew at FF, where hold
+has the least margin, so balance at SS and at FF as the block's own branch
+is. The figures above count a ``BUFx4`` driving the ``clk`` pin, as the
+constraints set. The Liberty views are written without the constraints' port
+drivers, so give your timer your own drivers' transitions at the pins.
+
+H-tree script
+~~~~~~~~~~~~~
+
+The H is built by flow/ivfs_top/htree.tcl ahead of the tree builder, in the
+top's clock tree step. The chain that delays the top's registers is added
+after the tree by the step's post-tree hook, which measures both corners.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 36 24 40
+
+   * - Setting
+     - Value
+     - Effect
+   * - ``HTREE_BUFFER``
+     - ``BUFx12f_ASAP7_75t_L``
+     - Cell of the trunk, the arms, the taps and the delay chain
+   * - ``HTREE_SEGMENT``
+     - 150 um
+     - Longest step between two buffers of the trunk or an arm
+   * - ``HTREE_TAP_SPREAD``
+     - 15 ps
+     - The step stops if the taps spread wider at SS or FF in its
+       placement estimate
+   * - ``MIN_CLK_ROUTING_LAYER``
+     - M6
+     - The H's nets are routed on M6 and M7 at double spacing
+   * - ``BRANCH_STAGES_MAX``, ``BRANCH_SPAN_MAX``, ``BRANCH_TOLERANCE``
+     - 12, 120 um, 10 ps
+     - Longest chain and widest stage spacing tried, and the miss at which
+       the hook warns
+
+In the S11 layout the taps stand at x = 142.57 and 439.36 um, in the first
+band rows at y = 224.78 and 397.31 um. The clock step estimated them at 253.0
+to 253.2 ps at SS and 165.1 to 165.3 ps at FF. It chose a chain of five
+stages 60 um apart, which puts the top's registers 8.3 ps after the
+partitions' registers at SS and 10.0 ps before them at FF (clock step).
+
+The script reads every position from the layout: the die's centre lines, the
+four partitions' ``clk`` pins and the rows beside them. It assumes that
+``clk`` sits at the middle of the south edge (the pin script anchors it
+there), that the band lies at the middle of the die's height, and that the
+partitions mirror about both centre lines. An outline that keeps these needs
+no change to the script. Set the new outline in the top's layout settings
+(``BAND_HEIGHT``, ``CHANNEL_MAX``, or a new partition abstract), then lay out
+the top again from placement and check its clock:
+
+.. code-block:: sh
+
+   make place-top cts-top grt-top route-top final-top
+   make flat-timing clock-targets
+
+The clock step prints the taps and their spread at each corner on lines that
+begin with ``htree:``, and the chain it chose on lines that begin with
+``post cts:``. Placement redoes the power grid and rewrites the bump map, and
+you must commit the new map with the change (Specification, section Top
+grid).
+
+Resets
+------
+
+Each reset is active low, asserted asynchronously at its pin and released
+through its own synchronizer, so you need no timing between a reset and its
+clock. The constraints bound each reset pin to 833 ps from the pin to its
+synchronizer inside the block. The three resets are independent, and you can
+assert them together or in any order.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 64
+
+   * - Reset
+     - Minimum length
+     - Clears
+   * - ``rst_n``
+     - 32 ``clk`` cycles
+     - The engine. The register port and the DMA stages are not affected.
+   * - ``reg_rst_n``
+     - 8 ``reg_clk`` cycles
+     - The register port's handshake alone.
+   * - ``dma_rst_n``
+     - 8 ``clk`` cycles
+     - The two DMA stages alone. Words held in them are lost.
+
+The clock must run while a reset is held, because the stages behind each
+synchronizer are cleared synchronously and the minimum lengths count their
+cycles (Specification, section Resets). Keep ``scan_en`` low in functional
+operation, because while it is high every synchronized reset is held
+inactive. After ``rst_n`` is released, ``probe_ready`` stays low and read
+returns are discarded for 1,100 cycles (Interface, section Resets).
+
+DMA bus
+-------
+
+The 512-bit DMA bus crosses the block from west to east through two pipeline
+stages, ``u_dma_west`` and ``u_dma_east``. Each holds two words and registers
+its ready, so a word takes two cycles and the bus carries one word a cycle
+(Interface, section DMA bus). The stages share no logic with the engine, and
+they touch only the following.
+
+* ``clk``, through the top's register tree, like the engine.
+* ``dma_rst_n``, through its own synchronizer ``u_dma_reset``. Its third
+  stage resets the west stage and the west handshake, and its copy
+  ``g_copy[1].u_stage4`` the east stage and the east handshake.
+* ``scan_en`` and the top's chains 32 to 35. Every flop of the stages is a
+  scan flop, so a scan shift destroys the words held in them.
+* M6 across the band, in the west over the mask table (Specification,
+  section Top floorplan).
+
+In the S11 layout the west stage's flops stand at x = 129 to 151 um and the
+east stage's at x = 426 to 453 um, both in the band between y = 250 and
+372 um. The hop from each edge to its stage has about 390 ps
+after the 420 ps budget, and the hop between the stages a whole cycle. The
+east stage keeps a copy of its valid for each 64-bit section, so
+``dma_east_ready`` drives eight enables (run record "Top clock tree, route
+and the port paths"). The stages' power is counted with the top's cells,
+with a word offered in 30% of the workload's cycles.
+
+Power
+-----
+
+Sign-off measures power at the typical corner (TT, 0.7 V, 25 C) with the
+activity of the testbench's workload run (Specification, section Rates). It
+counts each partition at the figure of the partition's own sign-off in S11.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Figure
+     - Value
+   * - Block
+     - 1,179.0 mW (S11)
+   * - Each partition, of which its memories (estimate)
+     - 262.1 mW, 229.4 mW (S11)
+   * - The band's twelve memories
+     - 102.3 mW (S11)
+   * - The top's cells
+     - 28.3 mW (S11)
+   * - Current on each rail at 0.7 V
+     - about 1.68 A (from S11's power)
+
+Supply grid
+~~~~~~~~~~~
+
+The block carries both rails up to M9, and its M9 straps are its supply
+pins. The settings are those of the S11 layout.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 10 56 34
+
+   * - Layer
+     - Straps
+     - Extent
+   * - M8
+     - 1.6 um, VDD and VSS 1.1 um apart, a pair every 5.4 um, VDD centred
+       at y = 1.6 + 5.4k um and VSS at y = 4.3 + 5.4k um
+     - Horizontal across the whole die, 115 a rail
+   * - M9
+     - 1.6 um, four of one rail at a 4 um pitch under each bump column
+     - Vertical, 56 a rail
+
+Below them, both levels carry 0.12 um M5 straps in pairs every 2.7 um.
+Stacks join M5 to M8 with a 0.08 um cut pitch and M8 to M9 with 0.114 um.
+Over the partitions the M5 to M8 stacks have seven rows of cuts, and over the
+band four (Specification, section Top grid).
+
+The top's power grid step writes the bump map (flow/ivfs_top/bumps.toml)
+from the M9 straps that it has laid, and sign-off reads the map as the
+block's power sources. Each rail has 224 bumps of 16 um, in 14 columns and
+16 rows at a pitch of 40 um in x and y. The columns alternate between the
+rails every 20 um. VDD columns are centred at x = 20.952 + 40k um and VSS
+columns at x = 40.952 + 40k um (k = 0 to 13), and the rows of both rails at
+y = 11.04 + 40j um (j = 0 to 15). The map has a source point on each M9
+strap under a bump, 896 a rail.
+
+The block's current was analysed as entering at these points alone. Place
+your bumps on them. If your bump grid differs, the IR figures below do not
+hold until the block's analysis has been repeated with your map.
+
+IR drop
+~~~~~~~
+
+Each rail may drop 2%. The partition takes 0.3%, measured from its M5 supply
+pins, and the top 1.7%, measured from the bumps (Specification, section Power
+grid). The 2% starts at the bumps, so the drop in your package and bumps
+comes on top of it. Both analyses are static, at 0.7 V with the workload
+power. The partition dropped at most 0.262% (1.83 mV) in S11. The top
+dropped 0.72% (5.01 mV) on VDD and 1.52% (10.6 mV) on VSS in S11,
+with the worst nodes at a stream buffer memory and at a mask table memory
+near the west edge.
+
+Routing layers
+--------------
+
+The block leaves no layer free over its area.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 46 40
+
+   * - Layers
+     - Use
+     - Room over the block
+   * - M1 to M5
+     - Rails on M1 and M2, signals of both levels, supply straps and the
+       partitions' supply pins on M5
+     - None
+   * - M6, M7
+     - Signals of the top, the H-tree, the signal pins
+     - None
+   * - M8
+     - Supply straps across the die, 1.1 um apart
+     - None, the abstract obstructs M1 to M8
+   * - M9
+     - Supply straps under the bump columns
+     - 6.4 um between columns, 14.15 um at the west and east edges
+
+The block draws nothing on the pad layer, and the bumps are yours. Its
+parasitics were extracted with nothing above M7 but its own straps. Wires of
+yours in the M9 gaps are outside its sign-off, so keep them off the block or
+time the block again with them.
+
+Views and corners
+-----------------
+
+``make views`` builds the views below into build/views/ from the routed
+database of the layout. The corners are SS (0.63 V, 100 C), TT (0.7 V, 25 C)
+and FF (0.77 V, 0 C).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 86
+
+   * - View
+     - Contents
+   * - GDS
+     - The whole block, with the partitions' and the cells' layout merged,
+       and the memories drawn from their abstracts (see Estimates)
+   * - LEF
+     - Abstracts of the block and of the partition. The block's obstructs
+       M1 to M8 and gives its supply pins on the M9 straps, and the
+       partition's obstructs M1 to M5 and gives them on M5.
+   * - Liberty
+     - SS, TT and FF, each written in a session of its own from the routed
+       database with the parasitics extracted there, with the clocks
+       propagated and without the constraints' port drivers
+   * - Verilog
+     - The netlist without the physical cells (taps, fillers, decaps), and
+       one with them and their supply connections
+   * - SPEF
+     - SS, TT and FF, of the routed block
+   * - SDC
+     - ``func`` and ``shift`` at each corner, with every reference resolved,
+       so that the port budgets are plain numbers that any timer reads
+
+The kit has one extraction model, so the three SPEF files hold the same
+values. S11 read 176.8 pF of wire capacitance at the top at every corner.
+
+The Liberty's arcs carry the corner's delays without the block's 5% derate,
+as a cell's arcs do. Give the block's model the derates that you give your
+own cells. With them, the model in a wrapper agreed with flat timing of the
+netlist within 2.3 ps at the partition and 11 ps at the top, at SS and FF
+(``make views`` on the databases of S11). Each view is read back by the same
+target, and it fails on a damaged view.
+
+Estimates
+---------
+
+The memories are the kit's fakeram macros. Each has a single timing model,
+at TT (0.7 V, 25 C), which the views and sign-off use at every corner. The
+constraints derate the memories by 10% instead of 5% for this. Every delay
+through a memory at SS or FF is therefore an estimate, and so is every slack
+on a path that starts or ends at one (reghin-ivfs, section Targets and
+results).
+
+The memories' power is an estimate too. Sign-off adds a fixed figure for
+each macro (3 mW for each partition memory and 5 to 6 mW for each band
+memory) to what the models give. Of the block's 1,179 mW about 1,020 mW are
+memory power (4 x 229.4 mW and 102.3 mW, from S11), so the block's
+power and its IR drop rest mostly on these estimates.
+
+The fakeram macros have no layout in the kit. The merged GDS draws them from
+their LEF abstracts, and sign-off's DRC took them from their LEF pins (S11).
+Your memories must replace them in the GDS, and any change in their timing or
+power changes the figures above. Each macro stands behind one wrapper, so the
+change is made in one place at each level (Specification, section Memories).
+
+Open items
+----------
+
+* Sign-off's DRC ran on 744 of the die's 3,717 windows in S11, a fifth of
+  the die. It also found 430,015 markers in 15 rules that the kit's stock
+  blocks break too, which sign-off does not judge. Your DRC of the chip will
+  see them.
+* Sign-off times the top with the partitions' Liberty views, and each
+  partition on its own. Only the project's flat timing times both levels
+  together (+4.1 ps setup at SS, +11.2 ps hold at FF, flat).
+* The port paths have little setup slack (see Port budgets).
+* The block has 461,802 cells as placed, 62% over the first estimate. They
+  are in every figure here already.
+* The top's Liberty reads its inputs up to 11 ps later than flat timing of
+  the netlist, most at the pins with the longest wires, because a model gives
+  each pin its net as a lumped load. Its setup is then pessimistic and its
+  hold optimistic by that much, so keep 11 ps of hold margin at the north
+  and west inputs when you time the block by its model. The three reset
+  pins' max-delay exception is not in the model.
+* The SDC with numbers counts each output budget from the reference
+  register's early arrival, without the credit for the clock path that the
+  output register shares with it, so ``dma_east_data[254]`` reads -9.5 ps at
+  SS with it, against +13.8 ps with the block's own constraints.
