@@ -554,8 +554,8 @@ keeps the partition's units by name, but not the top's, so a cell without a
 unit in its name goes to the one unit whose cells it feeds, or else to the
 one unit among those that drive it. Cells that serve several units are
 listed as shared, and the top's cells that only drive partition pins are
-listed under those pins. The figures below were counted on the current final
-layouts of both levels, the rebuilt top of runs S9 and S10 and its partition.
+listed under those pins. The figures below were counted on the final layouts
+of run S11.
 
 .. list-table::
    :header-rows: 1

@@ -98,6 +98,10 @@ the floorplan check finds all 8,610 stacks a copy whole (``VIA56_7_1_80_80``).
 A whole run of the rebuilt top was not made in this session. Run S9 ran
 sign-off's power, ir, routing and slack checks on it, all passing::
 
+The re-check described next was later removed from the project, because it
+ran the kit's deck that sign-off runs. The top's DRC is judged by sign-off's
+whole run alone (run S11).
+
   PASS  slack        42 of 42 items passed    setup +8.2 ps, hold +9.9 ps
   PASS  power        4 of 4 items passed      1,179 mW
   PASS  routing      6 of 6 items passed      0 router violations
