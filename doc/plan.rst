@@ -838,25 +838,21 @@ delay. On the shift paths, about 950 a partition and 1,612 at the top end
 at a scan input. The rest sit inside units, most of them in front of the
 lanes' ``read_word`` registers.
 
-Two changes to the layout settings could remove part of the growth without
-adding cells elsewhere or changing the function. Neither has been tried in a
-layout run, so the savings are estimates from the current logs.
+Two changes to the layout settings were considered for the repair growth.
 
 * Lower the partition's hold margin (``HOLD_SLACK_MARGIN`` in the
-  partition's layout settings) from 5 ps to 2 ps. The hold repair after
-  global routing inserted 2,366 buffers at 90 endpoints, most of them port
-  registers and the drain's output registers. Its worst slack was already
-  +1.7 ps after 513 buffers, so about 1,850 buffers a partition (about 7,400
-  over the block) bought the last 3.5 ps. The partition's hold slack at
-  sign-off is +8.3 ps at FF (run S3), so it should stay positive, but you
-  must confirm that with sign-off after the change.
+  partition's layout settings) from 5 ps to 2 ps. The hold repair log
+  suggested that most of the partition's late hold buffers bought the last
+  3.5 ps. A trial build of the partition with 2 ps (run record "Release
+  sign-off run", section Trials) placed 5,452 hold buffers against 5,568, so
+  the margin costs only 116 cells a partition. The margin stays at 5 ps.
 * Stitch the top's chains again by leaves of the clock tree once the tree
   stands, as the partition's post-tree script already does. The top stitches
   by location only, and 1,612 of its hold buffers (16% of its 10,144 scan
   flops) end at a scan input, against about 950 for the partition's 25,560
   flops (3.7%). At the partition's rate the top would need about 380, which
-  saves about 1,200 cells. This is a change to the top's post-tree script,
-  not to a setting.
+  would save about 1,200 cells, 0.3% of the block. This change to the top's
+  post-tree script has not been tried.
 
 These were looked at and are not candidates:
 

@@ -300,6 +300,31 @@ The hand-off netlists were proved equal to the RTL.
 ``make cell-classes`` was run afterwards on this run's databases too, from
 commit ``ee36849``. It put every cell in one class (461,802 as placed).
 
+Trials
+------
+
+The partition was built once more from a clone of ``e28d885`` with its hold
+margin lowered from 5 ps to 2 ps, to see how many hold buffers the margin
+costs, and judged by sign-off's slack, electrical and routing checks alone.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Partition
+     - S11 (5 ps)
+     - Trial (2 ps)
+   * - Hold buffers
+     - 5,568
+     - 5,452
+   * - Hold slack at FF (sign-off)
+     - +8.3 ps
+     - +5.2 ps
+   * - Setup slack at SS (sign-off)
+     - +23.0 ps
+     - +25.7 ps
+
+The margin costs 116 cells a partition, so it stays at 5 ps.
+
 Not run
 -------
 
