@@ -24,8 +24,20 @@ MUTANT_heap_node_90 = --top bank_behind_core_reset \
 	--source tests/cases/mutants/bank_behind_core_reset.sv --lib $(call synth_macro_libs,fakeram7_128x64) \
 	--reset rst_n=0 --reset-cycles 8 --wall 900
 
+# Lane 2 reads its tables for slots without a code (top #93, group #104), on
+# lane 2 with the lane control, its filter and its eight survivor queues. The
+# table arrays are boxes behind the macro's read register. No verdict within
+# 600 s each way yet.
+MUTANT_LANE_TO_QUEUES = --top lane_to_queues \
+	--rtl rtl/common/ivfs_pkg.sv --rtl rtl/common/ivfs_clock_gate.sv \
+	--rtl rtl/group/ivfs_lane_control.sv --rtl rtl/group/ivfs_lane.sv --rtl rtl/group/ivfs_table_ram.sv \
+	--rtl rtl/group/ivfs_filter.sv --rtl rtl/group/ivfs_gated_fifo.sv \
+	--source tests/cases/mutants/lane_to_queues.sv --reset reset_n=0 --reset-cycles 2 --wall 600
+MUTANT_lane_93 = $(MUTANT_LANE_TO_QUEUES)
+MUTANT_lane_control_104 = $(MUTANT_LANE_TO_QUEUES)
+
 MUTANT_PROVED := drain_91
-MUTANT_CASES := drain_91 heap_node_90
+MUTANT_CASES := drain_91 heap_node_90 lane_93 lane_control_104
 
 .PHONY: mutant-proofs mutant-proof-bad-input $(addprefix mutant-proof-,$(MUTANT_CASES))
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROVED))
