@@ -36,7 +36,12 @@ module ivfs_probe (
   localparam int ENTRY_BITS = 19;
 
   logic                  port_open;
-  logic                  port_ready;
+  logic                  port_room;
+  logic                  capture_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic [PORT_BITS-1:0]  capture_data;
+  /* verilator lint_on UNUSEDSIGNAL */
+  logic                  closing_word;
   logic                  word_valid;
   logic [PORT_BITS-1:0]  word;
   logic                  ready_q;
@@ -67,15 +72,17 @@ module ivfs_probe (
   logic [2:0]            close_delay;
   logic [2:0]            close_buffer;
 
-  // Close the port on every last flag, and open it again once the slice is
+  // Close the port on every last flag, and open it again once the stage is
   // empty and the inverter takes words
-  // The last flag is the one bit that passes a gate before a register,
-  // because probe_ready must be low from the cycle after a set closes until
-  // the other buffer is free. The sender then still holds the next set.
+  // probe_ready must be low from the cycle after a set closes until the other
+  // buffer is free, so the captured last flag gates it at once. The sender
+  // then still holds the next set.
+  assign closing_word = capture_valid & capture_data[19];
+
   always_ff @(posedge clk) begin
     if (!reset_n)
       port_open <= 1'b0;
-    else if (probe_valid & probe_ready & probe_data[31])
+    else if (closing_word)
       port_open <= 1'b0;
     else if (ready_q & ~word_valid)
       port_open <= 1'b1;
@@ -83,24 +90,27 @@ module ivfs_probe (
 
   // Register the port before any decode
   // The probe pins lie 224 um from the mask table, so words are classified
-  // only after the slice's registers.
-  assign probe_ready = port_ready & port_open & port_live;
+  // only after the stage's registers.
+  assign probe_ready = port_room & port_open & port_live & ~closing_word;
 
-  ivfs_slice #(
+  ivfs_port_stage #(
     .WIDTH (PORT_BITS)
   ) u_port (
-    .clk       (clk),
-    .reset_n   (reset_n),
-    .scan_en   (scan_en),
-    .in_valid  (probe_valid & port_open & port_live),
-    .in_ready  (port_ready),
-    .in_data   ({probe_data[31:29], probe_data[16:0]}),
-    .out_valid (word_valid),
-    .out_ready (ready_q),
-    .out_data  (word)
+    .clk           (clk),
+    .reset_n       (reset_n),
+    .scan_en       (scan_en),
+    .in_valid      (probe_valid),
+    .in_data       ({probe_data[31:29], probe_data[16:0]}),
+    .in_ready      (probe_ready),
+    .room          (port_room),
+    .capture_valid (capture_valid),
+    .capture_data  (capture_data),
+    .out_valid     (word_valid),
+    .out_ready     (ready_q),
+    .out_data      (word)
   );
 
-  // Classify the word that leaves the slice
+  // Classify the word that leaves the stage
   assign accept = word_valid & ready_q;
   assign word_first = word[17];
   assign word_present = word[18];
@@ -134,7 +144,7 @@ module ivfs_probe (
     end
   end
 
-  // Queue two words, so the slice sees a registered ready
+  // Queue two words, so the stage sees a registered ready
   assign push_entry = {word_present, word_last, word[16:0]};
 
   ivfs_queue #(

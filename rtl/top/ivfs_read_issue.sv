@@ -134,7 +134,7 @@ module ivfs_read_issue #(
     .in_ready  (slice_ready),
     .in_data   ({address, tag}),
     .out_valid (slice_valid),
-    .out_ready (rdreq_ready & port_live),
+    .out_ready (rdreq_ready),
     .out_data  ({rdreq_addr, rdreq_tag})
   );
 

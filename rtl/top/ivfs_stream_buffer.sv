@@ -49,7 +49,8 @@ module ivfs_stream_buffer #(
 
   logic [10:0]          quiet_count;
   logic                 ready_q;
-  logic                 accept;
+  logic                 in_port_valid;
+  logic                 in_taken;
   logic                 in_valid;
   logic [6:0]           in_tag;
   logic [255:0]         in_data;
@@ -126,23 +127,25 @@ module ivfs_stream_buffer #(
   end
 
   // Register the returning beat
+  // The pins go straight to registers. in_taken is the ready that the port
+  // showed at that edge, so a beat counts when both registers are set.
   assign rdresp_ready = ready_q & port_live;
-  assign accept = rdresp_valid & rdresp_ready;
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
-      in_valid <= 1'b0;
-      in_tag <= 7'd0;
+      in_port_valid <= 1'b0;
+      in_taken <= 1'b0;
     end else begin
-      in_valid <= accept;
-      if (accept)
-        in_tag <= rdresp_tag;
+      in_port_valid <= rdresp_valid;
+      in_taken <= rdresp_ready;
     end
   end
 
-  // Load the data register whenever the port is ready, not on the port's valid,
-  // because the gate's clock comes ahead of the port registers' clock and the
-  // enable then missed setup. in_valid marks the beats that count.
+  assign in_valid = in_port_valid & in_taken;
+
+  // Load the tag and data registers whenever the port is ready, not on the
+  // port's valid, because the gate's clock comes ahead of the port registers'
+  // clock and the enable then missed setup. in_valid marks the beats that count.
   ivfs_clock_gate u_in_gate (
     .clk       (clk),
     .enable    (rdresp_ready),
@@ -151,6 +154,7 @@ module ivfs_stream_buffer #(
   );
 
   always_ff @(posedge in_clk) begin
+    in_tag <= rdresp_tag;
     in_data <= rdresp_data;
   end
 

@@ -55,7 +55,14 @@ module ivfs_top (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [36:0]  scan_in,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic [36:0]  scan_out
+  output logic [36:0]  scan_out,
+
+  // DMA stages' test
+  input  logic         scan_dma_en,
+  /* verilator lint_off UNUSEDSIGNAL */
+  input  logic [3:0]   scan_dma_in,
+  /* verilator lint_on UNUSEDSIGNAL */
+  output logic [3:0]   scan_dma_out
 );
 
   localparam int LIST_QUEUE_DEPTH = 8;
@@ -171,8 +178,12 @@ module ivfs_top (
   logic         dma_middle_valid;
   logic         dma_middle_ready;
   logic [511:0] dma_middle_data;
-  logic         dma_slice_ready;
+  logic         dma_west_room;
   logic         dma_slice_valid;
+  /* verilator lint_off UNUSEDSIGNAL */
+  logic         dma_capture_valid;
+  logic [511:0] dma_capture_data;
+  /* verilator lint_on UNUSEDSIGNAL */
 
   /* verilator lint_off UNUSEDSIGNAL */
   logic         first_drain_ready;
@@ -185,6 +196,7 @@ module ivfs_top (
   assign scan_out[23:16] = group_scan_out[2];
   assign scan_out[31:24] = group_scan_out[3];
   assign scan_out[36:32] = 5'd0;
+  assign scan_dma_out = 4'd0;
 
   // Reset synchronizers
   // Each edge gates its ports from a last-stage flop of its own. The core
@@ -211,7 +223,7 @@ module ivfs_top (
   ) u_dma_reset (
     .clk         (clk),
     .reset_in_n  (dma_rst_n),
-    .scan_en     (scan_en),
+    .scan_en     (scan_dma_en),
     .reset_out_n ({east_live, west_live})
   );
 
@@ -414,7 +426,14 @@ module ivfs_top (
   );
 
   // Batch control
-  assign last_word = result_valid & result_ready & result_data[ivfs_pkg::RESULT_LAST_BATCH_BIT];
+  // The batch's last word is registered first, so that result_ready reaches
+  // one gate before a register.
+  always_ff @(posedge clk) begin
+    if (!engine_reset_n)
+      last_word <= 1'b0;
+    else
+      last_word <= result_valid & result_ready & result_data[ivfs_pkg::RESULT_LAST_BATCH_BIT];
+  end
 
   ivfs_batch_control u_batch_control (
     .clk           (clk),
@@ -534,7 +553,8 @@ module ivfs_top (
     // Register slice on the hop to the next group, or to the result port
     ivfs_slice #(
       .WIDTH    (64),
-      .OUT_PORT (g == 3)
+      .OUT_PORT (g == 3),
+      .SECTIONS (4)
     ) u_drain_hop (
       .clk       (clk),
       .reset_n   (engine_reset_n),
@@ -658,27 +678,37 @@ module ivfs_top (
   );
 
   // Result port
+  // result_ready reaches the hop's register enables through one gate. The hop
+  // may move a word while result_valid is held low by the reset, but the whole
+  // engine is reset two cycles later, so no word that the port shows is lost.
   assign result_slice_valid = drain_valid[4];
   assign result_valid = result_slice_valid & south_live;
-  assign drain_ready[4] = result_ready & south_live;
+  assign drain_ready[4] = result_ready;
   assign result_data = drain_data[4];
 
   // DMA stages, each on its own flop of the DMA reset
-  ivfs_slice #(
+  // The west stage captures the pins straight into registers, and the east
+  // stage's enables see dma_east_ready through one gate. Each stage resets
+  // when its flop of the DMA reset falls, so a word that either moves while
+  // its port is gated is cleared with it.
+  ivfs_port_stage #(
     .WIDTH (512)
   ) u_dma_west (
-    .clk       (clk),
-    .reset_n   (west_live),
-    .scan_en   (scan_en),
-    .in_valid  (dma_west_valid & west_live),
-    .in_ready  (dma_slice_ready),
-    .in_data   (dma_west_data),
-    .out_valid (dma_middle_valid),
-    .out_ready (dma_middle_ready),
-    .out_data  (dma_middle_data)
+    .clk           (clk),
+    .reset_n       (west_live),
+    .scan_en       (scan_dma_en),
+    .in_valid      (dma_west_valid),
+    .in_data       (dma_west_data),
+    .in_ready      (dma_west_ready),
+    .room          (dma_west_room),
+    .capture_valid (dma_capture_valid),
+    .capture_data  (dma_capture_data),
+    .out_valid     (dma_middle_valid),
+    .out_ready     (dma_middle_ready),
+    .out_data      (dma_middle_data)
   );
 
-  assign dma_west_ready = dma_slice_ready & west_live;
+  assign dma_west_ready = dma_west_room & west_live;
 
   ivfs_slice #(
     .WIDTH    (512),
@@ -687,12 +717,12 @@ module ivfs_top (
   ) u_dma_east (
     .clk       (clk),
     .reset_n   (east_live),
-    .scan_en   (scan_en),
+    .scan_en   (scan_dma_en),
     .in_valid  (dma_middle_valid),
     .in_ready  (dma_middle_ready),
     .in_data   (dma_middle_data),
     .out_valid (dma_slice_valid),
-    .out_ready (dma_east_ready & east_live),
+    .out_ready (dma_east_ready),
     .out_data  (dma_east_data)
   );
 
