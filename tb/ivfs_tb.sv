@@ -117,7 +117,10 @@ module ivfs_tb;
     .dma_east_data  (dma_east_data),
     .scan_en        (scan_en),
     .scan_in        (scan_in),
-    .scan_out       (scan_out)
+    .scan_out       (scan_out),
+    .scan_dma_en    (1'b0),
+    .scan_dma_in    (4'd0),
+    .scan_dma_out   ()
   );
 
   // memory behaviour
