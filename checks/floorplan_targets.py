@@ -368,12 +368,13 @@ def main():
                     wrong_side.append(f'{name} not on the {side} edge')
             report.item(not wrong_side, 'pin_sides', f'{len(design["pins"])} pins' + (f', {wrong_side[:3]}' if wrong_side else ', each on its edge'))
             chains = [(f'scan_in[{index}]', f'scan_out[{index}]', 'clk') for index in range(36)] + [('scan_in[36]', 'scan_out[36]', 'reg_clk')]
+            chains += [(f'scan_dma_in[{index}]', f'scan_dma_out[{index}]', 'clk') for index in range(4)]
 
         # scan chains
         drivers = {}
         for net, connections in design['nets'].items():
             for instance, pin in connections:
-                if instance == 'PIN' and pin in design['pins'] and not pin.startswith('scan_out') and pin not in ('VDD', 'VSS'):
+                if instance == 'PIN' and pin in design['pins'] and not pin.startswith(('scan_out', 'scan_dma_out')) and pin not in ('VDD', 'VSS'):
                     drivers[net] = ('PIN', pin)
                 elif instance != 'PIN' and pin in ('QN', 'Q', 'Y', 'GCLK'):
                     drivers[net] = (instance, pin)
@@ -381,6 +382,7 @@ def main():
         plain_flops = {name for name, (master, *_rest) in components.items() if master.startswith(('DFF', 'DHL', 'DLL')) and not re.search(r'u_stage[123]$', name)}
         report.item(not plain_flops, 'scan_swap', f'{len(scan_flops)} scan flops, {len(plain_flops)} flops left unswapped' + (f', first {sorted(plain_flops)[0]}' if plain_flops else ''))
         on_chain = set()
+        chain_members = {}
         broken = []
         mixed = []
         for chain_in, chain_out, clock in chains:
@@ -391,6 +393,7 @@ def main():
             flops, complete = trace_chain(design, net_of, start, chain_out)
             if not complete:
                 broken.append(f'{chain_in} does not reach {chain_out} after {len(flops)} flops')
+            chain_members[chain_in] = [flop for flop in flops if '/' not in flop]
             for flop in flops:
                 if '/' in flop:
                     continue
@@ -403,6 +406,12 @@ def main():
         off_chain = scan_flops - on_chain
         report.item(not off_chain, 'chain_coverage', f'{len(on_chain)} of {len(scan_flops)} scan flops on a chain' + (f', first off chain {sorted(off_chain)[0]}' if off_chain else ''))
         report.item(not mixed, 'chain_clocks', 'every chain on one clock' + (f', {mixed[:2]}' if mixed else ''))
+        if arguments.level == 'ivfs_top':
+            # the DMA stages' flops sit on their own chains alone
+            strays = [f'{flop} on {name}' for name, members in chain_members.items() for flop in members
+                      if name.startswith('scan_dma_in') != flop.startswith('u_dma_')]
+            dma_count = sum(len(members) for name, members in chain_members.items() if name.startswith('scan_dma_in'))
+            report.item(dma_count > 0 and not strays, 'dma_chains', f'{dma_count} DMA stage flops on the scan_dma chains' + (f', {strays[:3]}' if strays else ', no other flop on them and none of them elsewhere'))
     except (CheckError, OSError, ValueError, KeyError) as error:
         print(f'[floorplan] FAIL input: {error}')
         report.failed += 1

@@ -6,10 +6,11 @@ create_clock -name reg_clk -period 4000 [get_ports reg_clk]
 set_clock_uncertainty -setup 25 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk reg_clk}]
 
-# Hold scan_en low, because it is static in functional operation and shift mode times it high.
-# The layout flow sets SDC_SCAN_EN_FREE=1, so that its hold repair sees the shift paths too.
+# Hold both shift enables low, because they are static in functional operation and shift mode
+# times them high. The layout flow sets SDC_SCAN_EN_FREE=1, so that its hold repair sees the shift
+# paths too.
 if {![info exists ::env(SDC_SCAN_EN_FREE)] || !$::env(SDC_SCAN_EN_FREE)} {
-  set_case_analysis 0 [get_ports scan_en]
+  set_case_analysis 0 [get_ports {scan_en scan_dma_en}]
 }
 
 # On-chip variation
@@ -67,7 +68,7 @@ set_output_delay {*}$core -max 420 $dma_outputs
 set_output_delay {*}$core -min 0 $dma_outputs
 
 # Scan ports
-# Chains 0 to 35 run on clk, chain 36 on reg_clk
+# Chains 0 to 35 run on clk, chain 36 on reg_clk, and the DMA stages' chains on clk
 set clk_chain_inputs {}
 set clk_chain_outputs {}
 for {set chain 0} {$chain < 36} {incr chain} {
@@ -76,18 +77,21 @@ for {set chain 0} {$chain < 36} {incr chain} {
 }
 set clk_chain_inputs [get_ports $clk_chain_inputs]
 set clk_chain_outputs [get_ports $clk_chain_outputs]
-set_input_delay {*}$core -max 375 [concat [get_ports scan_en] $clk_chain_inputs]
-set_input_delay {*}$core -min 0 [concat [get_ports scan_en] $clk_chain_inputs]
-set_output_delay {*}$core -max 330 $clk_chain_outputs
-set_output_delay {*}$core -min 0 $clk_chain_outputs
+set dma_chain_inputs [get_ports {scan_dma_en scan_dma_in*}]
+set dma_chain_outputs [get_ports scan_dma_out*]
+set_input_delay {*}$core -max 375 [concat [get_ports scan_en] $clk_chain_inputs $dma_chain_inputs]
+set_input_delay {*}$core -min 0 [concat [get_ports scan_en] $clk_chain_inputs $dma_chain_inputs]
+set_output_delay {*}$core -max 330 [concat $clk_chain_outputs $dma_chain_outputs]
+set_output_delay {*}$core -min 0 [concat $clk_chain_outputs $dma_chain_outputs]
 set_input_delay {*}$register_port -max 375 [get_ports {scan_in[36]}]
 set_input_delay {*}$register_port -min 0 [get_ports {scan_in[36]}]
 set_output_delay {*}$register_port -max 330 [get_ports {scan_out[36]}]
 set_output_delay {*}$register_port -min 0 [get_ports {scan_out[36]}]
-# Drop setup on the chains in this mode, because scan_en is held at 0 and every scan flop then
-# takes its functional input. Shift mode times these paths at 10 ns, and hold stays checked here.
-set_false_path -setup -from [get_ports scan_in*]
-set_false_path -setup -to [get_ports scan_out*]
+# Drop setup on the chains in this mode, because both shift enables are held at 0 and every scan
+# flop then takes its functional input. Shift mode times these paths at 10 ns, and hold stays
+# checked here.
+set_false_path -setup -from [get_ports {scan_in* scan_dma_in*}]
+set_false_path -setup -to [get_ports {scan_out* scan_dma_out*}]
 
 # Register port on reg_clk
 set host_inputs [get_ports {reg_req reg_write reg_addr* reg_wdata*}]
@@ -120,5 +124,5 @@ set_false_path -hold -from [get_ports {rst_n reg_rst_n dma_rst_n}]
 # meaning. Both sign-off modes hold scan_en constant, so only the layout sees this variant,
 # whose purpose is hold repair on the shift paths and a buffer tree on the scan_en net.
 if {[info exists ::env(SDC_SCAN_EN_FREE)] && $::env(SDC_SCAN_EN_FREE)} {
-  set_false_path -setup -from [get_ports scan_en]
+  set_false_path -setup -from [get_ports {scan_en scan_dma_en}]
 }

@@ -6,8 +6,8 @@ create_clock -name reg_clk -period 10000 [get_ports reg_clk]
 set_clock_uncertainty -setup 25 [get_clocks {clk reg_clk}]
 set_clock_uncertainty -hold 10 [get_clocks {clk reg_clk}]
 
-# Hold scan_en high, because this mode times the chains alone and scan_en is the shift enable.
-set_case_analysis 1 [get_ports scan_en]
+# Hold both shift enables high, because this mode times the chains alone.
+set_case_analysis 1 [get_ports {scan_en scan_dma_en}]
 
 # On-chip variation
 set_timing_derate -early 0.95 -cell_delay
@@ -33,7 +33,7 @@ set core [at_mean_arrival clk]
 set register_port [at_mean_arrival reg_clk]
 set outside 4000
 
-# Chains 0 to 35 run on clk, chain 36 on reg_clk
+# Chains 0 to 35 and the DMA stages' chains run on clk, chain 36 on reg_clk
 set clk_chain_inputs {}
 set clk_chain_outputs {}
 for {set chain 0} {$chain < 36} {incr chain} {
@@ -43,9 +43,9 @@ for {set chain 0} {$chain < 36} {incr chain} {
 
 # Ports on clk
 set core_inputs [get_ports {rdreq_ready rdresp_valid rdresp_tag* rdresp_data* fill_valid fill_first fill_last fill_data* probe_valid probe_data* result_ready dma_west_valid dma_west_data* dma_east_ready scan_en}]
-set core_inputs [concat $core_inputs [get_ports $clk_chain_inputs]]
+set core_inputs [concat $core_inputs [get_ports $clk_chain_inputs] [get_ports {scan_dma_en scan_dma_in*}]]
 set core_outputs [get_ports {rdreq_valid rdreq_addr* rdreq_tag* rdresp_ready fill_ready probe_ready result_valid result_data* dma_west_ready dma_east_valid dma_east_data*}]
-set core_outputs [concat $core_outputs [get_ports $clk_chain_outputs]]
+set core_outputs [concat $core_outputs [get_ports $clk_chain_outputs] [get_ports scan_dma_out*]]
 set_input_delay {*}$core -max $outside $core_inputs
 set_input_delay {*}$core -min 0 $core_inputs
 set_output_delay {*}$core -max $outside $core_outputs

@@ -88,8 +88,8 @@ from = ["u_register_file.read_data"]
 reason = "held while done is high, and loaded into reg_rdata after the synchronized done"
 
 [[inserted]]
-hold = { scan_en = 0 }
-ports = ["scan_in*", "scan_out*"]
+hold = { scan_en = 0, scan_dma_en = 0 }
+ports = ["scan_in*", "scan_out*", "scan_dma_in*", "scan_dma_out*"]
 stage = "layout"
 reason = "scan flops are swapped in after the floorplan and stitched after global placement"
 

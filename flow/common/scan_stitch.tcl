@@ -42,24 +42,56 @@ foreach inst [$block getInsts] {
 }
 set stitched 0
 
-# Read each clock's chains as CLOCK:FIRST-LAST, the bits of the scan ports
+proc matches_any {name patterns} {
+  foreach pattern $patterns {
+    if {[string match $pattern $name]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+# Collect the instance patterns of the chain sets with ports of their own
+set set_patterns {}
 foreach spec $::env(SCAN_CHAINS) {
-  if {![regexp {^([^:]+):(\d+)(?:-(\d+))?$} $spec -> clock first last]} {
+  if {[regexp {^[^:]+:\d+(?:-\d+)?:(\w+)$} $spec -> set_name]} {
+    lappend set_patterns {*}$::env(SCAN_FLOPS_$set_name)
+  }
+}
+
+# Read each clock's chains as CLOCK:FIRST-LAST, the bits of the scan ports, or
+# as CLOCK:FIRST-LAST:SET for a set's own ports and flops
+foreach spec $::env(SCAN_CHAINS) {
+  if {![regexp {^([^:]+):(\d+)(?:-(\d+))?(?::(\w+))?$} $spec -> clock first last set_name]} {
     utl::error FLW 932 "scan: cannot read chain set $spec"
   }
   if {$last eq ""} {
     set last $first
   }
   set chain_count [expr {$last - $first + 1}]
+  if {$set_name eq ""} {
+    set in_prefix $::env(SCAN_IN_PORT)
+    set out_prefix $::env(SCAN_OUT_PORT)
+  } else {
+    lassign $::env(SCAN_SET_$set_name) set_enable in_prefix out_prefix
+  }
 
-  # Find the clock's scan flops
+  # Find the clock's scan flops of this set
   set flops {}
   foreach cell [all_registers -clock [get_clocks $clock] -edge_triggered -cells] {
     set inst [$block findInst [get_full_name $cell]]
     if {$inst eq "NULL"} {
       utl::error FLW 933 "scan: no instance [get_full_name $cell]"
     }
-    if {[string match SDF* [[$inst getMaster] getName]]} {
+    if {![string match SDF* [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {$set_name eq ""} {
+      set member [expr {![matches_any [$inst getName] $set_patterns]}]
+    } else {
+      set member [matches_any [$inst getName] $::env(SCAN_FLOPS_$set_name)]
+    }
+    if {$member} {
       lappend flops [concat [centre_of $inst] [list $inst]]
     }
   }
@@ -149,7 +181,7 @@ foreach spec $::env(SCAN_CHAINS) {
     # Connect scan_in, SI to the previous QN, and the last QN to scan_out. The
     # chain inverts, because the scan flops have only QN.
     set bit [expr {$first + $chain}]
-    set previous_net [port_net $block "$::env(SCAN_IN_PORT)\[$bit\]"]
+    set previous_net [port_net $block "$in_prefix\[$bit\]"]
     foreach inst $order {
       set scan_input [$inst findITerm SI]
       $scan_input disconnect
@@ -167,20 +199,20 @@ foreach spec $::env(SCAN_CHAINS) {
     # buffer of its own, so that the chain never drives those inputs. A port
     # with a net of its own keeps its buffers, and the first of them is moved
     # from the tie to the chain.
-    set out_name "$::env(SCAN_OUT_PORT)\[$bit\]"
+    set out_name "$out_prefix\[$bit\]"
     set out_port [$block findBTerm $out_name]
     if {$out_port eq "NULL"} {
       utl::error FLW 931 "scan: no port $out_name"
     }
 
     # A chain stitched before keeps its output buffer, which takes the new end
-    set old_buffer [$block findInst "scan_out_buffer_$bit"]
+    set old_buffer [$block findInst "${out_prefix}_buffer_$bit"]
     if {$old_buffer ne "NULL"} {
       lassign $::env(SCAN_BUFFER) buffer_master buffer_in buffer_out
       set old_input [$old_buffer findITerm $buffer_in]
       $old_input disconnect
       $old_input connect $previous_net
-      puts "scan: chain $bit ($clock) holds [llength $order] flops"
+      puts "scan: chain $out_prefix\[$bit\] ($clock) holds [llength $order] flops"
       incr stitched [llength $order]
       continue
     }
@@ -196,7 +228,7 @@ foreach spec $::env(SCAN_CHAINS) {
         set tie [$driver getInst]
       }
       if {[$out_net getName] eq $out_name} {
-        $out_net rename "$::env(SCAN_OUT_PORT)_tied"
+        $out_net rename "${out_prefix}_tied"
       }
       $out_port disconnect
       set out_net NULL
@@ -241,7 +273,7 @@ foreach spec $::env(SCAN_CHAINS) {
       $buffer_input connect $previous_net
     } else {
       lassign $::env(SCAN_BUFFER) buffer_master buffer_in buffer_out
-      set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] "scan_out_buffer_$bit"]
+      set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] "${out_prefix}_buffer_$bit"]
       [$buffer findITerm $buffer_in] connect $previous_net
       [$buffer findITerm $buffer_out] connect $out_net
       lassign [centre_of [lindex $order end]] x y
@@ -254,7 +286,7 @@ foreach spec $::env(SCAN_CHAINS) {
     # and sign-off then saw the chain's end fight a tie on scan_out[32].
     set named [$block findNet $out_name]
     if {$named ne "NULL" && $named ne [$out_port getNet]} {
-      $named rename "$::env(SCAN_OUT_PORT)_tied_$bit"
+      $named rename "${out_prefix}_tied_$bit"
     }
 
     # Drop the tie once nothing else hangs on it
@@ -273,7 +305,7 @@ foreach spec $::env(SCAN_CHAINS) {
       }
     }
 
-    puts "scan: chain $bit ($clock) holds [llength $order] flops"
+    puts "scan: chain $out_prefix\[$bit\] ($clock) holds [llength $order] flops"
     incr stitched [llength $order]
   }
 }

@@ -13,6 +13,26 @@ if {$enable_net eq "NULL"} {
   $enable_port connect $enable_net
 }
 
+# Flops of a chain set with its own enable, read from SCAN_CHAINS entries
+# CLOCK:FIRST-LAST:SET, with SCAN_SET_<SET> naming the set's enable, input and
+# output ports and SCAN_FLOPS_<SET> its instance patterns
+set set_enables {}
+foreach spec $::env(SCAN_CHAINS) {
+  if {[regexp {^[^:]+:\d+(?:-\d+)?:(\w+)$} $spec -> set_name]} {
+    set set_enable [lindex $::env(SCAN_SET_$set_name) 0]
+    set set_port [$block findBTerm $set_enable]
+    if {$set_port eq "NULL"} {
+      utl::error FLW 923 "scan: no port $set_enable"
+    }
+    set set_net [$set_port getNet]
+    if {$set_net eq "NULL"} {
+      set set_net [odb::dbNet_create $block $set_enable]
+      $set_port connect $set_net
+    }
+    lappend set_enables [list $::env(SCAN_FLOPS_$set_name) $set_net]
+  }
+}
+
 set excluded_patterns [expr {[info exists ::env(SCAN_EXCLUDE)] ? $::env(SCAN_EXCLUDE) : {}}]
 set swapped 0
 set excluded {}
@@ -60,9 +80,17 @@ foreach inst [$block getInsts] {
     }
   }
 
-  # Hang SE on the scan enable port. Repair at the resize step gives that net
-  # its buffer tree.
-  [$scan_inst findITerm SE] connect $enable_net
+  # Hang SE on the scan enable port, or on the enable of the flop's set.
+  # Repair at the resize step gives each net its buffer tree.
+  set flop_enable $enable_net
+  foreach entry $set_enables {
+    foreach pattern [lindex $entry 0] {
+      if {[string match $pattern $name]} {
+        set flop_enable [lindex $entry 1]
+      }
+    }
+  }
+  [$scan_inst findITerm SE] connect $flop_enable
   incr swapped
 }
 

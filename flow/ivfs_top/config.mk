@@ -80,7 +80,12 @@ export POST_GLOBAL_PLACE_TCL = $(TOP_DIR)/post_global_place.tcl
 export SCAN_ENABLE_PORT = scan_en
 export SCAN_IN_PORT = scan_in
 export SCAN_OUT_PORT = scan_out
-export SCAN_CHAINS = clk:32-35 reg_clk:36
+# The DMA stages' flops form chains of their own on scan_dma_in and
+# scan_dma_out, under scan_dma_en, so that a shift of the engine leaves the bus
+# alone.
+export SCAN_CHAINS = clk:32-35 reg_clk:36 clk:0-3:dma
+export SCAN_SET_dma = scan_dma_en scan_dma_in scan_dma_out
+export SCAN_FLOPS_dma = u_dma_*
 export SCAN_EXCLUDE = *u_stage1* *u_stage2* *u_stage3*
 export SCAN_KEEP_OFF_END = *u_stage*
 export SCAN_BUFFER = BUFx2_ASAP7_75t_R A Y

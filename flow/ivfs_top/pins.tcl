@@ -74,7 +74,7 @@ place_row $north north M7 $centre_x
 # partitions, and the table fill beyond
 set south [port_bits {probe_valid probe_ready probe_data* result_valid result_ready result_data*
   reg_clk reg_rst_n reg_req reg_ack reg_write reg_addr* reg_wdata* reg_rdata*
-  rst_n dma_rst_n scan_en clk scan_in* scan_out*
+  rst_n dma_rst_n scan_en clk scan_in* scan_out* scan_dma_en scan_dma_in* scan_dma_out*
   fill_valid fill_ready fill_first fill_last fill_data*}]
 place_row $south south M7 $centre_x clk
 

@@ -27,12 +27,15 @@ puts "post global place: DMA regions dropped"
 # stitch leaves the shared tie net alone.
 set moved 0
 foreach spec $::env(SCAN_CHAINS) {
-  regexp {^[^:]+:(\d+)(?:-(\d+))?$} $spec -> first last
+  if {![regexp {^[^:]+:(\d+)(?:-(\d+))?(?::(\w+))?$} $spec -> first last set_name]} {
+    utl::error FLW 942 "scan: cannot read chain set $spec"
+  }
   if {$last eq ""} {
     set last $first
   }
+  set out_prefix [expr {$set_name eq "" ? $::env(SCAN_OUT_PORT) : [lindex $::env(SCAN_SET_$set_name) 2]}]
   for {set bit $first} {$bit <= $last} {incr bit} {
-    set name "$::env(SCAN_OUT_PORT)\[$bit\]"
+    set name "$out_prefix\[$bit\]"
     set port [$block findBTerm $name]
     if {$port eq "NULL"} {
       utl::error FLW 941 "scan: no port $name"
@@ -40,7 +43,7 @@ foreach spec $::env(SCAN_CHAINS) {
     set net [$port getNet]
     if {$net ne "NULL" && [llength [$net getBTerms]] + [llength [$net getITerms]] > 2} {
       $port disconnect
-      $port connect [odb::dbNet_create $block "scan_out_$bit"]
+      $port connect [odb::dbNet_create $block "${out_prefix}_$bit"]
       incr moved
     }
   }

@@ -8,13 +8,15 @@ shift 3
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
-# Turn the first macro of the layout and cut the first scan input
+# Turn the first macro of the layout, cut the first scan input, break every
+# other supply stack and rename the west DMA stage, so that its flops leave
+# the DMA chains' set
 echo "[floorplan-bad] damaging a copy of $def"
 awk '
   /fakeram|u_group/ && /FIXED/ && !turned { turned = sub(/\) (FN|N|FS|S) ;/, ") E ;") }
   /\( PIN scan_in\[0\] \)/ && !cut { cut = sub(/\( PIN scan_in\[0\] \)/, "") }
   /\) VIA56[A-Za-z0-9_]*/ { stacks++; if (stacks % 2 == 0) sub(/\) VIA56[A-Za-z0-9_]*/, ") VIA56_cut_stack") }
-  { print }
+  { gsub(/u_dma_west/, "v_dma_west"); print }
 ' "$def" > "$work/bad.def"
 if cmp -s "$def" "$work/bad.def"; then
   echo "[floorplan-bad] FAIL: the damage changed nothing"
@@ -30,7 +32,7 @@ fi
 grep "FAIL" "$work/log"
 expected="chains"
 if [ "$level" = ivfs_top ]; then
-  expected="chains partition_stacks"
+  expected="chains partition_stacks dma_chains"
 fi
 for item in $expected; do
   if ! grep -q "FAIL $item:" "$work/log"; then
