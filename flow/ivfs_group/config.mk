@@ -75,7 +75,10 @@ export FUNC_SDC = $(PROJECT_ROOT)/constraints/ivfs_group_func.sdc
 export SHIFT_SDC = $(PROJECT_ROOT)/constraints/ivfs_group_shift.sdc
 export SETUP_SLACK_MARGIN = 10
 export HOLD_SLACK_MARGIN = 5
-export HOLD_BUFFER_PERCENT = 10
+# Cap on the hold buffers of one repair call, in percent of the instances,
+# held under the specification's 7% of cell area. One call adds at most about
+# 1,500 buffers, a sixth of the cap, so the cap does not bind.
+export HOLD_BUFFER_PERCENT = 6
 
 # Reports
 export TIMING_SDC = $(PROJECT_ROOT)/constraints/ivfs_group_func.sdc

@@ -160,6 +160,9 @@ export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 # sign-off, -1.18 flat, on the fill_data inputs).
 export SETUP_SLACK_MARGIN = 20
 export HOLD_SLACK_MARGIN = 5
+# Cap on the hold buffers of one repair call, in percent of the instances,
+# held under the specification's 7% of cell area. One call adds a few hundred.
+export HOLD_BUFFER_PERCENT = 6
 
 # Global route
 # The stock repair after global routing reads the constraints as the tree step

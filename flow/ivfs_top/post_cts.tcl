@@ -270,7 +270,7 @@ repair_timing_helper -setup
 # top is mostly at port inputs with setup to spare, where one delay cell
 # replaces a chain of buffers at a fraction of the area.
 unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
-repair_timing_helper -hold
+repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set hold_count 0
 set hold_area 0.0
 set cell_area 0.0
