@@ -268,6 +268,9 @@ clock-targets: $(FLAT_REPORTS)
 # branches, derate, uncertainty and setup time
 BUDGET_DIR := $(FLAT_INPUTS)/port_budgets
 .PHONY: port-budgets
+# Every top port path keeps the top's setup repair margin in flat timing
+PORT_SLACK_MIN := 20
+
 port-budgets: $(call flat_netlist,ivfs_top) $(call flat_netlist,ivfs_group) \
 		$(call flat_spef,ivfs_top,SS) $(call flat_spef,ivfs_group,SS) scripts/port_budgets.tcl
 	@test -n "$(PNR_SESSION)" -a -x "$(PNR_EXE)" || { echo "port-budgets: the layout tool is not found"; exit 1; }
@@ -277,7 +280,9 @@ port-budgets: $(call flat_netlist,ivfs_top) $(call flat_netlist,ivfs_group) \
 	  FLAT_TOP_SPEF=$(call flat_spef,ivfs_top,SS) FLAT_GROUP_SPEF=$(call flat_spef,ivfs_group,SS) \
 	  FLAT_TOP_SDC=constraints/ivfs_top_func.sdc FLAT_GROUP_SDC=constraints/ivfs_group_func.sdc \
 	  $(call pnr_session,scripts/port_budgets.tcl,$(BUDGET_DIR).log) || { tail -5 $(BUDGET_DIR).log; exit 1; }
-	python3 scripts/port_budget_table.py --reports $(BUDGET_DIR) | tee $(BUDGET_DIR)/table.rst
+	python3 scripts/port_budget_table.py --reports $(BUDGET_DIR) --min-slack $(PORT_SLACK_MIN) > $(BUDGET_DIR)/table.rst; \
+	  status=$$?; cat $(BUDGET_DIR)/table.rst; test $$status -eq 0
+	tests/checks/port_budgets_bad_input.sh $(BUDGET_DIR) $(PORT_SLACK_MIN)
 
 # Hold buffer and SLVT shares of each level's layout, with the partition counted
 # once for each copy. Stages from 4_cts on come after hold repair.

@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Port budget table from the worst setup path of each edge."""
+"""Port budget table from the worst setup path of each group of ports."""
 
 import argparse
 import re
@@ -7,16 +7,22 @@ import sys
 from pathlib import Path
 
 EDGES = [
-    ('north_in', 'North, read data in'),
-    ('north_out', 'North, read requests out'),
-    ('fill_in', 'South, table fill in'),
-    ('fill_out', 'South, fill ready out'),
-    ('probe_in', 'South, probes in'),
-    ('result_out', 'South, results out'),
-    ('dma_in', 'DMA bus in'),
-    ('dma_out', 'DMA bus out'),
-    ('register_in', 'Register port in'),
-    ('register_out', 'Register port out'),
+    ('rdresp_in', '``rdresp_valid``, ``rdresp_tag``, ``rdresp_data``'),
+    ('rdreq_ready_in', '``rdreq_ready``'),
+    ('rdreq_out', '``rdreq_valid``, ``rdreq_addr``, ``rdreq_tag``'),
+    ('rdresp_ready_out', '``rdresp_ready``'),
+    ('fill_in', '``fill_valid``, ``fill_first``, ``fill_last``, ``fill_data``'),
+    ('fill_ready_out', '``fill_ready``'),
+    ('probe_in', '``probe_valid``, ``probe_data``'),
+    ('result_ready_in', '``result_ready``'),
+    ('probe_ready_out', '``probe_ready``'),
+    ('result_out', '``result_valid``, ``result_data``'),
+    ('dma_west_in', '``dma_west_valid``, ``dma_west_data``'),
+    ('dma_east_ready_in', '``dma_east_ready``'),
+    ('dma_west_ready_out', '``dma_west_ready``'),
+    ('dma_east_out', '``dma_east_valid``, ``dma_east_data``'),
+    ('register_in', '``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``'),
+    ('register_out', '``reg_ack``, ``reg_rdata``'),
 ]
 BUFFER_PREFIXES = ('input', 'output', 'port_buffer', 'rebuffer', 'load_slew', 'hold', 'split', 'wire', 'max_cap', 'fanout')
 DERATE = 0.05
@@ -108,6 +114,8 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument('--reports', required=True, type=Path)
     parser.add_argument('--period', type=float, default=833.0)
+    parser.add_argument('--min-slack', type=float, default=None,
+                        help='fail when a group of ports has less setup slack, in ps')
     args = parser.parse_args()
     rows = []
     for name, label in EDGES:
@@ -122,7 +130,7 @@ def main():
         derate = launch * DERATE / (1 + DERATE) + capture * DERATE / (1 - DERATE)
         rows.append((label, p['start'], p['end'], p['outside'], p['buffers'], p['wires'], p['logic'] + p['clock_to_q'],
                      launch, capture, derate, p['uncertainty'], p['setup'], p['slack']))
-    header = ('Edge', 'From', 'To', 'Outside', 'Buffers', 'Wires', 'Logic', 'Launch clock', 'Capture clock',
+    header = ('Ports', 'From', 'To', 'Outside', 'Buffers', 'Wires', 'Logic', 'Launch clock', 'Capture clock',
               'Derate', 'Uncertainty', 'Setup', 'Slack')
     print('.. list-table::\n   :header-rows: 1\n')
     for row in [header] + rows:
@@ -130,6 +138,13 @@ def main():
         cells += [c if row is header else f'{c:.1f}' for c in row[3:]]
         print('   * - ' + '\n     - '.join(cells))
     print()
+    if args.min_slack is not None:
+        short = [(row[0], row[-1]) for row in rows if row[-1] < args.min_slack]
+        for label, slack in short:
+            print(f'port-budgets: FAIL {label} has {slack:.1f} ps of setup slack, target {args.min_slack:.1f}')
+        if short:
+            sys.exit(1)
+        print(f'port-budgets: every group of ports has at least {args.min_slack:.1f} ps of setup slack')
 
 
 if __name__ == '__main__':

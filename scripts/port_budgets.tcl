@@ -34,16 +34,22 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
-# Report the worst setup path of each edge's inputs and outputs
+# Report the worst setup path of each group of ports, a ready on its own
 set edges {
-  north_in {rdreq_ready rdresp_valid rdresp_tag* rdresp_data*}
-  north_out {rdreq_valid rdreq_addr* rdreq_tag* rdresp_ready}
+  rdresp_in {rdresp_valid rdresp_tag* rdresp_data*}
+  rdreq_ready_in {rdreq_ready}
+  rdreq_out {rdreq_valid rdreq_addr* rdreq_tag*}
+  rdresp_ready_out {rdresp_ready}
   fill_in {fill_valid fill_first fill_last fill_data*}
-  fill_out {fill_ready}
-  probe_in {probe_valid probe_data* result_ready}
-  result_out {probe_ready result_valid result_data*}
-  dma_in {dma_west_valid dma_west_data* dma_east_ready}
-  dma_out {dma_west_ready dma_east_valid dma_east_data*}
+  fill_ready_out {fill_ready}
+  probe_in {probe_valid probe_data*}
+  result_ready_in {result_ready}
+  probe_ready_out {probe_ready}
+  result_out {result_valid result_data*}
+  dma_west_in {dma_west_valid dma_west_data*}
+  dma_east_ready_in {dma_east_ready}
+  dma_west_ready_out {dma_west_ready}
+  dma_east_out {dma_east_valid dma_east_data*}
   register_in {reg_req reg_write reg_addr* reg_wdata*}
   register_out {reg_ack reg_rdata*}
 }
