@@ -13,7 +13,7 @@ help:
 	@echo "layout:    {place,cts,grt,route,final}-{group,top} views-group picture-{group,top}"
 	@echo "checks:    bench-LEVEL early-LEVEL routed-LEVEL floorplan-check-LEVEL scan-shift-LEVEL"
 	@echo "           four-state-LEVEL flat-timing clock-targets hold-share slvt-share"
-	@echo "reports:   port-budgets cell-classes"
+	@echo "reports:   port-budgets cell-classes latency-sweep"
 	@echo "proofs:    equiv-group equiv-final-group equiv-final-top mutant-proofs"
 
 # Tool commands and flow invocation
@@ -148,6 +148,7 @@ SCAN_SHIFT_ivfs_group = --clock clk --reset rst_n \
 	$(addprefix --macro ,$(call macro_models,$(GROUP_MEMORIES)))
 SCAN_SHIFT_ivfs_top = --block $(call scan_netlist,ivfs_group) --clock clk --clock reg_clk \
 	--reset rst_n --reset reg_rst_n --reset dma_rst_n \
+	--chains scan_in:scan_out:scan_en --chains scan_dma_in:scan_dma_out:scan_dma_en \
 	$(addprefix --macro ,$(call macro_models,$(GROUP_MEMORIES) $(TOP_MEMORIES)))
 scan_shift_args = --level $(1) --netlist $(call scan_netlist,$(1)) $(SCAN_SHIFT_$(1)) \
 	--work $(SCANSIM)/$(1)/shift --simulate '$(CHECK_SIMULATE)'
@@ -274,7 +275,7 @@ PORT_SLACK_MIN := 20
 port-budgets: $(call flat_netlist,ivfs_top) $(call flat_netlist,ivfs_group) \
 		$(call flat_spef,ivfs_top,SS) $(call flat_spef,ivfs_group,SS) scripts/port_budgets.tcl
 	@test -n "$(PNR_SESSION)" -a -x "$(PNR_EXE)" || { echo "port-budgets: the layout tool is not found"; exit 1; }
-	rm -rf $(BUDGET_DIR)
+	rm -rf $(BUDGET_DIR); mkdir -p $(dir $(BUDGET_DIR))
 	BUDGET_OUT=$(BUDGET_DIR) FLAT_LIBS="$(call flat_libs,SS)" \
 	  FLAT_TOP_NETLIST=$(call flat_netlist,ivfs_top) FLAT_GROUP_NETLIST=$(call flat_netlist,ivfs_group) \
 	  FLAT_TOP_SPEF=$(call flat_spef,ivfs_top,SS) FLAT_GROUP_SPEF=$(call flat_spef,ivfs_group,SS) \

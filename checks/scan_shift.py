@@ -25,8 +25,9 @@ def say(message):
 
 
 class Chain:
-    def __init__(self, bit):
+    def __init__(self, bit, name):
         self.bit = bit
+        self.name = name
         self.length = 0
         self.inverters = 0
         self.flops = []
@@ -74,7 +75,7 @@ class Tracer:
         return found
 
     def trace(self, bit):
-        chain = Chain(bit)
+        chain = Chain(bit, f'{self.scan_in}[{bit}]')
         net = self.net.find(f'{self.scan_in}[{bit}]')
         visited = set()
         while True:
@@ -118,16 +119,48 @@ class Tracer:
                 raise CheckError(f'{self.module.name} chain {bit}: {instance}.{self.scan_out}[{inner_bit}] is open')
 
 
-def trace_module(module, directions, blocks, ports):
+def enable_port(connectivity, instance):
+    # Follow a flop's SE back through buffers to the port that drives it
+    net = connectivity.pin_net(instance, 'SE')
+    inverted = 0
+    for _step in range(64):
+        if net is None:
+            return None, inverted
+        ports = connectivity.port_nets.get(net, [])
+        if ports:
+            return ports[0], inverted
+        drivers = connectivity.drivers.get(net, [])
+        if len(drivers) != 1:
+            return None, inverted
+        name, master, _pin = drivers[0]
+        if not (BUFFER.match(master) or INVERTER.match(master)):
+            return None, inverted
+        inverted += 1 if INVERTER.match(master) else 0
+        net = connectivity.pin_net(name, 'A')
+    return None, inverted
+
+
+def trace_module(module, directions, blocks, chain_sets):
     connectivity = Connectivity(module, directions)
     unknown = connectivity.unknown - set(blocks)
     if unknown:
         raise CheckError(f'{module.name}: no cell model for {sorted(unknown)[:5]}')
-    tracer = Tracer(module, connectivity, blocks, ports)
-    width = module.width(ports[0])
-    if ports[0] not in module.directions or module.width(ports[1]) != width:
-        raise CheckError(f'{module.name}: no scan ports {ports[0]} and {ports[1]} of one width')
-    chains = [tracer.trace(bit) for bit in range(width)]
+    chains = []
+    for ports in chain_sets:
+        tracer = Tracer(module, connectivity, blocks, ports)
+        width = module.width(ports[0])
+        if ports[0] not in module.directions or module.width(ports[1]) != width:
+            raise CheckError(f'{module.name}: no scan ports {ports[0]} and {ports[1]} of one width')
+        traced = [tracer.trace(bit) for bit in range(width)]
+
+        # Check that each flop of the set shifts under the set's own enable
+        for chain in traced:
+            for flop in chain.flops:
+                port, inverted = enable_port(connectivity, flop)
+                if port != ports[2] or inverted % 2:
+                    raise CheckError(f'{module.name} chain {chain.name}: {flop} shifts under {port or "no port"}'
+                                     f'{" inverted" if inverted % 2 else ""}, not {ports[2]}')
+        chains += traced
 
     # Check that every scan flop of the module sits on exactly one chain
     scan_flops = {name for master, name, _pins in module.instances if SCAN_FLOP.match(master)}
@@ -135,8 +168,8 @@ def trace_module(module, directions, blocks, ports):
     for chain in chains:
         for flop in chain.flops:
             if flop in owner:
-                raise CheckError(f'{module.name}: {flop} is on chains {owner[flop]} and {chain.bit}')
-            owner[flop] = chain.bit
+                raise CheckError(f'{module.name}: {flop} is on chains {owner[flop]} and {chain.name}')
+            owner[flop] = chain.name
     off_chain = sorted(scan_flops - set(owner))
     if off_chain:
         raise CheckError(f'{module.name}: {len(off_chain)} of {len(scan_flops)} scan flops are on no chain, first {off_chain[0]}')
@@ -150,19 +183,25 @@ def chain_pattern(bit, cycles):
     return [head[cycle] if cycle < len(head) else cycle % 2 for cycle in range(cycles)]
 
 
-def write_hookup(path, module, clocks, resets, ports, width):
+def write_hookup(path, module, clocks, resets, chain_sets, width):
+    # Each set's chains take their slice of one wide bus, and every set's enable
+    # follows the harness's scan_en
+    slices = {}
+    offset = 0
+    for scan_in, scan_out, enable in chain_sets:
+        bits = module.width(scan_in)
+        slices[scan_in] = f'scan_in[{offset + bits - 1}:{offset}]'
+        slices[scan_out] = f'scan_out[{offset + bits - 1}:{offset}]'
+        slices[enable] = 'scan_en'
+        offset += bits
     connections = []
     for port in module.ports:
         if port in clocks:
             value = 'clk'
         elif port in resets:
             value = "1'b1"
-        elif port == ports[2]:
-            value = 'scan_en'
-        elif port == ports[0]:
-            value = 'scan_in'
-        elif port == ports[1]:
-            value = 'scan_out'
+        elif port in slices:
+            value = slices[port]
         elif module.directions.get(port) == 'input':
             value = "'0"
         else:
@@ -231,9 +270,16 @@ def main():
     parser.add_argument('--work', required=True)
     parser.add_argument('--simulate', required=True, help='command, with {top} and {files}')
     parser.add_argument('--timeout', type=int, default=1800)
+    parser.add_argument('--chains', action='append', default=[],
+                        help='a chain set as SCAN_IN:SCAN_OUT:ENABLE, by default scan_in:scan_out:scan_en')
     arguments = parser.parse_args()
 
     ports = ('scan_in', 'scan_out', 'scan_en')
+    chain_sets = [tuple(item.split(':')) for item in arguments.chains] or [ports]
+    if any(len(chain_set) != 3 for chain_set in chain_sets):
+        print(f'[scan-shift] FAIL unread chain set in {arguments.chains}')
+        print('scan-shift: FAIL')
+        return 1
     harness = os.path.join(os.path.dirname(os.path.abspath(__file__)), '..', 'tb', 'scan', 'scan_shift_tb.sv')
     failures = []
     chains = []
@@ -254,7 +300,7 @@ def main():
         for path in arguments.block:
             say(f'reading {path}')
             for name, module in read_netlist(path).items():
-                chains_of_block, count = trace_module(module, directions, {}, ports)
+                chains_of_block, count = trace_module(module, directions, {}, [ports])
                 blocks[name] = chains_of_block
                 directions[name] = module.directions
                 block_flops[name] = count
@@ -265,21 +311,21 @@ def main():
         if arguments.level not in modules:
             raise CheckError(f'{arguments.netlist} has no module {arguments.level}')
         module = modules[arguments.level]
-        chains, own_flops = trace_module(module, directions, blocks, ports)
+        chains, own_flops = trace_module(module, directions, blocks, chain_sets)
         total = own_flops + sum(block_flops[master] for master, _name, _pins in module.instances if master in block_flops)
         say(f'{len(chains)} chains, {total} scan flops')
 
         # Write the hookup, settings and patterns
         width = len(chains)
         cycles = max(chain.length for chain in chains) + HEAD_LENGTH
-        patterns = [chain_pattern(chain.bit, cycles) for chain in chains]
+        patterns = [chain_pattern(index, cycles) for index in range(width)]
         pattern_path = os.path.join(arguments.work, 'pattern.mem')
         with open(pattern_path, 'w') as handle:
             for cycle in range(cycles):
                 handle.write(''.join(str(patterns[bit][cycle]) for bit in range(width - 1, -1, -1)) + '\n')
         hookup = os.path.join(arguments.work, 'scan_shift_dut.sv')
         setup = os.path.join(arguments.work, 'scan_shift_setup.sv')
-        write_hookup(hookup, module, set(arguments.clock), set(arguments.reset), ports, width)
+        write_hookup(hookup, module, set(arguments.clock), set(arguments.reset), chain_sets, width)
         write_setup(setup, width, cycles, pattern_path)
         file_list = os.path.join(arguments.work, 'files.f')
         with open(file_list, 'w') as handle:
@@ -290,22 +336,22 @@ def main():
         log_path = os.path.join(os.path.abspath(arguments.work), 'simulation.log')
         simulator.run(arguments.simulate, 'scan_shift_tb', os.path.abspath(file_list), log_path, arguments.timeout, say)
         outputs = read_outputs(log_path, width, cycles)
-        for chain in chains:
-            column = width - 1 - chain.bit
+        for index, chain in enumerate(chains):
+            column = width - 1 - index
             stream = 'x' + ''.join(outputs[cycle][column] for cycle in range(1, cycles + 1))
-            pattern = patterns[chain.bit]
+            pattern = patterns[index]
             inverted = chain.inversions % 2
             unknown = [cycle for cycle in range(chain.length, cycles + 1) if stream[cycle] not in '01']
             wrong = [cycle for cycle in range(chain.length, cycles + 1)
                      if stream[cycle] in '01' and int(stream[cycle]) != pattern[cycle - chain.length] ^ inverted]
             where = f' ({", ".join(chain.segments)})' if chain.segments else ''
             for warning in chain.warnings:
-                say(f'FAIL chain {chain.bit}: {warning}')
+                say(f'FAIL chain {chain.name}: {warning}')
             if chain.warnings:
-                failures.append(f'chain {chain.bit}')
+                failures.append(f'chain {chain.name}')
                 continue
             if not unknown and not wrong:
-                say(f'PASS chain {chain.bit}: {chain.length} flops{where}, {chain.inverters} inverters, {chain.polarity}')
+                say(f'PASS chain {chain.name}: {chain.length} flops{where}, {chain.inverters} inverters, {chain.polarity}')
                 continue
             hits, delay, flipped = best_alignment(stream, pattern, chain.length)
             detail = []
@@ -314,8 +360,8 @@ def main():
             if wrong:
                 detail.append(f'{len(wrong)} wrong bits from cycle {wrong[0]}')
             detail.append(f'the output fits best a length of {delay}, {"inverted" if flipped else "true"} ({hits} of {cycles + 1 - delay} bits)')
-            failures.append(f'chain {chain.bit}')
-            say(f'FAIL chain {chain.bit}: {chain.length} flops{where}, {chain.polarity} expected; ' + '; '.join(detail))
+            failures.append(f'chain {chain.name}')
+            say(f'FAIL chain {chain.name}: {chain.length} flops{where}, {chain.polarity} expected; ' + '; '.join(detail))
     except (CheckError, NetlistError, simulator.SimulationError, OSError, ValueError) as error:
         say(f'FAIL {error}')
         failures.append('input')

@@ -11,7 +11,10 @@ All ports except the register port are synchronous to ``clk`` and sampled on
 its rising edge. Every stream uses valid/ready: a transfer happens in a cycle
 in which both are high. A sender keeps valid and its data stable until the
 transfer happens. Data is undefined while valid is low. The block never makes its own valid depend on its ready
-input in the same cycle.
+input in the same cycle. Data and valid inputs go straight into registers at
+the block's edge, every ready output comes from a register, and a ready input
+reaches the block's registers through one gate. The latencies given below
+count the cycle spent in those edge registers.
 
 Ports
 -----
@@ -127,7 +130,15 @@ Ports
    * - ``scan_in``, ``scan_out``
      - in, out
      - 37, 37
-     - Scan chains (see Test).
+     - Scan chains of the engine (see Test).
+   * - ``scan_dma_en``
+     - in
+     - 1
+     - Shift enable of the DMA stages' chains. Held low in functional operation.
+   * - ``scan_dma_in``, ``scan_dma_out``
+     - in, out
+     - 4, 4
+     - Scan chains of the DMA stages (see Test).
 
 Data formats
 ------------
@@ -217,9 +228,10 @@ probes is closed by a single word with ``first`` and ``last`` set and
 * Probes of one set may come in any order. Two probes for the same list, or
   for lists in the same mask word, in consecutive cycles both take effect.
 
-The probe port registers each word in a two-entry input buffer before it
-reads any field. A word therefore reaches the mask table two cycles after its
-transfer at the earliest, one of them spent in the buffer.
+The probe port registers each word as it arrives and keeps a two-entry
+buffer behind that register, before it reads any field. A word therefore
+reaches the mask table two cycles after its transfer at the earliest, one of
+them spent in the port's register.
 The port takes one word a cycle while consecutive probes fall in different
 mask banks (list bits 11:10 differ). Probes into one bank are taken one every
 two cycles, and ``probe_ready`` falls whenever the input buffer is full.
@@ -442,11 +454,14 @@ DMA bus
 -------
 
 The 512-bit DMA bus passes west to east through two pipeline stages inside the
-block. Each stage holds two words and registers its ready, so a word takes two
-cycles from ``dma_west_*`` to ``dma_east_*`` when the east side is ready, and
-the bus runs at one word a cycle. Words leave in the order they arrive, unchanged.
-The stages share no logic with the engine, run on ``clk`` and are reset by
-``dma_rst_n`` alone.
+block. The west stage registers every word as it arrives and keeps two more
+entries behind that register, and the east stage holds two words. Both
+register their ready, so a word takes two cycles from ``dma_west_*`` to
+``dma_east_*`` when the east side is ready, and the bus runs at one word a
+cycle. Words leave in the order they arrive, unchanged. The stages share no
+logic with the engine, run on ``clk`` and are reset by ``dma_rst_n`` alone.
+Their flops lie on chains of their own under ``scan_dma_en`` (see Test), so a
+shift of the engine's chains leaves the bus running.
 
 Ordering where requests meet
 ----------------------------
@@ -488,8 +503,11 @@ Test
 ----
 
 In shift mode ``clk`` and ``reg_clk`` run at 10 ns and ``scan_en`` is high.
-Scanned flops have no asynchronous reset, and every synchronised reset is held
-inactive while ``scan_en`` is high. Scan flops have only an inverted output,
+Scanned flops have no asynchronous reset, and every synchronised reset of the
+engine is held inactive while ``scan_en`` is high. The DMA stages shift under
+``scan_dma_en`` alone, and their reset is held inactive while it is high. The
+two enables can be raised together, or one at a time, so that the engine is
+tested while the bus carries traffic. Scan flops have only an inverted output,
 so a chain inverts between flops, and a chain's output is the input pattern
 inverted an odd or even number of times according to its length.
 
@@ -506,4 +524,14 @@ inverted an odd or even number of times according to its length.
    * - 36
      - The top level's ``reg_clk`` chain.
 
-The chains are stitched after placement. Until then ``scan_out`` is driven low.
+.. list-table::
+   :header-rows: 1
+   :widths: 25 75
+
+   * - Bits of ``scan_dma_in`` and ``scan_dma_out``
+     - Chain
+   * - 0 to 3
+     - The DMA stages' chains on ``clk``, with the DMA reset's last stage.
+
+The chains are stitched after placement. Until then ``scan_out`` and
+``scan_dma_out`` are driven low.

@@ -83,8 +83,15 @@ def main():
          [(first, rewire(text, first, 'SI', second['pins']['SI'])),
           (second, rewire(text, second, 'SI', first['pins']['SI']))], 'on no chain'),
         ('capture', 'ties SE of ' + second['name'] + ' low',
-         [(second, rewire(text, second, 'SE', "1'b0"))], 'FAIL chain'),
+         [(second, rewire(text, second, 'SE', "1'b0"))], ('FAIL chain', 'shifts under no port')),
     ]
+    # Where a chain set has an enable of its own, hang one of its flops on scan_en
+    if '--chains' in arguments and 'scan_dma_en' in ' '.join(arguments):
+        stage = next((flop for flop in flops if 'u_dma_' in flop['name']), None)
+        if stage is None:
+            raise SystemExit('[scan-shift-bad] FAIL: no flop of the DMA stages in the netlist')
+        cases.append(('enable', 'hangs SE of ' + stage['name'] + ' on scan_en',
+                      [(stage, rewire(text, stage, 'SE', 'scan_en'))], 'shifts under'))
     passed = 0
     failed = 0
     for name, damage, changes, expected in cases:
@@ -98,7 +105,8 @@ def main():
         command += replaced(replaced(arguments, '--netlist', copy), '--work', folder)
         result = subprocess.run(command, capture_output=True, text=True)
         lines = result.stdout.splitlines()
-        reasons = [line for line in lines if 'FAIL' in line and expected in line]
+        expected = (expected,) if isinstance(expected, str) else expected
+        reasons = [line for line in lines if 'FAIL' in line and any(text in line for text in expected)]
         if result.returncode != 0 and reasons:
             passed += 1
             say(f'PASS {name}: the check failed: {reasons[0].strip()}')
@@ -106,7 +114,7 @@ def main():
             failed += 1
             for line in lines[-8:] + result.stderr.splitlines()[-5:]:
                 print(f'    {line}')
-            say(f'FAIL {name}: the check exited with {result.returncode} and no "{expected}" failure')
+            say(f'FAIL {name}: the check exited with {result.returncode} and no "{" or ".join(expected)}" failure')
     print(f'{passed} passed, {failed} failed')
     return 1 if failed else 0
 
