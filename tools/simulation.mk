@@ -9,15 +9,32 @@ SIM_SEED ?= 1
 SIM_DIR := $(BUILD)/sim
 BENCH_FILES := tb/ivfs_tb_pkg.sv tb/ivfs_tb_scoreboard.sv tb/ivfs_tb_memory.sv tb/ivfs_tb_dma.sv tb/ivfs_tb.sv
 SIM_MODELS := sim/cells/asap7_cells.v $(sort $(wildcard sim/macros/*.v))
+SIM_SOURCES = $(COMMON_RTL) $(sort $(wildcard rtl/group/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
+  $(SIM_MODELS) $(BENCH_FILES)
 
 .PHONY: sim
 sim:
 	@test -x "$(SIM_EXE)" || { echo "simulation: poppy not found"; exit 1; }
 	mkdir -p $(SIM_DIR)
-	$(SIM_EXE) sim $(COMMON_RTL) $(sort $(wildcard rtl/group/*.sv)) $(sort $(wildcard rtl/top/*.sv)) \
-	  $(SIM_MODELS) $(BENCH_FILES) --top ivfs_tb --seed $(SIM_SEED) $(SIM_RUN) +period_ns=0.833 \
+	$(SIM_EXE) sim $(SIM_SOURCES) --top ivfs_tb --seed $(SIM_SEED) $(SIM_RUN) +period_ns=0.833 \
 	  2>&1 | tee $(SIM_DIR)/run.log; test $${PIPESTATUS[0]} -eq 0
 	@tail -1 $(SIM_DIR)/run.log | grep -q "^BENCH PASS" || { echo "simulation: no BENCH PASS"; exit 1; }
+
+# Workload list time against a fixed memory latency, five runs side by side
+# at one thread each: make latency-sweep [SWEEP_LATENCIES="60 120"]
+SWEEP_LATENCIES ?= 20 60 90 100 110 115 120 121 122 125 130 131 135 140 200 400 999
+SWEEP_JOBS ?= 5
+SWEEP_SIMULATE = $(SIM_EXE) sim --threads 1 --build-threads 1 $(SIM_SOURCES) --top ivfs_tb --seed $(SIM_SEED) \
+  +test=workload {plusargs} +period_ns=0.833
+
+.PHONY: latency-sweep
+latency-sweep:
+	@test -x "$(SIM_EXE)" || { echo "latency-sweep: poppy not found"; exit 1; }
+	mkdir -p $(SIM_DIR)
+	python3 scripts/latency_sweep.py --simulate '$(SWEEP_SIMULATE)' --work $(SIM_DIR)/latency_sweep \
+	  --jobs $(SWEEP_JOBS) $(SWEEP_LATENCIES) 2>&1 | tee $(SIM_DIR)/latency_sweep.txt; test $${PIPESTATUS[0]} -eq 0
+	tests/checks/latency_sweep_bad_input.sh $(SIM_DIR)/latency_sweep/latency_$(firstword $(SWEEP_LATENCIES)).log \
+	  $(firstword $(SWEEP_LATENCIES))
 
 # Gate-level checks: the drivers in checks/ fill in {top} and {files}, a list
 # of sources that holds the netlists, the kit's cell models and the harness
