@@ -300,6 +300,48 @@ east stage keeps a copy of its valid for each 64-bit section, so
 and the port paths"). The stages' power is counted with the top's cells,
 with a word offered in 30% of the workload's cycles.
 
+Memory round trip
+-----------------
+
+The engine keeps at most 128 reads in flight, one for each slot of its stream
+buffer, and a slot is issued again 6 cycles after its return is transferred.
+A list of 4,096 codes (1,024 beats) therefore scans at one beat a cycle only
+while your memory's round trip, from the transfer of a request to that of its
+return, is at most 122 cycles. Above that a list takes 8 x (round trip + 6)
+cycles, so the requirement of 1,100 cycles a list holds up to a round trip
+of 131 cycles. The Interface document allows 1,000 cycles, at which a list
+takes 8,048 cycles.
+
+.. list-table:: Workload list time at a fixed round trip (run L1, 23 December 2026, RTL of commit 4ef258e)
+   :header-rows: 1
+   :widths: 50 50
+
+   * - Round trip (cycles)
+     - ``list_cycles``
+   * - 21 to 122 (8 runs)
+     - 1,024
+   * - 123
+     - 1,032
+   * - 126
+     - 1,056
+   * - 131
+     - 1,096
+   * - 132
+     - 1,104
+   * - 141
+     - 1,176
+   * - 201
+     - 1,656
+   * - 401
+     - 3,256
+   * - 1,000
+     - 8,048
+
+These figures are for returns in request order, and returns out of order add
+cycles. With round trips drawn from 21 to 81 cycles, sign-off's bench run of
+the same commit measured 1,048 cycles a list. The Specification, section
+Rates, gives the whole sweep, which ``make latency-sweep`` repeats.
+
 Power
 -----
 
@@ -482,6 +524,9 @@ Open items
   partition on its own. Only the project's flat timing times both levels
   together (+4.1 ps setup at SS, +11.2 ps hold at FF, flat).
 * The port paths have little setup slack (see Port budgets).
+* The list time of 1,100 cycles holds only while your memory's round trip is
+  at most 131 cycles with returns in order (see Memory round trip), well
+  short of the 1,000 cycles that the Interface document allows.
 * The block has 461,802 cells as placed, 62% over the first estimate. They
   are in every figure here already.
 * The top's Liberty reads its inputs up to 11 ps later than flat timing of

@@ -275,9 +275,76 @@ at the ports, because in steady state a read can be issued only when a beat is
 consumed, so the gap between two lists' first requests is the time taken to
 consume a list.
 
-The stream buffer has 128 slots. At one beat a cycle it covers a read latency
-of up to about 110 cycles, the slots less those held in the read and
-broadcast stages.
+The stream buffer has 128 slots. A slot is taken when its read is issued and
+is free again once its beat has been broadcast, so it turns once in the
+memory's round trip (from the transfer of the request to that of the return)
+plus 6 cycles in the block. A list of 1,024 beats needs eight turns of every
+slot. At one beat a cycle the slots therefore cover a round trip of up to 122
+cycles, and above that a list takes 8 x (round trip + 6) cycles. The list time
+stays within 1,100 cycles up to a round trip of 131 cycles, and at the 1,000
+cycles that the Interface document allows a list takes 8,048 cycles.
+
+The table gives run L1 (23 December 2026, RTL of commit ``4ef258e``), made
+by ``make latency-sweep``. It runs the workload with the memory's latency
+fixed by ``+memory_latency=N``, so that the testbench's memory presents each
+return N cycles after the request and the return is transferred one cycle
+later. The simulator of the sweep and sign-off's simulator gave the same
+figures.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 25 25 25 25
+
+   * - Latency N (cycles)
+     - Round trip (cycles)
+     - ``list_cycles``
+     - Slot turn (cycles)
+   * - 20, 60, 90, 100, 110, 115, 120, 121
+     - N + 1
+     - 1,024
+     - 128
+   * - 122
+     - 123
+     - 1,032
+     - 129
+   * - 125
+     - 126
+     - 1,056
+     - 132
+   * - 130
+     - 131
+     - 1,096
+     - 137
+   * - 131
+     - 132
+     - 1,104
+     - 138
+   * - 135
+     - 136
+     - 1,136
+     - 142
+   * - 140
+     - 141
+     - 1,176
+     - 147
+   * - 200
+     - 201
+     - 1,656
+     - 207
+   * - 400
+     - 401
+     - 3,256
+     - 407
+   * - 999
+     - 1,000
+     - 8,048
+     - 1,006
+
+At a fixed latency the returns come back in request order. With the latency
+drawn from 20 to 80 cycles, as the workload run draws it, they come back out
+of order, and sign-off's bench run of the same commit measured 1,048 cycles a
+list against 1,024 at any fixed latency in that range. Reordering adds cycles
+that the table does not show.
 
 The stream buffer's two macros are single-port, so at one beat a cycle they
 must take one read and one write every cycle. With slot s fixed in macro s[0],

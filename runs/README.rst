@@ -413,3 +413,13 @@ paths and the reasons.
      - 0
      - 361,991
      - Release sign-off run
+   * - L1
+     - 4ef258e (RTL)
+     - RTL, whole block, workload at fixed memory latencies
+     -
+     -
+     -
+     -
+     -
+     -
+     - List time against memory latency

@@ -1126,6 +1126,8 @@ module ivfs_tb;
     longint gap;
     longint list_cycles;
     logic [31:0] scan_cycles;
+    int latency;
+    int drain_limit;
 
     watchdog_cycles = 40000;
     memory_latency_min = 20;
@@ -1136,6 +1138,22 @@ module ivfs_tb;
 
     // five lists of 4,096 codes, one in each bank and one more
     lists = '{100, 1300, 2200, 3300, 4000};
+    drain_limit = 30000;
+
+    // Fix the latency if asked. A return is presented that many cycles
+    // after its request and transfers one cycle later, so 999 is the
+    // longest that the interface allows. Beyond the stream buffer's reach a
+    // list takes eight round trips of the 128 tags, so the limits grow too.
+    if ($value$plusargs("memory_latency=%d", latency)) begin
+      if (latency < 0 || latency >= MEMORY_LATENCY_BOUND) begin
+        bench_fail($sformatf("memory_latency %0d outside 0 to %0d", latency, MEMORY_LATENCY_BOUND - 1));
+      end
+      memory_latency_min = latency;
+      memory_latency_max = latency;
+      drain_limit = drain_limit + lists.size() * (list_beats(MAX_LENGTH) / TAGS) * latency;
+      watchdog_cycles = drain_limit + 10000;
+      $display("[ivfs_tb] memory latency fixed at %0d cycles", latency);
+    end
     scoreboard.clear_mask(0);
     foreach (lists[index]) begin
       plan_list(lists[index], random_base(), MAX_LENGTH);
@@ -1147,7 +1165,7 @@ module ivfs_tb;
     read_id();
     write_planned_lists();
     push_probes(batch, 1);
-    wait_drained(1, 30000);
+    wait_drained(1, drain_limit);
 
     // time between the first reads of consecutive lists
     list_cycles = 0;
