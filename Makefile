@@ -105,9 +105,10 @@ $(VIEW_DIR)/ivfs_group.lef: $(VIEW_DB) constraints/ivfs_group_func.sdc flow/comm
 	  grep "^views:" $(VIEW_DIR)/$$corner.log; \
 	done
 	height=$$(awk '$$1 == "SIZE" { print $$4; exit }' $(VIEW_DIR)/ivfs_group_abstract.lef); \
-	north=$$(awk "BEGIN { print $$height + $(call top_setting,BAND_HEIGHT) }"); \
+	strip=$(call top_setting,PORT_STRIP); \
+	north=$$(awk "BEGIN { print $$strip + $$height + $(call top_setting,BAND_HEIGHT) }"); \
 	python3 flow/common/split_supply_pins.py --in $(VIEW_DIR)/ivfs_group_abstract.lef \
-	  --out $(VIEW_DIR)/ivfs_group.lef $(SPLIT_ARGS) --copy R0:$$north
+	  --out $(VIEW_DIR)/ivfs_group.lef $(SPLIT_ARGS) --copy R0:$$north --copy MX:$$strip
 	rm -f $(VIEW_DIR)/ivfs_group.gds
 	if test "$(call pnr_latest_stage,ivfs_group)" = 6_final; then \
 	  cp $(call pnr_results,ivfs_group)/6_final.gds $(VIEW_DIR)/ivfs_group.gds; \

@@ -155,7 +155,7 @@ def next_in_chain(design, net_of, net, chain_out):
     # Search through buffers and inverters for the next scan input or the chain's port
     frontier = [net]
     visited = set()
-    for _ in range(8):
+    for _ in range(48):
         found = []
         following = []
         for current in frontier:
@@ -367,6 +367,26 @@ def main():
                 if side and not position[side]:
                     wrong_side.append(f'{name} not on the {side} edge')
             report.item(not wrong_side, 'pin_sides', f'{len(design["pins"])} pins' + (f', {wrong_side[:3]}' if wrong_side else ', each on its edge'))
+            # every port's first cell stands next to its pin, so that a pin
+            # net is a few microns long; the clocks' first cells belong to
+            # their trees
+            pin_net_max = 10.0
+            net_of_pin = {pin: net for net, connections in design['nets'].items()
+                          for instance, pin in connections if instance == 'PIN'}
+            far = []
+            measured = 0
+            for name, (x, y, _layer) in design['pins'].items():
+                if name in ('VDD', 'VSS', 'clk', 'reg_clk') or name not in net_of_pin:
+                    continue
+                cells = [instance for instance, _pin in design['nets'][net_of_pin[name]] if instance != 'PIN']
+                if not cells:
+                    continue
+                measured += 1
+                length = max((abs(components[cell][1] - x) + abs(components[cell][2] - y)) / units for cell in cells)
+                if length > pin_net_max:
+                    far.append((length, name))
+            far.sort(reverse=True)
+            report.item(measured > 0 and not far, 'pin_nets', f'{measured} pin nets' + (f', {len(far)} longer than {pin_net_max:.0f} um, longest {far[0][1]} {far[0][0]:.1f} um' if far else f', each within {pin_net_max:.0f} um of its pin'))
             chains = [(f'scan_in[{index}]', f'scan_out[{index}]', 'clk') for index in range(36)] + [('scan_in[36]', 'scan_out[36]', 'reg_clk')]
             chains += [(f'scan_dma_in[{index}]', f'scan_dma_out[{index}]', 'clk') for index in range(4)]
 

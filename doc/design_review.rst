@@ -5,7 +5,9 @@ The plan was reviewed before design work against the requirements alone.
 Each row is a case that failed on the plan as first written, worked through
 step by step, with the change that followed and the test or run that shows
 it. Runs are named by their testbench plusargs (``test=...``). Rows 18 to 21
-come from a second reading of the plan, and rows 22 and 23 from the layout.
+come from a second reading of the plan, rows 22 and 23 from the layout, and
+rows 24 to 31 from a reading of release 1.0's views and records as a chip
+integration team reads them.
 
 .. list-table::
    :header-rows: 1
@@ -205,12 +207,13 @@ come from a second reading of the plan, and rows 22 and 23 from the layout.
        the 5% derate on about 600 ps of clock latency takes about 59 ps from
        every port path.
      - moderate
-     - None in the frozen RTL. A registered ready at each port would remove
-       the handshake logic from the port paths. The flow gives the same
-       layout on every rebuild of a commit, so the slack does not move
-       without a change of inputs.
-     - ``make port-budgets`` (budget table in the release run's record),
-       flat timing, run R1
+     - A port stage at each edge of the top (release 1.1): data and valid
+       pins go straight to registers, each ready output comes from a
+       register, and each ready input reaches its enables through one gate,
+       with a two-entry skid where the handshake needs one. The latency seen
+       at the ports is unchanged. The top's repair aims at 30 ps.
+     - ``make port-budgets``, which fails under 20 ps on any group of ports
+       (tables before and after in the release run's record), flat timing
    * - 23
      - The plan estimated about 285,000 cells for the block. The layout has
        about 462,000, because the heap banks, lanes and skid buffer are
@@ -221,3 +224,72 @@ come from a second reading of the plan, and rows 22 and 23 from the layout.
        synthesized and as placed and the plan's size from them, with the
        causes and two layout changes that could cut the repair growth.
      - ``make cell-classes``
+   * - 24
+     - The top's timing model reads inputs up to 11 ps away from flat timing,
+       hold-optimistic, because each north or south pin net carries up to
+       17 fF of wire over a partition before its first cell. The read-back
+       passed it with a 12 ps tolerance.
+     - moderate
+     - A strip of rows along the north and south edges, outside the
+       partitions, and a column at each end of the band hold every port's
+       buffer next to its pin. The partition is 4.05 um lower for the strips.
+       The read-back holds the models to 5 ps at every port.
+     - ``make floorplan-check-ivfs_top`` (pin nets), ``make views``
+   * - 25
+     - The partition's Liberty is written with ``scan_en`` held at 0, so the
+       top's shift-mode sign-off times the partitions' scan pins against a
+       model without shift arcs, and flat timing covers the functional mode
+       alone.
+     - moderate
+     - The partition's models are written so that they hold in both modes,
+       with the scan arcs present. Flat timing adds shift mode at SS and FF.
+     - ``make views-group``, ``make flat-timing``
+   * - 26
+     - The DMA stages sit on the top's chains 32 to 35 under the engine's
+       ``scan_en``, so a shift of the engine corrupts words on the fabric,
+       which the requirements keep apart from the engine.
+     - serious
+     - The DMA stages' flops form four chains of their own on
+       ``scan_dma_in`` and ``scan_dma_out`` under ``scan_dma_en``, which also
+       holds the DMA reset inactive.
+     - ``make floorplan-check-ivfs_top`` (``dma_chains``), ``make
+       scan-shift-ivfs_top`` (each flop's shift enable), shift-mode sign-off
+   * - 27
+     - The bump map puts VDD and VSS columns 20 um apart, finer than the
+       microbump pitch of a die beside HBM stacks on an interposer, and the
+       IR result rests on it.
+     - moderate
+     - A checkerboard of VDD and VSS bumps at 40 um in x and y, analysed
+       with the DMA bus carrying a word every cycle.
+     - sign-off ``ir`` at the top with the new map
+   * - 28
+     - The README states ``list_cycles`` as met with no condition, but the
+       128 stream buffer slots cover a memory round trip of only about 130
+       cycles, and the interface lets the memory answer within 1,000.
+     - moderate
+     - The memory sizes are fixed by the requirements. The specification,
+       the integration notes and the README give the list time against the
+       round trip, within 1,100 cycles up to 131 cycles.
+     - ``make latency-sweep`` (run L1)
+   * - 29
+     - Sign-off's DRC judges a sample of windows, 134 of 667 at the partition
+       and 744 of 3,717 at the top, so a marker elsewhere goes unseen.
+     - minor
+     - The release layout gets four more draws at the partition and two at
+       the top, each with its own seed.
+     - The release run's record
+   * - 30
+     - The partition's hold repair was capped at 10% of its instances,
+       against the 7% limit on hold buffer area, and the top's at the
+       tool's default.
+     - minor
+     - The cap is 6% at both levels. Both layouts are unchanged by it
+       (run R2).
+     - ``make hold-share``, run R2
+   * - 31
+     - The specification's clock table and row 9 gave figures of older runs,
+       and the port budget table labelled the ``result_ready`` row as probes.
+     - minor
+     - Both give the release run's figures, and the table labels each row by
+       its ports, with a row of its own for the probe inputs.
+     - The release run's record

@@ -562,8 +562,11 @@ taps about 205 um2, so 63% utilization needs a core of 59,994 um2. The first
 outline was therefore a core of 272.16 x 220.32 um in a partition of 274.32 x
 223.56 um (aspect 1.23). Its trial global route overflowed, and the partition
 was widened from 274.32 to 285.12 um for routing, all of it in the centre
-column (run record "Partition global route congestion"). Its height is
-unchanged.
+column (run record "Partition global route congestion"). For release 1.1 its
+outer edge, away from the pins, came down by 4.05 um to 219.51 um, so that the
+top keeps a strip of 15 rows along its north and south edges for the port
+buffers (Design review, row 24). Its pin edge and everything measured from it
+stay where they were.
 
 The top's outline follows from the partition's. The east partitions start on
 a multiple of 0.432 um, where the 0.054 um sites and the 0.048 um M5 tracks
@@ -584,13 +587,13 @@ below the directory and 5.12 um above it.
      - Area (um2)
      - Notes
    * - Partition
-     - 285.12 x 223.56, core 282.96 x 220.32
-     - 63,741
-     - Aspect 1.275. Utilization 64.2% as sign-off measures the routed partition (run S3).
+     - 285.12 x 219.51, core 282.96 x 216.27
+     - 62,587
+     - Aspect 1.299.
    * - Top
      - 581.904 x 622.08, core equal to the die
      - 361,991
-     - Width 296.784 + 285.12, height 2 x 223.56 + 174.96.
+     - Width 296.784 + 285.12, height 2 x (219.51 + 4.05) + 174.96.
 
 The top reads the partition's outline from the partition's abstract, so you
 must lay out the partition before the top.
@@ -1080,13 +1083,14 @@ facing south, and the south row is mirrored (MX) with its pins facing north.
      - 296.784, 398.52
      - R0
    * - ``u_group2``
-     - 296.784, 0
+     - 296.784, 4.05
      - MX
    * - ``u_group3``
-     - 0, 0
+     - 0, 4.05
      - MX
 
-The band runs from y = 223.56 to 398.52 um and holds the top's macros.
+The band runs from y = 223.56 to 398.52 um and holds the top's macros. The
+partitions stand 4.05 um in from the north and south edges.
 
 .. list-table::
    :header-rows: 1
@@ -1101,20 +1105,20 @@ The band runs from y = 223.56 to 398.52 um and holds the top's macros.
      - ``fakeram_256x128``
      - 8
      - 16.72 x 84.0
-     - West end, x = 0 to 86.60 um, two rows of four at y = 226.80 and
+     - West end, x = 4.32 to 90.92 um, two rows of four at y = 226.80 and
        312.96 um
    * - Directory
      - ``fakeram7_2048x39``
      - 2
      - 20.33 x 166.6
-     - East end, x = 532.602 and 561.546 um, y = 226.80 um
+     - East end, x = 528.282 and 557.226 um, y = 226.80 um
    * - Stream buffer
      - ``fakeram7_64x256``
      - 2
      - 33.25 x 46.8
      - Centre, x = 246.888 and 301.752 um, y = 287.28 um
 
-The mask table is flush with the west edge, and its columns are in pairs whose
+The mask table stands 4.32 um from the west edge, and its columns are in pairs whose
 pins face a shared 9.72 um channel (``MASK_CHANNEL``). Back-to-back columns
 stand at least 0.216 um apart (``MASK_GAP``, 0.236 um on the site grid) and
 the two rows one 2.16 um grid apart, because abutting macros left M4 spacing
@@ -1133,13 +1137,29 @@ partitions. They are a few rows tall, too short for the M5 straps, so a cell
 there would draw its current along the rails from tens of microns away.
 
 Each DMA stage is held during global placement to a 24 x 120 um region at
-the middle of the band, centred on a partition column (x = 142.56 and
-439.34 um). The stages share no logic with the engine, so nothing else pulls
-them into place. The hop from each edge has about 390 ps after its port budget
-and the hop between the stages a whole cycle, so the outer hops are kept the
-shorter. The regions are dropped after global placement, because left in
-place they made the detailed placer move the bus's repair buffers by up to
-200 um.
+the middle of the band. The stages share no logic with the engine, so nothing
+else pulls them into place. Each stands just inside the end macros of its
+side, the west stage centred at x = 105.92 um and the east stage at
+x = 513.28 um, as near its pins as the macros allow, because the hops from
+the pins have only what the port budgets leave. The hop between the stages
+has a whole cycle. The regions
+are dropped after global placement, because left in place they made the
+detailed placer move the bus's repair buffers by up to 200 um. Trials that
+put both stages, or the east stage alone, in columns at the band's ends
+stretched the top's clock tree and broke timing (run record "Port paths").
+
+Every port's buffer stands next to its pin, so that each pin net is a few
+microns long and the block's timing views see the pin's load at the pin
+(Design review, row 24). The buffers of the north and south ports stand in
+strips of 15 rows (4.05 um, ``PORT_STRIP``) along those edges, outside the
+partitions, and those of the DMA bus in columns of 4.32 um
+(``DMA_WEST_COLUMN``, ``DMA_EAST_COLUMN``) between the die's edge and the end
+macros. The layout places and fixes them before global placement, each on the
+free site nearest its pin, at most 10 um away (``PORT_BUFFER_REACH``). A strip
+is shorter than the M8 pitch, so its rails reach the mesh through the M5
+straps of the strip where an M8 strap of the same net crosses it, and where
+no regular M8 strap of a net crosses a strip, the grid adds a 0.6 um strap of
+that net inside it (the VDD strap at y = 621.39 um).
 
 .. list-table::
    :header-rows: 1
@@ -1171,8 +1191,8 @@ place they made the detailed placer move the bus's repair buffers by up to
 The DMA bus is spread over most of the band's height, because its M6 wires
 run over the mask table, where the supply stacks take many of the M6 tracks.
 Every port gets a ``BUFx4f`` port buffer, because the north and south ports
-lie about 200 um from the band and the repairs leave port buffers as they
-are.
+lie about 200 um from the band, the buffer drives the wire over the partition,
+and the repairs leave port buffers as they are.
 
 Clocks
 ------

@@ -141,10 +141,12 @@ def main():
     if args.min_slack is not None:
         short = [(row[0], row[-1]) for row in rows if row[-1] < args.min_slack]
         for label, slack in short:
-            print(f'port-budgets: FAIL {label} has {slack:.1f} ps of setup slack, target {args.min_slack:.1f}')
+            print(f'port-budgets: FAIL {label} has {slack:.1f} ps of setup slack, target {args.min_slack:.1f}',
+                  file=sys.stderr)
         if short:
             sys.exit(1)
-        print(f'port-budgets: every group of ports has at least {args.min_slack:.1f} ps of setup slack')
+        print(f'port-budgets: every group of ports has at least {args.min_slack:.1f} ps of setup slack',
+              file=sys.stderr)
 
 
 if __name__ == '__main__':

@@ -12,6 +12,19 @@ proc driver_of {net} {
   return NULL
 }
 
+# Move a pin to another net, lifting a dont_touch mark for the move, since
+# the port buffers that stand at the pins carry one
+proc reconnect {iterm net} {
+  set inst [$iterm getInst]
+  set kept [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  $iterm disconnect
+  $iterm connect $net
+  $inst setDoNotTouch $kept
+}
+
+# Return the net that a chain starts from at a scan input port: the port's
+# own net, or the output of the buffer that stands at the pin
 proc port_net {block name} {
   set port [$block findBTerm $name]
   if {$port eq "NULL"} {
@@ -21,6 +34,17 @@ proc port_net {block name} {
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $block $name]
     $port connect $net
+  }
+  set loads [$net getITerms]
+  if {[llength $loads] == 1} {
+    set buffer [[lindex $loads 0] getInst]
+    if {[regexp {^(BUF|HB)} [[$buffer getMaster] getName]]} {
+      foreach iterm [$buffer getITerms] {
+        if {[$iterm isOutputSignal] && [$iterm getNet] ne "NULL"} {
+          return [$iterm getNet]
+        }
+      }
+    }
   }
   return $net
 }
@@ -209,9 +233,7 @@ foreach spec $::env(SCAN_CHAINS) {
     set old_buffer [$block findInst "${out_prefix}_buffer_$bit"]
     if {$old_buffer ne "NULL"} {
       lassign $::env(SCAN_BUFFER) buffer_master buffer_in buffer_out
-      set old_input [$old_buffer findITerm $buffer_in]
-      $old_input disconnect
-      $old_input connect $previous_net
+      reconnect [$old_buffer findITerm $buffer_in] $previous_net
       puts "scan: chain $out_prefix\[$bit\] ($clock) holds [llength $order] flops"
       incr stitched [llength $order]
       continue
@@ -269,8 +291,7 @@ foreach spec $::env(SCAN_CHAINS) {
       }
     }
     if {$buffer ne "NULL"} {
-      $buffer_input disconnect
-      $buffer_input connect $previous_net
+      reconnect $buffer_input $previous_net
     } else {
       lassign $::env(SCAN_BUFFER) buffer_master buffer_in buffer_out
       set buffer [odb::dbInst_create $block [$db findMaster $buffer_master] "${out_prefix}_buffer_$bit"]

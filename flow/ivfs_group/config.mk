@@ -22,8 +22,11 @@ export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
 override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # Floorplan
-export DIE_AREA = 0 0 285.12 223.56
-export CORE_AREA = 1.08 2.16 284.04 222.48
+# The outer edge, away from the pins, is 4.05 um lower than the band's half
+# height would give, so that the top keeps a strip of rows along its north and
+# south edges for the port buffers.
+export DIE_AREA = 0 0 285.12 219.51
+export CORE_AREA = 1.08 2.16 284.04 218.43
 export LANE_CHANNEL = 18.5
 export LANE_MID_CHANNEL = 19.9
 export MACRO_PLACEMENT_TCL = $(LEVEL_DIR)/macros.tcl

@@ -41,10 +41,13 @@ override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFF
 export GROUP_WIDTH := $(word 1,$(GROUP_SIZE))
 export GROUP_HEIGHT := $(word 2,$(GROUP_SIZE))
 export BAND_HEIGHT = 174.96
+# A strip of 15 rows along the north and south edges, outside the partitions,
+# holds the buffers of the ports on those edges next to their pins.
+export PORT_STRIP = 4.05
 CHANNEL_MAX = 12.0
 export EAST_X := $(shell awk 'BEGIN { printf "%.3f", int(($(GROUP_WIDTH) + $(CHANNEL_MAX)) / 0.432) * 0.432 }')
 DIE_WIDTH := $(shell awk 'BEGIN { printf "%.3f", $(EAST_X) + $(GROUP_WIDTH) }')
-DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.3f", 2 * $(GROUP_HEIGHT) + $(BAND_HEIGHT) }')
+DIE_HEIGHT := $(shell awk 'BEGIN { printf "%.3f", 2 * ($(GROUP_HEIGHT) + $(PORT_STRIP)) + $(BAND_HEIGHT) }')
 export DIE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 
@@ -55,7 +58,9 @@ export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export M8_STRAP_WIDTH = 1.6
 export M8_STRAP_SPACING = 1.1
 export M8_STRAP_PITCH = 5.4
-export M8_STRAP_OFFSET = 1.6
+# The offset gives each partition copy the same number of whole straps over
+# it, although the copies stand 4.05 um from the die's edges.
+export M8_STRAP_OFFSET = 1.2
 
 # Floorplan
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/floorplan.tcl
@@ -64,6 +69,10 @@ export MASK_CHANNEL = 9.72
 export MASK_GAP = 0.216
 export DIRECTORY_CHANNEL = 8.64
 export STREAM_CHANNEL = 21.6
+# Columns of rows at the band's west and east ends, between the die's edge
+# and the end macros, for the buffers of the DMA bus's ports
+export DMA_WEST_COLUMN = 4.32
+export DMA_EAST_COLUMN = 4.32
 export DMA_REGION_WIDTH = 24.0
 export DMA_REGION_HEIGHT = 120.0
 export MACRO_ROWS_HALO_X = 1.0
@@ -105,16 +114,21 @@ export BUMP_MAP = $(TOP_DIR)/bumps.toml
 # the ideal latency of the top's sinks before the H-tree while the partition's
 # view has no tree of its own (see clock_model.tcl).
 export GROUP_INSERTION = 345
-export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/clock_model.tcl
+export PRE_GLOBAL_PLACE_TCL = $(TOP_DIR)/pre_global_place.tcl
 export PRE_RESIZE_TCL = $(TOP_DIR)/clock_model.tcl
 export PRE_DETAIL_PLACE_TCL = $(TOP_DIR)/clock_model.tcl
 export MIN_ROUTING_LAYER = M2
 export MAX_ROUTING_LAYER = M7
 export PLACE_DENSITY = 0.60
 # Ports on the north and south edges lie 200 um from the band, and the repairs
-# leave port buffers as they are, so every port gets a strong one.
+# leave port buffers as they are, so every port gets a strong one, which drives
+# the wire over the partition.
 export PORT_BUFFER = BUFx4f_ASAP7_75t_R
-export BUFFER_PORTS_ARGS = -buffer_cell $(PORT_BUFFER)
+# Every port's buffer is fixed next to its pin before global placement, in the
+# strips along the north and south edges and in the columns at the band's
+# ends, so the stock port buffering is turned off.
+export DONT_BUFFER_PORTS = 1
+export PORT_BUFFER_REACH = 10.0
 export POST_RESIZE_TCL = $(COMMON_DIR)/repair_setup.tcl
 # The constraints leave scan_en free in the layout, so that repair buffers its
 # net. Held by case analysis, it reached its 10,000 loads unbuffered and sign-off
@@ -157,9 +171,12 @@ export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 # sign-off read port paths about 11 ps worse than the repair's own figure, and
 # the flat timing of both levels, whose mean arrival counts the partitions'
 # registers too, 13 ps worse (run S6: +11.9 ps after the route repair, +0.8 in
-# sign-off, -1.18 flat, on the fill_data inputs).
-export SETUP_SLACK_MARGIN = 20
-export HOLD_SLACK_MARGIN = 5
+# sign-off, -1.18 flat, on the fill_data inputs). Every port path must keep
+# 20 ps in flat timing, so repair aims at 30 ps.
+export SETUP_SLACK_MARGIN = 30
+# The inputs go straight to registers, so their hold is made of buffers, and
+# each ps of hold margin at FF costs two to three ps of setup at SS there.
+export HOLD_SLACK_MARGIN = 2
 # Cap on the hold buffers of one repair call, in percent of the instances,
 # held under the specification's 7% of cell area. One call adds a few hundred.
 export HOLD_BUFFER_PERCENT = 6

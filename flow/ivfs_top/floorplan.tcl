@@ -10,8 +10,9 @@ set centre_x [expr {$die_width / 2.0}]
 set group_width $::env(GROUP_WIDTH)
 set group_height $::env(GROUP_HEIGHT)
 set east_x $::env(EAST_X)
-set band_low $group_height
-set band_high [expr {$die_height - $group_height}]
+set strip $::env(PORT_STRIP)
+set band_low [expr {$strip + $group_height}]
+set band_high [expr {$die_height - $strip - $group_height}]
 set band_middle [expr {($band_low + $band_high) / 2.0}]
 puts "floorplan: die $die_width x $die_height um, band $band_low to $band_high um"
 puts "floorplan: channel [format %.3f [expr {$east_x - $group_width}]] um"
@@ -56,15 +57,16 @@ foreach {master count} {ivfs_group 4 fakeram_256x128 8 fakeram7_2048x39 2 fakera
   set $master [lmap entry [lsort -integer -index 0 [dict get $found $master]] {lindex $entry 1}]
 }
 
-# Partitions: north row R0 with pins facing south, south row MX with pins facing north
-set north_y [expr {$die_height - $group_height}]
+# Partitions: north row R0 with pins facing south, south row MX with pins facing north,
+# each row one port strip away from its edge of the die
+set north_y [expr {$die_height - $strip - $group_height}]
 place_block [lindex $ivfs_group 0] 0 $north_y R0
 place_block [lindex $ivfs_group 1] $east_x $north_y R0
-place_block [lindex $ivfs_group 2] $east_x 0 MX
-place_block [lindex $ivfs_group 3] 0 0 MX
+place_block [lindex $ivfs_group 2] $east_x $strip MX
+place_block [lindex $ivfs_group 3] 0 $strip MX
 
 # Mask table at the west end: two rows of four, in pairs whose pins face a
-# shared channel, flush with the west edge. Back-to-back columns and the two
+# shared channel, one buffer column from the west edge. Back-to-back columns and the two
 # rows stand MASK_GAP and one row grid apart, because abutting macros left M4
 # spacing violations along their shared edges that no route could clear.
 set mask_master [[lindex $fakeram_256x128 0] getMaster]
@@ -73,7 +75,7 @@ set mask_height [expr {[$mask_master getHeight] / double($dbu)}]
 set mask_channel $::env(MASK_CHANNEL)
 set mask_y [snap [expr {$band_middle - $mask_height}] $y_grid]
 set column_x {}
-set x 0.0
+set x $::env(DMA_WEST_COLUMN)
 foreach gap [list 0.0 $mask_channel $::env(MASK_GAP) $mask_channel] {
   set x [expr {ceil(($x + $gap) / $site_width - 1e-6) * $site_width}]
   lappend column_x $x
@@ -96,7 +98,7 @@ if {$directory_height > $band_high - $band_low} {
   utl::error FLW 913 "floorplan: the directory macros do not fit the band"
 }
 set directory_y [snap [expr {$band_middle - $directory_height / 2.0}] $y_grid]
-set outer_x [expr {floor(($die_width - $directory_width) / $site_width) * $site_width}]
+set outer_x [expr {floor(($die_width - $::env(DMA_EAST_COLUMN) - $directory_width) / $site_width) * $site_width}]
 set inner_x [snap [expr {$outer_x - $::env(DIRECTORY_CHANNEL) - $directory_width}] $site_width]
 place_block [lindex $fakeram7_2048x39 1] $outer_x $directory_y R0
 place_block [lindex $fakeram7_2048x39 0] $inner_x $directory_y R0
@@ -128,20 +130,23 @@ foreach {low_x high_x low_y high_y} [list \
   $blockage setSoft
 }
 
-# Keep each DMA stage in the zone of its side
+# Keep each DMA stage near its edge
 # The stages share no logic with the engine, so nothing else pulls them into
-# place. Each sits on a partition's centre line, a quarter of the width in from
-# its edge: the hop from each edge has about 390 ps after the port budget and
-# the hop between the stages a whole cycle, so the outer hops are kept the
-# shorter. Each stage gets a region that steers global placement only.
+# place. Each stands just inside the end macros of its side, as near its pins
+# as the macros allow, because the hops from the pins have only what the port
+# budgets leave, while the hop between the stages has a whole cycle. Stages in
+# columns beyond the end macros stretched the top's clock tree and broke
+# timing. Each stage gets a region that steers global placement only.
 set dma_width $::env(DMA_REGION_WIDTH)
 set dma_height $::env(DMA_REGION_HEIGHT)
-foreach stage {west east} x [list [expr {$group_width / 2.0}] [expr {$east_x + $group_width / 2.0}]] {
+set west_stage_x [expr {$mask_east + $::env(MACRO_ROWS_HALO_X) + 2.0 + $dma_width / 2.0}]
+set east_stage_x [expr {$inner_x - $::env(MACRO_ROWS_HALO_X) - 2.0 - $dma_width / 2.0}]
+foreach stage {west east} x [list $west_stage_x $east_stage_x] width [list $dma_width $dma_width] {
   set region [odb::dbRegion_create $block "dma_$stage"]
   odb::dbBox_create $region \
-    [expr {round(($x - $dma_width / 2.0) * $dbu)}] \
+    [expr {round(($x - $width / 2.0) * $dbu)}] \
     [expr {round(($band_middle - $dma_height / 2.0) * $dbu)}] \
-    [expr {round(($x + $dma_width / 2.0) * $dbu)}] \
+    [expr {round(($x + $width / 2.0) * $dbu)}] \
     [expr {round(($band_middle + $dma_height / 2.0) * $dbu)}]
   $region setRegionType INCLUSIVE
   set group [odb::dbGroup_create $region "dma_$stage"]
@@ -156,7 +161,7 @@ foreach stage {west east} x [list [expr {$group_width / 2.0}] [expr {$east_x + $
     utl::error FLW 915 "floorplan: no cells of the DMA stage u_dma_$stage"
   }
   puts [format "floorplan: %d cells of u_dma_%s kept within %.1f um of x = %.2f um" \
-    $members $stage [expr {$dma_width / 2.0}] $x]
+    $members $stage [expr {$width / 2.0}] $x]
 }
 
 # Check that the zones facing the partitions' pins hold no macro

@@ -24,6 +24,64 @@ add_pdn_connect -grid top -layers {M2 M5}
 # edges. Each pad covers four M9 straps of its own rail.
 add_pdn_stripe -grid top -layer M8 -width $::env(M8_STRAP_WIDTH) -spacing $::env(M8_STRAP_SPACING) \
   -pitch $::env(M8_STRAP_PITCH) -offset $::env(M8_STRAP_OFFSET)
+
+# Port strips: each strip's rails reach the mesh through M5 straps, which can
+# only stack onto an M8 strap inside the strip. A net whose regular straps miss
+# a strip gets one narrow strap there, in the widest gap that the others leave.
+set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
+set strap_width $::env(M8_STRAP_WIDTH)
+set strap_pitch $::env(M8_STRAP_PITCH)
+set centres [dict create VDD $::env(M8_STRAP_OFFSET) \
+  VSS [expr {$::env(M8_STRAP_OFFSET) + $strap_width + $::env(M8_STRAP_SPACING)}]]
+set strip $::env(PORT_STRIP)
+set overlap_min 0.5
+set clearance 0.3
+set extra_width 0.6
+foreach {strip_low strip_high} [list 0.0 $strip [expr {$die_height - $strip}] $die_height] {
+  set taken [list [list $strip_low $strip_low] [list $strip_high $strip_high]]
+  set missing {}
+  foreach net {VDD VSS} {
+    set best 0.0
+    for {set centre [dict get $centres $net]} {$centre < $die_height} {set centre [expr {$centre + $strap_pitch}]} {
+      set low [expr {$centre - $strap_width / 2.0}]
+      set high [expr {$centre + $strap_width / 2.0}]
+      if {$low < 0 || $high > $die_height} {
+        continue
+      }
+      set overlap [expr {min($high, $strip_high) - max($low, $strip_low)}]
+      if {$overlap > 0} {
+        lappend taken [list $low $high]
+      }
+      set best [expr {max($best, $overlap)}]
+    }
+    if {$best < $overlap_min} {
+      lappend missing $net
+    }
+  }
+  foreach net $missing {
+    set taken [lsort -real -index 0 $taken]
+    set gap_low 0.0
+    set gap_size -1.0
+    for {set index 0} {$index + 1 < [llength $taken]} {incr index} {
+      set low [lindex $taken $index 1]
+      set high [lindex $taken [expr {$index + 1}] 0]
+      if {$high - $low > $gap_size} {
+        set gap_low $low
+        set gap_size [expr {$high - $low}]
+      }
+    }
+    if {$gap_size < $extra_width + 2 * $clearance} {
+      utl::error FLW 951 "pdn: no room for a $net strap in the strip from $strip_low to $strip_high um"
+    }
+    set centre [expr {$gap_low + $gap_size / 2.0}]
+    add_pdn_stripe -grid top -layer M8 -width $extra_width -pitch $die_height \
+      -offset $centre -number_of_straps 1 -nets $net
+    lappend taken [list [expr {$centre - $extra_width / 2.0}] [expr {$centre + $extra_width / 2.0}]]
+    puts [format "pdn: %s strap of %.2f um at y %.3f in the strip from %.2f to %.2f um" \
+      $net $extra_width $centre $strip_low $strip_high]
+  }
+}
+
 set column_pitch [expr {$::env(BUMP_PITCH) / 2.0}]
 set columns [expr {int(($die_width - $::env(BUMP_SIZE)) / $column_pitch) + 1}]
 set columns [expr {$columns - $columns % 2}]

@@ -265,11 +265,11 @@ foreach inst [$block getInsts] {
 }
 repair_timing_helper -setup
 
-# Let hold repair use delay cells
-# The platform's list bars them with every other xp cell. A hold miss at the
-# top is mostly at port inputs with setup to spare, where one delay cell
-# replaces a chain of buffers at a fraction of the area.
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
+# Repair hold with buffers only
+# A hold miss at the top is mostly at a port input, which goes straight to a
+# register and has little setup to spare. The delay cells, which the
+# platform's list bars with every other xp cell, slow down about three times
+# as much as buffers from FF to SS, so they stay barred here.
 repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
 set hold_count 0
 set hold_area 0.0

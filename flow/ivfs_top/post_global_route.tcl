@@ -43,11 +43,9 @@ foreach port [get_ports -filter "direction == input"] {
 }
 puts "post grt: $port_buffers input ports buffered again"
 
-# Repair setup, then hold, with delay cells for hold
+# Repair setup, then hold, with buffers only as after the tree
 repair_timing_helper -setup
-unset_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-set_dont_use [get_lib_cells {*/HB*xp67_ASAP7_75t_R}]
 
 # Place the new cells and route their nets
 global_route -start_incremental

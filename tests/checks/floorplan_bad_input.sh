@@ -9,13 +9,14 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 
 # Turn the first macro of the layout, cut the first scan input, break every
-# other supply stack and rename the west DMA stage, so that its flops leave
-# the DMA chains' set
+# other supply stack, move the first input buffer to the middle of the die and
+# rename the west DMA stage, so that its flops leave the DMA chains' set
 echo "[floorplan-bad] damaging a copy of $def"
 awk '
   /fakeram|u_group/ && /FIXED/ && !turned { turned = sub(/\) (FN|N|FS|S) ;/, ") E ;") }
   /\( PIN scan_in\[0\] \)/ && !cut { cut = sub(/\( PIN scan_in\[0\] \)/, "") }
   /\) VIA56[A-Za-z0-9_]*/ { stacks++; if (stacks % 2 == 0) sub(/\) VIA56[A-Za-z0-9_]*/, ") VIA56_cut_stack") }
+  /^ *- input[0-9]+ BUF/ && !moved { moved = sub(/\( -?[0-9]+ -?[0-9]+ \)/, "( 290000 300000 )") }
   { gsub(/u_dma_west/, "v_dma_west"); print }
 ' "$def" > "$work/bad.def"
 if cmp -s "$def" "$work/bad.def"; then
@@ -32,7 +33,7 @@ fi
 grep "FAIL" "$work/log"
 expected="chains"
 if [ "$level" = ivfs_top ]; then
-  expected="chains partition_stacks dma_chains"
+  expected="chains partition_stacks dma_chains pin_nets"
 fi
 for item in $expected; do
   if ! grep -q "FAIL $item:" "$work/log"; then
