@@ -189,11 +189,12 @@ $(addprefix four-state-,$(LEVELS)): four-state-%:
 	  $(addprefix --source ,$(FOUR_STATE_RTL_$*)) --work $(SCANSIM)/$*/four_state_rtl
 	python3 tests/checks/four_state_bad_input.py --output $(FOUR_STATE_DAMAGED_$*) -- $(call four_state_netlist_args,$*)
 
-# Flat timing and clock targets of the whole block at SS and FF, from each
-# level's netlist and parasitics. At 6_final these are the flow's routed netlist
-# and extraction, or sign-off's extraction with FLAT_PARASITICS=signoff. An
-# earlier stage, such as 3_place, is timed from a netlist and estimated
-# parasitics written from its database, with FLAT_CLOCKS=ideal before the trees.
+# Flat timing of the whole block in func and shift mode, and its clock targets,
+# at SS and FF, from each level's netlist and parasitics. At 6_final these are
+# the flow's routed netlist and extraction, or sign-off's extraction with
+# FLAT_PARASITICS=signoff. An earlier stage, such as 3_place, is timed from a
+# netlist and estimated parasitics written from its database, with
+# FLAT_CLOCKS=ideal before the trees.
 FLAT_STAGE ?= 6_final
 FLAT_CLOCKS ?= propagated
 FLAT_PARASITICS ?= flow
@@ -237,28 +238,41 @@ $(FLAT_SOURCES):
 	@echo "flat: $@ is missing"
 	@exit 1
 
-# One session a corner, which writes the summary, the crossing paths and the
-# clock arrival at every register
-$(FLAT_DIR)/%/timing.txt: $(call flat_netlist,ivfs_top) $(call flat_netlist,ivfs_group) \
-		$(call flat_spef,ivfs_top,%) $(call flat_spef,ivfs_group,%) \
-		constraints/ivfs_top_func.sdc constraints/ivfs_group_func.sdc checks/flat_timing.tcl
+# One session a corner and mode. The functional one writes the summary, the
+# crossing paths and the clock arrival at every register into CORNER/, and the
+# shift one the summary and the scan paths across the partitions' edges into
+# CORNER/shift/.
+define flat_session
 	@test -n "$(PNR_SESSION)" -a -x "$(PNR_EXE)" || { echo "flat: the layout tool is not found"; exit 1; }
-	mkdir -p $(FLAT_DIR)/$*
-	FLAT_CORNER=$* FLAT_OUT=$(FLAT_DIR)/$* FLAT_LIBS="$(call flat_libs,$*)" FLAT_CLOCKS=$(FLAT_CLOCKS) \
+	mkdir -p $(3)
+	FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=$(3) FLAT_LIBS="$(call flat_libs,$(1))" FLAT_CLOCKS=$(FLAT_CLOCKS) \
 	  FLAT_TOP=ivfs_top FLAT_PARTITIONS="$(PARTITIONS)" \
 	  FLAT_TOP_NETLIST=$(call flat_netlist,ivfs_top) FLAT_GROUP_NETLIST=$(call flat_netlist,ivfs_group) \
-	  FLAT_TOP_SPEF=$(call flat_spef,ivfs_top,$*) FLAT_GROUP_SPEF=$(call flat_spef,ivfs_group,$*) \
-	  FLAT_TOP_SDC=constraints/ivfs_top_func.sdc FLAT_GROUP_SDC=constraints/ivfs_group_func.sdc \
-	  $(call pnr_session,checks/flat_timing.tcl,$(FLAT_DIR)/$*/session.log) || { tail -5 $(FLAT_DIR)/$*/session.log; exit 1; }
-	@test -s $@ || { echo "flat: the session wrote no $@"; exit 1; }
+	  FLAT_TOP_SPEF=$(call flat_spef,ivfs_top,$(1)) FLAT_GROUP_SPEF=$(call flat_spef,ivfs_group,$(1)) \
+	  FLAT_TOP_SDC=constraints/ivfs_top_$(2).sdc FLAT_GROUP_SDC=constraints/ivfs_group_$(2).sdc \
+	  $(call pnr_session,checks/flat_timing.tcl,$(3)/session.log) || { tail -5 $(3)/session.log; exit 1; }
+	@test -s $(3)/timing.txt || { echo "flat: the session wrote no $(3)/timing.txt"; exit 1; }
+endef
+
+FLAT_MODE_SOURCES = $(call flat_netlist,ivfs_top) $(call flat_netlist,ivfs_group) \
+	$(call flat_spef,ivfs_top,$(1)) $(call flat_spef,ivfs_group,$(1)) \
+	constraints/ivfs_top_$(2).sdc constraints/ivfs_group_$(2).sdc checks/flat_timing.tcl
+
+$(FLAT_DIR)/%/timing.txt: $(call FLAT_MODE_SOURCES,%,func)
+	$(call flat_session,$*,func,$(FLAT_DIR)/$*)
+
+$(FLAT_DIR)/%/shift/timing.txt: $(call FLAT_MODE_SOURCES,%,shift)
+	$(call flat_session,$*,shift,$(FLAT_DIR)/$*/shift)
 
 FLAT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(corner)/timing.txt)
+FLAT_SHIFT_REPORTS := $(foreach corner,$(FLAT_CORNERS),$(FLAT_DIR)/$(corner)/shift/timing.txt)
+FLAT_SDCS := $(foreach level,$(LEVELS),$(foreach mode,func shift,constraints/$(level)_$(mode).sdc))
 
 .PHONY: flat-timing clock-targets
-flat-timing: $(FLAT_REPORTS)
+flat-timing: $(FLAT_REPORTS) $(FLAT_SHIFT_REPORTS)
 	tests/checks/flat_timing_bad_input.sh '$(PNR_SESSION)'
 	python3 checks/flat_timing.py --reports $(FLAT_DIR) $(addprefix --corner ,$(FLAT_CORNERS)) \
-	  --sdc constraints/ivfs_top_func.sdc --sdc constraints/ivfs_group_func.sdc $(addprefix --partition ,$(PARTITIONS))
+	  --mode func --mode shift $(addprefix --sdc ,$(FLAT_SDCS)) $(addprefix --partition ,$(PARTITIONS))
 
 clock-targets: $(FLAT_REPORTS)
 	tests/checks/clock_targets_bad_input.sh

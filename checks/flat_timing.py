@@ -13,7 +13,12 @@ DERATES = [
     ('-early', '0.95', '-net_delay'),
     ('-late', '1.05', '-net_delay'),
 ]
-KINDS = ('group_to_top', 'top_to_group', 'group_to_group')
+KINDS = {
+    'func': ('group_to_top', 'top_to_group', 'group_to_group'),
+    'shift': ('port_to_group', 'group_to_port', 'register_to_group', 'group_to_register', 'group_to_group'),
+}
+# Every partition's chains run from the top's scan inputs and back to its scan outputs
+CHAIN_KINDS = ('port_to_group', 'group_to_port')
 NUMBER = r'(-?\d+(?:\.\d+)?)'
 
 
@@ -21,7 +26,7 @@ class ReportError(Exception):
     pass
 
 
-def read_summary(path):
+def read_summary(path, mode):
     if not os.path.isfile(path):
         raise ReportError(f'{path} is missing; the flat session did not finish')
     summary = {'checks': {}, 'crossings': []}
@@ -32,7 +37,7 @@ def read_summary(path):
             if ended:
                 raise ReportError(f'{path}:{number}: text after the end: {text}')
             words = text.split()
-            if words[:1] in (['corner'], ['clocks']) and len(words) == 2:
+            if words[:1] in (['corner'], ['mode'], ['clocks']) and len(words) == 2:
                 summary[words[0]] = words[1]
             elif words[:1] == ['partitions'] and len(words) > 1:
                 summary['partitions'] = words[1:]
@@ -54,16 +59,19 @@ def read_summary(path):
                 raise ReportError(f'{path}:{number}: cannot read "{text}"')
     if not ended:
         raise ReportError(f'{path} has no end line; the session stopped early')
-    for key in ('corner', 'clocks', 'partitions', 'partition_derates', 'parasitics'):
+    for key in ('corner', 'mode', 'clocks', 'partitions', 'partition_derates', 'parasitics'):
         if key not in summary:
             raise ReportError(f'{path} has no {key} line')
+    if summary['mode'] != mode:
+        raise ReportError(f'{path} holds the {summary["mode"]} mode, not {mode}')
     for check in UNCERTAINTY:
         if check not in summary['checks']:
             raise ReportError(f'{path} has no {check} line')
     for check, kind, partition, *_ in summary['crossings']:
-        if kind not in KINDS or partition not in summary['partitions']:
+        if kind not in KINDS[mode] or partition not in summary['partitions']:
             raise ReportError(f'{path}: unknown crossing {kind} of {partition}')
-    expected = {(check, kind, partition) for check in UNCERTAINTY for kind in KINDS for partition in summary['partitions']}
+    expected = {(check, kind, partition) for check in UNCERTAINTY for kind in KINDS[mode]
+                for partition in summary['partitions']}
     found = {(check, kind, partition) for check, kind, partition, *_ in summary['crossings']}
     missing = sorted(expected - found)
     if missing:
@@ -108,7 +116,9 @@ def main():
     parser = argparse.ArgumentParser(description='Judge the flat timing sessions of the block')
     parser.add_argument('--reports', required=True, help='folder with a subfolder of reports for each corner')
     parser.add_argument('--corner', action='append', required=True, help='corner to judge, such as SS')
-    parser.add_argument('--sdc', action='append', required=True, help='functional constraints of a level')
+    parser.add_argument('--mode', action='append', required=True, choices=sorted(KINDS),
+                        help='mode to judge; shift reports lie in CORNER/shift')
+    parser.add_argument('--sdc', action='append', required=True, help='constraints of a level in one mode')
     parser.add_argument('--partition', action='append', required=True, help='instance of a partition copy')
     args = parser.parse_args()
 
@@ -118,55 +128,65 @@ def main():
             for item in check_constraints(sdc):
                 failures.append(f'{sdc} lacks {item}')
         summaries = {}
-        for corner in args.corner:
-            folder = os.path.join(args.reports, corner)
-            summary = read_summary(os.path.join(folder, 'timing.txt'))
-            if summary['corner'] != corner:
-                raise ReportError(f'{folder} holds the reports of {summary["corner"]}')
-            if summary['partitions'] != args.partition:
-                raise ReportError(f'{folder} was timed with the partitions {" ".join(summary["partitions"])}')
-            for check, expected in UNCERTAINTY.items():
-                for value in read_uncertainties(os.path.join(folder, f'worst_{check}.rpt')):
-                    if value != expected:
-                        failures.append(f'{corner} {check} paths carry {value:g} ps of uncertainty, not {expected:g}')
-            summaries[corner] = summary
+        for mode in args.mode:
+            for corner in args.corner:
+                folder = os.path.join(args.reports, corner, *(['shift'] if mode == 'shift' else []))
+                summary = read_summary(os.path.join(folder, 'timing.txt'), mode)
+                if summary['corner'] != corner:
+                    raise ReportError(f'{folder} holds the reports of {summary["corner"]}')
+                if summary['partitions'] != args.partition:
+                    raise ReportError(f'{folder} was timed with the partitions {" ".join(summary["partitions"])}')
+                for check, expected in UNCERTAINTY.items():
+                    for value in read_uncertainties(os.path.join(folder, f'worst_{check}.rpt')):
+                        if value != expected:
+                            failures.append(f'{corner} {mode} {check} paths carry {value:g} ps of uncertainty, '
+                                            f'not {expected:g}')
+                summaries[(mode, corner)] = summary
     except ReportError as error:
         print(f'flat: {error}')
         print('FAIL: flat timing not judged')
         return 1
 
     print(f'flat: reports in {args.reports}')
-    for corner, summary in summaries.items():
+    for (mode, corner), summary in summaries.items():
         top, group = summary['parasitics']
-        print(f'flat: {corner} with {summary["clocks"]} clocks and the parasitics of {top} (top) '
+        print(f'flat: {mode} {corner} with {summary["clocks"]} clocks and the parasitics of {top} (top) '
               f'and {group} (each of {", ".join(summary["partitions"])})')
-    print(f'flat: {"corner":6} {"check":6} {"WNS (ps)":>10} {"TNS (ps)":>12} {"failing endpoints":>18}')
-    for corner, summary in summaries.items():
+    print(f'flat: {"mode":6} {"corner":6} {"check":6} {"WNS (ps)":>10} {"TNS (ps)":>12} {"failing endpoints":>18}')
+    for (mode, corner), summary in summaries.items():
         for check in UNCERTAINTY:
             worst, total, count = summary['checks'][check]
-            print(f'flat: {corner:6} {check:6} {worst:10.2f} {total:12.2f} {count:18d}')
+            print(f'flat: {mode:6} {corner:6} {check:6} {worst:10.2f} {total:12.2f} {count:18d}')
             if worst < 0:
-                failures.append(f'{corner} {check} WNS {worst:.2f} ps')
+                label = corner if mode == 'func' else f'{corner} {mode}'
+                failures.append(f'{label} {check} WNS {worst:.2f} ps')
 
     print('flat: worst paths across a partition edge, slack in ps')
-    for corner, summary in summaries.items():
+    for (mode, corner), summary in summaries.items():
         for check in UNCERTAINTY:
-            for kind in KINDS:
+            for kind in KINDS[mode]:
                 found = [item for item in summary['crossings'] if item[0] == check and item[1] == kind and item[3] is not None]
                 if not found:
-                    print(f'flat: {corner} {check} {kind}: no path')
+                    print(f'flat: {mode} {corner} {check} {kind}: no path')
                     continue
                 _, _, partition, slack, start, end = min(found, key=lambda item: item[3])
-                print(f'flat: {corner} {check} {kind}: {slack:.2f} ({partition}) from {start} to {end}')
+                print(f'flat: {mode} {corner} {check} {kind}: {slack:.2f} ({partition}) from {start} to {end}')
+            if mode != 'shift':
+                continue
+            for kind in CHAIN_KINDS:
+                for partition in summary['partitions']:
+                    if (check, kind, partition, None, None, None) in summary['crossings']:
+                        failures.append(f'{corner} shift has no {check} path of kind {kind} at {partition}')
 
-    for corner, summary in summaries.items():
+    for (mode, corner), summary in summaries.items():
         if summary['clocks'] != 'propagated':
-            failures.append(f'{corner} was timed with {summary["clocks"]} clocks, not through the clock trees')
+            failures.append(f'{corner} {mode} was timed with {summary["clocks"]} clocks, not through the clock trees')
 
     if failures:
         print('FAIL: flat timing: ' + '; '.join(failures))
         return 1
-    print(f'PASS: flat timing has no negative setup or hold slack at {", ".join(summaries)}')
+    print(f'PASS: flat timing has no negative setup or hold slack in {", ".join(args.mode)} '
+          f'at {", ".join(args.corner)}')
     return 0
 
 

@@ -1,4 +1,4 @@
-# Flat timing of the block at one corner
+# Flat timing of the block in one mode at one corner
 
 set corner $::env(FLAT_CORNER)
 set out $::env(FLAT_OUT)
@@ -6,6 +6,11 @@ set partitions $::env(FLAT_PARTITIONS)
 set clocking $::env(FLAT_CLOCKS)
 if {$clocking ni {propagated ideal}} {
   puts "flat: FLAT_CLOCKS is $clocking, not propagated or ideal"
+  exit 1
+}
+set mode $::env(FLAT_MODE)
+if {$mode ni {func shift}} {
+  puts "flat: FLAT_MODE is $mode, not func or shift"
   exit 1
 }
 
@@ -22,6 +27,7 @@ foreach path $inputs {
 }
 file mkdir $out
 file delete -force $out/timing.txt $out/clock_pins.txt
+puts "flat: $mode mode at $corner into $out"
 
 # Read the libraries and both netlists
 foreach lib $::env(FLAT_LIBS) {
@@ -94,7 +100,7 @@ if {[llength $missing] > 0} {
   exit 1
 }
 
-# Read the functional constraints of the top. With a built tree its port budgets
+# Read the top's constraints of the mode. With a built tree its port budgets
 # count from the mean clock arrival over every register of the flat design, the
 # partitions' too, so the top's ports are timed a little apart from the top's own
 # sign-off, which counts its own registers alone.
@@ -132,6 +138,7 @@ if {$derates == 0} {
 # Open the summary under a temporary name, so that a broken session leaves none
 set report [open $out/timing.txt.partial w]
 puts $report "corner $corner"
+puts $report "mode $mode"
 puts $report "clocks $clocking"
 puts $report "partitions $partitions"
 puts $report "partition_derates $derates"
@@ -139,6 +146,7 @@ puts $report "parasitics $::env(FLAT_TOP_SPEF) $::env(FLAT_GROUP_SPEF)"
 
 # Sum up setup and hold over every endpoint
 foreach {check delay} {setup max hold min} {
+  puts "flat: $check over every endpoint"
   set ends [find_timing_paths -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
   if {[llength $ends] == 0} {
     puts "flat: no constrained $check path"
@@ -160,18 +168,21 @@ foreach {check delay} {setup max hold min} {
 }
 
 # Split the pins and registers by level
-set top_starts [all_inputs]
-set top_ends [all_outputs]
+puts "flat: sorting the pins by level"
+set top_clock_pins {}
+set top_data_pins {}
 foreach pin [all_registers -clock_pins] {
   if {[lindex [split [get_full_name $pin] /] 0] ni $partitions} {
-    lappend top_starts $pin
+    lappend top_clock_pins $pin
   }
 }
 foreach pin [all_registers -data_pins] {
   if {[lindex [split [get_full_name $pin] /] 0] ni $partitions} {
-    lappend top_ends $pin
+    lappend top_data_pins $pin
   }
 }
+set top_starts [concat [all_inputs] $top_clock_pins]
+set top_ends [concat [all_outputs] $top_data_pins]
 set all_partition_inputs {}
 foreach partition $partitions {
   set partition_inputs($partition) {}
@@ -189,6 +200,12 @@ foreach partition $partitions {
         lappend partition_outputs($partition) $pin
       }
     }
+  }
+  set scan_inputs($partition) [get_pins -quiet $partition/scan_in*]
+  set scan_outputs($partition) [get_pins -quiet $partition/scan_out*]
+  if {$mode eq "shift" && ([llength $scan_inputs($partition)] == 0 || [llength $scan_outputs($partition)] == 0)} {
+    puts "flat: $partition has no scan_in or no scan_out pins"
+    exit 1
   }
 }
 
@@ -211,20 +228,41 @@ proc worst_crossing {report paths check delay kind partition arguments} {
   report_checks {*}$arguments -path_delay $delay -group_path_count 1 -digits 2 >> $paths
 }
 
+# Time each crossing kind of the mode. Shift mode takes the chains between the
+# top's ports and each partition's scan pins, and the paths between the top's
+# registers and any partition pin.
 foreach {check delay} {setup max hold min} {
+  puts "flat: $check paths across the partitions' edges"
   file delete -force $out/crossing_$check.rpt
   foreach partition $partitions {
-    if {[llength $partition_outputs($partition)] > 0} {
-      worst_crossing $report $out/crossing_$check.rpt $check $delay group_to_top $partition \
-        [list -through $partition_outputs($partition) -to $top_ends]
-      worst_crossing $report $out/crossing_$check.rpt $check $delay group_to_group $partition \
-        [list -through $partition_outputs($partition) -through $all_partition_inputs]
+    set inputs $partition_inputs($partition)
+    set outputs $partition_outputs($partition)
+    if {$mode eq "func"} {
+      set kinds [list \
+        group_to_top [list -through $outputs -to $top_ends] \
+        group_to_group [list -through $outputs -through $all_partition_inputs] \
+        top_to_group [list -from $top_starts -through $inputs]]
+    } else {
+      set kinds [list \
+        port_to_group [list -from [all_inputs] -through $scan_inputs($partition)] \
+        group_to_port [list -through $scan_outputs($partition) -to [all_outputs]] \
+        register_to_group [list -from $top_clock_pins -through $inputs] \
+        group_to_register [list -through $outputs -to $top_data_pins] \
+        group_to_group [list -through $outputs -through $all_partition_inputs]]
     }
-    if {[llength $partition_inputs($partition)] > 0} {
-      worst_crossing $report $out/crossing_$check.rpt $check $delay top_to_group $partition \
-        [list -from $top_starts -through $partition_inputs($partition)]
+    foreach {kind arguments} $kinds {
+      worst_crossing $report $out/crossing_$check.rpt $check $delay $kind $partition $arguments
     }
   }
+}
+
+# Close the summary of shift mode, which writes no clock arrivals
+if {$mode eq "shift"} {
+  puts $report "end"
+  close $report
+  file rename -force $out/timing.txt.partial $out/timing.txt
+  puts "flat: $corner shift done, reports in $out"
+  exit 0
 }
 
 # Write the clock arrival at every register clock pin on clk. Macros and clock

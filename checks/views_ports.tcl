@@ -2,15 +2,15 @@
 
 set source $::env(PORTS_SOURCE)
 set out $::env(PORTS_OUT)
-if {$source ni {layout flat model}} {
-  puts "ports: PORTS_SOURCE is $source, not layout, flat or model"
+if {$source ni {layout flat reference model}} {
+  puts "ports: PORTS_SOURCE is $source, not layout, flat, reference or model"
   exit 1
 }
 set inputs [concat $::env(PORTS_LIBS) [list $::env(PORTS_SDC)]]
 switch $source {
   layout { lappend inputs $::env(PORTS_DB) $::env(PORTS_SPEF) }
-  flat { lappend inputs {*}$::env(PORTS_NETLISTS) $::env(PORTS_SPEF) {*}$::env(PORTS_PARTITION_SPEF) }
-  model { lappend inputs $::env(PORTS_NETLISTS) }
+  flat - reference { lappend inputs {*}$::env(PORTS_NETLISTS) $::env(PORTS_SPEF) {*}$::env(PORTS_PARTITION_SPEF) }
+  model { lappend inputs $::env(PORTS_NETLISTS) {*}$::env(PORTS_BOUNDS) }
 }
 foreach path $inputs {
   if {![file readable $path]} {
@@ -20,13 +20,15 @@ foreach path $inputs {
 }
 file delete -force $out
 set level $::env(PORTS_LEVEL)
+puts "ports: $level from the $source with $::env(PORTS_SDC)"
 
 foreach lib $::env(PORTS_LIBS) {
   read_liberty $lib
 }
 
-# Read the constraints, all of them or those that a model can take
-proc read_constraints {path skip} {
+# Read the constraints, all of them or those that a model can take. With
+# port_bounds set, a max-delay exception from ports is left out.
+proc read_constraints {path skip {port_bounds 0}} {
   set file [open $path r]
   set command ""
   set count 0
@@ -35,7 +37,10 @@ proc read_constraints {path skip} {
     if {![info complete $command] || [string match {*\\} $line]} {
       continue
     }
-    if {[regexp {^\s*(\S+)} $command -> name] && $name ni $skip && ![string match "#*" $name]} {
+    set from_ports [expr {[regexp {^\s*set_max_delay\M} $command] && [string match "*-from*get_ports*" $command]
+                          && ![regexp -- {-to\M} $command]}]
+    if {[regexp {^\s*(\S+)} $command -> name] && $name ni $skip && ![string match "#*" $name]
+        && !($port_bounds && $from_ports)} {
       uplevel #0 $command
       incr count
     }
@@ -55,7 +60,7 @@ switch $source {
     read_sdc $::env(PORTS_SDC)
     set_propagated_clock [all_clocks]
   }
-  flat {
+  flat - reference {
     # The netlists of both levels, each copy of the partition with its own parasitics
     foreach netlist $::env(PORTS_NETLISTS) {
       read_verilog $netlist
@@ -119,9 +124,19 @@ switch $source {
     }
 
     # Apply the level's derates to the model too, because its arcs are written
-    # at the corner's plain delays, as a level above times them
-    set count [read_constraints $::env(PORTS_SDC) {current_design}]
+    # at the corner's plain delays, as a level above times them. The ports
+    # under a max-delay exception take their bounds at the model's pins instead.
+    set bounds $::env(PORTS_BOUNDS)
+    set count [read_constraints $::env(PORTS_SDC) {current_design} [llength $bounds]]
     puts "ports: $count constraints on the wrapper"
+    foreach path $bounds {
+      set count [read_constraints $path {}]
+      puts "ports: $count port bounds from $path"
+      if {$count == 0} {
+        puts "ports: $path holds no bound"
+        exit 1
+      }
+    }
   }
 }
 

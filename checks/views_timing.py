@@ -87,6 +87,15 @@ def exception_ports(path):
     return ports
 
 
+def bounds_ports(path):
+    """Ports whose bound at the block's pin the file gives."""
+    if not os.path.isfile(path):
+        raise CheckError(f"{path} is missing")
+    with open(path) as handle:
+        text = handle.read()
+    return set(re.findall(r'^set_max_delay \S+ .*-filter "lib_pin_name == (\S+)"\]$', text, re.M))
+
+
 def constrained(value):
     return abs(value) < UNCONSTRAINED
 
@@ -104,6 +113,18 @@ def differences(first, second, direction, check):
         elif constrained(one) != constrained(other):
             odd.append(port)
     return found, odd
+
+
+def port_group(port):
+    return re.sub(r"\[\d+\]$", "", port)
+
+
+def group_texts(found):
+    """Model minus flat for each port group, a bus or a single port."""
+    groups = {}
+    for value, port in found:
+        groups.setdefault(port_group(port), []).append((value, port))
+    return [f"{name} {spread_text(items)}" for name, items in sorted(groups.items())]
 
 
 def spread_text(found):
@@ -133,23 +154,47 @@ def judge_corner(report, args, corner):
     folder = args.reports
     layout = read_ports(os.path.join(folder, f"{corner}_layout.txt"), "layout")
     flat = read_ports(os.path.join(folder, f"{corner}_flat.txt"), "flat")
+    reference = read_ports(os.path.join(folder, f"{corner}_reference.txt"), "reference")
     model = read_ports(os.path.join(folder, f"{corner}_model.txt"), "model")
     spread = reference_spread(os.path.join(args.sdc_dir, f"{args.level}_func_{corner}.sdc"))
 
-    # Leave out of the model comparison the ports under a max-delay exception
+    # Ports under a max-delay exception are compared with the model only where
+    # the model was timed with the file of their bounds at its pins
     excepted = exception_ports(os.path.join(args.sdc_dir, f"{args.level}_func_{corner}.sdc"))
-    if excepted:
+    bounds = os.path.join(args.sdc_dir, f"{args.level}_resets_{corner}.sdc")
+    if args.bounds:
+        bounded = bounds_ports(bounds)
+        report.item(bounded == excepted, f"{corner} port bounds",
+                    f"{bounds} bounds {', '.join(sorted(bounded)) or 'no port'}, the constraints' max-delay "
+                    f"exceptions start from {', '.join(sorted(excepted)) or 'no port'}")
+        excepted = set()
+    elif excepted:
         print(f"[views-timing] {args.level} note {corner}: not compared with the model, because a timing "
               f"model cannot carry their set_max_delay exception: {', '.join(sorted(excepted))}")
 
     # Same ports everywhere
     names = set(layout)
-    same = names == set(flat) == set(model)
-    report.item(same, f"{corner} ports", f"{len(names)} in the layout, {len(flat)} flat, {len(model)} in the model")
+    same = names == set(flat) == set(reference) == set(model)
+    report.item(same, f"{corner} ports", f"{len(names)} in the layout, {len(flat)} flat, "
+                f"{len(reference)} flat with reference pins, {len(model)} in the model")
     if not same:
         return
 
     for check in CHECKS:
+        # Both delivered files on the same netlist. Inputs must agree, and an output
+        # reads better with its reference pin by at most the reference's early-late gap.
+        found, odd = differences(reference, flat, "input", check)
+        worst = max((abs(value) for value, _ in found), default=0.0)
+        report.item(not odd and worst <= args.exact, f"{corner} {check} reference constraints inputs",
+                    f"flat with reference pins minus flat with plain numbers: {spread_text(found)}"
+                    f"{f', timed on one side only: {odd[:3]}' if odd else ''} (tolerance {args.exact} ps)")
+        found, odd = differences(reference, flat, "output", check)
+        bad = [(value, port) for value, port in found if value < -args.exact or value > spread + args.exact]
+        report.item(not odd and not bad, f"{corner} {check} reference constraints outputs",
+                    f"flat with reference pins minus flat with plain numbers: {spread_text(found)}"
+                    f"{f', timed on one side only: {odd[:3]}' if odd else ''}"
+                    f" (allowed 0 to +{spread:.2f} ps, the reference's early-late gap)")
+
         # Resolved constraints on the netlist against the original ones on the layout.
         # Inputs must agree. An output loses the credit for the clock path that its
         # register shares with the reference, at most the reference's early-late gap.
@@ -175,22 +220,23 @@ def judge_corner(report, args, corner):
                         f"model minus flat: {spread_text(found)}"
                         f"{f', timed on one side only: {odd[:3]}' if odd else ''}"
                         f" (allowed {low:+.1f} to {high:+.1f} ps)")
+            for text in group_texts(found):
+                print(f"[views-timing] {args.level} group {corner} {check} {direction} model minus flat: {text}")
 
-        # Port budgets met with the reference pins, and with the plain numbers, which
-        # take an output's budget from the reference's early arrival without the
-        # credit for the shared clock path, so they may read up to that gap worse
-        for source, ports, allowance in (("layout", layout, 0.0), ("model", model, spread), ("flat", flat, spread)):
-            timed = [(values[check], port, values["direction"]) for port, values in ports.items()
-                     if constrained(values[check])]
+        # Port budgets met under each delivered constraint file and the level's own.
+        # The plain numbers take an output's budget from the reference's early
+        # arrival without the credit for the shared clock path, so they read up
+        # to that gap worse, and a port that goes below 0 there fails too.
+        for source, ports in (("layout", layout), ("reference", reference), ("model", model), ("flat", flat)):
+            timed = [(values[check], port) for port, values in ports.items() if constrained(values[check])]
             worst = min(timed) if timed else None
-            bad = [(value, port) for value, port, direction in timed
-                   if value < (-allowance if direction == "output" else 0.0)]
-            below = sorted((value, port) for value, port, _ in timed if value < 0)
+            below = sorted((value, port) for value, port in timed if value < 0)
             detail = f"worst port slack {worst[0]:.2f} ps at {worst[1]}" if worst else "no timed port"
-            if below and not bad:
-                detail += (f"; {len(below)} outputs below 0 by at most the plain numbers' lost clock credit"
-                           f" ({spread:.2f} ps)")
-            report.item(worst is not None and not bad, f"{corner} {check} budgets {source}", detail)
+            if below:
+                detail += f"; {len(below)} ports below 0 ({', '.join(port for _, port in below[:3])})"
+                if source in ("model", "flat"):
+                    detail += f", the plain numbers lose up to {spread:.2f} ps of clock credit at outputs"
+            report.item(worst is not None and not below, f"{corner} {check} budgets {source}", detail)
 
     # The project's own flat timing of the same layout, for reference
     if args.flat_reports:
@@ -209,6 +255,8 @@ def main():
     parser.add_argument("--corner", action="append", required=True)
     parser.add_argument("--sdc-dir", required=True, help="folder of the resolved constraints")
     parser.add_argument("--flat-reports", help="the project's flat timing reports, one folder a corner")
+    parser.add_argument("--bounds", action="store_true",
+                        help="the model was timed with LEVEL_resets_CORNER.sdc, the ports' bounds at its pins")
     parser.add_argument("--exact", type=float, default=0.05, help="ps between equal timings")
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps between the model and the netlist")
     args = parser.parse_args()

@@ -7,9 +7,14 @@ set_clock_uncertainty -hold 10 [get_clocks clk]
 
 # Hold scan_en low, because it is static in functional operation and shift mode times it high.
 # The layout flow sets SDC_SCAN_EN_FREE=1, so that its hold repair sees the shift paths too.
-if {![info exists ::env(SDC_SCAN_EN_FREE)] || !$::env(SDC_SCAN_EN_FREE)} {
+# Timing views are written with SDC_FOR_VIEWS=1, which leaves scan_en free and keeps the scan
+# setup checks below. Each arc of a view is then the worse of the two modes, and the level
+# above chooses the mode by its own case analysis on scan_en.
+set views_both_modes [expr {[info exists ::env(SDC_FOR_VIEWS)] && $::env(SDC_FOR_VIEWS)}]
+set layout_scan_free [expr {[info exists ::env(SDC_SCAN_EN_FREE)] && $::env(SDC_SCAN_EN_FREE)}]
+if {!$views_both_modes && !$layout_scan_free} {
   set_case_analysis 0 [get_ports scan_en]
-} else {
+} elseif {!$views_both_modes} {
   # Drop setup from scan_en while it is free, because it is static in this mode and the shift
   # constraints time its setup at 10 ns. Hold and slew on its net stay checked.
   set_false_path -setup -from [get_ports scan_en]
@@ -69,8 +74,11 @@ set_input_delay {*}$core -max $outside [get_ports {scan_en scan_in*}]
 set_input_delay {*}$core -min 0 [get_ports {scan_en scan_in*}]
 set_output_delay {*}$core -max $outside [get_ports scan_out*]
 set_output_delay {*}$core -min 0 [get_ports scan_out*]
-# Drop setup on the chains in this mode, because scan_en is held at 0 and every scan flop then
-# takes its functional input. Shift mode times these paths at 10 ns, and hold stays checked here.
-set_false_path -setup -from [get_ports scan_in*]
-# Drop setup to the chain ends for the same reason, since they carry no function in this mode.
-set_false_path -setup -to [get_ports scan_out*]
+# Views keep these setup checks, as above.
+if {!$views_both_modes} {
+  # Drop setup on the chains in this mode, because scan_en is held at 0 and every scan flop then
+  # takes its functional input. Shift mode times these paths at 10 ns, and hold stays checked here.
+  set_false_path -setup -from [get_ports scan_in*]
+  # Drop setup to the chain ends for the same reason, since they carry no function in this mode.
+  set_false_path -setup -to [get_ports scan_out*]
+}

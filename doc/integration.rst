@@ -268,9 +268,13 @@ assert them together or in any order.
 
 The clock must run while a reset is held, because the stages behind each
 synchronizer are cleared synchronously and the minimum lengths count their
-cycles (Specification, section Resets). Keep ``scan_en`` low in functional
-operation, because while it is high every synchronized reset is held
-inactive. After ``rst_n`` is released, ``probe_ready`` stays low and read
+cycles (Specification, section Resets). A timing model cannot carry the
+833 ps bound, so ``make views`` writes it for each corner as a bound at the
+block's pin (see Views and corners). Each bound is what the block's own path
+from the pin to its synchronizer leaves of the 833 ps, and you must read that
+file with the model so that your path to the pin is held to it. Keep
+``scan_en`` low in functional operation, because while it is high every
+synchronized reset is held inactive. After ``rst_n`` is released, ``probe_ready`` stays low and read
 returns are discarded for 1,100 cycles (Interface, section Resets).
 
 DMA bus
@@ -471,15 +475,28 @@ and FF (0.77 V, 0 C).
    * - Liberty
      - SS, TT and FF, each written in a session of its own from the routed
        database with the parasitics extracted there, with the clocks
-       propagated and without the constraints' port drivers
+       propagated and without the constraints' port drivers. The
+       partition's model is written with ``scan_en`` free and its scan setup
+       checks kept, so that it holds the scan arcs beside the functional ones
+       and each arc is the worse of ``func`` and ``shift``. The top's case
+       analysis on ``scan_en`` chooses the mode.
    * - Verilog
      - The netlist without the physical cells (taps, fillers, decaps), and
        one with them and their supply connections
    * - SPEF
      - SS, TT and FF, of the routed block
    * - SDC
-     - ``func`` and ``shift`` at each corner, with every reference resolved,
-       so that the port budgets are plain numbers that any timer reads
+     - ``func`` and ``shift`` at each corner, in two files.
+       ``ivfs_top_MODE_CORNER_reference.sdc`` keeps each budget's reference
+       register pin, as the block's own constraints give it, for a timer that
+       reads the netlist. ``ivfs_top_MODE_CORNER.sdc`` has every reference
+       resolved, so that the budgets are plain numbers that a timer of the
+       Liberty model reads.
+   * - Port bounds
+     - ``ivfs_top_resets_CORNER.sdc`` for SS, TT and FF, the bounds of
+       ``rst_n``, ``reg_rst_n`` and ``dma_rst_n`` at the block's pins, to be
+       read with the Liberty model and the plain-number SDC. It applies to
+       every instance of ``ivfs_top`` in your design.
 
 The kit has one extraction model, so the three SPEF files hold the same
 values. S11 read 176.8 pF of wire capacitance at the top at every corner.
@@ -489,7 +506,11 @@ as a cell's arcs do. Give the block's model the derates that you give your
 own cells. With them, the model in a wrapper agreed with flat timing of the
 netlist within 2.3 ps at the partition and 11 ps at the top, at SS and FF
 (``make views`` on the databases of S11). Each view is read back by the same
-target, and it fails on a damaged view.
+target, and it fails on a damaged view. The read-back holds the model to
+flat timing within 5 ps at every port, at SS and FF, in setup and hold, at
+both levels, with the reset pins timed by their bounds file. It also fails on
+any negative port slack, under the plain-number SDC with the model and under
+each SDC file with the netlist.
 
 Estimates
 ---------
@@ -533,9 +554,15 @@ Open items
   the netlist, most at the pins with the longest wires, because a model gives
   each pin its net as a lumped load. Its setup is then pessimistic and its
   hold optimistic by that much, so keep 11 ps of hold margin at the north
-  and west inputs when you time the block by its model. The three reset
-  pins' max-delay exception is not in the model.
+  and west inputs when you time the block by its model. This is more than
+  the read-back's 5 ps, so ``make views`` fails at the top until each port's
+  first cell stands at its pin.
 * The SDC with numbers counts each output budget from the reference
   register's early arrival, without the credit for the clock path that the
   output register shares with it, so ``dma_east_data[254]`` reads -9.5 ps at
-  SS with it, against +13.8 ps with the block's own constraints.
+  SS with it, against +13.8 ps with the block's own constraints (S11). The
+  read-back fails on such a port. Where your timer reads the netlist, use
+  the SDC with reference pins, which gives the credit.
+* The top's own Liberty is written from the functional constraints with
+  ``scan_en`` held at 0, so it has no setup arc at ``scan_in`` and none at
+  ``scan_en``. Time shift mode at your level with the netlist.

@@ -49,7 +49,7 @@ views views-write views-lef views-gds views-check-lef views-check-timing views-c
 .PHONY: views views-write views-lef views-gds views-check-lef views-check-timing views-check-netlist help-views
 help: help-views
 help-views:
-	@echo "hand-off:  views (GDS, LEF, Liberty, SPEF, netlists and SDC of both levels in $(VIEWS_DIR), read back)"
+	@echo "hand-off:  views (GDS, LEF, Liberty, SPEF, netlists, SDC and port bounds of both levels in $(VIEWS_DIR), read back)"
 
 # Every read-back runs, and the failures are listed at the end
 views:
@@ -83,11 +83,14 @@ define views_corner
 	grep "^views:" $(VIEWS_DIR)/$(1)/logs/$(2).log
 endef
 
-# Constraints of level $(1) at corner $(2) in mode $(3)
+# Constraints of level $(1) at corner $(2) in mode $(3): with the budgets as
+# numbers, with their reference pins, and in func the bounds of the ports under
+# a max-delay exception at the block's pins
 define views_sdc
 	VIEW_CORNER=$(2) VIEW_LIBS="$(call views_libs,$(1),$(2))" VIEW_DB=$(call pnr_results,$(1))/6_final.odb \
 	  VIEW_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(2).spef VIEW_MODE=$(3) VIEW_MODE_SDC=constraints/$(1)_$(3).sdc \
-	  VIEW_SDC_OUT=$(VIEWS_DIR)/$(1)/$(1)_$(3)_$(2).sdc \
+	  VIEW_SDC_OUT=$(VIEWS_DIR)/$(1)/$(1)_$(3)_$(2).sdc VIEW_SDC_REFERENCE_OUT=$(VIEWS_DIR)/$(1)/$(1)_$(3)_$(2)_reference.sdc \
+	  VIEW_RESETS_OUT=$(if $(filter func,$(3)),$(VIEWS_DIR)/$(1)/$(1)_resets_$(2).sdc) \
 	  $(call pnr_session,flow/views/write_sdc.tcl,$(VIEWS_DIR)/$(1)/logs/$(3)_$(2).log) \
 	  || { tail -20 $(VIEWS_DIR)/$(1)/logs/$(3)_$(2).log; exit 1; }
 	grep "^views:" $(VIEWS_DIR)/$(1)/logs/$(3)_$(2).log
@@ -131,7 +134,9 @@ views-check-lef:
 # and the resolved constraints against the original ones on the layout, at SS and FF
 VIEWS_CHECKS := $(VIEWS_DIR)/checks
 
-# Slack at the ports of level $(1) at corner $(2)
+# Slack at the ports of level $(1) at corner $(2): the layout with the level's
+# own constraints, the netlists with the delivered constraints of each kind,
+# and the model with the numbers and the port bounds
 define views_ports
 	mkdir -p $(VIEWS_CHECKS)/$(1)
 	PORTS_SOURCE=layout PORTS_LEVEL=$(1) PORTS_OUT=$(VIEWS_CHECKS)/$(1)/$(2)_layout.txt \
@@ -146,9 +151,17 @@ define views_ports
 	  PORTS_PARTITION_SPEF="$(if $(VIEWS_PARTITIONS_$(1)),$(VIEWS_DIR)/ivfs_group/ivfs_group_$(2).spef)" \
 	  $(call pnr_session,checks/views_ports.tcl,$(VIEWS_CHECKS)/$(1)/$(2)_flat.log) \
 	  || { tail -20 $(VIEWS_CHECKS)/$(1)/$(2)_flat.log; exit 1; }
+	PORTS_SOURCE=reference PORTS_LEVEL=$(1) PORTS_OUT=$(VIEWS_CHECKS)/$(1)/$(2)_reference.txt \
+	  PORTS_LIBS="$(call VIEWS_FLAT_LIBS,$(2))" PORTS_SDC=$(VIEWS_DIR)/$(1)/$(1)_func_$(2)_reference.sdc \
+	  PORTS_NETLISTS="$(VIEWS_NETLISTS_$(1))" PORTS_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(2).spef \
+	  PORTS_PARTITIONS="$(VIEWS_PARTITIONS_$(1))" \
+	  PORTS_PARTITION_SPEF="$(if $(VIEWS_PARTITIONS_$(1)),$(VIEWS_DIR)/ivfs_group/ivfs_group_$(2).spef)" \
+	  $(call pnr_session,checks/views_ports.tcl,$(VIEWS_CHECKS)/$(1)/$(2)_reference.log) \
+	  || { tail -20 $(VIEWS_CHECKS)/$(1)/$(2)_reference.log; exit 1; }
 	PORTS_SOURCE=model PORTS_LEVEL=$(1) PORTS_OUT=$(VIEWS_CHECKS)/$(1)/$(2)_model.txt \
 	  PORTS_LIBS="$(filter %/asap7sc7p5t_INVBUF_RVT_$(2)_nldm_220122.lib.gz,$(call views_cell_libs,$(2))) $(VIEWS_DIR)/$(1)/$(1)_$(2).lib" \
 	  PORTS_SDC=$(VIEWS_DIR)/$(1)/$(1)_func_$(2).sdc PORTS_NETLISTS=$(VIEWS_DIR)/$(1)/$(1).v \
+	  PORTS_BOUNDS="$(if $(VIEWS_BOUNDS_$(1)),$(VIEWS_DIR)/$(1)/$(1)_resets_$(2).sdc)" \
 	  $(call pnr_session,checks/views_ports.tcl,$(VIEWS_CHECKS)/$(1)/$(2)_model.log) \
 	  || { tail -20 $(VIEWS_CHECKS)/$(1)/$(2)_model.log; exit 1; }
 endef
@@ -158,12 +171,17 @@ endef
 VIEWS_EXACT_ivfs_group := 0.05
 VIEWS_EXACT_ivfs_top := 2.0
 # A model gives each input pin its whole net as a lumped load, so the driver's
-# delay comes out without the wire's resistive shielding. The top's north and
-# west inputs carry up to 17 fF of wire and read up to 11 ps later in its model.
+# delay comes out without the wire's resistive shielding. Pins whose net
+# carries much wire before its first cell read later in the model than flat.
 VIEWS_TOLERANCE_ivfs_group := 5
-VIEWS_TOLERANCE_ivfs_top := 12
+VIEWS_TOLERANCE_ivfs_top := 5
+# The top's reset pins are bounded by max-delay exceptions, which go with the
+# model as a file of bounds at its pins
+VIEWS_BOUNDS_ivfs_group :=
+VIEWS_BOUNDS_ivfs_top := resets
 views_timing_args = --level $(1) --reports $(VIEWS_CHECKS)/$(1) $(addprefix --corner ,$(VIEWS_TIMED_CORNERS)) \
 	--sdc-dir $(VIEWS_DIR)/$(1) --exact $(VIEWS_EXACT_$(1)) --tolerance $(VIEWS_TOLERANCE_$(1)) \
+	$(if $(VIEWS_BOUNDS_$(1)),--bounds) \
 	$(if $(filter ivfs_top,$(1)),--flat-reports $(FLAT_INPUTS)/propagated)
 
 views-check-timing:

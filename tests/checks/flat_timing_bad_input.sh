@@ -4,21 +4,28 @@ set -euo pipefail
 session=${1:?usage: flat_timing_bad_input.sh SESSION_COMMAND}
 work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
-sdcs=(--sdc constraints/ivfs_top_func.sdc --sdc constraints/ivfs_group_func.sdc)
+sdcs=(--sdc constraints/ivfs_top_func.sdc --sdc constraints/ivfs_group_func.sdc
+  --sdc constraints/ivfs_top_shift.sdc --sdc constraints/ivfs_group_shift.sdc)
 failed=0
 
-# Write reports of a clean run at both corners
+# Write the summary head of one mode at one corner
+write_head() {
+  echo "corner $1"
+  echo "mode $2"
+  echo "clocks propagated"
+  echo "partitions u_group0 u_group1"
+  echo "partition_derates 6"
+  echo "parasitics top.spef group.spef"
+}
+
+# Write reports of a clean run in both modes at both corners
 write_reports() {
   local folder=$1
   local corner
   for corner in SS FF; do
-    mkdir -p "$folder/$corner"
+    mkdir -p "$folder/$corner/shift"
     {
-      echo "corner $corner"
-      echo "clocks propagated"
-      echo "partitions u_group0 u_group1"
-      echo "partition_derates 6"
-      echo "parasitics top.spef group.spef"
+      write_head $corner func
       echo "setup wns_ps 12.50 tns_ps 0.00 failing 0"
       echo "hold wns_ps 4.20 tns_ps 0.00 failing 0"
       for check in setup hold; do
@@ -30,13 +37,30 @@ write_reports() {
       done
       echo "end"
     } > "$folder/$corner/timing.txt"
-    printf '                 -25.00  808.00   clock uncertainty\n' > "$folder/$corner/worst_setup.rpt"
-    printf '                  10.00   10.00   clock uncertainty\n' > "$folder/$corner/worst_hold.rpt"
+    {
+      write_head $corner shift
+      echo "setup wns_ps 5900.00 tns_ps 0.00 failing 0"
+      echo "hold wns_ps 6.10 tns_ps 0.00 failing 0"
+      for check in setup hold; do
+        for partition in u_group0 u_group1; do
+          echo "crossing $check port_to_group $partition slack_ps 60.00 from scan_in[0] to $partition/e/SI"
+          echo "crossing $check group_to_port $partition slack_ps 70.00 from $partition/f/CLK to scan_out[0]"
+          echo "crossing $check register_to_group $partition slack_ps 50.00 from c/CLK to $partition/d/D"
+          echo "crossing $check group_to_register $partition none"
+          echo "crossing $check group_to_group $partition none"
+        done
+      done
+      echo "end"
+    } > "$folder/$corner/shift/timing.txt"
+    for mode_folder in "$folder/$corner" "$folder/$corner/shift"; do
+      printf '                 -25.00  808.00   clock uncertainty\n' > "$mode_folder/worst_setup.rpt"
+      printf '                  10.00   10.00   clock uncertainty\n' > "$mode_folder/worst_hold.rpt"
+    done
   done
 }
 
 judge() {
-  python3 checks/flat_timing.py --reports "$1" --corner SS --corner FF "${sdcs[@]}" \
+  python3 checks/flat_timing.py --reports "$1" --corner SS --corner FF --mode func --mode shift "${sdcs[@]}" \
     --partition u_group0 --partition u_group1 "${@:2}"
 }
 
@@ -99,6 +123,22 @@ write_reports "$work/partitions"
 sed -i 's/^partitions u_group0 u_group1$/partitions u_group0/; / u_group1 /d' "$work/partitions/FF/timing.txt"
 expect_failure partitions "timed with the partitions u_group0"
 
+write_reports "$work/shift_hold"
+sed -i 's/^hold wns_ps 6.10 tns_ps 0.00 failing 0/hold wns_ps -1.30 tns_ps -2.00 failing 2/' "$work/shift_hold/FF/shift/timing.txt"
+expect_failure shift_hold "FF shift hold WNS -1.30 ps"
+
+write_reports "$work/shift_chain"
+sed -i 's/^crossing hold port_to_group u_group1 .*/crossing hold port_to_group u_group1 none/' "$work/shift_chain/SS/shift/timing.txt"
+expect_failure shift_chain "no hold path of kind port_to_group at u_group1"
+
+write_reports "$work/shift_missing"
+rm -r "$work/shift_missing/SS/shift"
+expect_failure shift_missing "SS/shift/timing.txt is missing"
+
+write_reports "$work/shift_mode"
+cp "$work/shift_mode/FF/timing.txt" "$work/shift_mode/FF/shift/timing.txt"
+expect_failure shift_mode "holds the func mode, not shift"
+
 write_reports "$work/derate"
 grep -v 'set_timing_derate -late 1.05 -net_delay' constraints/ivfs_group_func.sdc > "$work/group_func.sdc"
 expect_failure derate "lacks set_timing_derate -late 1.05 -net_delay" --sdc "$work/group_func.sdc"
@@ -106,11 +146,11 @@ expect_failure derate "lacks set_timing_derate -late 1.05 -net_delay" --sdc "$wo
 # Expect the session to stop on a missing SPEF before it reads anything
 echo "[flat-bad] running a session without the partition's SPEF"
 touch "$work/empty.lib" "$work/top.v" "$work/group.v" "$work/top.spef"
-if FLAT_CORNER=SS FLAT_OUT="$work/session" FLAT_LIBS="$work/empty.lib" FLAT_CLOCKS=propagated \
+if FLAT_CORNER=SS FLAT_MODE=shift FLAT_OUT="$work/session" FLAT_LIBS="$work/empty.lib" FLAT_CLOCKS=propagated \
   FLAT_TOP=ivfs_top FLAT_PARTITIONS="u_group0" \
   FLAT_TOP_NETLIST="$work/top.v" FLAT_GROUP_NETLIST="$work/group.v" \
   FLAT_TOP_SPEF="$work/top.spef" FLAT_GROUP_SPEF="$work/no_such.spef" \
-  FLAT_TOP_SDC=constraints/ivfs_top_func.sdc FLAT_GROUP_SDC=constraints/ivfs_group_func.sdc \
+  FLAT_TOP_SDC=constraints/ivfs_top_shift.sdc FLAT_GROUP_SDC=constraints/ivfs_group_shift.sdc \
   $session checks/flat_timing.tcl > "$work/session.log" 2>&1; then
   cat "$work/session.log"
   echo "[flat-bad] FAIL: the session ran without the partition's SPEF"

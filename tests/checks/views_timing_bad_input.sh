@@ -16,7 +16,7 @@ reports=$(value_of --reports)
 sdc_dir=$(value_of --sdc-dir)
 corner=$(value_of --corner)
 for path in "$reports/${corner}_model.txt" "$reports/${corner}_flat.txt" "$reports/${corner}_layout.txt" \
-    "$sdc_dir/${level}_func_${corner}.sdc"; do
+    "$reports/${corner}_reference.txt" "$sdc_dir/${level}_func_${corner}.sdc"; do
   if [ ! -f "$path" ]; then
     echo "[views-timing-bad] FAIL: $path is missing"
     exit 1
@@ -31,9 +31,13 @@ copy() {
   mkdir -p "$work/$1/reports" "$work/$1/sdc"
   cp "$reports"/*.txt "$work/$1/reports/"
   cp "$sdc_dir/${level}"_func_*.sdc "$work/$1/sdc/"
+  if [[ " ${args[*]} " == *" --bounds "* ]]; then
+    cp "$sdc_dir/${level}"_resets_*.sdc "$work/$1/sdc/"
+  fi
 }
 judge() {
   local folder=$1
+  shift
   local replaced=()
   local index
   for ((index = 0; index < ${#args[@]}; index++)); do
@@ -43,14 +47,14 @@ judge() {
       *) replaced+=("${args[$index]}") ;;
     esac
   done
-  python3 checks/views_timing.py "${replaced[@]}"
+  python3 checks/views_timing.py "${replaced[@]}" "$@"
 }
 
 # Expect the check to fail on a copy, for the reason given
 expect_failure() {
   local name=$1
   local reason=$2
-  if judge "$work/$name" > "$work/$name.log" 2>&1; then
+  if judge "$work/$name" "${@:3}" > "$work/$name.log" 2>&1; then
     cat "$work/$name.log"
     echo "[views-timing-bad] FAIL: $name passed"
     failed=1
@@ -82,6 +86,32 @@ copy budget
 awk '$1 == "port" && $3 == "input" && $7 !~ /e\+/ && !done { $7 = -3.5; done = 1 } { print }' \
   "$reports/${corner}_model.txt" > "$work/budget/reports/${corner}_model.txt"
 expect_failure budget "FAIL $corner hold budgets model"
+
+# Let an output go 1 ps below 0 with the plain numbers, within the clock credit that they lose
+copy plain_output
+awk '$1 == "port" && $3 == "output" && $5 !~ /e\+/ && !done { $5 = -1.0; done = 1 } { print }' \
+  "$reports/${corner}_flat.txt" > "$work/plain_output/reports/${corner}_flat.txt"
+expect_failure plain_output "FAIL $corner setup budgets flat"
+
+# Let an input miss its hold budget under the constraints with reference pins
+copy reference_budget
+awk '$1 == "port" && $3 == "input" && $7 !~ /e\+/ && !done { $7 = -0.5; done = 1 } { print }' \
+  "$reports/${corner}_reference.txt" > "$work/reference_budget/reports/${corner}_reference.txt"
+expect_failure reference_budget "FAIL $corner hold budgets reference"
+
+# Leave out the report of the constraints with reference pins
+copy no_reference
+rm "$work/no_reference/reports/${corner}_reference.txt"
+expect_failure no_reference "${corner}_reference.txt is missing"
+
+# Claim port bounds that were not written, and bounds for a port without an exception
+copy no_bounds
+rm -f "$work/no_bounds/sdc/${level}"_resets_*.sdc
+expect_failure no_bounds "${level}_resets_${corner}.sdc is missing" --bounds
+copy stray_bound
+printf 'set_max_delay 700.0000 -ignore_clock_latency -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == %s"] -filter "lib_pin_name == stray"]\n' \
+  "$level" > "$work/stray_bound/sdc/${level}_resets_${corner}.sdc"
+expect_failure stray_bound "FAIL $corner port bounds" --bounds
 
 # Cut the flat report short
 copy cut_short
