@@ -58,9 +58,10 @@ export CORE_AREA = 0 0 $(DIE_WIDTH) $(DIE_HEIGHT)
 export M8_STRAP_WIDTH = 1.6
 export M8_STRAP_SPACING = 1.1
 export M8_STRAP_PITCH = 5.4
-# The offset gives each partition copy the same number of whole straps over
-# it, although the copies stand 4.05 um from the die's edges.
-export M8_STRAP_OFFSET = 1.2
+# The offset makes the straps symmetric about the band's centre line, so that
+# the mirrored partition copies meet the same straps. The straps nearest the
+# die's edges stand half outside it and are cut at the edge.
+export M8_STRAP_OFFSET = 3.24
 
 # Floorplan
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/floorplan.tcl

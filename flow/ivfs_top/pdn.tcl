@@ -43,11 +43,8 @@ foreach {strip_low strip_high} [list 0.0 $strip [expr {$die_height - $strip}] $d
   foreach net {VDD VSS} {
     set best 0.0
     for {set centre [dict get $centres $net]} {$centre < $die_height} {set centre [expr {$centre + $strap_pitch}]} {
-      set low [expr {$centre - $strap_width / 2.0}]
-      set high [expr {$centre + $strap_width / 2.0}]
-      if {$low < 0 || $high > $die_height} {
-        continue
-      }
+      set low [expr {max(0.0, $centre - $strap_width / 2.0)}]
+      set high [expr {min($die_height, $centre + $strap_width / 2.0)}]
       set overlap [expr {min($high, $strip_high) - max($low, $strip_low)}]
       if {$overlap > 0} {
         lappend taken [list $low $high]
