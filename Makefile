@@ -13,7 +13,7 @@ help:
 	@echo "layout:    {place,cts,grt,route,final}-{group,top} views-group picture-{group,top}"
 	@echo "checks:    bench-LEVEL early-LEVEL routed-LEVEL floorplan-check-LEVEL scan-shift-LEVEL"
 	@echo "           four-state-LEVEL flat-timing clock-targets hold-share slvt-share"
-	@echo "reports:   port-budgets cell-classes latency-sweep"
+	@echo "reports:   port-budgets cell-classes latency-sweep drc-draws"
 	@echo "proofs:    equiv-group equiv-final-group equiv-final-top mutant-proofs"
 
 # Tool commands and flow invocation
@@ -386,6 +386,26 @@ signoff-ivfs_group:
 	signoff run signoff/ivfs_group.toml -j $(SIGNOFF_JOBS) --record
 signoff-ivfs_top:
 	signoff run signoff/ivfs_top.toml -j $(SIGNOFF_TOP_JOBS) --record
+
+# Further draws of sign-off's sampled DRC windows on the layout in build/, side
+# by side, each with its own seed and folder
+DRC_SEEDS_ivfs_group ?= 1 2 3 4
+DRC_SEEDS_ivfs_top ?= 1 2
+DRC_JOBS ?= 2
+DRC_DIR := $(BUILD)/drc_draws
+
+.PHONY: drc-draws
+drc-draws:
+	rm -rf $(DRC_DIR); mkdir -p $(DRC_DIR)
+	@$(foreach level,$(LEVELS),$(foreach seed,$(DRC_SEEDS_$(level)),\
+	  echo "[drc-draws] $(level) seed $(seed)"; \
+	  signoff run signoff/$(level).toml --only drc --seed $(seed) -j $(DRC_JOBS) -v \
+	    --out $(DRC_DIR)/$(level)_$(seed) > $(DRC_DIR)/$(level)_$(seed).log 2>&1 & )) \
+	failed=0; for job in $$(jobs -p); do wait $$job || failed=1; done; \
+	for log in $(DRC_DIR)/*.log; do echo "== $$log"; grep -E "drc|SIGNOFF" $$log | head -8; done; \
+	if grep -L "^SIGNOFF PARTIAL" $(DRC_DIR)/*.log | grep -q .; then failed=1; fi; \
+	if grep -q "^FAIL" $(DRC_DIR)/*.log; then failed=1; fi; \
+	test $$failed -eq 0 && echo "[drc-draws] every draw passed"
 
 # Run steps $(2) one after another, with their times and verdicts in $(1)
 define signoff_steps

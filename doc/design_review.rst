@@ -284,8 +284,8 @@ integration team reads them.
        tool's default.
      - minor
      - The cap is 6% at both levels. Both layouts are unchanged by it
-       (run R2).
-     - ``make hold-share``, run R2
+       (run K1).
+     - ``make hold-share``, run K1
    * - 31
      - The specification's clock table and row 9 gave figures of older runs,
        and the port budget table labelled the ``result_ready`` row as probes.

@@ -413,6 +413,46 @@ paths and the reasons.
      - 0
      - 361,991
      - Release sign-off run
+   * - K1
+     - fb7cd8b with the hold cap at 6%
+     - both levels, every stage
+     -
+     -
+     -
+     -
+     -
+     -
+     - Hold repair cap
+   * - Q1
+     - eb1f7ef
+     - top routed, flat port paths at SS
+     - +16.4
+     -
+     -
+     -
+     - 0
+     - 361,991
+     - Port paths
+   * - Q4
+     - Q2 with the east DMA stage inside the directory
+     - top routed, flat port paths at SS
+     - +25.8
+     -
+     -
+     -
+     - 0
+     - 361,991
+     - Port paths
+   * - Q9
+     - d8a9b0d less two changes
+     - top routed, flat port paths at SS
+     - +40.6
+     -
+     -
+     -
+     - 0
+     - 361,991
+     - Port paths
    * - L1
      - 4ef258e (RTL)
      - RTL, whole block, workload at fixed memory latencies

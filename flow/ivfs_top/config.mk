@@ -173,8 +173,9 @@ export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
 # the flat timing of both levels, whose mean arrival counts the partitions'
 # registers too, 13 ps worse (run S6: +11.9 ps after the route repair, +0.8 in
 # sign-off, -1.18 flat, on the fill_data inputs). Every port path must keep
-# 20 ps in flat timing, so repair aims at 30 ps.
-export SETUP_SLACK_MARGIN = 30
+# 20 ps in flat timing, where inputs read up to 25 ps worse than in the
+# flow, so repair aims at 40 ps.
+export SETUP_SLACK_MARGIN = 40
 # The inputs go straight to registers, so their hold is made of buffers, and
 # each ps of hold margin at FF costs two to three ps of setup at SS there.
 export HOLD_SLACK_MARGIN = 2
