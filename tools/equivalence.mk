@@ -33,10 +33,14 @@ endef
 # Layout netlists
 
 # The layout netlist of a level is proved against a reference without the scan
-# outputs, which the RTL ties low, and with scan_en held at 0. The top's
+# outputs and the DMA stages' scan outputs, which the RTL ties low, and with both
+# shift enables held at 0. The top's
 # partitions are black boxes in both designs.
 EQUIV_RUN ?= layout
-EQUIV_SCAN_OUT := scan_out
+equiv_empty :=
+space := $(equiv_empty) $(equiv_empty)
+EQUIV_SCAN_OUT_ivfs_group := scan_out
+EQUIV_SCAN_OUT_ivfs_top := scan_out scan_dma_out
 
 # The flow writes a netlist only at 6_final. Before that, the target takes the
 # netlist of the latest stage that make netlist-LEVEL writes into build/scansim.
@@ -45,9 +49,10 @@ equiv_layout_netlist = $(or $(EQUIV_NETLIST),$(firstword $(wildcard $(call pnr_r
 
 # Copy a netlist without the scan output port and without pinless instances.
 # Stage netlists keep the tap, fill and decap cells, which no Liberty holds.
+equiv_scan_out_pattern = $(subst $(space),|,$(strip $(EQUIV_SCAN_OUT_$(1))))
 equiv_layout_copy = perl -0777 -pe ' \
-	s/^(module\s+\S+\s*\()(.*?)\);/$$1 . join(",\n    ", grep { $$_ ne "$(EQUIV_SCAN_OUT)" } split(m{\s*,\s*}, $$2 =~ s{^\s+|\s+$$}{}gr)) . ");"/mse; \
-	s/^(\s*)output(\s+(?:\[[^\]]*\]\s*)?)$(EQUIV_SCAN_OUT);/$$1wire$$2$(EQUIV_SCAN_OUT);/m' $(1) \
+	s/^(module\s+\S+\s*\()(.*?)\);/$$1 . join(",\n    ", grep { !m{^($(call equiv_scan_out_pattern,$(2)))$$} } split(m{\s*,\s*}, $$2 =~ s{^\s+|\s+$$}{}gr)) . ");"/mse; \
+	s/^(\s*)output(\s+(?:\[[^\]]*\]\s*)?)($(call equiv_scan_out_pattern,$(2)));/$$1wire$$2$$3;/mg' $(1) \
 	| sed -E '/^\s*\S+\s+\S+\s*\(\s*\);$$/d'
 
 # Prove a layout: $(1) top, $(2) sources, $(3) memory Liberty, $(4) black boxes,
@@ -63,9 +68,9 @@ define prove_layout
 	rm -rf $(6)
 	mkdir -p $(6)/in
 	$(SYNTH_EXE) ref --top $(1) $(addprefix --lib ,$(synth_cell_libs) $(3)) $(addprefix --blackbox ,$(4)) \
-		--remove-port $(EQUIV_SCAN_OUT) --threads $(EQUIV_THREADS) \
+		$(addprefix --remove-port ,$(EQUIV_SCAN_OUT_$(1))) --threads $(EQUIV_THREADS) \
 		-o $(6)/in/ref.v --findings $(6)/in/ref.found $(2)
-	$(call equiv_layout_copy,$(5)) > $(6)/in/net.v
+	$(call equiv_layout_copy,$(5),$(1)) > $(6)/in/net.v
 	if [ -n "$(8)" ] && [ -d "$(8)" ]; then cp -r $(8) $(6)/in/stages; hints=; else hints='/^hints:/d'; fi; \
 	sed -e "s|@LIBRARIES@|$(call equiv_quoted,$(synth_cell_libs) $(3))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
 		-e "$$hints" $(7) > $(6)/job.yaml
