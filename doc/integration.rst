@@ -301,8 +301,8 @@ east stage's at x = 426 to 453 um, both in the band between y = 250 and
 after the 420 ps budget, and the hop between the stages a whole cycle. The
 east stage keeps a copy of its valid for each 64-bit section, so
 ``dma_east_ready`` drives eight enables (run record "Top clock tree, route
-and the port paths"). The stages' power is counted with the top's cells,
-with a word offered in 30% of the workload's cycles.
+and the port paths"). The stages' power is counted with the top's cells.
+Sign-off's power and IR drop take the bus as full (see Power).
 
 Memory round trip
 -----------------
@@ -350,31 +350,49 @@ Power
 -----
 
 Sign-off measures power at the typical corner (TT, 0.7 V, 25 C) with the
-activity of the testbench's workload run (Specification, section Rates). It
-counts each partition at the figure of the partition's own sign-off in S11.
+activity of the testbench's workload run (Specification, section Rates),
+with one change: the DMA bus carries a word of random data in every cycle
+(``+dma_valid_percent=100``), where the workload on its own offers one in 30%
+of its cycles. A full bus is the most that the fabric can bring, so the
+sign-off figures bound the block's power and IR drop for any DMA traffic. Each
+partition counts at 262.1 mW, the figure of the partition's own power check
+on the same partition layout. Run ``signoff_ir_dma100x`` gives the full bus and
+run ``signoff_ir_dma30x`` the workload's own activity, both on the layout with
+the grid and bump map below.
 
 .. list-table::
    :header-rows: 1
-   :widths: 60 40
+   :widths: 46 27 27
 
    * - Figure
-     - Value
+     - DMA bus full
+     - Workload (30%)
    * - Block
-     - 1,179.0 mW (S11)
+     - 1,187.4 mW
+     - {P30} mW
    * - Each partition, of which its memories (estimate)
-     - 262.1 mW, 229.4 mW (S11)
+     - 262.1 mW, 229.4 mW
+     - 262.1 mW, 229.4 mW
    * - The band's twelve memories
-     - 102.3 mW (S11)
+     - 102.3 mW
+     - 102.3 mW
    * - The top's cells
-     - 28.3 mW (S11)
+     - 36.7 mW
+     - {C30} mW
    * - Current on each rail at 0.7 V
-     - about 1.68 A (from S11's power)
+     - about 1.70 A
+     - about {A30} A
+
+The memories' power is a typical-corner estimate (see Estimates), and it is
+about 86% of the block's, so these figures and the IR drop below rest mostly
+on it.
 
 Supply grid
 ~~~~~~~~~~~
 
 The block carries both rails up to M9, and its M9 straps are its supply
-pins. The settings are those of the S11 layout.
+pins. Both strap layers carry supply alone, since the block's signals are
+routed up to M7.
 
 .. list-table::
    :header-rows: 1
@@ -388,26 +406,32 @@ pins. The settings are those of the S11 layout.
        at y = 1.6 + 5.4k um and VSS at y = 4.3 + 5.4k um
      - Horizontal across the whole die, 115 a rail
    * - M9
-     - 1.6 um, four of one rail at a 4 um pitch under each bump column
-     - Vertical, 56 a rail
+     - 1.4 um, VDD and VSS 1.1 um apart, a pair every 5 um, VDD centred
+       at x = 4.702 + 5k um and VSS at x = 7.202 + 5k um
+     - Vertical across the whole die, 116 VDD and 115 VSS
 
 Below them, both levels carry 0.12 um M5 straps in pairs every 2.7 um.
 Stacks join M5 to M8 with a 0.08 um cut pitch and M8 to M9 with 0.114 um.
 Over the partitions the M5 to M8 stacks have seven rows of cuts, and over the
 band four (Specification, section Top grid).
 
-The top's power grid step writes the bump map (flow/ivfs_top/bumps.toml)
-from the M9 straps that it has laid, and sign-off reads the map as the
-block's power sources. Each rail has 224 bumps of 16 um, in 14 columns and
-16 rows at a pitch of 40 um in x and y. The columns alternate between the
-rails every 20 um. VDD columns are centred at x = 20.952 + 40k um and VSS
-columns at x = 40.952 + 40k um (k = 0 to 13), and the rows of both rails at
-y = 11.04 + 40j um (j = 0 to 15). The map has a source point on each M9
-strap under a bump, 896 a rail.
+Bumps
+~~~~~
 
-The block's current was analysed as entering at these points alone. Place
-your bumps on them. If your bump grid differs, the IR figures below do not
-hold until the block's analysis has been repeated with your map.
+The bumps stand on one grid of 15 columns and 16 rows at a pitch of 40 um in
+x and y, centred at x = 10.952 + 40i um (i = 0 to 14) and y = 11.04 + 40j um
+(j = 0 to 15). Bump (i, j) is VDD where i + j is even and VSS where it is
+odd, so the rails alternate along every row and every column, and each rail
+has 120 bumps of 16 um. The M9 pitch divides the bump pitch, so every pad
+covers three M9 straps of each rail. Your microbumps must land on this grid.
+
+The top's power grid step writes the bump map (flow/ivfs_top/bumps.toml),
+and sign-off reads it as the block's power sources. The map has a source
+point on each of the three M9 straps of the bump's own rail, where the strap
+crosses the M8 strap of that rail nearest the pad's centre (at most 2.7 um
+from it), 360 a rail. The block's current was analysed as entering at these
+points alone. If your bump grid differs, the IR figures below do not hold
+until the block's analysis has been repeated with your map.
 
 IR drop
 ~~~~~~~
@@ -415,11 +439,48 @@ IR drop
 Each rail may drop 2%. The partition takes 0.3%, measured from its M5 supply
 pins, and the top 1.7%, measured from the bumps (Specification, section Power
 grid). The 2% starts at the bumps, so the drop in your package and bumps
-comes on top of it. Both analyses are static, at 0.7 V with the workload
-power. The partition dropped at most 0.262% (1.83 mV) in S11. The top
-dropped 0.72% (5.01 mV) on VDD and 1.52% (10.6 mV) on VSS in S11,
-with the worst nodes at a stream buffer memory and at a mask table memory
-near the west edge.
+comes on top of it. Both analyses are static, at 0.7 V with the power above.
+The partition dropped at most 0.262% (1.83 mV) in S11. The top dropped as
+follows.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 16 42 42
+
+   * - Rail
+     - DMA bus full (``signoff_ir_dma100x``)
+     - Workload (``signoff_ir_dma30x``)
+   * - VDD
+     - 0.97% (6.82 mV)
+     - {VDD30}
+   * - VSS
+     - 1.18% (8.25 mV)
+     - {VSS30}
+
+With the bus full, VDD keeps 0.73 and VSS 0.52 percentage points of the
+top's 1.7%. The worst nodes of both rails lie at the band's west end, at
+clock buffers beside the mask table memories (x = 62 to 68 um).
+
+The S11 layout had the same M8 straps, M9 straps only under its bump columns
+(four of one rail at a 4 um pitch), and a map whose columns alternated
+between the rails every 20 um, starting with VDD at the west edge. The mask
+table memories stand along that edge, and their nearest VSS column was 41 um
+away against 21 um for VDD, so S11 read 1.52% (10.6 mV) on VSS there against
+0.72% (5.01 mV) on VDD. On the present grid every bump column carries both
+rails.
+
+Two further changes followed from runs with the DMA bus full. With M9
+straps of 1.6 um every 8 um, two of each rail under a pad, run
+``signoff_ir_m9w16_dma100`` read 1.28% (8.93 mV) on VDD and 1.52% (10.6 mV)
+on VSS. M9 was then the thinnest layer per rail, and its straps were made
+denser to the present 5 um pitch, which run ``signoff_ir_dma100`` read as
+1.12% (7.87 mV) and 1.36% (9.51 mV). Both runs still had their source points
+at the pads' centres, between two M8 crossings. The analysis feeds such a point through a stub of its M9 strap
+to one crossing only, and the stub's length depends on the row and the rail,
+so VSS read worse than VDD over most of the die. With the points on the
+crossings both rails read alike there. VSS still reads up to 1.4 mV more
+than VDD at the band's west end and 1.6 mV more over the partitions at
+x = 240 to 320 um, which these runs do not explain.
 
 Routing layers
 --------------
@@ -444,13 +505,11 @@ The block leaves no layer free over its area.
      - Supply straps across the die, 1.1 um apart
      - None, the abstract obstructs M1 to M8
    * - M9
-     - Supply straps under the bump columns
-     - 6.4 um between columns, 14.15 um at the west and east edges
+     - Supply straps across the die, 1.1 um apart
+     - None
 
 The block draws nothing on the pad layer, and the bumps are yours. Its
-parasitics were extracted with nothing above M7 but its own straps. Wires of
-yours in the M9 gaps are outside its sign-off, so keep them off the block or
-time the block again with them.
+parasitics were extracted with nothing above M7 but its own straps.
 
 Views and corners
 -----------------
@@ -524,9 +583,10 @@ results).
 
 The memories' power is an estimate too. Sign-off adds a fixed figure for
 each macro (3 mW for each partition memory and 5 to 6 mW for each band
-memory) to what the models give. Of the block's 1,179 mW about 1,020 mW are
-memory power (4 x 229.4 mW and 102.3 mW, from S11), so the block's
-power and its IR drop rest mostly on these estimates.
+memory) to what the models give. Of the block's 1,187 mW with the DMA bus
+full, about 1,020 mW are memory power (4 x 229.4 mW and 102.3 mW, run
+``signoff_ir_dma100x``), so the block's power and its IR drop rest mostly on
+these estimates.
 
 The fakeram macros have no layout in the kit. The merged GDS draws them from
 their LEF abstracts, and sign-off's DRC took them from their LEF pins (S11).

@@ -932,8 +932,10 @@ These were looked at and are not candidates:
 * Without the partition's port buffers (432 a partition), the inputs would
   lose the buffer's delay, and the 1,010 hold buffers that the inputs already
   need show that most of the saving would come back as hold buffers.
-* The top's setup margin of 20 ps covers the 11 to 13 ps by which sign-off
-  and flat timing read the port paths worse than the repair does.
+* The top's setup margin covers the amount by which flat timing reads the
+  port paths worse than the repair does. It was 20 ps in release 1.0 and is
+  40 ps from release 1.1, where the inputs go straight to registers and read
+  up to 25 ps worse (run record "Port paths").
 * The broadcast to the band registers and the DMA bus cross the band by the
   floorplan's distances. Their buffers carry the wire and cannot be removed
   by a setting.

@@ -8,6 +8,13 @@ layout = "build/ivfs_top/flow/results/asap7/ivfs_top/base"
 group_views = "build/ivfs_group/views"
 group_layout = "build/ivfs_group/flow/results/asap7/ivfs_group/base"
 
+# Power and IR are judged with the DMA bus carrying a word every cycle, the
+# most that the fabric can bring, over the workload's own scan. The partitions
+# draw the power that their own sign-off measures on the same layout.
+[power]
+workload = "test=workload +dma_valid_percent=100"
+macro_mw.ivfs_group = 262.21
+
 [files]
 synth = "build/ivfs_top/synth/ivfs_top.v"
 def = "$layout/6_final.def"

@@ -1134,7 +1134,9 @@ module ivfs_tb;
     memory_latency_max = 80;
     dma_enable = 1;
     dma_valid_percent = 30;
+    void'($value$plusargs("dma_valid_percent=%d", dma_valid_percent));
     dma_ready_percent = 100;
+    $display("[ivfs_tb] DMA word offered in %0d%% of cycles", dma_valid_percent);
 
     // five lists of 4,096 codes, one in each bank and one more
     lists = '{100, 1300, 2200, 3300, 4000};

@@ -1,10 +1,15 @@
 # Bump map
 
-# Each rail has a bump every BUMP_PITCH in x and y, the two rails' columns
-# offset by half a pitch. The columns are read back from the M9 straps that the
-# grid laid under them. A bump feeds the grid through every M9 strap of its
-# rail under its pad, so a source point is written at the pad's centre line on
-# each of those straps.
+# The bumps stand on a grid of BUMP_PITCH in x and y, centred on the die.
+# Bump (column, row) is VDD where column + row is even and VSS otherwise. A
+# bump feeds the grid through every M9 strap of its rail that lies wholly
+# under its pad, so a source point is written on each of those straps.
+#
+# Each point lies where its strap crosses the M8 strap of the same rail
+# nearest the pad's centre, which is still under the pad. The drop analysis
+# feeds a point between two crossings through a stub of the strap towards
+# one of them only, and the stub's length follows the M8 phase at each row,
+# so points at the pad's centre gave the two rails different drops.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -13,65 +18,82 @@ set die_height [expr {[[$block getDieArea] yMax] / double($dbu)}]
 set pitch $::env(BUMP_PITCH)
 set half_pad [expr {$::env(BUMP_SIZE) / 2.0}]
 
-# Collect the M9 straps of each rail
+# Collect the M9 straps and the M8 strap centres of each rail
+set m8 [[ord::get_db_tech] findLayer M8]
 set m9 [[ord::get_db_tech] findLayer M9]
 foreach net {VDD VSS} {
-  set strap_x($net) {}
+  set straps($net) {}
+  set rails($net) {}
   foreach swire [[$block findNet $net] getSWires] {
     foreach box [$swire getWires] {
+      if {[$box isVia]} {
+        continue
+      }
       if {[$box getTechLayer] eq $m9} {
-        lappend strap_x($net) [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+        lappend straps($net) [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+      } elseif {[$box getTechLayer] eq $m8} {
+        lappend rails($net) [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
       }
     }
   }
-  set strap_x($net) [lsort -real -unique $strap_x($net)]
-  if {![llength $strap_x($net)]} {
-    utl::error FLW 931 "bumps: no M9 strap on $net"
+  set straps($net) [lsort -real -index 0 -unique $straps($net)]
+  set rails($net) [lsort -real -unique $rails($net)]
+  if {![llength $straps($net)] || ![llength $rails($net)]} {
+    utl::error FLW 931 "bumps: no M8 or M9 strap on $net"
   }
 }
 
-# Group the straps into bump columns, one pad wide
-foreach net {VDD VSS} {
-  set columns($net) {}
-  set column {}
-  foreach strap $strap_x($net) {
-    if {[llength $column] && $strap - [lindex $column 0] > 2.0 * $half_pad} {
-      lappend columns($net) $column
-      set column {}
-    }
-    lappend column $strap
-  }
-  lappend columns($net) $column
-}
-
-# Place a bump on each column in every row, rows alike for both rails
-set rows [expr {int(($die_height - 2.0 * $half_pad) / $pitch) + 1}]
+# Centre the bump grid on the die
+set columns [expr {int(($die_width - $::env(BUMP_SIZE)) / $pitch) + 1}]
+set rows [expr {int(($die_height - $::env(BUMP_SIZE)) / $pitch) + 1}]
+set first_x [expr {($die_width - ($columns - 1) * $pitch) / 2.0}]
 set first_y [expr {($die_height - ($rows - 1) * $pitch) / 2.0}]
+
+# Place each bump on the straps of its rail under its pad
 foreach net {VDD VSS} {
   set bumps($net) 0
   set points($net) {}
-  foreach column $columns($net) {
-    set x [expr {([lindex $column 0] + [lindex $column end]) / 2.0}]
-    if {$x - $half_pad < 0 || $x + $half_pad > $die_width} {
-      utl::error FLW 932 "bumps: the $net column at x = $x um overhangs the die"
-    }
-    for {set row 0} {$row < $rows} {incr row} {
-      set y [expr {$first_y + $row * $pitch}]
-      incr bumps($net)
-      foreach strap $column {
-        lappend points($net) [format {["M9", %.3f, %.3f]} $strap $y]
+}
+for {set column 0} {$column < $columns} {incr column} {
+  set x [expr {$first_x + $column * $pitch}]
+  for {set row 0} {$row < $rows} {incr row} {
+    set y [expr {$first_y + $row * $pitch}]
+    set net [expr {($column + $row) % 2 ? "VSS" : "VDD"}]
+
+    # Find the crossing row of this rail nearest the pad's centre
+    set crossing [lindex $rails($net) 0]
+    foreach rail $rails($net) {
+      if {abs($rail - $y) < abs($crossing - $y)} {
+        set crossing $rail
       }
     }
+    if {abs($crossing - $y) > $half_pad} {
+      utl::error FLW 934 "bumps: no $net M8 strap under the bump at ($x, $y) um"
+    }
+
+    set under 0
+    foreach strap $straps($net) {
+      lassign $strap left right
+      if {$left >= $x - $half_pad && $right <= $x + $half_pad} {
+        lappend points($net) [format {["M9", %.3f, %.3f]} [expr {($left + $right) / 2.0}] $crossing]
+        incr under
+      }
+    }
+    if {!$under} {
+      utl::error FLW 932 "bumps: no $net strap under the bump at ($x, $y) um"
+    }
+    incr bumps($net)
   }
-  puts "bumps: $net has $bumps($net) bumps in [llength $columns($net)] columns and\
-    [llength $points($net)] source points"
+}
+foreach net {VDD VSS} {
+  puts "bumps: $net has $bumps($net) bumps on a $columns by $rows grid and [llength $points($net)] source points"
 }
 
 # Write the map for the sign-off configuration and a source file for the
 # grid analysis
 set map [open $::env(BUMP_MAP) w]
 puts $map "# Bump map of the top"
-puts $map "# Generated by flow/ivfs_top/bumps.tcl in the power grid step: one point on each M9 strap under each bump"
+puts $map "# Generated by flow/ivfs_top/bumps.tcl in the power grid step: one point on each M9 strap of a bump's rail under its pad, at its crossing with that rail's nearest M8 strap"
 puts $map ""
 puts $map "\[power.sources\]"
 foreach net {VDD VSS} {

@@ -62,6 +62,13 @@ export M8_STRAP_PITCH = 5.4
 # the mirrored partition copies meet the same straps. The straps nearest the
 # die's edges stand half outside it and are cut at the edge.
 export M8_STRAP_OFFSET = 3.24
+# M9 straps in VDD and VSS pairs, a VDD strap centred M9_STRAP_OFFSET from
+# each bump column. The pitch divides the bump pitch, so that every pad covers
+# three straps of each rail.
+export M9_STRAP_WIDTH = 1.4
+export M9_STRAP_SPACING = 1.1
+export M9_STRAP_PITCH = 5.0
+export M9_STRAP_OFFSET = -6.25
 
 # Floorplan
 export MACRO_PLACEMENT_TCL = $(TOP_DIR)/floorplan.tcl

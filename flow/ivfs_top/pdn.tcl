@@ -18,10 +18,11 @@ add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 1.23 -pitch 2.7 -offset 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
 
-# Mesh: M8 across the block, M9 under the bump columns
-# Bump columns alternate VDD and VSS at half the bump pitch. Their count is
-# even, so that both rails get as many bumps and the same distance to the
-# edges. Each pad covers four M9 straps of its own rail.
+# Mesh: M8 across the block, M9 across it under the bump grid
+# The bumps stand at BUMP_PITCH in x and y, VDD and VSS alternating as on a
+# chessboard, so every bump column carries both rails. The M9 pairs repeat
+# at a fraction of that pitch from the first column's centre, so that each
+# pad covers the same M9 straps of both rails (see bumps.tcl).
 add_pdn_stripe -grid top -layer M8 -width $::env(M8_STRAP_WIDTH) -spacing $::env(M8_STRAP_SPACING) \
   -pitch $::env(M8_STRAP_PITCH) -offset $::env(M8_STRAP_OFFSET)
 
@@ -79,18 +80,15 @@ foreach {strip_low strip_high} [list 0.0 $strip [expr {$die_height - $strip}] $d
   }
 }
 
-set column_pitch [expr {$::env(BUMP_PITCH) / 2.0}]
-set columns [expr {int(($die_width - $::env(BUMP_SIZE)) / $column_pitch) + 1}]
-set columns [expr {$columns - $columns % 2}]
-set first_column [expr {($die_width - ($columns - 1) * $column_pitch) / 2.0}]
-set straps [expr {int($::env(BUMP_SIZE) / 4.0)}]
-foreach net {VDD VSS} column [list $first_column [expr {$first_column + $column_pitch}]] {
-  for {set strap 0} {$strap < $straps} {incr strap} {
-    set offset [expr {$column - 2.0 * ($straps - 1) + 4.0 * $strap}]
-    add_pdn_stripe -grid top -layer M9 -width 1.6 -pitch $::env(BUMP_PITCH) -offset $offset \
-      -number_of_straps [expr {$columns / 2}] -nets $net
-  }
+set columns [expr {int(($die_width - $::env(BUMP_SIZE)) / $::env(BUMP_PITCH)) + 1}]
+set first_column [expr {($die_width - ($columns - 1) * $::env(BUMP_PITCH)) / 2.0}]
+set repeats [expr {$::env(BUMP_PITCH) / $::env(M9_STRAP_PITCH)}]
+if {abs($repeats - round($repeats)) > 1e-6} {
+  utl::error FLW 933 "pdn: the M9 pitch $::env(M9_STRAP_PITCH) um does not divide the bump pitch"
 }
+set m9_offset [expr {fmod($first_column + $::env(M9_STRAP_OFFSET), $::env(M9_STRAP_PITCH))}]
+add_pdn_stripe -grid top -layer M9 -width $::env(M9_STRAP_WIDTH) -spacing $::env(M9_STRAP_SPACING) \
+  -pitch $::env(M9_STRAP_PITCH) -offset $m9_offset
 
 # ASAP7's default via arrays break the cut spacing rules above M5, so the
 # stacks get explicit cut pitches. The stacks from the band's M5 straps are
