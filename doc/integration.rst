@@ -30,7 +30,7 @@ Pins
 ----
 
 Every signal pin reaches 0.5 um into the die from its edge and is 0.032 um
-wide. The 300 north pins and the 520 south pins are on M7 at a pitch of
+wide. The 300 north pins and the 529 south pins are on M7 at a pitch of
 0.128 um. The 514 west pins and the 514 east pins are on M6 at a pitch of
 0.256 um, across the band. The bits of a bus run in ascending order from
 west to east, or from south to north. The table lists the ports along each
@@ -64,7 +64,8 @@ The meaning of each port is given in the Interface document, section Ports.
      - ``rst_n``, ``dma_rst_n``, ``scan_en``, ``clk``
      - South, x = 290.576 to 290.960
    * - Scan chains
-     - ``scan_in[36:0]``, ``scan_out[36:0]``
+     - ``scan_in[36:0]``, ``scan_out[36:0]``, ``scan_dma_en``,
+       ``scan_dma_in[3:0]``, ``scan_dma_out[3:0]``
      - South, x = 291.088 to 300.432
    * - Table fill
      - ``fill_valid``, ``fill_ready``, ``fill_first``, ``fill_last``,
@@ -78,7 +79,11 @@ The meaning of each port is given in the Interface document, section Ports.
      - East, y = 245.264 to 376.592
 
 ``clk`` is at x = 290.960 um and drives a single ``BUFx12f`` beside its pin,
-the first buffer of the H-tree. Each east DMA pin lies at the height of its
+the first buffer of the H-tree. Every other pin drives, or is driven by, one
+``BUFx4f`` port buffer within 10 um of it, which stands in a strip of 15 rows
+along the north and south edges, outside the partitions, or in a 4.32 um
+column at each end of the band, so that each pin's load is the buffer's pin
+and a few microns of wire. Each east DMA pin lies at the height of its
 west twin, so two blocks placed side by side in the same orientation meet
 pin to pin.
 
@@ -108,7 +113,8 @@ you must balance your registers against the block's registers (see Clock).
    * - ``dma_west_*``, ``dma_east_*``
      - ``clk``
      - 420 / 420
-   * - ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``
+   * - ``scan_en``, ``scan_in[35:0]``, ``scan_out[35:0]``, ``scan_dma_en``,
+       ``scan_dma_in[3:0]``, ``scan_dma_out[3:0]``
      - ``clk``
      - 375 / 330
    * - ``scan_in[36]``, ``scan_out[36]``
@@ -122,8 +128,8 @@ you must balance your registers against the block's registers (see Clock).
 The budgets assume a ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on
 every output. A weaker driver or a heavier load takes time from the budget,
 so time such a port at the chip with its real driver and load. Setup is not
-checked on ``scan_en`` and the scan ports in ``func``, because ``scan_en`` is
-low there. The uncertainty is 25 ps for setup and 10 ps for hold, and the
+checked on the shift enables and the scan ports in ``func``, because both
+enables are low there. The uncertainty is 25 ps for setup and 10 ps for hold, and the
 derate is 5% on cells and wires (10% on the memories, see Estimates). Paths
 between ``reg_clk`` and ``clk`` are bounded to 833 ps without hold, because
 the register port synchronizes its handshake. In ``shift`` both clocks run
@@ -281,27 +287,34 @@ DMA bus
 -------
 
 The 512-bit DMA bus crosses the block from west to east through two pipeline
-stages, ``u_dma_west`` and ``u_dma_east``. Each holds two words and registers
-its ready, so a word takes two cycles and the bus carries one word a cycle
-(Interface, section DMA bus). The stages share no logic with the engine, and
+stages, ``u_dma_west`` and ``u_dma_east``. The west stage takes the pins
+straight into a register with two more entries behind it, and the east stage
+holds two words whose enables ``dma_east_ready`` reaches through one gate.
+Both register their ready, so a word takes two cycles and the bus carries one
+word a cycle (Interface, section DMA bus). The stages share no logic with the engine, and
 they touch only the following.
 
 * ``clk``, through the top's register tree, like the engine.
 * ``dma_rst_n``, through its own synchronizer ``u_dma_reset``. Its third
   stage resets the west stage and the west handshake, and its copy
   ``g_copy[1].u_stage4`` the east stage and the east handshake.
-* ``scan_en`` and the top's chains 32 to 35. Every flop of the stages is a
-  scan flop, so a scan shift destroys the words held in them.
+* ``scan_dma_en`` and the four chains on ``scan_dma_in[3:0]`` and
+  ``scan_dma_out[3:0]``, which hold every flop of the stages and the DMA
+  reset's scanned last stage and nothing else. ``scan_dma_en`` also holds the
+  DMA reset inactive. A shift of the engine's chains under ``scan_en`` leaves
+  the bus running, and a shift under ``scan_dma_en`` destroys the words held
+  in the stages.
 * M6 across the band, in the west over the mask table (Specification,
   section Top floorplan).
 
-In the S11 layout the west stage's flops stand at x = 129 to 151 um and the
-east stage's at x = 426 to 453 um, both in the band between y = 250 and
-372 um. The hop from each edge to its stage has about 390 ps
-after the 420 ps budget, and the hop between the stages a whole cycle. The
-east stage keeps a copy of its valid for each 64-bit section, so
-``dma_east_ready`` drives eight enables (run record "Top clock tree, route
-and the port paths"). The stages' power is counted with the top's cells.
+The layout holds each stage during global placement to a 24 um wide region
+just inside the end macros of its side, centred at x = 105.92 um (west) and
+513.28 um (east), between y = 250 and 370 um, as near its pins as the
+macros allow. The hop between the stages has a whole cycle. The east stage
+keeps a copy of its valid for each 64-bit section, so ``dma_east_ready``
+drives eight enables. Each DMA pin has its buffer beside it, in a 4.32 um
+column between the die's edge and the end macros. The stages' power is
+counted with the top's cells.
 Sign-off's power and IR drop take the bus as full (see Power).
 
 Memory round trip

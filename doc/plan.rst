@@ -356,29 +356,51 @@ table maps the slot to its word. A 2-entry hold queue remains for the cycles in
 which neither macro can take the beat, with ``rdresp_ready`` as the last
 resort. The workload then measured at most 1,076 cycles a list over 20 seeds.
 
-Probe port
-----------
+Port stages
+-----------
 
-The probe pins lie on the south edge, 224 um below the band that holds the
-probe inverter and the mask table. When the inverter decoded ``first``,
-``present`` and ``last`` straight from the pins, the paths into its ready
-register were the worst of the top at placement. The port is therefore a
-two-entry register slice (``ivfs_slice``) with a registered ready, beside the
-pins, and the inverter decodes only the slice's outputs. The slice adds one
-cycle between a probe's transfer and its read-modify-write, and two words to
-the inverter's own two-entry queue.
+Every stream port of the top has a stage at its edge, so that no port path
+carries handshake logic (Design review, row 22). Data and valid pins go
+straight to registers. Each ready output comes from a register, gated only by
+the edge's reset copy and, at the probe and fill ports, by the captured word
+that closes a set or a fill. Each ready input reaches its enables through one
+gate. The latency seen at the ports is that of release 1.0, because each stage
+takes the place of a register that was already there.
 
-One bit still passes a gate before a register. A transfer with ``last`` set
-clears the port's open flag, so that ``probe_ready`` is low in the next
-cycle, as the Interface document requires. The flag is set again once the
-slice is empty and the inverter's registered ready is high, which means that
-the set was taken and the other mask buffer is free. ``probe_ready`` is the
-AND of the slice's ready, the open flag and the south edge's reset copy, three
-flops beside the pins.
+.. list-table::
+   :header-rows: 1
+   :widths: 22 78
 
-The fill port also decodes ``fill_first`` and ``fill_last`` before its first
-register. Its input budget is 420 ps, and no fill path was among the worst at
-placement, so it keeps its structure.
+   * - Port
+     - Stage
+   * - Probes, DMA west
+     - A capture register that loads the pins whenever the port shows ready,
+       with a two-entry skid behind it (``ivfs_port_stage``). The word passes
+       on from the capture register in the next cycle when the unit behind
+       takes it, and waits in the skid when it does not. The stage shows
+       ready only while both the word in the capture register and one more
+       would fit, so the port runs at one word a cycle with a registered
+       ready.
+   * - Table fill, read returns
+     - A capture register of valid, data and the ready that the port showed.
+       The unit behind never refuses a captured beat, so no skid is needed,
+       and the beat is classified a cycle after its transfer, where the
+       first register of release 1.0 stood.
+   * - Results, read requests, DMA east
+     - The output slice (``ivfs_slice``) whose section enables are the OR
+       of the port's ready and the section's empty flag. The ready is no
+       longer gated by the reset copy, because a word that the slice moves
+       while its valid is held low by the reset is cleared with the whole
+       engine two cycles later. The batch's last result word is registered
+       before batch control sees it, a cycle later than before.
+
+``probe_ready`` must be low from the cycle after a word with ``last`` is
+accepted. The captured word's ``last`` bit therefore gates the ready at once,
+and the port's open flag falls at the next edge and rises again once the
+stage is empty and the inverter's registered ready is high, which means that
+the set was taken and the other mask buffer is free. ``fill_ready`` falls in
+the same way in the cycle after the beat that completes a fill, from a
+register that marks that the next beat is beat 2,047.
 
 Resets
 ------
@@ -1374,11 +1396,14 @@ Top grid
      - 0.12 um straps, VDD and VSS 1.23 um apart, a pair every 2.7 um
      - The top's rows and over the band macros' M4 supply pins
    * - M8
-     - 1.6 um straps, 1.1 um apart, a pair every 5.4 um
-     - Across the whole block
+     - 1.6 um straps, 1.1 um apart, a pair every 5.4 um, VDD centred at
+       y = 3.24 + 5.4k um
+     - Across the whole block, symmetric about the band's centre line, and
+       one 0.6 um strap in each port strip for the rail that the pairs miss
    * - M9
-     - 1.6 um straps, 4 um apart, four of one rail under each bump column
-     - Under the bump columns
+     - 1.4 um straps, 1.1 um apart, a pair every 5 um, VDD 6.25 um west of
+       each bump column
+     - Across the whole block
 
 Stacks join M5 to M8 with a 0.08 um cut pitch and M8 to M9 with a 0.114 um
 cut pitch, because the kit's default via arrays break the cut spacing rules
@@ -1397,18 +1422,22 @@ partition draws its current into the stripes along their length, through the
 rail stacks of every row, and the pieces load them that way: run S7 read
 0.76% and 1.51%. The cuts between pieces lie between the top's M8 straps of
 the same net in all four copies (VDD at 4.32 um and VSS at 1.62 um past each
-multiple of 5.4 um in the partition's own y), so that every stack onto a
-stripe stays whole; the view rule derives them from the top's strap settings
+multiple of 5.4 um in the partition's own y, in release 1.0), so that every
+stack onto a stripe stays whole; the view rule derives them from the top's strap settings
 and the band height, and the floorplan check fails on a stack that a cut
 runs through.
 
-Each rail has a bump every 40 um (``BUMP_PITCH``) in x and y, which is the
-bound that the design review set for the top's 1.7% share (row 8). The pads
-are 16 um wide. Bump columns alternate between VDD and VSS every 20 um, and their
-count is even, so that both rails get as many bumps and the same distance to
-the edges. On this die that gives 28 columns and 16 rows, so 224 bumps a rail.
-A bump feeds the grid through the four M9 straps of its rail under its pad,
-so the bump map has a source point on each of them, 896 a rail.
+The bumps stand on one grid at 40 um (``BUMP_PITCH``) in x and y, a pitch
+that a die beside HBM stacks on an interposer can use, with VDD and VSS
+alternating as on a chessboard (Design review, row 27). On this die that
+gives 15 columns and 16 rows, 120 bumps a rail, and every bump column carries
+both rails. The pads are 16 um wide, and the M9 pitch divides the bump
+pitch, so each pad covers three M9 straps of each rail. A bump feeds the grid
+through the three M9 straps of its rail under its pad, each at its crossing
+with the M8 strap of that rail nearest the pad's centre, so the bump map has
+360 source points a rail. The analysis feeds a point between two crossings
+through a stub of its strap, so points at the pads' centres read up to
+1.3 mV more.
 
 The top's power grid step writes the bump map from the M9 straps that it has
 laid, and the top's sign-off reads the map as its power sources. The map is
