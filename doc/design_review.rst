@@ -109,8 +109,8 @@ integration team reads them.
        the partitions' trees, and is matched at FF as well as SS. Hold buffers
        are counted at each level and block-wide.
      - ``make flat-timing`` at SS and FF (every partition-to-top and
-       top-to-partition path meets hold by at least 39.8 ps at FF) and
-       ``make hold-share`` (top 5.39%, block 3.01%)
+       top-to-partition path meets hold by at least 47.0 ps at FF in run
+       S12) and ``make hold-share`` (top 5.80%, block 3.28%, run S12)
    * - 10
      - After batch N+1's probes close, batch N+2's probes go into the buffer
        that batch N is still walking, so bits ahead of the walker are scanned

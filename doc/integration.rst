@@ -8,11 +8,13 @@ and memories between them (Specification, sections Sizes and Top floorplan).
 The chip places 32 of these blocks, eight for each HBM stack.
 
 Every figure names the run of the Runs table that made it. The layout that
-you receive is that of run S11 (commit 3a5741e), the release run, which
-rebuilt both levels from a clean clone and gave SIGNOFF PASS at the partition
-and at the top. Figures marked *flat* come from the project's own flat
-timing and clock checks of the same run, and figures marked *clock step* from
-the layout flow's clock tree step of that layout.
+you receive is that of run S12 (commit b0274e2), the release 1.1 run, which
+rebuilt both levels from a clean clone. The top passes its sign-off, and the
+partition fails one item, its static IR drop on VSS (0.318% against its
+0.3% share, see IR drop). Figures marked *flat* come from the project's own
+flat timing and clock checks of that run, and figures marked *clock step*
+from the layout flow's clock tree step of that layout. Figures marked S11
+are those of release 1.0 and were not measured again for release 1.1.
 
 Outline
 -------
@@ -34,7 +36,7 @@ wide. The 300 north pins and the 529 south pins are on M7 at a pitch of
 0.128 um. The 514 west pins and the 514 east pins are on M6 at a pitch of
 0.256 um, across the band. The bits of a bus run in ascending order from
 west to east, or from south to north. The table lists the ports along each
-edge in the order in which they lie, with the positions of the S11 layout.
+edge in the order in which they lie, with the positions of the release 1.1 layout (run S12).
 The meaning of each port is given in the Interface document, section Ports.
 
 .. list-table::
@@ -66,11 +68,11 @@ The meaning of each port is given in the Interface document, section Ports.
    * - Scan chains
      - ``scan_in[36:0]``, ``scan_out[36:0]``, ``scan_dma_en``,
        ``scan_dma_in[3:0]``, ``scan_dma_out[3:0]``
-     - South, x = 291.088 to 300.432
+     - South, x = 291.088 to 301.584
    * - Table fill
      - ``fill_valid``, ``fill_ready``, ``fill_first``, ``fill_last``,
        ``fill_data[255:0]``
-     - South, x = 300.560 to 333.712
+     - South, x = 301.712 to 334.864
    * - DMA bus in
      - ``dma_west_valid``, ``dma_west_ready``, ``dma_west_data[511:0]``
      - West, y = 245.264 to 376.592
@@ -135,11 +137,11 @@ between ``reg_clk`` and ``clk`` are bounded to 833 ps without hold, because
 the register port synchronizes its handshake. In ``shift`` both clocks run
 at 10 ns and every port gets 40% of the period both ways.
 
-Little margin is left behind the budgets. S11 read +8.2 ps of setup at SS and
-+9.9 ps of hold at FF. The port paths have the least setup slack, because the
-5% derate on about 600 ps of clock latency takes about 60 ps from every
-budget (reghin-ivfs, section What is closed and what is open). A budget
-overrun of a few picoseconds therefore fails.
+In flat timing of both levels at SS (run S12, ``make port-budgets``) every
+group of ports keeps at least +24.8 ps of setup slack, the least at
+``fill_data``. The 5% derate on about 600 ps of clock latency takes about
+60 ps from every budget, so a budget overrun of a few tens of picoseconds
+fails.
 
 Clock
 -----
@@ -167,17 +169,17 @@ of its own.
      - 151.4
      - 120.9
      - 103.7
-   * - ``clk`` pin to every register of both levels (flat)
-     - 565.9 to 611.8, mean 590.0
+   * - ``clk`` pin to every register of both levels (flat, S12)
+     - 576.6 to 628.2
      -
-     - 350.0 to 396.3, mean 375.4
-   * - ``clk`` pin to the partitions' ``clk`` pins (flat)
-     - 247.9 to 249.4
+     - 353.8 to 404.5
+   * - ``clk`` pin to the partitions' ``clk`` pins (flat, S12)
+     - 237.7 to 240.0
      -
-     - 164.0 to 165.4
+     - 156.2 to 158.1
 
 Your tree must deliver ``clk`` to the block's pin earlier than to your own
-sinks by the block's insertion, about 590 ps at SS and 375 ps at FF, so that
+sinks by the block's insertion, about 600 ps at SS and 380 ps at FF (S12), so that
 the block's registers meet yours at both corners. The insertion shrinks by
 more than a third from SS to FF. The block's trees are built from LVT
 buffers, and the partitions' trees carry long M5 wires whose delay does not
@@ -369,20 +371,20 @@ with one change: the DMA bus carries a word of random data in every cycle
 of its cycles. A full bus is the most that the fabric can bring, so the
 sign-off figures bound the block's power and IR drop for any DMA traffic. Each
 partition counts at 262.1 mW, the figure of the partition's own power check
-on the same partition layout. Run ``signoff_ir_dma100x`` gives the full bus and
-run ``signoff_ir_dma30x`` the workload's own activity, both on the layout with
-the grid and bump map below.
+on the same partition layout. Run S12, the release run, gives the full bus
+on the delivered layout. Runs I1 and I2 give the full bus and the workload's
+own activity on release 1.0's layout with the grid and bump map below.
 
 .. list-table::
    :header-rows: 1
    :widths: 46 27 27
 
    * - Figure
-     - DMA bus full
-     - Workload (30%)
+     - DMA bus full (I1)
+     - Workload, 30% (I2)
    * - Block
      - 1,187.4 mW
-     - {P30} mW
+     - 1,179.0 mW
    * - Each partition, of which its memories (estimate)
      - 262.1 mW, 229.4 mW
      - 262.1 mW, 229.4 mW
@@ -391,10 +393,10 @@ the grid and bump map below.
      - 102.3 mW
    * - The top's cells
      - 36.7 mW
-     - {C30} mW
+     - 28.3 mW
    * - Current on each rail at 0.7 V
      - about 1.70 A
-     - about {A30} A
+     - about 1.68 A
 
 The memories' power is a typical-corner estimate (see Estimates), and it is
 about 86% of the block's, so these figures and the IR drop below rest mostly
@@ -416,7 +418,7 @@ routed up to M7.
      - Extent
    * - M8
      - 1.6 um, VDD and VSS 1.1 um apart, a pair every 5.4 um, VDD centred
-       at y = 1.6 + 5.4k um and VSS at y = 4.3 + 5.4k um
+       at y = 3.24 + 5.4k um and VSS at y = 5.94 + 5.4k um, and one 0.6 um strap in each port strip
      - Horizontal across the whole die, 115 a rail
    * - M9
      - 1.4 um, VDD and VSS 1.1 um apart, a pair every 5 um, VDD centred
@@ -453,26 +455,37 @@ Each rail may drop 2%. The partition takes 0.3%, measured from its M5 supply
 pins, and the top 1.7%, measured from the bumps (Specification, section Power
 grid). The 2% starts at the bumps, so the drop in your package and bumps
 comes on top of it. Both analyses are static, at 0.7 V with the power above.
-The partition dropped at most 0.262% (1.83 mV) in S11. The top dropped as
+The partition dropped 0.258% (1.80 mV) on VDD and 0.318% (2.22 mV) on VSS in
+S12, over its 0.3% share at one row end beside a table macro, where the M5
+strap pair nearest the macro's edge lies in the macro grid's halo and gets no
+rail vias (run record "Release 1.1 sign-off run"). The top dropped as
 follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 42 42
+   :widths: 16 28 28 28
 
    * - Rail
-     - DMA bus full (``signoff_ir_dma100x``)
-     - Workload (``signoff_ir_dma30x``)
+     - DMA bus full, delivered layout (S12)
+     - DMA bus full (I1)
+     - Workload (I2)
    * - VDD
+     - 1.41% (9.87 mV)
      - 0.97% (6.82 mV)
-     - {VDD30}
+     - 0.95% (6.66 mV)
    * - VSS
+     - 1.06% (7.39 mV)
      - 1.18% (8.25 mV)
-     - {VSS30}
+     - 1.16% (8.10 mV)
 
-With the bus full, VDD keeps 0.73 and VSS 0.52 percentage points of the
-top's 1.7%. The worst nodes of both rails lie at the band's west end, at
-clock buffers beside the mask table memories (x = 62 to 68 um).
+On the delivered layout, with the bus full, VDD keeps 0.29 and VSS 0.64
+percentage points of the top's 1.7%. The worst VDD node is a memory clock
+buffer beside the mask table at the band's west end (x = 29.2 um), and the
+worst VSS node a DMA port buffer in the west column (x = 0.3 um). Against
+runs I1 and I2, the delivered layout has the M8 straps moved by 1.64 um, so
+that they stand symmetric about the band's centre line, and the DMA bus's
+port buffers in the columns at the band's ends; VDD at the west end is then
+2.9 mV worse. The cause of that difference was not analysed further.
 
 The S11 layout had the same M8 straps, M9 straps only under its bump columns
 (four of one rail at a 4 um pitch), and a map whose columns alternated
@@ -484,9 +497,9 @@ rails.
 
 Two further changes followed from runs with the DMA bus full. With M9
 straps of 1.6 um every 8 um, two of each rail under a pad, run
-``signoff_ir_m9w16_dma100`` read 1.28% (8.93 mV) on VDD and 1.52% (10.6 mV)
+I3 read 1.28% (8.93 mV) on VDD and 1.52% (10.6 mV)
 on VSS. M9 was then the thinnest layer per rail, and its straps were made
-denser to the present 5 um pitch, which run ``signoff_ir_dma100`` read as
+denser to the present 5 um pitch, which run I4 read as
 1.12% (7.87 mV) and 1.36% (9.51 mV). Both runs still had their source points
 at the pads' centres, between two M8 crossings. The analysis feeds such a point through a stub of its M9 strap
 to one crossing only, and the stub's length depends on the row and the rail,
@@ -575,9 +588,12 @@ values. S11 read 176.8 pF of wire capacitance at the top at every corner.
 
 The Liberty's arcs carry the corner's delays without the block's 5% derate,
 as a cell's arcs do. Give the block's model the derates that you give your
-own cells. With them, the model in a wrapper agreed with flat timing of the
-netlist within 2.3 ps at the partition and 11 ps at the top, at SS and FF
-(``make views`` on the databases of S11). Each view is read back by the same
+own cells. With them, the model in a wrapper agrees with flat timing of the
+netlist within 0.9 ps at every functional port of the top and 4.5 ps at the
+partition, at SS and FF (``make views`` on the databases of S12). The hold
+arc of the partition's ``scan_in[6]``, and the top's ``scan_in`` ports of
+that chain's four copies, read up to 13 ps more optimistic than flat timing,
+which the read-back fails. Each view is read back by the same
 target, and it fails on a damaged view. The read-back holds the model to
 flat timing within 5 ps at every port, at SS and FF, in setup and hold, at
 both levels, with the reset pins timed by their bounds file. It also fails on
@@ -598,11 +614,11 @@ The memories' power is an estimate too. Sign-off adds a fixed figure for
 each macro (3 mW for each partition memory and 5 to 6 mW for each band
 memory) to what the models give. Of the block's 1,187 mW with the DMA bus
 full, about 1,020 mW are memory power (4 x 229.4 mW and 102.3 mW, run
-``signoff_ir_dma100x``), so the block's power and its IR drop rest mostly on
+I1), so the block's power and its IR drop rest mostly on
 these estimates.
 
 The fakeram macros have no layout in the kit. The merged GDS draws them from
-their LEF abstracts, and sign-off's DRC took them from their LEF pins (S11).
+their LEF abstracts, and sign-off's DRC took them from their LEF pins (S12).
 Your memories must replace them in the GDS, and any change in their timing or
 power changes the figures above. Each macro stands behind one wrapper, so the
 change is made in one place at each level (Specification, section Memories).
@@ -610,32 +626,29 @@ change is made in one place at each level (Specification, section Memories).
 Open items
 ----------
 
-* Sign-off's DRC ran on 744 of the die's 3,717 windows in S11, a fifth of
-  the die. It also found 430,015 markers in 15 rules that the kit's stock
-  blocks break too, which sign-off does not judge. Your DRC of the chip will
-  see them.
+* Sign-off's DRC samples windows of the die, and the markers of the rules
+  that the kit's stock blocks break too are not judged. Your DRC of the chip
+  will see them. Run S12's draws are listed in its record.
 * Sign-off times the top with the partitions' Liberty views, and each
   partition on its own. Only the project's flat timing times both levels
-  together (+4.1 ps setup at SS, +11.2 ps hold at FF, flat).
-* The port paths have little setup slack (see Port budgets).
+  together (+24.8 ps setup at SS, +8.3 ps hold at FF, flat, S12).
+* The partition's static IR drop on VSS is 0.318% against its 0.3% share
+  (see IR drop).
 * The list time of 1,100 cycles holds only while your memory's round trip is
   at most 131 cycles with returns in order (see Memory round trip), well
   short of the 1,000 cycles that the Interface document allows.
-* The block has 461,802 cells as placed, 62% over the first estimate. They
-  are in every figure here already.
-* The top's Liberty reads its inputs up to 11 ps later than flat timing of
-  the netlist, most at the pins with the longest wires, because a model gives
-  each pin its net as a lumped load. Its setup is then pessimistic and its
-  hold optimistic by that much, so keep 11 ps of hold margin at the north
-  and west inputs when you time the block by its model. This is more than
-  the read-back's 5 ps, so ``make views`` fails at the top until each port's
-  first cell stands at its pin.
+* The block has 468,224 cells as placed (S12), 64% over the first estimate.
+  They are in every figure here already.
+* The model's hold arcs at the partition's ``scan_in[6]`` and at the top's
+  ``scan_in[6]``, ``[14]``, ``[22]`` and ``[30]`` are up to 13 ps optimistic
+  against flat timing. Keep 13 ps of hold margin there when you time the
+  block by its model.
 * The SDC with numbers counts each output budget from the reference
   register's early arrival, without the credit for the clock path that the
-  output register shares with it, so ``dma_east_data[254]`` reads -9.5 ps at
-  SS with it, against +13.8 ps with the block's own constraints (S11). The
-  read-back fails on such a port. Where your timer reads the netlist, use
-  the SDC with reference pins, which gives the credit.
+  output register shares with it, so the outputs read less slack with it
+  (``rdreq_addr[9]`` +5.5 ps at SS against +33.8 ps with reference pins,
+  S12). No port goes negative under either file. Where your timer reads the
+  netlist, use the SDC with reference pins, which gives the credit.
 * The top's own Liberty is written from the functional constraints with
   ``scan_en`` held at 0, so it has no setup arc at ``scan_in`` and none at
   ``scan_en``. Time shift mode at your level with the netlist.

@@ -1227,8 +1227,8 @@ has its own tree from its pin to its registers. The top's own registers hang
 on a branch that is delayed so that they meet the partitions' registers.
 
 The limits below are judged at SS by the project's clock check, which reads
-the flat timing of both routed levels. The partitions' own figures from the
-tree builder are those of run C4.
+the flat timing of both routed levels in release 1.1's sign-off run (S12).
+The partition tree's estimate by the tree builder is that of run C4.
 
 .. list-table::
    :header-rows: 1
@@ -1239,22 +1239,22 @@ tree builder are those of run C4.
      - Measured
    * - Insertion, top ``clk`` pin to any register
      - 650 ps
-     - 561.6 to 612.9 ps
+     - 576.6 to 628.2 ps
    * - Skew over the block
      - 120 ps
-     - 51.3 ps
+     - 51.7 ps
    * - Skew inside a partition
      - 60 ps
-     - 37.3 ps
+     - 49.4 ps
    * - Spread of the four H-tree taps
      - 15 ps
-     - 2.2 ps
+     - 2.3 ps
    * - Top ``clk`` pin to a partition's ``clk`` pin
      -
-     - 248.3 to 250.5 ps
+     - 237.7 to 240.0 ps
    * - Partition ``clk`` pin to its registers
      -
-     - 325.1 to 362.5 ps
+     - 338.9 to 388.3 ps
    * - Partition tree, tree builder's estimate
      -
      - 367.8 to 394.5 ps, skew 26.7 ps

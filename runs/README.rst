@@ -453,6 +453,46 @@ paths and the reasons.
      - 0
      - 361,991
      - Port paths
+   * - I1
+     - release 1.0 layout, new grid and bump map
+     - top power and IR, DMA bus full
+     -
+     -
+     -
+     -
+     -
+     - 361,991
+     - Release 1.1 sign-off run
+   * - I2
+     - release 1.0 layout, new grid and bump map
+     - top power and IR, workload activity
+     -
+     -
+     -
+     -
+     -
+     - 361,991
+     - Release 1.1 sign-off run
+   * - I3
+     - release 1.0 layout, M9 1.6 um every 8 um
+     - top power and IR, DMA bus full
+     -
+     -
+     -
+     -
+     -
+     - 361,991
+     - Release 1.1 sign-off run
+   * - I4
+     - release 1.0 layout, M9 1.4 um every 5 um, points at pad centres
+     - top power and IR, DMA bus full
+     -
+     -
+     -
+     -
+     -
+     - 361,991
+     - Release 1.1 sign-off run
    * - L1
      - 4ef258e (RTL)
      - RTL, whole block, workload at fixed memory latencies
