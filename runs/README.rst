@@ -423,6 +423,26 @@ paths and the reasons.
      -
      -
      - Hold repair cap
+   * - S12
+     - b0274e2 (release 1.1)
+     - whole sign-off, both levels
+     - +20.9 (partition), +31.2 (top)
+     - 0
+     - +9.3, +8.5
+     - 69, 117
+     - 0
+     - 361,991
+     - Release 1.1 sign-off run
+   * - D1
+     - b0274e2, layout of S12
+     - partition DRC, seeds 1 to 4
+     -
+     -
+     -
+     -
+     - 0
+     - 62,587
+     - Release 1.1 sign-off run
    * - Q1
      - eb1f7ef
      - top routed, flat port paths at SS
