@@ -435,7 +435,7 @@ paths and the reasons.
      - Release 1.1 sign-off run
    * - D1
      - b0274e2, layout of S12
-     - partition DRC, seeds 1 to 4
+     - DRC draws, partition seeds 1 to 4, top seed 1
      -
      -
      -

@@ -467,19 +467,23 @@ with its own ``--out`` (``make drc-draws``):
      - 744 of 3,717
      - pass, 0 beyond the stock rules
      - 428,739 in 15 rules
+   * - Top, seed 1
+     - 744 of 3,717
+     - pass, 0 beyond the stock rules
+     - 426,711 in 15 rules
 
-The draws took 2,625 to 2,784 s each, 2,789 s in all.
+The partition's draws took 2,625 to 2,784 s each, 2,789 s in all. The top's
+draw with seed 1 ran alone afterwards at 13 jobs, in 2,938 s.
 
-No draw found a marker beyond the stock rules. The top's two further draws
-were not run (see Not run).
+No draw found a marker beyond the stock rules. The top's second further
+draw was not run (see Not run).
 
 Not run
 -------
 
-* The two further DRC draws of the top: the top's sign-off had to be run
-  again after it was killed (see below), and a draw of the top's 3,717
-  windows takes about 50 minutes at ten jobs, which did not fit before the
-  release landed.
+* The second further DRC draw of the top (seed 2): the top's sign-off had
+  to be run again after it was killed (see below), and a draw of the top
+  takes about 50 minutes, which did not fit before the release landed.
 * ``make mutant-proofs`` proved #91 again; #25, #90, #93, #104 and #108 were
   not tried again.
 
