@@ -193,6 +193,6 @@ views-check-timing:
 # which then fails on damaged copies of it
 views-check-netlist:
 	$(MAKE) --no-print-directory equiv-final-group EQUIV_NETLIST=$(VIEWS_DIR)/ivfs_group/ivfs_group.v EQUIV_RUN=views
-	tests/checks/equiv_bad_input.sh group $(VIEWS_DIR)/ivfs_group/ivfs_group.v
+	BUILD=$(BUILD) tests/checks/equiv_bad_input.sh group $(VIEWS_DIR)/ivfs_group/ivfs_group.v
 	$(MAKE) --no-print-directory equiv-final-top EQUIV_NETLIST=$(VIEWS_DIR)/ivfs_top/ivfs_top.v EQUIV_RUN=views
-	tests/checks/equiv_bad_input.sh top $(VIEWS_DIR)/ivfs_top/ivfs_top.v
+	BUILD=$(BUILD) tests/checks/equiv_bad_input.sh top $(VIEWS_DIR)/ivfs_top/ivfs_top.v

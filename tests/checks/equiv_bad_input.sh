@@ -13,7 +13,8 @@ if [ ! -f "$netlist" ]; then
   echo "[equiv-bad] FAIL: $netlist is missing"
   exit 1
 fi
-folder=build/$design/equiv_final
+build=${BUILD:-build}
+folder=$build/$design/equiv_final
 mkdir -p "$folder"
 failed=0
 
@@ -23,7 +24,7 @@ expect_failure() {
   local reason=$2
   shift 2
   echo "[equiv-bad] $name: proving $design"
-  if make --no-print-directory "equiv-final-$level" EQUIV_RUN="$name" "$@" > "$folder/$name.log" 2>&1; then
+  if make --no-print-directory "equiv-final-$level" BUILD="$build" EQUIV_RUN="$name" "$@" > "$folder/$name.log" 2>&1; then
     tail -5 "$folder/$name.log"
     echo "[equiv-bad] FAIL: $name passed"
     failed=1
