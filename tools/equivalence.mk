@@ -92,8 +92,8 @@ equiv_layout_work = $(realpath $(BUILD))/$(1)/equiv_final/$(EQUIV_RUN)
 
 equiv-final-group:
 	$(call prove_layout,ivfs_group,$(GROUP_RTL),$(call synth_macro_libs,$(GROUP_MEMORIES)),,$(call equiv_layout_netlist,ivfs_group),$(call equiv_layout_work,ivfs_group),tools/equivalence_final_group.yaml,$(BUILD)/ivfs_group/synth/stages)
-	$(if $(EQUIV_NETLIST),,tests/checks/equiv_bad_input.sh group $(call equiv_layout_netlist,ivfs_group))
+	$(if $(EQUIV_NETLIST),,BUILD=$(BUILD) tests/checks/equiv_bad_input.sh group $(call equiv_layout_netlist,ivfs_group))
 
 equiv-final-top:
 	$(call prove_layout,ivfs_top,$(TOP_RTL) rtl/group/ivfs_group.sv,$(call synth_macro_libs,$(TOP_MEMORIES)),ivfs_group,$(call equiv_layout_netlist,ivfs_top),$(call equiv_layout_work,ivfs_top),tools/equivalence_final_top.yaml,)
-	$(if $(EQUIV_NETLIST),,tests/checks/equiv_bad_input.sh top $(call equiv_layout_netlist,ivfs_top))
+	$(if $(EQUIV_NETLIST),,BUILD=$(BUILD) tests/checks/equiv_bad_input.sh top $(call equiv_layout_netlist,ivfs_top))
