@@ -24,6 +24,7 @@ pnr_make = POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/hooks/route_eco.tcl \
 	ROUTE_SETUP_MARGIN='$$$$(SETUP_SLACK_MARGIN)' \
 	ROUTE_HOLD_MARGIN='$$$$(HOLD_SLACK_MARGIN)' \
 	PROJECT_ROOT=$(ROOT) \
+	GROUP_ABSTRACT=$(ROOT)/$(BUILD)/ivfs_group/views \
 	WORK_HOME=$(call pnr_work,$(1)) \
 	OPENROAD_EXE=$(PNR_EXE) \
 	NUM_CORES=$(PNR_THREADS) \
