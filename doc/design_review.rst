@@ -7,7 +7,8 @@ step by step, with the change that followed and the test or run that shows
 it. Runs are named by their testbench plusargs (``test=...``). Rows 18 to 21
 come from a second reading of the plan, rows 22 and 23 from the layout, and
 rows 24 to 31 from a reading of release 1.0's views and records as a chip
-integration team reads them.
+integration team reads them, and rows 32 and 33 from release 1.1's sign-off
+run and views.
 
 .. list-table::
    :header-rows: 1
@@ -293,3 +294,24 @@ integration team reads them.
      - Both give the release run's figures, and the table labels each row by
        its ports, with a row of its own for the probe inputs.
      - The release run's record
+   * - 32
+     - The partition's VSS drop read 0.318% against its 0.3% share in
+       release run S12, at a clock leaf buffer on a row end beside a table
+       macro, where the nearest strap pair lies in the macro's halo and gets
+       no rail vias.
+     - major
+     - A strap pair at each row end beside a macro side that lacks a
+       regular strap of either net (Specification, section Partition grid).
+     - Sign-off ``ir`` of the partition, run I5 and the release run
+   * - 33
+     - The partition's timing model read the hold arc at ``scan_in[6]`` up
+       to 12 ps optimistic, and at ``scan_in[0]`` 6 ps, because those pins
+       had no port buffer (the chains are stitched after the ports are
+       buffered) and carried up to 21 fF of wire to their first cell, which
+       the model lumps at the pin. Setup repair after placement also moved
+       the buffers of ``fill_addr[7:0]`` away from their pins, and with the
+       scan inputs fixed, ``fill_addr[3]`` read 9.7 ps apart.
+     - moderate
+     - Each scan input gets a buffer at its pin after the stitch, and every
+       input port's buffer is kept from the repairs.
+     - ``make views`` on the release run

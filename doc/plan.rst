@@ -1365,7 +1365,8 @@ Partition grid
      - Each other
    * - M5
      - 0.12 um straps, VDD and VSS 0.072 um apart, a pair every 2.7 um
-       (``M5_STRAP_PITCH``)
+       (``M5_STRAP_PITCH``), and one more pair at each row end beside a
+       macro's side where no regular strap of either net stands
      - M2, and the macros' M4 supply rails
 
 The M5 straps are the partition's supply pins, which the top joins from
@@ -1378,6 +1379,16 @@ M4 tracks, and sign-off run S2 then read 0.585% on VDD and 0.723% on VSS. At
 2.7 um, sign-off run S3 passed its ir check with 0.258% on VDD and 0.262%
 (1.83 mV) on VSS. The partition still routes at that pitch, with 38 tracks of
 global-route overflow that the detailed router clears (run R2).
+
+A strap that falls in a macro's 1 um halo gets no vias to the rails, so the
+cells at that row end are fed along up to 2.7 um of rail from the next pair.
+Once the partition's outline had moved, a clock leaf buffer stood at such a
+row end in lane 3 and read 0.318% on VSS (run S12). The grid script therefore
+adds a pair at each of the 14 row ends beside a macro side that lacks a
+regular strap, placed 0.2 um clear of the neighbouring straps, because the
+grid builder drops a strap whose vias would not fit beside its neighbour's.
+No row end is then more than 0.47 um from a fed strap, and the drop is 0.257%
+on VDD and 0.262% on VSS (run I5).
 
 Top grid
 ~~~~~~~~
