@@ -36,35 +36,50 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_port [at_mean_arrival reg_clk]
 
+# Tighten the core ports' budgets in the layout. The layout sees the partitions
+# as models, so its mean arrival falls on a register of the top, which shares
+# most of its clock path with the port registers. Flat timing and the port
+# budget check take a register inside a partition, which shares only the trunk,
+# and credit about 10 ps (inputs) to 28 ps (outputs) less reconvergence
+# pessimism on the same paths. The delivered constraints have no margin.
+set input_margin 0
+set output_margin 0
+if {[info exists ::env(SDC_INPUT_MARGIN)]} {
+  set input_margin $::env(SDC_INPUT_MARGIN)
+}
+if {[info exists ::env(SDC_OUTPUT_MARGIN)]} {
+  set output_margin $::env(SDC_OUTPUT_MARGIN)
+}
+
 # Read requests and returns, north edge
 set north_inputs [get_ports {rdreq_ready rdresp_valid rdresp_tag* rdresp_data*}]
 set north_outputs [get_ports {rdreq_valid rdreq_addr* rdreq_tag* rdresp_ready}]
-set_input_delay {*}$core -max 375 $north_inputs
+set_input_delay {*}$core -max [expr {375 + $input_margin}] $north_inputs
 set_input_delay {*}$core -min 0 $north_inputs
-set_output_delay {*}$core -max 330 $north_outputs
+set_output_delay {*}$core -max [expr {330 + $output_margin}] $north_outputs
 set_output_delay {*}$core -min 0 $north_outputs
 
 # Table fill, south edge
 set fill_inputs [get_ports {fill_valid fill_first fill_last fill_data*}]
-set_input_delay {*}$core -max 420 $fill_inputs
+set_input_delay {*}$core -max [expr {420 + $input_margin}] $fill_inputs
 set_input_delay {*}$core -min 0 $fill_inputs
-set_output_delay {*}$core -max 330 [get_ports fill_ready]
+set_output_delay {*}$core -max [expr {330 + $output_margin}] [get_ports fill_ready]
 set_output_delay {*}$core -min 0 [get_ports fill_ready]
 
 # Probes and results, south edge
 set south_inputs [get_ports {probe_valid probe_data* result_ready}]
 set south_outputs [get_ports {probe_ready result_valid result_data*}]
-set_input_delay {*}$core -max 375 $south_inputs
+set_input_delay {*}$core -max [expr {375 + $input_margin}] $south_inputs
 set_input_delay {*}$core -min 0 $south_inputs
-set_output_delay {*}$core -max 330 $south_outputs
+set_output_delay {*}$core -max [expr {330 + $output_margin}] $south_outputs
 set_output_delay {*}$core -min 0 $south_outputs
 
 # DMA bus, west in and east out
 set dma_inputs [get_ports {dma_west_valid dma_west_data* dma_east_ready}]
 set dma_outputs [get_ports {dma_west_ready dma_east_valid dma_east_data*}]
-set_input_delay {*}$core -max 420 $dma_inputs
+set_input_delay {*}$core -max [expr {420 + $input_margin}] $dma_inputs
 set_input_delay {*}$core -min 0 $dma_inputs
-set_output_delay {*}$core -max 420 $dma_outputs
+set_output_delay {*}$core -max [expr {420 + $output_margin}] $dma_outputs
 set_output_delay {*}$core -min 0 $dma_outputs
 
 # Scan ports

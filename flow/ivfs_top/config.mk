@@ -142,6 +142,10 @@ export POST_RESIZE_TCL = $(COMMON_DIR)/repair_setup.tcl
 # net. Held by case analysis, it reached its 10,000 loads unbuffered and sign-off
 # read 5.7 ns of slew on it.
 export SDC_SCAN_EN_FREE = 1
+# The layout's budgets at the core ports are tighter than the delivered ones
+# by the reconvergence credit that flat timing does not give them
+export SDC_INPUT_MARGIN = 10
+export SDC_OUTPUT_MARGIN = 25
 export TNS_END_PERCENT = 100
 export FUNC_SDC = $(PROJECT_ROOT)/constraints/ivfs_top_func.sdc
 export TIMING_SDC = $(TOP_DIR)/ideal_clock.sdc
