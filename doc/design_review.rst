@@ -7,8 +7,8 @@ step by step, with the change that followed and the test or run that shows
 it. Runs are named by their testbench plusargs (``test=...``). Rows 18 to 21
 come from a second reading of the plan, rows 22 and 23 from the layout, and
 rows 24 to 31 from a reading of release 1.0's views and records as a chip
-integration team reads them, and rows 32 and 33 from release 1.1's sign-off
-run and views.
+integration team reads them, and rows 32 to 34 from release 1.1's sign-off
+runs and views.
 
 .. list-table::
    :header-rows: 1
@@ -110,8 +110,8 @@ run and views.
        the partitions' trees, and is matched at FF as well as SS. Hold buffers
        are counted at each level and block-wide.
      - ``make flat-timing`` at SS and FF (every partition-to-top and
-       top-to-partition path meets hold by at least 47.0 ps at FF in run
-       S12) and ``make hold-share`` (top 5.80%, block 3.28%, run S12)
+       top-to-partition path meets hold by at least 41.0 ps at FF in run
+       S14) and ``make hold-share`` (top 4.71%, block 1.82%, run S14)
    * - 10
      - After batch N+1's probes close, batch N+2's probes go into the buffer
        that batch N is still walking, so bits ahead of the walker are scanned
@@ -315,3 +315,16 @@ run and views.
      - Each scan input gets a buffer at its pin after the stitch, and every
        input port's buffer is kept from the repairs.
      - ``make views`` on the release run
+   * - 34
+     - With the partition re-laid for rows 32 and 33, the top's port paths
+       kept only +11.6 ps (``dma_east_ready``) to +19.9 ps in flat timing
+       (run S13), against the +20 ps target, while the layout's own timing
+       read +22 ps and more. The layout takes its budgets' reference
+       register among the top's registers, since it sees the partitions as
+       models, and flat timing takes one inside a partition, which shares
+       less clock path with the port registers, so the layout credits 10 ps
+       (inputs) to 28 ps (outputs) more reconvergence pessimism.
+     - moderate
+     - The layout closes the core ports against budgets 10 ps (inputs) and
+       25 ps (outputs) tighter than the delivered constraints.
+     - ``make port-budgets`` (trials Q10 to Q12, the release run)

@@ -1227,7 +1227,7 @@ has its own tree from its pin to its registers. The top's own registers hang
 on a branch that is delayed so that they meet the partitions' registers.
 
 The limits below are judged at SS by the project's clock check, which reads
-the flat timing of both routed levels in release 1.1's sign-off run (S12).
+the flat timing of both routed levels in release 1.1's sign-off run (S14).
 The partition tree's estimate by the tree builder is that of run C4.
 
 .. list-table::
@@ -1239,22 +1239,22 @@ The partition tree's estimate by the tree builder is that of run C4.
      - Measured
    * - Insertion, top ``clk`` pin to any register
      - 650 ps
-     - 576.6 to 628.2 ps
+     - 585.1 to 643.5 ps
    * - Skew over the block
      - 120 ps
-     - 51.7 ps
+     - 58.4 ps
    * - Skew inside a partition
      - 60 ps
-     - 49.4 ps
+     - 48.4 ps
    * - Spread of the four H-tree taps
      - 15 ps
-     - 2.3 ps
+     - 3.0 ps
    * - Top ``clk`` pin to a partition's ``clk`` pin
      -
-     - 237.7 to 240.0 ps
+     - 248.9 to 251.9 ps
    * - Partition ``clk`` pin to its registers
      -
-     - 338.9 to 388.3 ps
+     - 343.1 to 391.5 ps
    * - Partition tree, tree builder's estimate
      -
      - 367.8 to 394.5 ps, skew 26.7 ps
