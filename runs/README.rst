@@ -443,6 +443,76 @@ paths and the reasons.
      - 0
      - 62,587
      - Release 1.1 sign-off run
+   * - I5
+     - 91b6122 (working tree)
+     - partition power and IR
+     -
+     -
+     -
+     -
+     -
+     - 62,587
+     - Release 1.1 sign-off, second run
+   * - S13
+     - b8bc96d
+     - whole sign-off; the top's stopped
+     - +13.7 (partition)
+     - 0
+     - +6.7 (partition)
+     - 33, 94
+     - 0
+     - 361,991
+     - Release 1.1 sign-off, second run
+   * - Q10
+     - b8bc96d and working tree
+     - top routed, flat port paths at SS
+     - -1.7
+     - -1.7
+     -
+     -
+     - 0
+     - 361,991
+     - Release 1.1 sign-off, second run
+   * - Q11
+     - b8bc96d and working tree
+     - top routed, flat port paths at SS
+     - +13.9
+     - 0
+     -
+     -
+     - 0
+     - 361,991
+     - Release 1.1 sign-off, second run
+   * - Q12
+     - b8bc96d and working tree
+     - top routed, flat port paths at SS
+     - +22.4
+     - 0
+     - +5.3 (flat, FF)
+     -
+     - 0
+     - 361,991
+     - Release 1.1 sign-off, second run
+   * - S14
+     - ba67c7d (release 1.1)
+     - whole sign-off, both levels
+     - +13.7 (partition), +20.0 (top)
+     - 0
+     - +6.7, +5.6
+     - 33, 69
+     - 0
+     - 361,991
+     - Release 1.1 sign-off, second run
+   * - D2
+     - ba67c7d, layout of S14
+     - DRC draws, partition seeds 1 to 4, top seeds 1 and 2
+     -
+     -
+     -
+     -
+     - 0
+     - 361,991
+     - Release 1.1 sign-off, second run
    * - Q1
      - eb1f7ef
      - top routed, flat port paths at SS
