@@ -8,10 +8,10 @@ and memories between them (Specification, sections Sizes and Top floorplan).
 The chip places 32 of these blocks, eight for each HBM stack.
 
 Every figure names the run of the Runs table that made it. The layout that
-you receive is that of run S12 (commit b0274e2), the release 1.1 run, which
-rebuilt both levels from a clean clone. The top passes its sign-off, and the
-partition fails one item, its static IR drop on VSS (0.318% against its
-0.3% share, see IR drop). Figures marked *flat* come from the project's own
+you receive is that of run S14 (commit ba67c7d), the release 1.1 run, which
+rebuilt both levels from a clean clone and passed sign-off at both levels.
+Release 1.1's first run, S12, is named where its figures are compared.
+Figures marked *flat* come from the project's own
 flat timing and clock checks of that run, and figures marked *clock step*
 from the layout flow's clock tree step of that layout. Figures marked S11
 are those of release 1.0 and were not measured again for release 1.1.
@@ -36,7 +36,7 @@ wide. The 300 north pins and the 529 south pins are on M7 at a pitch of
 0.128 um. The 514 west pins and the 514 east pins are on M6 at a pitch of
 0.256 um, across the band. The bits of a bus run in ascending order from
 west to east, or from south to north. The table lists the ports along each
-edge in the order in which they lie, with the positions of the release 1.1 layout (run S12).
+edge in the order in which they lie, with the positions of the release 1.1 layout (run S14).
 The meaning of each port is given in the Interface document, section Ports.
 
 .. list-table::
@@ -137,9 +137,9 @@ between ``reg_clk`` and ``clk`` are bounded to 833 ps without hold, because
 the register port synchronizes its handshake. In ``shift`` both clocks run
 at 10 ns and every port gets 40% of the period both ways.
 
-In flat timing of both levels at SS (run S12, ``make port-budgets``) every
-group of ports keeps at least +24.8 ps of setup slack, the least at
-``fill_data``. The 5% derate on about 600 ps of clock latency takes about
+In flat timing of both levels at SS (run S14, ``make port-budgets``) every
+group of ports keeps at least +22.4 ps of setup slack, the least at
+``rdresp_data``. The 5% derate on about 600 ps of clock latency takes about
 60 ps from every budget, so a budget overrun of a few tens of picoseconds
 fails.
 
@@ -169,17 +169,17 @@ of its own.
      - 151.4
      - 120.9
      - 103.7
-   * - ``clk`` pin to every register of both levels (flat, S12)
-     - 576.6 to 628.2
+   * - ``clk`` pin to every register of both levels (flat, S14)
+     - 585.1 to 643.5
      -
-     - 353.8 to 404.5
-   * - ``clk`` pin to the partitions' ``clk`` pins (flat, S12)
-     - 237.7 to 240.0
+     - 368.7 to 413.6
+   * - ``clk`` pin to the partitions' ``clk`` pins (flat, S14)
+     - 248.9 to 251.9
      -
-     - 156.2 to 158.1
+     - 165.6 to 168.0
 
 Your tree must deliver ``clk`` to the block's pin earlier than to your own
-sinks by the block's insertion, about 600 ps at SS and 380 ps at FF (S12), so that
+sinks by the block's insertion, about 615 ps at SS and 390 ps at FF (S14), so that
 the block's registers meet yours at both corners. The insertion shrinks by
 more than a third from SS to FF. The block's trees are built from LVT
 buffers, and the partitions' trees carry long M5 wires whose delay does not
@@ -370,9 +370,9 @@ with one change: the DMA bus carries a word of random data in every cycle
 (``+dma_valid_percent=100``), where the workload on its own offers one in 30%
 of its cycles. A full bus is the most that the fabric can bring, so the
 sign-off figures bound the block's power and IR drop for any DMA traffic. Each
-partition counts at 262.1 mW, the figure of the partition's own power check
-on the same partition layout. Run S12, the release run, gives the full bus
-on the delivered layout. Runs I1 and I2 give the full bus and the workload's
+partition counts at 262.2 mW, near the 261.4 mW of the partition's own power
+check on the delivered partition layout (S14). Run S14, the release run,
+gives the full bus on the delivered layout, 1,190.4 mW for the block. Runs I1 and I2 give the full bus and the workload's
 own activity on release 1.0's layout with the grid and bump map below.
 
 .. list-table::
@@ -455,37 +455,40 @@ Each rail may drop 2%. The partition takes 0.3%, measured from its M5 supply
 pins, and the top 1.7%, measured from the bumps (Specification, section Power
 grid). The 2% starts at the bumps, so the drop in your package and bumps
 comes on top of it. Both analyses are static, at 0.7 V with the power above.
-The partition dropped 0.258% (1.80 mV) on VDD and 0.318% (2.22 mV) on VSS in
-S12, over its 0.3% share at one row end beside a table macro, where the M5
-strap pair nearest the macro's edge lies in the macro grid's halo and gets no
-rail vias (run record "Release 1.1 sign-off run"). The top dropped as
-follows.
+The partition dropped 0.257% (1.80 mV) on VDD and 0.262% (1.83 mV) on VSS in
+S14, both at a heap bank memory. In S12 it dropped 0.318% on VSS at one row
+end beside a table macro, where the M5 strap pair nearest the macro's edge
+lay in the macro grid's halo and got no rail vias; each such row end now has
+a strap pair of its own (Specification, section Partition grid). The top
+dropped as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 16 28 28 28
 
    * - Rail
-     - DMA bus full, delivered layout (S12)
+     - DMA bus full, delivered layout (S14)
+     - DMA bus full, first release run (S12)
      - DMA bus full (I1)
      - Workload (I2)
    * - VDD
+     - 1.10% (7.71 mV)
      - 1.41% (9.87 mV)
      - 0.97% (6.82 mV)
      - 0.95% (6.66 mV)
    * - VSS
+     - 1.07% (7.48 mV)
      - 1.06% (7.39 mV)
      - 1.18% (8.25 mV)
      - 1.16% (8.10 mV)
 
-On the delivered layout, with the bus full, VDD keeps 0.29 and VSS 0.64
-percentage points of the top's 1.7%. The worst VDD node is a memory clock
-buffer beside the mask table at the band's west end (x = 29.2 um), and the
-worst VSS node a DMA port buffer in the west column (x = 0.3 um). Against
-runs I1 and I2, the delivered layout has the M8 straps moved by 1.64 um, so
-that they stand symmetric about the band's centre line, and the DMA bus's
-port buffers in the columns at the band's ends; VDD at the west end is then
-2.9 mV worse. The cause of that difference was not analysed further.
+On the delivered layout, with the bus full, VDD keeps 0.60 and VSS 0.63
+percentage points of the top's 1.7%. The worst VDD node is an H-tree branch
+buffer in the band (x = 72.6 um), and the worst VSS node a DMA port buffer in
+the west column (x = 0.3 um). In S12 the worst VDD node was a memory clock
+buffer beside the mask table (x = 29.2 um) at 9.87 mV. The layouts differ in
+the top's placement, which followed the partition's new abstract and the
+port margins; the change at that node was not analysed further.
 
 The S11 layout had the same M8 straps, M9 straps only under its bump columns
 (four of one rail at a 4 um pitch), and a map whose columns alternated
@@ -589,12 +592,10 @@ values. S11 read 176.8 pF of wire capacitance at the top at every corner.
 The Liberty's arcs carry the corner's delays without the block's 5% derate,
 as a cell's arcs do. Give the block's model the derates that you give your
 own cells. With them, the model in a wrapper agrees with flat timing of the
-netlist within 0.9 ps at every functional port of the top and 4.5 ps at the
-partition, at SS and FF (``make views`` on the databases of S12). The hold
-arc of the partition's ``scan_in[6]``, and the top's ``scan_in`` ports of
-that chain's four copies, read up to 13 ps more optimistic than flat timing,
-which the read-back fails. Each view is read back by the same
-target, and it fails on a damaged view. The read-back holds the model to
+netlist within 3.5 ps at every port of the top and 4.4 ps at the partition,
+in setup and hold at SS and FF (``make views`` on the databases of S14). The
+largest difference is 4.4 ps, at the partition's ``code_data[230]`` at SS.
+Each view is read back by the same target, and it fails on a damaged view. The read-back holds the model to
 flat timing within 5 ps at every port, at SS and FF, in setup and hold, at
 both levels, with the reset pins timed by their bounds file. It also fails on
 any negative port slack, under the plain-number SDC with the model and under
@@ -618,7 +619,7 @@ I1), so the block's power and its IR drop rest mostly on
 these estimates.
 
 The fakeram macros have no layout in the kit. The merged GDS draws them from
-their LEF abstracts, and sign-off's DRC took them from their LEF pins (S12).
+their LEF abstracts, and sign-off's DRC took them from their LEF pins (S14).
 Your memories must replace them in the GDS, and any change in their timing or
 power changes the figures above. Each macro stands behind one wrapper, so the
 change is made in one place at each level (Specification, section Memories).
@@ -631,23 +632,20 @@ Open items
   will see them. Run S12's draws are listed in its record.
 * Sign-off times the top with the partitions' Liberty views, and each
   partition on its own. Only the project's flat timing times both levels
-  together (+24.8 ps setup at SS, +8.3 ps hold at FF, flat, S12).
-* The partition's static IR drop on VSS is 0.318% against its 0.3% share
-  (see IR drop).
+  together (+22.4 ps setup at SS, +5.3 ps hold at FF, flat, S14).
+* The insertion from the top's ``clk`` pin reaches 643.5 ps at SS (flat,
+  S14), 6.5 ps inside its 650 ps limit.
 * The list time of 1,100 cycles holds only while your memory's round trip is
   at most 131 cycles with returns in order (see Memory round trip), well
   short of the 1,000 cycles that the Interface document allows.
-* The block has 468,224 cells as placed (S12), 64% over the first estimate.
+* The block has 451,757 cells as placed (S14), 59% over the first estimate.
   They are in every figure here already.
-* The model's hold arcs at the partition's ``scan_in[6]`` and at the top's
-  ``scan_in[6]``, ``[14]``, ``[22]`` and ``[30]`` are up to 13 ps optimistic
-  against flat timing. Keep 13 ps of hold margin there when you time the
-  block by its model.
 * The SDC with numbers counts each output budget from the reference
   register's early arrival, without the credit for the clock path that the
-  output register shares with it, so the outputs read less slack with it
-  (``rdreq_addr[9]`` +5.5 ps at SS against +33.8 ps with reference pins,
-  S12). No port goes negative under either file. Where your timer reads the
+  output register shares with it, so the outputs read up to 73.7 ps less
+  slack with it (``rdreq_addr[21]``), and its worst port is
+  ``dma_east_data[283]`` at +35.9 ps at SS (S14). No port goes negative
+  under either file. Where your timer reads the
   netlist, use the SDC with reference pins, which gives the credit.
 * The top's own Liberty is written from the functional constraints with
   ``scan_en`` held at 0, so it has no setup arc at ``scan_in`` and none at
