@@ -629,7 +629,7 @@ Open items
 
 * Sign-off's DRC samples windows of the die, and the markers of the rules
   that the kit's stock blocks break too are not judged. Your DRC of the chip
-  will see them. Run S12's draws are listed in its record.
+  will see them. Run S14's draws are listed in its record.
 * Sign-off times the top with the partitions' Liberty views, and each
   partition on its own. Only the project's flat timing times both levels
   together (+22.4 ps setup at SS, +5.3 ps hold at FF, flat, S14).

@@ -312,3 +312,54 @@ In S12 the partition's ``scan_in[6]`` read +11.97 ps and the top's
 shapes a rail on M5 (105 in S12), with the row-end pairs. Under the
 plain-number SDC the worst port is ``dma_east_data[283]`` at +35.9 ps at SS,
 and no port goes negative under either file.
+
+DRC draws
+~~~~~~~~~
+
+The further draws ran side by side on S14's layout after its sign-off, each
+``signoff run signoff/LEVEL.toml --only drc --seed N`` with its own
+``--out`` (``make drc-draws``, the top's two at six jobs each in
+build/drc_draws_top, the partition's four at one job each in
+build/drc_draws_group):
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level, draw
+     - Windows
+     - Verdict
+     - Markers in stock rules (not judged)
+     - Time (s)
+   * - Partition, the whole run's draw
+     - 128 of 638
+     - pass, 0 beyond the stock rules
+     - 78,619
+     - 1,888
+   * - Partition, seeds 1 to 4
+     - 128 of 638 each
+     - pass, 0 beyond the stock rules
+     - 75,834; 81,193; 78,669; 77,346
+     - 5,465; 5,813; 5,561; 5,572
+   * - Top, the whole run's draw
+     - 744 of 3,717
+     - pass, 0 beyond the stock rules
+     - 445,567
+     - 3,197
+   * - Top, seeds 1 and 2
+     - 744 of 3,717 each
+     - pass, 0 beyond the stock rules
+     - about 446,600; 444,900
+     - 5,994; 6,046
+
+Not run
+~~~~~~~
+
+* The top's sign-off of S13, stopped after 23 minutes (see above).
+* The partition's further draws were first started on S13's layout beside
+  S14's early steps and stopped when the machine's free memory fell to 5 GB;
+  they were run again on S14's layout as listed.
+* ``make mutant-proofs`` proved #91 again; #25, #90, #93, #104 and #108 were
+  not tried again.
+* The routed checks of CI (``make routed-ivfs_group routed-ivfs_top``) were
+  not run on S14's build beside the draws, for memory; the early checks of
+  both levels were, and passed. The whole sign-off covers the routed checks.
