@@ -95,5 +95,5 @@ equiv-final-group:
 	$(if $(EQUIV_NETLIST),,BUILD=$(BUILD) tests/checks/equiv_bad_input.sh group $(call equiv_layout_netlist,ivfs_group))
 
 equiv-final-top:
-	$(call prove_layout,ivfs_top,$(TOP_RTL) rtl/group/ivfs_group.sv,$(call synth_macro_libs,$(TOP_MEMORIES)),ivfs_group,$(call equiv_layout_netlist,ivfs_top),$(call equiv_layout_work,ivfs_top),tools/equivalence_final_top.yaml,)
+	$(call prove_layout,ivfs_top,$(CHECK_TOP_RTL) rtl/group/ivfs_group.sv,$(call synth_macro_libs,$(TOP_MEMORIES)),ivfs_group,$(call equiv_layout_netlist,ivfs_top),$(call equiv_layout_work,ivfs_top),tools/equivalence_final_top.yaml,)
 	$(if $(EQUIV_NETLIST),,BUILD=$(BUILD) tests/checks/equiv_bad_input.sh top $(call equiv_layout_netlist,ivfs_top))
