@@ -56,6 +56,33 @@ $(BUILD)/ivfs_group/synth/ivfs_group.v: $(GROUP_RTL) constraints/ivfs_group_func
 $(BUILD)/ivfs_top/synth/ivfs_top.v: $(TOP_SOURCES) $(TOP_BLOCKS) constraints/ivfs_top_func.sdc tools/synth.tcl tools/synthesis.mk
 	$(call synthesize,ivfs_top,$(TOP_SOURCES),constraints/ivfs_top_func.sdc,$(call synth_macro_libs,$(TOP_MEMORIES)) $(TOP_BLOCKS),$(TOP_BOXES),$(BUILD)/ivfs_top/synth)
 
+# Shift isolation ECO
+# Release 1.2 is release 1.1's top with a functional ECO. make eco-sources
+# copies rtl/ and tb/ into $(ECO_SRC) with the patches of eco/ applied, the
+# patched top is synthesized on its own, and make eco-top edits release 1.1's
+# routed database. With ECO=1 the top's checks read the ECO's layout, its
+# synthesis and the patched sources.
+ECO ?= 0
+ECO_SRC := $(BUILD)/eco/src
+ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
+ECO_SYNTH := $(BUILD)/ivfs_top-eco/synth
+ifeq ($(ECO),1)
+PNR_VARIANT_ivfs_top := eco
+TOP_SYNTH_DIR := $(ECO_SYNTH)
+CHECK_TOP_RTL := $(ECO_TOP_RTL)
+OWNCHECKS := $(BUILD)/ownchecks-eco
+else
+TOP_SYNTH_DIR := $(BUILD)/ivfs_top/synth
+CHECK_TOP_RTL := $(TOP_RTL)
+OWNCHECKS := $(BUILD)/ownchecks
+endif
+synth_dir = $(if $(filter ivfs_top,$(1)),$(TOP_SYNTH_DIR),$(BUILD)/$(1)/synth)
+
+.PHONY: synth-top-eco
+synth-top-eco: eco-sources
+	@test -f $(GROUP_VIEW) || { echo "synthesis: the ECO's top needs the partition's views"; exit 1; }
+	$(call synthesize,ivfs_top,$(ECO_TOP_RTL),constraints/ivfs_top_func.sdc,$(call synth_macro_libs,$(TOP_MEMORIES)) $(GROUP_VIEW),,$(ECO_SYNTH))
+
 # Equivalence of the partition's netlist with its RTL
 .PHONY: equiv-group
 equiv-group: $(BUILD)/ivfs_group/synth/ivfs_group.v
@@ -168,14 +195,14 @@ FOUR_STATE_ivfs_group = --clock clk:0.833 --reset rst_n:clk:32
 FOUR_STATE_ivfs_top = --clock clk:0.833 --clock reg_clk:4 \
 	--reset rst_n:clk:32 --reset reg_rst_n:reg_clk:8 --reset dma_rst_n:clk:8
 FOUR_STATE_NETLISTS_ivfs_group = $(BUILD)/ivfs_group/synth/ivfs_group.v $(call macro_models,$(GROUP_MEMORIES))
-FOUR_STATE_NETLISTS_ivfs_top = $(BUILD)/ivfs_top/synth/ivfs_top.v $(BUILD)/ivfs_group/synth/ivfs_group.v \
+FOUR_STATE_NETLISTS_ivfs_top = $(TOP_SYNTH_DIR)/ivfs_top.v $(BUILD)/ivfs_group/synth/ivfs_group.v \
 	$(call macro_models,$(GROUP_MEMORIES) $(TOP_MEMORIES))
 FOUR_STATE_RTL_ivfs_group = $(GROUP_RTL) sim/cells/asap7_cells.v $(call macro_models,$(GROUP_MEMORIES))
-FOUR_STATE_RTL_ivfs_top = $(TOP_RTL) $(sort $(wildcard rtl/group/*.sv)) sim/cells/asap7_cells.v \
+FOUR_STATE_RTL_ivfs_top = $(CHECK_TOP_RTL) $(sort $(wildcard rtl/group/*.sv)) sim/cells/asap7_cells.v \
 	$(call macro_models,$(GROUP_MEMORIES) $(TOP_MEMORIES))
 FOUR_STATE_DAMAGED_ivfs_group = drain_in_ready
 FOUR_STATE_DAMAGED_ivfs_top = reg_ack
-four_state_args = --level $(1) --ports $(BUILD)/$(1)/synth/$(1).v $(FOUR_STATE_$(1)) \
+four_state_args = --level $(1) --ports $(call synth_dir,$(1))/$(1).v $(FOUR_STATE_$(1)) \
 	--control '*_valid' --control '*_ready' --control reg_ack --control code_stall \
 	--simulate '$(CHECK_SIMULATE)'
 four_state_netlist_args = $(call four_state_args,$(1)) --label netlist --cell-models \
@@ -198,7 +225,7 @@ $(addprefix four-state-,$(LEVELS)): four-state-%:
 FLAT_STAGE ?= 6_final
 FLAT_CLOCKS ?= propagated
 FLAT_PARASITICS ?= flow
-FLAT_INPUTS := $(BUILD)/ownchecks/flat/$(FLAT_STAGE)
+FLAT_INPUTS := $(OWNCHECKS)/flat/$(FLAT_STAGE)
 FLAT_DIR := $(FLAT_INPUTS)/$(FLAT_CLOCKS)$(if $(filter signoff,$(FLAT_PARASITICS)),-signoff)
 FLAT_CORNERS := SS FF
 PARTITIONS := u_group0 u_group1 u_group2 u_group3
@@ -303,7 +330,7 @@ port-budgets: $(call flat_netlist,ivfs_top) $(call flat_netlist,ivfs_group) \
 # Hold buffer and SLVT shares of each level's layout, with the partition counted
 # once for each copy. Stages from 4_cts on come after hold repair.
 LAYOUT_STAGE ?= 6_final
-layout_def = $(BUILD)/$(1)/flow/results/asap7/$(1)/base/$(LAYOUT_STAGE).def
+layout_def = $(call pnr_results,$(1))/$(LAYOUT_STAGE).def
 LAYOUT_DEFS := $(call layout_def,ivfs_group) $(call layout_def,ivfs_top)
 LAYOUT_LEFS := $(foreach flavour,R L SL,$(PLATFORM_DIR)/lef/asap7sc7p5t_28_$(flavour)_1x_220121a.lef) \
 	$(foreach macro,$(GROUP_MEMORIES) $(TOP_MEMORIES),$(PLATFORM_DIR)/lef/$(macro).lef) \
@@ -322,9 +349,9 @@ slvt-share:
 # Placed cells of each level by class and unit against its synthesis, with the
 # partition counted once for each copy, and the check's own test on a damaged
 # copy of the partition
-CELL_CLASSES_DIR := $(BUILD)/ownchecks/cell_classes
+CELL_CLASSES_DIR := $(OWNCHECKS)/cell_classes
 cell_class_level = --level $(1) $(call pnr_results,$(1))/6_final.def $(call pnr_results,$(1))/6_final.v \
-	$(BUILD)/$(1)/synth/$(1).v $(BUILD)/$(1)/synth/counts.txt
+	$(call synth_dir,$(1))/$(1).v $(call synth_dir,$(1))/counts.txt
 
 .PHONY: cell-classes
 cell-classes:
@@ -366,12 +393,13 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of the whole block from a clean build: both levels to GDS, then the
-# partition's whole sign-off run side by side with the project's own checks,
-# then the top's whole run, which reads the partition's verdict. Every step
-# runs, each step's time goes into the step log, and the failures are listed
-# at the end.
-SIGNOFF_LAYOUT_STEPS := synth-group $(GROUP_LAYOUT_STEPS) synth-top $(TOP_LAYOUT_STEPS)
+# Sign-off of the whole block from a clean build: both levels of release 1.1
+# to GDS and the ECO on its top, then the partition's whole sign-off run side
+# by side with the project's own checks on the ECO's top, then the ECO top's
+# whole run, which reads the partition's verdict. Every step runs, each step's
+# time goes into the step log, and the failures are listed at the end.
+SIGNOFF_LAYOUT_STEPS := synth-group $(GROUP_LAYOUT_STEPS) synth-top $(TOP_LAYOUT_STEPS) \
+	eco-sources synth-top-eco eco-top
 SIGNOFF_OWN_STEPS := floorplan-check-ivfs_group floorplan-check-ivfs_top \
 	equiv-final-group equiv-final-top \
 	scan-shift-ivfs_group scan-shift-ivfs_top four-state-ivfs_group four-state-ivfs_top \
@@ -381,11 +409,12 @@ SIGNOFF_OWN_STEPS := floorplan-check-ivfs_group floorplan-check-ivfs_top \
 SIGNOFF_JOBS ?= 8
 SIGNOFF_TOP_JOBS ?= 12
 SIGNOFF_LOG := $(BUILD)/signoff_steps.txt
-.PHONY: $(addprefix signoff-,$(LEVELS)) signoff
+SIGNOFF_CONFIGS := ivfs_group ivfs_top ivfs_top-eco
+.PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) signoff
 signoff-ivfs_group:
 	signoff run signoff/ivfs_group.toml -j $(SIGNOFF_JOBS) --record
-signoff-ivfs_top:
-	signoff run signoff/ivfs_top.toml -j $(SIGNOFF_TOP_JOBS) --record
+signoff-ivfs_top signoff-ivfs_top-eco: signoff-%:
+	signoff run signoff/$*.toml -j $(SIGNOFF_TOP_JOBS) --record
 
 # Further draws of sign-off's sampled DRC windows on the layout in build/, side
 # by side, each with its own seed and folder
@@ -407,24 +436,26 @@ drc-draws:
 	if grep -q "^FAIL" $(DRC_DIR)/*.log; then failed=1; fi; \
 	test $$failed -eq 0 && echo "[drc-draws] every draw passed"
 
-# Run steps $(2) one after another, with their times and verdicts in $(1)
+# Run steps $(2) one after another, with make's arguments $(3), and their
+# times and verdicts in $(1)
 define signoff_steps
 for step in $(2); do \
   start=$$(date +%s); echo "[signoff] $$step"; \
-  if $(MAKE) --no-print-directory $$step; then verdict=pass; else verdict=FAIL; fi; \
+  if $(MAKE) --no-print-directory $(3) $$step; then verdict=pass; else verdict=FAIL; fi; \
   echo "$$step $$verdict $$(( $$(date +%s) - start )) s" >> $(1); \
 done
 endef
 
 signoff:
-	rm -rf $(BUILD)/ivfs_group $(BUILD)/ivfs_top $(BUILD)/scansim $(BUILD)/ownchecks $(SIGNOFF_LOG)*
+	rm -rf $(BUILD)/ivfs_group $(BUILD)/ivfs_top $(BUILD)/ivfs_top-eco $(BUILD)/eco $(BUILD)/scansim \
+	  $(BUILD)/ownchecks $(BUILD)/ownchecks-eco $(SIGNOFF_LOG)*
 	mkdir -p $(BUILD)
 	echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes'), start $$(date -u +%FT%TZ)" > $(SIGNOFF_LOG)
 	@$(call signoff_steps,$(SIGNOFF_LOG),$(SIGNOFF_LAYOUT_STEPS))
-	@$(call signoff_steps,$(SIGNOFF_LOG).own,$(SIGNOFF_OWN_STEPS)) & own=$$!; \
+	@$(call signoff_steps,$(SIGNOFF_LOG).own,$(SIGNOFF_OWN_STEPS),ECO=1) & own=$$!; \
 	$(call signoff_steps,$(SIGNOFF_LOG),signoff-ivfs_group); \
 	wait $$own; cat $(SIGNOFF_LOG).own >> $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG).own
-	@$(call signoff_steps,$(SIGNOFF_LOG),signoff-ivfs_top)
+	@$(call signoff_steps,$(SIGNOFF_LOG),signoff-ivfs_top-eco)
 	echo "end $$(date -u +%FT%TZ)" >> $(SIGNOFF_LOG)
 	@cat $(SIGNOFF_LOG); \
 	failed=$$(awk '$$2 == "FAIL" { printf " %s", $$1 }' $(SIGNOFF_LOG)); \

@@ -25,7 +25,20 @@ gds = "$layout/6_final.gds"
 # Release 1.1's routed top, which the ECO starts from
 [frozen]
 start = "$start/6_final.def"
-keep = ["pins", "pin_order", "outline", "clock_tree", "placement"]
+keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
+# The fillers that the ECO takes out for its gates stand in its change record
+# (eco_changes.txt), not under except: the check leaves filler cells out, and
+# an except name that matches no change fails it.
+
+# The ECO adds an AND gate and an inverter at each of eight ports, and no
+# start cell moves.
+[[goal]]
+figure = "cells_added"
+max = 16
+
+[[goal]]
+figure = "cells_moved"
+max = 0
 
 [[mode]]
 name = "func"
