@@ -186,7 +186,7 @@ views_timing_args = --level $(1) --reports $(VIEWS_CHECKS)/$(1) $(addprefix --co
 
 views-check-timing:
 	$(foreach level,$(LEVELS),$(foreach corner,$(VIEWS_TIMED_CORNERS),$(call views_ports,$(level),$(corner))$(views_newline)))
-	tests/checks/views_timing_bad_input.sh $(call views_timing_args,ivfs_group)
+	$(foreach level,$(LEVELS),tests/checks/views_timing_bad_input.sh $(call views_timing_args,$(level))$(views_newline))
 	status=0; $(foreach level,$(LEVELS),python3 checks/views_timing.py $(call views_timing_args,$(level)) || status=1;) exit $$status
 
 # Read-back: each hand-off netlist proved equal to the RTL by the layout proof,
