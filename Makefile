@@ -154,6 +154,12 @@ bench: $(addprefix bench-,$(LEVELS))
 $(addprefix bench-,$(LEVELS)): bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage
 
+# The ECO's patched bench on the patched sources; its mutants and coverage run
+# in the whole sign-off
+.PHONY: bench-ivfs_top-eco
+bench-ivfs_top-eco: eco-sources
+	signoff run signoff/ivfs_top-eco.toml --only lock,design,bench --out $(BUILD)/signoff-bench/ivfs_top-eco
+
 # Floorplan and scan targets of a placed level, and the check's own test on a damaged copy
 placed_def = $(BUILD)/$(1)/flow/results/asap7/$(1)/base/3_place.def
 
@@ -365,22 +371,30 @@ cell-classes:
 # nothing or negative slack, unless signoff/pending lists it.
 ROUTED_CHECKS := routing,antenna,macros,grid,sdc,constrained,slack
 
-.PHONY: $(addprefix routed-,$(LEVELS))
-$(addprefix routed-,$(LEVELS)): routed-%:
+.PHONY: $(addprefix routed-,$(LEVELS) ivfs_top-eco)
+$(addprefix routed-,$(LEVELS) ivfs_top-eco): routed-%:
 	signoff run signoff/$*.toml --only $(ROUTED_CHECKS) --out $(BUILD)/signoff-routed/$*
 
+# Proof of the ECO's final netlist against the patched sources
+.PHONY: equiv-final-top-eco
+equiv-final-top-eco:
+	$(MAKE) --no-print-directory ECO=1 equiv-final-top
+
 # Continuous integration: the bench with mutants and coverage at both levels,
-# then each level synthesized and proved, placed and held to its floorplan,
-# scan and constraint targets, routed to GDS with its routed checks, and its
-# final netlist proved. The top is built on the routed partition's views.
+# and the ECO's patched bench, then each level synthesized and proved, placed
+# and held to its floorplan, scan and constraint targets, routed to GDS, and
+# its final netlist proved. The top is built on the routed partition's views,
+# and the ECO on the routed top. The routed checks run on the partition and on
+# the ECO's top, which replaces release 1.1's.
 GROUP_LAYOUT_STEPS := place-group cts-group grt-group route-group final-group views-group
 TOP_LAYOUT_STEPS := place-top cts-top grt-top route-top final-top
-CI_STEPS := bench-ivfs_group bench-ivfs_top \
+CI_STEPS := bench-ivfs_group bench-ivfs_top bench-ivfs_top-eco \
 	synth-group equiv-group \
 	place-group floorplan-check-ivfs_group early-ivfs_group \
 	cts-group grt-group route-group final-group views-group routed-ivfs_group equiv-final-group \
 	synth-top place-top floorplan-check-ivfs_top early-ivfs_top \
-	cts-top grt-top route-top final-top routed-ivfs_top equiv-final-top
+	cts-top grt-top route-top final-top equiv-final-top \
+	synth-top-eco eco-top routed-ivfs_top-eco equiv-final-top-eco
 FLOORPLAN_LEFS_ivfs_top = --lef $(VIEW_DIR)/ivfs_group.lef
 
 .PHONY: ci
