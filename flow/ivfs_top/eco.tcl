@@ -29,6 +29,9 @@ set gated_ports {
 }
 set and_cell AND2x2_ASAP7_75t_R
 set inverter_cell INVx1_ASAP7_75t_R
+set repeater_cell BUFx4f_ASAP7_75t_R
+set repeater_width [[[ord::get_db] findMaster $repeater_cell] getWidth]
+set repeater_reach 100
 set pair_width [expr {[[[ord::get_db] findMaster $inverter_cell] getWidth] \
   + [[[ord::get_db] findMaster $and_cell] getWidth]}]
 
@@ -76,10 +79,12 @@ proc nearest_tree_net {nets x y} {
       if {$best eq "" || $distance < $best_distance} {
         set best $net
         set best_distance $distance
+        set best_x $pin_x
+        set best_y $pin_y
       }
     }
   }
-  return [list $best $best_distance]
+  return [list $best $best_distance $best_x $best_y]
 }
 
 # Index the filler cells by row
@@ -135,6 +140,28 @@ proc filler_run {fillers_by_row width x y reach refill_cost} {
   return $best
 }
 
+# Take out the fillers of the best run for a cell row of the given width, and
+# return its place, orientation and the removed fillers' names
+proc take_fillers {index_name width x y reach dbu} {
+  upvar $index_name fillers_by_row
+  set run [filler_run $fillers_by_row $width $x $y [expr {$reach * $dbu}] [expr {5 * $dbu}]]
+  if {$run eq ""} {
+    return {}
+  }
+  lassign $run run_x run_y cells
+  set orientation [[lindex $cells 0 2] getOrient]
+  set removed [lmap cell $cells {lindex $cell 2}]
+  set names [lmap inst $removed {$inst getName}]
+  dict set fillers_by_row $run_y [lmap cell [dict get $fillers_by_row $run_y] {
+    if {[lindex $cell 2] in $removed} continue
+    set cell
+  }]
+  foreach inst $removed {
+    odb::dbInst_destroy $inst
+  }
+  return [list $run_x $run_y $orientation $names]
+}
+
 # Time the start
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
@@ -175,22 +202,11 @@ foreach {port enable} $gated_ports {
   set buffer_y [$buffer_box yMin]
 
   # Take the fillers out where the pair goes
-  set run [filler_run $fillers_by_row $pair_width $buffer_x $buffer_y [expr {$reach * $dbu}] [expr {5 * $dbu}]]
-  if {$run eq ""} {
+  lassign [take_fillers fillers_by_row $pair_width $buffer_x $buffer_y $reach $dbu] run_x run_y orientation cells
+  if {$run_x eq ""} {
     utl::error FLW 991 "eco: no room of [expr {double($pair_width) / $dbu}] um within $reach um of $buffer_name"
   }
-  lassign $run run_x run_y cells
-  set orientation [[lindex $cells 0 2] getOrient]
-  set row_cells [dict get $fillers_by_row $run_y]
-  set removed [lmap cell $cells {lindex $cell 2}]
-  foreach inst $removed {
-    lappend removed_fillers [$inst getName]
-    odb::dbInst_destroy $inst
-  }
-  dict set fillers_by_row $run_y [lmap cell $row_cells {
-    if {[lindex $cell 2] in $removed} continue
-    set cell
-  }]
+  lappend removed_fillers {*}$cells
 
   # Place the inverter and the gate, the gate on the side nearer the buffer
   set gate u_shift_isolation_$port
@@ -212,7 +228,7 @@ foreach {port enable} $gated_ports {
   lappend added_cells $gate $inverter
 
   # Feed the enable from the nearest net of its tree
-  lassign [nearest_tree_net [dict get $trees $enable] $gate_x $run_y] tree_net tree_distance
+  lassign [nearest_tree_net [dict get $trees $enable] $gate_x $run_y] tree_net tree_distance tap_x tap_y
   set feed_name [$feed_net getName]
   set tree_name [$tree_net getName]
   set enable_net ${gate}_enable_n
@@ -239,6 +255,35 @@ foreach {port enable} $gated_ports {
     $port $buffer_name [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}] \
     [expr {double($run_x) / $dbu}] [expr {double($run_y) / $dbu}] $orientation [llength $cells] \
     $tree_name [expr {double($tree_distance) / $dbu}]]
+
+  # Repeat a far enable next to its tree
+  # The north ports lie 130 um from the nearest net of the scan_en tree, and
+  # that branch alone took the tree buffer's output over the slew limit
+  # (322.8 ps at SS), so a branch longer than repeater_reach gets a buffer of
+  # its own at the tree, and the buffered net joins the tree for the next port.
+  if {$tree_distance > $repeater_reach * $dbu} {
+    lassign [take_fillers fillers_by_row $repeater_width $tap_x $tap_y $reach $dbu] \
+      repeater_x repeater_y repeater_orientation cells
+    if {$repeater_x eq ""} {
+      utl::error FLW 993 "eco: no room for a repeater within $reach um of the tap of $tree_name"
+    }
+    lappend removed_fillers {*}$cells
+    set repeater ${gate}_enable_buffer
+    set repeated_net ${gate}_enable_repeated
+    make_instance $repeater $repeater_cell
+    place_inst -name $repeater -location [list [expr {double($repeater_x) / $dbu}] [expr {double($repeater_y) / $dbu}]] \
+      -orientation $repeater_orientation -status FIRM
+    make_net $repeated_net
+    disconnect_pin $tree_name $inverter/A
+    connect_pin $tree_name $repeater/A
+    connect_pin $repeated_net $repeater/Y
+    connect_pin $repeated_net $inverter/A
+    lappend added_cells $repeater
+    lappend touched_nets $repeated_net
+    dict lappend trees $enable [$block findNet $repeated_net]
+    puts [format "eco: %-15s repeater at (%.3f, %.3f) %s, %d fillers out" $port \
+      [expr {double($repeater_x) / $dbu}] [expr {double($repeater_y) / $dbu}] $repeater_orientation [llength $cells]]
+  }
 }
 
 # Fill what the pairs left of the runs, and connect the new cells' supplies
