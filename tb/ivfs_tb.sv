@@ -912,6 +912,17 @@ module ivfs_tb;
     return FILL_BEATS + 2 * MEMORY_LATENCY_BOUND + 2 * scoreboard.candidates[slot] + 2 * scoreboard.words[slot];
   endfunction
 
+  // Cycles left for the batches not yet drained. They scan one at a time,
+  // each after the last word of the one before, so their limits add up.
+  function automatic int remaining_limit();
+    int limit;
+    limit = 0;
+    for (int batch = result_batch; batch < batches_committed; batch++) begin
+      limit = limit + batch_limit(batch);
+    end
+    return limit;
+  endfunction
+
   // waiting
   task automatic wait_cycles(input int count);
     repeat (count) @(posedge clk);
@@ -1109,7 +1120,15 @@ module ivfs_tb;
 
   // check the end of a run
   task automatic finish_checks(input logic [31:0] errors);
-    wait_drained(batches_committed, 40000);
+    int limit;
+
+    // wait for the drain, never less than 40,000 cycles
+    limit = remaining_limit();
+    if (limit < 40000) begin
+      limit = 40000;
+    end
+    $display("[ivfs_tb] %0d batches to drain within %0d cycles", batches_committed - result_batch, limit);
+    wait_drained(batches_committed, limit);
     wait_probes_sent(2000);
     wait_fill_sent(2000);
     wait_memory_idle(2000);
@@ -1491,13 +1510,16 @@ module ivfs_tb;
     foreach (pool[index]) begin
       scoreboard.add_probe(0, index, pool[index]);
     end
-    batch = commit_batch(TABLE_RANDOM, 32'hBA7C_0000, 1);
     for (int query = 0; query < 16; query++) begin
       plan_list(16 * query, 26'h100_0000 + 26'(64 * query), 0);
     end
     for (int query = 16; query < 32; query++) begin
       plan_list(1024 * (query % 4) + query, 26'h200_0000 + 26'(64 * query), 0);
     end
+
+    // Commit only now. A pool list can also be one of the empty lists above,
+    // and the engine then reads the entry written last, of length 0.
+    batch = commit_batch(TABLE_RANDOM, 32'hBA7C_0000, 1);
     write_planned_lists();
     probe_recording = 1;
     for (int query = 0; query < 16; query++) begin
@@ -1527,6 +1549,12 @@ module ivfs_tb;
       batch = commit_batch(TABLE_RANDOM, 32'hBA7C_0000 + 32'(index), 1);
       push_probes(batch, 1);
     end
+
+    // Set the watchdog by the batches' own limits. Five batches behind 40 %
+    // result_ready outlast a fixed 40,000 cycles (seed 3 takes 41,759 in the
+    // simulator), and the end checks take up to 10,000 more.
+    watchdog_cycles = cycle + remaining_limit() + 10000;
+    $display("[ivfs_tb] watchdog at cycle %0d", watchdog_cycles);
     finish_checks(0);
     $display("[ivfs_tb] %0d fill beats taken while the batch before drained", fill_during_drain);
     if (fill_during_drain == 0) begin
