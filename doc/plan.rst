@@ -513,6 +513,16 @@ between leaves takes the derated difference of their branches. With the chains
 stitched by location alone, 9,171 partition endpoints missed hold in shift
 mode (run record "Partition clock tree, route and first sign-off").
 
+While ``scan_en`` is high, ``probe_ready``, ``fill_ready``, ``rdreq_valid``,
+``rdresp_ready``, ``result_valid`` and ``reg_ack`` are held low, and while
+``scan_dma_en`` is high, ``dma_east_valid`` and ``dma_west_ready`` are held
+low, so that a neighbour sees no request, result, DMA word or ready while the
+chains shift. Each port is the AND of its unit's output and the inverted
+enable, after the units, which see the same handshakes as before. Release 1.1
+held only the synchronized resets inactive in shift, so these outputs
+followed scanned flops (Design review, row 35). The gates came in as a
+functional ECO on release 1.1 (section Shift isolation ECO).
+
 Lanes and survivor queues
 -------------------------
 
@@ -1454,3 +1464,48 @@ The top's power grid step writes the bump map from the M9 straps that it has
 laid, and the top's sign-off reads the map as its power sources. The map is
 kept with the top's layout settings, so when the outline changes you must
 commit the new map with the change.
+
+Shift isolation ECO
+-------------------
+
+Release 1.2 is release 1.1 with one functional ECO. The RTL and the layout
+scripts stay at release 1.1, so that make rebuilds its routed top unchanged.
+The RTL change and the testbench's check are patches in eco/, which
+``make eco-sources`` applies to a copy in the build folder, and the patched
+top is synthesized on its own as the reference of sign-off's equivalence.
+
+``make eco-top`` edits the routed top (flow/ivfs_top/eco.tcl). In front of
+each of the eight output buffers it places an AND gate and an inverter in the
+filler cells nearest the buffer, and feeds the inverter from the nearest net
+of the enable's buffer tree. A run of fillers wider than the pair costs 5 um
+in the choice, because the rest of it is filled again. An enable branch
+longer than 100 um gets a repeater at the tree: the north ports lie 132 um
+from the nearest ``scan_en`` net, and that branch alone took the tree
+buffer's output to 322.8 ps of slew against the 320 ps limit (trial E1).
+Only the nets whose pins changed are routed again, in an incremental route,
+and the flow's final report and GDS merge then run on the layout variant
+``eco``.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 60 40
+
+   * - Change (trial E2, the same in every rebuild)
+     - Count
+   * - Cells added: ``AND2x2``, ``INVx1``, ``BUFx4f``
+     - 17 (8, 8, 1)
+   * - Cells moved, resized or removed
+     - 0
+   * - Fillers taken out / put back
+     - 16 / 11
+   * - Nets routed again
+     - 29
+
+Each pair stands within 4 um of its port buffer. Sign-off runs the
+configuration ``ivfs_top-eco``, which keeps the top's locked limits and adds a
+frozen table against release 1.1's routed DEF (ports, pins, pin order,
+outline, clock tree and the placement of every cell) and goals of its own on
+the cells added (17) and moved (0). The frozen check leaves filler cells out,
+and an ``except`` name that matches no change fails it, so the fillers that
+the ECO replaces are named in its change record (``eco_changes.txt`` beside
+the variant's results) and not under ``except``.
