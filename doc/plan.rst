@@ -1290,6 +1290,29 @@ the widths left as they are because the estimates would not see a wider
 wire. The tree step stops if the taps spread over more than 15 ps in its
 placement estimate.
 
+The trunk crosses the channel between the south partitions, which it shares
+with the paths of the south ports. In S14 that channel held 2,331 cells (188
+fill port registers, 448 hold buffers and 1,048 setup repair buffers among
+them), and after the repair on global routes its tightest spot was the trunk's
+second buffer (y = 104 um). The net from that buffer to the next one went
+6 um east and up the channel's edge, with 21.5 um on M5 and 7.0 um on M3,
+118.0 um of wire and 2.17 kOhm against 104.5 um and 1.47 kOhm for the next
+trunk net. It alone delays every register of the block by 12.2 ps at SS, as
+a timing session with that net's parasitics replaced by those of the next
+trunk net shows. The taps then come at 236.8 to 239.8 ps, where S12's were
+237.7 to 240.0 ps, so this net accounts for the H's growth since S12 (11.9 ps),
+and the partitions' trees for 3.2 ps. The insertion of S14 reaches 643.5 ps
+against the 650 ps limit.
+
+The next layout keeps cells out of a column 4 um wide along the trunk in that
+channel, apart from the rows of the trunk's buffers. In trial C5 (S14's top
+placed again with that column) the trunk stayed in its column, the taps came
+at 240.5 to 242.6 ps and the insertion at 573.3 to 634.1 ps at SS (flat). The
+net still carried 22.3 um on M5 where other nets held the M7 tracks above the
+column, so the column recovers about 9 of the 12 ps. The layout step must
+then also fail when a net of the H has more than its pin stubs below M6,
+which S14's layout does.
+
 The top's own registers hang on a branch buffer at the centre of the H. Once
 the tree is built, the tree step measures the partitions' registers (the
 taps plus the partitions' insertion, read from their timing views) and the
@@ -1298,12 +1321,19 @@ the H's centre and the branch to close the difference. A cell's delay shrinks
 at FF and a wire's does not, so the span between the chain's stages sets how
 the chain scales between corners, and the count sets its length. The step
 tries spans up to 120 um and counts up to 12, keeps the chain whose worst
-miss over both corners is smallest, and warns if a miss exceeds 10 ps. In the
-current layout the chain has five stages 60 um apart, and the top's registers
-land 7.3 ps after the partitions' registers at SS and 10.2 ps before them at
-FF. A branch matched at SS alone would be mostly cells and would come early at
-FF, where the partitions' long M5 wires do not speed up (Design review,
-row 9).
+miss over both corners is smallest, and warns if a miss exceeds 10 ps. A
+branch matched at SS alone would be mostly cells and would come early at FF,
+where the partitions' long M5 wires do not speed up (Design review, row 9).
+In S14 the step chose four stages 100 um apart and expected the top's
+registers 2.3 ps after the partitions' registers at SS and 7.5 ps before
+them at FF. The step measures on placement estimates, and on the routed wires
+the chain and the register tree behind it came out about 22 ps faster at SS
+and 7 ps faster at FF, so the top's registers came 16.3 ps before the
+partitions' registers at SS and 12.0 ps before them at FF (flat, S14). The
+skew over the block (58.4 ps) stays well inside its limit, but the mean
+arrival that the port budgets count from then lies among the top's
+registers, 14.7 ps before the mean over the whole block, which is why flat
+timing reads the inputs later than the layout (see Port margin).
 
 Before the tree builder runs, the script takes every load off the port's net,
 builds the trees behind the top's clock gates (24 gated nets, skew bound
@@ -1325,11 +1355,12 @@ After the tree
 
 At both levels the functional constraints are read again once the tree
 stands, so that the port budgets count from the tree's mean arrival at the
-port registers. Setup is then repaired with a 10 ps margin, and hold with a
-5 ps margin. The partition also repairs hold on the shift paths under the
-shift constraints. The top keeps its tree's cells as built, because resizing
-them for setup or hold would move whole leaves away from the balanced
-arrival. Hold repair at the top may use the
+port registers. The partition then repairs setup with a 10 ps margin and
+hold with a 5 ps margin. The top of release 1.1 repairs setup with 40 ps and
+hold with 2 ps (see Port margin). The partition also repairs hold on the
+shift paths under the shift constraints. The top keeps its tree's cells as
+built, because resizing them for setup or hold would move whole leaves away
+from the balanced arrival. Hold repair at the top may use the
 kit's delay cells (``HB*xp67``), which the flow otherwise bars with every
 other xp cell, because most of the top's hold misses are port inputs with
 setup to spare.
@@ -1340,6 +1371,91 @@ insertion in its arcs, so the top's sinks then get no latency. With a view
 that has no tree, the top's sinks get ``GROUP_INSERTION`` (345 ps) instead.
 One latency cannot follow the insertion at both corners, so hold from the
 partitions' outputs is left to the timing after the tree.
+
+Hold repair must leave a port's pin net alone. In S14 the partition's hold
+repair put a buffer on the pin net of ``drain_out_ready``, between the pin and
+the input buffer that the repairs keep, and so delayed every load of the
+port. ``drain_out_ready`` is the partition's one
+input that is not registered (see Partition port budgets). Its short branch
+to ``u_drain.drain_out_data`` needs the hold delay, but its long branch
+through an ``OR2x6`` and an ``OAI22`` to the 64 ``u_drain.spare_word``
+registers carries it too, together with a second hold buffer in front of the
+OR gate. The two ``BUFx2`` take 64 ps at SS, and the partition's worst setup
+path in S14 is ``drain_out_ready`` to ``u_drain.spare_word[28]`` at +13.7 ps
+(sign-off). Timed without the buffer at the pin, the same layout reads
++43.1 ps of setup on that path and +4.1 ps of hold at FF on
+``u_drain.drain_out_data[18]``, and the partition's worst setup path becomes
+``code_data`` at +35.4 ps. The next layout therefore keeps the net between
+each input pin and its kept buffer free of repair cells, so that hold repair
+pads only the branches behind the buffer that need it.
+
+The top's hold repair stops at 2 ps in the layout's own count. Its worst hold
+path in S14 is ``fill_data[178]`` to ``u_fill.port_data[178]`` at +5.6 ps at FF
+(sign-off), and the delivered plain-number constraints read it at +9.0 ps.
+Each fill input reaches its register through its port buffer and five hold
+buffers (78 ps at FF). Of the 256 fill port registers, 188 stand in the
+channel between the south partitions, where the subtree behind ``u_fill``'s
+data gate reaches them last among the top's registers, 14 ps after the mean
+arrival at FF in the layout's extraction and 26 ps in sign-off's, while an
+input's minimum budget of 0 ps counts from the mean. The next layout takes
+the top's hold margin back to 5 ps. On an input that goes straight to its
+register each ps of hold at FF costs two to three ps of setup at SS, so the
+fill and DMA inputs give up 6 to 9 ps, and the port margin below leaves room
+for it.
+
+Port margin
+~~~~~~~~~~~
+
+The top's port budgets count from the mean clock arrival at a register of
+the top, and the delivered plain-number constraints, the contract for the
+chip (Integration notes, section Port budgets), count every budget that way
+without any credit on the block's own clock path. The layout reads the same
+budgets with the partitions as models, so its reference register is also one
+of the top's, and it reads each input as the contract does. It credits each
+output with the reconvergence pessimism on the clock path that the output
+register shares with the reference register. Flat timing (``make
+port-budgets``) takes its reference inside a partition, where the mean
+arrival of all registers lies, and credits the outputs only with the H-tree
+that both share. Sign-off reads the inputs with its own extraction. The
+table gives how much lower each count reads a port than the layout's own
+count at SS (S14).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Count
+     - Inputs (ps)
+     - Outputs (ps)
+   * - Contract (plain-number constraints)
+     - 0
+     - 43.2 to 73.7
+   * - Flat timing, reference 17.9 ps later
+     - 17.9
+     - 10.4 to 40.9
+   * - Sign-off, with its own extraction
+     - up to 20.3
+     - none
+
+Every port path must keep +20 ps in flat timing (``make port-budgets``), and
+the contract is held to the same +20 ps, although ``make views`` fails only on
+a negative slack under it. Sign-off must keep 0 ps. A port closed at the
+margin in the layout's count therefore needs 20 + 17.9, about 40 ps on its
+inputs, where sign-off then keeps about 20 ps, and 20 + 73.7, about 95 ps on
+its outputs. Release 1.1 splits this between two settings of the top.
+``SETUP_SLACK_MARGIN`` (40 ps) is the repair margin of every path of the top,
+and ``SDC_INPUT_MARGIN`` (10 ps) and ``SDC_OUTPUT_MARGIN`` (25 ps) tighten the
+core ports' budgets in the layout alone. Inputs are thus closed at 50 ps,
+outputs at 65 ps, and every path inside the top, which the layout and flat
+timing read alike, at 40 ps. The outputs of S14 keep +35.9 ps under the
+contract only because none of them was at the margin.
+
+The next layout carries the port margin in the budgets alone and drops the
+port share of ``SETUP_SLACK_MARGIN``, which returns to the partition's 10 ps
+for the route and the extraction. The budgets are then tightened by 30 ps at
+the inputs and 85 ps at the outputs. The inputs give up 10 ps against release
+1.1, which pays for the top's 5 ps hold margin (see After the tree). These
+values are derived from S14 and have not been tried in a layout.
 
 Power grid
 ----------
