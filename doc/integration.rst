@@ -137,11 +137,157 @@ between ``reg_clk`` and ``clk`` are bounded to 833 ps without hold, because
 the register port synchronizes its handshake. In ``shift`` both clocks run
 at 10 ns and every port gets 40% of the period both ways.
 
-In flat timing of both levels at SS (run S14, ``make port-budgets``) every
-group of ports keeps at least +22.4 ps of setup slack, the least at
-``rdresp_data``. The 5% derate on about 600 ps of clock latency takes about
-60 ps from every budget, so a budget overrun of a few tens of picoseconds
-fails.
+The 5% derate on about 600 ps of clock latency takes about 60 ps from every
+budget, so a budget overrun of a few tens of picoseconds fails.
+
+The plain-number constraints, ``ivfs_top_MODE_CORNER.sdc`` (see Views and
+corners), are the contract for your chip-level budgets. Each of their delays
+is a budget of the table above, counted from the arrival of the clock at one
+register of the top at the mean arrival of the top's registers (see Clock).
+An input counts from that register's late arrival and an output from its
+early arrival, so the slack under this file takes no credit from the block's
+own clock path. Time the block's ports at the chip with this file, with the
+Liberty model or with the netlist.
+
+The constraints with reference pins, the block's sign-off and the project's
+flat timing each count from a register of the block and give the outputs a
+credit on the block's own clock path. A timer that reads the reference pins
+removes the reconvergence pessimism on the clock path that the output register
+shares with the reference register. Sign-off counts an output from its
+reference register's late arrival. A register of your chip shares none of the
+block's clock path, so your chip will not give either credit, and the output
+slacks under these counts are not budgets. Inputs take no credit in any of
+them, and differ only by the reference register's late arrival and the
+extraction.
+
+.. list-table:: Reference of the ``clk`` budgets at SS (S14)
+   :header-rows: 1
+   :widths: 28 40 16 16
+
+   * - Timing
+     - Reference register
+     - Early / late (ps)
+     - Output credit (ps)
+   * - Plain-number constraints (contract)
+     - ``u_stream_buffer.requested[26]``, resolved into numbers
+     - 558.5 / 640.5
+     - 0
+   * - Constraints with reference pins
+     - ``u_stream_buffer.requested[26]``
+     - 558.5 / 640.5
+     - 43.2 to 73.7
+   * - Sign-off (partitions as models, sign-off's extraction)
+     - ``u_dma_east.skid_data[160]``
+     - 568.6 / 654.8
+     - 86.3
+   * - Flat timing (``make port-budgets``)
+     - ``u_group2/g_bank[1].u_bank.node[1][217]``
+     - 570.1 / 658.4
+     - 21.2
+
+The reference of the ``reg_clk`` budgets is
+``u_register_port.reg_rdata[28]`` in all four (134.3 / 155.3 ps in the
+delivered constraints), and the credit on ``reg_ack`` and ``reg_rdata`` is
+10.7 ps with reference pins and in flat timing and 21.4 ps in sign-off.
+
+The table below gives the worst setup slack of each group at SS under each
+count, with the credit in brackets. The delivered constraints were timed on
+the netlists with the views' parasitics (``make views``), and the Liberty
+model reads the contract's slack within 0.7 ps of them.
+
+.. list-table:: Worst setup slack of each group of ports at SS, in ps (S14)
+   :header-rows: 1
+   :widths: 32 17 17 17 17
+
+   * - Ports
+     - Contract
+     - Reference pins
+     - Sign-off
+     - Flat timing
+   * - ``rdresp_valid``, ``rdresp_tag``, ``rdresp_data``
+     - +40.3
+     - +40.3
+     - +20.0
+     - +22.4
+   * - ``rdreq_ready``
+     - +53.7
+     - +53.7
+     - +44.1
+     - +35.9
+   * - ``rdreq_valid``, ``rdreq_addr``, ``rdreq_tag``
+     - +38.3
+     - +97.0 (58.6)
+     - +118.6 (86.3)
+     - +71.1 (21.2)
+   * - ``rdresp_ready``
+     - +56.5
+     - +130.1 (73.7)
+     - +136.1 (86.3)
+     - +89.3 (21.2)
+   * - ``fill_valid``, ``fill_first``, ``fill_last``, ``fill_data``
+     - +43.6
+     - +43.6
+     - +32.3
+     - +25.7
+   * - ``fill_ready``
+     - +55.4
+     - +98.7 (43.2)
+     - +129.9 (86.3)
+     - +88.2 (21.2)
+   * - ``probe_valid``, ``probe_data``
+     - +77.3
+     - +77.3
+     - +71.0
+     - +59.4
+   * - ``result_ready``
+     - +50.8
+     - +50.8
+     - +53.1
+     - +33.0
+   * - ``probe_ready``
+     - +43.5
+     - +86.7 (43.2)
+     - +118.8 (86.3)
+     - +76.3 (21.2)
+   * - ``result_valid``, ``result_data``
+     - +61.6
+     - +104.9 (43.2)
+     - +140.8 (86.3)
+     - +94.4 (21.2)
+   * - ``dma_west_valid``, ``dma_west_data``
+     - +43.4
+     - +43.4
+     - +42.3
+     - +25.6
+   * - ``dma_east_ready``
+     - +42.3
+     - +42.3
+     - +41.3
+     - +24.5
+   * - ``dma_west_ready``
+     - +81.3
+     - +124.5 (43.2)
+     - +168.3 (86.3)
+     - +114.1 (21.2)
+   * - ``dma_east_valid``, ``dma_east_data``
+     - +35.9
+     - +84.6 (48.6)
+     - +114.4 (86.3)
+     - +68.7 (21.2)
+   * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
+     - +1,483.1
+     - +1,483.1
+     - +1,491.0
+     - +1,483.1
+   * - ``reg_ack``, ``reg_rdata``
+     - +1,416.3
+     - +1,427.0 (10.7)
+     - +1,441.6 (21.4)
+     - +1,427.0 (10.7)
+
+Under the contract every group keeps at least +35.9 ps at SS
+(``dma_east_data[283]``, +35.3 ps with the Liberty model), and no port goes
+negative at SS or FF in setup or hold.
 
 Clock
 -----
@@ -161,14 +307,18 @@ of its own.
      - SS
      - TT
      - FF
-   * - Mean arrival of ``clk`` at the top's registers (S11)
-     - 595.4
-     - 455.4
-     - 376.4
-   * - Mean arrival of ``reg_clk`` at its registers (S11)
-     - 151.4
-     - 120.9
-     - 103.7
+   * - Mean arrival of ``clk`` at the top's registers (S14)
+     - 599.5
+     - 457.7
+     - 378.1
+   * - Mean arrival of ``reg_clk`` at its registers (S14)
+     - 144.8
+     - 112.5
+     - 94.2
+   * - Mean arrival of ``clk`` at the partitions' registers (flat, S14)
+     - 615.8
+     -
+     - 390.1
    * - ``clk`` pin to every register of both levels (flat, S14)
      - 585.1 to 643.5
      -
@@ -177,11 +327,22 @@ of its own.
      - 248.9 to 251.9
      -
      - 165.6 to 168.0
+   * - A partition's ``clk`` pin to its registers (flat, S14)
+     - 343.1 to 391.5
+     -
+     - 207.7 to 245.6
+
+The mean arrivals at the top's registers are those of the registers that the
+delivered constraints count from (see Port budgets), and at SS and FF they
+agree with flat timing's mean over the top's 10,608 registers within 0.1 ps.
+Sign-off's own extraction reads them later, at 611.7, 470.1 and 390.2 ps for
+``clk`` and 148.5, 116.0 and 97.5 ps for ``reg_clk``.
 
 Your tree must deliver ``clk`` to the block's pin earlier than to your own
-sinks by the block's insertion, about 615 ps at SS and 390 ps at FF (S14), so that
-the block's registers meet yours at both corners. The insertion shrinks by
-more than a third from SS to FF. The block's trees are built from LVT
+sinks by the mean arrival at the top's registers, 599.5 ps at SS and 378.1 ps
+at FF (S14), because every budget counts from it. The partitions' registers
+come 16.3 ps later at SS and 12.0 ps later at FF on average. The insertion
+shrinks by more than a third from SS to FF. The block's trees are built from LVT
 buffers, and the partitions' trees carry long M5 wires whose delay does not
 shrink at FF (Specification, sections Partition tree and Top tree). A chip
 tree that scales differently leaves the difference as skew at FF, where hold
@@ -189,6 +350,19 @@ has the least margin, so balance at SS and at FF as the block's own branch
 is. The figures above count a ``BUFx4`` driving the ``clk`` pin, as the
 constraints set. The Liberty views are written without the constraints' port
 drivers, so give your timer your own drivers' transitions at the pins.
+
+The insertion from the ``clk`` pin grew from 611.8 ps in S11 and 628.2 ps in
+S12 to 643.5 ps, 6.5 ps inside its 650 ps limit. Of the 15.3 ps since S12,
+the H-tree took 11.9 ps (237.7 to 240.0 ps to the partitions' pins in S12)
+and the partitions' own trees 3.2 ps (338.9 to 388.3 ps in S12). The router
+led one net of the H's trunk, in the channel between the south partitions,
+around a crowded stretch of that channel on M5 and M3, and that net alone
+delays every register of the block by 12.2 ps at SS. The next layout keeps a
+column of that channel free for the trunk (Specification, section Top tree),
+and in a trial the insertion and the arrival at the partitions' pins fell by
+about 9 ps at SS and 7 ps at FF. The trial's delay chain came out otherwise,
+and its mean arrival at the top's registers moved by 2.2 ps at SS and 1.3 ps
+at FF, so the next layout's figures replace those of this table.
 
 H-tree script
 ~~~~~~~~~~~~~
@@ -222,11 +396,14 @@ after the tree by the step's post-tree hook, which measures both corners.
      - Longest chain and widest stage spacing tried, and the miss at which
        the hook warns
 
-In the S11 layout the taps stand at x = 142.57 and 439.36 um, in the first
-band rows at y = 224.78 and 397.31 um. The clock step estimated them at 253.0
-to 253.2 ps at SS and 165.1 to 165.3 ps at FF. It chose a chain of five
-stages 60 um apart, which puts the top's registers 8.3 ps after the
-partitions' registers at SS and 10.0 ps before them at FF (clock step).
+In the S14 layout the taps stand at x = 142.57 and 439.36 um, in the first
+band rows at y = 224.78 and 397.31 um. The clock step estimated them at 251.2
+to 251.4 ps at SS and 164.1 to 164.3 ps at FF. It chose a chain of four
+stages 100 um apart, which was to put the top's registers 2.3 ps after the
+partitions' registers at SS and 7.5 ps before them at FF (clock step). On the
+routed wires the chain and the register tree behind it are faster than the
+clock step's estimate, and the top's registers come 16.3 ps before the
+partitions' registers at SS and 12.0 ps before them at FF (flat).
 
 The script reads every position from the layout: the die's centre lines, the
 four partitions' ``clk`` pins and the rows beside them. It assumes that
@@ -576,10 +753,10 @@ and FF (0.77 V, 0 C).
    * - SDC
      - ``func`` and ``shift`` at each corner, in two files.
        ``ivfs_top_MODE_CORNER_reference.sdc`` keeps each budget's reference
-       register pin, as the block's own constraints give it, for a timer that
-       reads the netlist. ``ivfs_top_MODE_CORNER.sdc`` has every reference
-       resolved, so that the budgets are plain numbers that a timer of the
-       Liberty model reads.
+       register pin, as the block's own constraints give it.
+       ``ivfs_top_MODE_CORNER.sdc`` has every reference resolved, so that the
+       budgets are plain numbers, and it is the contract for your budgets
+       with the Liberty model or the netlist (see Port budgets).
    * - Port bounds
      - ``ivfs_top_resets_CORNER.sdc`` for SS, TT and FF, the bounds of
        ``rst_n``, ``reg_rst_n`` and ``dma_rst_n`` at the block's pins, to be
@@ -640,13 +817,11 @@ Open items
   short of the 1,000 cycles that the Interface document allows.
 * The block has 451,757 cells as placed (S14), 59% over the first estimate.
   They are in every figure here already.
-* The SDC with numbers counts each output budget from the reference
-  register's early arrival, without the credit for the clock path that the
-  output register shares with it, so the outputs read up to 73.7 ps less
-  slack with it (``rdreq_addr[21]``), and its worst port is
-  ``dma_east_data[283]`` at +35.9 ps at SS (S14). No port goes negative
-  under either file. Where your timer reads the
-  netlist, use the SDC with reference pins, which gives the credit.
+* The block's sign-off, the layout and the project's flat timing read the
+  output budgets with a credit on the block's own clock path, which your chip
+  does not give. The plain-number constraints are the contract, and under
+  them the worst port is ``dma_east_data[283]`` at +35.9 ps at SS (S14, see
+  Port budgets).
 * The top's own Liberty is written from the functional constraints with
   ``scan_en`` held at 0, so it has no setup arc at ``scan_in`` and none at
   ``scan_en``. Time shift mode at your level with the netlist.
