@@ -641,7 +641,7 @@ dropped as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 28 28 28
+   :widths: 16 21 21 21 21
 
    * - Rail
      - DMA bus full, delivered layout (S14)
