@@ -15,6 +15,7 @@ help:
 	@echo "           four-state-LEVEL flat-timing clock-targets hold-share slvt-share"
 	@echo "reports:   port-budgets cell-classes latency-sweep drc-draws"
 	@echo "proofs:    equiv-group equiv-final-group equiv-final-top mutant-proofs"
+	@echo "eco:       eco-sources (rtl/ and tb/ with eco/*.patch applied, in build/eco/src)"
 
 # Tool commands and flow invocation
 include tools/synthesis.mk
@@ -126,6 +127,29 @@ bench: $(addprefix bench-,$(LEVELS))
 
 $(addprefix bench-,$(LEVELS)): bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage
+
+# Sources of the functional ECO: copies of rtl/ and tb/ with the patches in
+# eco/ applied. A hunk that needs fuzz is rejected, and any reject stops the
+# build and leaves the copy in src.new for a look.
+ECO_DIR := $(BUILD)/eco
+ECO_PATCHES := eco/rtl.patch eco/bench.patch
+
+.PHONY: eco-sources
+eco-sources: $(ECO_DIR)/patch.log
+
+$(ECO_DIR)/patch.log: $(shell find rtl tb) $(ECO_PATCHES)
+	@test ! -L $(ECO_DIR) -a ! -L $(ECO_DIR)/src || { echo "eco-sources: $(ECO_DIR) holds a link, nothing removed"; exit 1; }
+	rm -rf $(ECO_DIR)/src.new $(ECO_DIR)/patch.log
+	mkdir -p $(ECO_DIR)/src.new
+	cp -r rtl tb $(ECO_DIR)/src.new/
+	(for file in $(ECO_PATCHES); do \
+	  echo "== $$file"; \
+	  patch -d $(ECO_DIR)/src.new -p1 --forward --fuzz=0 --no-backup-if-mismatch -i $(ROOT)/$$file || exit 1; \
+	done) > $(ECO_DIR)/patch.log.new 2>&1; \
+	  status=$$?; cat $(ECO_DIR)/patch.log.new; test $$status -eq 0
+	rm -rf $(ECO_DIR)/src
+	mv $(ECO_DIR)/src.new $(ECO_DIR)/src
+	mv $(ECO_DIR)/patch.log.new $(ECO_DIR)/patch.log
 
 # Floorplan and scan targets of a placed level, and the check's own test on a damaged copy
 placed_def = $(BUILD)/$(1)/flow/results/asap7/$(1)/base/3_place.def
