@@ -28,7 +28,7 @@
        if (sampled_ack && !previous_ack && !previous_req) begin
          bench_fail("reg_ack rose without reg_req");
        end
-@@ -1912,9 +1915,131 @@
+@@ -1940,9 +1943,131 @@
      end
    endtask
  
@@ -160,7 +160,7 @@
      int batch;
      int lost_before;
      logic [31:0] value;
-@@ -2005,6 +2130,73 @@
+@@ -2033,6 +2158,73 @@
      batch = commit_batch(TABLE_RANDOM, 32'h07E5_0001, 1);
      push_probes(batch, 1);
      finish_checks(0);
