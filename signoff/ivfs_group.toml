@@ -14,9 +14,11 @@ gds = "$layout/6_final.gds"
 name = "func"
 sdc = ["constraints/ivfs_group_func.sdc"]
 
+# The layout's shift constraints hold scan_en at 1 for its hold repair, and the second
+# file frees it, so that sign-off times the enable and every path that it selects
 [[mode]]
 name = "shift"
-sdc = ["constraints/ivfs_group_shift.sdc"]
+sdc = ["constraints/ivfs_group_shift.sdc", "constraints/ivfs_group_shift_enables.sdc"]
 
 # Every port is registered next to its pin and faces a register in the top's band. The top's
 # side of each such path gets 500 ps of the 833 ps cycle, and the partition's side the rest.
