@@ -201,6 +201,7 @@ FLAT_PARASITICS ?= flow
 FLAT_INPUTS := $(BUILD)/ownchecks/flat/$(FLAT_STAGE)
 FLAT_DIR := $(FLAT_INPUTS)/$(FLAT_CLOCKS)$(if $(filter signoff,$(FLAT_PARASITICS)),-signoff)
 FLAT_CORNERS := SS FF
+FLAT_ENABLES := scan_en scan_dma_en
 PARTITIONS := u_group0 u_group1 u_group2 u_group3
 flat_libs = $(foreach vt,RVT LVT SLVT,\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
@@ -240,13 +241,13 @@ $(FLAT_SOURCES):
 
 # One session a corner and mode. The functional one writes the summary, the
 # crossing paths and the clock arrival at every register into CORNER/, and the
-# shift one the summary and the scan paths across the partitions' edges into
-# CORNER/shift/.
+# shift one the summary, the scan paths across the partitions' edges and the
+# paths from each of FLAT_ENABLES into CORNER/shift/.
 define flat_session
 	@test -n "$(PNR_SESSION)" -a -x "$(PNR_EXE)" || { echo "flat: the layout tool is not found"; exit 1; }
 	mkdir -p $(3)
 	FLAT_CORNER=$(1) FLAT_MODE=$(2) FLAT_OUT=$(3) FLAT_LIBS="$(call flat_libs,$(1))" FLAT_CLOCKS=$(FLAT_CLOCKS) \
-	  FLAT_TOP=ivfs_top FLAT_PARTITIONS="$(PARTITIONS)" \
+	  FLAT_TOP=ivfs_top FLAT_PARTITIONS="$(PARTITIONS)" FLAT_ENABLES="$(FLAT_ENABLES)" \
 	  FLAT_TOP_NETLIST=$(call flat_netlist,ivfs_top) FLAT_GROUP_NETLIST=$(call flat_netlist,ivfs_group) \
 	  FLAT_TOP_SPEF=$(call flat_spef,ivfs_top,$(1)) FLAT_GROUP_SPEF=$(call flat_spef,ivfs_group,$(1)) \
 	  FLAT_TOP_SDC=constraints/ivfs_top_$(2).sdc FLAT_GROUP_SDC=constraints/ivfs_group_$(2).sdc \
@@ -272,7 +273,8 @@ FLAT_SDCS := $(foreach level,$(LEVELS),$(foreach mode,func shift,constraints/$(l
 flat-timing: $(FLAT_REPORTS) $(FLAT_SHIFT_REPORTS)
 	tests/checks/flat_timing_bad_input.sh '$(PNR_SESSION)'
 	python3 checks/flat_timing.py --reports $(FLAT_DIR) $(addprefix --corner ,$(FLAT_CORNERS)) \
-	  --mode func --mode shift $(addprefix --sdc ,$(FLAT_SDCS)) $(addprefix --partition ,$(PARTITIONS))
+	  --mode func --mode shift $(addprefix --sdc ,$(FLAT_SDCS)) $(addprefix --partition ,$(PARTITIONS)) \
+	  $(addprefix --enable ,$(FLAT_ENABLES))
 
 clock-targets: $(FLAT_REPORTS)
 	tests/checks/clock_targets_bad_input.sh

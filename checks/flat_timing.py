@@ -29,7 +29,7 @@ class ReportError(Exception):
 def read_summary(path, mode):
     if not os.path.isfile(path):
         raise ReportError(f'{path} is missing; the flat session did not finish')
-    summary = {'checks': {}, 'crossings': []}
+    summary = {'checks': {}, 'crossings': [], 'enables': {}}
     ended = False
     with open(path) as handle:
         for number, line in enumerate(handle, 1):
@@ -53,6 +53,12 @@ def read_summary(path, mode):
             elif match := re.fullmatch(rf'crossing (setup|hold) (\w+) (\S+) slack_ps {NUMBER} from (\S+) to (\S+)', text):
                 check, kind, partition, slack, start, end = match.groups()
                 summary['crossings'].append((check, kind, partition, float(slack), start, end))
+            elif match := re.fullmatch(r'enable (setup|hold) (\S+) (registers|ports) none', text):
+                check, port, kind = match.groups()
+                summary['enables'][(port, check, kind)] = None
+            elif match := re.fullmatch(rf'enable (setup|hold) (\S+) (registers|ports) slack_ps {NUMBER} delay_ps {NUMBER} to (\S+)', text):
+                check, port, kind, slack, delay, end = match.groups()
+                summary['enables'][(port, check, kind)] = (float(slack), float(delay), end)
             elif text == 'end':
                 ended = True
             else:
@@ -120,7 +126,13 @@ def main():
                         help='mode to judge; shift reports lie in CORNER/shift')
     parser.add_argument('--sdc', action='append', required=True, help='constraints of a level in one mode')
     parser.add_argument('--partition', action='append', required=True, help='instance of a partition copy')
+    parser.add_argument('--enable', action='append', default=[],
+                        help='shift enable that shift mode must time from its port')
     args = parser.parse_args()
+    if 'shift' in args.mode and not args.enable:
+        print('flat: shift mode is judged, but no --enable names a shift enable')
+        print('FAIL: flat timing not judged')
+        return 1
 
     failures = []
     try:
@@ -177,6 +189,29 @@ def main():
                 for partition in summary['partitions']:
                     if (check, kind, partition, None, None, None) in summary['crossings']:
                         failures.append(f'{corner} shift has no {check} path of kind {kind} at {partition}')
+
+    # Each shift enable must be timed from its port to registers, not held by case
+    # analysis. An enable may gate no output.
+    print('flat: shift enables from their ports, slack and delay from the port in ps')
+    for (mode, corner), summary in summaries.items():
+        if mode != 'shift':
+            continue
+        for port in args.enable:
+            for check in UNCERTAINTY:
+                for kind in ('registers', 'ports'):
+                    if (port, check, kind) not in summary['enables']:
+                        failures.append(f'{corner} shift has no {check} line for {port} to {kind}')
+                        continue
+                    found = summary['enables'][(port, check, kind)]
+                    if found is None:
+                        print(f'flat: shift {corner} {check} {port} to {kind}: no path')
+                        if kind == 'registers':
+                            failures.append(f'{corner} shift times no {check} path from {port} to registers')
+                        continue
+                    slack, delay, end = found
+                    print(f'flat: shift {corner} {check} {port} to {kind}: slack {slack:.2f}, delay {delay:.2f}, to {end}')
+                    if slack < 0:
+                        failures.append(f'{corner} shift {check} slack from {port} {slack:.2f} ps')
 
     for (mode, corner), summary in summaries.items():
         if summary['clocks'] != 'propagated':

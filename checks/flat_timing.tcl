@@ -13,6 +13,14 @@ if {$mode ni {func shift}} {
   puts "flat: FLAT_MODE is $mode, not func or shift"
   exit 1
 }
+set enables {}
+if {$mode eq "shift"} {
+  if {![info exists ::env(FLAT_ENABLES)] || [llength $::env(FLAT_ENABLES)] == 0} {
+    puts "flat: FLAT_ENABLES names no shift enable"
+    exit 1
+  }
+  set enables $::env(FLAT_ENABLES)
+}
 
 # Stop on a missing input before anything is read
 set inputs [concat $::env(FLAT_LIBS) [list \
@@ -252,6 +260,40 @@ foreach {check delay} {setup max hold min} {
     }
     foreach {kind arguments} $kinds {
       worst_crossing $report $out/crossing_$check.rpt $check $delay $kind $partition $arguments
+    }
+  }
+}
+
+# Time each shift enable from its port, to the registers it settles at and to
+# the outputs it gates. The delay runs from the port to the path's end, without
+# the input delay.
+if {$mode eq "shift"} {
+  file delete -force $out/enable_paths.rpt
+  foreach port $enables {
+    if {[get_ports -quiet $port] eq ""} {
+      puts "flat: no port $port"
+      exit 1
+    }
+    foreach {check delay} {setup max hold min} {
+      foreach {kind ends} [list registers [all_registers -data_pins] ports [all_outputs]] {
+        puts "flat: $check paths from $port to $kind"
+        set paths [find_timing_paths -from [get_ports $port] -to $ends -path_delay $delay -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+        if {[llength $paths] == 0} {
+          puts $report "enable $check $port $kind none"
+          continue
+        }
+        set worst [lindex $paths 0]
+        foreach path $paths {
+          if {[get_property $path slack] < [get_property $worst slack]} {
+            set worst $path
+          }
+        }
+        set points [get_property $worst points]
+        set network [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+        set to [get_full_name [get_property $worst endpoint]]
+        puts $report [format "enable %s %s %s slack_ps %.2f delay_ps %.2f to %s" $check $port $kind [get_property $worst slack] $network $to]
+        report_checks -from [get_ports $port] -to $ends -path_delay $delay -group_path_count 1 -digits 2 >> $out/enable_paths.rpt
+      }
     }
   }
 }

@@ -50,6 +50,12 @@ write_reports() {
           echo "crossing $check group_to_group $partition none"
         done
       done
+      for port in scan_en scan_dma_en; do
+        echo "enable setup $port registers slack_ps 1900.00 delay_ps 3800.00 to u_group0/g/SE"
+        echo "enable setup $port ports slack_ps 600.00 delay_ps 1200.00 to k"
+        echo "enable hold $port registers slack_ps 120.00 delay_ps 200.00 to h/SE"
+        echo "enable hold $port ports none"
+      done
       echo "end"
     } > "$folder/$corner/shift/timing.txt"
     for mode_folder in "$folder/$corner" "$folder/$corner/shift"; do
@@ -61,7 +67,7 @@ write_reports() {
 
 judge() {
   python3 checks/flat_timing.py --reports "$1" --corner SS --corner FF --mode func --mode shift "${sdcs[@]}" \
-    --partition u_group0 --partition u_group1 "${@:2}"
+    --partition u_group0 --partition u_group1 --enable scan_en --enable scan_dma_en "${@:2}"
 }
 
 # Expect the check to fail on a damaged copy, and for the reason given
@@ -131,6 +137,14 @@ write_reports "$work/shift_chain"
 sed -i 's/^crossing hold port_to_group u_group1 .*/crossing hold port_to_group u_group1 none/' "$work/shift_chain/SS/shift/timing.txt"
 expect_failure shift_chain "no hold path of kind port_to_group at u_group1"
 
+write_reports "$work/enable_held"
+sed -i 's/^enable setup scan_dma_en registers .*/enable setup scan_dma_en registers none/' "$work/enable_held/SS/shift/timing.txt"
+expect_failure enable_held "SS shift times no setup path from scan_dma_en to registers"
+
+write_reports "$work/enable_slack"
+sed -i 's/^enable setup scan_en ports slack_ps 600.00/enable setup scan_en ports slack_ps -12.00/' "$work/enable_slack/FF/shift/timing.txt"
+expect_failure enable_slack "FF shift setup slack from scan_en -12.00 ps"
+
 write_reports "$work/shift_missing"
 rm -r "$work/shift_missing/SS/shift"
 expect_failure shift_missing "SS/shift/timing.txt is missing"
@@ -147,7 +161,7 @@ expect_failure derate "lacks set_timing_derate -late 1.05 -net_delay" --sdc "$wo
 echo "[flat-bad] running a session without the partition's SPEF"
 touch "$work/empty.lib" "$work/top.v" "$work/group.v" "$work/top.spef"
 if FLAT_CORNER=SS FLAT_MODE=shift FLAT_OUT="$work/session" FLAT_LIBS="$work/empty.lib" FLAT_CLOCKS=propagated \
-  FLAT_TOP=ivfs_top FLAT_PARTITIONS="u_group0" \
+  FLAT_TOP=ivfs_top FLAT_PARTITIONS="u_group0" FLAT_ENABLES="scan_en scan_dma_en" \
   FLAT_TOP_NETLIST="$work/top.v" FLAT_GROUP_NETLIST="$work/group.v" \
   FLAT_TOP_SPEF="$work/top.spef" FLAT_GROUP_SPEF="$work/no_such.spef" \
   FLAT_TOP_SDC=constraints/ivfs_top_shift.sdc FLAT_GROUP_SDC=constraints/ivfs_group_shift.sdc \
