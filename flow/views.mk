@@ -85,10 +85,18 @@ endef
 
 # Constraints of level $(1) at corner $(2) in mode $(3): with the budgets as
 # numbers, with their reference pins, and in func the bounds of the ports under
-# a max-delay exception at the block's pins
+# a max-delay exception at the block's pins. The partition's shift mode adds the
+# file that frees its enable, as sign-off reads it, and the shift files note the
+# enables' worst setup paths.
+VIEWS_SDC_ivfs_group_shift := constraints/ivfs_group_shift.sdc constraints/ivfs_group_shift_enables.sdc
+VIEWS_ENABLES_ivfs_group := scan_en
+VIEWS_ENABLES_ivfs_top := scan_en scan_dma_en
+views_mode_sdc = $(or $(VIEWS_SDC_$(1)_$(2)),constraints/$(1)_$(2).sdc)
+
 define views_sdc
 	VIEW_CORNER=$(2) VIEW_LIBS="$(call views_libs,$(1),$(2))" VIEW_DB=$(call pnr_results,$(1))/6_final.odb \
-	  VIEW_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(2).spef VIEW_MODE=$(3) VIEW_MODE_SDC=constraints/$(1)_$(3).sdc \
+	  VIEW_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(2).spef VIEW_MODE=$(3) VIEW_MODE_SDC="$(call views_mode_sdc,$(1),$(3))" \
+	  VIEW_ENABLES="$(if $(filter shift,$(3)),$(VIEWS_ENABLES_$(1)))" \
 	  VIEW_SDC_OUT=$(VIEWS_DIR)/$(1)/$(1)_$(3)_$(2).sdc VIEW_SDC_REFERENCE_OUT=$(VIEWS_DIR)/$(1)/$(1)_$(3)_$(2)_reference.sdc \
 	  VIEW_RESETS_OUT=$(if $(filter func,$(3)),$(VIEWS_DIR)/$(1)/$(1)_resets_$(2).sdc) \
 	  $(call pnr_session,flow/views/write_sdc.tcl,$(VIEWS_DIR)/$(1)/logs/$(3)_$(2).log) \

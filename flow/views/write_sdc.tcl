@@ -6,7 +6,7 @@ foreach name {VIEW_CORNER VIEW_LIBS VIEW_DB VIEW_SPEF VIEW_MODE VIEW_MODE_SDC VI
     exit 1
   }
 }
-foreach path [concat $::env(VIEW_LIBS) [list $::env(VIEW_DB) $::env(VIEW_SPEF) $::env(VIEW_MODE_SDC)]] {
+foreach path [concat $::env(VIEW_LIBS) [list $::env(VIEW_DB) $::env(VIEW_SPEF)] $::env(VIEW_MODE_SDC)] {
   if {![file readable $path]} {
     puts "views: $path is missing"
     exit 1
@@ -23,12 +23,38 @@ read_db $::env(VIEW_DB)
 read_spef $::env(VIEW_SPEF)
 set design [[ord::get_db_block] getName]
 
-# Read the mode as sign-off does: drivers on, scan_en held, tree built
+# Read the mode as sign-off does: drivers on, the layout's variants off, tree built
 unset -nocomplain ::env(SDC_FOR_VIEWS) ::env(SDC_SCAN_EN_FREE)
 set ::clock_tree_built 1
-read_sdc $::env(VIEW_MODE_SDC)
+foreach sdc $::env(VIEW_MODE_SDC) {
+  read_sdc $sdc
+}
 set_propagated_clock [all_clocks]
 write_sdc -digits 4 $out.raw
+
+# Time each shift enable from its pin, for a note at the head of both files
+set enable_notes {}
+if {[info exists ::env(VIEW_ENABLES)] && [llength $::env(VIEW_ENABLES)] > 0} {
+  lappend enable_notes "# Worst setup path of each shift enable from its pin at this corner"
+  foreach port $::env(VIEW_ENABLES) {
+    set paths [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+    if {[llength $paths] == 0} {
+      puts "views: no setup path from $port in $::env(VIEW_MODE)"
+      exit 1
+    }
+    set worst [lindex $paths 0]
+    foreach path $paths {
+      if {[get_property $path slack] < [get_property $worst slack]} {
+        set worst $path
+      }
+    }
+    set points [get_property $worst points]
+    set network [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+    set end [get_full_name [get_property $worst endpoint]]
+    lappend enable_notes [format "# %s: setup slack %.1f ps, %.1f ps from the pin to %s" $port [get_property $worst slack] $network $end]
+    puts [format "views: %s setup slack %.2f ps, %.2f ps from the pin to %s" $port [get_property $worst slack] $network $end]
+  }
+}
 
 # Early and late clock arrival at a register's clock pin, from its rising source edge
 proc pin_arrival {pin} {
@@ -49,6 +75,9 @@ proc pin_arrival {pin} {
 set source [open $out.raw r]
 set target [open $reference_out.partial w]
 puts $target "# $design constraints, mode $::env(VIEW_MODE), corner $::env(VIEW_CORNER), with reference pins"
+foreach note $enable_notes {
+  puts $target $note
+}
 set references 0
 while {[gets $source line] >= 0} {
   if {[string match "# generated-by*" $line] || [string match "# libraries*" $line]} {
@@ -70,6 +99,9 @@ puts "views: $design $::env(VIEW_MODE) $::env(VIEW_CORNER) constraints with refe
 set source [open $out.raw r]
 set target [open $out.partial w]
 puts $target "# $design constraints, mode $::env(VIEW_MODE), corner $::env(VIEW_CORNER)"
+foreach note $enable_notes {
+  puts $target $note
+}
 set resolved 0
 array set seen {}
 while {[gets $source line] >= 0} {
