@@ -76,19 +76,11 @@ model = ["sim/macros/fakeram_256x64.v"]
 name = "fakeram7_128x64"
 model = ["sim/macros/fakeram7_128x64.v"]
 
-# Resets in functional mode
+# Resets, in both modes
 [[crossing]]
 scheme = "reset"
 from = ["rst_n", "reg_rst_n", "dma_rst_n"]
-modes = ["func"]
 reason = "each reset pin clears only the first two stages of its own synchronizer"
-
-# Resets in shift mode
-[[crossing]]
-scheme = "other"
-from = ["rst_n", "reg_rst_n", "dma_rst_n"]
-modes = ["shift"]
-reason = "scan_en holds every synchronized reset inactive, so the pins reach only the synchronizers' clears"
 
 # Register port, request towards clk
 [[crossing]]
