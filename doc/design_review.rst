@@ -328,3 +328,104 @@ runs and views.
      - The layout closes the core ports against budgets 10 ps (inputs) and
        25 ps (outputs) tighter than the delivered constraints.
      - ``make port-budgets`` (trials Q10 to Q12, the release run)
+   * - 35
+     - During scan shift ``rdreq_valid``, ``result_valid``, ``rdresp_ready``,
+       ``probe_ready``, ``fill_ready`` and ``reg_ack`` follow scanned flops,
+       because the reset synchronizers hold their resets inactive while
+       ``scan_en`` is high, and under ``scan_dma_en`` so do
+       ``dma_east_valid`` and ``dma_west_ready``. A live neighbour then sees
+       made-up requests, results, acknowledges and DMA words, and words from
+       the west are dropped. The interface lets the two enables be raised
+       one at a time.
+     - major
+     - Release 1.2 holds each valid and ready output low while its own
+       shift enable is high, as a functional ECO on release 1.1
+       (Specification, sections Test and Shift isolation ECO).
+     - The ``reset_others`` run with the ECO's bench patch, which fails on
+       release 1.1's RTL; sign-off of ``ivfs_top-eco`` in the release run
+   * - 36
+     - The DMA stages run on ``clk``, which runs at 10 ns in shift mode, but
+       the shift constraints held both enables at 1, so the cases with one
+       enable high, which the interface offers, were not timed, and the
+       interface did not say at what rate the bus passes words while the
+       engine shifts.
+     - moderate
+     - The shift constraints leave both enables free, so every combination
+       is timed at 10 ns, and the interface and the integration notes give
+       what each combination does and the bus's rate in each.
+     - Sign-off's ``shift`` mode in the release run
+   * - 37
+     - The top's port budgets had three references: sign-off and the views
+       take a register of the top (the partitions are models), flat timing a
+       register inside a partition, and the plain-number constraints none.
+       The integration notes advised the constraints with reference pins,
+       whose credit is reconvergence pessimism on the block's own clock
+       path, which a neighbour's register does not share.
+     - moderate
+     - The plain-number constraints are the contract for chip-level
+       budgets, and the integration notes give every port group's slack
+       under each count. The layout's two compensations for the same effect
+       are derived as one port margin, and the next layout drops the port
+       share of ``SETUP_SLACK_MARGIN`` (Specification, section Port
+       margin).
+     - ``make views`` (the contract at every port), the table of the
+       integration notes (S14)
+   * - 38
+     - Both modes held ``scan_en`` and ``scan_dma_en`` constant, so their
+       networks were never timed, and the README's settling figure for the
+       partition's ``scan_en`` pointed to a section without it.
+     - moderate
+     - Sign-off's shift mode and flat timing time both enables from their
+       pins within their 4 ns budgets at 10 ns. The partition's layout keeps
+       the shift constraints that it was built with, and its sign-off reads
+       a second file that frees ``scan_en``. The integration notes and the
+       delivered shift constraints give each enable's worst path.
+     - Sign-off and ``make flat-timing`` in the release run
+   * - 39
+     - The clock insertion grew from 611.8 ps (S11) and 628.2 ps (S12) to
+       643.5 ps (S14) against the 650 ps limit, with no clock script
+       changed. One H-tree trunk net in the channel between the south
+       partitions was routed around the channel's crowded stretch on M5 and
+       M3 (118 um and 2.17 kOhm against 1.47 kOhm), which delays every
+       register by 12.2 ps.
+     - moderate
+     - The next layout keeps a 4 um column along the trunk free of cells and
+       fails on H-tree wire below M6 (Specification, section Top tree). The
+       ECO leaves the tree as it is.
+     - A timing session on S14 with the net's parasitics replaced, trial C5
+       (634.1 ps); not yet a layout of record
+   * - 40
+     - The ``batches`` test with seed 3 tripped its 40,000-cycle watchdog on
+       the RTL of both releases. The design does not stop: the fifth batch
+       was still draining at the 40% ``result_ready`` rate that the test
+       drives. Seeds 6 and 11 failed on a testbench fault, which set 32
+       lists to length 0 after committing the first batch.
+     - minor
+     - The testbench's drain wait and the ``batches`` watchdog follow the
+       batches' own limits, and the first batch is committed after the
+       empty lists are set up. The RTL is unchanged.
+     - ``batches`` and ``random`` with seeds 3 to 12 each, in both
+       simulators (the release 1.2 record)
+   * - 41
+     - The views timing check's bad-input test built a passing baseline from
+       flat timing's values when the check failed the clean copies, so a
+       failing check passed.
+     - moderate
+     - The test stops with a plain failure when the check fails the clean
+       copies, and makes no damaged copy then. ``make views`` runs it at
+       both levels.
+     - ``make views`` in the release run; a clean copy with one value moved
+       past the tolerance stops it at each level
+   * - 42
+     - The partition's setup fell from +20.9 ps (S12) to +13.7 ps (S14): hold
+       repair put a buffer on the pin net of ``drain_out_ready``, in front
+       of the kept input buffer, which delays the setup branch to the 64
+       ``spare_word`` registers too. The top's hold repair margin was cut
+       from 5 ps to 2 ps, and hold at ``fill_data[178]`` kept +5.6 ps at FF.
+     - minor
+     - The next layout keeps each kept input buffer's pin net free of repair
+       cells, and takes the top's hold margin back to 5 ps, paid for by the
+       port margin (Specification, section After the tree). The ECO changes
+       neither.
+     - A timing session on S14 without the pin-net buffer (+43.1 ps on that
+       path); not yet a layout of record
