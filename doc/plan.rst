@@ -1592,36 +1592,41 @@ top is synthesized on its own as the reference of sign-off's equivalence.
 
 ``make eco-top`` edits the routed top (flow/ivfs_top/eco.tcl). In front of
 each of the eight output buffers it places an AND gate and an inverter in the
-filler cells nearest the buffer, and feeds the inverter from the nearest net
-of the enable's buffer tree. A run of fillers wider than the pair costs 5 um
-in the choice, because the rest of it is filled again. An enable branch
-longer than 100 um gets a repeater at the tree: the north ports lie 132 um
-from the nearest ``scan_en`` net, and that branch alone took the tree
-buffer's output to 322.8 ps of slew against the 320 ps limit (trial E1).
-Only the nets whose pins changed are routed again, in an incremental route,
-and the flow's final report and GDS merge then run on the layout variant
-``eco``.
+filler cells nearest the buffer. A run of fillers wider than the pair costs
+5 um in the choice, because the rest of it is filled again. The inverter is
+fed from the nearest net of the enable's buffer tree whose driver lies 40 to
+400 ps from the enable's port at FF. Both enables are timed from their pins
+in shift mode, and a path from an enable pin to an output pin has 2 ns at
+SS, what the 40% budgets at each end leave of the 10 ns period. The trees
+were built for slew alone: a leaf of the ``scan_dma_en`` tree next to
+``dma_west_ready`` left that path 283 ps short at SS in flat timing, and a
+tap on ``scan_en``'s input buffer left ``fill_ready`` 0.3 ps short of hold at
+FF (trial E2). A branch longer than 100 um gets a buffer every 150 um from
+the tap: the north ports' 132 um branch, fed by the tree buffer alone, took
+it to 322.8 ps of slew against the 320 ps limit (trial E1). Only the nets
+whose pins changed are routed again, in an incremental route, and the flow's
+final report and GDS merge then run on the layout variant ``eco``.
 
 .. list-table::
    :header-rows: 1
    :widths: 60 40
 
-   * - Change (trial E2, the same in every rebuild)
+   * - Change (trial E3, the same in every rebuild)
      - Count
    * - Cells added: ``AND2x2``, ``INVx1``, ``BUFx4f``
-     - 17 (8, 8, 1)
+     - 23 (8, 8, 7)
    * - Cells moved, resized or removed
      - 0
    * - Fillers taken out / put back
-     - 16 / 11
+     - 28 / 11
    * - Nets routed again
-     - 29
+     - 36
 
 Each pair stands within 4 um of its port buffer. Sign-off runs the
 configuration ``ivfs_top-eco``, which keeps the top's locked limits and adds a
 frozen table against release 1.1's routed DEF (ports, pins, pin order,
 outline, clock tree and the placement of every cell) and goals of its own on
-the cells added (17) and moved (0). The frozen check leaves filler cells out,
+the cells added (23) and moved (0). The frozen check leaves filler cells out,
 and an ``except`` name that matches no change fails it, so the fillers that
 the ECO replaces are named in its change record (``eco_changes.txt`` beside
 the variant's results) and not under ``except``.

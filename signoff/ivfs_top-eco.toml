@@ -30,11 +30,11 @@ keep = ["ports", "pins", "pin_order", "outline", "clock_tree", "placement"]
 # (eco_changes.txt), not under except: the check leaves filler cells out, and
 # an except name that matches no change fails it.
 
-# The ECO adds an AND gate and an inverter at each of eight ports and one
-# repeater on the north ports' long enable branch, and no start cell moves.
+# The ECO adds an AND gate and an inverter at each of eight ports and seven
+# repeaters on the enables' long branches, and no start cell moves.
 [[goal]]
 figure = "cells_added"
-max = 17
+max = 23
 
 [[goal]]
 figure = "cells_moved"

@@ -32,6 +32,17 @@ set inverter_cell INVx1_ASAP7_75t_R
 set repeater_cell BUFx4f_ASAP7_75t_R
 set repeater_width [[[ord::get_db] findMaster $repeater_cell] getWidth]
 set repeater_reach 100
+set repeater_span 150
+
+# Window of the tap's delay from the enable's port at the fast corner, in ps
+# A port's enable path must be slow enough for hold at FF, where a tap on the
+# enable's input buffer left fill_ready 0.3 ps short in flat timing, and fast
+# enough for setup at SS within the 2 ns that the shift budgets leave a path
+# from pin to pin, which a leaf of the DMA enable's tree missed by 283 ps at
+# dma_west_ready (trial E2). The tree was built for slew alone, since the
+# layout times the enables for hold only.
+set tap_earliest 40
+set tap_latest 400
 set pair_width [expr {[[[ord::get_db] findMaster $inverter_cell] getWidth] \
   + [[[ord::get_db] findMaster $and_cell] getWidth]}]
 
@@ -62,12 +73,30 @@ proc enable_tree {block port} {
   return $nets
 }
 
-proc nearest_tree_net {nets x y} {
+# Earliest delay from the enable's port to a net's driver, at the fast corner
+# The layout's constraints time the enables for hold only, so the early
+# arrival is the one that they give.
+proc driver_delay {net port} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      set pin [get_pins -quiet "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"]
+      if {[llength $pin] == 1} {
+        return [expr {[get_property $pin arrival_min] - [get_property [get_ports $port] arrival_min]}]
+      }
+    }
+  }
+  return ""
+}
+
+# Nearest pin of a tree net whose driver's delay lies within the window
+proc nearest_tree_net {nets port x y earliest latest} {
   set best ""
   set best_distance 0
+  set best_x 0
+  set best_y 0
   foreach net $nets {
-    # Leave the port's own net to its input buffer
-    if {[llength [$net getBTerms]] > 0} {
+    set delay [driver_delay $net $port]
+    if {![string is double -strict $delay] || $delay < $earliest || $delay > $latest} {
       continue
     }
     foreach iterm [$net getITerms] {
@@ -164,7 +193,7 @@ proc take_fillers {index_name width x y reach dbu} {
 
 # Time the start
 define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set start_setup [worst_slack -max]
 set start_hold [worst_slack -min]
 
@@ -228,7 +257,11 @@ foreach {port enable} $gated_ports {
   lappend added_cells $gate $inverter
 
   # Feed the enable from the nearest net of its tree
-  lassign [nearest_tree_net [dict get $trees $enable] $gate_x $run_y] tree_net tree_distance tap_x tap_y
+  lassign [nearest_tree_net [dict get $trees $enable] $enable $gate_x $run_y $tap_earliest $tap_latest] \
+    tree_net tree_distance tap_x tap_y
+  if {$tree_net eq ""} {
+    utl::error FLW 994 "eco: no net of the $enable tree lies $tap_earliest to $tap_latest ps from its port"
+  }
   set feed_name [$feed_net getName]
   set tree_name [$tree_net getName]
   set enable_net ${gate}_enable_n
@@ -251,38 +284,46 @@ foreach {port enable} $gated_ports {
   $buffer setDoNotTouch $buffer_kept
   lappend touched_nets $feed_name $tree_name $enable_net $gated_net
 
-  puts [format "eco: %-15s buffer %s at (%.3f, %.3f), pair at (%.3f, %.3f) %s, %d fillers out, enable from %s (%.1f um)" \
+  puts [format "eco: %-15s buffer %s at (%.3f, %.3f), pair at (%.3f, %.3f) %s, %d fillers out, enable from %s (%.1f um, %.1f ps at FF)" \
     $port $buffer_name [expr {double($buffer_x) / $dbu}] [expr {double($buffer_y) / $dbu}] \
     [expr {double($run_x) / $dbu}] [expr {double($run_y) / $dbu}] $orientation [llength $cells] \
-    $tree_name [expr {double($tree_distance) / $dbu}]]
+    $tree_name [expr {double($tree_distance) / $dbu}] [driver_delay $tree_net $enable]]
 
-  # Repeat a far enable next to its tree
-  # The north ports lie 130 um from the nearest net of the scan_en tree, and
-  # that branch alone took the tree buffer's output over the slew limit
-  # (322.8 ps at SS), so a branch longer than repeater_reach gets a buffer of
-  # its own at the tree, and the buffered net joins the tree for the next port.
+  # Repeat a far enable along its branch
+  # A branch longer than repeater_reach gets a chain of buffers from the tap,
+  # one every repeater_span at most: the north ports' 132 um branch, fed by
+  # the tree buffer alone, broke the slew limit (322.8 ps at SS, trial E1).
+  # The last repeated net joins the tree, so that a port next to this one
+  # takes it.
   if {$tree_distance > $repeater_reach * $dbu} {
-    lassign [take_fillers fillers_by_row $repeater_width $tap_x $tap_y $reach $dbu] \
-      repeater_x repeater_y repeater_orientation cells
-    if {$repeater_x eq ""} {
-      utl::error FLW 993 "eco: no room for a repeater within $reach um of the tap of $tree_name"
-    }
-    lappend removed_fillers {*}$cells
-    set repeater ${gate}_enable_buffer
-    set repeated_net ${gate}_enable_repeated
-    make_instance $repeater $repeater_cell
-    place_inst -name $repeater -location [list [expr {double($repeater_x) / $dbu}] [expr {double($repeater_y) / $dbu}]] \
-      -orientation $repeater_orientation -status FIRM
-    make_net $repeated_net
+    set count [expr {int(ceil(double($tree_distance) / ($repeater_span * $dbu)))}]
+    set driver_net $tree_name
     disconnect_pin $tree_name $inverter/A
-    connect_pin $tree_name $repeater/A
-    connect_pin $repeated_net $repeater/Y
-    connect_pin $repeated_net $inverter/A
-    lappend added_cells $repeater
-    lappend touched_nets $repeated_net
-    dict lappend trees $enable [$block findNet $repeated_net]
-    puts [format "eco: %-15s repeater at (%.3f, %.3f) %s, %d fillers out" $port \
-      [expr {double($repeater_x) / $dbu}] [expr {double($repeater_y) / $dbu}] $repeater_orientation [llength $cells]]
+    for {set index 0} {$index < $count} {incr index} {
+      set target_x [expr {$tap_x + ($gate_x - $tap_x) * $index / $count}]
+      set target_y [expr {$tap_y + ($run_y - $tap_y) * $index / $count}]
+      lassign [take_fillers fillers_by_row $repeater_width $target_x $target_y $reach $dbu] \
+        repeater_x repeater_y repeater_orientation cells
+      if {$repeater_x eq ""} {
+        utl::error FLW 993 "eco: no room for repeater $index of $port within $reach um"
+      }
+      lappend removed_fillers {*}$cells
+      set repeater ${gate}_enable_buffer_$index
+      set repeated_net ${gate}_enable_repeated_$index
+      make_instance $repeater $repeater_cell
+      place_inst -name $repeater -location [list [expr {double($repeater_x) / $dbu}] [expr {double($repeater_y) / $dbu}]] \
+        -orientation $repeater_orientation -status FIRM
+      make_net $repeated_net
+      connect_pin $driver_net $repeater/A
+      connect_pin $repeated_net $repeater/Y
+      lappend added_cells $repeater
+      lappend touched_nets $repeated_net
+      set driver_net $repeated_net
+      puts [format "eco: %-15s repeater %d at (%.3f, %.3f) %s, %d fillers out" $port $index \
+        [expr {double($repeater_x) / $dbu}] [expr {double($repeater_y) / $dbu}] $repeater_orientation [llength $cells]]
+    }
+    connect_pin $driver_net $inverter/A
+    dict lappend trees $enable [$block findNet $driver_net]
   }
 }
 
@@ -318,7 +359,7 @@ puts $record "rerouted nets [llength $touched_nets]: [join $touched_nets { }]"
 close $record
 
 # Time the touched ports
-extract_parasitics -ext_model_file $::env(RCX_RULES)
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 foreach {port enable} $gated_ports {
   report_checks -through [get_ports $port] -format full_clock_expanded -digits 1
 }
