@@ -81,8 +81,8 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # must fall inside the budgets of both clocks, so its paths from one clock's edge into the
 # other clock's registers are not real, and the one-period bound above would count the 4 ns
 # budget into them.
-set_false_path -from [get_clocks clk] -through [get_nets scan_en] -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through [get_nets scan_en] -to [get_clocks clk]
+set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
+set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Asynchronous resets
 # Each reset pin asserts its synchronizer at once and is released through it, so the pin is
