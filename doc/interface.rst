@@ -461,7 +461,8 @@ register their ready, so a word takes two cycles from ``dma_west_*`` to
 cycle. Words leave in the order they arrive, unchanged. The stages share no
 logic with the engine, run on ``clk`` and are reset by ``dma_rst_n`` alone.
 Their flops lie on chains of their own under ``scan_dma_en`` (see Test), so a
-shift of the engine's chains leaves the bus running.
+shift of the engine's chains leaves the bus running, at the rate of the shift
+clock.
 
 Ordering where requests meet
 ----------------------------
@@ -502,14 +503,74 @@ Ordering where requests meet
 Test
 ----
 
-In shift mode ``clk`` and ``reg_clk`` run at 10 ns and ``scan_en`` is high.
-Scanned flops have no asynchronous reset, and every synchronised reset of the
-engine is held inactive while ``scan_en`` is high. The DMA stages shift under
-``scan_dma_en`` alone, and their reset is held inactive while it is high. The
-two enables can be raised together, or one at a time, so that the engine is
-tested while the bus carries traffic. Scan flops have only an inverted output,
-so a chain inverts between flops, and a chain's output is the input pattern
-inverted an odd or even number of times according to its length.
+The block has two shift enables. ``scan_en`` shifts the chains of the engine
+and the register port, and ``scan_dma_en`` shifts the chains of the two DMA
+stages. Keep both low in functional operation. While either one is high,
+``clk`` and ``reg_clk`` must run at 10 ns (shift mode), because the chains
+are timed at that period alone. The enables are independent, and each
+combination does the following.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 12 14 37 37
+
+   * - ``scan_en``
+     - ``scan_dma_en``
+     - Engine and register port
+     - DMA stages
+   * - 0
+     - 0
+     - Functional operation.
+     - Functional operation.
+   * - 1
+     - 0
+     - The chains on ``scan_in`` and ``scan_out`` shift.
+     - The stages pass words as in functional operation, at one word a
+       ``clk`` cycle.
+   * - 0
+     - 1
+     - Functional operation, on the shift clocks.
+     - The chains on ``scan_dma_in`` and ``scan_dma_out`` shift, and the
+       words held in the stages are lost.
+   * - 1
+     - 1
+     - The chains on ``scan_in`` and ``scan_out`` shift.
+     - The chains on ``scan_dma_in`` and ``scan_dma_out`` shift, and the
+       words held in the stages are lost.
+
+Both stages register their ready and take a word in every cycle, so the bus
+keeps its rate of one word a cycle while the engine shifts. With ``clk`` at
+10 ns that is one 512-bit word every 10 ns, against one every 833 ps in
+functional operation. Traffic at the full rate needs the functional clock,
+and so both enables low. In the same way the engine runs on ``clk`` at 10 ns
+while only the DMA stages shift.
+
+Scanned flops have no asynchronous reset. While ``scan_en`` is high, every
+synchronised reset of the engine and of the register port is held inactive,
+and while ``scan_dma_en`` is high, so is the reset of the DMA stages.
+
+From release 1.2 on, every valid and ready output behind a raised enable is
+held low, so that a neighbour sees no transfer on a side that shifts.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 80
+
+   * - Enable
+     - Outputs held low while it is high (release 1.2 on)
+   * - ``scan_en``
+     - ``probe_ready``, ``fill_ready``, ``rdreq_valid``, ``rdresp_ready``,
+       ``result_valid``, ``reg_ack``
+   * - ``scan_dma_en``
+     - ``dma_east_valid``, ``dma_west_ready``
+
+In release 1.1 these outputs follow the flops behind them while they shift,
+so a neighbour must hold its own valid and ready low towards the block on
+that side, and ignore the block's, for as long as the enable is high.
+
+Scan flops have only an inverted output, so a chain inverts between flops,
+and a chain's output is the input pattern inverted an odd or even number of
+times according to its length.
 
 .. list-table::
    :header-rows: 1
