@@ -32,27 +32,34 @@ foreach sdc $::env(VIEW_MODE_SDC) {
 set_propagated_clock [all_clocks]
 write_sdc -digits 4 $out.raw
 
-# Time each shift enable from its pin, for a note at the head of both files
+# Time each shift enable from its pin to registers and to outputs, for a note at
+# the head of both files
 set enable_notes {}
 if {[info exists ::env(VIEW_ENABLES)] && [llength $::env(VIEW_ENABLES)] > 0} {
-  lappend enable_notes "# Worst setup path of each shift enable from its pin at this corner"
+  lappend enable_notes "# Worst setup paths of each shift enable from its pin at this corner"
   foreach port $::env(VIEW_ENABLES) {
-    set paths [find_timing_paths -from [get_ports $port] -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
-    if {[llength $paths] == 0} {
-      puts "views: no setup path from $port in $::env(VIEW_MODE)"
-      exit 1
-    }
-    set worst [lindex $paths 0]
-    foreach path $paths {
-      if {[get_property $path slack] < [get_property $worst slack]} {
-        set worst $path
+    foreach {kind ends} [list registers [all_registers -data_pins] outputs [all_outputs]] {
+      set paths [find_timing_paths -from [get_ports $port] -to $ends -path_delay max -group_path_count 1 -endpoint_path_count 1 -sort_by_slack]
+      if {[llength $paths] == 0} {
+        if {$kind eq "registers"} {
+          puts "views: no setup path from $port to registers in $::env(VIEW_MODE)"
+          exit 1
+        }
+        lappend enable_notes "# $port to $kind: none"
+        continue
       }
+      set worst [lindex $paths 0]
+      foreach path $paths {
+        if {[get_property $path slack] < [get_property $worst slack]} {
+          set worst $path
+        }
+      }
+      set points [get_property $worst points]
+      set network [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
+      set end [get_full_name [get_property $worst endpoint]]
+      lappend enable_notes [format "# %s to %s: setup slack %.1f ps, %.1f ps from the pin to %s" $port $kind [get_property $worst slack] $network $end]
+      puts [format "views: %s to %s setup slack %.2f ps, %.2f ps from the pin to %s" $port $kind [get_property $worst slack] $network $end]
     }
-    set points [get_property $worst points]
-    set network [expr {[get_property [lindex $points end] arrival] - [get_property [lindex $points 0] arrival]}]
-    set end [get_full_name [get_property $worst endpoint]]
-    lappend enable_notes [format "# %s: setup slack %.1f ps, %.1f ps from the pin to %s" $port [get_property $worst slack] $network $end]
-    puts [format "views: %s setup slack %.2f ps, %.2f ps from the pin to %s" $port [get_property $worst slack] $network $end]
   }
 }
 
