@@ -304,8 +304,11 @@ they touch only the following.
   ``scan_dma_out[3:0]``, which hold every flop of the stages and the DMA
   reset's scanned last stage and nothing else. ``scan_dma_en`` also holds the
   DMA reset inactive. A shift of the engine's chains under ``scan_en`` leaves
-  the bus running, and a shift under ``scan_dma_en`` destroys the words held
-  in the stages.
+  the bus running at one word a ``clk`` cycle, which is one word every 10 ns
+  at the shift clock, and a shift under ``scan_dma_en`` destroys the words
+  held in the stages. From release 1.2 on, ``dma_west_ready`` and
+  ``dma_east_valid`` are held low while ``scan_dma_en`` is high (see Scan
+  test).
 * M6 across the band, in the west over the mask table (Specification,
   section Top floorplan).
 
@@ -360,6 +363,91 @@ These figures are for returns in request order, and returns out of order add
 cycles. With round trips drawn from 21 to 81 cycles, sign-off's bench run of
 the same commit measured 1,048 cycles a list. The Specification, section
 Rates, gives the whole sweep, which ``make latency-sweep`` repeats.
+
+Scan test
+---------
+
+In shift mode both clocks run at 10 ns, and the Interface document (section
+Test) gives what each combination of ``scan_en`` and ``scan_dma_en`` does.
+The shift constraints leave both enables free, so every combination is timed
+at 10 ns: the chains, the paths that the engine and the DMA stages use while
+the other side shifts, and each enable's own paths from its pin to the flops,
+clock gates and outputs that it reaches. The change from shift to capture and
+back is therefore timed in both directions.
+
+Each enable has the budget of every port in shift mode, 40% of the period
+(4 ns) from the mean clock arrival at the block's registers, and a minimum of
+0 ns. Change an enable at or after a rising edge of ``clk`` and at most 4 ns
+after it. ``scan_en`` also reaches the register port's flops and ``reg_ack``
+on ``reg_clk``, and it has the same budget against ``reg_clk``. One change
+of ``scan_en`` must therefore fall within 4 ns after a rising edge of each
+clock, which holds for example with both clocks in phase. Its paths from one
+clock's edge into the other clock's registers are cut.
+
+The table gives the worst setup path of each enable at SS in run E1, which
+timed release 1.1's layouts of run S14 with these constraints. The time
+needed is what the enable must be ahead of the next capture edge at the pin,
+the period less the budget and the slack.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 14 22 30 10 10 14
+
+   * - Enable
+     - Timed by
+     - Worst end
+     - Slack (ps)
+     - Pin to end (ps)
+     - Time needed (ns)
+   * - ``scan_en``
+     - Partition, sign-off
+     - ``g_lane[1].u_lane.catch_data[7][20]``, SE
+     - +3,536
+     - 2,297
+     - 2.46
+   * - ``scan_en``
+     - Top, sign-off, partitions by their model
+     - ``u_group0/scan_en``
+     - +1,993
+     -
+     - 4.01
+   * - ``scan_en``
+     - Block, flat
+     - ``u_group0/g_lane[1].u_lane.catch_data[7][20]``, SE
+     - +1,944
+     - 3,858
+     - 4.06
+   * - ``scan_dma_en``
+     - Top, sign-off
+     - ``u_dma_west.capture_data[0]``, SE
+     - +3,881
+     -
+     - 2.12
+   * - ``scan_dma_en``
+     - Block, flat
+     - ``u_dma_west.capture_data[0]``, SE
+     - +3,828
+     - 1,979
+     - 2.17
+
+So ``scan_en`` takes 3.86 ns from the block's pin to its farthest scan flop,
+most of it in the partitions' own buffer trees, and it must be at the pin
+4.06 ns before a capture edge at SS. Hold is least at FF: from ``scan_en``
++71.7 ps in flat timing, +64.0 ps in the top's sign-off and +14.6 ps in the
+partition's, and from ``scan_dma_en`` +181.0 ps and +174.1 ps.
+
+Both enables also reach outputs through one gate. ``scan_en`` reaches
+``probe_ready``, ``fill_ready``, ``rdreq_valid``, ``rdresp_ready``,
+``result_valid`` and ``reg_ack``, and ``scan_dma_en`` reaches
+``dma_east_valid`` and ``dma_west_ready``. In release 1.1 these are the gates
+of the synchronized resets that the enables hold inactive, and from release
+1.2 on the gates that hold the outputs low. Each such path from pin to pin has
+both 4 ns budgets, and the least slack at SS is +619 ps (``scan_en`` to
+``rdresp_ready``) and +551 ps (``scan_dma_en`` to ``dma_east_valid``) in flat
+timing, and +717 ps and +686 ps in the top's sign-off. The delivered
+``ivfs_top_shift_CORNER.sdc`` files hold these constraints and begin with
+each enable's worst setup paths at their corner, to registers and to
+outputs.
 
 Power
 -----
@@ -566,8 +654,9 @@ and FF (0.77 V, 0 C).
        propagated and without the constraints' port drivers. The
        partition's model is written with ``scan_en`` free and its scan setup
        checks kept, so that it holds the scan arcs beside the functional ones
-       and each arc is the worse of ``func`` and ``shift``. The top's case
-       analysis on ``scan_en`` chooses the mode.
+       and each arc is the worse of ``func`` and ``shift``. In ``func`` the
+       top's case analysis on ``scan_en`` chooses the mode, and in ``shift``,
+       where ``scan_en`` is free, every arc is timed.
    * - Verilog
      - The netlist without the physical cells (taps, fillers, decaps), and
        one with them and their supply connections
@@ -579,7 +668,8 @@ and FF (0.77 V, 0 C).
        register pin, as the block's own constraints give it, for a timer that
        reads the netlist. ``ivfs_top_MODE_CORNER.sdc`` has every reference
        resolved, so that the budgets are plain numbers that a timer of the
-       Liberty model reads.
+       Liberty model reads. Each ``shift`` file begins with the worst setup
+       paths of each shift enable at its corner (see Scan test).
    * - Port bounds
      - ``ivfs_top_resets_CORNER.sdc`` for SS, TT and FF, the bounds of
        ``rst_n``, ``reg_rst_n`` and ``dma_rst_n`` at the block's pins, to be
@@ -650,3 +740,10 @@ Open items
 * The top's own Liberty is written from the functional constraints with
   ``scan_en`` held at 0, so it has no setup arc at ``scan_in`` and none at
   ``scan_en``. Time shift mode at your level with the netlist.
+* The top's sign-off fails two checks in ``shift`` with the constraints of
+  Scan test (run E1). It takes the paths from ``scan_en``'s budget against
+  one clock into the other clock's registers, which the constraints cut, as
+  clock crossings without a bound, and it finds no path under the two cuts.
+  A bound cannot hold them, since a crossing is bounded to 833 ps and the
+  budget alone is 4 ns. Every slack of the top's sign-off is positive, and
+  the partition's sign-off and flat timing pass.
