@@ -583,6 +583,16 @@ paths and the reasons.
      -
      - 361,991
      - Release 1.1 sign-off run
+   * - E1
+     - 3ca4294 to ea85c7a, layouts of S14
+     - shift enables timed, sign-off timing at both levels and flat
+     - +3,536 (partition), +469 (top), shift
+     -
+     - +6.7 (partition), +5.6 (top), FF
+     -
+     -
+     - 361,991
+     - Shift enables
    * - L1
      - 4ef258e (RTL)
      - RTL, whole block, workload at fixed memory latencies
