@@ -259,6 +259,9 @@ FLAT_INPUTS := $(OWNCHECKS)/flat/$(FLAT_STAGE)
 FLAT_DIR := $(FLAT_INPUTS)/$(FLAT_CLOCKS)$(if $(filter signoff,$(FLAT_PARASITICS)),-signoff)
 FLAT_CORNERS := SS FF
 FLAT_ENABLES := scan_en scan_dma_en
+# Flat timing frees the top's scan_en in shift mode, which the top's sign-off holds at 1
+FLAT_TOP_SDC_func := constraints/ivfs_top_func.sdc
+FLAT_TOP_SDC_shift := constraints/ivfs_top_shift.sdc constraints/ivfs_top_shift_enables.sdc
 PARTITIONS := u_group0 u_group1 u_group2 u_group3
 flat_libs = $(foreach vt,RVT LVT SLVT,\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \
@@ -307,14 +310,14 @@ define flat_session
 	  FLAT_TOP=ivfs_top FLAT_PARTITIONS="$(PARTITIONS)" FLAT_ENABLES="$(FLAT_ENABLES)" \
 	  FLAT_TOP_NETLIST=$(call flat_netlist,ivfs_top) FLAT_GROUP_NETLIST=$(call flat_netlist,ivfs_group) \
 	  FLAT_TOP_SPEF=$(call flat_spef,ivfs_top,$(1)) FLAT_GROUP_SPEF=$(call flat_spef,ivfs_group,$(1)) \
-	  FLAT_TOP_SDC=constraints/ivfs_top_$(2).sdc FLAT_GROUP_SDC=constraints/ivfs_group_$(2).sdc \
+	  FLAT_TOP_SDC="$(FLAT_TOP_SDC_$(2))" FLAT_GROUP_SDC=constraints/ivfs_group_$(2).sdc \
 	  $(call pnr_session,checks/flat_timing.tcl,$(3)/session.log) || { tail -5 $(3)/session.log; exit 1; }
 	@test -s $(3)/timing.txt || { echo "flat: the session wrote no $(3)/timing.txt"; exit 1; }
 endef
 
 FLAT_MODE_SOURCES = $(call flat_netlist,ivfs_top) $(call flat_netlist,ivfs_group) \
 	$(call flat_spef,ivfs_top,$(1)) $(call flat_spef,ivfs_group,$(1)) \
-	constraints/ivfs_top_$(2).sdc constraints/ivfs_group_$(2).sdc checks/flat_timing.tcl
+	$(FLAT_TOP_SDC_$(2)) constraints/ivfs_group_$(2).sdc checks/flat_timing.tcl
 
 $(FLAT_DIR)/%/timing.txt: $(call FLAT_MODE_SOURCES,%,func)
 	$(call flat_session,$*,func,$(FLAT_DIR)/$*)

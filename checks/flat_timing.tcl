@@ -26,7 +26,7 @@ if {$mode eq "shift"} {
 set inputs [concat $::env(FLAT_LIBS) [list \
   $::env(FLAT_TOP_NETLIST) $::env(FLAT_GROUP_NETLIST) \
   $::env(FLAT_TOP_SPEF) $::env(FLAT_GROUP_SPEF) \
-  $::env(FLAT_TOP_SDC) $::env(FLAT_GROUP_SDC)]]
+  $::env(FLAT_GROUP_SDC)] $::env(FLAT_TOP_SDC)]
 foreach path $inputs {
   if {![file readable $path]} {
     puts "flat: $path is missing"
@@ -116,7 +116,9 @@ unset -nocomplain ::env(SDC_FOR_VIEWS) ::env(SDC_SCAN_EN_FREE)
 if {$clocking eq "propagated"} {
   set ::clock_tree_built 1
 }
-read_sdc $::env(FLAT_TOP_SDC)
+foreach sdc $::env(FLAT_TOP_SDC) {
+  read_sdc $sdc
+}
 if {$clocking eq "propagated"} {
   set_propagated_clock [all_clocks]
 }

@@ -63,11 +63,12 @@ set_output_delay {*}$register_port -max $outside [get_ports {scan_out[36]}]
 set_output_delay {*}$register_port -min 0 [get_ports {scan_out[36]}]
 
 # Shift enables
-# Both enables are left free, so that every combination of the two is timed at this period,
-# with the enables' own paths from their pins. scan_en also reaches the register port's flops
-# and reg_ack, so it has the same budget against reg_clk.
-set_input_delay {*}$register_port -max $outside -add_delay [get_ports scan_en]
-set_input_delay {*}$register_port -min 0 -add_delay [get_ports scan_en]
+# scan_dma_en is left free, so that both of its values are timed at this period with its own
+# paths from its pin. scan_en is held at 1 here, because it also reaches the register port's
+# flops and reg_ack on reg_clk: a 4 ns budget on it cannot fit the one-period bound that every
+# path between the clocks keeps, and sign-off takes no cut as a bound. The project's flat timing
+# and the hand-off views read ivfs_top_shift_enables.sdc after this file, which frees scan_en.
+set_case_analysis 1 [get_ports scan_en]
 
 # Register port crossing
 # The request and acknowledge cross through two-flop synchronizers, and address, data and read
@@ -77,12 +78,6 @@ set_max_delay 833 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks r
 # Hold is not checked between the asynchronous clocks, because the synchronizers absorb any skew.
 set_false_path -hold -from [get_clocks reg_clk] -to [get_clocks clk]
 set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
-# Time scan_en in each clock's domain against that clock's own budget. A change of scan_en
-# must fall inside the budgets of both clocks, so its paths from one clock's edge into the
-# other clock's registers are not real, and the one-period bound above would count the 4 ns
-# budget into them.
-set_false_path -from [get_clocks clk] -through [get_ports scan_en] -to [get_clocks reg_clk]
-set_false_path -from [get_clocks reg_clk] -through [get_ports scan_en] -to [get_clocks clk]
 
 # Asynchronous resets
 # Each reset pin asserts its synchronizer at once and is released through it, so the pin is
