@@ -546,11 +546,15 @@ Scan test
 
 In shift mode both clocks run at 10 ns, and the Interface document (section
 Test) gives what each combination of ``scan_en`` and ``scan_dma_en`` does.
-The shift constraints leave both enables free, so every combination is timed
-at 10 ns: the chains, the paths that the engine and the DMA stages use while
-the other side shifts, and each enable's own paths from its pin to the flops,
-clock gates and outputs that it reaches. The change from shift to capture and
-back is therefore timed in both directions.
+Both enables are timed free, so every combination is timed at 10 ns: the
+chains, the paths that the engine and the DMA stages use while the other side
+shifts, and each enable's own paths from its pin to the flops, clock gates
+and outputs that it reaches. The change from shift to capture and back is
+therefore timed in both directions. The top's sign-off times ``scan_dma_en``
+free and holds ``scan_en`` at 1 (see Open items). Flat timing of both levels
+and the delivered shift constraints read ``constraints/ivfs_top_shift_enables.sdc``
+after the top's shift constraints, which frees ``scan_en``, and the partition's
+sign-off frees its own ``scan_en`` in the same way.
 
 Each enable has the budget of every port in shift mode, 40% of the period
 (4 ns) from the mean clock arrival at the block's registers, and a minimum of
@@ -916,10 +920,11 @@ Open items
 * The top's own Liberty is written from the functional constraints with
   ``scan_en`` held at 0, so it has no setup arc at ``scan_in`` and none at
   ``scan_en``. Time shift mode at your level with the netlist.
-* The top's sign-off fails two checks in ``shift`` with the constraints of
-  Scan test (run E1). It takes the paths from ``scan_en``'s budget against
-  one clock into the other clock's registers, which the constraints cut, as
-  clock crossings without a bound, and it finds no path under the two cuts.
-  A bound cannot hold them, since a crossing is bounded to 833 ps and the
-  budget alone is 4 ns. Every slack of the top's sign-off is positive, and
-  the partition's sign-off and flat timing pass.
+* The top's sign-off holds ``scan_en`` at 1 in ``shift`` and times
+  ``scan_dma_en`` alone from its pin (see Scan test). With ``scan_en`` free
+  it fails two checks (run E1): it takes the paths from ``scan_en``'s budget
+  against one clock into the other clock's registers, which the constraints
+  cut, as clock crossings without a bound, and it finds no path under the
+  two cuts. A bound cannot hold them, since a crossing is bounded to 833 ps
+  and the budget alone is 4 ns. The partition's sign-off, flat timing and the
+  delivered shift constraints time ``scan_en`` from its pin.

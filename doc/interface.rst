@@ -568,6 +568,15 @@ In release 1.1 these outputs follow the flops behind them while they shift,
 so a neighbour must hold its own valid and ready low towards the block on
 that side, and ignore the block's, for as long as the enable is high.
 
+Raising an enable withdraws a valid that waits for its ready, and no transfer
+happens in that cycle. This is the one case in which the block drops a valid
+before its transfer. After a shift the state of the shifted side is
+undefined, and the gates open as soon as the enable falls, so assert that
+side's resets before the enable falls (``rst_n`` and ``reg_rst_n`` after
+``scan_en``, ``dma_rst_n`` after ``scan_dma_en``), hold your valid and ready
+inputs on that side low until the resets have ended, and then start again as
+after any reset (see Resets).
+
 Scan flops have only an inverted output, so a chain inverts between flops,
 and a chain's output is the input pattern inverted an odd or even number of
 times according to its length.
