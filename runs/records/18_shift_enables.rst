@@ -94,3 +94,21 @@ fails hold by up to 417 ps on the register port's held data, because the
 Not run: the layouts were not rebuilt, the whole ``make views`` was not run
 (only its shift SDC step, from S14's views), and the ECO top's sign-off was
 not run with these constraints.
+
+Decision
+--------
+
+The top's sign-off holds ``scan_en`` at 1 again and times ``scan_dma_en``
+free, which reaches only the DMA stages on ``clk``. A second file,
+``constraints/ivfs_top_shift_enables.sdc``, frees ``scan_en`` with its budget
+against ``reg_clk`` and the two cuts, and flat timing and the hand-off views
+read it after the top's shift constraints, as the partition's sign-off reads
+its own. The conflict between the 4 ns shift budget and the specification's
+0.833 ns cap on ``set_max_delay`` stays open as the pending row
+``ivfs_top_scan_en_signoff``. Flat timing of the ECO's layout (trial E3, commit
+``2c66bf4``) times both enables and passes::
+
+  flat: shift SS setup scan_en to ports: slack 595.51, delay 1286.43, to rdresp_ready
+  flat: shift SS setup scan_dma_en to ports: slack 518.79, delay 1365.55, to dma_east_valid
+  flat: shift FF hold scan_en to registers: slack 69.58, delay 116.42, to u_batch_control.scan_count[1]$_DFFE_PP_/SE
+  PASS: flat timing has no negative setup or hold slack in func, shift at SS, FF
