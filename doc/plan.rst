@@ -1601,9 +1601,9 @@ SS, what the 40% budgets at each end leave of the 10 ns period. The trees
 were built for slew alone: a leaf of the ``scan_dma_en`` tree next to
 ``dma_west_ready`` left that path 283 ps short at SS in flat timing, and a
 tap on ``scan_en``'s input buffer left ``fill_ready`` 0.3 ps short of hold at
-FF (trial E2). A branch longer than 100 um gets a buffer every 150 um from
+FF (trial F2). A branch longer than 100 um gets a buffer every 150 um from
 the tap: the north ports' 132 um branch, fed by the tree buffer alone, took
-it to 322.8 ps of slew against the 320 ps limit (trial E1). Only the nets
+it to 322.8 ps of slew against the 320 ps limit (trial F1). Only the nets
 whose pins changed are routed again, in an incremental route, and the flow's
 final report and GDS merge then run on the layout variant ``eco``.
 
@@ -1611,7 +1611,7 @@ final report and GDS merge then run on the layout variant ``eco``.
    :header-rows: 1
    :widths: 60 40
 
-   * - Change (trial E3, the same in every rebuild)
+   * - Change (trial F3, the same in every rebuild)
      - Count
    * - Cells added: ``AND2x2``, ``INVx1``, ``BUFx4f``
      - 23 (8, 8, 7)

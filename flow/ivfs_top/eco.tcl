@@ -39,7 +39,7 @@ set repeater_span 150
 # enable's input buffer left fill_ready 0.3 ps short in flat timing, and fast
 # enough for setup at SS within the 2 ns that the shift budgets leave a path
 # from pin to pin, which a leaf of the DMA enable's tree missed by 283 ps at
-# dma_west_ready (trial E2). The tree was built for slew alone, since the
+# dma_west_ready (trial F2). The tree was built for slew alone, since the
 # layout times the enables for hold only.
 set tap_earliest 40
 set tap_latest 400
@@ -292,7 +292,7 @@ foreach {port enable} $gated_ports {
   # Repeat a far enable along its branch
   # A branch longer than repeater_reach gets a chain of buffers from the tap,
   # one every repeater_span at most: the north ports' 132 um branch, fed by
-  # the tree buffer alone, broke the slew limit (322.8 ps at SS, trial E1).
+  # the tree buffer alone, broke the slew limit (322.8 ps at SS, trial F1).
   # The last repeated net joins the tree, so that a port next to this one
   # takes it.
   if {$tree_distance > $repeater_reach * $dbu} {

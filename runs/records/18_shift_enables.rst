@@ -105,7 +105,7 @@ against ``reg_clk`` and the two cuts, and flat timing and the hand-off views
 read it after the top's shift constraints, as the partition's sign-off reads
 its own. The conflict between the 4 ns shift budget and the specification's
 0.833 ns cap on ``set_max_delay`` stays open as the pending row
-``ivfs_top_scan_en_signoff``. Flat timing of the ECO's layout (trial E3, commit
+``ivfs_top_scan_en_signoff``. Flat timing of the ECO's layout (trial F3, commit
 ``2c66bf4``) times both enables and passes::
 
   flat: shift SS setup scan_en to ports: slack 595.51, delay 1286.43, to rdresp_ready
