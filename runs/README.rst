@@ -513,6 +513,46 @@ paths and the reasons.
      - 0
      - 361,991
      - Release 1.1 sign-off, second run
+   * - F1
+     - 8030352, layout of S14
+     - shift isolation ECO on the routed top, sign-off frozen and electrical
+     -
+     -
+     -
+     -
+     - 0
+     - 361,991
+     - Release 1.2, shift isolation ECO
+   * - F2
+     - a11d6d4, layout of S14
+     - ECO with a repeater on the north branch, sign-off slack and electrical
+     - +19.7 (top)
+     - 0
+     - +5.8
+     -
+     - 0
+     - 361,991
+     - Release 1.2, shift isolation ECO
+   * - F3
+     - f466304, layout of S14
+     - ECO with taps by delay, sign-off timing and layout checks, flat timing
+     - +19.7 (top)
+     - 0
+     - +5.4
+     -
+     - 0
+     - 361,991
+     - Release 1.2, shift isolation ECO
+   * - C5
+     - ba67c7d, top placed again
+     - top with a cell-free column along the H trunk, flat timing
+     - +32.2 (flat)
+     -
+     - +5.3 (flat, FF)
+     - 71
+     -
+     - 361,991
+     - Release 1.2, shift isolation ECO
    * - Q1
      - eb1f7ef
      - top routed, flat port paths at SS
