@@ -9,13 +9,15 @@ all: help
 
 help:
 	@echo "test:      ci (bench, both levels to GDS with their routed checks and proofs)"
-	@echo "sign-off:  signoff (clean rebuild, whole sign-off at both levels, own checks)"
+	@echo "sign-off:  signoff (clean rebuild of release 1.1 and its ECO, whole sign-off of ivfs_group and ivfs_top-eco, own checks)"
 	@echo "layout:    {place,cts,grt,route,final}-{group,top} views-group picture-{group,top}"
 	@echo "checks:    bench-LEVEL early-LEVEL routed-LEVEL floorplan-check-LEVEL scan-shift-LEVEL"
 	@echo "           four-state-LEVEL flat-timing clock-targets hold-share slvt-share"
 	@echo "reports:   port-budgets cell-classes latency-sweep drc-draws"
 	@echo "proofs:    equiv-group equiv-final-group equiv-final-top mutant-proofs"
 	@echo "eco:       eco-sources (rtl/ and tb/ with eco/*.patch applied, in build/eco/src)"
+	@echo "           synth-top-eco eco-top bench-ivfs_top-eco routed-ivfs_top-eco equiv-final-top-eco"
+	@echo "           ECO=1 with a check or make views points the top at the ECO's layout and sources"
 
 # Tool commands and flow invocation
 include tools/synthesis.mk
