@@ -342,7 +342,8 @@ runs and views.
        shift enable is high, as a functional ECO on release 1.1
        (Specification, sections Test and Shift isolation ECO).
      - The ``reset_others`` run with the ECO's bench patch, which fails on
-       release 1.1's RTL; sign-off of ``ivfs_top-eco`` in the release run
+       release 1.1's RTL; sign-off of ``ivfs_top-eco`` (with gate
+       simulation) in release run S15
    * - 36
      - The DMA stages run on ``clk``, which runs at 10 ns in shift mode, but
        the shift constraints held both enables at 1, so the cases with one
@@ -353,7 +354,7 @@ runs and views.
      - The shift constraints leave both enables free, so every combination
        is timed at 10 ns, and the interface and the integration notes give
        what each combination does and the bus's rate in each.
-     - Sign-off's ``shift`` mode in the release run
+     - Sign-off's ``shift`` mode in release run S15
    * - 37
      - The top's port budgets had three references: sign-off and the views
        take a register of the top (the partitions are models), flat timing a
@@ -375,12 +376,16 @@ runs and views.
        networks were never timed, and the README's settling figure for the
        partition's ``scan_en`` pointed to a section without it.
      - moderate
-     - Sign-off's shift mode and flat timing time both enables from their
-       pins within their 4 ns budgets at 10 ns. The partition's layout keeps
-       the shift constraints that it was built with, and its sign-off reads
-       a second file that frees ``scan_en``. The integration notes and the
+     - Flat timing of both levels, the partition's sign-off and the
+       delivered shift constraints time both enables from their pins within
+       their 4 ns budgets at 10 ns, and the top's sign-off times
+       ``scan_dma_en``. The layouts keep the shift constraints that they were
+       built with, and a second file frees ``scan_en``. The top's sign-off
+       holds ``scan_en`` at 1, because its 4 ns budget into the register
+       port's ``reg_clk`` flops cannot fit the limits' 0.833 ns cap on
+       ``set_max_delay`` (signoff/pending). The integration notes and the
        delivered shift constraints give each enable's worst path.
-     - Sign-off and ``make flat-timing`` in the release run
+     - Run E1, ``make flat-timing`` and sign-off in release run S15
    * - 39
      - The clock insertion grew from 611.8 ps (S11) and 628.2 ps (S12) to
        643.5 ps (S14) against the 650 ps limit, with no clock script
@@ -414,7 +419,7 @@ runs and views.
      - The test stops with a plain failure when the check fails the clean
        copies, and makes no damaged copy then. ``make views`` runs it at
        both levels.
-     - ``make views`` in the release run; a clean copy with one value moved
+     - ``make views`` on release run S15; a clean copy with one value moved
        past the tolerance stops it at each level
    * - 42
      - The partition's setup fell from +20.9 ps (S12) to +13.7 ps (S14): hold

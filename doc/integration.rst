@@ -8,9 +8,13 @@ and memories between them (Specification, sections Sizes and Top floorplan).
 The chip places 32 of these blocks, eight for each HBM stack.
 
 Every figure names the run of the Runs table that made it. The layout that
-you receive is that of run S14 (commit ba67c7d), the release 1.1 run, which
-rebuilt both levels from a clean clone and passed sign-off at both levels.
-Release 1.1's first run, S12, is named where its figures are compared.
+you receive is that of run S15 (commit 2c66bf4), the release 1.2 run: release
+1.1's layout of run S14, which S15 rebuilt byte for byte, with the shift
+isolation ECO on the top (Specification, section Shift isolation ECO), which
+passed sign-off at both levels. The ECO adds 23 cells at the top and moves
+none, and every figure of S14 below holds for S15 unless S15 is named, as
+S15 gave the same partition and the same top apart from the ECO's cells and
+nets. Release 1.1's first run, S12, is named where its figures are compared.
 Figures marked *flat* come from the project's own
 flat timing and clock checks of that run, and figures marked *clock step*
 from the layout flow's clock tree step of that layout. Figures marked S11
@@ -623,9 +627,13 @@ Both enables also reach outputs through one gate. ``scan_en`` reaches
 ``dma_east_valid`` and ``dma_west_ready``. In release 1.1 these are the gates
 of the synchronized resets that the enables hold inactive, and from release
 1.2 on the gates that hold the outputs low. Each such path from pin to pin has
-both 4 ns budgets, and the least slack at SS is +619 ps (``scan_en`` to
-``rdresp_ready``) and +551 ps (``scan_dma_en`` to ``dma_east_valid``) in flat
-timing, and +717 ps and +686 ps in the top's sign-off. The delivered
+both 4 ns budgets. In release 1.1 (run E1) the least slack at SS was +619 ps
+(``scan_en`` to ``rdresp_ready``) and +551 ps (``scan_dma_en`` to
+``dma_east_valid``) in flat timing. Release 1.2 feeds each gate from its
+enable's tree through its own branch (Specification, section Shift isolation
+ECO), and run S15 reads +595.5 ps and +518.8 ps in flat timing, +654.4 ps
+from ``scan_dma_en`` in the top's sign-off, and at least +69.6 ps of hold at
+FF from ``scan_en``. The delivered
 ``ivfs_top_shift_CORNER.sdc`` files hold these constraints and begin with
 each enable's worst setup paths at their corner, to registers and to
 outputs.
