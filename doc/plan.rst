@@ -1592,7 +1592,9 @@ top is synthesized on its own as the reference of sign-off's equivalence.
 
 ``make eco-top`` edits the routed top (flow/ivfs_top/eco.tcl). In front of
 each of the eight output buffers it places an AND gate and an inverter in the
-filler cells nearest the buffer. A run of fillers wider than the pair costs
+filler cells nearest the buffer. The gate is LVT, because with an RVT gate
+``dma_east_valid`` missed its budget under the plain-number constraints by
+0.10 ps in release run S15, and kept +12.6 ps with the LVT one (trial F4). A run of fillers wider than the pair costs
 5 um in the choice, because the rest of it is filled again. The inverter is
 fed from the nearest net of the enable's buffer tree whose driver lies 40 to
 400 ps from the enable's port at FF. Both enables are timed from their pins

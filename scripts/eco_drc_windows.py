@@ -10,7 +10,7 @@ import sys
 import klayout.db as kdb
 
 CELL = re.compile(r'^\s*-\s+(\S+)\s+(\S+)\s+.*?\+\s+(?:PLACED|FIXED|FIRM)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)')
-SIZE = {'AND2x2_ASAP7_75t_R': (0.324, 0.27), 'INVx1_ASAP7_75t_R': (0.162, 0.27), 'BUFx4f_ASAP7_75t_R': (0.432, 0.27)}
+SIZE = {'AND2x2_ASAP7_75t_R': (0.324, 0.27), 'INVx1_ASAP7_75t_R': (0.162, 0.27), 'BUFx4f_ASAP7_75t_R': (0.432, 0.27), 'AND2x2_ASAP7_75t_L': (0.324, 0.27)}
 
 
 def eco_cells(def_path, pattern):

@@ -27,7 +27,7 @@ set gated_ports {
   dma_east_valid scan_dma_en
   dma_west_ready scan_dma_en
 }
-set and_cell AND2x2_ASAP7_75t_R
+set and_cell AND2x2_ASAP7_75t_L
 set inverter_cell INVx1_ASAP7_75t_R
 set repeater_cell BUFx4f_ASAP7_75t_R
 set repeater_width [[[ord::get_db] findMaster $repeater_cell] getWidth]

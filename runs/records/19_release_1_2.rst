@@ -241,9 +241,113 @@ After the tree), and the ECO changes neither.
 Release run S15
 ---------------
 
-RELEASE_RUN_SECTION
+Run S15 was ``make signoff`` from a clean clone of ``2c66bf4`` with an empty
+build folder, from 19:57:34 to 21:52:11 UTC (1 h 55 min). It rebuilt release
+1.1's layouts in 10 min: the top's ``6_final.def`` is byte-equal to S14's. The
+ECO's sources, synthesis and stage took 88 s, and the ECO's ``6_final.def`` is
+byte-equal to trial F3's. ::
+
+  SIGNOFF PASS ivfs_group: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS ivfs_top-eco: 29 passed; not applicable: lock, antenna, rebuilt, faults, record
+  PASS  frozen       6 of 6 items passed, 292 s
+  PASS  goals        4 of 4 items passed: 1048 (at most 1100), 3.6199e+05 (at most 3.62e+05), 23 (at most 23), 0 (at most 0)
+  PASS  gatesim      24 of 24 items passed, 705 s
+  PASS  drc          3 of 3 items passed, 4115 s
+          note: the deck ran on 744 of the die's 3717 windows; --seed draws others
+  figures: cells_added=23 cells_moved=0 cells_removed=0 cells_resized=0 nets_rerouted=36
+
+.. list-table::
+   :header-rows: 1
+   :widths: 46 27 27
+
+   * - Figure
+     - S14 (release 1.1)
+     - S15 (release 1.2)
+   * - Top setup, sign-off, SS
+     - +20.0 ps (``rdresp_data[80]``)
+     - +19.7 ps (``rdresp_data[80]``)
+   * - Top hold, sign-off, FF
+     - +5.6 ps
+     - +5.4 ps (``fill_data[178]``)
+   * - Enable pin to a gated output, sign-off (``scan_dma_en``, SS)
+     - not timed
+     - +654.4 ps (``dma_east_valid``)
+   * - Port budgets, flat, SS, worst group
+     - +22.4 ps (``rdresp_data``)
+     - +22.4 ps (``rdresp_data``); gated outputs +56.9 ps and more
+   * - Flat ``shift`` from ``scan_en`` / ``scan_dma_en`` to outputs, SS
+     - not timed
+     - +595.5 / +518.8 ps
+   * - Flat hold from ``scan_en`` at FF
+     - not timed
+     - +69.6 ps (registers), +92.4 ps (outputs)
+   * - Top IR drop, VDD / VSS
+     - 7.71 / 7.48 mV
+     - 7.71 / 7.48 mV
+   * - Top power
+     - 1,190.4 mW
+     - 1,190.4 mW
+   * - Cells as placed, top
+     - 51,477
+     - 51,500
+   * - DRC markers beyond the stock rules
+     - 0
+     - 0 (445,594 stock markers)
+
+The partition's figures are S14's (setup +13.7 ps, hold +6.7 ps, IR 1.83 mV,
+261.4 mW). Every project step passed except ``cell-classes``::
+
+  cells: cannot classify u_shift_isolation_dma_west_ready_enable_buffer_0 (BUFx4f_ASAP7_75t_R)
+  FAIL: cells not classified
+
+The repeaters' names end in a number, as the flow's own inserted cells do, and
+the check knows no such name. The check now takes them as design repair, in a
+commit after ``2c66bf4``, and its run on S15's build from that commit
+passes::
+
+  cells: placed                100,070       51,500      451,780
+  PASS: every placed cell of every level is in exactly one class
+
+Sign-off's draw judged the windows of 21 of the 23 ECO cells
+(``scripts/eco_drc_windows.py`` on S15's DRC folder, with the die cut into
+59 x 63 windows): every pair but the one at ``reg_ack``, and every repeater.
+``make views ECO=1`` in S15's checkout took 634 s and passed every step but
+the timing read-back of the top, 43 of 44 items::
+
+  [views-timing] ivfs_top FAIL SS setup budgets model: worst port slack -0.10 ps at dma_east_valid; 1 ports below 0 (dma_east_valid), the plain numbers lose up to 87.04 ps of clock credit at outputs
+  [views-timing-bad] FAIL: the check fails the clean copies of the ivfs_top reports, so no damaged copy is made
+
+The plain-number constraints are the contract for the chip's budgets, and
+they give the outputs none of the clock credit that sign-off (+43.9 ps at
+this port in the layout's count) and flat timing (+0.64 ps) take.
+``dma_east_valid`` had little margin under them before the ECO, and the
+ECO's RVT AND gate in its path took the rest. The test of the check stopped
+at the failing clean copy, as it now must. At the partition every read-back
+passed, and the test failed every damaged copy.
+
+Trial F4 (the ECO stage with ``AND2x2_ASAP7_75t_L`` in place of the RVT gate,
+on the same start database) reads ``dma_east_valid`` at +12.6 ps under the
+contract, and ``make views ECO=1`` passed every step (648 s, 44 of 44 timing
+items at the top, the test of the check passing at both levels). On F4's
+layout sign-off's slack (42 of 42 items, setup +21.4 ps at SS, hold +5.2 ps
+at FF), electrical (13 of 13) and frozen (6 of 6) checks passed, with 23
+cells added and none moved. Flat timing was not run again on F4, so its
+views compared the models with F3's flat reports.
+The ECO stage at HEAD places the LVT gate. F4 is a trial: it has had no
+whole ``make signoff``, so release 1.2 stays S15's layout with this miss.
 
 Not run
 -------
 
-NOT_RUN_SECTION
+* ``make signoff`` was not run again whole after the cell class check's
+  fix; only that step was run again on S15's build.
+* No further DRC draw (``make drc-draws``) was run on the ECO's layout, so
+  the ``reg_ack`` pair's window stays unjudged.
+* The bench check's netlist run is the gate simulation of sign-off, which
+  passed; the exit from a shift was not simulated at gate level with other
+  timing than sign-off's.
+* The mutant draw put no mutant in the new gates; each gate's removal was
+  run by hand instead, and each failed ``reset_others``.
+* Trial C5 and the analysis of the partition's setup got no sign-off; the
+  fixes that they support are for the next layout.
+* The five mutant survivors of release 1.1 were not tried again by proof.
