@@ -543,6 +543,26 @@ paths and the reasons.
      - 0
      - 361,991
      - Release 1.2, shift isolation ECO
+   * - S15
+     - 2c66bf4 (release 1.2)
+     - whole sign-off, ivfs_group and ivfs_top-eco, views
+     - +13.7 (partition), +19.7 (top)
+     - 0
+     - +6.7, +5.4
+     - 33, 69
+     - 0
+     - 361,991
+     - Release 1.2, shift isolation ECO
+   * - F4
+     - 864fb5f, layout of S15
+     - ECO with LVT gates, sign-off slack, electrical and frozen, views
+     - +21.4 (top)
+     - 0
+     - +5.2
+     -
+     - 0
+     - 361,991
+     - Release 1.2, shift isolation ECO
    * - C5
      - ba67c7d, top placed again
      - top with a cell-free column along the H trunk, flat timing
