@@ -434,3 +434,12 @@ runs and views.
        neither.
      - A timing session on S14 without the pin-net buffer (+43.1 ps on that
        path); not yet a layout of record
+   * - 43
+     - The ECO's RVT AND gate in the path of ``dma_east_valid`` left that
+       output 0.10 ps short of its budget under the plain-number constraints,
+       the contract, at SS (``make views`` on release run S15), while sign-off
+       and flat timing, which credit the block's own clock path, passed it.
+     - minor
+     - The ECO stage places LVT AND gates (Specification, section Shift
+       isolation ECO). The next release run takes them.
+     - Trial F4: +12.6 ps, ``make views`` passes every read-back

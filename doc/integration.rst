@@ -928,6 +928,10 @@ Open items
 * The top's own Liberty is written from the functional constraints with
   ``scan_en`` held at 0, so it has no setup arc at ``scan_in`` and none at
   ``scan_en``. Time shift mode at your level with the netlist.
+* Under the plain-number constraints ``dma_east_valid`` misses its budget by
+  0.10 ps at SS in release 1.2 (run S15), because the ECO's gate sits in its
+  path. Time that port with 0.10 ps less of your own budget, or take the
+  next release, whose LVT gate keeps +12.6 ps there (trial F4).
 * The top's sign-off holds ``scan_en`` at 1 in ``shift`` and times
   ``scan_dma_en`` alone from its pin (see Scan test). With ``scan_en`` free
   it fails two checks (run E1): it takes the paths from ``scan_en``'s budget
