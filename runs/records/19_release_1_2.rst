@@ -302,7 +302,7 @@ The partition's figures are S14's (setup +13.7 ps, hold +6.7 ps, IR 1.83 mV,
 
 The repeaters' names end in a number, as the flow's own inserted cells do, and
 the check knows no such name. The check now takes them as design repair, in a
-commit after ``2c66bf4``, and its run on S15's build from that commit
+commit ``02e8f4f``, and its run on S15's build from that commit
 passes::
 
   cells: placed                100,070       51,500      451,780
