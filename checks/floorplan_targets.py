@@ -399,7 +399,7 @@ def main():
                 elif instance != 'PIN' and pin in ('QN', 'Q', 'Y', 'GCLK'):
                     drivers[net] = (instance, pin)
         scan_flops = {name for name, (master, *_rest) in components.items() if master.startswith('SDF')}
-        plain_flops = {name for name, (master, *_rest) in components.items() if master.startswith(('DFF', 'DHL', 'DLL')) and not re.search(r'u_stage[123]$', name)}
+        plain_flops = {name for name, (master, *_rest) in components.items() if master.startswith(('DFF', 'DHL', 'DLL')) and not re.search(r'(u_stage[123]|u_isolate)$', name)}
         report.item(not plain_flops, 'scan_swap', f'{len(scan_flops)} scan flops, {len(plain_flops)} flops left unswapped' + (f', first {sorted(plain_flops)[0]}' if plain_flops else ''))
         on_chain = set()
         chain_members = {}

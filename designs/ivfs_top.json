@@ -22,6 +22,7 @@
     "rtl/top/ivfs_group_feed.sv",
     "rtl/top/ivfs_mask_ram.sv",
     "rtl/top/ivfs_mask_table.sv",
+    "rtl/top/ivfs_port_isolation.sv",
     "rtl/top/ivfs_port_stage.sv",
     "rtl/top/ivfs_probe.sv",
     "rtl/top/ivfs_queue.sv",

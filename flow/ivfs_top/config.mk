@@ -103,7 +103,7 @@ export SCAN_OUT_PORT = scan_out
 export SCAN_CHAINS = clk:32-35 reg_clk:36 clk:0-3:dma
 export SCAN_SET_dma = scan_dma_en scan_dma_in scan_dma_out
 export SCAN_FLOPS_dma = u_dma_*
-export SCAN_EXCLUDE = *u_stage1* *u_stage2* *u_stage3*
+export SCAN_EXCLUDE = *u_stage1* *u_stage2* *u_stage3* *u_isolate*
 export SCAN_KEEP_OFF_END = *u_stage*
 export SCAN_BUFFER = BUFx2_ASAP7_75t_R A Y
 

@@ -6,7 +6,8 @@ module ivfs_reset_sync #(
   input  logic              clk,
   input  logic              reset_in_n,
   input  logic              scan_en,
-  output logic [COPIES-1:0] reset_out_n
+  output logic [COPIES-1:0] reset_out_n,
+  output logic              released
 );
 
   logic              stage1_qn;
@@ -53,5 +54,8 @@ module ivfs_reset_sync #(
 
   // Hold the reset inactive during scan shift
   assign reset_out_n = ~stage3_qn | {COPIES{scan_en}};
+
+  // Unscanned state of the last stage, for the port isolation
+  assign released = ~stage3_qn[0];
 
 endmodule

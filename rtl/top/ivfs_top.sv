@@ -75,6 +75,15 @@ module ivfs_top (
   logic         register_reset_n;
   logic         west_live;
   logic         east_live;
+  logic         core_released;
+  logic         register_released;
+  logic         dma_released;
+  logic         south_open;
+  logic         north_open;
+  logic         register_open;
+  logic         west_open;
+  logic         east_open;
+  logic         register_ack;
   logic         engine_reset_stage;
   logic         engine_reset_n;
 
@@ -208,14 +217,16 @@ module ivfs_top (
     .clk         (clk),
     .reset_in_n  (rst_n),
     .scan_en     (scan_en),
-    .reset_out_n ({south_live, north_live, core_live})
+    .reset_out_n ({south_live, north_live, core_live}),
+    .released    (core_released)
   );
 
   ivfs_reset_sync u_register_reset (
     .clk         (reg_clk),
     .reset_in_n  (reg_rst_n),
     .scan_en     (scan_en),
-    .reset_out_n (register_reset_n)
+    .reset_out_n (register_reset_n),
+    .released    (register_released)
   );
 
   ivfs_reset_sync #(
@@ -224,7 +235,52 @@ module ivfs_top (
     .clk         (clk),
     .reset_in_n  (dma_rst_n),
     .scan_en     (scan_dma_en),
-    .reset_out_n ({east_live, west_live})
+    .reset_out_n ({east_live, west_live}),
+    .released    (dma_released)
+  );
+
+  // Port isolation
+  // Every valid and ready output, and reg_ack, is low from the rise of its
+  // side's scan enable until that side's reset has been released after the
+  // fall. Each edge has its own isolation flop beside its ports.
+  ivfs_port_isolation u_south_isolation (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .released  (core_released),
+    .live      (south_live),
+    .port_open (south_open)
+  );
+
+  ivfs_port_isolation u_north_isolation (
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .released  (core_released),
+    .live      (north_live),
+    .port_open (north_open)
+  );
+
+  ivfs_port_isolation u_register_isolation (
+    .clk       (reg_clk),
+    .scan_en   (scan_en),
+    .released  (register_released),
+    .live      (register_reset_n),
+    .port_open (register_open)
+  );
+
+  ivfs_port_isolation u_west_isolation (
+    .clk       (clk),
+    .scan_en   (scan_dma_en),
+    .released  (dma_released),
+    .live      (west_live),
+    .port_open (west_open)
+  );
+
+  ivfs_port_isolation u_east_isolation (
+    .clk       (clk),
+    .scan_en   (scan_dma_en),
+    .released  (dma_released),
+    .live      (east_live),
+    .port_open (east_open)
   );
 
   // Carry the core reset to the units and the groups
@@ -246,7 +302,7 @@ module ivfs_top (
     .clk              (clk),
     .reset_n          (engine_reset_n),
     .scan_en          (scan_en),
-    .port_live        (south_live),
+    .port_live        (south_open),
     .probe_valid      (probe_valid),
     .probe_ready      (probe_ready),
     .probe_data       (probe_data),
@@ -343,7 +399,7 @@ module ivfs_top (
     .clk                   (clk),
     .reset_n               (engine_reset_n),
     .scan_en               (scan_en),
-    .port_live             (north_live),
+    .port_live             (north_open),
     .quiet                 (quiet),
     .list_valid            (list_valid),
     .list_number           (list_number),
@@ -376,7 +432,7 @@ module ivfs_top (
     .clk                   (clk),
     .reset_n               (engine_reset_n),
     .scan_en               (scan_en),
-    .port_live             (north_live),
+    .port_live             (north_open),
     .rdresp_valid          (rdresp_valid),
     .rdresp_ready          (rdresp_ready),
     .rdresp_tag            (rdresp_tag),
@@ -409,7 +465,7 @@ module ivfs_top (
     .clk           (clk),
     .reset_n       (engine_reset_n),
     .scan_en       (scan_en),
-    .port_live     (south_live),
+    .port_live     (south_open),
     .fill_valid    (fill_valid),
     .fill_ready    (fill_ready),
     .fill_first    (fill_first),
@@ -455,7 +511,7 @@ module ivfs_top (
     .reg_clk         (reg_clk),
     .reset_n         (register_reset_n),
     .reg_req         (reg_req),
-    .reg_ack         (reg_ack),
+    .reg_ack         (register_ack),
     .reg_write       (reg_write),
     .reg_addr        (reg_addr),
     .reg_wdata       (reg_wdata),
@@ -467,6 +523,8 @@ module ivfs_top (
     .done            (request_done),
     .read_data       (request_read_data)
   );
+
+  assign reg_ack = register_ack & register_open;
 
   ivfs_register_file u_register_file (
     .clk                  (clk),
@@ -682,7 +740,7 @@ module ivfs_top (
   // may move a word while result_valid is held low by the reset, but the whole
   // engine is reset two cycles later, so no word that the port shows is lost.
   assign result_slice_valid = drain_valid[4];
-  assign result_valid = result_slice_valid & south_live;
+  assign result_valid = result_slice_valid & south_open;
   assign drain_ready[4] = result_ready;
   assign result_data = drain_data[4];
 
@@ -708,7 +766,7 @@ module ivfs_top (
     .out_data      (dma_middle_data)
   );
 
-  assign dma_west_ready = dma_west_room & west_live;
+  assign dma_west_ready = dma_west_room & west_open;
 
   ivfs_slice #(
     .WIDTH    (512),
@@ -726,6 +784,6 @@ module ivfs_top (
     .out_data  (dma_east_data)
   );
 
-  assign dma_east_valid = dma_slice_valid & east_live;
+  assign dma_east_valid = dma_slice_valid & east_open;
 
 endmodule
