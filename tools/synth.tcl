@@ -37,10 +37,10 @@ read_sdc -read_dir /opt/signoff $::env(SYNTH_SDC)
 # latency here would take the estimated tree off every output and add it to every input.
 set_clock_latency 0 [all_clocks]
 
-# Keep the instantiated clock gates and synchronizer stages
-# A clock gate whose enable is constant would else be removed, and the reset synchronizer
-# stages have constant inputs.
-set kept [get_cells -hierarchical -quiet {*u_icg *u_stage?}]
+# Keep the instantiated clock gates, synchronizer stages and port isolation flops
+# A clock gate whose enable is constant would else be removed, the reset synchronizer
+# stages have constant inputs, and the isolation flops of two edges share one input.
+set kept [get_cells -hierarchical -quiet {*u_icg *u_stage? *u_isolate}]
 puts "synthesis: [llength $kept] instantiated cells kept"
 if {[llength $kept]} {
   set_dont_touch $kept
