@@ -549,33 +549,62 @@ Scanned flops have no asynchronous reset. While ``scan_en`` is high, every
 synchronised reset of the engine and of the register port is held inactive,
 and while ``scan_dma_en`` is high, so is the reset of the DMA stages.
 
-From release 1.2 on, every valid and ready output behind a raised enable is
-held low, so that a neighbour sees no transfer on a side that shifts.
+Every valid and ready output of a side is held low from the rise of that
+side's enable until the side's reset has been released after the enable has
+fallen, so a neighbour sees no transfer on a side that shifts and needs to do
+nothing after a shift. The hold comes from an unscanned flop beside each
+edge's ports, which a shift cannot change.
 
 .. list-table::
    :header-rows: 1
-   :widths: 20 80
+   :widths: 20 25 55
 
    * - Enable
-     - Outputs held low while it is high (release 1.2 on)
+     - Reset of the side
+     - Outputs held low
    * - ``scan_en``
+     - ``rst_n``
      - ``probe_ready``, ``fill_ready``, ``rdreq_valid``, ``rdresp_ready``,
-       ``result_valid``, ``reg_ack``
+       ``result_valid``
+   * - ``scan_en``
+     - ``reg_rst_n``
+     - ``reg_ack``
    * - ``scan_dma_en``
-     - ``dma_east_valid``, ``dma_west_ready``
+     - ``dma_rst_n``
+     - ``dma_west_ready``, ``dma_east_valid``
 
-In release 1.1 these outputs follow the flops behind them while they shift,
-so a neighbour must hold its own valid and ready low towards the block on
-that side, and ignore the block's, for as long as the enable is high.
+A shift runs through the steps below. Edges are those of the side's clock
+(``reg_clk`` for ``reg_ack``, ``clk`` for the others).
 
-Raising an enable withdraws a valid that waits for its ready, and no transfer
-happens in that cycle. This is the one case in which the block drops a valid
-before its transfer. After a shift the state of the shifted side is
-undefined, and the gates open as soon as the enable falls, so assert that
-side's resets before the enable falls (``rst_n`` and ``reg_rst_n`` after
-``scan_en``, ``dma_rst_n`` after ``scan_dma_en``), hold your valid and ready
-inputs on that side low until the resets have ended, and then start again as
-after any reset (see Resets).
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Step
+     - Outputs of the side
+   * - The enable rises
+     - Low at once, without waiting for an edge. A valid that waits for its
+       ready is withdrawn, and no transfer happens at an edge while the
+       enable is high.
+   * - Each edge while the enable is high
+     - Low. The first such edge sets the side's isolation flop.
+   * - The enable falls
+     - Low. The side's flops hold shifted, undefined state.
+   * - The side's reset is asserted, before or after the fall
+     - Low. The last stage of the synchroniser shows the reset at the first
+       edge after the assertion, and the first edge after the fall at which
+       it shows the reset clears the isolation flop.
+   * - The reset is released
+     - Low for the synchroniser's three edges, as after any reset (see
+       Resets). From the third edge after the release (the fourth if the
+       release falls close to an edge) the outputs follow the side's logic,
+       which starts from its reset state.
+
+Give the reset at least its minimum length (see Resets), and release it after
+the enable has fallen. A reset that both starts and ends while the enable is
+high does not open the side, and another reset is then needed. An enable that
+rises and falls between two edges shifts nothing, sets no isolation flop, and
+the outputs return to their earlier values when it falls.
 
 Scan flops have only an inverted output, so a chain inverts between flops,
 and a chain's output is the input pattern inverted an odd or even number of
