@@ -9,15 +9,12 @@ all: help
 
 help:
 	@echo "test:      ci (bench, both levels to GDS with their routed checks and proofs)"
-	@echo "sign-off:  signoff (clean rebuild of release 1.1 and its ECO, whole sign-off of ivfs_group and ivfs_top-eco, own checks)"
+	@echo "sign-off:  signoff (clean rebuild of both levels, whole sign-off of ivfs_group and ivfs_top, own checks)"
 	@echo "layout:    {place,cts,grt,route,final}-{group,top} views-group picture-{group,top}"
 	@echo "checks:    bench-LEVEL early-LEVEL routed-LEVEL floorplan-check-LEVEL scan-shift-LEVEL"
 	@echo "           four-state-LEVEL flat-timing clock-targets hold-share slvt-share"
 	@echo "reports:   port-budgets cell-classes latency-sweep drc-draws"
 	@echo "proofs:    equiv-group equiv-final-group equiv-final-top mutant-proofs"
-	@echo "eco:       eco-sources (rtl/ and tb/ with eco/*.patch applied, in build/eco/src)"
-	@echo "           synth-top-eco eco-top bench-ivfs_top-eco routed-ivfs_top-eco equiv-final-top-eco"
-	@echo "           ECO=1 with a check or make views points the top at the ECO's layout and sources"
 
 # Tool commands and flow invocation
 include tools/synthesis.mk
@@ -59,32 +56,10 @@ $(BUILD)/ivfs_group/synth/ivfs_group.v: $(GROUP_RTL) constraints/ivfs_group_func
 $(BUILD)/ivfs_top/synth/ivfs_top.v: $(TOP_SOURCES) $(TOP_BLOCKS) constraints/ivfs_top_func.sdc tools/synth.tcl tools/synthesis.mk
 	$(call synthesize,ivfs_top,$(TOP_SOURCES),constraints/ivfs_top_func.sdc,$(call synth_macro_libs,$(TOP_MEMORIES)) $(TOP_BLOCKS),$(TOP_BOXES),$(BUILD)/ivfs_top/synth)
 
-# Shift isolation ECO
-# Release 1.2 is release 1.1's top with a functional ECO. make eco-sources
-# copies rtl/ and tb/ into $(ECO_SRC) with the patches of eco/ applied, the
-# patched top is synthesized on its own, and make eco-top edits release 1.1's
-# routed database. With ECO=1 the top's checks read the ECO's layout, its
-# synthesis and the patched sources.
-ECO ?= 0
-ECO_SRC := $(BUILD)/eco/src
-ECO_TOP_RTL := $(addprefix $(ECO_SRC)/,$(TOP_RTL))
-ECO_SYNTH := $(BUILD)/ivfs_top-eco/synth
-ifeq ($(ECO),1)
-PNR_VARIANT_ivfs_top := eco
-TOP_SYNTH_DIR := $(ECO_SYNTH)
-CHECK_TOP_RTL := $(ECO_TOP_RTL)
-OWNCHECKS := $(BUILD)/ownchecks-eco
-else
 TOP_SYNTH_DIR := $(BUILD)/ivfs_top/synth
 CHECK_TOP_RTL := $(TOP_RTL)
 OWNCHECKS := $(BUILD)/ownchecks
-endif
 synth_dir = $(if $(filter ivfs_top,$(1)),$(TOP_SYNTH_DIR),$(BUILD)/$(1)/synth)
-
-.PHONY: synth-top-eco
-synth-top-eco: eco-sources
-	@test -f $(GROUP_VIEW) || { echo "synthesis: the ECO's top needs the partition's views"; exit 1; }
-	$(call synthesize,ivfs_top,$(ECO_TOP_RTL),constraints/ivfs_top_func.sdc,$(call synth_macro_libs,$(TOP_MEMORIES)) $(GROUP_VIEW),,$(ECO_SYNTH))
 
 # Equivalence of the partition's netlist with its RTL
 .PHONY: equiv-group
@@ -156,35 +131,6 @@ bench: $(addprefix bench-,$(LEVELS))
 
 $(addprefix bench-,$(LEVELS)): bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage
-
-# Sources of the functional ECO: copies of rtl/ and tb/ with the patches in
-# eco/ applied. A hunk that needs fuzz is rejected, and any reject stops the
-# build and leaves the copy in src.new for a look.
-ECO_DIR := $(BUILD)/eco
-ECO_PATCHES := eco/rtl.patch eco/bench.patch
-
-.PHONY: eco-sources
-eco-sources: $(ECO_DIR)/patch.log
-
-$(ECO_DIR)/patch.log: $(shell find rtl tb) $(ECO_PATCHES)
-	@test ! -L $(ECO_DIR) -a ! -L $(ECO_DIR)/src || { echo "eco-sources: $(ECO_DIR) holds a link, nothing removed"; exit 1; }
-	rm -rf $(ECO_DIR)/src.new $(ECO_DIR)/patch.log
-	mkdir -p $(ECO_DIR)/src.new
-	cp -r rtl tb $(ECO_DIR)/src.new/
-	(for file in $(ECO_PATCHES); do \
-	  echo "== $$file"; \
-	  patch -d $(ECO_DIR)/src.new -p1 --forward --fuzz=0 --no-backup-if-mismatch -i $(ROOT)/$$file || exit 1; \
-	done) > $(ECO_DIR)/patch.log.new 2>&1; \
-	  status=$$?; cat $(ECO_DIR)/patch.log.new; test $$status -eq 0
-	rm -rf $(ECO_DIR)/src
-	mv $(ECO_DIR)/src.new $(ECO_DIR)/src
-	mv $(ECO_DIR)/patch.log.new $(ECO_DIR)/patch.log
-
-# The ECO's patched bench on the patched sources; its mutants and coverage run
-# in the whole sign-off
-.PHONY: bench-ivfs_top-eco
-bench-ivfs_top-eco: eco-sources
-	signoff run signoff/ivfs_top-eco.toml --only lock,design,bench --out $(BUILD)/signoff-bench/ivfs_top-eco
 
 # Floorplan and scan targets of a placed level, and the check's own test on a damaged copy
 placed_def = $(BUILD)/$(1)/flow/results/asap7/$(1)/base/3_place.def
@@ -402,30 +348,22 @@ cell-classes:
 # nothing or negative slack, unless signoff/pending lists it.
 ROUTED_CHECKS := routing,antenna,macros,grid,sdc,constrained,slack
 
-.PHONY: $(addprefix routed-,$(LEVELS) ivfs_top-eco)
-$(addprefix routed-,$(LEVELS) ivfs_top-eco): routed-%:
+.PHONY: $(addprefix routed-,$(LEVELS))
+$(addprefix routed-,$(LEVELS)): routed-%:
 	signoff run signoff/$*.toml --only $(ROUTED_CHECKS) --out $(BUILD)/signoff-routed/$*
 
-# Proof of the ECO's final netlist against the patched sources
-.PHONY: equiv-final-top-eco
-equiv-final-top-eco:
-	$(MAKE) --no-print-directory ECO=1 equiv-final-top
-
 # Continuous integration: the bench with mutants and coverage at both levels,
-# and the ECO's patched bench, then each level synthesized and proved, placed
-# and held to its floorplan, scan and constraint targets, routed to GDS, and
-# its final netlist proved. The top is built on the routed partition's views,
-# and the ECO on the routed top. The routed checks run on the partition and on
-# the ECO's top, which replaces release 1.1's.
+# then each level synthesized and proved, placed and held to its floorplan,
+# scan and constraint targets, routed to GDS with its routed checks, and its
+# final netlist proved. The top is built on the routed partition's views.
 GROUP_LAYOUT_STEPS := place-group cts-group grt-group route-group final-group views-group
 TOP_LAYOUT_STEPS := place-top cts-top grt-top route-top final-top
-CI_STEPS := bench-ivfs_group bench-ivfs_top bench-ivfs_top-eco \
+CI_STEPS := bench-ivfs_group bench-ivfs_top \
 	synth-group equiv-group \
 	place-group floorplan-check-ivfs_group early-ivfs_group \
 	cts-group grt-group route-group final-group views-group routed-ivfs_group equiv-final-group \
 	synth-top place-top floorplan-check-ivfs_top early-ivfs_top \
-	cts-top grt-top route-top final-top equiv-final-top \
-	synth-top-eco eco-top routed-ivfs_top-eco equiv-final-top-eco
+	cts-top grt-top route-top final-top routed-ivfs_top equiv-final-top
 FLOORPLAN_LEFS_ivfs_top = --lef $(VIEW_DIR)/ivfs_group.lef
 
 .PHONY: ci
@@ -438,13 +376,11 @@ ci:
 	echo "ci: $$passed passed, $$failed failed"; \
 	test $$failed -eq 0
 
-# Sign-off of the whole block from a clean build: both levels of release 1.1
-# to GDS and the ECO on its top, then the partition's whole sign-off run side
-# by side with the project's own checks on the ECO's top, then the ECO top's
-# whole run, which reads the partition's verdict. Every step runs, each step's
+# Sign-off of the whole block from a clean build: both levels to GDS, then
+# the partition's whole sign-off run side by side with the project's own
+# checks, then the top's whole run, which reads the partition's verdict. Every step runs, each step's
 # time goes into the step log, and the failures are listed at the end.
-SIGNOFF_LAYOUT_STEPS := synth-group $(GROUP_LAYOUT_STEPS) synth-top $(TOP_LAYOUT_STEPS) \
-	eco-sources synth-top-eco eco-top
+SIGNOFF_LAYOUT_STEPS := synth-group $(GROUP_LAYOUT_STEPS) synth-top $(TOP_LAYOUT_STEPS)
 SIGNOFF_OWN_STEPS := floorplan-check-ivfs_group floorplan-check-ivfs_top \
 	equiv-final-group equiv-final-top \
 	scan-shift-ivfs_group scan-shift-ivfs_top four-state-ivfs_group four-state-ivfs_top \
@@ -454,12 +390,12 @@ SIGNOFF_OWN_STEPS := floorplan-check-ivfs_group floorplan-check-ivfs_top \
 SIGNOFF_JOBS ?= 8
 SIGNOFF_TOP_JOBS ?= 12
 SIGNOFF_LOG := $(BUILD)/signoff_steps.txt
-SIGNOFF_CONFIGS := ivfs_group ivfs_top ivfs_top-eco
+SIGNOFF_CONFIGS := ivfs_group ivfs_top
 .PHONY: $(addprefix signoff-,$(SIGNOFF_CONFIGS)) signoff
 signoff-ivfs_group:
 	signoff run signoff/ivfs_group.toml -j $(SIGNOFF_JOBS) --record
-signoff-ivfs_top signoff-ivfs_top-eco: signoff-%:
-	signoff run signoff/$*.toml -j $(SIGNOFF_TOP_JOBS) --record
+signoff-ivfs_top:
+	signoff run signoff/ivfs_top.toml -j $(SIGNOFF_TOP_JOBS) --record
 
 # Further draws of sign-off's sampled DRC windows on the layout in build/, side
 # by side, each with its own seed and folder
@@ -492,15 +428,14 @@ done
 endef
 
 signoff:
-	rm -rf $(BUILD)/ivfs_group $(BUILD)/ivfs_top $(BUILD)/ivfs_top-eco $(BUILD)/eco $(BUILD)/scansim \
-	  $(BUILD)/ownchecks $(BUILD)/ownchecks-eco $(SIGNOFF_LOG)*
+	rm -rf $(BUILD)/ivfs_group $(BUILD)/ivfs_top $(BUILD)/scansim $(BUILD)/ownchecks $(SIGNOFF_LOG)*
 	mkdir -p $(BUILD)
 	echo "commit $$(git rev-parse --short HEAD)$$(git diff --quiet HEAD || echo ' with changes'), start $$(date -u +%FT%TZ)" > $(SIGNOFF_LOG)
 	@$(call signoff_steps,$(SIGNOFF_LOG),$(SIGNOFF_LAYOUT_STEPS))
-	@$(call signoff_steps,$(SIGNOFF_LOG).own,$(SIGNOFF_OWN_STEPS),ECO=1) & own=$$!; \
+	@$(call signoff_steps,$(SIGNOFF_LOG).own,$(SIGNOFF_OWN_STEPS)) & own=$$!; \
 	$(call signoff_steps,$(SIGNOFF_LOG),signoff-ivfs_group); \
 	wait $$own; cat $(SIGNOFF_LOG).own >> $(SIGNOFF_LOG); rm -f $(SIGNOFF_LOG).own
-	@$(call signoff_steps,$(SIGNOFF_LOG),signoff-ivfs_top-eco)
+	@$(call signoff_steps,$(SIGNOFF_LOG),signoff-ivfs_top)
 	echo "end $$(date -u +%FT%TZ)" >> $(SIGNOFF_LOG)
 	@cat $(SIGNOFF_LOG); \
 	failed=$$(awk '$$2 == "FAIL" { printf " %s", $$1 }' $(SIGNOFF_LOG)); \

@@ -28,8 +28,6 @@ FLOW_NAMES = (
     ('setup repair', re.compile(r'(clone|remap)\d+'), re.compile(LOGIC)),
     ('design repair', re.compile(r'(load_slew|max_cap|max_length|wire|fanout|input|output)\d+|port_buffer_\d+'),
      re.compile(BUFFER)),
-    # The shift isolation ECO repeats a port's enable along a long branch
-    ('design repair', re.compile(r'u_shift_isolation_\w+_enable_buffer_\d+'), re.compile(BUFFER)),
     ('scan', re.compile(r'scan(_dma)?_out_buffer_\d+|scan_input_buffer_\d+'), re.compile(BUFFER)),
     ('scan', re.compile(r'\S*lockup\S*'), re.compile(r'(DHL|DLL)\w*')),
 )
