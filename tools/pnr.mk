@@ -178,24 +178,3 @@ picture-top-trial:
 # settings pass in the environment.
 PNR_SESSION = $(PNR_EXE) -exit -no_init -threads $(PNR_THREADS)
 pnr_session = $(PNR_SESSION) $(1) > $(2) 2>&1
-
-# Shift isolation ECO of the finished top, as the layout's variant eco: the
-# script edits and routes release 1.1's database, and the flow's final report
-# and GDS merge follow on the variant. The ECO's checks read the variant with
-# PNR_VARIANT_ivfs_top=eco.
-ECO_START := $(call pnr_work,ivfs_top)/results/asap7/ivfs_top/base
-ECO_RESULTS := $(call pnr_work,ivfs_top)/results/asap7/ivfs_top/eco
-eco_work_dirs = $(foreach kind,results logs reports objects,$(call pnr_work,ivfs_top)/$(kind)/asap7/ivfs_top/eco)
-eco_make = $(call pnr_make,ivfs_top) FLOW_VARIANT=eco \
-	-o $(ECO_START)/1_2_yosys.v -o $(ECO_START)/1_2_yosys.sdc
-
-.PHONY: eco-top
-eco-top:
-	@test -x "$(PNR_EXE)" || { echo "pnr: laypnr not found"; exit 1; }
-	@test -f $(ECO_START)/6_final.odb || { echo "eco: the top is not finished"; exit 1; }
-	rm -rf $(eco_work_dirs)
-	$(eco_make) run RUN_SCRIPT=$(ROOT)/flow/ivfs_top/eco.tcl RUN_LOG_NAME_STEM=eco
-	@test -f $(ECO_RESULTS)/6_1_fill.odb || { echo "eco: the ECO wrote no database"; exit 1; }
-	$(eco_make) do-6_report
-	$(eco_make) do-gds
-	@test -s $(ECO_RESULTS)/6_final.gds || { echo "eco: no GDS"; exit 1; }
