@@ -7,8 +7,9 @@ step by step, with the change that followed and the test or run that shows
 it. Runs are named by their testbench plusargs (``test=...``). Rows 18 to 21
 come from a second reading of the plan, rows 22 and 23 from the layout, and
 rows 24 to 31 from a reading of release 1.0's views and records as a chip
-integration team reads them, and rows 32 to 34 from release 1.1's sign-off
-runs and views.
+integration team reads them, rows 32 to 34 from release 1.1's sign-off
+runs and views, and rows 44 to 53 from a reading of release 1.2 as it was
+handed off.
 
 .. list-table::
    :header-rows: 1
@@ -443,3 +444,92 @@ runs and views.
      - The ECO stage places LVT AND gates (Specification, section Shift
        isolation ECO). The next release run takes them.
      - Trial F4: +12.6 ps, ``make views`` passes every read-back
+   * - 44
+     - When an enable falls, release 1.2's gates open at once, while the flops
+       behind the valid outputs and the scanned copies of the synchronizers'
+       last stage (``u_stage4``) hold shifted state until the next ``clk``
+       edge. At that edge ``rdreq_valid``, ``result_valid`` or
+       ``dma_east_valid`` can rise with made-up data, and a ready can rise too.
+       Asserting the side's reset before the fall does not stop it, because
+       the synchronous reset reaches the flops only at that edge, and a valid
+       that rises and falls without a transfer breaks the valid/ready rule.
+     - serious
+     - An unscanned isolation flop beside each edge's ports holds its valid and
+       ready outputs low from the enable's rise until the side's reset has been
+       released after the fall (Specification, section Shift isolation). No
+       neighbour needs to do anything after a shift.
+     - ``test=reset_others``, which checks every handshake output at every
+       edge through each shift and its reset with random neighbours, and
+       fails on release 1.2's RTL (release 1.3 record)
+   * - 45
+     - Raising an enable withdraws a waiting valid. The interface stated it,
+       but the testbench raised an enable only when no valid was pending.
+     - minor
+     - The behaviour stands, as the Interface document, section Test, gives
+       it. The testbench raises each enable while a valid waits on each side.
+     - ``test=reset_others`` (release 1.3 record)
+   * - 46
+     - The testbench checked the outputs only while an enable was high, held
+       the neighbour's valids and readies low after a shift, and the record's
+       statement that removing each gate fails a test had no log line behind
+       it.
+     - moderate
+     - The monitor runs at every edge of the side's clock, the neighbour stays
+       random, and ``make isolation-mutants`` removes each gate in turn and
+       requires a failing line for each.
+     - ``make isolation-mutants`` (release 1.3 record)
+   * - 47
+     - The top's sign-off held ``scan_en`` at 1 in ``shift``, so no sign-off
+       mode timed the isolation gates' enable arcs, the top's ``scan_en``
+       network to the clock gates' test enables, or the endpoints on
+       ``reg_clk``. The cuts of the flat timing rested on a condition that
+       sign-off did not see.
+     - moderate
+     - In ``shift`` one scan clock drives ``clk`` and ``reg_clk`` in phase, as
+       the Interface document, section Test, requires, so nothing crosses
+       and ``scan_en`` is timed from its pin. The ``reg_clk`` tree is
+       balanced to the ``clk`` tree, and the register port's crossings are
+       declared for ``func`` alone.
+     - Sign-off of the top in the release 1.3 run, both corners
+   * - 48
+     - The isolation gates took their enable from leaves of the trees that
+       drive the clock gates' test enables.
+     - minor
+     - The gates get a sized feed of their own from each enable's port
+       buffer, timed in both modes at both corners.
+     - Sign-off of the top and ``make flat-timing`` in the release 1.3 run
+   * - 49
+     - The chip had no timing model of the top in ``shift``, so it could not
+       time ``scan_en``, ``scan_in`` or the gated outputs.
+     - minor
+     - ``make views`` writes a ``shift`` Liberty of the top at each corner and
+       reads it back like the functional models.
+     - ``make views`` on the release 1.3 run
+   * - 50
+     - The top closed its ports with two settings, ``SETUP_SLACK_MARGIN``
+       (40 ps, every path) and the budgets' own margins, so every inner path
+       of the top carried the port margin as well.
+     - minor
+     - The port margin is carried by the budgets alone, and
+       ``SETUP_SLACK_MARGIN`` returns to the partition's 10 ps
+       (Specification, section Port margin).
+     - ``make views`` (the plain-number constraints) and ``make
+       port-budgets`` on the release 1.3 run
+   * - 51
+     - The README's first line called release 1.2 signed off, although the
+       cell class step of its release run had stopped.
+     - minor
+     - The first line says exactly what the release run passed.
+     - README at release 1.3
+   * - 52
+     - The integration notes' port table still said that no port went
+       negative, from S14, and ``signoff/pending`` gave S14's cell counts.
+     - minor
+     - The tables and the pending rows are taken from the release run.
+     - Integration notes and ``signoff/pending`` at release 1.3
+   * - 53
+     - Some README figures (the gated outputs' +56.9 ps, for example) had no
+       report line in any run record.
+     - minor
+     - Every README figure has its report line in the release record.
+     - The release 1.3 record

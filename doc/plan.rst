@@ -513,15 +513,14 @@ between leaves takes the derated difference of their branches. With the chains
 stitched by location alone, 9,171 partition endpoints missed hold in shift
 mode (run record "Partition clock tree, route and first sign-off").
 
-While ``scan_en`` is high, ``probe_ready``, ``fill_ready``, ``rdreq_valid``,
-``rdresp_ready``, ``result_valid`` and ``reg_ack`` are held low, and while
-``scan_dma_en`` is high, ``dma_east_valid`` and ``dma_west_ready`` are held
-low, so that a neighbour sees no request, result, DMA word or ready while the
-chains shift. Each port is the AND of its unit's output and the inverted
-enable, after the units, which see the same handshakes as before. Release 1.1
-held only the synchronized resets inactive in shift, so these outputs
-followed scanned flops (Design review, row 35). The gates came in as a
-functional ECO on release 1.1 (section Shift isolation ECO).
+Every valid and ready output, and ``reg_ack``, is held low from the rise of
+its side's enable until the side's reset has been released after the
+enable's fall (section Shift isolation), so a neighbour sees no transfer on a
+side that shifts and needs to do nothing after it. Release 1.1 held only the
+synchronized resets inactive in shift, so these outputs followed scanned
+flops (Design review, row 35), and release 1.2 gated them with the enables
+alone, so they opened on shifted state when the enable fell (Design review,
+row 44).
 
 Lanes and survivor queues
 -------------------------
@@ -1581,54 +1580,43 @@ laid, and the top's sign-off reads the map as its power sources. The map is
 kept with the top's layout settings, so when the outline changes you must
 commit the new map with the change.
 
-Shift isolation ECO
--------------------
+Shift isolation
+---------------
 
-Release 1.2 is release 1.1 with one functional ECO. The RTL and the layout
-scripts stay at release 1.1, so that make rebuilds its routed top unchanged.
-The RTL change and the testbench's check are patches in eco/, which
-``make eco-sources`` applies to a copy in the build folder, and the patched
-top is synthesized on its own as the reference of sign-off's equivalence.
+Each edge of the top has an isolation block (``ivfs_port_isolation``) beside
+its ports: south (``probe_ready``, ``fill_ready``, ``result_valid``), north
+(``rdreq_valid``, ``rdresp_ready``), the register port (``reg_ack``), west
+(``dma_west_ready``) and east (``dma_east_valid``). The block holds one
+unscanned flop, ``u_isolate``, on the edge's clock. The flop is set at every
+edge while the side's enable is high, and cleared at the first edge with the
+enable low at which the unscanned last stage of the side's reset
+synchronizer (``u_stage3``) shows the reset. The port's gate is
 
-``make eco-top`` edits the routed top (flow/ivfs_top/eco.tcl). In front of
-each of the eight output buffers it places an AND gate and an inverter in the
-filler cells nearest the buffer. The gate is LVT, because with an RVT gate
-``dma_east_valid`` missed its budget under the plain-number constraints by
-0.10 ps in release run S15, and kept +12.6 ps with the LVT one (trial F4). A run of fillers wider than the pair costs
-5 um in the choice, because the rest of it is filled again. The inverter is
-fed from the nearest net of the enable's buffer tree whose driver lies 40 to
-400 ps from the enable's port at FF. Both enables are timed from their pins
-in shift mode, and a path from an enable pin to an output pin has 2 ns at
-SS, what the 40% budgets at each end leave of the 10 ns period. The trees
-were built for slew alone: a leaf of the ``scan_dma_en`` tree next to
-``dma_west_ready`` left that path 283 ps short at SS in flat timing, and a
-tap on ``scan_en``'s input buffer left ``fill_ready`` 0.3 ps short of hold at
-FF (trial F2). A branch longer than 100 um gets a buffer every 150 um from
-the tap: the north ports' 132 um branch, fed by the tree buffer alone, took
-it to 322.8 ps of slew against the 320 ps limit (trial F1). Only the nets
-whose pins changed are routed again, in an incremental route, and the flow's
-final report and GDS merge then run on the layout variant ``eco``.
+``port_open = live & ~isolated & ~enable``
 
-.. list-table::
-   :header-rows: 1
-   :widths: 60 40
+where ``live`` is the edge's own copy of the synchronized reset. The units
+take ``port_open`` in place of that copy, so a unit sees its port closed
+whenever the neighbour does, and no transfer is counted inside that the port
+did not show.
 
-   * - Change (trial F3, the same in every rebuild)
-     - Count
-   * - Cells added: ``AND2x2``, ``INVx1``, ``BUFx4f``
-     - 23 (8, 8, 7)
-   * - Cells moved, resized or removed
-     - 0
-   * - Fillers taken out / put back
-     - 28 / 11
-   * - Nets routed again
-     - 36
+A shift leaves the side's flops with made-up state until its reset clears
+them. The synchronous reset reaches those flops only at the edges after the
+reset's assertion, so asserting the reset before the enable falls is not
+enough by itself, which was the fault of release 1.2's gates (Design review,
+row 44). The isolation flop is not on a chain and its input is the enable,
+so no shift can clear it. The last stage that clears it is unscanned as well,
+while the copies ``u_stage4`` that feed the edges are scanned. A copy may
+therefore hold shifted state in the first cycle after the fall, when the
+isolation flop still closes the port. An enable that rises and falls between
+two edges sets no flop and shifts nothing, and the outputs return as they
+were.
 
-Each pair stands within 4 um of its port buffer. Sign-off runs the
-configuration ``ivfs_top-eco``, which keeps the top's locked limits and adds a
-frozen table against release 1.1's routed DEF (ports, pins, pin order,
-outline, clock tree and the placement of every cell) and goals of its own on
-the cells added (23) and moved (0). The frozen check leaves filler cells out,
-and an ``except`` name that matches no change fails it, so the fillers that
-the ECO replaces are named in its change record (``eco_changes.txt`` beside
-the variant's results) and not under ``except``.
+The cycle-by-cycle behaviour at the ports is given in the Interface document,
+section Test. The testbench checks every handshake output at every edge of
+its clock from the enable's rise through the reset to the first transfers
+after it, for each enable alone and both together, with the neighbour's
+valids and readies random throughout.
+
+Release 1.2 was release 1.1 with a functional ECO that placed an AND gate and
+an inverter at each of the eight output buffers of the routed top. Its
+layout, scripts and patches remain at commit ``2c66bf4``.
