@@ -21,6 +21,9 @@ module ivfs_tb;
   logic dma_rst_n = 1'b1;
   realtime clk_high = 0.417;
   realtime clk_low = 0.416;
+  realtime functional_clk_high = 0.417;
+  realtime functional_clk_low = 0.416;
+  realtime reg_clk_half = 2.0;
   longint cycle = 0;
 
   // probe and fill ports
@@ -71,6 +74,19 @@ module ivfs_tb;
   logic [36:0]  scan_in = '0;
   wire [36:0]   scan_out;
   logic         scan_dma_en = 1'b0;
+
+  // Each side as a shift leaves it. A side is closed from the first edge
+  // with its enable high until its reset, seen low at an edge after the
+  // fall, has been high for the synchronizer's edges.
+  typedef struct {
+    bit closed;
+    bit reset_seen;
+    int released;
+  } isolation_t;
+
+  isolation_t  engine_side = '{closed: 0, reset_seen: 0, released: 0};
+  isolation_t  register_side = '{closed: 0, reset_seen: 0, released: 0};
+  isolation_t  dma_side = '{closed: 0, reset_seen: 0, released: 0};
 
   // Ready inputs are flipped and restored inside the cycle, where a valid
   // output that followed its ready would show a change.
@@ -160,6 +176,7 @@ module ivfs_tb;
     .stale_spread  (stale_spread),
     .stray_request (stray_request),
     .stray_tag     (stray_tag),
+    .isolated      (scan_en || engine_side.closed),
     .outstanding   (memory_outstanding),
     .requests      (memory_requests),
     .strays_sent   (memory_strays)
@@ -189,6 +206,7 @@ module ivfs_tb;
     .valid_percent (dma_valid_percent),
     .ready_percent (dma_ready_percent),
     .check_latency (dma_check_latency),
+    .isolated      (scan_dma_en || dma_side.closed),
     .sent          (dma_sent),
     .received      (dma_received),
     .lost          (dma_lost),
@@ -299,6 +317,8 @@ module ivfs_tb;
     total_ps = int'(period_ns * 1000.0 + 0.5);
     clk_high = realtime'((total_ps + 1) / 2) / 1000.0;
     clk_low = realtime'(total_ps - (total_ps + 1) / 2) / 1000.0;
+    functional_clk_high = clk_high;
+    functional_clk_low = clk_low;
     forever begin
       #(clk_low);
       clk = 1'b1;
@@ -311,10 +331,19 @@ module ivfs_tb;
   initial begin
     #(0.9);
     forever begin
-      #(2.0);
+      #(reg_clk_half);
       reg_clk = ~reg_clk;
     end
   end
+
+  // switch both clocks to the shift period and back
+  localparam realtime SHIFT_HALF_PERIOD = 5.0;
+
+  task automatic shift_clocks(input bit shift_mode);
+    clk_high = shift_mode ? SHIFT_HALF_PERIOD : functional_clk_high;
+    clk_low = shift_mode ? SHIFT_HALF_PERIOD : functional_clk_low;
+    reg_clk_half = shift_mode ? SHIFT_HALF_PERIOD : 2.0;
+  endtask
 
   always @(posedge clk) begin
     cycle <= cycle + 1;
@@ -401,11 +430,12 @@ module ivfs_tb;
 
     // check the quiet window
     if (core_reset_acted && rst_n) begin
-      if (core_since_release <= QUIET_CYCLES && rdreq_valid) begin
+      if (core_since_release <= QUIET_CYCLES && rdreq_valid && !engine_side.closed) begin
         bench_fail($sformatf("rdreq_valid %0d cycles after rst_n, inside the quiet window",
                              core_since_release));
       end
-      if (core_since_release > RESET_ALLOWANCE && core_since_release <= 1000 && !rdresp_ready) begin
+      if (core_since_release > RESET_ALLOWANCE && core_since_release <= 1000 && !rdresp_ready
+          && !engine_side.closed) begin
         bench_fail($sformatf("rdresp_ready low %0d cycles after rst_n, inside the quiet window",
                              core_since_release));
       end
@@ -413,7 +443,8 @@ module ivfs_tb;
         probe_ready_seen = 1;
         $display("[ivfs_tb] probe_ready rose %0d cycles after rst_n", core_since_release);
       end
-      if (core_since_release == QUIET_CYCLES + 2 * RESET_ALLOWANCE + 10 && !probe_ready_seen) begin
+      if (core_since_release == QUIET_CYCLES + 2 * RESET_ALLOWANCE + 10 && !probe_ready_seen
+          && !engine_side.closed) begin
         bench_fail("probe_ready did not rise within the quiet window after rst_n");
       end
     end
@@ -492,7 +523,7 @@ module ivfs_tb;
   always @(posedge clk) begin
     logic [25:0] expected;
     int slot;
-    if (rdreq_valid && rdreq_ready && core_reset_acted) begin
+    if (rdreq_valid && rdreq_ready && core_reset_acted && !engine_side.closed) begin
       settle_requests();
       if (request_batch >= batches_committed) begin
         bench_fail($sformatf("read request %h with no batch to read", rdreq_addr));
@@ -540,7 +571,7 @@ module ivfs_tb;
     int slot;
     int found;
     int query;
-    if (result_valid && result_ready && core_reset_acted) begin
+    if (result_valid && result_ready && core_reset_acted && !engine_side.closed) begin
       word = result_data;
       if (result_batch >= batches_committed) begin
         bench_fail($sformatf("result word %h with no batch to drain", word));
@@ -621,8 +652,10 @@ module ivfs_tb;
   bit          result_waiting = 0;
   logic [63:0] result_held = '0;
 
+  // A shift withdraws a waiting word, so the rule is not applied at an edge
+  // with scan_en high.
   always @(posedge clk) begin
-    if (result_waiting && rst_n) begin
+    if (result_waiting && rst_n && !scan_en) begin
       if (!result_valid) begin
         bench_fail("result_valid fell before result_ready");
       end
@@ -630,7 +663,7 @@ module ivfs_tb;
         bench_fail("result_data changed while waiting for result_ready");
       end
     end
-    result_waiting = result_valid && !result_ready && rst_n && core_reset_acted;
+    result_waiting = result_valid && !result_ready && rst_n && core_reset_acted && !scan_en;
     result_held = result_data;
   end
 
@@ -672,8 +705,8 @@ module ivfs_tb;
       end
     end
     // reg_rdata follows scanned flops during a shift, so the port is judged
-    // only while scan_en is low
-    if (register_reset_acted && reg_rst_n && !scan_en) begin
+    // only while its side is open
+    if (register_reset_acted && reg_rst_n && !scan_en && !register_side.closed) begin
       if (sampled_ack && !previous_ack && !previous_req) begin
         bench_fail("reg_ack rose without reg_req");
       end
@@ -719,6 +752,7 @@ module ivfs_tb;
   logic [31:0] host_data = '0;
   logic [31:0] host_rdata = '0;
   bit          host_acknowledged = 0;
+  bit          host_holding = 0;
 
   task automatic reg_access(input bit write, input logic [12:0] address, input logic [31:0] data,
                             output logic [31:0] rdata, output bit acknowledged);
@@ -784,7 +818,10 @@ module ivfs_tb;
           reg_reading = 0;
         end
 
-        // release
+        // release, after a hold if asked
+        while (host_holding) begin
+          @(posedge reg_clk);
+        end
         #(HOST_DRIVE_DELAY);
         reg_req = 1'b0;
         waited = 0;
@@ -1943,116 +1980,572 @@ module ivfs_tb;
     end
   endtask
 
-  // scan shift
-  localparam int SHIFT_CYCLES = 200;
-  int          shift_dma_words = 0;
+  // shift isolation
 
-  // check the handshake outputs at every edge of a shift
+  // Step a side at an edge of its clock. Its outputs must be low at this
+  // edge if its enable is high or if it was closed before the edge.
+  function automatic bit step_isolation(inout isolation_t side, input logic enable, input logic reset_n);
+    bit low;
+    low = enable || side.closed;
+    if (enable) begin
+      side.closed = 1;
+      side.reset_seen = 0;
+      side.released = 0;
+    end else if (side.closed) begin
+      if (!reset_n) begin
+        side.reset_seen = 1;
+        side.released = 0;
+      end else if (side.reset_seen) begin
+        side.released = side.released + 1;
+        if (side.released == RESET_SYNC_STAGES) begin
+          side.closed = 0;
+        end
+      end
+    end
+    return low;
+  endfunction
+
+  // name the step of a shift that a side is in
+  function automatic string isolation_step(input isolation_t side, input logic enable, input string enable_name,
+                                           input string reset_name);
+    if (enable) begin
+      return $sformatf("while %s is high", enable_name);
+    end
+    if (!side.reset_seen) begin
+      return $sformatf("after %s fell, before %s", enable_name, reset_name);
+    end
+    if (side.released == 0) begin
+      return $sformatf("during %s after %s fell", reset_name, enable_name);
+    end
+    return $sformatf("at clock edge %0d after %s rose", side.released, reset_name);
+  endfunction
+
+  int          engine_transfers = 0;
+  int          dma_transfers = 0;
+  int          register_acks = 0;
+  bit          ack_before = 0;
+
+  // check the engine's outputs at every clk edge
   always @(posedge clk) begin
-    if (scan_en && {probe_ready, fill_ready, rdreq_valid, rdresp_ready, result_valid, reg_ack} !== 6'b0) begin
-      bench_fail($sformatf("handshake output high during scan_en (probe_ready %b fill_ready %b rdreq_valid %b rdresp_ready %b result_valid %b reg_ack %b)",
-                           probe_ready, fill_ready, rdreq_valid, rdresp_ready, result_valid, reg_ack));
+    bit low;
+    low = step_isolation(engine_side, scan_en, rst_n);
+    if (low && {probe_ready, fill_ready, rdreq_valid, rdresp_ready, result_valid} !== 5'b0) begin
+      bench_fail($sformatf("engine output high %s (probe_ready %b fill_ready %b rdreq_valid %b rdresp_ready %b result_valid %b)",
+                           isolation_step(engine_side, scan_en, "scan_en", "rst_n"),
+                           probe_ready, fill_ready, rdreq_valid, rdresp_ready, result_valid));
     end
-    if (scan_dma_en && {dma_west_ready, dma_east_valid} !== 2'b0) begin
-      bench_fail($sformatf("handshake output high during scan_dma_en (dma_west_ready %b dma_east_valid %b)",
-                           dma_west_ready, dma_east_valid));
-    end
-    if (scan_en && !scan_dma_en && dma_east_valid && dma_east_ready) begin
-      shift_dma_words = shift_dma_words + 1;
-    end
+    engine_transfers = engine_transfers + int'(probe_valid && probe_ready) + int'(fill_valid && fill_ready)
+                       + int'(rdreq_valid && rdreq_ready) + int'(rdresp_valid && rdresp_ready)
+                       + int'(result_valid && result_ready);
   end
 
-  // Shift the engine's chains, the DMA stages' chains or both, then reset
-  // what was shifted. The chains take in scan_in and scan_dma_in, which
-  // stay at zero.
-  task automatic scan_shift(input bit engine, input bit dma, input int cycles);
-    int result_percent;
-    int memory_percent;
-    int dma_percent;
+  // check reg_ack at every reg_clk edge
+  always @(posedge reg_clk) begin
+    bit low;
+    low = step_isolation(register_side, scan_en, reg_rst_n);
+    if (low && reg_ack !== 1'b0) begin
+      bench_fail($sformatf("reg_ack high %s", isolation_step(register_side, scan_en, "scan_en", "reg_rst_n")));
+    end
+    if (reg_ack === 1'b1 && !ack_before) begin
+      register_acks = register_acks + 1;
+    end
+    ack_before = reg_ack === 1'b1;
+  end
 
-    // Raise the enables after an edge at which no valid output waits for
-    // its ready. The gates withdraw a waiting valid, which the hold checks
-    // would take for a fault.
-    do begin
+  // check the DMA stages' outputs at every clk edge
+  always @(posedge clk) begin
+    bit low;
+    low = step_isolation(dma_side, scan_dma_en, dma_rst_n);
+    if (low && {dma_west_ready, dma_east_valid} !== 2'b0) begin
+      bench_fail($sformatf("DMA output high %s (dma_west_ready %b dma_east_valid %b)",
+                           isolation_step(dma_side, scan_dma_en, "scan_dma_en", "dma_rst_n"),
+                           dma_west_ready, dma_east_valid));
+    end
+    dma_transfers = dma_transfers + int'(dma_west_valid && dma_west_ready) + int'(dma_east_valid && dma_east_ready);
+  end
+
+  // shifts
+  localparam int SHIFT_CYCLES = 200;
+  localparam int CLOSED_CYCLES = 150;
+  localparam int NEIGHBOUR_PERCENT = 70;
+
+  typedef enum int {
+    RESET_BEFORE_FALL,
+    RESET_AFTER_FALL,
+    RESET_INSIDE_SHIFT
+  } shift_reset_t;
+
+  // outputs that must wait for their ready, or readies that must be high,
+  // when the enables rise
+  localparam int WAIT_READ = 1;
+  localparam int WAIT_RESULT = 2;
+  localparam int WAIT_EAST = 4;
+  localparam int WAIT_ACK = 8;
+  localparam int READIES_HIGH = 16;
+
+  bit          host_looping = 0;
+  bit          host_loop_running = 0;
+  int          host_cut = 0;
+  logic [31:0] shift_errors = '0;
+
+  // read ID until told to stop; reads that a reset cuts go unanswered
+  task automatic host_loop();
+    logic [31:0] rdata;
+    bit acknowledged;
+    host_loop_running = 1;
+    while (host_looping) begin
+      reg_access(0, REG_ID, '0, rdata, acknowledged);
+      if (!acknowledged) begin
+        host_cut = host_cut + 1;
+      end else if (rdata != ID_VALUE + 32'(lanes)) begin
+        bench_fail($sformatf("ID read across a shift returned %h", rdata));
+      end
+    end
+    host_loop_running = 0;
+  endtask
+
+  // a read whose reg_req stays high after reg_ack until host_holding clears
+  task automatic held_read();
+    logic [31:0] rdata;
+    bit acknowledged;
+    reg_access(0, REG_ID, '0, rdata, acknowledged);
+  endtask
+
+  // hold a read request of the batch, after its first two
+  task automatic hold_read(input int batch);
+    int requests;
+    longint start;
+    requests = memory_requests;
+    start = cycle;
+    while (memory_requests < requests + 2) begin
       @(posedge clk);
-      #(clk_high * 0.5);
-    end while ((engine && (result_waiting || u_memory.request_waiting)) || (dma && u_dma.east_waiting));
-    scan_en = engine;
-    scan_dma_en = dma;
-    $display("[ivfs_tb] shift for %0d cycles from cycle %0d, scan_en %b scan_dma_en %b", cycles, cycle, scan_en, scan_dma_en);
-    wait_cycles(cycles);
+      if (cycle - start > batch_limit(batch)) begin
+        bench_fail($sformatf("batch %0d issued no reads in %0d cycles", batch, batch_limit(batch)));
+      end
+    end
+    memory_ready_percent = 0;
+    while (!(rdreq_valid && !rdreq_ready)) begin
+      @(posedge clk);
+      if (cycle - start > batch_limit(batch)) begin
+        bench_fail($sformatf("no read request of batch %0d waiting after %0d cycles", batch, batch_limit(batch)));
+      end
+    end
+  endtask
 
-    // Hold the shifted side's ready inputs low until its reset has acted.
-    // In a netlist the synchronizers' scanned last stages keep the shifted
-    // state until the first edge after the enables fall.
-    result_percent = result_ready_percent;
-    memory_percent = memory_ready_percent;
-    dma_percent = dma_ready_percent;
-    if (engine) begin
-      result_ready_percent = 0;
-      memory_ready_percent = 0;
+  // hold the batch's first result word
+  task automatic hold_result(input int batch);
+    longint start;
+    result_ready_percent = 0;
+    start = cycle;
+    while (!(result_valid && !result_ready)) begin
+      @(posedge clk);
+      if (cycle - start > batch_limit(batch)) begin
+        bench_fail($sformatf("no result word of batch %0d waiting after %0d cycles", batch, batch_limit(batch)));
+      end
     end
-    if (dma) begin
-      dma_ready_percent = 0;
-    end
+  endtask
 
-    // assert the resets, the register port's over a reg_clk edge
-    if (engine) begin
-      @(posedge reg_clk);
-      #(0.2);
-      reg_rst_n = 1'b0;
-      @(posedge reg_clk);
+  // hold a word on the east side of the DMA bus
+  task automatic hold_east();
+    longint start;
+    dma_ready_percent = 0;
+    start = cycle;
+    while (!(dma_east_valid && !dma_east_ready)) begin
+      @(posedge clk);
+      if (cycle - start > 200) begin
+        bench_fail("no DMA word waiting on the east side after 200 cycles");
+      end
     end
-    @(posedge clk);
-    #(clk_high * 0.5);
-    if (engine) begin
-      rst_n = 1'b0;
-    end
-    if (dma) begin
-      dma_rst_n = 1'b0;
-    end
+  endtask
 
-    // drop the enables an edge later, inside the bench's reset allowance
+  // keep reg_req high after reg_ack
+  task automatic hold_ack();
+    longint start;
+    host_holding = 1;
+    fork
+      held_read();
+    join_none
+    start = cycle;
+    while (!(reg_ack && reg_req)) begin
+      @(posedge clk);
+      if (cycle - start > 400) begin
+        bench_fail("reg_ack not high with reg_req held after 400 cycles");
+      end
+    end
+  endtask
+
+  // assert or release the shifted sides' resets, each away from its clock's edges
+  task automatic drive_shift_resets(input bit engine, input bit dma, input logic level);
+    fork
+      begin
+        if (engine) begin
+          @(posedge clk);
+          #(clk_high * 0.3 + realtime'(random_below(100)) * clk_low / 200.0);
+          rst_n = level;
+        end
+      end
+      begin
+        if (engine) begin
+          @(posedge reg_clk);
+          #(0.2 + realtime'(random_below(100)) * 0.015);
+          reg_rst_n = level;
+        end
+      end
+      begin
+        if (dma) begin
+          @(posedge clk);
+          #(clk_high * 0.5);
+          dma_rst_n = level;
+        end
+      end
+    join
+  endtask
+
+  // hold the asserted resets for at least their minimum lengths from now
+  task automatic release_shift_resets(input bit engine, input bit dma);
+    fork
+      begin
+        if (engine) begin
+          wait_cycles(RST_MIN_CYCLES + random_below(8));
+          #(clk_high * 0.3 + realtime'(random_below(100)) * clk_low / 200.0);
+          rst_n = 1'b1;
+        end
+      end
+      begin
+        if (engine) begin
+          repeat (REG_RST_MIN_CYCLES + random_below(3)) @(posedge reg_clk);
+          #(0.2 + realtime'(random_below(100)) * 0.015);
+          reg_rst_n = 1'b1;
+        end
+      end
+      begin
+        if (dma) begin
+          wait_cycles(DMA_RST_MIN_CYCLES + random_below(4));
+          #(clk_high * 0.5);
+          dma_rst_n = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  // drop the enables in mid-cycle and return to the functional clocks
+  task automatic fall_enables(input bit engine, input bit dma, input int engine_before, input int acks_before,
+                              input int dma_before, input int lost_before);
     @(posedge clk);
     #(clk_high * 0.5);
     scan_en = 1'b0;
     scan_dma_en = 1'b0;
-    wait_cycles(RESET_ALLOWANCE + 1);
-    if (engine) begin
-      flush_drivers();
-    end
 
-    // hold each reset for its minimum length after the fall
-    fork
-      begin
-        wait_cycles(RST_MIN_CYCLES);
-        #(clk_high * 0.5);
-        rst_n = 1'b1;
-        dma_rst_n = 1'b1;
-      end
-      begin
-        repeat (REG_RST_MIN_CYCLES) @(posedge reg_clk);
-        #(0.2);
-        reg_rst_n = 1'b1;
-      end
-    join
-    result_ready_percent = result_percent;
-    memory_ready_percent = memory_percent;
-    dma_ready_percent = dma_percent;
+    // no transfer on a shifted side, traffic on the other
+    if (engine && (engine_transfers != engine_before || register_acks != acks_before)) begin
+      bench_fail($sformatf("%0d engine transfers and %0d reg_ack rises while scan_en was high",
+                           engine_transfers - engine_before, register_acks - acks_before));
+    end
+    if (dma && dma_transfers != dma_before) begin
+      bench_fail($sformatf("%0d DMA transfers while scan_dma_en was high", dma_transfers - dma_before));
+    end
+    if (!engine && engine_transfers == engine_before) begin
+      bench_fail("no engine transfer while only scan_dma_en was high");
+    end
+    if (!dma && dma_transfers == dma_before) begin
+      bench_fail("no DMA transfer while only scan_en was high");
+    end
+    if (!dma && dma_lost != lost_before) begin
+      bench_fail("DMA words lost while only scan_en was high");
+    end
+    wait_cycles(2);
+    shift_clocks(0);
   endtask
 
-  // Shift with a register read in flight, whose reg_ack would otherwise
-  // rise during the shift
-  task automatic scan_shift_reading(input bit dma, input int cycles);
-    logic [31:0] rdata;
-    bit acknowledged;
-    fork
-      reg_access(0, REG_ID, '0, rdata, acknowledged);
-      begin
-        repeat (2) @(posedge reg_clk);
-        scan_shift(1, dma, cycles);
+  // the neighbours' probe word and fill beat still wait on a closed engine
+  task automatic check_offered(input bit engine, input logic [31:0] junk_word);
+    if (engine && !(probe_valid && probe_data === junk_word && fill_valid && fill_current.batch == -1)) begin
+      bench_fail("probe word or fill beat not offered through the shift");
+    end
+  endtask
+
+  // list the handshake outputs of the shifted sides that are high now
+  function automatic string high_outputs(input bit engine, input bit dma);
+    string names;
+    names = "";
+    if (engine && probe_ready) begin
+      names = {names, " probe_ready"};
+    end
+    if (engine && fill_ready) begin
+      names = {names, " fill_ready"};
+    end
+    if (engine && rdreq_valid) begin
+      names = {names, " rdreq_valid"};
+    end
+    if (engine && rdresp_ready) begin
+      names = {names, " rdresp_ready"};
+    end
+    if (engine && result_valid) begin
+      names = {names, " result_valid"};
+    end
+    if (engine && reg_ack) begin
+      names = {names, " reg_ack"};
+    end
+    if (dma && dma_west_ready) begin
+      names = {names, " dma_west_ready"};
+    end
+    if (dma && dma_east_valid) begin
+      names = {names, " dma_east_valid"};
+    end
+    return names == "" ? " none" : names;
+  endfunction
+
+  // Shift one or both chain groups with the neighbours running, reset the
+  // shifted sides at the given point and wait until they have opened. The
+  // monitors above check every output at every edge on the way. A stalled
+  // east neighbour keeps a word in the east stage until the DMA reset.
+  task automatic shift(input bit engine, input bit dma, input shift_reset_t timing, input int waiting,
+                       input bit east_stalled);
+    int engine_before;
+    int acks_before;
+    int dma_before;
+    int lost_before;
+    int dma_opened;
+    longint start;
+    logic [31:0] junk_word;
+    string names;
+
+    // raise the enables in mid-cycle on the shift clocks
+    shift_clocks(1);
+    wait_cycles(2);
+    #(clk_high * 0.5);
+    if ((waiting & WAIT_READ) && !(rdreq_valid && !rdreq_ready)) begin
+      bench_fail("no read request waiting when the enables rose");
+    end
+    if ((waiting & WAIT_RESULT) && !(result_valid && !result_ready)) begin
+      bench_fail("no result word waiting when the enables rose");
+    end
+    if ((waiting & WAIT_EAST) && !(dma_east_valid && !dma_east_ready)) begin
+      bench_fail("no DMA word waiting when the enables rose");
+    end
+    if ((waiting & WAIT_ACK) && !(reg_ack && reg_req)) begin
+      bench_fail("reg_ack not high when the enables rose");
+    end
+    if ((waiting & READIES_HIGH) && !(probe_ready && fill_ready && rdresp_ready)) begin
+      bench_fail("probe_ready, fill_ready or rdresp_ready low when the enables rose");
+    end
+    if (engine && (probe_offering || probe_queue.size() > 0 || fill_offering || fill_queue.size() > 0)) begin
+      bench_fail("probe words or fill beats still to send when scan_en rose");
+    end
+    names = high_outputs(engine, dma);
+    engine_before = engine_transfers;
+    acks_before = register_acks;
+    dma_before = dma_transfers;
+    lost_before = dma_lost;
+    scan_en = engine;
+    scan_dma_en = dma;
+
+    // check that the outputs fell at once
+    #(0.01);
+    if (engine && {probe_ready, fill_ready, rdreq_valid, rdresp_ready, result_valid, reg_ack} !== 6'b0) begin
+      bench_fail($sformatf("engine output high 10 ps after scan_en rose (probe_ready %b fill_ready %b rdreq_valid %b rdresp_ready %b result_valid %b reg_ack %b)",
+                           probe_ready, fill_ready, rdreq_valid, rdresp_ready, result_valid, reg_ack));
+    end
+    if (dma && {dma_west_ready, dma_east_valid} !== 2'b0) begin
+      bench_fail($sformatf("DMA output high 10 ps after scan_dma_en rose (dma_west_ready %b dma_east_valid %b)",
+                           dma_west_ready, dma_east_valid));
+    end
+    $display("[ivfs_tb] cycle %0d: scan_en %b scan_dma_en %b rose with%s high, %s%s", cycle, scan_en, scan_dma_en,
+             names, timing.name(), east_stalled ? ", east neighbour stalled" : "");
+
+    // The neighbours run on. A probe word and a fill beat are offered on a
+    // closed engine and held until after its reset, which discards them.
+    memory_ready_percent = NEIGHBOUR_PERCENT;
+    result_ready_percent = NEIGHBOUR_PERCENT;
+    dma_ready_percent = east_stalled ? 0 : NEIGHBOUR_PERCENT;
+    if (engine) begin
+      junk_word = probe_word(0, 1, 0, random_below(QUERIES), random_below(LISTS));
+      probe_queue.push_back(junk_word);
+      fill_queue.push_back('{data: ~'0, first: 0, last: 0, batch: -1});
+      host_cut = 0;
+      host_looping = 1;
+      fork
+        host_loop();
+      join_none
+    end else begin
+      read_id();
+    end
+    wait_cycles(20);
+    host_holding = 0;
+
+    // reset the shifted sides
+    case (timing)
+      RESET_BEFORE_FALL: begin
+        wait_cycles(SHIFT_CYCLES - 20);
+        drive_shift_resets(engine, dma, 1'b0);
+        wait_cycles(20);
+        fall_enables(engine, dma, engine_before, acks_before, dma_before, lost_before);
+        check_offered(engine, junk_word);
+        release_shift_resets(engine, dma);
       end
-    join
+      RESET_AFTER_FALL: begin
+        wait_cycles(SHIFT_CYCLES);
+        fall_enables(engine, dma, engine_before, acks_before, dma_before, lost_before);
+        wait_cycles(20 + random_below(40));
+        drive_shift_resets(engine, dma, 1'b0);
+        check_offered(engine, junk_word);
+        release_shift_resets(engine, dma);
+      end
+      RESET_INSIDE_SHIFT: begin
+        drive_shift_resets(engine, dma, 1'b0);
+        release_shift_resets(engine, dma);
+        wait_cycles(SHIFT_CYCLES / 2);
+        fall_enables(engine, dma, engine_before, acks_before, dma_before, lost_before);
+
+        // The reset inside the shift does not open the side, so it stays
+        // closed until a second reset.
+        wait_cycles(CLOSED_CYCLES);
+        $display("[ivfs_tb] cycle %0d: closed %0d cycles after the fall, reset again", cycle, CLOSED_CYCLES);
+        drive_shift_resets(engine, dma, 1'b0);
+        check_offered(engine, junk_word);
+        release_shift_resets(engine, dma);
+      end
+      default: bench_fail("unknown reset point of a shift");
+    endcase
+
+    // The held word and beat are discarded once the engine opens.
+    if (engine) begin
+      shift_errors = '0;
+      shift_errors[ERROR_PROBE_DISCARD] = 1'b1;
+      shift_errors[ERROR_FILL_DISCARD] = 1'b1;
+    end
+
+    // wait for the sides to open
+    while ((engine && (engine_side.closed || register_side.closed)) || (dma && dma_side.closed)) begin
+      @(posedge clk);
+    end
+    $display("[ivfs_tb] cycle %0d: open again", cycle);
+
+    // the register port
+    if (engine) begin
+      host_looping = 0;
+      wait (!host_loop_running);
+      $display("[ivfs_tb] %0d register reads cut by the shift", host_cut);
+      read_id();
+    end
+
+    // the DMA bus after its reset
+    if (dma) begin
+      dma_ready_percent = NEIGHBOUR_PERCENT;
+      dma_opened = dma_transfers;
+      start = cycle;
+      while (dma_transfers < dma_opened + 8) begin
+        @(posedge clk);
+        if (cycle - start > 400) begin
+          bench_fail($sformatf("%0d DMA transfers in 400 cycles after the shift", dma_transfers - dma_opened));
+        end
+      end
+      $display("[ivfs_tb] dma_rst_n dropped %0d words, the bus moves again", dma_lost - lost_before);
+    end
+  endtask
+
+  // commit a batch of the pool, with the lists written again if asked
+  task automatic start_batch(input int pool [$], input bit rewrite, output int batch);
+    random_probes(batches_committed, pool, 2);
+    batch = commit_batch(TABLE_RANDOM, draw(), 1);
+    if (rewrite) begin
+      rewrite_lists(pool);
+    end
+    push_probes(batch, 1);
+  endtask
+
+  // wait for a batch, then check the errors of the words held across the shift
+  task automatic finish_batch(input int batch);
+    wait_drained(batch + 1, QUIET_CYCLES + batch_limit(batch));
+    reg_expect(REG_ERROR, 32'h1F, shift_errors, "ERROR after the words held across a shift");
+    reg_write_word(REG_ERROR, 32'h1F);
+    shift_errors = '0;
+  endtask
+
+  // Shifts of either chain group and of both, each reset before the fall,
+  // after it and inside the shift, entered with valids waiting. A shift
+  // leaves the engine's state undefined and may write the directory, so
+  // the lists are written again after each shift of its chains, and a
+  // batch then shows that the engine works.
+  task automatic shift_sequence();
+    int pool [$];
+    int batch;
+
+    watchdog_cycles = cycle + 100000;
+    memory_latency_min = 20;
+    memory_latency_max = 80;
+    memory_ready_percent = NEIGHBOUR_PERCENT;
+    memory_valid_percent = NEIGHBOUR_PERCENT;
+    result_ready_percent = NEIGHBOUR_PERCENT;
+    probe_valid_percent = NEIGHBOUR_PERCENT;
+    fill_valid_percent = 90;
+    dma_enable = 1;
+    dma_valid_percent = NEIGHBOUR_PERCENT;
+    dma_ready_percent = NEIGHBOUR_PERCENT;
+    make_pool(10, 40, pool);
+    read_id();
+    write_planned_lists();
+
+    // both, a read and a DMA word waiting, resets before the fall
+    start_batch(pool, 0, batch);
+    hold_read(batch);
+    hold_east();
+    shift(1, 1, RESET_BEFORE_FALL, WAIT_READ | WAIT_EAST, 0);
+    start_batch(pool, 1, batch);
+
+    // the DMA stages alone while the engine fills, reset inside the shift
+    wait_fill_beats(50);
+    hold_east();
+    shift(0, 1, RESET_INSIDE_SHIFT, WAIT_EAST, 0);
+    finish_batch(batch);
+
+    // the engine alone, a result word waiting and reg_ack high, resets after the fall
+    start_batch(pool, 0, batch);
+    hold_result(batch);
+    hold_ack();
+    shift(1, 0, RESET_AFTER_FALL, WAIT_RESULT | WAIT_ACK, 0);
+    start_batch(pool, 1, batch);
+
+    // the DMA stages alone, reset before the fall
+    wait_fill_beats(50);
+    hold_east();
+    shift(0, 1, RESET_BEFORE_FALL, WAIT_EAST, 0);
+    finish_batch(batch);
+
+    // the engine alone, a read waiting, reset inside the shift
+    start_batch(pool, 0, batch);
+    hold_read(batch);
+    shift(1, 0, RESET_INSIDE_SHIFT, WAIT_READ, 0);
+    start_batch(pool, 1, batch);
+
+    // the DMA stages alone with the east neighbour stalled, reset after the fall
+    wait_fill_beats(50);
+    hold_east();
+    shift(0, 1, RESET_AFTER_FALL, WAIT_EAST, 1);
+    finish_batch(batch);
+
+    // both, a result word and a DMA word waiting, resets after the fall
+    start_batch(pool, 0, batch);
+    hold_result(batch);
+    hold_east();
+    shift(1, 1, RESET_AFTER_FALL, WAIT_RESULT | WAIT_EAST, 0);
+    start_batch(pool, 1, batch);
+    finish_batch(batch);
+
+    // the engine alone while idle with its readies high and reg_ack high,
+    // resets before the fall
+    hold_ack();
+    shift(1, 0, RESET_BEFORE_FALL, WAIT_ACK | READIES_HIGH, 0);
+    start_batch(pool, 1, batch);
+    finish_batch(batch);
+
+    // both, a read and a DMA word waiting, resets inside the shift
+    start_batch(pool, 0, batch);
+    hold_read(batch);
+    hold_east();
+    shift(1, 1, RESET_INSIDE_SHIFT, WAIT_READ | WAIT_EAST, 0);
+    start_batch(pool, 1, batch);
+    finish_checks(shift_errors);
   endtask
 
   // write the directory entries of a pool again
@@ -2066,11 +2559,8 @@ module ivfs_tb;
   // register and DMA resets alone, and register accesses during rst_n
   task automatic test_reset_others();
     int pool [$];
-    int short_lists [$];
-    longint scan_end;
     int batch;
     int lost_before;
-    logic [31:0] value;
     logic [31:0] rdata;
     bit acknowledged;
     longint release_cycle;
@@ -2159,72 +2649,8 @@ module ivfs_tb;
     push_probes(batch, 1);
     finish_checks(0);
 
-    // Shifts in mid-traffic. A shift leaves the engine's state undefined and
-    // may write the directory, so the engine is reset and the lists are
-    // written again after each shift of its chains.
-    watchdog_cycles = cycle + 30000;
-    dma_enable = 1;
-
-    // keep the batches short
-    foreach (pool[index]) begin
-      if (scoreboard.length[pool[index]] <= 100) begin
-        short_lists.push_back(pool[index]);
-      end
-    end
-
-    // the DMA stages' chains alone, with the engine reading
-    random_probes(batches_committed, short_lists, 5);
-    batch = commit_batch(TABLE_RANDOM, 32'h07E5_0002, 1);
-    push_probes(batch, 1);
-    wait_probes_sent(2000);
-    wait_fill_sent(4000);
-    while (memory_outstanding == 0) begin
-      @(posedge clk);
-    end
-    lost_before = dma_lost;
-    scan_shift(0, 1, SHIFT_CYCLES);
-    $display("[ivfs_tb] shift of the DMA stages' chains done, dma_rst_n dropped %0d words", dma_lost - lost_before);
-
-    // the engine's chains alone, in mid-drain with fill_ready high
-    wait_scan_end(batch_limit(batch), value, scan_end);
-    while (result_batch == batch && received_words == 0) begin
-      @(posedge clk);
-    end
-    if (result_batch != batch) begin
-      bench_fail($sformatf("batch %0d drained before the shift", batch));
-    end
-    lost_before = dma_lost;
-    shift_dma_words = 0;
-    scan_shift_reading(0, SHIFT_CYCLES);
-    $display("[ivfs_tb] shift of the engine's chains done, %0d DMA words passed during it", shift_dma_words);
-    if (shift_dma_words == 0) begin
-      bench_fail("no DMA word passed while the engine's chains shifted");
-    end
-    if (dma_lost != lost_before) begin
-      bench_fail("DMA words lost while the engine's chains shifted");
-    end
-    wait_quiet();
-    rewrite_lists(short_lists);
-
-    // both, with reads outstanding
-    random_probes(batches_committed, short_lists, 5);
-    batch = commit_batch(TABLE_RANDOM, 32'h07E5_0003, 1);
-    push_probes(batch, 1);
-    wait_probes_sent(2000);
-    wait_fill_sent(4000);
-    while (memory_outstanding == 0) begin
-      @(posedge clk);
-    end
-    scan_shift_reading(1, SHIFT_CYCLES);
-    $display("[ivfs_tb] shift of both chain groups done");
-    wait_quiet();
-    rewrite_lists(short_lists);
-
-    // the engine after the shifts
-    random_probes(batches_committed, short_lists, 5);
-    batch = commit_batch(TABLE_RANDOM, 32'h07E5_0004, 1);
-    push_probes(batch, 1);
-    finish_checks(0);
+    // shifts of either chain group and both
+    shift_sequence();
   endtask
 
   // resets at their minimum lengths, alone, together and across a transfer
@@ -2523,6 +2949,7 @@ module ivfs_tb;
       "dma": test_dma();
       "reset_core": test_reset_core();
       "reset_others": test_reset_others();
+      "shift": shift_sequence();
       "reset_min": test_reset_min();
       "case": test_case();
       default: bench_fail($sformatf("unknown test %s", test_name));

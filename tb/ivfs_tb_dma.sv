@@ -22,6 +22,7 @@ module ivfs_tb_dma
   input  int           valid_percent,
   input  int           ready_percent,
   input  logic         check_latency,
+  input  logic         isolated,
 
   // counters
   output int           sent,
@@ -97,8 +98,9 @@ module ivfs_tb_dma
       end
     end
 
-    // check the east hold rule
-    if (east_waiting && dma_rst_n) begin
+    // Check the east hold rule. Isolated ports withdraw their word and move
+    // nothing, which the testbench's isolation checks judge.
+    if (east_waiting && dma_rst_n && !isolated) begin
       if (!east_valid) begin
         bench_fail("dma_east_valid fell before dma_east_ready");
       end
@@ -106,11 +108,11 @@ module ivfs_tb_dma
         bench_fail("dma_east_data changed while waiting for dma_east_ready");
       end
     end
-    east_waiting = east_valid && !east_ready && dma_rst_n && reset_acted;
+    east_waiting = east_valid && !east_ready && dma_rst_n && reset_acted && !isolated;
     east_held = east_data;
 
     // take a word from the east side
-    if (east_valid && east_ready && reset_acted) begin
+    if (east_valid && east_ready && reset_acted && !isolated) begin
       if (in_flight.size() == 0) begin
         bench_fail("word on dma_east that was never sent");
       end
@@ -125,7 +127,7 @@ module ivfs_tb_dma
     end
 
     // send on the west side
-    if (west_valid && west_ready && reset_acted) begin
+    if (west_valid && west_ready && reset_acted && !isolated) begin
       in_flight.push_back('{data: west_data, accepted: cycle});
       sent = sent + 1;
       offering = 0;

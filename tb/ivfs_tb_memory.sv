@@ -30,6 +30,7 @@ module ivfs_tb_memory
   input  int           stale_spread,
   input  logic         stray_request,
   input  logic [6:0]   stray_tag,
+  input  logic         isolated,
 
   // counters
   output int           outstanding,
@@ -133,8 +134,9 @@ module ivfs_tb_memory
       low_edges = 0;
     end
 
-    // check the request hold rule
-    if (request_waiting && rst_n) begin
+    // Check the request hold rule. An isolated port withdraws its request
+    // and moves nothing, which the testbench's isolation checks judge.
+    if (request_waiting && rst_n && !isolated) begin
       if (!rdreq_valid) begin
         bench_fail("rdreq_valid fell before rdreq_ready");
       end
@@ -142,12 +144,12 @@ module ivfs_tb_memory
         bench_fail("rdreq_addr or rdreq_tag changed while waiting for rdreq_ready");
       end
     end
-    request_waiting = rdreq_valid && !rdreq_ready && rst_n && reset_acted;
+    request_waiting = rdreq_valid && !rdreq_ready && rst_n && reset_acted && !isolated;
     request_address = rdreq_addr;
     request_tag = rdreq_tag;
 
     // take a request
-    if (rdreq_valid && rdreq_ready && reset_acted) begin
+    if (rdreq_valid && rdreq_ready && reset_acted && !isolated) begin
       if (pending[rdreq_tag]) begin
         bench_fail($sformatf("read tag %0d reused while outstanding", rdreq_tag));
       end
