@@ -39,3 +39,8 @@ latency-sweep:
 # Gate-level checks: the drivers in checks/ fill in {top} and {files}, a list
 # of sources that holds the netlists, the kit's cell models and the harness
 CHECK_SIMULATE = $(SIM_EXE) sim -nospecify --top {top} -f {files}
+
+# Shift isolation mutants: the script fills in {files}, a list of sources that
+# holds a mutant's RTL, the models and the testbench, and {plusargs}
+ISOLATION_SIMULATE = $(SIM_EXE) sim --threads 1 --build-threads 1 --top ivfs_tb --seed $(SIM_SEED) -f {files} \
+  {plusargs} +period_ns=0.833
