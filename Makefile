@@ -12,7 +12,7 @@ help:
 	@echo "sign-off:  signoff (clean rebuild of release 1.1 and its ECO, whole sign-off of ivfs_group and ivfs_top-eco, own checks)"
 	@echo "layout:    {place,cts,grt,route,final}-{group,top} views-group picture-{group,top}"
 	@echo "checks:    bench-LEVEL early-LEVEL routed-LEVEL floorplan-check-LEVEL scan-shift-LEVEL"
-	@echo "           four-state-LEVEL flat-timing clock-targets hold-share slvt-share"
+	@echo "           four-state-LEVEL flat-timing clock-targets hold-share slvt-share isolation-mutants"
 	@echo "reports:   port-budgets cell-classes latency-sweep drc-draws"
 	@echo "proofs:    equiv-group equiv-final-group equiv-final-top mutant-proofs"
 	@echo "eco:       eco-sources (rtl/ and tb/ with eco/*.patch applied, in build/eco/src)"
@@ -156,6 +156,16 @@ bench: $(addprefix bench-,$(LEVELS))
 
 $(addprefix bench-,$(LEVELS)): bench-%:
 	signoff run signoff/$*.toml --only lock,design,bench,mutants,coverage
+
+# The testbench's shift run on copies of the RTL that each lack one part of
+# the shift isolation; the run must fail on every copy and pass on the
+# unchanged one
+.PHONY: isolation-mutants
+isolation-mutants:
+	@test -x "$(SIM_EXE)" || { echo "isolation-mutants: the simulator is not found"; exit 1; }
+	mkdir -p $(BUILD)
+	tests/checks/isolation_mutants.sh $(BUILD)/isolation_mutants '$(ISOLATION_SIMULATE)' $(SIM_SOURCES) \
+	  2>&1 | tee $(BUILD)/isolation_mutants.log; test $${PIPESTATUS[0]} -eq 0
 
 # Sources of the functional ECO: copies of rtl/ and tb/ with the patches in
 # eco/ applied. A hunk that needs fuzz is rejected, and any reject stops the
