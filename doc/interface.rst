@@ -600,11 +600,16 @@ A shift runs through the steps below. Edges are those of the side's clock
        release falls close to an edge) the outputs follow the side's logic,
        which starts from its reset state.
 
-Give the reset at least its minimum length (see Resets), and release it after
-the enable has fallen. A reset that both starts and ends while the enable is
-high does not open the side, and another reset is then needed. An enable that
-rises and falls between two edges shifts nothing, sets no isolation flop, and
-the outputs return to their earlier values when it falls.
+While the enable is high the side's synchronised resets are held inactive,
+so a reset reaches the side's logic only after the fall. Keep the reset
+asserted for at least its minimum length (see Resets) after the enable has
+fallen. A reset released while the enable is still high is not seen by the
+logic and needs to be given again. The side stays closed after it, except
+when the release falls within three edges before the fall: the last stage
+then still shows the reset after the fall and opens the side on logic that
+the reset has not cleared. An enable that rises and falls between two edges
+shifts nothing, sets no isolation flop, and the outputs return to their
+earlier values when it falls.
 
 Scan flops have only an inverted output, so a chain inverts between flops,
 and a chain's output is the input pattern inverted an odd or even number of
