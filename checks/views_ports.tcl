@@ -6,7 +6,7 @@ if {$source ni {layout flat reference model}} {
   puts "ports: PORTS_SOURCE is $source, not layout, flat, reference or model"
   exit 1
 }
-set inputs [concat $::env(PORTS_LIBS) [list $::env(PORTS_SDC)]]
+set inputs [concat $::env(PORTS_LIBS) $::env(PORTS_SDC)]
 switch $source {
   layout { lappend inputs $::env(PORTS_DB) $::env(PORTS_SPEF) }
   flat - reference { lappend inputs {*}$::env(PORTS_NETLISTS) $::env(PORTS_SPEF) {*}$::env(PORTS_PARTITION_SPEF) }
@@ -57,7 +57,9 @@ switch $source {
     read_spef $::env(PORTS_SPEF)
     unset -nocomplain ::env(SDC_FOR_VIEWS) ::env(SDC_SCAN_EN_FREE)
     set ::clock_tree_built 1
-    read_sdc $::env(PORTS_SDC)
+    foreach sdc $::env(PORTS_SDC) {
+      read_sdc $sdc
+    }
     set_propagated_clock [all_clocks]
   }
   flat - reference {
@@ -80,7 +82,9 @@ switch $source {
     foreach partition $::env(PORTS_PARTITIONS) {
       read_spef -path $partition $::env(PORTS_PARTITION_SPEF)
     }
-    read_constraints $::env(PORTS_SDC) {}
+    foreach sdc $::env(PORTS_SDC) {
+      read_constraints $sdc {}
+    }
   }
   model {
     # A wrapper with the level's ports around one instance of its model
@@ -127,7 +131,10 @@ switch $source {
     # at the corner's plain delays, as a level above times them. The ports
     # under a max-delay exception take their bounds at the model's pins instead.
     set bounds $::env(PORTS_BOUNDS)
-    set count [read_constraints $::env(PORTS_SDC) {current_design} [llength $bounds]]
+    set count 0
+    foreach sdc $::env(PORTS_SDC) {
+      incr count [read_constraints $sdc {current_design} [llength $bounds]]
+    }
     puts "ports: $count constraints on the wrapper"
     foreach path $bounds {
       set count [read_constraints $path {}]
@@ -140,8 +147,14 @@ switch $source {
   }
 }
 
-# Write the worst setup and hold slack through every port
-set clock_ports [lmap clock [all_clocks] {get_full_name [get_property $clock sources]}]
+# Write the worst setup and hold slack through every port. A clock may have
+# several source ports.
+set clock_ports {}
+foreach clock [all_clocks] {
+  foreach clock_source [get_property $clock sources] {
+    lappend clock_ports [get_full_name $clock_source]
+  }
+}
 set file [open $out.partial w]
 puts $file "source $source"
 set count 0

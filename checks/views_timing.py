@@ -87,6 +87,22 @@ def exception_ports(path):
     return ports
 
 
+def enable_notes(path, enables):
+    """Worst setup slack of each shift enable to registers, from the note at the head of the constraints."""
+    with open(path) as handle:
+        text = handle.read()
+    slacks = {}
+    for enable in enables:
+        match = re.search(rf"^# {re.escape(enable)} to registers: setup slack (\S+) ps,", text, re.M)
+        if not match:
+            raise CheckError(f"{path} notes no setup path from {enable} to registers")
+        try:
+            slacks[enable] = float(match.group(1))
+        except ValueError:
+            raise CheckError(f"{path}: cannot read the note of {enable}")
+    return slacks
+
+
 def bounds_ports(path):
     """Ports whose bound at the block's pin the file gives."""
     if not os.path.isfile(path):
@@ -150,18 +166,30 @@ def flat_summary(path):
     return figures
 
 
+def mode_file(args, name):
+    """A file of the views, whose name holds the mode unless it is func."""
+    mode = "" if args.mode == "func" else f"{args.mode}_"
+    return os.path.join(args.sdc_dir, f"{args.level}_{mode}{name}")
+
+
 def judge_corner(report, args, corner):
     folder = args.reports
     layout = read_ports(os.path.join(folder, f"{corner}_layout.txt"), "layout")
     flat = read_ports(os.path.join(folder, f"{corner}_flat.txt"), "flat")
     reference = read_ports(os.path.join(folder, f"{corner}_reference.txt"), "reference")
     model = read_ports(os.path.join(folder, f"{corner}_model.txt"), "model")
-    spread = reference_spread(os.path.join(args.sdc_dir, f"{args.level}_func_{corner}.sdc"))
+    constraints = os.path.join(args.sdc_dir, f"{args.level}_{args.mode}_{corner}.sdc")
+    spread = reference_spread(constraints)
+
+    # Each shift enable's note must be there for the integrator
+    if args.enable:
+        for enable, slack in sorted(enable_notes(constraints, args.enable).items()):
+            report.item(slack >= 0, f"{corner} {enable} note", f"setup slack {slack:.1f} ps to registers")
 
     # Ports under a max-delay exception are compared with the model only where
     # the model was timed with the file of their bounds at its pins
-    excepted = exception_ports(os.path.join(args.sdc_dir, f"{args.level}_func_{corner}.sdc"))
-    bounds = os.path.join(args.sdc_dir, f"{args.level}_resets_{corner}.sdc")
+    excepted = exception_ports(constraints)
+    bounds = mode_file(args, f"resets_{corner}.sdc")
     if args.bounds:
         bounded = bounds_ports(bounds)
         report.item(bounded == excepted, f"{corner} port bounds",
@@ -169,7 +197,7 @@ def judge_corner(report, args, corner):
                     f"exceptions start from {', '.join(sorted(excepted)) or 'no port'}")
         excepted = set()
     elif excepted:
-        print(f"[views-timing] {args.level} note {corner}: not compared with the model, because a timing "
+        print(f"[views-timing] {report.level} note {corner}: not compared with the model, because a timing "
               f"model cannot carry their set_max_delay exception: {', '.join(sorted(excepted))}")
 
     # Same ports everywhere
@@ -221,7 +249,7 @@ def judge_corner(report, args, corner):
                         f"{f', timed on one side only: {odd[:3]}' if odd else ''}"
                         f" (allowed {low:+.1f} to {high:+.1f} ps)")
             for text in group_texts(found):
-                print(f"[views-timing] {args.level} group {corner} {check} {direction} model minus flat: {text}")
+                print(f"[views-timing] {report.level} group {corner} {check} {direction} model minus flat: {text}")
 
         # Port budgets met under each delivered constraint file and the level's own.
         # The plain numbers take an output's budget from the reference's early
@@ -240,9 +268,10 @@ def judge_corner(report, args, corner):
 
     # The project's own flat timing of the same layout, for reference
     if args.flat_reports:
-        figures = flat_summary(os.path.join(args.flat_reports, corner, "timing.txt"))
+        mode_folder = [] if args.mode == "func" else [args.mode]
+        figures = flat_summary(os.path.join(args.flat_reports, corner, *mode_folder, "timing.txt"))
         timed = [(values["setup"], port) for port, values in flat.items() if constrained(values["setup"])]
-        print(f"[views-timing] {args.level} note {corner}: the project's flat timing reads setup WNS "
+        print(f"[views-timing] {report.level} note {corner}: the project's flat timing reads setup WNS "
               f"{figures['setup']:.2f} ps and hold WNS {figures['hold']:.2f} ps over every endpoint, with port "
               f"budgets from the mean arrival over the partitions' registers too; the ports here read "
               f"{min(timed)[0]:.2f} ps of setup at worst")
@@ -251,17 +280,20 @@ def judge_corner(report, args, corner):
 def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--level", required=True)
+    parser.add_argument("--mode", default="func", help="mode of the constraints and the model")
     parser.add_argument("--reports", required=True, help="folder of CORNER_{layout,flat,model}.txt")
     parser.add_argument("--corner", action="append", required=True)
     parser.add_argument("--sdc-dir", required=True, help="folder of the resolved constraints")
     parser.add_argument("--flat-reports", help="the project's flat timing reports, one folder a corner")
     parser.add_argument("--bounds", action="store_true",
-                        help="the model was timed with LEVEL_resets_CORNER.sdc, the ports' bounds at its pins")
+                        help="the model was timed with LEVEL_[MODE_]resets_CORNER.sdc, the ports' bounds at its pins")
+    parser.add_argument("--enable", action="append", default=[],
+                        help="a shift enable whose worst setup path the constraints must note")
     parser.add_argument("--exact", type=float, default=0.05, help="ps between equal timings")
     parser.add_argument("--tolerance", type=float, default=5.0, help="ps between the model and the netlist")
     args = parser.parse_args()
 
-    report = Report(args.level)
+    report = Report(args.level if args.mode == "func" else f"{args.level} {args.mode}")
     try:
         for corner in args.corner:
             judge_corner(report, args, corner)

@@ -84,8 +84,8 @@ define views_corner
 endef
 
 # Constraints of level $(1) at corner $(2) in mode $(3): with the budgets as
-# numbers, with their reference pins, and in func the bounds of the ports under
-# a max-delay exception at the block's pins. The partition's shift mode adds the
+# numbers, with their reference pins, and the bounds of the ports under a
+# max-delay exception at the block's pins. The partition's shift mode adds the
 # file that frees its enable, as sign-off reads it, and the shift files note the
 # enables' worst setup paths.
 VIEWS_SDC_ivfs_group_shift := constraints/ivfs_group_shift.sdc constraints/ivfs_group_shift_enables.sdc
@@ -94,22 +94,44 @@ VIEWS_ENABLES_ivfs_group := scan_en
 VIEWS_ENABLES_ivfs_top := scan_en scan_dma_en
 views_mode_sdc = $(or $(VIEWS_SDC_$(1)_$(2)),constraints/$(1)_$(2).sdc)
 
+# Files of level $(1) at corner $(2) whose name holds mode $(3) unless it is func
+views_mode_name = $(1)_$(if $(filter-out func,$(3)),$(3)_)$(2)
+views_model = $(VIEWS_DIR)/$(1)/$(call views_mode_name,$(1),$(2),$(3)).lib
+views_bounds = $(VIEWS_DIR)/$(1)/$(call views_mode_name,$(1),resets_$(2),$(3)).sdc
+
 define views_sdc
 	VIEW_CORNER=$(2) VIEW_LIBS="$(call views_libs,$(1),$(2))" VIEW_DB=$(call pnr_results,$(1))/6_final.odb \
 	  VIEW_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(2).spef VIEW_MODE=$(3) VIEW_MODE_SDC="$(call views_mode_sdc,$(1),$(3))" \
 	  VIEW_ENABLES="$(if $(filter shift,$(3)),$(VIEWS_ENABLES_$(1)))" \
 	  VIEW_SDC_OUT=$(VIEWS_DIR)/$(1)/$(1)_$(3)_$(2).sdc VIEW_SDC_REFERENCE_OUT=$(VIEWS_DIR)/$(1)/$(1)_$(3)_$(2)_reference.sdc \
-	  VIEW_RESETS_OUT=$(if $(filter func,$(3)),$(VIEWS_DIR)/$(1)/$(1)_resets_$(2).sdc) \
+	  VIEW_RESETS_OUT=$(call views_bounds,$(1),$(2),$(3)) \
 	  $(call pnr_session,flow/views/write_sdc.tcl,$(VIEWS_DIR)/$(1)/logs/$(3)_$(2).log) \
 	  || { tail -20 $(VIEWS_DIR)/$(1)/logs/$(3)_$(2).log; exit 1; }
 	grep "^views:" $(VIEWS_DIR)/$(1)/logs/$(3)_$(2).log
+endef
+
+# Timing models of further modes. The top's shift model reads the partition's
+# model of its corner, which holds the scan arcs already, so the partition
+# needs none of its own.
+VIEWS_MODEL_MODES_ivfs_group :=
+VIEWS_MODEL_MODES_ivfs_top := shift
+
+# Model of level $(1) at corner $(2) in mode $(3), timed with the parasitics
+# that the corner's own session extracted
+define views_model_mode
+	VIEW_CORNER=$(2) VIEW_MODE=$(3) VIEW_LIBS="$(call views_libs,$(1),$(2))" VIEW_DB=$(call pnr_results,$(1))/6_final.odb \
+	  VIEW_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(2).spef VIEW_MODE_SDC="$(call views_mode_sdc,$(1),$(3))" \
+	  VIEW_MODEL_OUT=$(call views_model,$(1),$(2),$(3)) \
+	  $(call pnr_session,flow/views/write_model.tcl,$(VIEWS_DIR)/$(1)/logs/model_$(3)_$(2).log) \
+	  || { tail -20 $(VIEWS_DIR)/$(1)/logs/model_$(3)_$(2).log; exit 1; }
+	grep "^views:" $(VIEWS_DIR)/$(1)/logs/model_$(3)_$(2).log
 endef
 
 views-write:
 	@for level in $(LEVELS); do \
 	  test -f $(call pnr_results,$$level)/6_final.odb || { echo "views: $$level is not finished"; exit 1; }; \
 	done
-	$(foreach level,$(LEVELS),$(foreach corner,$(VIEWS_CORNERS),$(call views_corner,$(level),$(corner))$(views_newline)$(foreach mode,$(VIEWS_MODES),$(call views_sdc,$(level),$(corner),$(mode))$(views_newline))))
+	$(foreach level,$(LEVELS),$(foreach corner,$(VIEWS_CORNERS),$(call views_corner,$(level),$(corner))$(views_newline)$(foreach mode,$(VIEWS_MODES),$(call views_sdc,$(level),$(corner),$(mode))$(views_newline))$(foreach mode,$(VIEWS_MODEL_MODES_$(level)),$(call views_model_mode,$(level),$(corner),$(mode))$(views_newline))))
 
 # Abstracts: obstructions clipped to the outline, supply pins on the layer where
 # the next level connects
@@ -142,37 +164,44 @@ views-check-lef:
 # Read-back: the timing models in a wrapper against flat timing of the netlists,
 # and the resolved constraints against the original ones on the layout, at SS and FF
 VIEWS_CHECKS := $(VIEWS_DIR)/checks
+views_reports = $(VIEWS_CHECKS)/$(1)$(if $(filter-out func,$(2)),/$(2))
 
-# Slack at the ports of level $(1) at corner $(2): the layout with the level's
-# own constraints, the netlists with the delivered constraints of each kind,
-# and the model with the numbers and the port bounds
+# Slack at the ports of the model of level $(1) at corner $(2) in mode $(3),
+# read from $(4) into $(5), in a wrapper with the numbers and the port bounds
+define views_model_ports
+	PORTS_SOURCE=model PORTS_LEVEL=$(1) PORTS_OUT=$(5) \
+	  PORTS_LIBS="$(filter %/asap7sc7p5t_INVBUF_RVT_$(2)_nldm_220122.lib.gz,$(call views_cell_libs,$(2))) $(4)" \
+	  PORTS_SDC=$(VIEWS_DIR)/$(1)/$(1)_$(3)_$(2).sdc PORTS_NETLISTS=$(VIEWS_DIR)/$(1)/$(1).v \
+	  PORTS_BOUNDS="$(if $(VIEWS_BOUNDS_$(1)),$(call views_bounds,$(1),$(2),$(3)))" \
+	  $(call pnr_session,checks/views_ports.tcl,$(basename $(5)).log) \
+	  || { tail -20 $(basename $(5)).log; exit 1; }
+endef
+
+# Slack at the ports of level $(1) at corner $(2) in mode $(3): the layout with
+# the level's own constraints, the netlists with the delivered constraints of
+# each kind, and the model with the numbers and the port bounds
 define views_ports
-	mkdir -p $(VIEWS_CHECKS)/$(1)
-	PORTS_SOURCE=layout PORTS_LEVEL=$(1) PORTS_OUT=$(VIEWS_CHECKS)/$(1)/$(2)_layout.txt \
-	  PORTS_LIBS="$(call views_libs,$(1),$(2))" PORTS_SDC=constraints/$(1)_func.sdc \
+	mkdir -p $(call views_reports,$(1),$(3))
+	PORTS_SOURCE=layout PORTS_LEVEL=$(1) PORTS_OUT=$(call views_reports,$(1),$(3))/$(2)_layout.txt \
+	  PORTS_LIBS="$(call views_libs,$(1),$(2))" PORTS_SDC="$(call views_mode_sdc,$(1),$(3))" \
 	  PORTS_DB=$(call pnr_results,$(1))/6_final.odb PORTS_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(2).spef \
-	  $(call pnr_session,checks/views_ports.tcl,$(VIEWS_CHECKS)/$(1)/$(2)_layout.log) \
-	  || { tail -20 $(VIEWS_CHECKS)/$(1)/$(2)_layout.log; exit 1; }
-	PORTS_SOURCE=flat PORTS_LEVEL=$(1) PORTS_OUT=$(VIEWS_CHECKS)/$(1)/$(2)_flat.txt \
-	  PORTS_LIBS="$(call VIEWS_FLAT_LIBS,$(2))" PORTS_SDC=$(VIEWS_DIR)/$(1)/$(1)_func_$(2).sdc \
+	  $(call pnr_session,checks/views_ports.tcl,$(call views_reports,$(1),$(3))/$(2)_layout.log) \
+	  || { tail -20 $(call views_reports,$(1),$(3))/$(2)_layout.log; exit 1; }
+	PORTS_SOURCE=flat PORTS_LEVEL=$(1) PORTS_OUT=$(call views_reports,$(1),$(3))/$(2)_flat.txt \
+	  PORTS_LIBS="$(call VIEWS_FLAT_LIBS,$(2))" PORTS_SDC=$(VIEWS_DIR)/$(1)/$(1)_$(3)_$(2).sdc \
 	  PORTS_NETLISTS="$(VIEWS_NETLISTS_$(1))" PORTS_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(2).spef \
 	  PORTS_PARTITIONS="$(VIEWS_PARTITIONS_$(1))" \
 	  PORTS_PARTITION_SPEF="$(if $(VIEWS_PARTITIONS_$(1)),$(VIEWS_DIR)/ivfs_group/ivfs_group_$(2).spef)" \
-	  $(call pnr_session,checks/views_ports.tcl,$(VIEWS_CHECKS)/$(1)/$(2)_flat.log) \
-	  || { tail -20 $(VIEWS_CHECKS)/$(1)/$(2)_flat.log; exit 1; }
-	PORTS_SOURCE=reference PORTS_LEVEL=$(1) PORTS_OUT=$(VIEWS_CHECKS)/$(1)/$(2)_reference.txt \
-	  PORTS_LIBS="$(call VIEWS_FLAT_LIBS,$(2))" PORTS_SDC=$(VIEWS_DIR)/$(1)/$(1)_func_$(2)_reference.sdc \
+	  $(call pnr_session,checks/views_ports.tcl,$(call views_reports,$(1),$(3))/$(2)_flat.log) \
+	  || { tail -20 $(call views_reports,$(1),$(3))/$(2)_flat.log; exit 1; }
+	PORTS_SOURCE=reference PORTS_LEVEL=$(1) PORTS_OUT=$(call views_reports,$(1),$(3))/$(2)_reference.txt \
+	  PORTS_LIBS="$(call VIEWS_FLAT_LIBS,$(2))" PORTS_SDC=$(VIEWS_DIR)/$(1)/$(1)_$(3)_$(2)_reference.sdc \
 	  PORTS_NETLISTS="$(VIEWS_NETLISTS_$(1))" PORTS_SPEF=$(VIEWS_DIR)/$(1)/$(1)_$(2).spef \
 	  PORTS_PARTITIONS="$(VIEWS_PARTITIONS_$(1))" \
 	  PORTS_PARTITION_SPEF="$(if $(VIEWS_PARTITIONS_$(1)),$(VIEWS_DIR)/ivfs_group/ivfs_group_$(2).spef)" \
-	  $(call pnr_session,checks/views_ports.tcl,$(VIEWS_CHECKS)/$(1)/$(2)_reference.log) \
-	  || { tail -20 $(VIEWS_CHECKS)/$(1)/$(2)_reference.log; exit 1; }
-	PORTS_SOURCE=model PORTS_LEVEL=$(1) PORTS_OUT=$(VIEWS_CHECKS)/$(1)/$(2)_model.txt \
-	  PORTS_LIBS="$(filter %/asap7sc7p5t_INVBUF_RVT_$(2)_nldm_220122.lib.gz,$(call views_cell_libs,$(2))) $(VIEWS_DIR)/$(1)/$(1)_$(2).lib" \
-	  PORTS_SDC=$(VIEWS_DIR)/$(1)/$(1)_func_$(2).sdc PORTS_NETLISTS=$(VIEWS_DIR)/$(1)/$(1).v \
-	  PORTS_BOUNDS="$(if $(VIEWS_BOUNDS_$(1)),$(VIEWS_DIR)/$(1)/$(1)_resets_$(2).sdc)" \
-	  $(call pnr_session,checks/views_ports.tcl,$(VIEWS_CHECKS)/$(1)/$(2)_model.log) \
-	  || { tail -20 $(VIEWS_CHECKS)/$(1)/$(2)_model.log; exit 1; }
+	  $(call pnr_session,checks/views_ports.tcl,$(call views_reports,$(1),$(3))/$(2)_reference.log) \
+	  || { tail -20 $(call views_reports,$(1),$(3))/$(2)_reference.log; exit 1; }
+	$(call views_model_ports,$(1),$(2),$(3),$(call views_model,$(1),$(2),$(3)),$(call views_reports,$(1),$(3))/$(2)_model.txt)
 endef
 
 # At the top the layout times the partitions by their model and the flat
@@ -188,15 +217,36 @@ VIEWS_TOLERANCE_ivfs_top := 5
 # model as a file of bounds at its pins
 VIEWS_BOUNDS_ivfs_group :=
 VIEWS_BOUNDS_ivfs_top := resets
-views_timing_args = --level $(1) --reports $(VIEWS_CHECKS)/$(1) $(addprefix --corner ,$(VIEWS_TIMED_CORNERS)) \
+views_timing_args = --level $(1) --mode $(2) --reports $(call views_reports,$(1),$(2)) \
+	$(addprefix --corner ,$(VIEWS_TIMED_CORNERS)) \
 	--sdc-dir $(VIEWS_DIR)/$(1) --exact $(VIEWS_EXACT_$(1)) --tolerance $(VIEWS_TOLERANCE_$(1)) \
-	$(if $(VIEWS_BOUNDS_$(1)),--bounds) \
+	$(if $(VIEWS_BOUNDS_$(1)),--bounds) $(if $(filter shift,$(2)),$(addprefix --enable ,$(VIEWS_ENABLES_$(1)))) \
 	$(if $(filter ivfs_top,$(1)),--flat-reports $(FLAT_INPUTS)/propagated)
 
+# Each level in func, and in the modes of its further models
+views_checked = $(foreach level,$(LEVELS),$(foreach mode,func $(VIEWS_MODEL_MODES_$(level)),$(level):$(mode)))
+views_level = $(word 1,$(subst :, ,$(1)))
+views_mode = $(word 2,$(subst :, ,$(1)))
+
+# A copy of each further model with one output arc 20 ps slower, timed like
+# the model at the first timed corner, for the bad-input test of its read-back
+VIEWS_DAMAGED_PIN_ivfs_top_shift := scan_out[0]
+VIEWS_DAMAGED_CORNER := $(firstword $(VIEWS_TIMED_CORNERS))
+views_damaged_dir = $(call views_reports,$(1),$(2))/damaged
+define views_damaged_model
+	mkdir -p $(call views_damaged_dir,$(1),$(2))
+	python3 tests/checks/views_slow_arc.py --pin '$(VIEWS_DAMAGED_PIN_$(1)_$(2))' --add 20 \
+	  --in $(call views_model,$(1),$(VIEWS_DAMAGED_CORNER),$(2)) \
+	  --out $(call views_damaged_dir,$(1),$(2))/$(notdir $(call views_model,$(1),$(VIEWS_DAMAGED_CORNER),$(2)))
+	$(call views_model_ports,$(1),$(VIEWS_DAMAGED_CORNER),$(2),$(call views_damaged_dir,$(1),$(2))/$(notdir $(call views_model,$(1),$(VIEWS_DAMAGED_CORNER),$(2))),$(call views_damaged_dir,$(1),$(2))/$(VIEWS_DAMAGED_CORNER)_model.txt)
+endef
+
 views-check-timing:
-	$(foreach level,$(LEVELS),$(foreach corner,$(VIEWS_TIMED_CORNERS),$(call views_ports,$(level),$(corner))$(views_newline)))
-	$(foreach level,$(LEVELS),tests/checks/views_timing_bad_input.sh $(call views_timing_args,$(level))$(views_newline))
-	status=0; $(foreach level,$(LEVELS),python3 checks/views_timing.py $(call views_timing_args,$(level)) || status=1;) exit $$status
+	$(foreach check,$(views_checked),$(foreach corner,$(VIEWS_TIMED_CORNERS),$(call views_ports,$(call views_level,$(check)),$(corner),$(call views_mode,$(check)))$(views_newline)))
+	$(foreach level,$(LEVELS),$(foreach mode,$(VIEWS_MODEL_MODES_$(level)),$(call views_damaged_model,$(level),$(mode))$(views_newline)))
+	$(foreach check,$(views_checked),$(if $(filter func,$(call views_mode,$(check))),,VIEWS_DAMAGED_MODEL=$(call views_damaged_dir,$(call views_level,$(check)),$(call views_mode,$(check)))/$(VIEWS_DAMAGED_CORNER)_model.txt) \
+	  tests/checks/views_timing_bad_input.sh $(call views_timing_args,$(call views_level,$(check)),$(call views_mode,$(check)))$(views_newline))
+	status=0; $(foreach check,$(views_checked),python3 checks/views_timing.py $(call views_timing_args,$(call views_level,$(check)),$(call views_mode,$(check))) || status=1;) exit $$status
 
 # Read-back: each hand-off netlist proved equal to the RTL by the layout proof,
 # which then fails on damaged copies of it

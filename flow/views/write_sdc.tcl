@@ -196,7 +196,7 @@ if {[info exists ::env(VIEW_RESETS_OUT)] && $::env(VIEW_RESETS_OUT) ne ""} {
   }
   if {[llength $bounds]} {
     set target [open $resets_out.partial w]
-    puts $target "# $design port bounds at the block's pins, corner $::env(VIEW_CORNER)"
+    puts $target "# $design port bounds at the block's pins, mode $::env(VIEW_MODE), corner $::env(VIEW_CORNER)"
     puts $target "# Apply them to every instance of $design. Each is what the block's own path from the pin leaves"
     puts $target "# of the port's max-delay bound, timed from the pin with the port driver of the constraints."
     foreach {port options limit remaining endpoint} $bounds {

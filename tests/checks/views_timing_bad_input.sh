@@ -12,11 +12,23 @@ value_of() {
   done
 }
 level=$(value_of --level)
+mode=$(value_of --mode)
+mode=${mode:-func}
 reports=$(value_of --reports)
 sdc_dir=$(value_of --sdc-dir)
 corner=$(value_of --corner)
+constraints=${level}_${mode}_${corner}.sdc
+bounds_prefix=${level}_resets
+if [ "$mode" != func ]; then
+  bounds_prefix=${level}_${mode}_resets
+fi
+damaged_model=${VIEWS_DAMAGED_MODEL:-}
+if [ "$mode" != func ] && [ -z "$damaged_model" ]; then
+  echo "[views-timing-bad] FAIL: the $mode read-back needs VIEWS_DAMAGED_MODEL, the report of a damaged model"
+  exit 1
+fi
 for path in "$reports/${corner}_model.txt" "$reports/${corner}_flat.txt" "$reports/${corner}_layout.txt" \
-    "$reports/${corner}_reference.txt" "$sdc_dir/${level}_func_${corner}.sdc"; do
+    "$reports/${corner}_reference.txt" "$sdc_dir/$constraints" ${damaged_model:+"$damaged_model"}; do
   if [ ! -f "$path" ]; then
     echo "[views-timing-bad] FAIL: $path is missing"
     exit 1
@@ -30,9 +42,9 @@ failed=0
 copy() {
   mkdir -p "$work/$1/reports" "$work/$1/sdc"
   cp "$reports"/*.txt "$work/$1/reports/"
-  cp "$sdc_dir/${level}"_func_*.sdc "$work/$1/sdc/"
+  cp "$sdc_dir/${level}_${mode}"_*.sdc "$work/$1/sdc/"
   if [[ " ${args[*]} " == *" --bounds "* ]]; then
-    cp "$sdc_dir/${level}"_resets_*.sdc "$work/$1/sdc/"
+    cp "$sdc_dir/${bounds_prefix}"_*.sdc "$work/$1/sdc/"
   fi
 }
 judge() {
@@ -68,11 +80,11 @@ expect_failure() {
 }
 
 # Stop before any damage where the clean copies already fail
-echo "[views-timing-bad] judging clean copies of the $level reports"
+echo "[views-timing-bad] judging clean copies of the $level $mode reports"
 copy clean
 if ! judge "$work/clean" > "$work/clean.log" 2>&1; then
   grep -e " FAIL " -e "^views-timing:" "$work/clean.log" || cat "$work/clean.log"
-  echo "[views-timing-bad] FAIL: the check fails the clean copies of the $level reports," \
+  echo "[views-timing-bad] FAIL: the check fails the clean copies of the $level $mode reports," \
     "so no damaged copy is made"
   exit 1
 fi
@@ -109,11 +121,11 @@ expect_failure no_reference "${corner}_reference.txt is missing"
 
 # Claim port bounds that were not written, and bounds for a port without an exception
 copy no_bounds
-rm -f "$work/no_bounds/sdc/${level}"_resets_*.sdc
-expect_failure no_bounds "${level}_resets_${corner}.sdc is missing" --bounds
+rm -f "$work/no_bounds/sdc/${bounds_prefix}"_*.sdc
+expect_failure no_bounds "${bounds_prefix}_${corner}.sdc is missing" --bounds
 copy stray_bound
 printf 'set_max_delay 700.0000 -ignore_clock_latency -to [get_pins -of_objects [get_cells -hierarchical -filter "ref_name == %s"] -filter "lib_pin_name == stray"]\n' \
-  "$level" > "$work/stray_bound/sdc/${level}_resets_${corner}.sdc"
+  "$level" > "$work/stray_bound/sdc/${bounds_prefix}_${corner}.sdc"
 expect_failure stray_bound "FAIL $corner port bounds" --bounds
 
 # Cut the flat report short
@@ -124,8 +136,27 @@ expect_failure cut_short "has no end line"
 # Leave a reference pin in the constraints
 copy reference
 sed -i '0,/^set_input_delay/s/^\(set_input_delay [^[]*\)/\1-reference_pin [get_pins {x\/CLK}] /' \
-  "$work/reference/sdc/${level}_func_${corner}.sdc"
+  "$work/reference/sdc/$constraints"
 expect_failure reference "still holds a reference"
+
+# Leave out the model's report
+copy no_model
+rm "$work/no_model/reports/${corner}_model.txt"
+expect_failure no_model "${corner}_model.txt is missing"
+
+# Drop the notes of the shift enables' worst paths
+if [[ " ${args[*]} " == *" --enable "* ]]; then
+  copy no_enable_note
+  sed -i '/ to registers: setup slack /d' "$work/no_enable_note/sdc/$constraints"
+  expect_failure no_enable_note "notes no setup path from"
+fi
+
+# Time a copy of the model with one output arc slower
+if [ -n "$damaged_model" ]; then
+  copy slow_arc
+  cp "$damaged_model" "$work/slow_arc/reports/${corner}_model.txt"
+  expect_failure slow_arc "FAIL $corner setup model outputs"
+fi
 
 if [ $failed -ne 0 ]; then
   exit 1
