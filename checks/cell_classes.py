@@ -28,7 +28,7 @@ FLOW_NAMES = (
     ('setup repair', re.compile(r'(clone|remap)\d+'), re.compile(LOGIC)),
     ('design repair', re.compile(r'(load_slew|max_cap|max_length|wire|fanout|input|output)\d+|port_buffer_\d+'),
      re.compile(BUFFER)),
-    ('scan', re.compile(r'scan(_dma)?_out_buffer_\d+|scan_input_buffer_\d+'), re.compile(BUFFER)),
+    ('scan', re.compile(r'scan(_dma)?_out_buffer_\d+|scan_input_buffer_\d+|partition_output_buffer_?\d*'), re.compile(BUFFER)),
     ('scan', re.compile(r'\S*lockup\S*'), re.compile(r'(DHL|DLL)\w*')),
 )
 INSERTED_LOOK = re.compile(r'[A-Za-z]+(_[A-Za-z]+)*_?\d+')

@@ -51,3 +51,30 @@ foreach spec $::env(SCAN_CHAINS) {
 puts "scan: $moved scan outputs moved off a shared net"
 
 source $::env(COMMON_DIR)/scan_stitch.tcl
+
+# Buffer the partitions' scan outputs beside their pins
+# Each one runs to a port of the top. A partition's timing view gives an
+# output pin its net as one lumped load, so a long wire from the pin reads
+# several ps later in the view than in flat timing, and the top's shift model
+# misses its read-back at the chain outputs. A buffer beside the pin keeps the
+# wire behind the buffer.
+set buffered 0
+set dbu [$block getDbUnitsPerMicron]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "ivfs_group"} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || ![string match scan_out* [[$iterm getMTerm] getName]]} {
+      continue
+    }
+    set pin_box [$iterm getBBox]
+    set x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2.0 / $dbu}]
+    insert_buffer -buffer_cell [lindex $::env(SCAN_BUFFER) 0] -net [get_nets [$net getName]] \
+      -location [list $x $y] -buffer_name partition_output_buffer -net_name partition_output_net
+    incr buffered
+  }
+}
+puts "post global place: $buffered partition scan outputs buffered beside their pins"
