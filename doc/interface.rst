@@ -506,8 +506,11 @@ Test
 The block has two shift enables. ``scan_en`` shifts the chains of the engine
 and the register port, and ``scan_dma_en`` shifts the chains of the two DMA
 stages. Keep both low in functional operation. While either one is high,
-``clk`` and ``reg_clk`` must run at 10 ns (shift mode), because the chains
-are timed at that period alone. The enables are independent, and each
+``clk`` and ``reg_clk`` must run at 10 ns from one scan clock, in phase
+(shift mode), because the chains are timed at that period alone and the
+paths between the two clocks' registers are timed as paths of one clock.
+Change each enable at or after a rising edge of the scan clock and at most
+4 ns after it. The enables are independent, and each
 combination does the following.
 
 .. list-table::
