@@ -13,6 +13,34 @@ puts "post cts: functional constraints read again on the built tree"
 report_worst_slack -max
 report_worst_slack -min
 
+# Keep repair cells off the input pin nets
+# Hold repair buffers a net next to its driver, so a buffer on the net between
+# a pin and the port's kept buffer delays every load of the port, the setup
+# critical ones too. With that net kept, the repairs of this and the later
+# stages pad only the branches behind the kept buffer.
+set block [ord::get_db_block]
+set kept_nets 0
+foreach term [$block getBTerms] {
+  set net [$term getNet]
+  if {[$term getIoType] ne "INPUT" || $net eq "NULL" || [$net getSigType] ne "SIGNAL"} {
+    continue
+  }
+  set loads [$net getITerms]
+  set kept [llength $loads]
+  foreach load $loads {
+    if {![[$load getInst] isDoNotTouch]} {
+      set kept 0
+    }
+  }
+  if {$kept} {
+    $net setDoNotTouch 1
+    incr kept_nets
+  } else {
+    utl::warn FLW 946 "post cts: input [$term getName] has no kept buffer, so repair may buffer its pin net"
+  }
+}
+puts "post cts: $kept_nets input pin nets kept from the repairs"
+
 # Repair setup, then hold, at both corners
 repair_timing -setup -repair_tns 100 -setup_margin $::env(SETUP_SLACK_MARGIN)
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN) -max_buffer_percent $::env(HOLD_BUFFER_PERCENT) -warn_on_max_buffer_count

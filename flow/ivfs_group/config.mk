@@ -83,5 +83,17 @@ export HOLD_SLACK_MARGIN = 5
 # 1,500 buffers, a sixth of the cap, so the cap does not bind.
 export HOLD_BUFFER_PERCENT = 6
 
+# Global route
+# The flow's own repair after global routing is replaced by the hook, which
+# reads the functional constraints again before it repairs.
+export SKIP_INCREMENTAL_REPAIR = 1
+export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
+
+# Route
+# The route step repairs hold in shift mode to 7 ps. Sign-off's extraction
+# reads the short scan paths up to 3 ps below the layout's, and with no margin
+# there one read 4.9 ps.
+export ROUTE_SHIFT_HOLD_MARGIN = 7
+
 # Reports
 export TIMING_SDC = $(PROJECT_ROOT)/constraints/ivfs_group_func.sdc
