@@ -25,6 +25,7 @@ pnr_make = POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/hooks/route_eco.tcl \
 	DESIGN_CONFIG=$(ROOT)/flow/$(1)/config.mk \
 	ROUTE_SETUP_MARGIN='$$$$(SETUP_SLACK_MARGIN)' \
 	ROUTE_HOLD_MARGIN='$$$$(HOLD_SLACK_MARGIN)' \
+	ROUTE_HOLD_ARGS='$(ROUTE_HOLD_ARGS_$(1))' \
 	PROJECT_ROOT=$(ROOT) \
 	GROUP_ABSTRACT=$(ROOT)/$(BUILD)/ivfs_group/views \
 	WORK_HOME=$(call pnr_work,$(1)) \
@@ -35,6 +36,13 @@ pnr_make = POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/hooks/route_eco.tcl \
 	SDC_FILE=$(ROOT)/$(call pnr_sdc,$(1)) \
 	-o $(call pnr_results,$(1))/1_2_yosys.v \
 	-o $(call pnr_results,$(1))/1_2_yosys.sdc
+
+# Options of the route ECO's hold repair, by level
+# The partition's hold repair pads only the ends that miss the margin. With
+# the default it also padded ends that met it, and on a layout whose worst
+# hold end missed by 4 ps it added 1,567 cells, which took 16 ps from the
+# setup slack.
+ROUTE_HOLD_ARGS_ivfs_group := -hold_missed_only
 
 # Each stage target starts its stage again: the flow's own rules look only at
 # dates, and a changed hook script is not among them. $(2) holds the prefixes

@@ -29,21 +29,31 @@ set cells_before [route_eco_summary before [detailed_route_num_drvs]]
 # in as ROUTE_SETUP_MARGIN and ROUTE_HOLD_MARGIN.
 set setup_margin 0
 set hold_margin 0
+set hold_args {}
 if {[env_var_exists_and_non_empty ROUTE_SETUP_MARGIN]} {
   set setup_margin $::env(ROUTE_SETUP_MARGIN)
 }
 if {[env_var_exists_and_non_empty ROUTE_HOLD_MARGIN]} {
   set hold_margin $::env(ROUTE_HOLD_MARGIN)
 }
+if {[env_var_exists_and_non_empty ROUTE_HOLD_ARGS]} {
+  set hold_args [list -hold_args $::env(ROUTE_HOLD_ARGS)]
+}
 log_cmd repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $rules]
+  -extract_args [list -ext_model_file $rules] {*}$hold_args
 
 # Repair hold in shift mode
+# A level's config can keep a margin here in ROUTE_SHIFT_HOLD_MARGIN, and
+# pnr.mk gives the level's own options of hold repair in ROUTE_HOLD_ARGS.
 if {[env_var_exists_and_non_empty SHIFT_SDC]} {
   read_sdc $::env(SHIFT_SDC)
   set_propagated_clock [all_clocks]
   puts [format "route eco: shift mode, hold WNS %.1f ps" [worst_slack -min]]
-  log_cmd repair_routed_timing -hold_margin 0 -extract_args [list -ext_model_file $rules]
+  set shift_margin 0
+  if {[env_var_exists_and_non_empty ROUTE_SHIFT_HOLD_MARGIN]} {
+    set shift_margin $::env(ROUTE_SHIFT_HOLD_MARGIN)
+  }
+  log_cmd repair_routed_timing -hold_margin $shift_margin -extract_args [list -ext_model_file $rules] {*}$hold_args
   route_eco_functional
 }
 
