@@ -90,9 +90,13 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
 
 # Route
-# The route step repairs hold in shift mode to 7 ps. Sign-off's extraction
-# reads the short scan paths up to 3 ps below the layout's, and with no margin
-# there one read 4.9 ps.
+# Hold repair at the route step may spend setup slack down to this step's
+# setup margin. It is 20 ps here, the partition's setup target in sign-off,
+# because with 10 ps the repair of ten hold misses took the setup slack from
+# 27.7 ps to 2.9 ps. Hold is repaired to 7 ps in shift mode, because
+# sign-off's extraction reads the short scan paths up to 3 ps below the
+# layout's, and with no margin one of them read 4.9 ps.
+export ROUTE_SETUP_SLACK_MARGIN = 20
 export ROUTE_SHIFT_HOLD_MARGIN = 7
 
 # Reports
