@@ -26,12 +26,16 @@ set cells_before [route_eco_summary before [detailed_route_num_drvs]]
 
 # Repair setup and hold
 # The route step erases the slack margins of the earlier steps, so they come
-# in as ROUTE_SETUP_MARGIN and ROUTE_HOLD_MARGIN.
+# in as ROUTE_SETUP_MARGIN and ROUTE_HOLD_MARGIN. A level's config can set a
+# setup margin of its own for this step in ROUTE_SETUP_SLACK_MARGIN.
 set setup_margin 0
 set hold_margin 0
 set hold_args {}
 if {[env_var_exists_and_non_empty ROUTE_SETUP_MARGIN]} {
   set setup_margin $::env(ROUTE_SETUP_MARGIN)
+}
+if {[env_var_exists_and_non_empty ROUTE_SETUP_SLACK_MARGIN]} {
+  set setup_margin $::env(ROUTE_SETUP_SLACK_MARGIN)
 }
 if {[env_var_exists_and_non_empty ROUTE_HOLD_MARGIN]} {
   set hold_margin $::env(ROUTE_HOLD_MARGIN)
