@@ -261,9 +261,8 @@ FLAT_INPUTS := $(OWNCHECKS)/flat/$(FLAT_STAGE)
 FLAT_DIR := $(FLAT_INPUTS)/$(FLAT_CLOCKS)$(if $(filter signoff,$(FLAT_PARASITICS)),-signoff)
 FLAT_CORNERS := SS FF
 FLAT_ENABLES := scan_en scan_dma_en
-# Flat timing frees the top's scan_en in shift mode, which the top's sign-off holds at 1
 FLAT_TOP_SDC_func := constraints/ivfs_top_func.sdc
-FLAT_TOP_SDC_shift := constraints/ivfs_top_shift.sdc constraints/ivfs_top_shift_enables.sdc
+FLAT_TOP_SDC_shift := constraints/ivfs_top_shift.sdc
 PARTITIONS := u_group0 u_group1 u_group2 u_group3
 flat_libs = $(foreach vt,RVT LVT SLVT,\
 	$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_SEQ_$(vt)_$(1)_nldm_220123.lib \

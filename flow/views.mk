@@ -89,7 +89,6 @@ endef
 # file that frees its enable, as sign-off reads it, and the shift files note the
 # enables' worst setup paths.
 VIEWS_SDC_ivfs_group_shift := constraints/ivfs_group_shift.sdc constraints/ivfs_group_shift_enables.sdc
-VIEWS_SDC_ivfs_top_shift := constraints/ivfs_top_shift.sdc constraints/ivfs_top_shift_enables.sdc
 VIEWS_ENABLES_ivfs_group := scan_en
 VIEWS_ENABLES_ivfs_top := scan_en scan_dma_en
 views_mode_sdc = $(or $(VIEWS_SDC_$(1)_$(2)),constraints/$(1)_$(2).sdc)

@@ -63,27 +63,32 @@ from = ["rst_n", "reg_rst_n", "dma_rst_n"]
 reason = "each reset pin clears only the first two stages of its own synchronizer"
 
 # Register port, request towards clk
+# In shift mode one scan clock drives clk and reg_clk, and the port crosses no clock.
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_port.request"]
+modes = ["func"]
 reason = "the request of the four-phase handshake passes a two-flop synchronizer on clk"
 
 # Register port, done towards reg_clk
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_register_file.done"]
+modes = ["func"]
 reason = "the acknowledge of the four-phase handshake passes a two-flop synchronizer on reg_clk"
 
 # Register port, address and data towards clk
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_port.request_write", "u_register_port.request_address", "u_register_port.request_data"]
+modes = ["func"]
 reason = "held by the register clock side while the request is high, and read after the synchronized request"
 
 # Register port, read data towards reg_clk
 [[crossing]]
 scheme = "qualified"
 from = ["u_register_file.read_data"]
+modes = ["func"]
 reason = "held while done is high, and loaded into reg_rdata after the synchronized done"
 
 [[inserted]]
