@@ -21,7 +21,7 @@ LEFT_OUT = ('physical', 'macro', 'partition')
 BUFFER = r'(BUF|HB|INV|CKINV)\w*'
 LOGIC = r'(?!TIE|ICG|DFF|SDF|DHL|DLL)\w+'
 FLOW_NAMES = (
-    ('clock tree', re.compile(r'clkbuf_\S+|clkload\d+|clkinv_\S+|htree_\S+|memory_clock_buf_\d+'),
+    ('clock tree', re.compile(r'clkbuf_\S+|clkload\d+|clkinv_\S+|htree_\S+|memory_clock_buf_\d+|reg_clk_delay_\d+'),
      re.compile(BUFFER)),
     ('hold', re.compile(r'hold\d+'), re.compile(BUFFER)),
     ('setup repair', re.compile(r'(rebuffer|split)\d+'), re.compile(BUFFER)),
@@ -30,7 +30,8 @@ FLOW_NAMES = (
      re.compile(BUFFER)),
     # The shift isolation ECO repeats a port's enable along a long branch
     ('design repair', re.compile(r'u_shift_isolation_\w+_enable_buffer_\d+'), re.compile(BUFFER)),
-    ('scan', re.compile(r'scan(_dma)?_out_buffer_\d+|scan_input_buffer_\d+'), re.compile(BUFFER)),
+    ('scan', re.compile(r'scan(_dma)?_out_buffer_\d+|scan_input_buffer_\d+|scan(_dma)?_en_(tree|feed)_buffer'),
+     re.compile(BUFFER)),
     ('scan', re.compile(r'\S*lockup\S*'), re.compile(r'(DHL|DLL)\w*')),
 )
 INSERTED_LOOK = re.compile(r'[A-Za-z]+(_[A-Za-z]+)*_?\d+')

@@ -149,33 +149,31 @@ proc nearest_start {row_low row_high spans x width site} {
   return $best
 }
 
-# Place the buffers in order along each edge
-set site [[[lindex [$block getRows] 0] getSite] getWidth]
-set placed 0
-set longest 0
-foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $buffers]] {
-  lassign $entry pin_x pin_y inst name edge
+# Stand a buffer on the free site nearest to a point beside an edge, fixed and
+# kept from the repairs, and return its distance from the point
+proc place_at_edge {inst x y edge} {
+  upvar rows rows taken taken reach reach site site
   set width [[$inst getMaster] getWidth]
   set height [[$inst getMaster] getHeight]
   set best ""
   foreach row [dict get $rows $edge] {
     lassign $row row_y row_low row_high orient
     set centre_y [expr {$row_y + $height / 2}]
-    if {abs($centre_y - $pin_y) > $reach} {
+    if {abs($centre_y - $y) > $reach} {
       continue
     }
     set spans [expr {[dict exists $taken $row_y] ? [dict get $taken $row_y] : {}}]
-    set start [nearest_start $row_low $row_high $spans [expr {$pin_x - $width / 2}] $width $site]
+    set start [nearest_start $row_low $row_high $spans [expr {$x - $width / 2}] $width $site]
     if {$start eq ""} {
       continue
     }
-    set cost [expr {abs($start + $width / 2 - $pin_x) + abs($centre_y - $pin_y)}]
+    set cost [expr {abs($start + $width / 2 - $x) + abs($centre_y - $y)}]
     if {$best eq "" || $cost < [lindex $best 0]} {
       set best [list $cost $start $row_y $orient]
     }
   }
   if {$best eq "" || [lindex $best 0] > $reach} {
-    utl::error FLW 964 "port buffers: no free site within $::env(PORT_BUFFER_REACH) um of $name"
+    utl::error FLW 964 "port buffers: no free site within $::env(PORT_BUFFER_REACH) um of [$inst getName]"
   }
   lassign $best cost start row_y orient
   $inst setOrient $orient
@@ -183,8 +181,66 @@ foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $buffers]] {
   $inst setPlacementStatus FIRM
   set_dont_touch [get_cells [$inst getName]]
   dict lappend taken $row_y [list $start [expr {$start + $width}]]
-  set longest [expr {max($longest, $cost)}]
+  return $cost
+}
+
+# Place the buffers in order along each edge
+set site [[[lindex [$block getRows] 0] getSite] getWidth]
+set placed 0
+set longest 0
+set edges {}
+foreach entry [lsort -integer -index 0 [lsort -integer -index 1 $buffers]] {
+  lassign $entry pin_x pin_y inst name edge
+  set longest [expr {max($longest, [place_at_edge $inst $pin_x $pin_y $edge])}]
+  dict set edges $name $edge
   incr placed
 }
 puts [format "port buffers: %d buffers at their pins, the farthest %.2f um away" $placed \
   [expr {$longest / double($dbu)}]]
+
+# Split each shift enable into a tree and a feed
+# The port buffer drives two buffers beside it, on a net kept from repair. The
+# tree buffer takes the scan flops' and clock gates' SE pins and the
+# partitions' enable pins, and repair builds its net into a buffer tree. The
+# feed buffer takes every other load, which is the port isolation and the
+# gates behind it, so that these see the enable straight from the port and
+# not from a leaf of that tree.
+set enable_master [[ord::get_db] findMaster $::env(PORT_BUFFER)]
+foreach enable {scan_en scan_dma_en} {
+  set port_net [[$block findBTerm $enable] getNet]
+  set port_buffer [[lindex [$port_net getITerms] 0] getInst]
+  set enable_net [[$port_buffer findITerm Y] getNet]
+  set tree_loads {}
+  set feed_loads {}
+  foreach iterm [$enable_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    if {[[$iterm getMTerm] getName] eq "SE" || [[[$iterm getInst] getMaster] isBlock]} {
+      lappend tree_loads $iterm
+    } else {
+      lappend feed_loads $iterm
+    }
+  }
+  if {![llength $feed_loads]} {
+    utl::error FLW 965 "port buffers: $enable reaches no load besides SE pins and partitions"
+  }
+
+  lassign [$port_buffer getLocation] x y
+  set x [expr {$x + [[$port_buffer getMaster] getWidth] / 2}]
+  foreach part {tree feed} {
+    set inst [odb::dbInst_create $block $enable_master ${enable}_${part}_buffer]
+    set net [odb::dbNet_create $block ${enable}_${part}]
+    [$inst findITerm A] connect $enable_net
+    [$inst findITerm Y] connect $net
+    foreach iterm [set ${part}_loads] {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    place_at_edge $inst $x $y [dict get $edges $enable]
+  }
+  set_dont_touch [get_nets [$enable_net getName]]
+  puts "port buffers: $enable splits into [llength $tree_loads] tree loads and [llength $feed_loads] fed ones:\
+    [lmap iterm $feed_loads {$iterm getName}]"
+}
+global_connect
