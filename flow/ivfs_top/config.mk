@@ -172,12 +172,18 @@ export GROUP_CLOCK_PIN_CAP = 3.0
 export BRANCH_STAGES_MAX = 12
 export BRANCH_SPAN_MAX = 120
 export BRANCH_TOLERANCE = 10
+# reg_clk is delayed by a chain of the same cells, REG_CLK_STAGES_MAX at most,
+# to the top's registers, on the branch's spans and tolerance.
+export REG_CLK_STAGES_MAX = 40
 
 # Timing repair after the tree
 # The port budgets count from the tree's mean arrival, so timing is repaired
 # in the hook once the constraints are read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
+# Hold is also repaired under the shift constraints, after the tree and after
+# routing.
+export SHIFT_SDC = $(PROJECT_ROOT)/constraints/ivfs_top_shift.sdc
 # Repair counts the port budgets from a reference register picked with both
 # corners loaded, and sign-off from one picked at SS alone: on the routed top
 # sign-off read port paths about 11 ps worse than the repair's own figure, and

@@ -5,7 +5,7 @@ source $::env(TOP_DIR)/clock_procs.tcl
 # The flow sources this file inside a procedure, so the values that the
 # procedures below share are global.
 global block db dbu buffer_master buffer_width row_height site_width
-global centre_net centre_pin branch centre_x chain_y band_middle
+global centre_net centre_pin branch centre_x chain_y band_middle band_bottom
 set block [ord::get_db_block]
 set db [ord::get_db]
 set dbu [$block getDbUnitsPerMicron]
@@ -181,22 +181,25 @@ proc chain_delay {} {
   return $delays
 }
 
-# Calibrate one stage and the chain's ends at each span, from chains of two and six
-set choice {}
-if {$need(slow) > $::env(BRANCH_TOLERANCE)} {
+# Return {error stages span} of the chain whose worst miss over the corners is
+# smallest. Build and measure name procedures, the measure returns a figure at
+# each corner, and each span is calibrated from chains of short and long
+# stages, which give one stage and the chain's ends.
+proc fit_chain {build measure base need short long stages_max} {
+  set choice {}
   for {set span 0} {$span <= $::env(BRANCH_SPAN_MAX)} {incr span 10} {
-    build_chain 2 $span
-    set short [chain_delay]
-    build_chain 6 $span
-    set long [chain_delay]
+    $build $short $span
+    set first [$measure]
+    $build $long $span
+    set second [$measure]
     foreach corner $::env(CORNERS) {
-      set stage($corner) [expr {([dict get $long $corner] - [dict get $short $corner]) / 4.0}]
-      set ends($corner) [expr {[dict get $short $corner] - 2 * $stage($corner) - $base($corner)}]
+      set stage($corner) [expr {([dict get $second $corner] - [dict get $first $corner]) / double($long - $short)}]
+      set ends($corner) [expr {[dict get $first $corner] - $short * $stage($corner) - [dict get $base $corner]}]
     }
-    for {set stages 1} {$stages <= $::env(BRANCH_STAGES_MAX)} {incr stages} {
+    for {set stages 1} {$stages <= $stages_max} {incr stages} {
       set error 0.0
       foreach corner $::env(CORNERS) {
-        set miss [expr {$ends($corner) + $stages * $stage($corner) - $need($corner)}]
+        set miss [expr {$ends($corner) + $stages * $stage($corner) - [dict get $need $corner]}]
         set error [expr {max($error, abs($miss))}]
       }
       if {![llength $choice] || $error < [lindex $choice 0]} {
@@ -205,6 +208,13 @@ if {$need(slow) > $::env(BRANCH_TOLERANCE)} {
     }
     puts [format "post cts: span %3d um, stage %.1f ps at SS and %.1f ps at FF" $span $stage(slow) $stage(fast)]
   }
+  return $choice
+}
+
+# Calibrate the branch's chain from chains of two and six
+set choice {}
+if {$need(slow) > $::env(BRANCH_TOLERANCE)} {
+  set choice [fit_chain build_chain chain_delay [array get base] [array get need] 2 6 $::env(BRANCH_STAGES_MAX)]
 }
 
 # Build the best chain, or none
@@ -227,9 +237,95 @@ foreach corner $::env(CORNERS) {
   }
 }
 
-# Keep the chain as built, on the H's rule
+# Delay reg_clk to the top's registers
+# In shift mode one scan clock drives clk and reg_clk, and the paths between
+# the register port and the core get hold checks, but the register port's tree
+# is far shorter than the H and the branch. A chain of the H's buffers between
+# the reg_clk pin and that tree brings its registers to the top's registers at
+# both corners. Its first stage stands where the pin's wire leaves the channel
+# for the band, and the others run back and forth below the branch's chain.
+global register_net register_loads register_pins
+set register_net [[$block findBTerm reg_clk] getNet]
+unset_dont_touch [get_nets [$register_net getName]]
+set register_loads [lmap iterm [$register_net getITerms] {
+  expr {[$iterm isInputSignal] ? $iterm : [continue]}
+}]
+set register_pins [register_clock_pins reg_clk]
+set registers [register_clock_pins clk]
+
+proc build_register_chain {stages span} {
+  global block register_net register_loads centre_x chain_y row_height band_bottom
+  foreach iterm $register_loads {
+    $iterm disconnect
+  }
+  foreach inst [$block getInsts] {
+    if {[string match reg_clk_delay_* [$inst getName]]} {
+      set net [[$inst findITerm Y] getNet]
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $net
+    }
+  }
+  set net $register_net
+  for {set stage 1} {$stage <= $stages} {incr stage} {
+    set x [expr {$centre_x + ($stage % 2 ? -0.5 : 0.5) * $span}]
+    set y [expr {$chain_y - $stage * $row_height}]
+    if {$stage == 1} {
+      set x $centre_x
+      set y [expr {$band_bottom + 2 * $row_height}]
+    }
+    set net [add_buffer reg_clk_delay_$stage $net $x $y 0]
+  }
+  foreach iterm $register_loads {
+    $iterm connect $net
+  }
+  estimate_parasitics -placement
+}
+
+# Return the mean arrival at the register port's registers at each corner
+proc register_arrival {} {
+  global register_pins
+  set arrivals {}
+  foreach corner $::env(CORNERS) {
+    dict set arrivals $corner [mean_arrival $register_pins $corner]
+  }
+  return $arrivals
+}
+
+set register_base [register_arrival]
+set register_need {}
+foreach corner $::env(CORNERS) {
+  set top_mean [mean_arrival $registers $corner]
+  dict set register_need $corner [expr {$top_mean - [dict get $register_base $corner]}]
+  puts [format "post cts: %-5s top's registers %.1f ps, register port's %d registers %.1f ps, %.1f ps short" \
+    $corner $top_mean [llength $register_pins] [dict get $register_base $corner] [dict get $register_need $corner]]
+}
+set choice {}
+if {[dict get $register_need slow] > $::env(BRANCH_TOLERANCE)} {
+  set choice [fit_chain build_register_chain register_arrival $register_base $register_need 8 24 \
+    $::env(REG_CLK_STAGES_MAX)]
+}
+if {[llength $choice]} {
+  lassign $choice error stages span
+  build_register_chain $stages $span
+  puts [format "post cts: reg_clk chain of %d stages %d um apart, expected within %.1f ps at every corner" \
+    $stages $span $error]
+} else {
+  build_register_chain 0 0
+  puts "post cts: no reg_clk chain, the register port's registers need no delay"
+}
+set arrivals [register_arrival]
+foreach corner $::env(CORNERS) {
+  set miss [expr {[dict get $arrivals $corner] - [dict get $register_base $corner] - [dict get $register_need $corner]}]
+  puts [format "post cts: %-5s register port's registers at %.1f ps, %.1f ps from the top's registers" $corner \
+    [dict get $arrivals $corner] $miss]
+  if {abs($miss) > $::env(BRANCH_TOLERANCE)} {
+    utl::warn FLW 974 "the register port's registers miss the top's by [format %.1f $miss] ps at $corner"
+  }
+}
+
+# Keep the chains as built, on the H's rule
 foreach inst [$block getInsts] {
-  if {[string match htree_delay_* [$inst getName]]} {
+  if {[string match htree_delay_* [$inst getName]] || [string match reg_clk_delay_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
     set net [[$inst findITerm Y] getNet]
     set_dont_touch [get_nets [$net getName]]
@@ -258,11 +354,40 @@ source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# Repair setup, then hold, and count the hold buffers that both add
-set before {}
-foreach inst [$block getInsts] {
-  dict set before [$inst getName] 1
+# Return the hold buffers added since the names in before were taken, their
+# area and the area of every cell
+proc count_hold {before} {
+  global block dbu
+  set count 0
+  set hold_area 0.0
+  set cell_area 0.0
+  foreach inst [$block getInsts] {
+    set master [$inst getMaster]
+    if {[$master isBlock] || [$master getType] ne "CORE"} {
+      continue
+    }
+    set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
+    set cell_area [expr {$cell_area + $area}]
+    if {![dict exists $before [$inst getName]] && [string match hold* [$inst getName]]} {
+      incr count
+      set hold_area [expr {$hold_area + $area}]
+    }
+  }
+  return [list $count $hold_area $cell_area]
 }
+
+# Return the names of every instance
+proc instance_names {} {
+  global block
+  set names {}
+  foreach inst [$block getInsts] {
+    dict set names [$inst getName] 1
+  }
+  return $names
+}
+
+# Repair setup, then hold, and count the hold buffers that both add
+set before [instance_names]
 repair_timing_helper -setup
 
 # Repair hold with buffers only
@@ -271,23 +396,29 @@ repair_timing_helper -setup
 # platform's list bars with every other xp cell, slow down about three times
 # as much as buffers from FF to SS, so they stay barred here.
 repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
-set hold_count 0
-set hold_area 0.0
-set cell_area 0.0
-foreach inst [$block getInsts] {
-  set master [$inst getMaster]
-  if {[$master isBlock] || [$master getType] ne "CORE"} {
-    continue
-  }
-  set area [expr {[$master getWidth] * [$master getHeight] / double($dbu * $dbu)}]
-  set cell_area [expr {$cell_area + $area}]
-  if {![dict exists $before [$inst getName]] && [string match hold* [$inst getName]]} {
-    incr hold_count
-    set hold_area [expr {$hold_area + $area}]
-  }
-}
+lassign [count_hold $before] hold_count hold_area cell_area
 puts [format "post cts: %d hold buffers, %.1f um2, %.2f%% of %.0f um2 of cells" $hold_count $hold_area \
   [expr {100.0 * $hold_area / $cell_area}] $cell_area]
+
+# Repair hold in shift mode
+# The shift constraints put one clock on clk and reg_clk and free both
+# enables, so the paths between the register port and the core and those from
+# the enables' pins get hold checks here. Reading them drops reg_clk and every
+# exception that names it, and the functional constraints bring both back.
+source $::env(SHIFT_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+puts [format "post cts: shift mode, hold WNS %.1f ps, TNS %.1f ps" [worst_slack -min] [total_negative_slack -min]]
+set before [instance_names]
+repair_timing_helper -hold -max_buffer_percent $::env(HOLD_BUFFER_PERCENT)
+lassign [count_hold $before] shift_count shift_area cell_area
+puts [format "post cts: shift mode, %d hold buffers, %.1f um2, hold WNS %.1f ps" $shift_count $shift_area \
+  [worst_slack -min]]
+
+# Read the functional constraints again
+source $::env(FUNC_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
 
 detailed_placement
 check_placement -verbose
