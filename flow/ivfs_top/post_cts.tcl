@@ -242,19 +242,46 @@ foreach corner $::env(CORNERS) {
 # the register port and the core get hold checks, but the register port's tree
 # is far shorter than the H and the branch. A chain of the H's buffers between
 # the reg_clk pin and that tree brings its registers to the top's registers at
-# both corners. Its first stage stands where the pin's wire leaves the channel
-# for the band, and the others run back and forth below the branch's chain.
-global register_net register_loads register_pins
+# both corners. The chain stands in the band's first whole rows above the
+# channel, where the pin's wire enters the band and most of the register port's
+# registers are placed, and the tree's root buffer moves beside its last
+# stage. Left at the pin, the root would take the clock back down the channel
+# and up again.
+global register_net register_loads register_roots register_pins register_floor
+
+# Find the band's lowest row that runs across every span
+set reach [expr {round(($::env(BRANCH_SPAN_MAX) / 2.0 + 2 * $buffer_width) * $dbu)}]
+set register_floor ""
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  set low [expr {[$box yMin] / double($dbu)}]
+  if {$low >= $band_bottom && [$box xMin] <= round($centre_x * $dbu) - $reach &&
+      [$box xMax] >= round($centre_x * $dbu) + $reach && ($register_floor eq "" || $low < $register_floor)} {
+    set register_floor $low
+  }
+}
+if {$register_floor eq ""} {
+  utl::error FLW 975 "post cts: no band row runs across the reg_clk chain's spans"
+}
 set register_net [[$block findBTerm reg_clk] getNet]
 unset_dont_touch [get_nets [$register_net getName]]
-set register_loads [lmap iterm [$register_net getITerms] {
-  expr {[$iterm isInputSignal] ? $iterm : [continue]}
-}]
+set register_loads {}
+set register_roots {}
+foreach iterm [$register_net getITerms] {
+  if {![$iterm isInputSignal]} {
+    continue
+  }
+  lappend register_loads $iterm
+  set inst [$iterm getInst]
+  if {[regexp {^BUF} [[$inst getMaster] getName]]} {
+    lappend register_roots [list $inst {*}[$inst getLocation]]
+  }
+}
 set register_pins [register_clock_pins reg_clk]
 set registers [register_clock_pins clk]
 
 proc build_register_chain {stages span} {
-  global block register_net register_loads centre_x chain_y row_height band_bottom
+  global block dbu register_net register_loads register_roots centre_x row_height register_floor buffer_width
   foreach iterm $register_loads {
     $iterm disconnect
   }
@@ -268,15 +295,22 @@ proc build_register_chain {stages span} {
   set net $register_net
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set x [expr {$centre_x + ($stage % 2 ? -0.5 : 0.5) * $span}]
-    set y [expr {$chain_y - $stage * $row_height}]
     if {$stage == 1} {
       set x $centre_x
-      set y [expr {$band_bottom + 2 * $row_height}]
     }
+    set y [expr {$register_floor + ($stage - 1) * $row_height}]
     set net [add_buffer reg_clk_delay_$stage $net $x $y 0]
   }
   foreach iterm $register_loads {
     $iterm connect $net
+  }
+  foreach root $register_roots {
+    lassign $root inst x y
+    if {$stages > 0} {
+      lassign [[$block findInst reg_clk_delay_$stages] getLocation] x y
+      set x [expr {$x + round($buffer_width * $dbu)}]
+    }
+    $inst setLocation $x $y
   }
   estimate_parasitics -placement
 }
