@@ -12,7 +12,7 @@ help:
 	@echo "sign-off:  signoff (clean rebuild of release 1.1 and its ECO, whole sign-off of ivfs_group and ivfs_top-eco, own checks)"
 	@echo "layout:    {place,cts,grt,route,final}-{group,top} views-group picture-{group,top}"
 	@echo "checks:    bench-LEVEL early-LEVEL routed-LEVEL floorplan-check-LEVEL scan-shift-LEVEL"
-	@echo "           four-state-LEVEL flat-timing clock-targets hold-share slvt-share"
+	@echo "           four-state-LEVEL flat-timing clock-targets hold-share slvt-share htree-layers-test"
 	@echo "reports:   port-budgets cell-classes latency-sweep drc-draws"
 	@echo "proofs:    equiv-group equiv-final-group equiv-final-top mutant-proofs"
 	@echo "eco:       eco-sources (rtl/ and tb/ with eco/*.patch applied, in build/eco/src)"
@@ -193,6 +193,13 @@ placed_def = $(BUILD)/$(1)/flow/results/asap7/$(1)/base/3_place.def
 $(addprefix floorplan-check-,$(LEVELS)): floorplan-check-%:
 	python3 checks/floorplan_targets.py --level $* --def $(call placed_def,$*) --config flow/$*/config.mk $(FLOORPLAN_LEFS_$*)
 	tests/checks/floorplan_bad_input.sh $* $(call placed_def,$*) flow/$*/config.mk $(FLOORPLAN_LEFS_$*)
+
+# Test of the H-tree layer check that stops the top's global and detailed
+# route, on the routed top and a damaged copy
+.PHONY: htree-layers-test
+htree-layers-test:
+	@test -n "$(PNR_SESSION)" -a -x "$(PNR_EXE)" || { echo "htree layers: the layout tool is not found"; exit 1; }
+	tests/checks/htree_layers_bad_input.sh '$(PNR_SESSION)' $(call pnr_results,ivfs_top)
 
 # Constraints and taps of a placed level
 .PHONY: $(addprefix early-,$(LEVELS))

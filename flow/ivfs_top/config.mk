@@ -83,6 +83,8 @@ export DMA_WEST_COLUMN = 4.32
 export DMA_EAST_COLUMN = 4.32
 export DMA_REGION_WIDTH = 24.0
 export DMA_REGION_HEIGHT = 120.0
+# Width of the cell-free column along the H trunk in the south channel
+export HTREE_COLUMN = 4.0
 export MACRO_ROWS_HALO_X = 1.0
 export MACRO_ROWS_HALO_Y = 1.08
 export IO_CONSTRAINTS = $(TOP_DIR)/pins.tcl
@@ -201,3 +203,10 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
 # Clock nets above the leaves stay on M6 and M7, with the H.
 export MIN_CLK_ROUTING_LAYER = M6
+# The global route and the detailed route stop if a net of the H has wire
+# below M6 farther than this from its pins, in um.
+export HTREE_STUB_REACH = 2.0
+
+# Detailed route
+# The hook before the fillers runs on the routed database, after the route ECO.
+export PRE_FILLCELL_TCL = $(TOP_DIR)/pre_fillcell.tcl

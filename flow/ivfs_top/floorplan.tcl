@@ -130,6 +130,35 @@ foreach {low_x high_x low_y high_y} [list \
   $blockage setSoft
 }
 
+# Keep a column along the H trunk free of cells in the south channel
+# The trunk runs up the middle of the channel, which the south ports' paths
+# and their repair cells crowd. With cells under it, one trunk net was led
+# around on M5 and M3 and made every register 12 ps late. The rows of the
+# trunk's buffers stay open, and the buffers' rows follow the H-tree step.
+set column_half [expr {$::env(HTREE_COLUMN) / 2.0}]
+set pin_y [expr {2 * $row_height}]
+set steps [expr {int(ceil(($band_middle - $pin_y) / $::env(HTREE_SEGMENT)))}]
+set open_rows {}
+for {set step 0} {$step <= $steps} {incr step} {
+  set y [expr {$pin_y + ($band_middle - $pin_y) * $step / double($steps)}]
+  set row_low [expr {floor($y / $row_height) * $row_height}]
+  if {$row_low > $strip && $row_low < $band_low} {
+    lappend open_rows $row_low
+  }
+}
+set low_y $strip
+foreach row_low [concat [lsort -real $open_rows] $band_low] {
+  if {$row_low > $low_y} {
+    odb::dbBlockage_create $block \
+      [expr {round(($centre_x - $column_half) * $dbu)}] [expr {round($low_y * $dbu)}] \
+      [expr {round(($centre_x + $column_half) * $dbu)}] [expr {round($row_low * $dbu)}]
+  }
+  set low_y [expr {$row_low + $row_height}]
+}
+puts [format "floorplan: column %.2f to %.2f um kept free of cells from %.2f to %.2f um, open rows at %s um" \
+  [expr {$centre_x - $column_half}] [expr {$centre_x + $column_half}] $strip $band_low \
+  [join [lmap row_low $open_rows {format %.2f $row_low}] ", "]]
+
 # Keep each DMA stage near its edge
 # The stages share no logic with the engine, so nothing else pulls them into
 # place. Each stands just inside the end macros of its side, as near its pins

@@ -51,15 +51,52 @@ foreach iterm [concat $taps $memories $sinks] {
   $iterm disconnect
 }
 
+# Find the gap between the M5 supply straps nearest the centre
+# A strap's stacks to the M8 straps of its net close M6 and M7 above it, and a
+# trunk over a strap was led down to M5 past each stack by the global router.
+# The trunk's buffers below the centre therefore stand midway between two
+# straps, which moves the trunk by less than a micron.
+set straps {}
+foreach supply {VDD VSS} {
+  set supply_net [$block findNet $supply]
+  if {$supply_net eq "NULL"} {
+    utl::error FLW 975 "htree: no $supply net"
+  }
+  foreach swire [$supply_net getSWires] {
+    foreach box [$swire getWires] {
+      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"
+          && [$box yMin] < $band_middle * $dbu / 2 && [$box yMax] > $band_middle * $dbu
+          && abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $centre_x) < 5.0} {
+        lappend straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+      }
+    }
+  }
+}
+set straps [lsort -real -index 0 $straps]
+set trunk_x ""
+foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
+  set middle [expr {([lindex $left 1] + [lindex $right 0]) / 2.0}]
+  if {[lindex $right 0] - [lindex $left 1] > $buffer_width
+      && ($trunk_x eq "" || abs($middle - $centre_x) < abs($trunk_x - $centre_x))} {
+    set trunk_x $middle
+  }
+}
+if {$trunk_x eq ""} {
+  utl::error FLW 976 "htree: no gap between M5 straps within 5 um of the centre"
+}
+puts [format "htree: trunk at x = %.3f um, between the M5 straps nearest the centre" $trunk_x]
+
 # Run the trunk up the south channel to the centre of the band
 # The first buffer stands next to the pin, the others at equal steps up to the
-# centre, at most HTREE_SEGMENT apart.
+# centre, at most HTREE_SEGMENT apart. The last one stands at the centre, so
+# that both arms see the same wire.
 set pin_y [expr {$row_height * 2}]
 set steps [expr {int(ceil(($band_middle - $pin_y) / $::env(HTREE_SEGMENT)))}]
 set net $root_net
 for {set step 0} {$step <= $steps} {incr step} {
   set y [expr {$pin_y + ($band_middle - $pin_y) * $step / double($steps)}]
-  set net [add_buffer htree_trunk_$step $net $centre_x $y 0]
+  set x [expr {$step < $steps ? $trunk_x : $centre_x}]
+  set net [add_buffer htree_trunk_$step $net $x $y 0]
 }
 set centre_net $net
 

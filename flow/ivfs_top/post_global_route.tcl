@@ -56,3 +56,7 @@ report_worst_slack -max
 report_tns -max
 report_worst_slack -min
 report_tns -min
+
+# Check the H's global routes
+source $::env(TOP_DIR)/htree_layers.tcl
+check_htree_layers guides

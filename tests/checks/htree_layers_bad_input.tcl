@@ -1,0 +1,48 @@
+# H-tree layer check on a damaged layout
+
+source $::env(TOP_DIR)/htree_layers.tcl
+read_db $::env(TEST_DB)
+set source $::env(TEST_SOURCE)
+set block [ord::get_db_block]
+
+# Check the layout as it is
+puts "htree layers test: clean $source of [file tail $::env(TEST_DB)]"
+if {[catch {check_htree_layers $source} message]} {
+  puts "FAIL: the check fails the clean layout: $message"
+  exit 1
+}
+
+# Name a buffer with a long route as an H trunk buffer
+set damaged ""
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {![string match BUF* [[$inst getMaster] getName]] || [string match htree_* [$inst getName]]
+      || $output eq "NULL" || [$output getNet] eq "NULL"} {
+    continue
+  }
+  set net [$output getNet]
+  set length 0
+  if {$source eq "wires" && [$net getWire] ne "NULL"} {
+    set length [[$net getWire] getLength]
+  } elseif {$source eq "guides"} {
+    set length [llength [$net getGuides]]
+  }
+  if {($source eq "wires" && $length > 100000) || ($source eq "guides" && $length > 60)} {
+    set damaged $inst
+    break
+  }
+}
+if {$damaged eq ""} {
+  puts "FAIL: no buffer with a long route to damage"
+  exit 1
+}
+puts "htree layers test: [$damaged getName] renamed htree_trunk_99"
+$damaged rename htree_trunk_99
+
+# Check the damaged layout
+if {![catch {check_htree_layers $source} message]} {
+  puts "FAIL: the check passes a layout whose H runs below M6"
+  exit 1
+}
+puts "htree layers test: the damaged layout fails: $message"
+puts "PASS: the H-tree layer check fails a damaged $source"
