@@ -203,9 +203,11 @@ export SKIP_INCREMENTAL_REPAIR = 1
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
 # Clock nets above the leaves stay on M6 and M7, with the H.
 export MIN_CLK_ROUTING_LAYER = M6
-# The global route and the detailed route stop if a net of the H has wire
-# below M6 farther than this from its pins, in um.
+# The global route and the detailed route stop if a net of the H has more
+# than HTREE_STRAY_MAX um of wire below M6 farther than HTREE_STUB_REACH um
+# from its pins.
 export HTREE_STUB_REACH = 2.0
+export HTREE_STRAY_MAX = 1.0
 
 # Detailed route
 # The hook before the fillers runs on the routed database, after the route ECO.

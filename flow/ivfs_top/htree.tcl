@@ -51,53 +51,67 @@ foreach iterm [concat $taps $memories $sinks] {
   $iterm disconnect
 }
 
-# Find the gap between the M5 supply straps nearest the centre
-# A strap's stacks to the M8 straps of its net close M6 and M7 above it, and a
-# trunk over a strap was led down to M5 past each stack by the global router.
-# The trunk's buffers below the centre therefore stand midway between two
-# straps, which moves the trunk by less than a micron.
-set straps {}
-foreach supply {VDD VSS} {
-  set supply_net [$block findNet $supply]
-  if {$supply_net eq "NULL"} {
-    utl::error FLW 975 "htree: no $supply net"
-  }
-  foreach swire [$supply_net getSWires] {
-    foreach box [$swire getWires] {
-      if {![$box isVia] && [[$box getTechLayer] getName] eq "M5"
-          && [$box yMin] < $band_middle * $dbu / 2 && [$box yMax] > $band_middle * $dbu
-          && abs(([$box xMin] + [$box xMax]) / 2.0 / $dbu - $centre_x) < 5.0} {
-        lappend straps [list [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]]
+# Return the middle of the gap between supply straps on a layer nearest a point
+# A strap's stacks to the straps of its net on other layers close M6 and M7
+# over it, and the global router led H nets over such stacks down to M4 and
+# M5 past them. The trunk's buffers below the centre therefore stand midway
+# between two M5 straps, and the arms run midway between two M8 straps,
+# which moves them by less than 1.4 um.
+proc strap_gap {layer vertical point low high} {
+  global block dbu
+  set straps {}
+  foreach supply {VDD VSS} {
+    set supply_net [$block findNet $supply]
+    if {$supply_net eq "NULL"} {
+      utl::error FLW 975 "htree: no $supply net"
+    }
+    foreach swire [$supply_net getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia] || [[$box getTechLayer] getName] ne $layer} {
+          continue
+        }
+        if {$vertical} {
+          lassign [list [$box xMin] [$box xMax] [$box yMin] [$box yMax]] across_low across_high along_low along_high
+        } else {
+          lassign [list [$box yMin] [$box yMax] [$box xMin] [$box xMax]] across_low across_high along_low along_high
+        }
+        if {$along_low <= $low * $dbu && $along_high >= $high * $dbu
+            && abs(($across_low + $across_high) / 2.0 / $dbu - $point) < 5.0} {
+          lappend straps [list [expr {$across_low / double($dbu)}] [expr {$across_high / double($dbu)}]]
+        }
       }
     }
   }
-}
-set straps [lsort -real -index 0 $straps]
-set trunk_x ""
-foreach left [lrange $straps 0 end-1] right [lrange $straps 1 end] {
-  set middle [expr {([lindex $left 1] + [lindex $right 0]) / 2.0}]
-  if {[lindex $right 0] - [lindex $left 1] > $buffer_width
-      && ($trunk_x eq "" || abs($middle - $centre_x) < abs($trunk_x - $centre_x))} {
-    set trunk_x $middle
+  set straps [lsort -real -index 0 $straps]
+  set best ""
+  foreach before [lrange $straps 0 end-1] after [lrange $straps 1 end] {
+    set middle [expr {([lindex $before 1] + [lindex $after 0]) / 2.0}]
+    if {[lindex $after 0] - [lindex $before 1] > 0.5
+        && ($best eq "" || abs($middle - $point) < abs($best - $point) - 1e-6)} {
+      set best $middle
+    }
   }
+  if {$best eq ""} {
+    utl::error FLW 976 "htree: no gap between $layer straps within 5 um of $point um"
+  }
+  return $best
 }
-if {$trunk_x eq ""} {
-  utl::error FLW 976 "htree: no gap between M5 straps within 5 um of the centre"
-}
-puts [format "htree: trunk at x = %.3f um, between the M5 straps nearest the centre" $trunk_x]
+set trunk_x [strap_gap M5 1 $centre_x [expr {$band_middle / 2.0}] $band_middle]
+set arm_y [strap_gap M8 0 $band_middle [expr {$centre_x - 1.0}] [expr {$centre_x + 1.0}]]
+puts [format "htree: trunk at x = %.3f um and arms at y = %.3f um, between supply straps" $trunk_x $arm_y]
 
 # Run the trunk up the south channel to the centre of the band
 # The first buffer stands next to the pin, the others at equal steps up to the
-# centre, at most HTREE_SEGMENT apart. The last one stands at the centre, so
-# that both arms see the same wire.
+# centre, at most HTREE_SEGMENT apart. The last one stands at the centre of
+# the arms, so that both arms see the same wire.
 set pin_y [expr {$row_height * 2}]
 set steps [expr {int(ceil(($band_middle - $pin_y) / $::env(HTREE_SEGMENT)))}]
 set net $root_net
-for {set step 0} {$step <= $steps} {incr step} {
+for {set step 0} {$step < $steps} {incr step} {
   set y [expr {$pin_y + ($band_middle - $pin_y) * $step / double($steps)}]
-  set x [expr {$step < $steps ? $trunk_x : $centre_x}]
-  set net [add_buffer htree_trunk_$step $net $x $y 0]
+  set net [add_buffer htree_trunk_$step $net $trunk_x $y 0]
 }
+set net [add_buffer htree_trunk_$steps $net $centre_x $arm_y 0]
 set centre_net $net
 
 # Run the arms west and east to the x of the clock pins
@@ -128,7 +142,7 @@ foreach side {west east} {
   set net $centre_net
   for {set step 1} {$step <= $steps} {incr step} {
     set x [expr {$centre_x + ($pin_x - $centre_x) * $step / double($steps)}]
-    set net [add_buffer htree_${side}_arm_$step $net $x $band_middle $east]
+    set net [add_buffer htree_${side}_arm_$step $net $x $arm_y $east]
   }
   set corner_net $net
 
@@ -160,7 +174,7 @@ foreach side {west east} {
 # Hang the top's own sinks on a branch from the centre
 # Its buffer is the root of the top's tree. The chain that delays it to the
 # partitions' insertion is added once the tree is built and measured.
-set branch_net [add_buffer htree_branch $centre_net $centre_x [expr {$band_middle + $row_height}] 0]
+set branch_net [add_buffer htree_branch $centre_net $centre_x [expr {$arm_y + $row_height}] 0]
 foreach iterm $sinks {
   $iterm connect $branch_net
 }

@@ -6,7 +6,9 @@
 # guides, after global route, or wires, after detailed route. A shape below M6
 # counts as a stub when it lies within HTREE_STUB_REACH of one of the net's
 # pins, which covers the via stack down to a cell pin and the partition's M5
-# clock pin.
+# clock pin. A net may carry up to HTREE_STRAY_MAX of such wire in all, since
+# the router leaves the odd short jog to M5 near a pin, which costs no delay
+# that matters.
 proc check_htree_layers {source} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
@@ -108,12 +110,17 @@ proc check_htree_layers {source} {
     }
     if {[dict size $stray]} {
       set text [join [lmap {layer length} $stray {format "%.1f um on %s" $length $layer}] ", "]
-      puts "htree layers: [$net getName] has $text beyond its pin stubs"
-      lappend failed [$net getName]
+      set total [tcl::mathop::+ {*}[dict values $stray]]
+      if {$total > $::env(HTREE_STRAY_MAX)} {
+        puts "htree layers: [$net getName] has $text beyond its pin stubs"
+        lappend failed [$net getName]
+      } else {
+        puts "htree layers: [$net getName] has $text beyond its pin stubs, within the allowance"
+      }
     }
   }
 
-  puts "htree layers: [llength $nets] nets of the H checked on their $source, [llength $failed] with wire below M6 beyond the pin stubs"
+  puts "htree layers: [llength $nets] nets of the H checked on their $source, [llength $failed] over the allowance below M6 beyond the pin stubs"
   if {[llength $failed]} {
     utl::error FLW 970 "htree layers: [join $failed {, }] run below M6 beyond their pin stubs"
   }

@@ -7,8 +7,9 @@ work=$(mktemp -d)
 trap 'rm -rf "$work"' EXIT
 failed=0
 reach=$(awk '$2 == "HTREE_STUB_REACH" { print $4 }' flow/ivfs_top/config.mk)
-if [[ -z $reach ]]; then
-  echo "FAIL: no HTREE_STUB_REACH in flow/ivfs_top/config.mk"
+allowance=$(awk '$2 == "HTREE_STRAY_MAX" { print $4 }' flow/ivfs_top/config.mk)
+if [[ -z $reach || -z $allowance ]]; then
+  echo "FAIL: no HTREE_STUB_REACH or HTREE_STRAY_MAX in flow/ivfs_top/config.mk"
   exit 1
 fi
 
@@ -20,7 +21,7 @@ run_test() {
     failed=1
     return
   fi
-  if TOP_DIR=flow/ivfs_top HTREE_STUB_REACH=$reach TEST_DB=$results/$stage.odb TEST_SOURCE=$source \
+  if TOP_DIR=flow/ivfs_top HTREE_STUB_REACH=$reach HTREE_STRAY_MAX=$allowance TEST_DB=$results/$stage.odb TEST_SOURCE=$source \
     $session tests/checks/htree_layers_bad_input.tcl > "$work/$stage.log" 2>&1 \
     && grep -q '^PASS:' "$work/$stage.log"; then
     grep '^htree layers\|^PASS' "$work/$stage.log"
