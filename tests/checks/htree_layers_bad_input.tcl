@@ -12,7 +12,9 @@ if {[catch {check_htree_layers $source} message]} {
   exit 1
 }
 
-# Name a buffer with a long route as an H trunk buffer
+# Name a buffer whose net runs 10 um below M6 as an H trunk buffer
+set lowest [[[ord::get_db_tech] findLayer M6] getRoutingLevel]
+set dbu [$block getDbUnitsPerMicron]
 set damaged ""
 foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
@@ -21,19 +23,31 @@ foreach inst [$block getInsts] {
     continue
   }
   set net [$output getNet]
-  set length 0
+  set low 0.0
   if {$source eq "wires" && [$net getWire] ne "NULL"} {
-    set length [[$net getWire] getLength]
+    set walker [odb::dbWireShapeItr]
+    set shape [odb::dbShape]
+    $walker begin [$net getWire]
+    while {[$walker next $shape]} {
+      if {![$shape isVia] && [[$shape getTechLayer] getRoutingLevel] < $lowest} {
+        set low [expr {$low + max([$shape xMax] - [$shape xMin], [$shape yMax] - [$shape yMin]) / double($dbu)}]
+      }
+    }
   } elseif {$source eq "guides"} {
-    set length [llength [$net getGuides]]
+    foreach guide [$net getGuides] {
+      set box [$guide getBox]
+      if {[[$guide getLayer] getRoutingLevel] < $lowest} {
+        set low [expr {$low + max([$box xMax] - [$box xMin], [$box yMax] - [$box yMin]) / double($dbu)}]
+      }
+    }
   }
-  if {($source eq "wires" && $length > 100000) || ($source eq "guides" && $length > 60)} {
+  if {$low > 10.0} {
     set damaged $inst
     break
   }
 }
 if {$damaged eq ""} {
-  puts "FAIL: no buffer with a long route to damage"
+  puts "FAIL: no buffer whose net runs 10 um below M6"
   exit 1
 }
 puts "htree layers test: [$damaged getName] renamed htree_trunk_99"
