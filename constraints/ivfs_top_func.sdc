@@ -36,12 +36,14 @@ source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
 set register_port [at_mean_arrival reg_clk]
 
-# Tighten the core ports' budgets in the layout. The layout sees the partitions
-# as models, so its mean arrival falls on a register of the top, which shares
-# most of its clock path with the port registers. Flat timing and the port
-# budget check take a register inside a partition, which shares only the trunk,
-# and credit about 10 ps (inputs) to 28 ps (outputs) less reconvergence
-# pessimism on the same paths. The delivered constraints have no margin.
+# Tighten the core ports' budgets in the layout, which carry the whole port
+# margin. The layout sees the partitions as models, so its mean arrival falls
+# on a register of the top, which shares most of its clock path with the port
+# registers. Flat timing and the port budget check take a register inside a
+# partition, which shares only the trunk, and read the inputs about 11 ps and
+# the outputs 10 to 20 ps lower than the layout. The plain-number constraints
+# give the outputs no reconvergence credit at all. The delivered constraints
+# have no margin.
 set input_margin 0
 set output_margin 0
 if {[info exists ::env(SDC_INPUT_MARGIN)]} {
@@ -128,7 +130,14 @@ set_false_path -hold -from [get_clocks clk] -to [get_clocks reg_clk]
 # Asynchronous resets
 # Each reset pin asserts its synchronizer at once and is released through it, so the pin is
 # bounded to one core period from the pad to the synchronizer's clear pins instead of timed.
-set_max_delay 833 -ignore_clock_latency -from [get_ports {rst_n reg_rst_n dma_rst_n}]
+# Once the tree stands, the layout bounds it tighter, by SDC_RESET_BOUND, because the block's
+# timing model turns a reset path longer than the clock's insertion at its synchronizer into a
+# recovery arc at the pin, which the bound at the pin then counts a second time.
+set reset_bound 833
+if {[info exists ::env(SDC_RESET_BOUND)] && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  set reset_bound $::env(SDC_RESET_BOUND)
+}
+set_max_delay $reset_bound -ignore_clock_latency -from [get_ports {rst_n reg_rst_n dma_rst_n}]
 # Hold is not checked on the reset pins, because the synchronizers absorb any skew.
 set_false_path -hold -from [get_ports {rst_n reg_rst_n dma_rst_n}]
 

@@ -144,10 +144,16 @@ export POST_RESIZE_TCL = $(COMMON_DIR)/repair_setup.tcl
 # net. Held by case analysis, it reached its 10,000 loads unbuffered and sign-off
 # read 5.7 ns of slew on it.
 export SDC_SCAN_EN_FREE = 1
-# The layout's budgets at the core ports are tighter than the delivered ones
-# by the reconvergence credit that flat timing does not give them
-export SDC_INPUT_MARGIN = 10
-export SDC_OUTPUT_MARGIN = 25
+# The layout's budgets at the core ports are tighter than the delivered ones,
+# so that every port keeps 20 ps under both the plain-number constraints and
+# flat timing. The layout credits an output with the clock path that its
+# register shares with a reference register of the top, which the plain
+# numbers do not, and flat timing reads the inputs later than the layout.
+export SDC_INPUT_MARGIN = 45
+export SDC_OUTPUT_MARGIN = 85
+# Bound on the reset pins' paths in the layout, in ps, under the clock's
+# insertion at their synchronizers (see the constraints)
+export SDC_RESET_BOUND = 500
 export TNS_END_PERCENT = 100
 export FUNC_SDC = $(PROJECT_ROOT)/constraints/ivfs_top_func.sdc
 export TIMING_SDC = $(TOP_DIR)/ideal_clock.sdc
@@ -180,18 +186,12 @@ export BRANCH_TOLERANCE = 10
 # in the hook once the constraints are read again.
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(TOP_DIR)/post_cts.tcl
-# Repair counts the port budgets from a reference register picked with both
-# corners loaded, and sign-off from one picked at SS alone: on the routed top
-# sign-off read port paths about 11 ps worse than the repair's own figure, and
-# the flat timing of both levels, whose mean arrival counts the partitions'
-# registers too, 13 ps worse (run S6: +11.9 ps after the route repair, +0.8 in
-# sign-off, -1.18 flat, on the fill_data inputs). Every port path must keep
-# 20 ps in flat timing, where inputs read up to 25 ps worse than in the
-# flow, so repair aims at 40 ps.
-export SETUP_SLACK_MARGIN = 40
+# The port margin is carried by the budgets above alone, so repair aims at the
+# partition's margin.
+export SETUP_SLACK_MARGIN = 10
 # The inputs go straight to registers, so their hold is made of buffers, and
 # each ps of hold margin at FF costs two to three ps of setup at SS there.
-export HOLD_SLACK_MARGIN = 2
+export HOLD_SLACK_MARGIN = 5
 # Cap on the hold buffers of one repair call, in percent of the instances,
 # held under the specification's 7% of cell area. One call adds a few hundred.
 export HOLD_BUFFER_PERCENT = 6
