@@ -402,7 +402,7 @@ SIGNOFF_OWN_STEPS := floorplan-check-ivfs_group floorplan-check-ivfs_top \
 	equiv-final-group equiv-final-top \
 	scan-shift-ivfs_group scan-shift-ivfs_top four-state-ivfs_group four-state-ivfs_top \
 	flat-timing clock-targets port-budgets hold-share slvt-share cell-classes mutant-proofs \
-	isolation-mutants
+	isolation-mutants htree-layers-test
 
 # Jobs of the whole sign-off runs; the top's DRC windows take most of its time.
 SIGNOFF_JOBS ?= 8
