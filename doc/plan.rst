@@ -1313,14 +1313,17 @@ trunk net shows. The taps then come at 236.8 to 239.8 ps, where S12's were
 and the partitions' trees for 3.2 ps. The insertion of S14 reaches 643.5 ps
 against the 650 ps limit.
 
-The next layout keeps cells out of a column 4 um wide along the trunk in that
-channel, apart from the rows of the trunk's buffers. In trial C5 (S14's top
-placed again with that column) the trunk stayed in its column, the taps came
-at 240.5 to 242.6 ps and the insertion at 573.3 to 634.1 ps at SS (flat). The
-net still carried 22.3 um on M5 where other nets held the M7 tracks above the
-column, so the column recovers about 9 of the 12 ps. The layout step must
-then also fail when a net of the H has more than its pin stubs below M6,
-which S14's layout does.
+From release 1.3 the floorplan keeps cells out of a column 4 um wide along
+the trunk in that channel, apart from the rows of the trunk's buffers. In
+trial C5 (S14's top placed again with that column) the trunk stayed in its
+column but still carried 22.3 um on M5 over a VSS strap, whose stacks up to
+M8 closed the M6 and M7 tracks above it. The trunk's buffers therefore stand
+midway between two M5 supply straps, and the arms run midway between two M8
+straps, where no stack closes M6. The global route and the detailed route
+stop when a net of the H carries more than ``HTREE_STRAY_MAX`` (1 um) of wire
+below M6 farther than ``HTREE_STUB_REACH`` (2 um) from its pins, and ``make
+htree-layers-test`` shows that check failing on a damaged copy of the routed
+top.
 
 The top's own registers hang on a branch buffer at the centre of the H. Once
 the tree is built, the tree step measures the partitions' registers (the
@@ -1353,6 +1356,21 @@ that leaf's input, so that it sees the same cells as the registers there. A
 tree of their own would clock them well ahead of the registers that they talk
 to.
 
+The register port's own tree would clock its registers about 460 ps before
+the top's registers at SS. In shift mode one scan clock drives ``clk`` and
+``reg_clk`` in phase (Interface, section Test), so the register port's paths
+into the engine are timed as paths of one clock, and without a correction
+they missed hold by up to 430 ps. The tree step therefore puts a chain of
+``BUFx12f`` cells (``reg_clk_delay_N``) between the ``reg_clk`` pin and that
+tree, fitted at SS and FF as the branch's chain is, and moves the tree's root
+beside the chain's last stage. The chain stands in the band's first whole
+rows above the channel between the south partitions. Hold is then repaired
+under the shift constraints after the tree and after routing. In a trial
+layout the chain took 22 stages 10 um apart, the register port's registers
+then came 4.8 ps after the top's registers at SS and 0.9 ps after them at FF
+(mean arrivals), and 308 hold buffers closed the shift paths, most of them on
+``reg_rdata`` and the register file's address and data registers.
+
 No clock gate of the top takes its enable from a port. After the tree a
 gate's clock comes one subtree (about 214 ps) ahead of its registers', while
 the port budgets count from the registers' mean arrival, so a gate enabled
@@ -1365,8 +1383,8 @@ After the tree
 At both levels the functional constraints are read again once the tree
 stands, so that the port budgets count from the tree's mean arrival at the
 port registers. The partition then repairs setup with a 10 ps margin and
-hold with a 5 ps margin. The top of release 1.1 repairs setup with 40 ps and
-hold with 2 ps (see Port margin). The partition also repairs hold on the
+hold with a 5 ps margin, and so does the top from release 1.3, which
+carries its port margin in the budgets alone (see Port margin). The partition also repairs hold on the
 shift paths under the shift constraints. The top keeps its tree's cells as
 built, because resizing them for setup or hold would move whole leaves away
 from the balanced arrival. Hold repair at the top may use the
@@ -1383,20 +1401,18 @@ partitions' outputs is left to the timing after the tree.
 
 Hold repair must leave a port's pin net alone. In S14 the partition's hold
 repair put a buffer on the pin net of ``drain_out_ready``, between the pin and
-the input buffer that the repairs keep, and so delayed every load of the
-port. ``drain_out_ready`` is the partition's one
-input that is not registered (see Partition port budgets). Its short branch
-to ``u_drain.drain_out_data`` needs the hold delay, but its long branch
-through an ``OR2x6`` and an ``OAI22`` to the 64 ``u_drain.spare_word``
-registers carries it too, together with a second hold buffer in front of the
-OR gate. The two ``BUFx2`` take 64 ps at SS, and the partition's worst setup
-path in S14 is ``drain_out_ready`` to ``u_drain.spare_word[28]`` at +13.7 ps
-(sign-off). Timed without the buffer at the pin, the same layout reads
-+43.1 ps of setup on that path and +4.1 ps of hold at FF on
-``u_drain.drain_out_data[18]``, and the partition's worst setup path becomes
-``code_data`` at +35.4 ps. The next layout therefore keeps the net between
-each input pin and its kept buffer free of repair cells, so that hold repair
-pads only the branches behind the buffer that need it.
+the kept input buffer, so every load of the port was delayed, and the long
+branch through an ``OR2x6`` and an ``OAI22`` to the 64 ``u_drain.spare_word``
+registers was the partition's worst setup path at +13.7 ps (sign-off).
+Once the tree stands, the partition marks the net between each input pin and
+its kept buffer as untouchable, so every later repair pads only the branches
+behind the buffer. On global routes the partition reads the functional
+constraints again and repairs setup only. Those routes put the drain's
+output registers about 15 ps later at FF than extraction does, and hold
+repair there added over 2,000 buffers for misses that were not real. After
+the detailed route, hold repair pads only the ends that miss its 5 ps
+margin, and may not take setup below 20 ps. In shift mode it keeps 7 ps,
+because sign-off reads the short scan paths up to 3 ps below the layout.
 
 The top's hold repair stops at 2 ps in the layout's own count. Its worst hold
 path in S14 is ``fill_data[178]`` to ``u_fill.port_data[178]`` at +5.6 ps at FF
@@ -1610,6 +1626,17 @@ therefore hold shifted state in the first cycle after the fall, when the
 isolation flop still closes the port. An enable that rises and falls between
 two edges sets no flop and shifts nothing, and the outputs return as they
 were.
+
+The layout splits each enable at its port buffer into two buffers fixed
+beside it. ``scan_en_tree_buffer`` and ``scan_dma_en_tree_buffer`` drive the
+buffer trees to the scan flops' and clock gates' SE pins and the partitions'
+pins. ``scan_en_feed_buffer`` and ``scan_dma_en_feed_buffer`` drive every
+other load, found by query, which are the isolation logic, the register
+port's request and acknowledge gates and the engine's reset stage, so the
+isolation gates never hang on a leaf of the SE trees. Both are ``BUFx4f``.
+In ``shift`` the enables are timed free from their pins at both corners, so
+the feeds are timed by sign-off. In ``func`` sign-off holds both enables at 0
+and times the isolation flops and their outputs.
 
 The cycle-by-cycle behaviour at the ports is given in the Interface document,
 section Test. The testbench checks every handshake output at every edge of
