@@ -1462,25 +1462,25 @@ count at SS (S14).
      - up to 20.3
      - none
 
-Every port path must keep +20 ps in flat timing (``make port-budgets``), and
-the contract is held to the same +20 ps, although ``make views`` fails only on
-a negative slack under it. Sign-off must keep 0 ps. A port closed at the
-margin in the layout's count therefore needs 20 + 17.9, about 40 ps on its
-inputs, where sign-off then keeps about 20 ps, and 20 + 73.7, about 95 ps on
-its outputs. Release 1.1 splits this between two settings of the top.
-``SETUP_SLACK_MARGIN`` (40 ps) is the repair margin of every path of the top,
-and ``SDC_INPUT_MARGIN`` (10 ps) and ``SDC_OUTPUT_MARGIN`` (25 ps) tighten the
-core ports' budgets in the layout alone. Inputs are thus closed at 50 ps,
-outputs at 65 ps, and every path inside the top, which the layout and flat
-timing read alike, at 40 ps. The outputs of S14 keep +35.9 ps under the
-contract only because none of them was at the margin.
+Every port path must keep +20 ps in flat timing (``make port-budgets``) and
+under the contract, and sign-off must keep 0 ps. From release 1.3 the top
+carries this margin in the budgets alone. ``SETUP_SLACK_MARGIN`` is the
+partition's 10 ps for every path, and ``SDC_INPUT_MARGIN`` (45 ps) and
+``SDC_OUTPUT_MARGIN`` (85 ps) tighten the core ports' budgets in the layout
+alone. Flat timing reads the inputs about 11 ps and the outputs 10 to 20 ps
+below the layout's count, and the contract reads the outputs 44 to 53 ps below
+it. The route repair closes an input only to its tightened budget, and the
+final extraction with metal fill takes up to 8 ps more, so 30 ps at the inputs
+(trial T1) left ``dma_east_ready`` at +11.0 ps in flat timing, and 45 ps is
+needed. The outputs would keep +20 ps with about 65 ps, and 85 ps is the
+value that was tried.
 
-The next layout carries the port margin in the budgets alone and drops the
-port share of ``SETUP_SLACK_MARGIN``, which returns to the partition's 10 ps
-for the route and the extraction. The budgets are then tightened by 30 ps at
-the inputs and 85 ps at the outputs. The inputs give up 10 ps against release
-1.1, which pays for the top's 5 ps hold margin (see After the tree). These
-values are derived from S14 and have not been tried in a layout.
+The layout also bounds the reset pins at 500 ps once the tree stands, where
+the delivered and sign-off constraints give 833 ps. The ``dma_rst_n`` path is
+longer than the clock insertion at its synchronizer, so without the tighter
+bound the block's timing model carries a recovery arc at that pin which the
+bound at the pin counts a second time, and the model read 69 ps below flat
+timing.
 
 Power grid
 ----------
