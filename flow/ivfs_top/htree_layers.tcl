@@ -3,10 +3,10 @@
 # Stop the stage when a net of the H has wire below M6 beyond its pin stubs.
 # The H is routed on M6 and M7, and one trunk net led around the crowded south
 # channel on M5 and M3 made every register 12 ps late. The source is either
-# guides, after global route, or wires, after detailed route. A shape below M6
-# counts as a stub when it lies within HTREE_STUB_REACH of one of the net's
-# pins, which covers the via stack down to a cell pin and the partition's M5
-# clock pin. A net may carry up to HTREE_STRAY_MAX of such wire in all, since
+# guides, after global route, or wires, after detailed route. The part of a
+# shape below M6 that lies within HTREE_STUB_REACH of one of the net's pins
+# counts as a stub, which covers the via stack down to a cell pin and the
+# partition's M5 clock pin. A net may carry up to HTREE_STRAY_MAX of such wire in all, since
 # the router leaves the odd short jog to M5 near a pin, which costs no delay
 # that matters.
 proc check_htree_layers {source} {
@@ -86,22 +86,40 @@ proc check_htree_layers {source} {
       utl::error FLW 969 "htree layers: unknown source $source"
     }
 
-    # Measure the shapes that lie beyond every pin's reach
+    # Measure the part of each shape that lies beyond every pin's reach
+    # A shape that starts at a pin counts from the end of that pin's reach, so
+    # a long low wire that leaves a pin is not taken for a stub.
     set stray {}
     foreach entry $shapes {
       lassign $entry layer x0 y0 x1 y1
-      set near 0
+      set along_x [expr {$x1 - $x0 >= $y1 - $y0}]
+      set low [expr {$along_x ? $x0 : $y0}]
+      set high [expr {$along_x ? $x1 : $y1}]
+      set covered {}
       foreach pin $pins {
         lassign $pin px0 py0 px1 py1
-        set dx [expr {max(0, $px0 - $x1, $x0 - $px1)}]
-        set dy [expr {max(0, $py0 - $y1, $y0 - $py1)}]
-        if {$dx + $dy <= $reach} {
-          set near 1
-          break
+        set ex0 [expr {$px0 - $reach}]
+        set ey0 [expr {$py0 - $reach}]
+        set ex1 [expr {$px1 + $reach}]
+        set ey1 [expr {$py1 + $reach}]
+        if {$x1 < $ex0 || $x0 > $ex1 || $y1 < $ey0 || $y0 > $ey1} {
+          continue
+        }
+        lappend covered [expr {$along_x ? [list [expr {max($low, $ex0)}] [expr {min($high, $ex1)}]] \
+          : [list [expr {max($low, $ey0)}] [expr {min($high, $ey1)}]]}]
+      }
+      set beyond [expr {$high - $low}]
+      set reached $low
+      foreach span [lsort -integer -index 0 $covered] {
+        lassign $span start end
+        set start [expr {max($start, $reached)}]
+        if {$end > $start} {
+          set beyond [expr {$beyond - ($end - $start)}]
+          set reached $end
         }
       }
-      if {!$near} {
-        set length [expr {max($x1 - $x0, $y1 - $y0) / double($dbu)}]
+      if {$beyond > 0} {
+        set length [expr {$beyond / double($dbu)}]
         if {![dict exists $stray $layer]} {
           dict set stray $layer 0.0
         }

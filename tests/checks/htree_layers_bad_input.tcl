@@ -13,13 +13,15 @@ if {[catch {check_htree_layers $source} message]} {
 }
 
 # Name a buffer whose net runs 10 um below M6 as an H trunk buffer
+# The net must have one load, so that its pin stubs cannot hold that wire.
 set lowest [[[ord::get_db_tech] findLayer M6] getRoutingLevel]
 set dbu [$block getDbUnitsPerMicron]
 set damaged ""
 foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
   if {![string match BUF* [[$inst getMaster] getName]] || [string match htree_* [$inst getName]]
-      || $output eq "NULL" || [$output getNet] eq "NULL"} {
+      || $output eq "NULL" || [$output getNet] eq "NULL"
+      || [llength [[$output getNet] getITerms]] != 2 || [llength [[$output getNet] getBTerms]] != 0} {
     continue
   }
   set net [$output getNet]
