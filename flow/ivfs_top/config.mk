@@ -149,7 +149,10 @@ export SDC_SCAN_EN_FREE = 1
 # flat timing. The layout credits an output with the clock path that its
 # register shares with a reference register of the top, which the plain
 # numbers do not, and flat timing reads the inputs later than the layout.
-export SDC_INPUT_MARGIN = 45
+# The route repair leaves the inputs up to 25 ps short of the tightened
+# budget, so with 45 ps dma_east_ready kept only +15.9 ps in flat timing
+# (release candidate S16), and 55 ps gives +25.4 ps there.
+export SDC_INPUT_MARGIN = 55
 export SDC_OUTPUT_MARGIN = 85
 # Bound on the reset pins' paths in the layout, in ps, under the clock's
 # insertion at their synchronizers (see the constraints)
