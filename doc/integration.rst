@@ -548,95 +548,35 @@ Rates, gives the whole sweep, which ``make latency-sweep`` repeats.
 Scan test
 ---------
 
-In shift mode both clocks run at 10 ns, and the Interface document (section
-Test) gives what each combination of ``scan_en`` and ``scan_dma_en`` does.
-Both enables are timed free, so every combination is timed at 10 ns: the
-chains, the paths that the engine and the DMA stages use while the other side
-shifts, and each enable's own paths from its pin to the flops, clock gates
-and outputs that it reaches. The change from shift to capture and back is
-therefore timed in both directions. The top's sign-off times ``scan_dma_en``
-free and holds ``scan_en`` at 1 (see Open items). Flat timing of both levels
-and the delivered shift constraints read ``constraints/ivfs_top_shift_enables.sdc``
-after the top's shift constraints, which frees ``scan_en``, and the partition's
-sign-off frees its own ``scan_en`` in the same way.
+In shift mode the tester drives ``clk`` and ``reg_clk`` from one scan clock,
+in phase, at 10 ns, and the Interface document (section Test) gives what each
+combination of ``scan_en`` and ``scan_dma_en`` does and how the block leaves a
+shift. The delivered ``ivfs_top_shift_CORNER.sdc`` files define that one
+clock on both pins, so no path crosses between clocks in this mode. Both
+enables are free, with 40% of the period (4 ns) from the mean clock arrival
+at the block's registers and a minimum of 0 ns, so every combination is timed
+at 10 ns: the chains, the paths that the engine and the DMA stages use while
+the other side shifts, and each enable's own paths from its pin to the flops,
+clock gates, isolation flops and outputs that it reaches. The change from
+shift to capture and back is therefore timed in both directions. Change an
+enable at or after a rising edge of the scan clock and at most 4 ns after it.
+The block's sign-off, its flat timing and the delivered files all time
+``scan_en`` this way.
 
-Each enable has the budget of every port in shift mode, 40% of the period
-(4 ns) from the mean clock arrival at the block's registers, and a minimum of
-0 ns. Change an enable at or after a rising edge of ``clk`` and at most 4 ns
-after it. ``scan_en`` also reaches the register port's flops and ``reg_ack``
-on ``reg_clk``, and it has the same budget against ``reg_clk``. One change
-of ``scan_en`` must therefore fall within 4 ns after a rising edge of each
-clock, which holds for example with both clocks in phase. Its paths from one
-clock's edge into the other clock's registers are cut.
+The register port's tree is delayed by a chain of buffers to the engine's
+insertion, so that its paths into the engine hold with one scan clock
+(Specification, section Top tree). In ``func`` the two clocks stay
+asynchronous and the register port synchronizes its handshake.
 
-The table gives the worst setup path of each enable at SS in run E1, which
-timed release 1.1's layouts of run S14 with these constraints. The time
-needed is what the enable must be ahead of the next capture edge at the pin,
-the period less the budget and the slack.
+Both enables also reach outputs through the port isolation:
+``scan_en`` reaches ``probe_ready``, ``fill_ready``, ``rdreq_valid``,
+``rdresp_ready``, ``result_valid`` and ``reg_ack``, and ``scan_dma_en``
+reaches ``dma_east_valid`` and ``dma_west_ready``. Each such path from pin to
+pin has both 4 ns budgets. The table gives each enable's worst paths in the
+release run. The delivered ``ivfs_top_shift_CORNER.sdc`` files begin with
+each enable's worst setup paths at their corner, to registers and to outputs.
 
-.. list-table::
-   :header-rows: 1
-   :widths: 14 22 30 10 10 14
-
-   * - Enable
-     - Timed by
-     - Worst end
-     - Slack (ps)
-     - Pin to end (ps)
-     - Time needed (ns)
-   * - ``scan_en``
-     - Partition, sign-off
-     - ``g_lane[1].u_lane.catch_data[7][20]``, SE
-     - +3,536
-     - 2,297
-     - 2.46
-   * - ``scan_en``
-     - Top, sign-off, partitions by their model
-     - ``u_group0/scan_en``
-     - +1,993
-     -
-     - 4.01
-   * - ``scan_en``
-     - Block, flat
-     - ``u_group0/g_lane[1].u_lane.catch_data[7][20]``, SE
-     - +1,944
-     - 3,858
-     - 4.06
-   * - ``scan_dma_en``
-     - Top, sign-off
-     - ``u_dma_west.capture_data[0]``, SE
-     - +3,881
-     -
-     - 2.12
-   * - ``scan_dma_en``
-     - Block, flat
-     - ``u_dma_west.capture_data[0]``, SE
-     - +3,828
-     - 1,979
-     - 2.17
-
-So ``scan_en`` takes 3.86 ns from the block's pin to its farthest scan flop,
-most of it in the partitions' own buffer trees, and it must be at the pin
-4.06 ns before a capture edge at SS. Hold is least at FF: from ``scan_en``
-+71.7 ps in flat timing, +64.0 ps in the top's sign-off and +14.6 ps in the
-partition's, and from ``scan_dma_en`` +181.0 ps and +174.1 ps.
-
-Both enables also reach outputs through one gate. ``scan_en`` reaches
-``probe_ready``, ``fill_ready``, ``rdreq_valid``, ``rdresp_ready``,
-``result_valid`` and ``reg_ack``, and ``scan_dma_en`` reaches
-``dma_east_valid`` and ``dma_west_ready``. In release 1.1 these are the gates
-of the synchronized resets that the enables hold inactive, and from release
-1.2 on the gates that hold the outputs low. Each such path from pin to pin has
-both 4 ns budgets. In release 1.1 (run E1) the least slack at SS was +619 ps
-(``scan_en`` to ``rdresp_ready``) and +551 ps (``scan_dma_en`` to
-``dma_east_valid``) in flat timing. Release 1.2 feeds each gate from its
-enable's tree through its own branch (Specification, section Shift isolation
-ECO), and run S15 reads +595.5 ps and +518.8 ps in flat timing, +654.4 ps
-from ``scan_dma_en`` in the top's sign-off, and at least +69.6 ps of hold at
-FF from ``scan_en``. The delivered
-``ivfs_top_shift_CORNER.sdc`` files hold these constraints and begin with
-each enable's worst setup paths at their corner, to registers and to
-outputs.
+SCAN_TABLE_PLACEHOLDER
 
 Power
 -----
@@ -846,6 +786,21 @@ and FF (0.77 V, 0 C).
        and each arc is the worse of ``func`` and ``shift``. In ``func`` the
        top's case analysis on ``scan_en`` chooses the mode, and in ``shift``,
        where ``scan_en`` is free, every arc is timed.
+   * - Liberty, shift
+     - ``ivfs_top_shift_CORNER.lib`` for SS, TT and FF, written from the same
+       routed database and parasitics as the functional model, with both
+       clocks at 10 ns and both enables free. It holds the setup and hold
+       arcs of ``scan_in``, ``scan_dma_in``, ``scan_en`` and ``scan_dma_en``
+       to the block's flops, the clock-to-output arcs of ``scan_out`` and
+       ``scan_dma_out``, each enable's path through the port isolation to
+       the valid and ready outputs and ``reg_ack``, and the arcs of every
+       functional port at the shift clock. Each arc refers to the clock pin
+       whose tree reaches its register, so the register port's arcs refer to
+       ``reg_clk``. Time it with ``ivfs_top_shift_CORNER.sdc`` and the bounds
+       in ``ivfs_top_shift_resets_CORNER.sdc``. It does not contain the
+       block's internal paths (the chains' shifts from flop to flop and the
+       capture paths inside the block), which the block's sign-off and flat
+       timing time.
    * - Verilog
      - The netlist without the physical cells (taps, fillers, decaps), and
        one with them and their supply connections
