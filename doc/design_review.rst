@@ -395,11 +395,11 @@ handed off.
        M3 (118 um and 2.17 kOhm against 1.47 kOhm), which delays every
        register by 12.2 ps.
      - moderate
-     - The next layout keeps a 4 um column along the trunk free of cells and
-       fails on H-tree wire below M6 (Specification, section Top tree). The
-       ECO leaves the tree as it is.
-     - A timing session on S14 with the net's parasitics replaced, trial C5
-       (634.1 ps); not yet a layout of record
+     - A 4 um column along the trunk is kept free of cells, the trunk and arms
+       stand between supply straps, and the route stages stop on H wire below
+       M6 beyond the pin stubs (Specification, section Top tree).
+     - Release run S19: insertion 575.6 to 632.1 ps at SS (flat); ``make
+       htree-layers-test``
    * - 40
      - The ``batches`` test with seed 3 tripped its 40,000-cycle watchdog on
        the RTL of both releases. The design does not stop: the fifth batch
@@ -429,21 +429,21 @@ handed off.
        ``spare_word`` registers too. The top's hold repair margin was cut
        from 5 ps to 2 ps, and hold at ``fill_data[178]`` kept +5.6 ps at FF.
      - minor
-     - The next layout keeps each kept input buffer's pin net free of repair
-       cells, and takes the top's hold margin back to 5 ps, paid for by the
-       port margin (Specification, section After the tree). The ECO changes
-       neither.
-     - A timing session on S14 without the pin-net buffer (+43.1 ps on that
-       path); not yet a layout of record
+     - Each kept input buffer's pin net is kept free of repair cells, the
+       partition repairs setup alone on global routes and pads only missing
+       hold ends after routing, and the top repairs hold with 5 ps, paid for
+       by the port margin (Specification, section After the tree).
+     - Release run S19 (partition and top sign-off, flat timing)
    * - 43
      - The ECO's RVT AND gate in the path of ``dma_east_valid`` left that
        output 0.10 ps short of its budget under the plain-number constraints,
        the contract, at SS (``make views`` on release run S15), while sign-off
        and flat timing, which credit the block's own clock path, passed it.
      - minor
-     - The ECO stage places LVT AND gates (Specification, section Shift
-       isolation ECO). The next release run takes them.
-     - Trial F4: +12.6 ps, ``make views`` passes every read-back
+     - Release 1.3 gates the ports in the RTL, and the layout carries the
+       port margin in the budgets (Specification, sections Shift isolation
+       and Port margin).
+     - ``make views`` on release run S19
    * - 44
      - When an enable falls, release 1.2's gates open at once, while the flops
        behind the valid outputs and the scanned copies of the synchronizers'
