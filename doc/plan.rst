@@ -1236,7 +1236,7 @@ has its own tree from its pin to its registers. The top's own registers hang
 on a branch that is delayed so that they meet the partitions' registers.
 
 The limits below are judged at SS by the project's clock check, which reads
-the flat timing of both routed levels in release 1.1's sign-off run (S14).
+the flat timing of both routed levels in release 1.3's sign-off run (S19).
 The partition tree's estimate by the tree builder is that of run C4.
 
 .. list-table::
@@ -1248,22 +1248,22 @@ The partition tree's estimate by the tree builder is that of run C4.
      - Measured
    * - Insertion, top ``clk`` pin to any register
      - 650 ps
-     - 585.1 to 643.5 ps
+     - 575.6 to 632.1 ps
    * - Skew over the block
      - 120 ps
-     - 58.4 ps
+     - 56.5 ps
    * - Skew inside a partition
      - 60 ps
-     - 48.4 ps
+     - 54.5 ps
    * - Spread of the four H-tree taps
      - 15 ps
-     - 3.0 ps
+     - 0.3 ps
    * - Top ``clk`` pin to a partition's ``clk`` pin
      -
-     - 248.9 to 251.9 ps
+     - 233.9 to 234.2 ps
    * - Partition ``clk`` pin to its registers
      -
-     - 343.1 to 391.5 ps
+     - 343.4 to 397.9 ps
    * - Partition tree, tree builder's estimate
      -
      - 367.8 to 394.5 ps, skew 26.7 ps
