@@ -663,3 +663,123 @@ paths and the reasons.
      -
      -
      - List time against memory latency
+   * - G1
+     - dd5bae6, partition from the tree on
+     - partition, pin nets kept free of repair, sign-off slack
+     - +9.0
+     - 
+     - +8.1
+     - 
+     - 0
+     - 62,587
+     - Release 1.3, shift isolation in the RTL
+   * - G2
+     - 3584c2e, partition from the tree on
+     - partition, global route repairs setup only, route step pads missing hold ends, 7 ps shift margin, 20 ps setup floor; sign-off slack
+     - +24.1
+     - 
+     - +6.2
+     - 127
+     - 0
+     - 62,587
+     - Release 1.3, shift isolation in the RTL
+   * - N1
+     - 16dbbc3, top
+     - one shift clock, reg_clk chain with its root at the pin; sign-off slack, constrained, crossings, clocks
+     - +25.6
+     - 
+     - +2.8
+     - 
+     - 0
+     - 361,991
+     - Release 1.3, shift isolation in the RTL
+   * - N2
+     - 6ab0fb7, top
+     - reg_clk chain with its root beside its last stage, enable feeds; sign-off as N1
+     - +26.9
+     - 
+     - +3.8
+     - 
+     - 0
+     - 361,991
+     - Release 1.3, shift isolation in the RTL
+   * - M1
+     - f363e44, top
+     - H trunk column, margins 30 ps in and 85 ps out; flat port budgets
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 361,991
+     - Release 1.3, shift isolation in the RTL
+   * - M2
+     - 4e7c5a0, top
+     - input margin 45 ps, reset bound in the layout; sign-off slack, electrical, clocks, views
+     - +34.1
+     - 
+     - +5.9
+     - 70
+     - 0
+     - 361,991
+     - Release 1.3, shift isolation in the RTL
+   * - S16
+     - 1c1bd07
+     - whole sign-off, stopped in the partition's sign-off after two own steps failed
+     - -20.4 (top, layout's budgets)
+     - -1,082
+     - +11.3
+     - 127, 83
+     - 0
+     - 361,991
+     - Release 1.3, shift isolation in the RTL
+   * - A1
+     - a1c0886 settings, used build
+     - top placed and routed again with 55 ps at the inputs; sign-off slack
+     - +23.0 (top)
+     - 0
+     - +7.7
+     - 
+     - 0
+     - 361,991
+     - Release 1.3, shift isolation in the RTL
+   * - S17
+     - a1c0886
+     - whole sign-off, stopped by the H layer check in the top's route stage
+     - -40.7 (top, layout's budgets)
+     - -13,358
+     - +6.2
+     - 
+     - 
+     - 361,991
+     - Release 1.3, shift isolation in the RTL
+   * - W1
+     - 63d3edc scripts, layout of S16
+     - final report with the input buffer swap; flat port budgets and timing
+     - +12.5 (flat)
+     - 0
+     - +7.3 (flat, FF)
+     - 
+     - 0
+     - 361,991
+     - Release 1.3, shift isolation in the RTL
+   * - S18
+     - 63d3edc
+     - whole sign-off, stopped by a full disk in the partition's global route
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 361,991
+     - Release 1.3, shift isolation in the RTL
+   * - S19
+     - 63d3edc (release 1.3)
+     - whole sign-off, ivfs_group and ivfs_top, views
+     - +24.1 (partition), TOPSETUP (top)
+     - 0
+     - +6.2, TOPHOLD
+     - 127, 83
+     - 0
+     - 361,991
+     - Release 1.3, shift isolation in the RTL

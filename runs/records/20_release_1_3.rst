@@ -98,22 +98,21 @@ registers arrived at 157.3 ps (SS) and 101.0 ps (FF) against the top's
 618.3 and 385.4 ps, and shift hold missed by 430.3 ps at SS on request data
 into the register file. The tree step now puts a chain of 22 ``BUFx12f``
 cells 10 um apart between the ``reg_clk`` pin and its tree, fitted at SS and
-FF, and moves the tree's root beside the chain's last stage. In the first
-trial the root stayed at the pin, so the clock ran up the channel and back
+FF, and moves the tree's root beside the chain's last stage. In N1 the root stayed at the pin, so the clock ran up the channel and back
 down, and ``reg_clk`` came 32 ps late at FF in sign-off. After the chain,
 308 hold buffers closed the shift paths (most on ``reg_rdata`` and the
 register file's address and data registers). Each enable is split at its
 port buffer into a tree buffer for the SE pins and the partitions and a feed
 buffer for the isolation logic.
 
-.. list-table:: Top trials of the shift constraints (sign-off on each trial's own layout)
+.. list-table:: Top trials N1 and N2 of the shift constraints (sign-off on each trial's own layout)
    :header-rows: 1
    :widths: 40 20 20 20
 
    * - Figure
      - Release 1.2
-     - Trial 1
-     - Trial 2
+     - N1
+     - N2
    * - Func setup, SS (ps)
      - +19.7
      - +25.6
@@ -135,21 +134,21 @@ buffer for the isolation logic.
      - 613.1 / 633.9
      - 606.5 / 611.3
 
-Trial 2's hold sat under 5 ps because the top still repaired hold with a
+N2's hold sat under 5 ps because the top still repaired hold with a
 2 ps margin, which the margin work below raised to 5 ps.
 
 Margins
 -------
 
 Partition. Keeping repair cells off the input pin nets alone read +9.0 ps of
-setup (trial so-1). The global routes put the drain's output registers about
+setup (trial G1). The global routes put the drain's output registers about
 15 ps later at FF than extraction does, and hold repair there added about
 2,200 buffers for misses that were not real, so the global-route step now
 repairs setup only (+12.0 ps). The route step's hold repair padded ends that
 already met the margin, which took setup from 27.0 to 10.6 ps, and it now pads
 only the ends that miss (+22.8 ps, hold +4.9 ps). A 7 ps shift-mode hold
 margin gave +6.1 ps of hold, and a 20 ps setup floor at the route step
-+24.1 ps of setup.
++24.1 ps of setup (trial G2, the layout that S19 rebuilt).
 
 Top. A column 4 um wide along the H trunk is kept free of cells. Placed by
 geometry alone, the trunk sat over a VSS M5 strap whose stacks to M8 closed
@@ -159,8 +158,10 @@ two M8 straps. A 75% cut of M7 capacity over the trunk made it worse, because
 the cut also took capacity from the trunk itself. The route stages stop when
 an H net runs below M6 beyond its pin stubs. Dropping the port share of
 ``SETUP_SLACK_MARGIN`` (40 to 10 ps) with 30 ps at the inputs left
-``dma_east_ready`` at +11.0 ps in flat timing (trial T1), and 45 ps with 85 ps
-at the outputs met every target on the trial layout. The reset pins are
+``dma_east_ready`` at +11.0 ps in flat timing (trial M1), and 45 ps with 85 ps
+at the outputs met every target on the trial layout (M2: insertion 564.7 to
+624.8 ps, sign-off setup +34.1 ps and hold +5.9 ps, flat port paths
++24.4 ps). The reset pins are
 bounded at 500 ps in the layout once the tree stands, since the model of the
 new RTL otherwise carried a recovery arc at ``dma_rst_n`` that the bound at
 the pin counted a second time (69 ps below flat timing).
@@ -193,14 +194,17 @@ failed:
   net with one load.
 
 S16 was stopped during the partition's sign-off. A trial in a used build with
-55 ps at the inputs met the port target, but a clean run of that setting (S17,
+55 ps at the inputs (A1) met the port target, but a clean run of that setting (S17,
 ``a1c0886``) placed differently, its route repair ended 40.7 ps short, and
 the H's first trunk net ran 26.3 um on M3 and 6.4 um on M5, which the
 corrected layer check stopped. The input margin went back to 45 ps, and the
 final report now swaps the input buffer of each port still 10 ps short of its
 tightened budget to its LVT twin, which has the same footprint and needs no
 new routing, while its hold keeps 10 ps. On S16's routed layout that swapped
-``dma_east_ready``'s buffer alone and took it to +26.6 ps in flat timing. S18
+``dma_east_ready``'s buffer alone and took it to +26.6 ps in flat timing
+(W1). A1's placement was byte-equal to S16's, so the setting given on make's
+command line there had reached only the later stages, while S17, with it in
+the configuration, placed differently. S18
 at ``63d3edc`` stopped after 3 minutes on a full disk, which further DRC
 draws beside it had filled.
 
