@@ -7,18 +7,16 @@ partition ``ivfs_group`` in two rows, with the band of the top's own logic
 and memories between them (Specification, sections Sizes and Top floorplan).
 The chip places 32 of these blocks, eight for each HBM stack.
 
-Every figure names the run of the Runs table that made it. The layout that
-you receive is that of run S15 (commit 2c66bf4), the release 1.2 run: release
-1.1's layout of run S14, which S15 rebuilt byte for byte, with the shift
-isolation ECO on the top (Specification, section Shift isolation ECO), which
-passed sign-off at both levels. The ECO adds 23 cells at the top and moves
-none, and every figure of S14 below holds for S15 unless S15 is named, as
-S15 gave the same partition and the same top apart from the ECO's cells and
-nets. Release 1.1's first run, S12, is named where its figures are compared.
-Figures marked *flat* come from the project's own
-flat timing and clock checks of that run, and figures marked *clock step*
-from the layout flow's clock tree step of that layout. Figures marked S11
-are those of release 1.0 and were not measured again for release 1.1.
+Every figure names the run of the Runs table that made it. The layout that you
+receive is that of run S19 (commit 63d3edc), the release 1.3 run, which built
+both levels from a clean clone. Release 1.3 has the shift isolation in the RTL
+(Specification, section Shift isolation), and both levels were laid out again
+from it without an ECO. Figures marked S14 are those of release 1.1's layout,
+kept where S19 did not measure them, and release 1.1's first run, S12, is
+named where its figures are compared. Figures marked S11 are those of release
+1.0 and were not measured again. Figures marked *flat* come from the project's
+own flat timing and clock checks of that run, and figures marked *clock step*
+from the layout flow's clock tree step of that layout.
 
 Outline
 -------
@@ -40,7 +38,8 @@ wide. The 300 north pins and the 529 south pins are on M7 at a pitch of
 0.128 um. The 514 west pins and the 514 east pins are on M6 at a pitch of
 0.256 um, across the band. The bits of a bus run in ascending order from
 west to east, or from south to north. The table lists the ports along each
-edge in the order in which they lie, with the positions of the release 1.1 layout (run S14).
+edge in the order in which they lie, with the positions of the delivered
+layout (S19), which are those of S14.
 The meaning of each port is given in the Interface document, section Ports.
 
 .. list-table::
@@ -89,9 +88,12 @@ the first buffer of the H-tree. Every other pin drives, or is driven by, one
 ``BUFx4f`` port buffer within 10 um of it, which stands in a strip of 15 rows
 along the north and south edges, outside the partitions, or in a 4.32 um
 column at each end of the band, so that each pin's load is the buffer's pin
-and a few microns of wire. Each east DMA pin lies at the height of its
-west twin, so two blocks placed side by side in the same orientation meet
-pin to pin.
+and a few microns of wire. The port buffers of ``scan_en`` and
+``scan_dma_en`` each drive two more buffers, a tree buffer for the flops' scan
+enables and the partitions and a feed buffer for the port isolation. The
+port buffer of ``dma_east_ready`` is the LVT ``BUFx4f`` (see Port budgets).
+Each east DMA pin lies at the height of its west twin, so two blocks placed
+side by side in the same orientation meet pin to pin.
 
 Port budgets
 ------------
@@ -132,17 +134,28 @@ you must balance your registers against the block's registers (see Clock).
      - 2,000 / 2,000
 
 The budgets assume a ``BUFx4_ASAP7_75t_R`` driving every input and 10 fF on
-every output. A weaker driver or a heavier load takes time from the budget,
-so time such a port at the chip with its real driver and load. Setup is not
+every output. A weaker driver or a heavier load takes time from the budget, so
+time such a port at the chip with its real driver and load. Setup is not
 checked on the shift enables and the scan ports in ``func``, because both
-enables are low there. The uncertainty is 25 ps for setup and 10 ps for hold, and the
-derate is 5% on cells and wires (10% on the memories, see Estimates). Paths
-between ``reg_clk`` and ``clk`` are bounded to 833 ps without hold, because
-the register port synchronizes its handshake. In ``shift`` both clocks run
-at 10 ns and every port gets 40% of the period both ways.
+enables are low there. The uncertainty is 25 ps for setup and 10 ps for hold,
+and the derate is 5% on cells and wires (10% on the memories, see Estimates).
+In ``func`` the paths between ``reg_clk`` and ``clk`` are bounded to 833 ps
+without hold, because the register port synchronizes its handshake. In
+``shift`` one 10 ns clock drives both clock pins and every port gets 40% of
+the period both ways (see Scan test).
 
 The 5% derate on about 600 ps of clock latency takes about 60 ps from every
 budget, so a budget overrun of a few tens of picoseconds fails.
+
+The layout works to tighter budgets than these. It takes 45 ps from every
+input budget and 85 ps from every output budget, and it repairs setup to
+10 ps and hold to 5 ps of slack beyond them. The final report then gives the
+port buffer of each input that is still more than 10 ps short of its
+tightened budget its LVT twin, which has the same footprint and needs no new
+routing, as long as the input keeps 10 ps of hold slack. In S19 that was
+``dma_east_ready`` alone, 15.2 ps short with 10.1 ps of hold slack before the
+swap. The delivered constraints carry the budgets of the table above without
+these margins.
 
 The plain-number constraints, ``ivfs_top_MODE_CORNER.sdc`` (see Views and
 corners), are the contract for your chip-level budgets. Each of their delays
@@ -164,7 +177,7 @@ slacks under these counts are not budgets. Inputs take no credit in any of
 them, and differ only by the reference register's late arrival and the
 extraction.
 
-.. list-table:: Reference of the ``clk`` budgets at SS (S14)
+.. list-table:: Reference of the ``clk`` budgets at SS (S19)
    :header-rows: 1
    :widths: 28 40 16 16
 
@@ -173,33 +186,39 @@ extraction.
      - Early / late (ps)
      - Output credit (ps)
    * - Plain-number constraints (contract)
-     - ``u_stream_buffer.requested[26]``, resolved into numbers
-     - 558.5 / 640.5
+     - ``u_stream_buffer.requested[119]``, resolved into numbers
+     - 553.4 / 634.4
      - 0
    * - Constraints with reference pins
-     - ``u_stream_buffer.requested[26]``
-     - 558.5 / 640.5
-     - 43.2 to 73.7
+     - ``u_stream_buffer.requested[119]``
+     - 553.4 / 634.4
+     - 40.6 to 64.8
    * - Sign-off (partitions as models, sign-off's extraction)
-     - ``u_dma_east.skid_data[160]``
-     - 568.6 / 654.8
-     - 86.3
+     - ``u_stream_buffer.location[104][5]``
+     - 598.7 (mean)
+     - not reported
    * - Flat timing (``make port-budgets``)
-     - ``u_group2/g_bank[1].u_bank.node[1][217]``
-     - 570.1 / 658.4
-     - 21.2
+     - ``u_group0/u_lane_control.beat_data[54]``
+     - 557.0 / 644.6
+     - 19.6
 
+Sign-off reports its reference register's mean arrival alone, so its credit
+is not given. At the worst port of each output group its slack exceeds the
+contract's by 74.9 to 83.9 ps.
 The reference of the ``reg_clk`` budgets is
-``u_register_port.reg_rdata[28]`` in all four (134.3 / 155.3 ps in the
-delivered constraints), and the credit on ``reg_ack`` and ``reg_rdata`` is
-10.7 ps with reference pins and in flat timing and 21.4 ps in sign-off.
+``u_register_port.request_address[1]`` in all four (571.3 / 653.4 ps in the
+delivered constraints, 620.7 ps mean in sign-off). The credit on ``reg_ack``
+and ``reg_rdata`` is 70.7 to 77.5 ps with reference pins and 70.7 ps in flat
+timing, because the delay chain of ``reg_clk`` (see Clock) is common to every
+register of the port. In S14, before that chain, it was 10.7 ps with
+reference pins and in flat timing.
 
 The table below gives the worst setup slack of each group at SS under each
-count, with the credit in brackets. The delivered constraints were timed on
-the netlists with the views' parasitics (``make views``), and the Liberty
-model reads the contract's slack within 0.7 ps of them.
+count, with the credit in brackets where it is known. The delivered
+constraints were timed on the netlists with the views' parasitics
+(``make views``).
 
-.. list-table:: Worst setup slack of each group of ports at SS, in ps (S14)
+.. list-table:: Worst setup slack of each group of ports at SS, in ps (S19)
    :header-rows: 1
    :widths: 32 17 17 17 17
 
@@ -209,89 +228,94 @@ model reads the contract's slack within 0.7 ps of them.
      - Sign-off
      - Flat timing
    * - ``rdresp_valid``, ``rdresp_tag``, ``rdresp_data``
-     - +40.3
-     - +40.3
-     - +20.0
-     - +22.4
+     - +36.7
+     - +36.7
+     - +36.4
+     - +26.4
    * - ``rdreq_ready``
-     - +53.7
-     - +53.7
-     - +44.1
-     - +35.9
+     - +34.4
+     - +34.4
+     - +33.8
+     - +24.1
    * - ``rdreq_valid``, ``rdreq_addr``, ``rdreq_tag``
-     - +38.3
-     - +97.0 (58.6)
-     - +118.6 (86.3)
-     - +71.1 (21.2)
+     - +53.5
+     - +118.3 (64.8)
+     - +128.4
+     - +76.7 (19.6)
    * - ``rdresp_ready``
-     - +56.5
-     - +130.1 (73.7)
-     - +136.1 (86.3)
-     - +89.3 (21.2)
+     - +57.0
+     - +121.8 (64.8)
+     - +135.0
+     - +80.3 (19.6)
    * - ``fill_valid``, ``fill_first``, ``fill_last``, ``fill_data``
-     - +43.6
-     - +43.6
-     - +32.3
-     - +25.7
+     - +45.1
+     - +45.1
+     - +43.0
+     - +34.9
    * - ``fill_ready``
-     - +55.4
-     - +98.7 (43.2)
-     - +129.9 (86.3)
-     - +88.2 (21.2)
+     - +47.5
+     - +88.1 (40.6)
+     - +123.8
+     - +70.7 (19.6)
    * - ``probe_valid``, ``probe_data``
-     - +77.3
-     - +77.3
-     - +71.0
-     - +59.4
+     - +52.3
+     - +52.3
+     - +56.9
+     - +42.1
    * - ``result_ready``
-     - +50.8
-     - +50.8
-     - +53.1
-     - +33.0
+     - +52.4
+     - +52.4
+     - +51.4
+     - +42.2
    * - ``probe_ready``
-     - +43.5
-     - +86.7 (43.2)
-     - +118.8 (86.3)
-     - +76.3 (21.2)
+     - +43.2
+     - +100.1 (56.9)
+     - +120.0
+     - +66.4 (19.6)
    * - ``result_valid``, ``result_data``
-     - +61.6
-     - +104.9 (43.2)
-     - +140.8 (86.3)
-     - +94.4 (21.2)
+     - +61.5
+     - +118.4 (56.9)
+     - +137.6
+     - +84.7 (19.6)
    * - ``dma_west_valid``, ``dma_west_data``
-     - +43.4
-     - +43.4
-     - +42.3
-     - +25.6
+     - +45.5
+     - +45.5
+     - +48.1
+     - +35.2
    * - ``dma_east_ready``
-     - +42.3
-     - +42.3
-     - +41.3
-     - +24.5
+     - +36.9
+     - +36.9
+     - +37.1
+     - +26.6
    * - ``dma_west_ready``
-     - +81.3
-     - +124.5 (43.2)
-     - +168.3 (86.3)
-     - +114.1 (21.2)
+     - +80.7
+     - +121.3 (40.6)
+     - +164.6
+     - +103.9 (19.6)
    * - ``dma_east_valid``, ``dma_east_data``
-     - +35.9
-     - +84.6 (48.6)
-     - +114.4 (86.3)
-     - +68.7 (21.2)
+     - +24.6
+     - +65.7 (40.6)
+     - +100.6
+     - +47.9 (19.6)
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-     - +1,483.1
-     - +1,483.1
-     - +1,491.0
-     - +1,483.1
+     - +1,397.7
+     - +1,397.7
+     - +1,399.6
+     - +1,397.7
    * - ``reg_ack``, ``reg_rdata``
-     - +1,416.3
-     - +1,427.0 (10.7)
-     - +1,441.6 (21.4)
-     - +1,427.0 (10.7)
+     - +1,349.6
+     - +1,420.3 (70.7)
+     - +1,437.8
+     - +1,420.3 (70.7)
 
-Under the contract every group keeps at least +35.9 ps at SS
-(``dma_east_data[283]``, +35.3 ps with the Liberty model), and no port goes
-negative at SS or FF in setup or hold.
+Under the contract every group keeps at least +24.6 ps at SS
+(``dma_east_data[334]``), and every port meets its budget at SS and FF in
+setup and hold. The least hold slack is +10.6 ps, at ``dma_east_ready`` at
+FF (S19). The Liberty model reads the contract's slack within 0.8 ps of the
+netlist at every group but the register port's (+24.0 ps at
+``dma_east_data[334]``, +10.5 ps of hold at ``dma_east_ready``). At the
+register port it reads up to 14.7 ps away from the netlist (see Views and
+corners).
 
 Clock
 -----
@@ -301,79 +325,96 @@ up the channel between the south partitions to the centre of the band, and
 from there to one tap for each partition. Each partition has its own tree,
 and the top's registers hang on a branch that is delayed to meet them
 (Specification, sections Clocks and Top tree). ``reg_clk`` has a small tree
-of its own.
+of its own behind a chain of 22 ``BUFx12f`` buffers, which delays it to the
+top's registers so that one scan clock can drive both pins in shift (see Scan
+test).
 
 .. list-table::
    :header-rows: 1
    :widths: 52 18 12 18
 
-   * - Figure (ps)
+   * - Figure (ps), S19
      - SS
      - TT
      - FF
-   * - Mean arrival of ``clk`` at the top's registers (S14)
-     - 599.5
-     - 457.7
-     - 378.1
-   * - Mean arrival of ``reg_clk`` at its registers (S14)
-     - 144.8
-     - 112.5
-     - 94.2
-   * - Mean arrival of ``clk`` at the partitions' registers (flat, S14)
-     - 615.8
+   * - Mean arrival of ``clk`` at the top's registers
+     - 593.9
+     - 453.2
+     - 373.8
+   * - Mean arrival of ``reg_clk`` at its registers
+     - 612.3
+     - 465.2
+     - 383.4
+   * - Mean arrival of ``clk`` at the partitions' registers (flat)
+     - 601.5
      -
-     - 390.1
-   * - ``clk`` pin to every register of both levels (flat, S14)
-     - 585.1 to 643.5
+     - 378.7
+   * - ``clk`` pin to every register of both levels (flat)
+     - 575.6 to 632.1
      -
-     - 368.7 to 413.6
-   * - ``clk`` pin to the partitions' ``clk`` pins (flat, S14)
-     - 248.9 to 251.9
+     - 355.0 to 404.5
+   * - ``clk`` pin to the partitions' ``clk`` pins (flat)
+     - 233.9 to 234.2
      -
-     - 165.6 to 168.0
-   * - A partition's ``clk`` pin to its registers (flat, S14)
-     - 343.1 to 391.5
+     - 153.5 to 153.9
+   * - A partition's ``clk`` pin to its registers (flat)
+     - 343.4 to 397.9
      -
-     - 207.7 to 245.6
+     - 208.1 to 250.6
+   * - Skew over a partition's registers (flat)
+     - 54.5
+     -
+     - 42.6
+   * - Skew over every register of the block (flat)
+     - 56.5
+     -
+     - 49.5
+   * - Spread of the H's four taps (flat)
+     - 0.3
+     -
+     - 0.4
 
 The mean arrivals at the top's registers are those of the registers that the
 delivered constraints count from (see Port budgets), and at SS and FF they
-agree with flat timing's mean over the top's 10,608 registers within 0.1 ps.
-Sign-off's own extraction reads them later, at 611.7, 470.1 and 390.2 ps for
-``clk`` and 148.5, 116.0 and 97.5 ps for ``reg_clk``.
+agree with flat timing's mean over the top's 10,612 registers within 0.1 ps.
+Sign-off's own extraction reads them later, at 598.7, 459.2 and 380.2 ps for
+``clk`` and 620.7, 474.8 and 393.5 ps for ``reg_clk`` (S19).
 
 Your tree must deliver ``clk`` to the block's pin earlier than to your own
-sinks by the mean arrival at the top's registers, 599.5 ps at SS and 378.1 ps
-at FF (S14), because every budget counts from it. The partitions' registers
-come 16.3 ps later at SS and 12.0 ps later at FF on average. The insertion
-shrinks by more than a third from SS to FF. The block's trees are built from LVT
-buffers, and the partitions' trees carry long M5 wires whose delay does not
-shrink at FF (Specification, sections Partition tree and Top tree). A chip
-tree that scales differently leaves the difference as skew at FF, where hold
-has the least margin, so balance at SS and at FF as the block's own branch
-is. The figures above count a ``BUFx4`` driving the ``clk`` pin, as the
-constraints set. The Liberty views are written without the constraints' port
-drivers, so give your timer your own drivers' transitions at the pins.
+sinks by the mean arrival at the top's registers, 593.9 ps at SS and 373.8 ps
+at FF (S19), because every budget counts from it. The ``reg_clk`` budgets
+count from the register port's mean arrival in the same way, 612.3 ps at SS
+and 383.4 ps at FF. The partitions' registers come 7.7 ps later than the
+top's at SS and 4.9 ps later at FF on average. The insertion shrinks by more
+than a third from SS to FF. The block's trees are built from LVT buffers, and
+the partitions' trees carry long M5 wires whose delay does not shrink at FF
+(Specification, sections Partition tree and Top tree). A chip tree that
+scales differently leaves the difference as skew at FF, where hold has the
+least margin, so balance at SS and at FF as the block's own branch is. The
+figures above count a ``BUFx4`` driving the ``clk`` pin, as the constraints
+set. The Liberty views are written without the constraints' port drivers, so
+give your timer your own drivers' transitions at the pins.
 
-The insertion from the ``clk`` pin grew from 611.8 ps in S11 and 628.2 ps in
-S12 to 643.5 ps, 6.5 ps inside its 650 ps limit. Of the 15.3 ps since S12,
-the H-tree took 11.9 ps (237.7 to 240.0 ps to the partitions' pins in S12)
-and the partitions' own trees 3.2 ps (338.9 to 388.3 ps in S12). The router
-led one net of the H's trunk, in the channel between the south partitions,
-around a crowded stretch of that channel on M5 and M3, and that net alone
-delays every register of the block by 12.2 ps at SS. The next layout keeps a
-column of that channel free for the trunk (Specification, section Top tree),
-and in a trial the insertion and the arrival at the partitions' pins fell by
-about 9 ps at SS and 7 ps at FF. The trial's delay chain came out otherwise,
-and its mean arrival at the top's registers moved by 2.2 ps at SS and 1.3 ps
-at FF, so the next layout's figures replace those of this table.
+The insertion from the ``clk`` pin is 632.1 ps at SS, 17.9 ps inside its
+650 ps limit (flat, S19). It was 611.8 ps in S11, 628.2 ps in S12 and 643.5 ps
+in S14. In S14 the router led one net of the H's trunk around a crowded
+stretch of the channel between the south partitions on M5 and M3, and that
+net alone delayed every register of the block by 12.2 ps at SS. The trunk now
+stands in a column of that channel that is kept free of cells, midway between
+two M5 supply straps, and the arms midway between two M8 straps
+(Specification, section Top tree). The route stops when a net of the H runs
+below M6 beyond its pin stubs. The H reaches the partitions' pins at 233.9 to
+234.2 ps, against 248.9 to 251.9 ps in S14.
 
 H-tree script
 ~~~~~~~~~~~~~
 
 The H is built by flow/ivfs_top/htree.tcl ahead of the tree builder, in the
 top's clock tree step. The chain that delays the top's registers is added
-after the tree by the step's post-tree hook, which measures both corners.
+after the tree by the step's post-tree hook, which measures both corners. The
+same hook then puts a second chain of the same cells between the ``reg_clk``
+pin and its tree, fitted to the top's registers at SS and FF, and moves that
+tree's root beside the chain's last stage.
 
 .. list-table::
    :header-rows: 1
@@ -395,19 +436,30 @@ after the tree by the step's post-tree hook, which measures both corners.
    * - ``MIN_CLK_ROUTING_LAYER``
      - M6
      - The H's nets are routed on M6 and M7 at double spacing
+   * - ``HTREE_COLUMN``
+     - 4.0 um
+     - Width of the column along the trunk that is kept free of cells
    * - ``BRANCH_STAGES_MAX``, ``BRANCH_SPAN_MAX``, ``BRANCH_TOLERANCE``
      - 12, 120 um, 10 ps
      - Longest chain and widest stage spacing tried, and the miss at which
        the hook warns
+   * - ``REG_CLK_STAGES_MAX``
+     - 40
+     - Longest chain tried on ``reg_clk``, with the branch's spacing and
+       tolerance
 
-In the S14 layout the taps stand at x = 142.57 and 439.36 um, in the first
-band rows at y = 224.78 and 397.31 um. The clock step estimated them at 251.2
-to 251.4 ps at SS and 164.1 to 164.3 ps at FF. It chose a chain of four
-stages 100 um apart, which was to put the top's registers 2.3 ps after the
-partitions' registers at SS and 7.5 ps before them at FF (clock step). On the
-routed wires the chain and the register tree behind it are faster than the
-clock step's estimate, and the top's registers come 16.3 ps before the
-partitions' registers at SS and 12.0 ps before them at FF (flat).
+In the S19 layout the trunk stands at x = 291.6 um and the arms at
+y = 309.69 um, each between two supply straps. The taps stand at x = 142.57
+and 439.36 um, in the first band rows at y = 224.78 and 397.31 um. The clock
+step estimated them at 250.7 to 251.2 ps at SS and 163.7 to 164.2 ps at FF.
+It chose a chain of four stages 90 um apart, which was to put the top's
+registers 3.8 ps after the partitions' registers at SS and 6.7 ps before them
+at FF, and a ``reg_clk`` chain of 22 stages 10 um apart, which was to put the
+register port's registers 2.0 ps after the top's registers at SS and 1.2 ps
+after them at FF (clock step). On the routed wires the top's registers come
+7.7 ps before the partitions' registers at SS and 4.9 ps before them at FF
+(flat), and the register port's registers 18.4 ps after the top's at SS and
+9.6 ps after them at FF (delivered constraints).
 
 The script reads every position from the layout: the die's centre lines, the
 four partitions' ``clk`` pins and the rows beside them. It assumes that
@@ -487,9 +539,9 @@ they touch only the following.
   DMA reset inactive. A shift of the engine's chains under ``scan_en`` leaves
   the bus running at one word a ``clk`` cycle, which is one word every 10 ns
   at the shift clock, and a shift under ``scan_dma_en`` destroys the words
-  held in the stages. From release 1.2 on, ``dma_west_ready`` and
-  ``dma_east_valid`` are held low while ``scan_dma_en`` is high (see Scan
-  test).
+  held in the stages. ``dma_west_ready`` and ``dma_east_valid`` are held low
+  from the rise of ``scan_dma_en`` until ``dma_rst_n`` has been released
+  after its fall (see Scan test).
 * M6 across the band, in the west over the mask table (Specification,
   section Top floorplan).
 
@@ -542,8 +594,9 @@ takes 8,048 cycles.
 
 These figures are for returns in request order, and returns out of order add
 cycles. With round trips drawn from 21 to 81 cycles, sign-off's bench run of
-the same commit measured 1,048 cycles a list. The Specification, section
-Rates, gives the whole sweep, which ``make latency-sweep`` repeats.
+the same commit measured 1,048 cycles a list, and so did that of S19. The
+sweep was not run again for release 1.3. The Specification, section Rates,
+gives the whole sweep, which ``make latency-sweep`` repeats.
 
 Scan test
 ---------
@@ -568,29 +621,131 @@ insertion, so that its paths into the engine hold with one scan clock
 (Specification, section Top tree). In ``func`` the two clocks stay
 asynchronous and the register port synchronizes its handshake.
 
-Both enables also reach outputs through the port isolation:
-``scan_en`` reaches ``probe_ready``, ``fill_ready``, ``rdreq_valid``,
-``rdresp_ready``, ``result_valid`` and ``reg_ack``, and ``scan_dma_en``
-reaches ``dma_east_valid`` and ``dma_west_ready``. Each such path from pin to
-pin has both 4 ns budgets. The table gives each enable's worst paths in the
-release run. The delivered ``ivfs_top_shift_CORNER.sdc`` files begin with
-each enable's worst setup paths at their corner, to registers and to outputs.
+Both enables also reach outputs through the port isolation: ``scan_en``
+reaches ``probe_ready``, ``fill_ready``, ``rdreq_valid``, ``rdresp_ready``,
+``result_valid`` and ``reg_ack``, and ``scan_dma_en`` reaches
+``dma_east_valid`` and ``dma_west_ready``. Each side's outputs are held low
+from the enable's rise until that side's reset has been released after the
+enable's fall, so assert the reset for at least its minimum length after the
+fall (Interface, section Test). Each path from an enable's pin to an output
+has both 4 ns budgets. The table gives each enable's worst paths in the
+release run. The delivered ``ivfs_top_shift_CORNER.sdc`` files begin with each
+enable's worst setup paths at their corner, to registers and to outputs.
 
-SCAN_TABLE_PLACEHOLDER
+.. list-table:: Worst paths of the shift enables from their pins (flat, S19)
+   :header-rows: 1
+   :widths: 13 23 8 14 14 28
+
+   * - Enable
+     - Path
+     - Corner
+     - Slack (ps)
+     - Delay from the pin (ps)
+     - Worst end
+   * - ``scan_en``
+     - Setup to registers
+     - SS
+     - +1,840.4
+     - 3,962.6
+     - ``u_group0/g_lane[1].u_lane.catch_data[7][20]``, scan enable
+   * - ``scan_en``
+     - Setup to registers
+     - FF
+     - +3,951.4
+     - 1,924.0
+     - ``u_group0/g_lane[2].u_lane.catch_data[7][18]``, scan enable
+   * - ``scan_en``
+     - Setup to outputs
+     - SS
+     - +1,185.4
+     - 700.4
+     - ``reg_ack``
+   * - ``scan_en``
+     - Setup to outputs
+     - FF
+     - +1,538.7
+     - 382.9
+     - ``rdresp_ready``
+   * - ``scan_en``
+     - Hold to registers
+     - FF
+     - +71.2
+     - 144.1
+     - ``u_register_isolation.u_isolate``
+   * - ``scan_en``
+     - Hold to outputs
+     - FF
+     - +224.0
+     - 283.2
+     - ``result_valid``
+   * - ``scan_dma_en``
+     - Setup to registers
+     - SS
+     - +4,251.4
+     - 1,569.7
+     - ``u_dma_west.head_data[16]``, scan enable
+   * - ``scan_dma_en``
+     - Setup to registers
+     - FF
+     - +5,124.2
+     - 760.6
+     - ``u_dma_west.head_data[16]``, scan enable
+   * - ``scan_dma_en``
+     - Setup to outputs
+     - SS
+     - +965.1
+     - 923.4
+     - ``dma_east_valid``
+   * - ``scan_dma_en``
+     - Setup to outputs
+     - FF
+     - +1,421.3
+     - 501.5
+     - ``dma_east_valid``
+   * - ``scan_dma_en``
+     - Hold to registers
+     - FF
+     - +178.9
+     - 242.2
+     - ``u_west_isolation.u_isolate``
+   * - ``scan_dma_en``
+     - Hold to outputs
+     - FF
+     - +205.7
+     - 266.0
+     - ``dma_west_ready``
+
+Hold is least at FF, and at SS it keeps +179.8 ps (``scan_en``) and
++352.1 ps (``scan_dma_en``) to registers. A path to the partitions' flops
+runs through the top's tree to the partition's ``scan_en`` pin and on
+through the partition's own tree. The headers of the delivered shift files
+time the partitions as their models, so their paths to registers end at a
+partition's ``scan_en`` pin, and they read 0.6 to 8.4 ps more setup slack
+than flat timing.
+
+The top's sign-off (S19) times the partitions as their models as well. At SS
+its worst setup paths from ``scan_en`` reach ``u_group0/scan_en`` with
++1,866.6 ps and ``reg_ack`` with +1,277.2 ps, and those from ``scan_dma_en``
+reach ``u_dma_west.head_data[16]`` with +4,266.0 ps and ``dma_east_valid``
+with +1,049.3 ps. Its output slacks include sign-off's credit on the output
+budgets (see Port budgets). Over every path of ``shift`` the top's sign-off
+keeps +676.4 ps of setup at SS and +11.3 ps of hold at FF.
 
 Power
 -----
 
 Sign-off measures power at the typical corner (TT, 0.7 V, 25 C) with the
-activity of the testbench's workload run (Specification, section Rates),
-with one change: the DMA bus carries a word of random data in every cycle
+activity of the testbench's workload run (Specification, section Rates), with
+one change: the DMA bus carries a word of random data in every cycle
 (``+dma_valid_percent=100``), where the workload on its own offers one in 30%
 of its cycles. A full bus is the most that the fabric can bring, so the
-sign-off figures bound the block's power and IR drop for any DMA traffic. Each
-partition counts at 262.2 mW, near the 261.4 mW of the partition's own power
-check on the delivered partition layout (S14). Run S14, the release run,
-gives the full bus on the delivered layout, 1,190.4 mW for the block. Runs I1 and I2 give the full bus and the workload's
-own activity on release 1.0's layout with the grid and bump map below.
+sign-off figures bound the block's power and IR drop for any DMA traffic. The
+partition's own power check reads 261.4 mW on the delivered partition layout
+(S19), as it did in S14. On release 1.1's layout the top's sign-off counted
+each partition at 262.2 mW and the block at 1,190.4 mW with the full bus
+(S14), and the top's drop analysis of S19 took the block at 1.19 W. Runs I1
+and I2 give the full bus and the workload's own activity on release 1.0's
+layout with the grid and bump map below.
 
 .. list-table::
    :header-rows: 1
@@ -670,42 +825,45 @@ IR drop
 
 Each rail may drop 2%. The partition takes 0.3%, measured from its M5 supply
 pins, and the top 1.7%, measured from the bumps (Specification, section Power
-grid). The 2% starts at the bumps, so the drop in your package and bumps
-comes on top of it. Both analyses are static, at 0.7 V with the power above.
-The partition dropped 0.257% (1.80 mV) on VDD and 0.262% (1.83 mV) on VSS in
-S14, both at a heap bank memory. In S12 it dropped 0.318% on VSS at one row
-end beside a table macro, where the M5 strap pair nearest the macro's edge
-lay in the macro grid's halo and got no rail vias; each such row end now has
-a strap pair of its own (Specification, section Partition grid). The top
-dropped as follows.
+grid). The 2% starts at the bumps, so the drop in your package and bumps comes
+on top of it. Both analyses are static, at 0.7 V with the power above. The
+partition dropped 0.257% (1.80 mV) on VDD and 0.262% (1.83 mV) on VSS in S19,
+as in S14, both at a heap bank memory. In S12 it dropped 0.318% on VSS at one
+row end beside a table macro, where the M5 strap pair nearest the macro's edge
+lay in the macro grid's halo and got no rail vias. Each such row end now has a
+strap pair of its own (Specification, section Partition grid). The top dropped
+as follows.
 
 .. list-table::
    :header-rows: 1
-   :widths: 16 21 21 21 21
+   :widths: 12 18 18 18 17 17
 
    * - Rail
-     - DMA bus full, delivered layout (S14)
+     - DMA bus full, delivered layout (S19)
+     - DMA bus full, release 1.1 (S14)
      - DMA bus full, first release run (S12)
      - DMA bus full (I1)
      - Workload (I2)
    * - VDD
+     - 1.28% (8.99 mV)
      - 1.10% (7.71 mV)
      - 1.41% (9.87 mV)
      - 0.97% (6.82 mV)
      - 0.95% (6.66 mV)
    * - VSS
+     - 1.10% (7.71 mV)
      - 1.07% (7.48 mV)
      - 1.06% (7.39 mV)
      - 1.18% (8.25 mV)
      - 1.16% (8.10 mV)
 
-On the delivered layout, with the bus full, VDD keeps 0.60 and VSS 0.63
-percentage points of the top's 1.7%. The worst VDD node is an H-tree branch
-buffer in the band (x = 72.6 um), and the worst VSS node a DMA port buffer in
-the west column (x = 0.3 um). In S12 the worst VDD node was a memory clock
-buffer beside the mask table (x = 29.2 um) at 9.87 mV. The layouts differ in
-the top's placement, which followed the partition's new abstract and the
-port margins; the change at that node was not analysed further.
+On the delivered layout, with the bus full, VDD keeps 0.42 and VSS 0.60
+percentage points of the top's 1.7%. The worst VDD node is a memory clock
+buffer beside the mask table (x = 29.1 um), as it was in S12 at 9.87 mV, and
+the worst VSS node a DMA port buffer in the west column (x = 0.3 um), as in
+S14. In S14 the worst VDD node was an H-tree branch buffer in the band
+(x = 72.6 um). The layouts differ in the top's placement, and the change at
+that node was not analysed further.
 
 The S11 layout had the same M8 straps, M9 straps only under its bump columns
 (four of one rail at a 4 um pitch), and a map whose columns alternated
@@ -826,15 +984,34 @@ values. S11 read 176.8 pF of wire capacitance at the top at every corner.
 
 The Liberty's arcs carry the corner's delays without the block's 5% derate,
 as a cell's arcs do. Give the block's model the derates that you give your
-own cells. With them, the model in a wrapper agrees with flat timing of the
-netlist within 3.5 ps at every port of the top and 4.4 ps at the partition,
-in setup and hold at SS and FF (``make views`` on the databases of S14). The
-largest difference is 4.4 ps, at the partition's ``code_data[230]`` at SS.
-Each view is read back by the same target, and it fails on a damaged view. The read-back holds the model to
-flat timing within 5 ps at every port, at SS and FF, in setup and hold, at
-both levels, with the reset pins timed by their bounds file. It also fails on
-any negative port slack, under the plain-number SDC with the model and under
-each SDC file with the netlist.
+own cells. Each view is read back by the same target, and it fails on a
+damaged view. The read-back holds the model to flat timing within 5 ps at
+every port, at SS and FF, in setup and hold, at both levels, with the reset
+pins timed by their bounds file. It also fails on any negative port slack,
+under the plain-number SDC with the model and under each SDC file with the
+netlist.
+
+On the databases of S19 the partition's model in a wrapper agrees with flat
+timing of the netlist within 4.9 ps (``code_data[245]``, hold at SS), and the
+top's within 3.9 ps at every port that ``clk`` clocks (``scan_out[1]``, hold
+at SS). At the ports that ``reg_clk`` clocks (the register port,
+``scan_in[36]`` and ``scan_out[36]``) the top's model differs by up to
+14.7 ps (``reg_rdata[27]``, setup at SS), both ways, so the read-back failed
+there::
+
+  [views-timing] ivfs_top FAIL SS setup model inputs: model minus flat: -0.22 ps (fill_data[225]) to +11.45 ps (reg_addr[8]) over 1104 ports (allowed -5.0 to +5.0 ps)
+  [views-timing] ivfs_top FAIL SS setup model outputs: model minus flat: -14.70 ps (reg_rdata[27]) to -0.29 ps (rdreq_addr[10]) over 649 ports (allowed -5.0 to +5.0 ps)
+  views-timing: 36 passed, 8 failed
+
+The target stopped at that failure, so the shift model's read-back did not
+run. Under the model these ports keep at least +1,335.1 ps of setup at SS and
++57.3 ps of hold at FF, so the differences do not bring any port near its
+budget (see Open items).
+
+The top buffers each partition's scan output beside the partition's pin. The
+partition's model lumps the load at that pin, and on the databases of S15,
+release 1.2's layout, it read the top's long wire behind the pin 5.55 ps late
+at ``scan_out[16]``.
 
 Estimates
 ---------
@@ -846,52 +1023,46 @@ through a memory at SS or FF is therefore an estimate, and so is every slack
 on a path that starts or ends at one (reghin-ivfs, section Targets and
 results).
 
-The memories' power is an estimate too. Sign-off adds a fixed figure for
-each macro (3 mW for each partition memory and 5 to 6 mW for each band
-memory) to what the models give. Of the block's 1,187 mW with the DMA bus
-full, about 1,020 mW are memory power (4 x 229.4 mW and 102.3 mW, run
-I1), so the block's power and its IR drop rest mostly on
-these estimates.
+The memories' power is an estimate too. Sign-off adds a fixed figure for each
+macro (3 mW for each partition memory and 5 to 6 mW for each band memory) to
+what the models give. Of the block's 1,187 mW with the DMA bus full, about
+1,020 mW are memory power (4 x 229.4 mW and 102.3 mW, run I1), so the block's
+power and its IR drop rest mostly on these estimates.
 
 The fakeram macros have no layout in the kit. The merged GDS draws them from
-their LEF abstracts, and sign-off's DRC took them from their LEF pins (S14).
-Your memories must replace them in the GDS, and any change in their timing or
-power changes the figures above. Each macro stands behind one wrapper, so the
-change is made in one place at each level (Specification, section Memories).
+their LEF abstracts, and sign-off's DRC took them from their LEF pins (S19 at
+the partition, S14 at the top). Your memories must replace them in the GDS,
+and any change in their timing or power changes the figures above. Each macro
+stands behind one wrapper, so the change is made in one place at each level
+(Specification, section Memories).
 
 Open items
 ----------
 
+* The top's Liberty model reads up to 14.7 ps away from flat timing at the
+  ports that ``reg_clk`` clocks, against the read-back's 5 ps, so
+  ``make views`` fails on S19's databases, and the shift model was not read
+  back (see Views and corners). Every other port of both levels agrees within
+  4.9 ps in ``func``. Time the register port with the netlist, or keep 15 ps
+  of its model's slack in reserve.
 * Sign-off's DRC samples windows of the die, and the markers of the rules
   that the kit's stock blocks break too are not judged. Your DRC of the chip
-  will see them. Run S14's draws are listed in its record.
+  will see them. In S19 the partition's deck ran on 128 of its 638 windows
+  and left 78,577 markers in 10 stock rules unjudged. The top's deck ran on
+  744 of its 3,717 windows in S14 and left 445,567 markers in 15 stock rules
+  unjudged.
 * Sign-off times the top with the partitions' Liberty views, and each
   partition on its own. Only the project's flat timing times both levels
-  together (+22.4 ps setup at SS, +5.3 ps hold at FF, flat, S14).
-* The insertion from the top's ``clk`` pin reaches 643.5 ps at SS (flat,
-  S14), 6.5 ps inside its 650 ps limit.
+  together (+12.5 ps setup at SS, +7.3 ps hold at FF, flat, S19).
+* The insertion from the top's ``clk`` pin reaches 632.1 ps at SS (flat,
+  S19), 17.9 ps inside its 650 ps limit.
 * The list time of 1,100 cycles holds only while your memory's round trip is
-  at most 131 cycles with returns in order (see Memory round trip), well
-  short of the 1,000 cycles that the Interface document allows.
-* The block has 451,757 cells as placed (S14), 59% over the first estimate.
+  at most 131 cycles with returns in order (run L1, see Memory round trip),
+  well short of the 1,000 cycles that the Interface document allows.
+* The block has 453,380 cells as placed (S19), 59% over the first estimate.
   They are in every figure here already.
 * The block's sign-off, the layout and the project's flat timing read the
   output budgets with a credit on the block's own clock path, which your chip
   does not give. The plain-number constraints are the contract, and under
-  them the worst port is ``dma_east_data[283]`` at +35.9 ps at SS (S14, see
+  them the worst port is ``dma_east_data[334]`` at +24.6 ps at SS (S19, see
   Port budgets).
-* The top's own Liberty is written from the functional constraints with
-  ``scan_en`` held at 0, so it has no setup arc at ``scan_in`` and none at
-  ``scan_en``. Time shift mode at your level with the netlist.
-* Under the plain-number constraints ``dma_east_valid`` misses its budget by
-  0.10 ps at SS in release 1.2 (run S15), because the ECO's gate sits in its
-  path. Time that port with 0.10 ps less of your own budget, or take the
-  next release, whose LVT gate keeps +12.6 ps there (trial F4).
-* The top's sign-off holds ``scan_en`` at 1 in ``shift`` and times
-  ``scan_dma_en`` alone from its pin (see Scan test). With ``scan_en`` free
-  it fails two checks (run E1): it takes the paths from ``scan_en``'s budget
-  against one clock into the other clock's registers, which the constraints
-  cut, as clock crossings without a bound, and it finds no path under the
-  two cuts. A bound cannot hold them, since a crossing is bounded to 833 ps
-  and the budget alone is 4 ns. The partition's sign-off, flat timing and the
-  delivered shift constraints time ``scan_en`` from its pin.
