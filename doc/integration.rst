@@ -1003,8 +1003,12 @@ there::
   [views-timing] ivfs_top FAIL SS setup model outputs: model minus flat: -14.70 ps (reg_rdata[27]) to -0.29 ps (rdreq_addr[10]) over 649 ports (allowed -5.0 to +5.0 ps)
   views-timing: 36 passed, 8 failed
 
-The target stopped at that failure, so the shift model's read-back did not
-run. Under the model these ports keep at least +1,335.1 ps of setup at SS and
+The ``reg_clk`` pin's net runs 224 um from the pin to the first stage of the
+chain that delays that clock (see Clock), and the model takes a pin's net as
+one load without its resistance, so it reads the register port's clock about
+12 ps late. The target stopped at that failure, and the shift model's
+read-back, run by hand on the same reports, passes every port but the same
+register port pins. Under the model these ports keep at least +1,335.1 ps of setup at SS and
 +57.3 ps of hold at FF, so the differences do not bring any port near its
 budget (see Open items).
 
@@ -1041,8 +1045,8 @@ Open items
 
 * The top's Liberty model reads up to 14.7 ps away from flat timing at the
   ports that ``reg_clk`` clocks, against the read-back's 5 ps, so
-  ``make views`` fails on S19's databases, and the shift model was not read
-  back (see Views and corners). Every other port of both levels agrees within
+  ``make views`` fails on S19's databases (see Views and corners). A chain
+  stage beside the ``reg_clk`` pin mends it in a later layout. Every other port of both levels agrees within
   4.9 ps in ``func``. Time the register port with the netlist, or keep 15 ps
   of its model's slack in reserve.
 * Sign-off's DRC samples windows of the die, and the markers of the rules

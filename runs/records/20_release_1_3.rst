@@ -208,4 +208,174 @@ the configuration, placed differently. S18
 at ``63d3edc`` stopped after 3 minutes on a full disk, which further DRC
 draws beside it had filled.
 
-RELEASE_RUN_PLACEHOLDER
+Release run S19
+---------------
+
+``make signoff`` ran from a clean clone of ``63d3edc`` with an empty build
+folder and a copy of the locked limits beside it, from 03:17:00 UTC. Its top
+placement is byte-equal to S16's, and its route step reported the same repair
+as S16's before the final report swapped ``dma_east_ready``'s buffer::
+
+  route eco: after  setup WNS  -20.4 ps, TNS -1082.0 ps, hold WNS   11.3 ps, 0 violations, 69832 cells
+  pre final: dma_east_ready buffer input560 to BUFx4f_ASAP7_75t_L, setup -15.2 ps, hold 10.1 ps before
+  htree layers: 11 nets of the H checked on their wires, 0 over the allowance below M6 beyond the pin stubs
+
+Sign-off::
+
+  SIGNOFF PASS ivfs_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  TOP_SIGNOFF_LINE
+
+Every project step passed (build/signoff_steps.txt):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Step
+     - Time (s)
+     - Line
+   * - ``signoff-ivfs_group``
+     - 2,312
+     - ``SIGNOFF PASS ivfs_group: 28 passed``
+   * - ``equiv-final-group``, ``equiv-final-top``
+     - 199, 204
+     - ``equivalence: ivfs_group: equivalent`` (26.18 s of proof),
+       ``equivalence: ivfs_top: equivalent`` (8.97 s)
+   * - ``scan-shift-ivfs_group``, ``scan-shift-ivfs_top``
+     - 34, 54
+     - ``scan-shift ivfs_top: PASS`` (37 chains and the DMA stages' 4)
+   * - ``four-state-ivfs_group``, ``four-state-ivfs_top``
+     - 14, 15
+     - pass
+   * - ``flat-timing``
+     - 75
+     - ``flat: func SS setup 12.51``, ``flat: func FF hold 7.25``,
+       ``flat: shift SS setup 673.51``
+   * - ``clock-targets``
+     - 4
+     - ``clock: SS: insertion 575.6 to 632.1 (at most 650)``, ``skew in
+       u_group0 54.5``, ``skew over the block 56.5``, ``tap spread 0.3``
+   * - ``port-budgets``
+     - 17
+     - ``every group of ports has at least 20.0 ps of setup slack``:
+       ``rdreq_ready`` 24.1, ``rdresp_data[177]`` 26.4, ``dma_east_ready``
+       26.6, ``probe_ready`` 66.4
+   * - ``hold-share``
+     - 13
+     - ``ivfs_group ... 1.45%``, ``ivfs_top ... 6.33%``, ``block ... 1.99%``
+   * - ``slvt-share``
+     - 11
+     - ``0 SLVT of 453380 cells, 0.00%``
+   * - ``cell-classes``
+     - 51
+     - ``placed 100,169 52,704 453,380``; ``hold 2,724 6,064 16,960``
+   * - ``mutant-proofs``, ``isolation-mutants``, ``htree-layers-test``
+     - 14, 30, 1
+     - pass; 19 of 19 isolation mutants fail the shift run; the layer check
+       fails its damaged guides and wires
+
+The shift enables in flat timing::
+
+  flat: shift SS setup scan_en to registers: slack 1840.38, delay 3962.57, to u_group0/g_lane[1].u_lane.catch_data[7][20]$_DFF_P_/SE
+  flat: shift SS setup scan_en to ports: slack 1185.44, delay 700.37, to reg_ack
+  flat: shift FF hold scan_en to registers: slack 71.16, delay 144.14, to u_register_isolation.u_isolate/D
+  flat: shift SS setup scan_dma_en to ports: slack 965.09, delay 923.44, to dma_east_valid
+  flat: shift FF hold scan_dma_en to registers: slack 178.89, delay 242.17, to u_west_isolation.u_isolate/D
+
+In the top's sign-off, the worst paths are ``u_stream_buffer.used[122]`` to
+a stream buffer memory at SS (setup +22.9 ps, build/signoff/ivfs_top/timing/func/SS/setup.rpt),
+``last_word`` to ``u_register_file.data_q[6]`` at FF (hold +11.3 ps, in both
+modes) and ``scan_en`` through ``scan_en_feed_buffer`` to ``reg_ack`` at SS
+in ``shift`` (+1,277.2 ps). The partition's are +24.1 ps and +6.2 ps. IR drop
+at the top is 1.28% on VDD (8.99 mV) and 1.10% on VSS (7.71 mV), and 0.26% in
+the partition (1.80 and 1.83 mV).
+
+Views
+-----
+
+``make views`` on S19's databases took 700 s and passed every step but the
+timing read-back of the top, which passed 36 of 44 items::
+
+  [views-timing] ivfs_top FAIL SS setup model outputs: model minus flat: -14.70 ps (reg_rdata[27]) to -0.29 ps (rdreq_addr[10]) over 649 ports (allowed -5.0 to +5.0 ps)
+  [views-timing] ivfs_top FAIL SS setup model inputs: model minus flat: -0.22 ps (fill_data[225]) to +11.45 ps (reg_addr[8]) over 1104 ports (allowed -5.0 to +5.0 ps)
+  [views-timing] ivfs_top PASS SS setup budgets flat: worst port slack 24.62 ps at dma_east_data[334]
+  [views-timing] ivfs_top PASS SS setup budgets model: worst port slack 23.97 ps at dma_east_data[334]
+  [views-timing] ivfs_top PASS FF hold budgets flat: worst port slack 10.59 ps at dma_east_ready
+
+Each of the eight failing items is the register port's pins, at SS and FF in
+setup and hold, and every other port reads within 0.9 ps. Since the clean
+copies fail, the bad-input test of the top stops, and make did not go on to
+the shift read-back, which was run by hand on the same reports: 40 of 48
+items pass, the same register-port pins fail, and ``scan_out`` reads within
+0.21 ps after the partition scan outputs' buffers::
+
+  [views-timing] ivfs_top shift FAIL SS setup model outputs: model minus flat: -14.70 ps (reg_rdata[27]) to +0.21 ps (scan_out[23]) over 690 ports (allowed -5.0 to +5.0 ps)
+
+The model reads the register port's clock about 12 ps late at SS: its inputs
+read better and its outputs worse, and hold the other way. The ``reg_clk``
+pin sits at (280.08, 0.25) um and the chain's first stage
+``reg_clk_delay_1`` at (290.47, 224.37) um, so 224 um of wire lies on the
+pin's net before its first cell, and a model lumps a pin's net as one load
+without its resistance (the reason for the read-back's 5 ps tolerance, in
+flow/views.mk). A chain stage or a buffer beside the pin would keep that wire
+behind a cell, as the partitions' scan outputs now do. It was found after
+the run and has not been laid out (signoff/pending
+``ivfs_top_views_register_port``). The register port's budgets keep over
+1,390 ps of slack.
+
+Before and after
+----------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 30 30
+
+   * - Figure
+     - S15 (release 1.2)
+     - S19 (release 1.3)
+   * - Partition setup / hold, sign-off
+     - +13.7 / +6.7 ps
+     - +24.1 / +6.2 ps
+   * - Top setup / hold, sign-off
+     - +19.7 / +5.4 ps
+     - +22.9 / +11.3 ps
+   * - ``scan_en`` in the top's sign-off
+     - held at 1
+     - timed, +1,277.2 ps at SS to ``reg_ack``
+   * - Clock insertion at SS (flat)
+     - 585.1 to 643.5 ps
+     - 575.6 to 632.1 ps
+   * - Skew in a partition / over the block
+     - 48.4 / 58.4 ps
+     - 54.5 / 56.5 ps
+   * - Tap spread
+     - 3.0 ps
+     - 0.3 ps
+   * - Flat timing, func setup SS / hold FF
+     - +22.4 / +5.3 ps
+     - +12.5 / +7.3 ps
+   * - Flat port paths, worst
+     - +22.4 ps
+     - +24.1 ps
+   * - Contract, worst port at SS
+     - -0.10 ps (``dma_east_valid``)
+     - +24.62 ps
+   * - Hold buffers partition / top / block
+     - 1.46 / 4.71 / 1.82%
+     - 1.45 / 6.33 / 1.99%
+   * - Top IR drop VDD / VSS
+     - 1.10 / 1.07%
+     - 1.28 / 1.10%
+   * - Cells as placed
+     - 451,780
+     - 453,380
+
+The flat func setup fell from +22.4 to +12.5 ps, inside the top and away
+from the ports, after the top's setup repair margin went from 40 to 10 ps.
+The top's hold buffer share rose with the shift hold repair behind the
+``reg_clk`` chain.
+
+Not run
+-------
+
+TOP_DRC_NOTE
