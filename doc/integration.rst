@@ -741,9 +741,9 @@ one change: the DMA bus carries a word of random data in every cycle
 of its cycles. A full bus is the most that the fabric can bring, so the
 sign-off figures bound the block's power and IR drop for any DMA traffic. The
 partition's own power check reads 261.4 mW on the delivered partition layout
-(S19), as it did in S14. On release 1.1's layout the top's sign-off counted
-each partition at 262.2 mW and the block at 1,190.4 mW with the full bus
-(S14), and the top's drop analysis of S19 took the block at 1.19 W. Runs I1
+(S19), as it did in S14. The top's sign-off counts each partition at
+262.2 mW and reads the block at 1,190.7 mW with the full bus (S19; 1,190.4 mW
+in S14). Runs I1
 and I2 give the full bus and the workload's own activity on release 1.0's
 layout with the grid and bump map below.
 
@@ -1052,9 +1052,10 @@ Open items
 * Sign-off's DRC samples windows of the die, and the markers of the rules
   that the kit's stock blocks break too are not judged. Your DRC of the chip
   will see them. In S19 the partition's deck ran on 128 of its 638 windows
-  and left 78,577 markers in 10 stock rules unjudged. The top's deck ran on
-  744 of its 3,717 windows in S14 and left 445,567 markers in 15 stock rules
-  unjudged.
+  and left 78,577 markers in 10 stock rules unjudged, and two further draws
+  of 128 windows each found none beyond them. The top's deck ran on 744 of
+  its 3,717 windows in S19 and left 447,159 markers in 15 stock rules
+  unjudged. No further draw of the top was run on S19's layout.
 * Sign-off times the top with the partitions' Liberty views, and each
   partition on its own. Only the project's flat timing times both levels
   together (+12.5 ps setup at SS, +7.3 ps hold at FF, flat, S19).

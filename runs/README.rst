@@ -776,9 +776,9 @@ paths and the reasons.
    * - S19
      - 63d3edc (release 1.3)
      - whole sign-off, ivfs_group and ivfs_top, views
-     - +24.1 (partition), TOPSETUP (top)
+     - +24.1 (partition), +22.9 (top)
      - 0
-     - +6.2, TOPHOLD
+     - +6.2, +11.3
      - 127, 83
      - 0
      - 361,991

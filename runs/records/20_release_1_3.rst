@@ -212,7 +212,8 @@ Release run S19
 ---------------
 
 ``make signoff`` ran from a clean clone of ``63d3edc`` with an empty build
-folder and a copy of the locked limits beside it, from 03:17:00 UTC. Its top
+folder and a copy of the locked limits beside it, from 03:17:00 to 05:01:26
+UTC (1 h 44 min), and was recorded with ``--record`` (runs/signoff.csv). Its top
 placement is byte-equal to S16's, and its route step reported the same repair
 as S16's before the final report swapped ``dma_east_ready``'s buffer::
 
@@ -223,7 +224,8 @@ as S16's before the final report swapped ``dma_east_ready``'s buffer::
 Sign-off::
 
   SIGNOFF PASS ivfs_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
-  TOP_SIGNOFF_LINE
+  SIGNOFF PASS ivfs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  [signoff] every step passed
 
 Every project step passed (build/signoff_steps.txt):
 
@@ -288,7 +290,38 @@ a stream buffer memory at SS (setup +22.9 ps, build/signoff/ivfs_top/timing/func
 modes) and ``scan_en`` through ``scan_en_feed_buffer`` to ``reg_ack`` at SS
 in ``shift`` (+1,277.2 ps). The partition's are +24.1 ps and +6.2 ps. IR drop
 at the top is 1.28% on VDD (8.99 mV) and 1.10% on VSS (7.71 mV), and 0.26% in
-the partition (1.80 and 1.83 mV).
+the partition (1.80 and 1.83 mV). Power at the typical corner is 261.4 mW a
+partition and 1,190.7 mW for the block with the DMA bus full (``figures:
+... power_mw=1190.7``). Sign-off's DRC judged 744 of the top's 3,717 windows
+and 128 of the partition's 638, with no marker beyond the rules that stock
+blocks break (447,159 and 78,577 markers in those rules).
+
+DRC draws
+---------
+
+``make drc-draws`` ran for the partition alone, with seeds 1 and 2 at two
+jobs each, one after the other beside the release run. Seed 1 ran on a build
+whose partition DEF is byte-equal to S19's (the GDS differs only in its
+header dates) and seed 2 on S19's build:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Verdict
+     - Markers in stock rules (not judged)
+     - Time (s)
+   * - Partition, seed 1
+     - 128 of 638
+     - pass, 0 beyond the stock rules
+     - 76,448
+     - 2,442
+   * - Partition, seed 2
+     - 128 of 638
+     - pass, 0 beyond the stock rules
+     - 81,427
+     - 2,380
 
 Views
 -----
@@ -378,4 +411,11 @@ The top's hold buffer share rose with the shift hold repair behind the
 Not run
 -------
 
-TOP_DRC_NOTE
+* The top's further DRC draws (``make drc-draws`` with the top's seeds), which
+  take about 100 minutes each and 20 GB or more beside a sign-off: the
+  session had no room for them after the release run. The partition's seeds 3
+  and 4 were not run either.
+* A first attempt at two partition draws beside the release candidate S18
+  filled the disk and stopped both.
+* The fix of the register port's model miss (a chain stage beside the
+  ``reg_clk`` pin) was not laid out.
