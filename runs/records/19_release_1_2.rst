@@ -126,9 +126,9 @@ The testbench's drain wait and the ``batches`` watchdog now follow the sum of
 the batches' own limits, and the first batch is committed after the empty
 lists are set up. The RTL is unchanged, and the twelve runs still pass on
 release 1.1's RTL. Every seed below passes with the fixed testbench (cycles at
-the end of the run). Poppy and Verilator draw different stimulus from the same
-seed, because Poppy skips a ``draw()`` call that is the right operand of a
-false ``&&``, so each seed was run in both.
+the end of the run). The four-state simulator and Verilator draw different
+stimulus from the same seed, because the simulator skips a ``draw()`` call
+that is the right operand of a false ``&&``, so each seed was run in both.
 
 .. list-table::
    :header-rows: 1
@@ -136,8 +136,8 @@ false ``&&``, so each seed was run in both.
 
    * - Test
      - Seed
-     - Poppy, testbench before
-     - Poppy, after
+     - Simulator, testbench before
+     - Simulator, after
      - Verilator, after
    * - batches
      - 3
