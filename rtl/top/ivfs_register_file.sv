@@ -118,7 +118,9 @@ module ivfs_register_file (
     directory_write_data <= {data_q[12:0], dir_base};
   end
 
-  assign finish = ((state == ACCESS) & ~entry_access) | ((state == DIRECTORY) & directory_done);
+  // Acknowledge nothing while the core reset is asserted. The access is then
+  // made again after the reset, which a repeat leaves in the same state.
+  assign finish = reset_n & (((state == ACCESS) & ~entry_access) | ((state == DIRECTORY) & directory_done));
 
   // The acknowledge stays up until the request falls, and survives a core reset
   always_ff @(posedge clk) begin
@@ -145,25 +147,29 @@ module ivfs_register_file (
       read_data <= {19'd0, directory_read_data[38:26]};
   end
 
-  // Status, sticky errors and the directory base
+  // Status and sticky errors
   assign error_set = {stray_return, fill_count, fill_discard, probe_first, probe_discard};
 
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       status_q <= 5'd0;
       error <= 5'd0;
-      dir_base <= 26'd0;
     end else begin
       status_q <= {initialising, draining, scanning, fill_waiting, set_open};
       if ((state == ACCESS) && write_q && (address_q == ADDRESS_ERROR))
         error <= (error & ~data_q[4:0]) | error_set;
       else
         error <= error | error_set;
-      if ((state == ACCESS) && write_q && (address_q == ADDRESS_DIR_BASE))
-        dir_base <= data_q[25:0];
-      else if ((state == DIRECTORY) && directory_done && !write_q)
-        dir_base <= directory_read_data[25:0];
     end
+  end
+
+  // Keep the directory base through the core reset. It belongs to the register
+  // port, and a directory write cut by the reset is made again with it.
+  always_ff @(posedge clk) begin
+    if ((state == ACCESS) && write_q && (address_q == ADDRESS_DIR_BASE))
+      dir_base <= data_q[25:0];
+    else if ((state == DIRECTORY) && directory_done && !write_q)
+      dir_base <= directory_read_data[25:0];
   end
 
 endmodule
