@@ -45,7 +45,7 @@ package ivfs_pkg;
   localparam int BANK_QUERIES = 2;
   localparam int BANK_FIFOS = LANES * BANK_QUERIES;
   localparam int STALL_RESERVE = 1;
-  localparam int SURVIVOR_DEPTH = (LANES >= 4) ? 4 : 8;
+  localparam int SURVIVOR_DEPTH = 8;
   localparam int HEAP_FLOP_NODES = 16;
   localparam int DRAIN_FIFO_DEPTH = 8;
   localparam int FORWARD_FIFO_DEPTH = 8;
