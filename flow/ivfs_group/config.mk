@@ -66,11 +66,13 @@ export POST_DETAIL_PLACE_TCL = $(COMMON_DIR)/repair_setup.tcl
 export TNS_END_PERCENT = 100
 
 # Clock tree
-# The tree is built with a bound on skew and none on purpose, so that the port
-# registers stay near the mean arrival that the port budgets count from. Its
-# buffers are LVT: with the RVT family that the tree builder takes by default,
-# insertion was 475 to 518 ps at SS, against 368 to 395 ps with these.
-export CTS_ARGS = -sink_clustering_enable -clone_clock_gates \
+# The tree is built with a bound on skew and no useful skew, so that the port
+# registers stay near the mean arrival that the port budgets count from. The
+# bound is the top's, 20 ps inside the partition's 60 ps. Its buffers are LVT:
+# with the RVT family that the tree builder takes by default, insertion was
+# 475 to 518 ps at SS, against 368 to 395 ps with these.
+export CLOCK_MAX_SKEW = 40
+export CTS_ARGS = -sink_clustering_enable -clone_clock_gates -max_skew $(CLOCK_MAX_SKEW) \
 	-buf_list "BUFx4f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L"
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(COMMON_DIR)/post_cts.tcl
