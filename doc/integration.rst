@@ -501,7 +501,7 @@ assert them together or in any order.
      - 32 ``clk`` cycles
      - The engine. The register port and the DMA stages are not affected.
    * - ``reg_rst_n``
-     - 8 ``reg_clk`` cycles
+     - 8 ``reg_clk`` cycles, 13 on the shift clocks
      - The register port's handshake alone.
    * - ``dma_rst_n``
      - 8 ``clk`` cycles

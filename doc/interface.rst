@@ -423,7 +423,7 @@ whichever edge of the block they are on.
        buffers are cleared, and rises at its end. The register port and the DMA
        stages are not affected.
    * - ``reg_rst_n``
-     - 8 ``reg_clk`` cycles
+     - 8 ``reg_clk`` cycles, 13 on the shift clocks
      - Clears the register port's handshake. ``reg_ack`` is low while it is
        asserted. An access in progress may or may not take effect, and is not
        acknowledged. The engine and the DMA stages are not affected.

@@ -468,6 +468,26 @@ The minimum lengths of the Interface document are derived as follows.
 * ``reg_rst_n``, 8 ``reg_clk`` cycles: three synchronizer stages, and the
   ``clk`` side must see the request fall through its own two-stage
   synchronizer, under one ``reg_clk`` cycle.
+* ``reg_rst_n`` on the shift clocks, 13 cycles: the register file on ``clk``
+  finishes the directory trip of an access that the reset cuts, and the trip
+  must end before the next request reaches it. Otherwise the end of the trip
+  sets the done flag for the next request, which is then acknowledged with
+  the read data of the cut access and never performed. Counted in edges from
+  the assertion, the register port still takes a request at the first edge,
+  the register file takes it at the fourth, and the trip then lasts up to 15
+  edges: two to reach the directory, up to eight behind lookups of the
+  walker, four through the bank and one to finish. The walker holds eight
+  list credits, and a credit takes nine cycles to come back, so the directory
+  is free for an access at least once in nine cycles. The trip therefore ends
+  by the 19th edge. After the release, the next request passes the three
+  stages of the reset synchronizer, the request flop of the register port and
+  the two-stage request synchronizer, and the register file can take it at
+  the 7th edge. The release must therefore come at least 13 edges after the
+  assertion. The done flag of an access that was acknowledged before the
+  reset has left the ``reg_clk`` synchronizer by the 7th edge after the
+  assertion, well before that. At the functional clocks the trip ends about
+  20 ns after the assertion, while the next request needs the 8 cycles
+  (32 ns) and three ``reg_clk`` edges of the synchronizer.
 * ``dma_rst_n``, 8 ``clk`` cycles: three synchronizer stages and the two
   stages' own registers.
 
