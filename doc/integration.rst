@@ -515,8 +515,9 @@ block's pin (see Views and corners). Each bound is what the block's own path
 from the pin to its synchronizer leaves of the 833 ps, and you must read that
 file with the model so that your path to the pin is held to it. Keep
 ``scan_en`` low in functional operation, because while it is high every
-synchronized reset is held inactive. After ``rst_n`` is released, ``probe_ready`` stays low and read
-returns are discarded for 1,100 cycles (Interface, section Resets).
+synchronized reset is held inactive. After ``rst_n`` is released, read
+returns are discarded for 1,100 cycles, and ``probe_ready`` rises only after
+that window (Interface, section Resets).
 
 DMA bus
 -------

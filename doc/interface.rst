@@ -240,8 +240,8 @@ The mask table has two buffers. ``probe_ready`` is low from the cycle after a
 word with ``last`` is accepted until the input buffer has emptied and the
 other mask buffer is free, that is until the walk of the batch before has
 finished and cleared it. It is low for at least two cycles after every word
-with ``last``. After ``rst_n`` is released, ``probe_ready`` stays low for
-1,100 cycles while both buffers are cleared.
+with ``last``. After ``rst_n``, ``probe_ready`` stays low while both
+buffers are cleared (see Resets).
 
 Table fill
 ----------
@@ -399,8 +399,10 @@ Each reset is asynchronous at its pin and is synchronised to its own clock.
 Both edges are synchronised, so every port output changes only after a clock
 edge. While a reset is asserted, and until it has passed through its
 synchroniser after release, no port behind it accepts a transfer and no valid
-output is high. All ports behind one reset leave it in the same clock cycle,
-whichever edge of the block they are on.
+output is high. For each ready, the table gives the edge of the port's clock
+after the release at which it rises, counted as in section Test. The first
+transfer can happen at the next edge. A ready rises one edge later if the
+release falls close to an edge.
 
 .. list-table::
    :header-rows: 1
@@ -417,11 +419,12 @@ whichever edge of the block they are on.
        ``DIR_BASE``, ``STATUS`` and the counters. The directory keeps its
        contents. ``probe_ready``, ``fill_ready``, ``rdresp_ready``,
        ``rdreq_valid`` and ``result_valid`` are low while it is asserted.
-       After release, ``rdresp_ready`` is high at once and returns are accepted
-       and discarded for a quiet window of 1,100 cycles, with ``rdreq_valid``
-       low. ``probe_ready`` stays low for the same window, while the mask
-       buffers are cleared, and rises at its end. The register port and the DMA
-       stages are not affected.
+       After the release, returns are accepted and discarded, without setting
+       ``ERROR.stray_return``, for a quiet window of 1,100 cycles, with
+       ``rdreq_valid`` low, while the mask buffers are cleared.
+       ``rdresp_ready`` rises at the 3rd edge after the release,
+       ``fill_ready`` at the 14th and ``probe_ready`` at the 1,108th. The
+       register port and the DMA stages are not affected.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles, 13 on the shift clocks
      - Clears the register port's handshake. ``reg_ack`` is low while it is
@@ -430,8 +433,9 @@ whichever edge of the block they are on.
    * - ``dma_rst_n``
      - 8 ``clk`` cycles
      - Empties the two DMA stages. ``dma_west_ready`` and ``dma_east_valid``
-       are low while it is asserted. Words held in the stages are lost. The
-       engine and the register port are not affected.
+       are low while it is asserted. ``dma_west_ready`` rises at the 4th edge
+       after the release. Words held in the stages are lost. The engine and
+       the register port are not affected.
 
 An access to the register port while ``rst_n`` is asserted waits, with
 ``reg_ack`` low, and completes after ``rst_n`` is released. An access that was

@@ -460,8 +460,9 @@ The minimum lengths of the Interface document are derived as follows.
 * ``rst_n``, 32 ``clk`` cycles: three synchronizer stages, two pipeline
   stages to the units, one more to the partitions and the partitions' own
   input register must all see the reset, about seven cycles. The fill port
-  holds ``fill_ready`` low for 8 cycles after release, so that the partitions
-  are out of reset first. The register port's ``clk`` side keeps its
+  counts 8 cycles after the units have left reset before it raises
+  ``fill_ready``, so that the partitions are out of reset first.
+  The register port's ``clk`` side keeps its
   done flag through ``rst_n`` (it falls only with the request), so that an
   access is never acknowledged twice, and an access cut by the reset is redone
   after it. 32 cycles cover every stage with margin.
