@@ -261,7 +261,8 @@ and ``fill_last`` marks beat 2,047.
   it sets ``ERROR.fill_count``, and no batch starts on it. The tables then
   hold a mixture, and a new complete fill must follow.
 
-The tables are single copies, so ``fill_ready`` is low while a batch scans
+The port takes one beat a cycle. The tables are single copies, so
+``fill_ready`` is low while a batch scans
 (from its first list until every partition has scored its last code). It is
 also low from the end of a valid fill until the batch that uses that fill has
 finished scanning, so one valid fill serves exactly one batch. A fill can
@@ -327,7 +328,8 @@ Queries leave in order 0 to 31. The words of one query leave together, in an
 order that is free (it is the heap order). Every query sends at least one
 word: a query with no candidate sends one word with ``empty`` and
 ``last_query`` set. So every batch ends with exactly one word that has
-``last_batch`` set, even a batch with no probes.
+``last_batch`` set, even a batch with no probes. The first queries' words can
+leave while a later partition still scores.
 
 Register port
 -------------
@@ -338,7 +340,8 @@ them stable while ``reg_req`` is high. The block performs the access in the
 ``clk`` domain and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The
 host then drops ``reg_req``, and the block drops ``reg_ack``. A new access
 starts only after ``reg_ack`` is low. ``reg_rdata`` holds its value until the
-next read completes. An access takes about 8 ``reg_clk`` cycles.
+next read completes, or a read cut by ``reg_rst_n`` loads it. An access takes
+about 8 ``reg_clk`` cycles.
 
 .. list-table:: Registers (``reg_addr`` is a word address)
    :header-rows: 1
@@ -361,9 +364,11 @@ next read completes. An access takes about 8 ``reg_clk`` cycles.
    * - 0x1001
      - ``STATUS``
      - RO
-     - Bit 0 probe set open, bit 1 valid fill waiting, bit 2 scanning, bit 3
-       draining, bit 4 initialising (mask clear or quiet window after
-       ``rst_n``).
+     - Bit 0 probe set open, bit 1 valid fill waiting (from the end of a
+       valid fill until its batch starts), bit 2 scanning (until every
+       partition has scored its last code), bit 3 draining (from then until
+       the batch's last result word), bit 4 initialising (mask clear or quiet
+       window after ``rst_n``).
    * - 0x1002
      - ``ERROR``
      - RW1C
@@ -390,7 +395,9 @@ are ignored.
 
 A length above 4,096 is stored as written and read back unchanged, and the
 scan takes it as 4,096. The directory lies in SRAM and is not
-cleared by any reset. Its contents are undefined until written.
+cleared by any reset. Its contents are undefined until written. A shift
+under ``scan_en`` can overwrite the directory, so write it again after a
+shift.
 
 Resets
 ------
