@@ -244,7 +244,16 @@ Four lanes take one beat a cycle, so a list of 4,096 codes takes 1,024
 cycles. The requirement of 1,100 cycles a list therefore leaves 76 cycles a
 list for list changes, stalls and heap back-pressure. The walker, the
 directory and the read issue run ahead of the broadcast, so a change of list
-costs no cycle.
+costs no cycle on lists of 64 codes (16 beats) or more.
+
+Shorter lists lose cycles at each change, because the stream buffer has 16
+list descriptors. A list holds one from its first read request until its last
+beat has been broadcast, which takes about the memory's round trip plus 6
+cycles, and longer when the returns come back out of order. So at most 16
+lists are in flight, and a change of list after a list of B beats costs about
+(round trip + 6) / 16 - B cycles where that is positive. At a round trip of
+41 cycles that is 1.9 cycles after a list of one beat, 0.9 after two beats
+and none after four.
 
 A probe holds its mask bank for a read and a write, so the probe port takes
 one probe a cycle only while consecutive probes fall in different banks, and
