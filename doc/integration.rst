@@ -501,7 +501,7 @@ assert them together or in any order.
      - 32 ``clk`` cycles
      - The engine. The register port and the DMA stages are not affected.
    * - ``reg_rst_n``
-     - 8 ``reg_clk`` cycles
+     - 8 ``reg_clk`` cycles, 13 on the shift clocks
      - The register port's handshake alone.
    * - ``dma_rst_n``
      - 8 ``clk`` cycles
@@ -515,8 +515,9 @@ block's pin (see Views and corners). Each bound is what the block's own path
 from the pin to its synchronizer leaves of the 833 ps, and you must read that
 file with the model so that your path to the pin is held to it. Keep
 ``scan_en`` low in functional operation, because while it is high every
-synchronized reset is held inactive. After ``rst_n`` is released, ``probe_ready`` stays low and read
-returns are discarded for 1,100 cycles (Interface, section Resets).
+synchronized reset is held inactive. After ``rst_n`` is released, read
+returns are discarded for 1,100 cycles, and ``probe_ready`` rises only after
+that window (Interface, section Resets).
 
 DMA bus
 -------

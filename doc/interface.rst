@@ -240,8 +240,8 @@ The mask table has two buffers. ``probe_ready`` is low from the cycle after a
 word with ``last`` is accepted until the input buffer has emptied and the
 other mask buffer is free, that is until the walk of the batch before has
 finished and cleared it. It is low for at least two cycles after every word
-with ``last``. After ``rst_n`` is released, ``probe_ready`` stays low for
-1,100 cycles while both buffers are cleared.
+with ``last``. After ``rst_n``, ``probe_ready`` stays low while both
+buffers are cleared (see Resets).
 
 Table fill
 ----------
@@ -261,7 +261,8 @@ and ``fill_last`` marks beat 2,047.
   it sets ``ERROR.fill_count``, and no batch starts on it. The tables then
   hold a mixture, and a new complete fill must follow.
 
-The tables are single copies, so ``fill_ready`` is low while a batch scans
+The port takes one beat a cycle. The tables are single copies, so
+``fill_ready`` is low while a batch scans
 (from its first list until every partition has scored its last code). It is
 also low from the end of a valid fill until the batch that uses that fill has
 finished scanning, so one valid fill serves exactly one batch. A fill can
@@ -327,7 +328,8 @@ Queries leave in order 0 to 31. The words of one query leave together, in an
 order that is free (it is the heap order). Every query sends at least one
 word: a query with no candidate sends one word with ``empty`` and
 ``last_query`` set. So every batch ends with exactly one word that has
-``last_batch`` set, even a batch with no probes.
+``last_batch`` set, even a batch with no probes. The first queries' words can
+leave while a later partition still scores.
 
 Register port
 -------------
@@ -338,7 +340,8 @@ them stable while ``reg_req`` is high. The block performs the access in the
 ``clk`` domain and raises ``reg_ack``, with ``reg_rdata`` valid for a read. The
 host then drops ``reg_req``, and the block drops ``reg_ack``. A new access
 starts only after ``reg_ack`` is low. ``reg_rdata`` holds its value until the
-next read completes. An access takes about 8 ``reg_clk`` cycles.
+next read completes, or a read cut by ``reg_rst_n`` loads it. An access takes
+about 8 ``reg_clk`` cycles.
 
 .. list-table:: Registers (``reg_addr`` is a word address)
    :header-rows: 1
@@ -361,9 +364,11 @@ next read completes. An access takes about 8 ``reg_clk`` cycles.
    * - 0x1001
      - ``STATUS``
      - RO
-     - Bit 0 probe set open, bit 1 valid fill waiting, bit 2 scanning, bit 3
-       draining, bit 4 initialising (mask clear or quiet window after
-       ``rst_n``).
+     - Bit 0 probe set open, bit 1 valid fill waiting (from the end of a
+       valid fill until its batch starts), bit 2 scanning (until every
+       partition has scored its last code), bit 3 draining (from then until
+       the batch's last result word), bit 4 initialising (mask clear or quiet
+       window after ``rst_n``).
    * - 0x1002
      - ``ERROR``
      - RW1C
@@ -390,7 +395,9 @@ are ignored.
 
 A length above 4,096 is stored as written and read back unchanged, and the
 scan takes it as 4,096. The directory lies in SRAM and is not
-cleared by any reset. Its contents are undefined until written.
+cleared by any reset. Its contents are undefined until written. A shift
+under ``scan_en`` can overwrite the directory, so write it again after a
+shift.
 
 Resets
 ------
@@ -399,8 +406,10 @@ Each reset is asynchronous at its pin and is synchronised to its own clock.
 Both edges are synchronised, so every port output changes only after a clock
 edge. While a reset is asserted, and until it has passed through its
 synchroniser after release, no port behind it accepts a transfer and no valid
-output is high. All ports behind one reset leave it in the same clock cycle,
-whichever edge of the block they are on.
+output is high. For each ready, the table gives the edge of the port's clock
+after the release at which it rises, counted as in section Test. The first
+transfer can happen at the next edge. A ready rises one edge later if the
+release falls close to an edge.
 
 .. list-table::
    :header-rows: 1
@@ -417,21 +426,23 @@ whichever edge of the block they are on.
        ``DIR_BASE``, ``STATUS`` and the counters. The directory keeps its
        contents. ``probe_ready``, ``fill_ready``, ``rdresp_ready``,
        ``rdreq_valid`` and ``result_valid`` are low while it is asserted.
-       After release, ``rdresp_ready`` is high at once and returns are accepted
-       and discarded for a quiet window of 1,100 cycles, with ``rdreq_valid``
-       low. ``probe_ready`` stays low for the same window, while the mask
-       buffers are cleared, and rises at its end. The register port and the DMA
-       stages are not affected.
+       After the release, returns are accepted and discarded, without setting
+       ``ERROR.stray_return``, for a quiet window of 1,100 cycles, with
+       ``rdreq_valid`` low, while the mask buffers are cleared.
+       ``rdresp_ready`` rises at the 3rd edge after the release,
+       ``fill_ready`` at the 14th and ``probe_ready`` at the 1,108th. The
+       register port and the DMA stages are not affected.
    * - ``reg_rst_n``
-     - 8 ``reg_clk`` cycles
+     - 8 ``reg_clk`` cycles, 13 on the shift clocks
      - Clears the register port's handshake. ``reg_ack`` is low while it is
        asserted. An access in progress may or may not take effect, and is not
        acknowledged. The engine and the DMA stages are not affected.
    * - ``dma_rst_n``
      - 8 ``clk`` cycles
      - Empties the two DMA stages. ``dma_west_ready`` and ``dma_east_valid``
-       are low while it is asserted. Words held in the stages are lost. The
-       engine and the register port are not affected.
+       are low while it is asserted. ``dma_west_ready`` rises at the 4th edge
+       after the release. Words held in the stages are lost. The engine and
+       the register port are not affected.
 
 An access to the register port while ``rst_n`` is asserted waits, with
 ``reg_ack`` low, and completes after ``rst_n`` is released. An access that was

@@ -244,7 +244,16 @@ Four lanes take one beat a cycle, so a list of 4,096 codes takes 1,024
 cycles. The requirement of 1,100 cycles a list therefore leaves 76 cycles a
 list for list changes, stalls and heap back-pressure. The walker, the
 directory and the read issue run ahead of the broadcast, so a change of list
-costs no cycle.
+costs no cycle on lists of 64 codes (16 beats) or more.
+
+Shorter lists lose cycles at each change, because the stream buffer has 16
+list descriptors. A list holds one from its first read request until its last
+beat has been broadcast, which takes about the memory's round trip plus 6
+cycles, and longer when the returns come back out of order. So at most 16
+lists are in flight, and a change of list after a list of B beats costs about
+(round trip + 6) / 16 - B cycles where that is positive. At a round trip of
+41 cycles that is 1.9 cycles after a list of one beat, 0.9 after two beats
+and none after four.
 
 A probe holds its mask bank for a read and a write, so the probe port takes
 one probe a cycle only while consecutive probes fall in different banks, and
@@ -460,14 +469,35 @@ The minimum lengths of the Interface document are derived as follows.
 * ``rst_n``, 32 ``clk`` cycles: three synchronizer stages, two pipeline
   stages to the units, one more to the partitions and the partitions' own
   input register must all see the reset, about seven cycles. The fill port
-  holds ``fill_ready`` low for 8 cycles after release, so that the partitions
-  are out of reset first. The register port's ``clk`` side keeps its
+  counts 8 cycles after the units have left reset before it raises
+  ``fill_ready``, so that the partitions are out of reset first.
+  The register port's ``clk`` side keeps its
   done flag through ``rst_n`` (it falls only with the request), so that an
   access is never acknowledged twice, and an access cut by the reset is redone
   after it. 32 cycles cover every stage with margin.
 * ``reg_rst_n``, 8 ``reg_clk`` cycles: three synchronizer stages, and the
   ``clk`` side must see the request fall through its own two-stage
   synchronizer, under one ``reg_clk`` cycle.
+* ``reg_rst_n`` on the shift clocks, 13 cycles: the register file on ``clk``
+  finishes the directory trip of an access that the reset cuts, and the trip
+  must end before the next request reaches it. Otherwise the end of the trip
+  sets the done flag for the next request, which is then acknowledged with
+  the read data of the cut access and never performed. Counted in edges from
+  the assertion, the register port still takes a request at the first edge,
+  the register file takes it at the fourth, and the trip then lasts up to 15
+  edges: two to reach the directory, up to eight behind lookups of the
+  walker, four through the bank and one to finish. The walker holds eight
+  list credits, and a credit takes nine cycles to come back, so the directory
+  is free for an access at least once in nine cycles. The trip therefore ends
+  by the 19th edge. After the release, the next request passes the three
+  stages of the reset synchronizer, the request flop of the register port and
+  the two-stage request synchronizer, and the register file can take it at
+  the 7th edge. The release must therefore come at least 13 edges after the
+  assertion. The done flag of an access that was acknowledged before the
+  reset has left the ``reg_clk`` synchronizer by the 7th edge after the
+  assertion, well before that. At the functional clocks the trip ends about
+  20 ns after the assertion, while the next request needs the 8 cycles
+  (32 ns) and three ``reg_clk`` edges of the synchronizer.
 * ``dma_rst_n``, 8 ``clk`` cycles: three synchronizer stages and the two
   stages' own registers.
 
