@@ -379,7 +379,7 @@ about 8 ``reg_clk`` cycles.
      - ``DIR_BASE``
      - RW
      - Bits 25:0: base for the next ``DIR_ENTRY`` write, or the base of the
-       last entry read.
+       last entry read. No reset clears it, and it is undefined until written.
    * - 0x1004
      - ``BATCH_COUNT``
      - RO
@@ -422,10 +422,10 @@ release falls close to an edge.
      - 32 ``clk`` cycles
      - Clears the whole engine: probe sets and the probe port's input buffer,
        fill state (the tables become invalid), batches in progress, heaps,
-       results in flight, ``ERROR``,
-       ``DIR_BASE``, ``STATUS`` and the counters. The directory keeps its
-       contents. ``probe_ready``, ``fill_ready``, ``rdresp_ready``,
-       ``rdreq_valid`` and ``result_valid`` are low while it is asserted.
+       results in flight, ``ERROR``, ``STATUS`` and the counters. The
+       directory and ``DIR_BASE`` keep their contents. ``probe_ready``,
+       ``fill_ready``, ``rdresp_ready``, ``rdreq_valid`` and ``result_valid``
+       are low while it is asserted.
        After the release, returns are accepted and discarded, without setting
        ``ERROR.stray_return``, for a quiet window of 1,100 cycles, with
        ``rdreq_valid`` low, while the mask buffers are cleared.

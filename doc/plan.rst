@@ -473,8 +473,10 @@ The minimum lengths of the Interface document are derived as follows.
   ``fill_ready``, so that the partitions are out of reset first.
   The register port's ``clk`` side keeps its
   done flag through ``rst_n`` (it falls only with the request), so that an
-  access is never acknowledged twice, and an access cut by the reset is redone
-  after it. 32 cycles cover every stage with margin.
+  access is never acknowledged twice. It finishes no access while ``rst_n``
+  is asserted, and ``DIR_BASE`` has no reset, so an access cut by the reset
+  is redone after it with the state that the host gave it. 32 cycles cover
+  every stage with margin.
 * ``reg_rst_n``, 8 ``reg_clk`` cycles: three synchronizer stages, and the
   ``clk`` side must see the request fall through its own two-stage
   synchronizer, under one ``reg_clk`` cycle.
