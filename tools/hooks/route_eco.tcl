@@ -24,7 +24,7 @@ route_eco_functional
 extract_parasitics -for_timing -ext_model_file $rules
 set cells_before [route_eco_summary before [detailed_route_num_drvs]]
 
-# Repair setup and hold
+# Margins and options of the repairs
 # The route step erases the slack margins of the earlier steps, so they come
 # in as ROUTE_SETUP_MARGIN and ROUTE_HOLD_MARGIN. A level's config can set a
 # setup margin of its own for this step in ROUTE_SETUP_SLACK_MARGIN.
@@ -43,12 +43,13 @@ if {[env_var_exists_and_non_empty ROUTE_HOLD_MARGIN]} {
 if {[env_var_exists_and_non_empty ROUTE_HOLD_ARGS]} {
   set hold_args [list -hold_args $::env(ROUTE_HOLD_ARGS)]
 }
-log_cmd repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
-  -extract_args [list -ext_model_file $rules] {*}$hold_args
 
-# Repair hold in shift mode
-# A level's config can keep a margin here in ROUTE_SHIFT_HOLD_MARGIN, and
-# pnr.mk gives the level's own options of hold repair in ROUTE_HOLD_ARGS.
+# Repair hold in shift mode first
+# This repair sees no functional setup, and a functional input path that is
+# also short in shift can take its padding. The functional repair therefore
+# comes last and mends the setup that this one costs. A level's config can
+# keep a margin here in ROUTE_SHIFT_HOLD_MARGIN, and pnr.mk gives the level's
+# own options of hold repair in ROUTE_HOLD_ARGS.
 if {[env_var_exists_and_non_empty SHIFT_SDC]} {
   read_sdc $::env(SHIFT_SDC)
   set_propagated_clock [all_clocks]
@@ -58,6 +59,18 @@ if {[env_var_exists_and_non_empty SHIFT_SDC]} {
     set shift_margin $::env(ROUTE_SHIFT_HOLD_MARGIN)
   }
   log_cmd repair_routed_timing -hold_margin $shift_margin -extract_args [list -ext_model_file $rules] {*}$hold_args
+  route_eco_functional
+}
+
+# Repair setup and hold in functional mode
+log_cmd repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
+  -extract_args [list -ext_model_file $rules] {*}$hold_args
+
+# Report shift hold after the functional repair
+if {[env_var_exists_and_non_empty SHIFT_SDC]} {
+  read_sdc $::env(SHIFT_SDC)
+  set_propagated_clock [all_clocks]
+  puts [format "route eco: shift mode after the functional repair, hold WNS %.1f ps" [worst_slack -min]]
   route_eco_functional
 }
 
