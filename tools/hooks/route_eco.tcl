@@ -44,13 +44,14 @@ if {[env_var_exists_and_non_empty ROUTE_HOLD_ARGS]} {
   set hold_args [list -hold_args $::env(ROUTE_HOLD_ARGS)]
 }
 
-# Repair hold in shift mode first
-# This repair sees no functional setup, and a functional input path that is
-# also short in shift can take its padding. The functional repair therefore
-# comes last and mends the setup that this one costs. A level's config can
-# keep a margin here in ROUTE_SHIFT_HOLD_MARGIN, and pnr.mk gives the level's
-# own options of hold repair in ROUTE_HOLD_ARGS.
-if {[env_var_exists_and_non_empty SHIFT_SDC]} {
+# Repair hold in shift mode
+# This repair sees no functional setup. A level's config can keep a margin
+# here in ROUTE_SHIFT_HOLD_MARGIN, and pnr.mk gives the level's own options of
+# hold repair in ROUTE_HOLD_ARGS.
+proc ::route_eco_shift {rules hold_args} {
+  if {![env_var_exists_and_non_empty SHIFT_SDC]} {
+    return
+  }
   read_sdc $::env(SHIFT_SDC)
   set_propagated_clock [all_clocks]
   puts [format "route eco: shift mode, hold WNS %.1f ps" [worst_slack -min]]
@@ -62,15 +63,26 @@ if {[env_var_exists_and_non_empty SHIFT_SDC]} {
   route_eco_functional
 }
 
-# Repair setup and hold in functional mode
+# Order the two repairs
+# With ROUTE_SHIFT_REPAIR_FIRST = 1 the shift repair comes first and the
+# functional repair, under its setup floor, mends the setup that the shift
+# repair costs. Otherwise the functional repair comes first, and its padding
+# of the ports' hold paths leaves the shift repair little to do.
+set shift_first [expr {[env_var_exists_and_non_empty ROUTE_SHIFT_REPAIR_FIRST] && $::env(ROUTE_SHIFT_REPAIR_FIRST)}]
+if {$shift_first} {
+  route_eco_shift $rules $hold_args
+}
 log_cmd repair_routed_timing -setup_margin $setup_margin -hold_margin $hold_margin \
   -extract_args [list -ext_model_file $rules] {*}$hold_args
+if {!$shift_first} {
+  route_eco_shift $rules $hold_args
+}
 
-# Report shift hold after the functional repair
+# Report shift hold after both repairs
 if {[env_var_exists_and_non_empty SHIFT_SDC]} {
   read_sdc $::env(SHIFT_SDC)
   set_propagated_clock [all_clocks]
-  puts [format "route eco: shift mode after the functional repair, hold WNS %.1f ps" [worst_slack -min]]
+  puts [format "route eco: shift mode after both repairs, hold WNS %.1f ps" [worst_slack -min]]
   route_eco_functional
 }
 
