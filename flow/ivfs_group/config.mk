@@ -100,6 +100,11 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
 # layout's, and with no margin one of them read 4.9 ps.
 export ROUTE_SETUP_SLACK_MARGIN = 20
 export ROUTE_SHIFT_HOLD_MARGIN = 7
+# The shift repair goes first, because it sees no functional setup, and on
+# the drain's output registers, whose data path from drain_out_ready is short
+# in both modes, its padding took setup to -6.1 ps. The functional repair then
+# mends setup under the 20 ps floor.
+export ROUTE_SHIFT_REPAIR_FIRST = 1
 
 # Reports
 export TIMING_SDC = $(PROJECT_ROOT)/constraints/ivfs_group_func.sdc

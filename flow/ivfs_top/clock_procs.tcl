@@ -98,37 +98,42 @@ proc table_value {index values point} {
 # An east buffer is flipped, so that its pins mirror those of its west twin.
 # A buffer that would overlap a tap or another fixed cell moves by whole sites
 # to the nearest free place, since a few sites change no delay that matters.
-proc place_buffer {inst x y east} {
+# With rows above 1, a row that has no such place passes the search to the
+# row above it.
+proc place_buffer {inst x y east {rows 1}} {
   global block dbu site_width row_height buffer_width
   set width [expr {round($buffer_width * $dbu)}]
   set site [expr {round($site_width * $dbu)}]
-  set row_y [expr {round(floor($y / $row_height) * $row_height * $dbu)}]
   set left [expr {round(round(($x - $buffer_width / 2.0) / $site_width) * $site_width * $dbu)}]
   if {$east} {
     set left [expr {round(round(($x + $buffer_width / 2.0) / $site_width) * $site_width * $dbu) - $width}]
-  }
-  set fixed {}
-  foreach other [$block getInsts] {
-    set box [$other getBBox]
-    if {[$other isFixed] && [$box yMin] <= $row_y && [$box yMax] > $row_y} {
-      lappend fixed [list [$box xMin] [$box xMax]]
-    }
   }
   set shifts {0}
   for {set step 1} {$step <= 2 * $width / $site} {incr step} {
     lappend shifts $step [expr {-$step}]
   }
-  foreach shift $shifts {
-    set start [expr {$left + $shift * $site}]
-    set clear 1
-    foreach span $fixed {
-      if {[lindex $span 0] < $start + $width && [lindex $span 1] > $start} {
-        set clear 0
-        break
+  set clear 0
+  for {set row 0} {$row < $rows && !$clear} {incr row} {
+    set row_y [expr {round((floor($y / $row_height) + $row) * $row_height * $dbu)}]
+    set fixed {}
+    foreach other [$block getInsts] {
+      set box [$other getBBox]
+      if {[$other isFixed] && [$box yMin] <= $row_y && [$box yMax] > $row_y} {
+        lappend fixed [list [$box xMin] [$box xMax]]
       }
     }
-    if {$clear} {
-      break
+    foreach shift $shifts {
+      set start [expr {$left + $shift * $site}]
+      set clear 1
+      foreach span $fixed {
+        if {[lindex $span 0] < $start + $width && [lindex $span 1] > $start} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        break
+      }
     }
   }
   if {!$clear} {
@@ -154,14 +159,14 @@ proc place_buffer {inst x y east} {
 }
 
 # Create a buffer between a driving net and a new net
-proc add_buffer {name input_net x y east} {
+proc add_buffer {name input_net x y east {rows 1}} {
   global block buffer_master
   set inst [odb::dbInst_create $block $buffer_master $name]
   set output_net [odb::dbNet_create $block ${name}_out]
   $output_net setSigType CLOCK
   [$inst findITerm A] connect $input_net
   [$inst findITerm Y] connect $output_net
-  place_buffer $inst $x $y $east
+  place_buffer $inst $x $y $east $rows
   return $output_net
 }
 

@@ -247,7 +247,7 @@ foreach corner $::env(CORNERS) {
 # registers are placed, and the tree's root buffer moves beside its last
 # stage. Left at the pin, the root would take the clock back down the channel
 # and up again.
-global register_net register_loads register_roots register_pins register_floor
+global register_net register_loads register_roots register_pins register_floor register_pin_x
 
 # Find the band's lowest row that runs across every span
 set reach [expr {round(($::env(BRANCH_SPAN_MAX) / 2.0 + 2 * $buffer_width) * $dbu)}]
@@ -280,8 +280,18 @@ foreach iterm [$register_net getITerms] {
 set register_pins [register_clock_pins reg_clk]
 set registers [register_clock_pins clk]
 
+# Drive the wire up the channel from a stage beside the pin
+# A timing model lumps the wire of a clock pin's own net as a load without its
+# resistance. Stage 0 therefore stands next to the pin, as the H's first trunk
+# buffer does, so that the wire up to the band stays inside the model's arcs.
+# The port buffers fill the strip's rows next to the pin, so it takes the
+# first free place in the strip above it.
+set register_pin_box [[lindex [[$block findBTerm reg_clk] getBPins] 0] getBBox]
+set register_pin_x [expr {([$register_pin_box xMin] + [$register_pin_box xMax]) / 2.0 / $dbu}]
+
 proc build_register_chain {stages span} {
-  global block dbu register_net register_loads register_roots centre_x row_height register_floor buffer_width
+  global block dbu register_net register_loads register_roots centre_x row_height register_floor buffer_width \
+    register_pin_x
   foreach iterm $register_loads {
     $iterm disconnect
   }
@@ -292,7 +302,8 @@ proc build_register_chain {stages span} {
       odb::dbNet_destroy $net
     }
   }
-  set net $register_net
+  set strip_rows [expr {int(round($::env(PORT_STRIP) / $row_height)) - 2}]
+  set net [add_buffer reg_clk_delay_0 $register_net $register_pin_x [expr {$row_height * 2}] 0 $strip_rows]
   for {set stage 1} {$stage <= $stages} {incr stage} {
     set x [expr {$centre_x + ($stage % 2 ? -0.5 : 0.5) * $span}]
     if {$stage == 1} {
