@@ -8,8 +8,8 @@ it. Runs are named by their testbench plusargs (``test=...``). Rows 18 to 21
 come from a second reading of the plan, rows 22 and 23 from the layout, and
 rows 24 to 31 from a reading of release 1.0's views and records as a chip
 integration team reads them, rows 32 to 34 from release 1.1's sign-off
-runs and views, and rows 44 to 53 from a reading of release 1.2 as it was
-handed off.
+runs and views, rows 44 to 53 from a reading of release 1.2 as it was
+handed off, and rows 54 to 58 from a reading of release 1.3.
 
 .. list-table::
    :header-rows: 1
@@ -533,3 +533,50 @@ handed off.
      - minor
      - Every README figure has its report line in the release record.
      - The release 1.3 record
+   * - 54
+     - ``DIR_BASE`` is written, then a ``DIR_ENTRY`` write is cut by
+       ``rst_n`` before the ``clk`` side takes it. The write is performed
+       again after the reset, but ``rst_n`` has cleared ``DIR_BASE``, so the
+       entry gets base 0 while the host holds an acknowledge. A ``DIR_BASE``
+       write that reaches the register file as ``rst_n`` takes effect is
+       acknowledged and not performed.
+     - serious
+     - ``DIR_BASE`` has no reset, and the register file finishes no access
+       while ``rst_n`` is asserted, so a cut access is made again with the
+       state that the host gave it.
+     - ``test=registers``: both writes cut by ``rst_n`` at every ``clk``
+       offset from the request to the acknowledge
+   * - 55
+     - On the list after the one that fills the heaps, a query keeps most of
+       its survivors early in the list, so one lane and query's FIFO of four
+       entries fills and stalls all four partitions. Over random draws, a
+       sixth of the lists passed 1,100 cycles at a round trip of 131 cycles,
+       and about one in eighty at 100.
+     - serious
+     - Eight entries in every survivor FIFO, at every lane count.
+     - ``make latency-draws``: the workload at round trips of 100 and 131
+       cycles over many seeds
+   * - 56
+     - The partition's tree settings said that the tree had a skew bound, and
+       had none, so only ``make clock-targets`` would see a rebuild that
+       passed the 60 ps.
+     - minor
+     - The tree builder gets the 40 ps bound again.
+     - ``make clock-targets`` in the release 1.4 run
+   * - 57
+     - The top's timing models read the register port's pins up to 14.7 ps
+       from flat timing, because the 224 um of ``reg_clk`` wire from the pin
+       to the delay chain's first stage was one lumped load on the pin's net.
+     - minor
+     - A chain stage stands next to the pin, so that the wire lies behind a
+       cell and inside the model's arcs.
+     - ``make views`` on the release 1.4 run
+   * - 58
+     - After the detailed route, the partition's hold repair in shift mode
+       padded ``drain_out_ready`` to ``u_drain.drain_out_data``, a path that
+       is short in both modes, and took its functional setup to -6.1 ps,
+       because that repair sees no functional setup.
+     - minor
+     - Hold is repaired in shift mode first and in functional mode last,
+       under the 20 ps setup floor.
+     - The partition's route step and sign-off in the release 1.4 run

@@ -870,9 +870,9 @@ Causes of the large units
    * - Unit
      - What sets its size
    * - Heap bank
-     - 2,716 flops a bank. Levels 0 to 3 and node 63 of two heaps are 1,120
-       flops (2 x 16 nodes of 35 bits), and the eight survivor queues are as
-       many again (8 x 4 entries of 35 bits). An insert decides levels 0 to 3
+     - 3,836 flops a bank. Levels 0 to 3 and node 63 of two heaps are 1,120
+       flops (2 x 16 nodes of 35 bits), and the eight survivor queues twice
+       as many (8 x 8 entries of 35 bits). An insert decides levels 0 to 3
        in one cycle with 23 compares of 35 bits (the new key against the two
        roots and nodes 1 to 14, and the seven sibling orders), behind a
        two-way query select of 15 nodes (525 bits). The compares and the node
@@ -1442,9 +1442,16 @@ behind the buffer. On global routes the partition reads the functional
 constraints again and repairs setup only. Those routes put the drain's
 output registers about 15 ps later at FF than extraction does, and hold
 repair there added over 2,000 buffers for misses that were not real. After
-the detailed route, hold repair pads only the ends that miss its 5 ps
-margin, and may not take setup below 20 ps. In shift mode it keeps 7 ps,
-because sign-off reads the short scan paths up to 3 ps below the layout.
+the detailed route, the partition repairs hold first in shift mode, to 7 ps,
+because sign-off reads the short scan paths up to 3 ps below the layout. That
+repair sees no functional setup, and a functional input path that is also
+short in shift (``drain_out_ready`` to ``u_drain.drain_out_data``) can take
+its padding, so the functional repair comes last. It pads only the ends that
+miss its 5 ps margin, and may not take setup below 20 ps. The top keeps the
+other order. Its functional repair pads the ports' hold paths under the setup
+floor first, which leaves the shift repair little to do. In the other order
+the shift repair padded ``dma_east_ready`` and ``fill_data`` for hold in
+shift and left 750 functional endpoints short of the port margins.
 
 The top's hold repair stops at 2 ps in the layout's own count. Its worst hold
 path in S14 is ``fill_data[178]`` to ``u_fill.port_data[178]`` at +5.6 ps at FF
