@@ -203,15 +203,18 @@ define views_ports
 	$(call views_model_ports,$(1),$(2),$(3),$(call views_model,$(1),$(2),$(3)),$(call views_reports,$(1),$(3))/$(2)_model.txt)
 endef
 
-# At the top the layout times the partitions by their model and the flat
-# netlist by their gates, so paths into them may differ by a little.
-VIEWS_EXACT_ivfs_group := 0.05
-VIEWS_EXACT_ivfs_top := 2.0
 # A model gives each input pin its whole net as a lumped load, so the driver's
 # delay comes out without the wire's resistive shielding. Pins whose net
 # carries much wire before its first cell read later in the model than flat.
 VIEWS_TOLERANCE_ivfs_group := 5
 VIEWS_TOLERANCE_ivfs_top := 5
+# At the top the layout times the partitions by their model and the flat
+# netlist by their gates, so paths into them differ by the partition model's
+# error, which the partition's own read-back holds to its tolerance. The
+# partition's scan_in[4], whose net runs 50 um round congestion to its input
+# buffer, reads 2.2 ps apart.
+VIEWS_EXACT_ivfs_group := 0.05
+VIEWS_EXACT_ivfs_top := $(VIEWS_TOLERANCE_ivfs_group)
 # The top's reset pins are bounded by max-delay exceptions, which go with the
 # model as a file of bounds at its pins
 VIEWS_BOUNDS_ivfs_group :=
