@@ -26,8 +26,9 @@ set cells_before [route_eco_summary before [detailed_route_num_drvs]]
 
 # Margins and options of the repairs
 # The route step erases the slack margins of the earlier steps, so they come
-# in as ROUTE_SETUP_MARGIN and ROUTE_HOLD_MARGIN. A level's config can set a
-# setup margin of its own for this step in ROUTE_SETUP_SLACK_MARGIN.
+# in as ROUTE_SETUP_MARGIN and ROUTE_HOLD_MARGIN. A level's config can set
+# margins of its own for this step in ROUTE_SETUP_SLACK_MARGIN and
+# ROUTE_HOLD_SLACK_MARGIN.
 set setup_margin 0
 set hold_margin 0
 set hold_args {}
@@ -39,6 +40,9 @@ if {[env_var_exists_and_non_empty ROUTE_SETUP_SLACK_MARGIN]} {
 }
 if {[env_var_exists_and_non_empty ROUTE_HOLD_MARGIN]} {
   set hold_margin $::env(ROUTE_HOLD_MARGIN)
+}
+if {[env_var_exists_and_non_empty ROUTE_HOLD_SLACK_MARGIN]} {
+  set hold_margin $::env(ROUTE_HOLD_SLACK_MARGIN)
 }
 if {[env_var_exists_and_non_empty ROUTE_HOLD_ARGS]} {
   set hold_args [list -hold_args $::env(ROUTE_HOLD_ARGS)]
