@@ -100,6 +100,13 @@ export POST_GLOBAL_ROUTE_TCL = $(LEVEL_DIR)/post_global_route.tcl
 # layout's, and with no margin one of them read 4.9 ps.
 export ROUTE_SETUP_SLACK_MARGIN = 20
 export ROUTE_SHIFT_HOLD_MARGIN = 7
+# Functional hold is repaired to 12 ps at this step, because sign-off reads
+# the input paths from code_data about 6 ps below the layout at FF (+3.2 ps
+# against +9.1 ps with 9 ps here). The constraints count those inputs from a
+# register at the mean arrival, which the layout picks with both corners
+# loaded and sign-off at FF alone. The repair stops near 10.5 ps under the
+# 20 ps setup floor.
+export ROUTE_HOLD_SLACK_MARGIN = 12
 # The shift repair goes first, because it sees no functional setup, and on
 # the drain's output registers, whose data path from drain_out_ready is short
 # in both modes, its padding took setup to -6.1 ps. The functional repair then
