@@ -841,12 +841,18 @@ module ivfs_tb;
     end
   end
 
+  // DIR_BASE as the host last wrote it
+  logic [25:0] dir_base_written = '0;
+
   task automatic reg_write_word(input logic [12:0] address, input logic [31:0] data);
     logic [31:0] unused;
     bit acknowledged;
     reg_access(1, address, data, unused, acknowledged);
     if (!acknowledged) begin
       bench_fail($sformatf("write to %h not acknowledged", address));
+    end
+    if (address == REG_DIR_BASE) begin
+      dir_base_written = data[25:0];
     end
   endtask
 
@@ -1622,7 +1628,6 @@ module ivfs_tb;
     reg_expect(REG_ERROR, 32'hFFFF_FFFF, 32'h0, "ERROR after reset");
     reg_expect(REG_BATCH_COUNT, 32'hFFFF_FFFF, 32'h0, "BATCH_COUNT after reset");
     reg_expect(REG_SCAN_CYCLES, 32'hFFFF_FFFF, 32'h0, "SCAN_CYCLES after reset");
-    reg_expect(REG_DIR_BASE, 32'hFFFF_FFFF, 32'h0, "DIR_BASE after reset");
     reg_write_word(REG_ID, 32'h0);
     reg_write_word(REG_STATUS, 32'hFFFF_FFFF);
     reg_write_word(REG_BATCH_COUNT, 32'h55);
@@ -1873,7 +1878,7 @@ module ivfs_tb;
     // registers after the reset, while the window is open
     wait_cycles(30);
     reg_expect(REG_STATUS, 32'h10, 32'h10, "STATUS in the quiet window");
-    reg_expect(REG_DIR_BASE, 32'hFFFF_FFFF, 32'h0, "DIR_BASE after rst_n");
+    reg_expect(REG_DIR_BASE, 32'hFFFF_FFFF, {6'b0, dir_base_written}, "DIR_BASE through rst_n");
     reg_expect(REG_BATCH_COUNT, 32'hFFFF_FFFF, 32'h0, "BATCH_COUNT after rst_n");
     reg_expect(REG_SCAN_CYCLES, 32'hFFFF_FFFF, 32'h0, "SCAN_CYCLES after rst_n");
 
@@ -2624,8 +2629,8 @@ module ivfs_tb;
     if (!acknowledged || ack_cycle <= release_cycle) begin
       bench_fail("a read made during rst_n was acknowledged before the release");
     end
-    if (rdata != 0) begin
-      bench_fail($sformatf("DIR_BASE read during rst_n returned %h, not its value after the reset", rdata));
+    if (rdata != 32'h0123_4567) begin
+      bench_fail($sformatf("DIR_BASE read during rst_n returned %h, not the 01234567 written before the reset", rdata));
     end
     @(posedge clk);
     #(clk_high * 0.5);
@@ -2653,18 +2658,148 @@ module ivfs_tb;
     shift_sequence();
   endtask
 
+  // register accesses cut by rst_n
+
+  // clk cycles after reg_req within which reg_ack must rise
+  localparam int ACCESS_CYCLES_BOUND = 200;
+
+  // Assert rst_n for its minimum length from a clk cycle counted from the
+  // rise of reg_req, where cycle 0 is the one in which it rises, and tell
+  // whether reg_ack had already risen
+  task automatic cut_access(input int offset, output bit after_ack);
+    wait (reg_req);
+    if (offset > 0) begin
+      wait_cycles(offset);
+      #(clk_high * 0.3 + realtime'(random_below(100)) * clk_low / 200.0);
+    end
+    after_ack = reg_ack === 1'b1;
+    rst_n = 1'b0;
+    wait_cycles(RST_MIN_CYCLES);
+    #(clk_high * 0.5);
+    rst_n = 1'b1;
+  endtask
+
+  // Read DIR_BASE, then the entry, then DIR_BASE again, which the entry's
+  // read has loaded with the entry's base
+  task automatic expect_directory(input int list, input logic [25:0] base, input int length, input string what);
+    logic [31:0] kept;
+    logic [31:0] entry;
+    logic [31:0] loaded;
+    reg_read_word(REG_DIR_BASE, kept);
+    reg_read_word(13'(list), entry);
+    reg_read_word(REG_DIR_BASE, loaded);
+    if (kept[25:0] !== base || entry[12:0] !== 13'(length) || loaded[25:0] !== base) begin
+      bench_fail($sformatf("%s: DIR_BASE %h, DIR_ENTRY[%0d] length %0d with base %h; expected base %h, length %0d",
+                           what, kept[25:0], list, entry[12:0], loaded[25:0], base, length));
+    end
+  endtask
+
+  // A DIR_ENTRY write cut by rst_n is made again after it, with the base
+  // that the host wrote before the reset. The sweep ends with the first cut
+  // that falls after reg_ack.
+  task automatic sweep_cut_entry_writes();
+    logic [31:0] rdata;
+    logic [25:0] base;
+    bit acknowledged;
+    bit after_ack;
+    int offset;
+    int length;
+
+    offset = 0;
+    after_ack = 0;
+    while (!after_ack) begin
+      base = 26'h137_F0CE + 26'(offset) * 26'h1_0001;
+      length = 2211 + offset;
+      reg_write_word(REG_DIR_BASE, {6'b0, base});
+      fork
+        reg_access(1, 13'd3078, 32'(length), rdata, acknowledged);
+        cut_access(offset, after_ack);
+      join
+      if (!acknowledged) begin
+        bench_fail($sformatf("DIR_ENTRY write cut by rst_n in clk cycle %0d not acknowledged", offset));
+      end
+      expect_directory(3078, base, length, $sformatf("DIR_ENTRY write cut by rst_n in clk cycle %0d", offset));
+      offset = offset + 1;
+      if (offset > ACCESS_CYCLES_BOUND) begin
+        bench_fail($sformatf("no DIR_ENTRY write acknowledged within %0d clk cycles", ACCESS_CYCLES_BOUND));
+      end
+    end
+    $display("[ivfs_tb] DIR_ENTRY writes cut by rst_n in clk cycles 0 to %0d, the last after reg_ack", offset - 1);
+  endtask
+
+  // A DIR_BASE write cut by rst_n is kept, and the next entry write uses it
+  task automatic sweep_cut_base_writes();
+    logic [31:0] rdata;
+    logic [25:0] base;
+    bit acknowledged;
+    bit after_ack;
+    int offset;
+    int length;
+
+    offset = 0;
+    after_ack = 0;
+    while (!after_ack) begin
+      base = 26'h2C8_0F31 - 26'(offset) * 26'h1_0001;
+      length = 1500 + offset;
+      fork
+        reg_access(1, REG_DIR_BASE, {6'b0, base}, rdata, acknowledged);
+        cut_access(offset, after_ack);
+      join
+      if (!acknowledged) begin
+        bench_fail($sformatf("DIR_BASE write cut by rst_n in clk cycle %0d not acknowledged", offset));
+      end
+      reg_write_word(13'd1029, 32'(length));
+      expect_directory(1029, base, length, $sformatf("DIR_BASE write cut by rst_n in clk cycle %0d", offset));
+      offset = offset + 1;
+      if (offset > ACCESS_CYCLES_BOUND) begin
+        bench_fail($sformatf("no DIR_BASE write acknowledged within %0d clk cycles", ACCESS_CYCLES_BOUND));
+      end
+    end
+    $display("[ivfs_tb] DIR_BASE writes cut by rst_n in clk cycles 0 to %0d, the last after reg_ack", offset - 1);
+  endtask
+
+  // A DIR_ENTRY read cut by rst_n returns the length and loads the base
+  task automatic sweep_cut_entry_reads();
+    logic [31:0] rdata;
+    logic [31:0] value;
+    bit acknowledged;
+    bit after_ack;
+    int offset;
+
+    reg_write_word(REG_DIR_BASE, 32'h0064_2A1B);
+    reg_write_word(13'd2047, 32'd777);
+    offset = 0;
+    after_ack = 0;
+    while (!after_ack) begin
+      reg_write_word(REG_DIR_BASE, 32'(offset));
+      fork
+        reg_access(0, 13'd2047, 32'd0, rdata, acknowledged);
+        cut_access(offset, after_ack);
+      join
+      reg_read_word(REG_DIR_BASE, value);
+      if (!acknowledged || rdata[12:0] != 13'd777 || value[25:0] != 26'h064_2A1B) begin
+        bench_fail($sformatf("DIR_ENTRY read cut by rst_n in clk cycle %0d: acknowledged %b, length %0d, DIR_BASE %h after it; expected length 777, DIR_BASE 0642a1b",
+                             offset, acknowledged, rdata[12:0], value[25:0]));
+      end
+      offset = offset + 1;
+      if (offset > ACCESS_CYCLES_BOUND) begin
+        bench_fail($sformatf("no DIR_ENTRY read acknowledged within %0d clk cycles", ACCESS_CYCLES_BOUND));
+      end
+    end
+    $display("[ivfs_tb] DIR_ENTRY reads cut by rst_n in clk cycles 0 to %0d, the last after reg_ack", offset - 1);
+  endtask
+
   // resets at their minimum lengths, alone, together and across a transfer
   task automatic test_reset_min();
     int pool [$];
     int batch;
     int lost_before;
     logic [31:0] rdata;
-    logic [31:0] value;
     logic [31:0] held_word;
     bit held_open;
     bit acknowledged;
 
-    watchdog_cycles = 50000;
+    watchdog_cycles = 70000;
     memory_latency_max = 40;
     dma_enable = 1;
     dma_valid_percent = 70;
@@ -2728,42 +2863,10 @@ module ivfs_tb;
     wait_drained(batch + 1, batch_limit(batch));
     $display("[ivfs_tb] resets alone and together done");
 
-    // rst_n pulse in each clk cycle of a register transfer
-    for (int offset = 0; offset < 48; offset++) begin
-      logic [31:0] written;
-      written = 32'(offset + 1);
-      fork
-        begin
-          if (offset % 2 == 0) begin
-            reg_access(0, REG_ID, '0, rdata, acknowledged);
-            if (rdata != ID_VALUE + 32'(lanes)) begin
-              bench_fail($sformatf("ID read across rst_n at offset %0d returned %h", offset, rdata));
-            end
-          end else begin
-            reg_access(1, REG_DIR_BASE, written, rdata, acknowledged);
-          end
-          if (!acknowledged) begin
-            bench_fail($sformatf("access across rst_n at offset %0d not acknowledged", offset));
-          end
-        end
-        begin
-          @(posedge reg_clk);
-          wait_cycles(offset);
-          #(realtime'(random_below(100)) * clk_low / 100.0);
-          rst_n = 1'b0;
-          wait_cycles(RST_MIN_CYCLES);
-          #(clk_high * 0.5);
-          rst_n = 1'b1;
-        end
-      join
-      if (offset % 2 == 1) begin
-        reg_read_word(REG_DIR_BASE, value);
-        if (value[25:0] != 0 && value[25:0] != written[25:0]) begin
-          bench_fail($sformatf("DIR_BASE written across rst_n at offset %0d reads %h", offset, value));
-        end
-      end
-    end
-    $display("[ivfs_tb] rst_n swept over a register transfer");
+    // rst_n across register accesses, in every clk cycle up to reg_ack
+    sweep_cut_entry_writes();
+    sweep_cut_base_writes();
+    sweep_cut_entry_reads();
 
     // reg_rst_n pulse in each reg_clk cycle of a transfer
     for (int offset = 0; offset < 14; offset++) begin
