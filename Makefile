@@ -14,7 +14,7 @@ help:
 	@echo "checks:    bench-LEVEL early-LEVEL routed-LEVEL floorplan-check-LEVEL scan-shift-LEVEL"
 	@echo "           four-state-LEVEL flat-timing clock-targets hold-share slvt-share isolation-mutants"
 	@echo "           htree-layers-test"
-	@echo "reports:   port-budgets cell-classes latency-sweep drc-draws"
+	@echo "reports:   port-budgets cell-classes latency-sweep latency-draws drc-draws"
 	@echo "proofs:    equiv-group equiv-final-group equiv-final-top mutant-proofs"
 
 # Tool commands and flow invocation
