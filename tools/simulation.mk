@@ -36,6 +36,25 @@ latency-sweep:
 	tests/checks/latency_sweep_bad_input.sh $(SIM_DIR)/latency_sweep/latency_$(firstword $(SWEEP_LATENCIES)).log \
 	  $(firstword $(SWEEP_LATENCIES))
 
+# Workload list time over many bench seeds at round trips of 100 and 131
+# cycles (latencies 99 and 130), failing on any draw above 1,100 cycles:
+# make latency-draws [DRAW_SEEDS="1-50,735" DRAW_LATENCIES=99]
+# A run keeps about two CPUs busy although it is given one thread.
+DRAW_LATENCIES ?= 99 130
+DRAW_SEEDS ?= 1-800
+DRAW_JOBS ?= 6
+
+.PHONY: latency-draws
+latency-draws:
+	@test -x "$(SIM_EXE)" || { echo "latency-draws: poppy not found"; exit 1; }
+	mkdir -p $(SIM_DIR)
+	python3 scripts/latency_sweep.py --simulate '$(SWEEP_SIMULATE)' --work $(SIM_DIR)/latency_draws \
+	  --jobs $(DRAW_JOBS) --seeds $(DRAW_SEEDS) $(DRAW_LATENCIES) 2>&1 | tee $(SIM_DIR)/latency_draws.txt; \
+	  test $${PIPESTATUS[0]} -eq 0
+	seed=$$(echo '$(DRAW_SEEDS)' | grep -o '^[0-9]*'); \
+	  tests/checks/latency_sweep_bad_input.sh $(SIM_DIR)/latency_draws/latency_$(firstword $(DRAW_LATENCIES))_seed_$$seed.log \
+	  $(firstword $(DRAW_LATENCIES)) $$seed
+
 # Gate-level checks: the drivers in checks/ fill in {top} and {files}, a list
 # of sources that holds the netlists, the kit's cell models and the harness
 CHECK_SIMULATE = $(SIM_EXE) sim -nospecify --top {top} -f {files}
