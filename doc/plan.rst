@@ -588,14 +588,21 @@ code a cycle through eight registers:
      - centre
      - compare with the heap root, mask and code count
 
-Each bank has one FIFO for each lane and query (eight at four lanes), four
-entries deep, so 32 entries a bank. A FIFO takes at most one key a cycle. Its
+Each bank has one FIFO for each lane and query (eight at four lanes), eight
+entries deep, so 64 entries a bank. A FIFO takes at most one key a cycle. Its
 high flag counts the push of the same cycle and is ORed into the stall
 register, which holds every lane stage one cycle later, so a FIFO must keep one
 entry free for the key that arrives while the stall register loads. It
-therefore raises its flag at three entries and never overflows, which an
-assertion checks in every FIFO. Deeper FIFOs did not shorten the workload,
-because the bank's insert rate is the limit.
+therefore raises its flag at seven entries and never overflows, which an
+assertion checks in every FIFO.
+
+The depth is set by the list after the one that fills the heaps. There a query
+keeps about 44 of the 4,096 codes, most of them early in the list, so one
+lane and query's FIFO receives bursts faster than its bank inserts, and any
+FIFO's flag stalls all four partitions. With four entries these stalls alone
+took some lists past the 76 cycles of the budget (Design review, row 55).
+Eight entries cost each partition about 4,500 flops and 2,000 um2 of cells
+in the centre column.
 
 Partition port budgets
 ----------------------
@@ -1304,8 +1311,9 @@ Partition tree
 ~~~~~~~~~~~~~~
 
 The partition's tree is built by the layout flow's tree builder, with sink
-clustering and clock gates cloned, from LVT buffers (``BUFx4f``, ``BUFx8``
-and ``BUFx12f``). The registers stay RVT. With the RVT family that the tree
+clustering, clock gates cloned and a skew bound of 40 ps (``CLOCK_MAX_SKEW``,
+the top's bound, 20 ps inside the limit), from LVT buffers (``BUFx4f``,
+``BUFx8`` and ``BUFx12f``). The registers stay RVT. With the RVT family that the tree
 builder takes by default, insertion was 474.7 to 517.6 ps (run record
 "Partition clock tree in LVT buffers"). The tree is 11 to 15 cells deep.
 

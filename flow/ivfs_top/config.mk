@@ -213,6 +213,11 @@ export HOLD_BUFFER_PERCENT = 6
 # The stock repair after global routing reads the constraints as the tree step
 # wrote them, so the hook repairs instead, on constraints read again.
 export SKIP_INCREMENTAL_REPAIR = 1
+# M7 over the H trunk keeps half its capacity, over 0.6 um on each side of
+# the trunk
+export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
+export HTREE_M7_ADJUSTMENT = 0.5
+export HTREE_M7_HALF_WIDTH = 0.6
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
 # Clock nets above the leaves stay on M6 and M7, with the H.
 export MIN_CLK_ROUTING_LAYER = M6

@@ -197,7 +197,9 @@ foreach net $htree_nets {
 
 # Route the tree's nets at double spacing, above the leaves
 # The widths stay as they are, because the estimates of a later session
-# would not see a wider wire.
+# would not see a wider wire. The trunk's nets keep the normal spacing,
+# because the south channel's own clock and port nets crowd M7 there, and at
+# double spacing the router led a trunk net round on M5 for 12 to 30 um.
 set widths {}
 set spacings {}
 foreach layer [[$db getTech] getLayers] {
@@ -211,7 +213,7 @@ foreach layer [[$db getTech] getLayers] {
 }
 create_ndr -name htree -width $widths -spacing $spacings
 foreach net $htree_nets {
-  if {$net ne $branch_net} {
+  if {$net ne $branch_net && ![string match htree_trunk_* [$net getName]]} {
     assign_ndr -ndr htree -net [$net getName]
   }
 }
