@@ -8,6 +8,7 @@ import shlex
 import statistics
 import subprocess
 import sys
+import threading
 import time
 from concurrent.futures import ThreadPoolExecutor
 
@@ -19,6 +20,15 @@ SEED = re.compile(r'^\[ivfs_tb\] test workload seed (\d+)\s*$')
 
 class SweepError(Exception):
     pass
+
+
+PRINT_LOCK = threading.Lock()
+
+
+def report(text):
+    # Print a whole line at once, since runs end side by side
+    with PRINT_LOCK:
+        print(text, flush=True)
 
 
 def parse_seeds(text):
@@ -59,7 +69,7 @@ def simulate(template, latency, seed, work, timeout, quiet):
     name = run_name(latency, seed)
     log_path = os.path.join(work, log_name)
     if not quiet:
-        print(f'{name}: simulating, log {log_path}', flush=True)
+        report(f'{name}: simulating, log {log_path}')
     started = time.monotonic()
     with open(log_path, 'w') as log:
         try:
@@ -70,7 +80,7 @@ def simulate(template, latency, seed, work, timeout, quiet):
             raise SweepError(f'{name}: no end within {timeout} s (log {log_path})')
     elapsed = time.monotonic() - started
     if not quiet:
-        print(f'{name}: done in {elapsed:.1f} s, exit status {status}', flush=True)
+        report(f'{name}: done in {elapsed:.1f} s, exit status {status}')
     return log_path, status, elapsed
 
 
@@ -103,11 +113,11 @@ def run_one(args, latency, seed):
         figure, lists = read_log(latency, seed, log_path, status)
     except SweepError as error:
         if seed is not None:
-            print(f'{run_name(latency, seed)}: unusable after {elapsed:.1f} s', flush=True)
+            report(f'{run_name(latency, seed)}: unusable after {elapsed:.1f} s')
         raise error
     if seed is not None:
         mark = '' if figure <= args.limit else f', above {args.limit}'
-        print(f'{run_name(latency, seed)}: list_cycles {figure}{mark}, {elapsed:.1f} s', flush=True)
+        report(f'{run_name(latency, seed)}: list_cycles {figure}{mark}, {elapsed:.1f} s')
     return figure, lists, elapsed
 
 
