@@ -549,13 +549,16 @@ handed off, and rows 54 to 58 from a reading of release 1.3.
    * - 55
      - On the list after the one that fills the heaps, a query keeps most of
        its survivors early in the list, so one lane and query's FIFO of four
-       entries fills and stalls all four partitions. Over random draws, a
-       sixth of the lists passed 1,100 cycles at a round trip of 131 cycles,
-       and about one in eighty at 100.
+       entries fills and stalls all four partitions. Over 800 random draws,
+       226 lists passed 1,100 cycles at a round trip of 131 cycles and 2 at
+       100.
      - serious
-     - Eight entries in every survivor FIFO, at every lane count.
+     - Eight entries in every survivor FIFO, at every lane count. One draw in
+       800 still takes 1,107 cycles at round trips up to 122, and 73 pass
+       1,100 at 131 (Specification, section Rates), listed in
+       signoff/pending.
      - ``make latency-draws``: the workload at round trips of 100 and 131
-       cycles over many seeds
+       cycles over 800 seeds each, which still fails
    * - 56
      - The partition's tree settings said that the tree had a skew bound, and
        had none, so only ``make clock-targets`` would see a rebuild that

@@ -564,40 +564,45 @@ buffer, and a slot is issued again 6 cycles after its return is transferred.
 A list of 4,096 codes (1,024 beats) therefore scans at one beat a cycle only
 while your memory's round trip, from the transfer of a request to that of its
 return, is at most 122 cycles. Above that a list takes 8 x (round trip + 6)
-cycles, so the requirement of 1,100 cycles a list holds up to a round trip
-of 131 cycles. The Interface document allows 1,000 cycles, at which a list
-takes 8,048 cycles.
+cycles, 1,096 at 131. The Interface document allows 1,000 cycles, at which a
+list takes 8,048 cycles. Stalls of the partitions' survivor queues, which
+depend on the tables and the codes, come on top.
 
-.. list-table:: Workload list time at a fixed round trip (run L1, 23 December 2026, RTL of commit 4ef258e)
+.. list-table:: Workload list time at a fixed round trip over random draws (run D1, 25 December 2026, RTL of commit b19bd43)
    :header-rows: 1
-   :widths: 50 50
+   :widths: 25 15 30 30
 
    * - Round trip (cycles)
-     - ``list_cycles``
-   * - 21 to 122 (8 runs)
-     - 1,024
+     - Draws
+     - Worst ``list_cycles``
+     - Draws over 1,100
+   * - 21, 100 and 122
+     - 800 each
+     - 1,107
+     - 1 (the same seed)
    * - 123
-     - 1,032
+     - 800
+     - 1,113
+     - 3
    * - 126
-     - 1,056
+     - 800
+     - 1,131
+     - 8
    * - 131
-     - 1,096
-   * - 132
-     - 1,104
+     - 800
+     - 1,167
+     - 73
    * - 141
-     - 1,176
-   * - 201
-     - 1,656
-   * - 401
-     - 3,256
-   * - 1,000
-     - 8,048
+     - 400
+     - 1,219
+     - 400
 
 These figures are for returns in request order, and returns out of order add
-cycles. With round trips drawn from 21 to 81 cycles, sign-off's bench run of
-the same commit measured 1,048 cycles a list, and so did that of S19. The
-sweep was not run again for release 1.3. The Specification, section Rates,
-gives the whole sweep, which ``make latency-sweep`` repeats.
+cycles. With round trips drawn from 21 to 81 cycles, sign-off's bench run
+measured 1,037 cycles a list at release 1.4. So keep the round trip at or
+below 122 cycles, and allow for one list in several hundred taking a few
+cycles over 1,100. The Specification, section Rates, gives the sweeps, which
+``make latency-sweep`` and ``make latency-draws`` repeat.
 
 Scan test
 ---------
@@ -1063,8 +1068,9 @@ Open items
 * The insertion from the top's ``clk`` pin reaches 632.1 ps at SS (flat,
   S19), 17.9 ps inside its 650 ps limit.
 * The list time of 1,100 cycles holds only while your memory's round trip is
-  at most 131 cycles with returns in order (run L1, see Memory round trip),
-  well short of the 1,000 cycles that the Interface document allows.
+  at most 122 cycles with returns in order, well short of the 1,000 cycles
+  that the Interface document allows, and even then one random draw in 800
+  took 1,107 cycles (run D1, see Memory round trip).
 * The block has 453,380 cells as placed (S19), 59% over the first estimate.
   They are in every figure here already.
 * The block's sign-off, the layout and the project's flat timing read the

@@ -289,9 +289,11 @@ is free again once its beat has been broadcast, so it turns once in the
 memory's round trip (from the transfer of the request to that of the return)
 plus 6 cycles in the block. A list of 1,024 beats needs eight turns of every
 slot. At one beat a cycle the slots therefore cover a round trip of up to 122
-cycles, and above that a list takes 8 x (round trip + 6) cycles. The list time
-stays within 1,100 cycles up to a round trip of 131 cycles, and at the 1,000
-cycles that the Interface document allows a list takes 8,048 cycles.
+cycles, and above that a list takes 8 x (round trip + 6) cycles. At the 1,000
+cycles that the Interface document allows a list takes 8,048 cycles. Stalls
+of the survivor queues come on top of the slot turn. They depend on the
+tables and the codes, so the list time is judged over many random draws
+(run D1 below).
 
 The table gives run L1 (23 December 2026, RTL of commit ``4ef258e``), made
 by ``make latency-sweep``. It runs the workload with the memory's latency
@@ -354,6 +356,65 @@ drawn from 20 to 80 cycles, as the workload run draws it, they come back out
 of order, and sign-off's bench run of the same commit measured 1,048 cycles a
 list against 1,024 at any fixed latency in that range. Reordering adds cycles
 that the table does not show.
+
+Run D1 (25 December 2026, RTL of commit ``b19bd43``) ran the workload at
+fixed round trips over many seeds, each with its own tables and codes, with
+``make latency-draws`` (round trips 100 and 131) and the same sweep at the
+other round trips:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 20 16 24 20 20
+
+   * - Round trip (cycles)
+     - Draws
+     - Worst ``list_cycles`` (seed)
+     - Mean
+     - Draws over 1,100
+   * - 21
+     - 800
+     - 1,107 (735)
+     - 1,028.8
+     - 1
+   * - 100
+     - 800
+     - 1,107 (735)
+     - 1,028.7
+     - 1
+   * - 122
+     - 800
+     - 1,107 (735)
+     - 1,028.7
+     - 1
+   * - 123
+     - 800
+     - 1,113 (735)
+     - 1,036.2
+     - 3
+   * - 126
+     - 800
+     - 1,131 (735)
+     - 1,059.2
+     - 8
+   * - 131
+     - 800
+     - 1,167 (290)
+     - 1,098.0
+     - 73
+   * - 141
+     - 400
+     - 1,219 (391)
+     - 1,176.6
+     - 400
+
+One draw in 800 (seed 735) misses the 1,100 cycles at every round trip up to
+122, by 7 cycles, because its survivor queues stall the lanes for 83 cycles of
+one list. With four-entry queues (run D0, RTL of commit ``044d6e2``), 2 of
+800 draws missed at a round trip of 100 (worst 1,134) and 226 of 800 at 131
+(worst 1,179). In a trial with sixteen entries (run D2), seed 735 took 1,039
+cycles, but 10 of the 73 seeds that miss at 131 still missed. Sixteen entries
+would add about another 2,000 um2 of cells to each partition and were not laid
+out. The miss stands in signoff/pending.
 
 The stream buffer's two macros are single-port, so at one beat a cycle they
 must take one read and one write every cycle. With slot s fixed in macro s[0],
