@@ -12,11 +12,14 @@ if {[catch {check_htree_layers $source} message]} {
   exit 1
 }
 
-# Name a buffer whose net runs 10 um below M6 as an H trunk buffer
-# The net must have one load, so that its pin stubs cannot hold that wire.
+# Name the buffer whose net runs longest below M6 as an H trunk buffer
+# The net must have one load, so that its pin stubs cannot hold that wire,
+# and at least 10 um below M6. The longest is taken, because near its pins
+# a short run lies within the stubs that the check allows.
 set lowest [[[ord::get_db_tech] findLayer M6] getRoutingLevel]
 set dbu [$block getDbUnitsPerMicron]
 set damaged ""
+set longest 10.0
 foreach inst [$block getInsts] {
   set output [$inst findITerm Y]
   if {![string match BUF* [[$inst getMaster] getName]] || [string match htree_* [$inst getName]]
@@ -43,16 +46,16 @@ foreach inst [$block getInsts] {
       }
     }
   }
-  if {$low > 10.0} {
+  if {$low > $longest} {
     set damaged $inst
-    break
+    set longest $low
   }
 }
 if {$damaged eq ""} {
   puts "FAIL: no buffer whose net runs 10 um below M6"
   exit 1
 }
-puts "htree layers test: [$damaged getName] renamed htree_trunk_99"
+puts [format "htree layers test: %s, %.1f um below M6, renamed htree_trunk_99" [$damaged getName] $longest]
 $damaged rename htree_trunk_99
 
 # Check the damaged layout
