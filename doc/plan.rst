@@ -1336,7 +1336,7 @@ has its own tree from its pin to its registers. The top's own registers hang
 on a branch that is delayed so that they meet the partitions' registers.
 
 The limits below are judged at SS by the project's clock check, which reads
-the flat timing of both routed levels in release 1.3's sign-off run (S19).
+the flat timing of both routed levels in release 1.4's sign-off run (S22).
 The partition tree's estimate by the tree builder is that of run C4.
 
 .. list-table::
@@ -1348,22 +1348,22 @@ The partition tree's estimate by the tree builder is that of run C4.
      - Measured
    * - Insertion, top ``clk`` pin to any register
      - 650 ps
-     - 575.6 to 632.1 ps
+     - 552.2 to 614.2 ps
    * - Skew over the block
      - 120 ps
-     - 56.5 ps
+     - 62.0 ps
    * - Skew inside a partition
      - 60 ps
-     - 54.5 ps
+     - 50.4 ps
    * - Spread of the four H-tree taps
      - 15 ps
-     - 0.3 ps
+     - 0.6 ps
    * - Top ``clk`` pin to a partition's ``clk`` pin
      -
-     - 233.9 to 234.2 ps
+     - 239.7 to 240.3 ps
    * - Partition ``clk`` pin to its registers
      -
-     - 343.4 to 397.9 ps
+     - 323.5 to 374.0 ps
    * - Partition tree, tree builder's estimate
      -
      - 367.8 to 394.5 ps, skew 26.7 ps
@@ -1465,12 +1465,18 @@ they missed hold by up to 430 ps. The tree step therefore puts a chain of
 ``BUFx12f`` cells (``reg_clk_delay_N``) between the ``reg_clk`` pin and that
 tree, fitted at SS and FF as the branch's chain is, and moves the tree's root
 beside the chain's last stage. The chain stands in the band's first whole
-rows above the channel between the south partitions. Hold is then repaired
+rows above the channel between the south partitions. Its stage 0 stands in
+the port strip beside the pin and drives the wire up the channel, because a
+timing model lumps the wire of a clock pin's own net as a load without its
+resistance, and with that wire on the pin's net the top's models read the
+register port's clock about 12 ps late. Hold is then repaired
 under the shift constraints after the tree and after routing. In a trial
 layout the chain took 22 stages 10 um apart, the register port's registers
 then came 4.8 ps after the top's registers at SS and 0.9 ps after them at FF
 (mean arrivals), and 308 hold buffers closed the shift paths, most of them on
-``reg_rdata`` and the register file's address and data registers.
+``reg_rdata`` and the register file's address and data registers. In S22 the
+chain took stage 0 and 23 stages 10 um apart, and the register port's
+registers came 6.0 ps before the top's at SS and 3.6 ps after them at FF.
 
 No clock gate of the top takes its enable from a port. After the tree a
 gate's clock comes one subtree (about 214 ps) ahead of its registers', while
