@@ -783,3 +783,153 @@ paths and the reasons.
      - 0
      - 361,991
      - Release 1.3, shift isolation in the RTL
+   * - D0
+     - 044d6e2
+     - RTL, workload over 800 seeds at round trips 100 and 131, four-entry queues
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.4, register reset cuts, survivor queues and the partition's skew bound
+   * - D1
+     - b19bd43
+     - RTL, workload over 800 seeds at round trips 21 to 131 (400 at 141), eight-entry queues
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.4, register reset cuts, survivor queues and the partition's skew bound
+   * - D2
+     - b19bd43, sixteen entries (trial)
+     - RTL, seed 735 and D1's 73 failing seeds at 131
+     -
+     -
+     -
+     -
+     -
+     -
+     - Release 1.4, register reset cuts, survivor queues and the partition's skew bound
+   * - G3
+     - 800de9b
+     - partition, routed, shift hold repaired last
+     - -4.7 (flow)
+     - -4.7
+     - +7.4 (flow)
+     - 843
+     - 0
+     - 62,587
+     - Release 1.4, register reset cuts, survivor queues and the partition's skew bound
+   * - G4
+     - ec91ce7
+     - partition, routed, shift hold repaired first; sign-off slack
+     - +21.95
+     - 0
+     - +3.28
+     - 843
+     - 0
+     - 62,587
+     - Release 1.4, register reset cuts, survivor queues and the partition's skew bound
+   * - T1
+     - ec91ce7
+     - top, routed, both hold repairs with the shift repair first
+     - -41.6 (flow, port margins)
+     - -21,757.8
+     - +31.5 (flow)
+     - 89
+     - 0
+     - 361,991
+     - Release 1.4, register reset cuts, survivor queues and the partition's skew bound
+   * - T2
+     - 3e1beb5
+     - top, routed, functional hold repair first; sign-off slack, views
+     - +23.06
+     - 0
+     - +7.62
+     - 89
+     - 0
+     - 361,991
+     - Release 1.4, register reset cuts, survivor queues and the partition's skew bound
+   * - G5
+     - 3e64add, route hold margin 9 ps (trial)
+     - partition, route hold margin 9 ps; sign-off slack
+     - +26.20
+     - 0
+     - +3.23
+     - 843
+     - 0
+     - 62,587
+     - Release 1.4, register reset cuts, survivor queues and the partition's skew bound
+   * - G6
+     - eb587c5
+     - partition, route hold margin 12 ps; sign-off slack
+     - +21.69
+     - 0
+     - +4.44
+     - 843
+     - 0
+     - 62,587
+     - Release 1.4, register reset cuts, survivor queues and the partition's skew bound
+   * - S20
+     - 3472e18
+     - whole sign-off, stopped by the H layer check at the top's route
+     -
+     -
+     -
+     -
+     - 0
+     - 361,991
+     - Release 1.4, register reset cuts, survivor queues and the partition's skew bound
+   * - K1
+     - 3472e18 with M7 at 20% over the trunk (trial)
+     - top, global route, H layer check failed on guides
+     -
+     -
+     -
+     - 294
+     -
+     - 361,991
+     - Release 1.4, register reset cuts, survivor queues and the partition's skew bound
+   * - K2
+     - 3472e18 with M7 at 50% over 4 um (trial)
+     - top, global route, H layer check failed on guides
+     -
+     -
+     -
+     - 318
+     -
+     - 361,991
+     - Release 1.4, register reset cuts, survivor queues and the partition's skew bound
+   * - K3
+     - 3472e18 with M7 at 50% over 1.2 um (trial)
+     - top, routed, H layer check failed on wires
+     - -26.0 (flow, port margins)
+     - -460.4
+     - +7.5 (flow)
+     - 382
+     - 0
+     - 361,991
+     - Release 1.4, register reset cuts, survivor queues and the partition's skew bound
+   * - K4
+     - 8568ed9
+     - top, routed, trunk at normal spacing; own checks
+     - +11.48 (flat)
+     - 0
+     - +10.64 (flat, FF)
+     - 358
+     - 0
+     - 361,991
+     - Release 1.4, register reset cuts, survivor queues and the partition's skew bound
+   * - S21
+     - 8568ed9
+     - whole sign-off, stopped in the partition's sign-off after the H layer check's bad-input test passed a damage that lay within the pin stubs
+     - +11.48 (flat)
+     - 0
+     - +10.64 (flat, FF)
+     - 843, 358
+     - 0
+     - 361,991
+     - Release 1.4, register reset cuts, survivor queues and the partition's skew bound
