@@ -933,3 +933,13 @@ paths and the reasons.
      - 0
      - 361,991
      - Release 1.4, register reset cuts, survivor queues and the partition's skew bound
+   * - S22
+     - 38db251 (release 1.4)
+     - whole sign-off, ivfs_group and ivfs_top, views
+     - +21.7 (partition), +24.8 (top)
+     - 0
+     - +4.4, +3.0
+     - 843, 358
+     - 0
+     - 361,991
+     - Release 1.4, register reset cuts, survivor queues and the partition's skew bound
