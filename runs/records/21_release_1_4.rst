@@ -174,3 +174,193 @@ round them. Trials in a build with the same partition (K1 to K4):
 The trunk's nets now route at normal spacing, and M7 keeps half its capacity
 over 0.6 um on each side of the trunk's track. The arms, taps and chains keep
 double spacing. K4's top DEF is byte-equal to the release run's.
+
+Release candidate S21 (``8568ed9``) built both levels and passed every
+layout step, then stopped in the partition's sign-off because the H layer
+check's bad-input test found nothing to fail on:
+
+  htree layers test: input315 renamed htree_trunk_99
+  htree layers: 12 nets of the H checked on their guides, 0 over the allowance below M6 beyond the pin stubs
+  FAIL: the check passes a layout whose H runs below M6
+
+The test had picked the first buffer whose net ran 10 um below M6, and in
+this layout all of that wire lay within the pin stubs that the check allows,
+so the check rightly passed it. The test now picks the buffer whose net runs
+longest below M6 (rebuffer17468, 188.1 um on the guides, and rebuffer10322,
+144.6 um on the wires of this layout), and the check fails both.
+
+Release run S22
+---------------
+
+``make signoff`` ran from a clean clone of ``38db251`` with an empty build
+folder and a copy of the locked limits beside it, from 15:20:13 to
+17:47:52 UTC (2 h 28 min), and was recorded with ``--record``
+(runs/signoff.csv). The final DEFs of both levels are byte-equal to those of
+S21 and K4. The route steps reported (partition, then the top, whose setup counts the
+port margins)::
+
+  route eco: after  setup WNS   20.9 ps, TNS     0.0 ps, hold WNS   10.5 ps, 0 violations, 121129 cells
+  route eco: after  setup WNS  -28.6 ps, TNS  -189.1 ps, hold WNS    4.6 ps, 0 violations, 68702 cells
+  htree layers: 11 nets of the H checked on their wires, 0 over the allowance below M6 beyond the pin stubs
+
+Sign-off::
+
+  SIGNOFF PASS ivfs_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF PASS ivfs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+  [signoff] every step passed
+
+Every project step passed (build/signoff_steps.txt):
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 15 45
+
+   * - Step
+     - Time (s)
+     - Line
+   * - ``signoff-ivfs_group``
+     - 3,493
+     - ``SIGNOFF PASS ivfs_group: 28 passed``
+   * - ``signoff-ivfs_top``
+     - 4,697
+     - ``SIGNOFF PASS ivfs_top: 29 passed``
+   * - ``equiv-final-group``, ``equiv-final-top``
+     - 277, 210
+     - ``equivalence: ivfs_group: equivalent`` (37.47 s of proof), ``equivalence: ivfs_top: equivalent`` (16.00 s)
+   * - ``scan-shift-ivfs_group``, ``scan-shift-ivfs_top``
+     - 52, 88
+     - ``scan-shift ivfs_top: PASS`` (37 chains and the DMA stages' 4)
+   * - ``four-state-ivfs_group``, ``four-state-ivfs_top``
+     - 18, 28
+     - pass
+   * - ``flat-timing``
+     - 145
+     - ``flat: func SS setup 11.48``, ``flat: func FF hold 10.64``, ``flat: shift SS setup 625.70``, ``flat: shift FF hold 11.63``
+   * - ``clock-targets``
+     - 5
+     - ``clock: SS: insertion 552.2 to 614.2 (at most 650)``, ``skew in u_group0 50.4``, ``skew over the block 62.0``, ``tap spread 0.6``
+   * - ``port-budgets``
+     - 26
+     - ``every group of ports has at least 20.0 ps of setup slack``: ``dma_west_data[15]`` 21.6, ``rdresp_data[20]`` 22.3, ``dma_east_ready`` 25.9, ``rdreq_ready`` 26.2
+   * - ``hold-share``
+     - 20
+     - ``ivfs_group ... 2.52%``, ``ivfs_top ... 5.38%``, ``block ... 2.79%``
+   * - ``slvt-share``
+     - 16
+     - ``0 SLVT of 503038 cells, 0.00%``
+   * - ``cell-classes``
+     - 72
+     - ``placed 112,866 51,574 503,038``; ``hold 5,663 5,044 27,696``
+   * - ``mutant-proofs``, ``isolation-mutants``, ``htree-layers-test``
+     - 17, 44, 3
+     - pass; 19 of 19 isolation mutants fail the shift run; the layer check fails its damaged guides and wires
+   * - floorplan checks
+     - 7, 10
+     - ``utilization: 66.2% of the die, target 63% (58 to 68 accepted at placement)``
+
+The shift enables in flat timing::
+
+  flat: shift SS setup scan_en to registers: slack 2584.57, delay 3230.29, to u_group0/u_code_input.g_entry[17].stored[233]$_DFF_P_/SE
+  flat: shift SS setup scan_en to ports: slack 1116.19, delay 771.38, to reg_ack
+  flat: shift FF hold scan_en to registers: slack 107.18, delay 179.81, to u_register_isolation.u_isolate/D
+  flat: shift SS setup scan_dma_en to ports: slack 1055.16, delay 834.61, to dma_west_ready
+  flat: shift FF hold scan_dma_en to ports: slack 202.64, delay 263.20, to dma_east_valid
+
+In the partition's sign-off the worst paths are +21.7 ps setup at SS and
++4.4 ps hold at FF (``code_data[222]`` to ``code_data_q[222]``). In the top's,
+``u_stream_buffer.in_tag[5]`` to ``u_stream_buffer.preferred`` at SS (+24.8
+ps) and ``fill_data[190]`` to ``u_fill.port_data[190]`` at FF (+3.0 ps in
+``func``, +3.1 ps in ``shift``). Both hold figures are under the margins that
+the levels keep (5 ps), and signoff/pending lists them. IR drop is 0.26% in
+the partition (1.80 and 1.83 mV) and 1.21% on VDD (8.49 mV) and 1.08% on VSS
+(7.53 mV) at the top. Power at the typical corner is 263.8 mW a partition
+and 1,190.3 mW for the block with the DMA bus full. Sign-off's DRC judged
+128 of the partition's 638 windows (86,702 stock markers) and
+744 of 3,717 of the top's (457,815 stock markers), with no marker beyond the stock rules.
+
+.. list-table:: Before and after, release run against release run
+   :header-rows: 1
+
+   * - Figure
+     - S19 (release 1.3)
+     - S22 (release 1.4)
+   * - Partition setup / hold, sign-off (ps)
+     - +24.1 / +6.2
+     - +21.7 / +4.4
+   * - Top setup / hold, sign-off (ps)
+     - +22.9 / +11.3
+     - +24.8 / +3.0
+   * - Flat ``func`` setup SS / hold FF (ps)
+     - +12.5 / +7.3
+     - +11.5 / +10.6
+   * - Skew in a partition / over the block (ps)
+     - 54.5 / 56.5
+     - 50.4 / 62.0
+   * - Insertion at SS (ps)
+     - 575.6 to 632.1
+     - 552.2 to 614.2
+   * - Register port, model minus flat (ps)
+     - up to 14.7
+     - within 1.4
+   * - Cells as placed (block)
+     - 453,380
+     - 503,038
+   * - Hold buffers, partition / top / block
+     - 1.45% / 6.33% / 1.99%
+     - 2.52% / 5.38% / 2.79%
+   * - Global route overflow, partition / top (edges)
+     - 127 / 83
+     - 843 / 358
+   * - Power, partition / block (mW)
+     - 261.4 / 1,190.7
+     - 263.8 / 1,190.3
+
+DRC draws
+---------
+
+``make drc-draws`` ran the partition's seeds 3 and 4 at two jobs each, in a
+build whose partition DEF is byte-equal to S22's, beside S22's sign-off:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Draw
+     - Windows
+     - Verdict
+     - Markers in stock rules (not judged)
+     - Time (s)
+   * - Partition, seed 3
+     - 128 of 638
+     - pass, 0 beyond the stock rules
+     - 88,786
+     - 3,535
+   * - Partition, seed 4
+     - 128 of 638
+     - pass, 0 beyond the stock rules
+     - 87,396
+     - 3,461
+
+The top's further draws (about 100 minutes each) were not run.
+
+Views
+-----
+
+``make views`` on S22's databases took 774 s (18:01:01 UTC end) and passed
+every step, the timing read-back of both levels in every mode included::
+
+  views-timing: 42 passed, 0 failed
+  views-timing: 44 passed, 0 failed
+  views-timing: 48 passed, 0 failed
+  [views] every step passed
+
+The register port's pins now read within 1.4 ps of flat timing (``reg_ack``,
+-1.36 ps, SS hold), against up to 14.7 ps in S19. Under the plain-number
+constraints, the contract, the worst ports are ``dma_east_valid`` at +17.09
+ps of setup at SS and ``fill_data[190]`` at +5.09 ps of hold at FF (+4.17 ps
+in ``shift``) with the netlists, and +16.83 ps and +5.04 ps with the model::
+
+  [views-timing] ivfs_top PASS SS setup budgets flat: worst port slack 17.09 ps at dma_east_valid
+  [views-timing] ivfs_top PASS FF hold budgets flat: worst port slack 5.09 ps at fill_data[190]
+
+Not run: the top's further DRC draws, gate simulation beyond sign-off's own,
+and ``make latency-draws`` on anything but RTL.
