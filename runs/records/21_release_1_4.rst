@@ -177,7 +177,7 @@ double spacing. K4's top DEF is byte-equal to the release run's.
 
 Release candidate S21 (``8568ed9``) built both levels and passed every
 layout step, then stopped in the partition's sign-off because the H layer
-check's bad-input test found nothing to fail on:
+check's bad-input test found nothing to fail on::
 
   htree layers test: input315 renamed htree_trunk_99
   htree layers: 12 nets of the H checked on their guides, 0 over the allowance below M6 beyond the pin stubs
