@@ -8,15 +8,18 @@ and memories between them (Specification, sections Sizes and Top floorplan).
 The chip places 32 of these blocks, eight for each HBM stack.
 
 Every figure names the run of the Runs table that made it. The layout that you
-receive is that of run S19 (commit 63d3edc), the release 1.3 run, which built
-both levels from a clean clone. Release 1.3 has the shift isolation in the RTL
-(Specification, section Shift isolation), and both levels were laid out again
-from it without an ECO. Figures marked S14 are those of release 1.1's layout,
-kept where S19 did not measure them, and release 1.1's first run, S12, is
-named where its figures are compared. Figures marked S11 are those of release
-1.0 and were not measured again. Figures marked *flat* come from the project's
-own flat timing and clock checks of that run, and figures marked *clock step*
-from the layout flow's clock tree step of that layout.
+receive is that of run S22 (commit 38db251), the release 1.4 run, which built
+both levels from a clean clone. Release 1.4 deepens the partition's survivor
+queues to eight entries, bounds the skew of the partition's clock tree to
+40 ps, starts the top's ``reg_clk`` chain with a stage beside its pin and
+routes the H trunk at normal spacing (Specification, sections Lanes and
+survivor queues, Partition tree and Top tree). Figures marked S19 are those of
+release 1.3's layout, kept where S22 did not measure them. Figures marked S14
+are those of release 1.1's layout, and release 1.1's first run, S12, is named
+where its figures are compared. Figures marked S11 are those of release 1.0
+and were not measured again. Figures marked *flat* come from the project's own
+flat timing and clock checks of S22, and figures marked *clock step* from the
+layout flow's clock tree step of S22.
 
 Outline
 -------
@@ -39,7 +42,7 @@ wide. The 300 north pins and the 529 south pins are on M7 at a pitch of
 0.256 um, across the band. The bits of a bus run in ascending order from
 west to east, or from south to north. The table lists the ports along each
 edge in the order in which they lie, with the positions of the delivered
-layout (S19), which are those of S14.
+layout (S22), which are those of S14 and S19.
 The meaning of each port is given in the Interface document, section Ports.
 
 .. list-table::
@@ -84,14 +87,17 @@ The meaning of each port is given in the Interface document, section Ports.
      - East, y = 245.264 to 376.592
 
 ``clk`` is at x = 290.960 um and drives a single ``BUFx12f`` beside its pin,
-the first buffer of the H-tree. Every other pin drives, or is driven by, one
-``BUFx4f`` port buffer within 10 um of it, which stands in a strip of 15 rows
-along the north and south edges, outside the partitions, or in a 4.32 um
-column at each end of the band, so that each pin's load is the buffer's pin
-and a few microns of wire. The port buffers of ``scan_en`` and
+the first buffer of the H-tree. ``reg_clk`` is at x = 280.080 um and likewise
+drives a single ``BUFx12f`` beside its pin, ``reg_clk_delay_0``, the first
+stage of its delay chain (see Clock). Every other pin drives, or is driven
+by, one ``BUFx4f`` port buffer within 10 um of it, which stands in a strip of
+15 rows along the north and south edges, outside the partitions, or in a
+4.32 um column at each end of the band, so that each pin's load is the
+buffer's pin and a few microns of wire. The port buffers of ``scan_en`` and
 ``scan_dma_en`` each drive two more buffers, a tree buffer for the flops' scan
 enables and the partitions and a feed buffer for the port isolation. The
-port buffer of ``dma_east_ready`` is the LVT ``BUFx4f`` (see Port budgets).
+port buffers of ``dma_east_ready``, ``dma_west_data[64]`` and ``rdreq_ready``
+are the LVT ``BUFx4f`` (see Port budgets).
 Each east DMA pin lies at the height of its west twin, so two blocks placed
 side by side in the same orientation meet pin to pin.
 
@@ -152,10 +158,11 @@ input budget and 85 ps from every output budget, and it repairs setup to
 10 ps and hold to 5 ps of slack beyond them. The final report then gives the
 port buffer of each input that is still more than 10 ps short of its
 tightened budget its LVT twin, which has the same footprint and needs no new
-routing, as long as the input keeps 10 ps of hold slack. In S19 that was
-``dma_east_ready`` alone, 15.2 ps short with 10.1 ps of hold slack before the
-swap. The delivered constraints carry the budgets of the table above without
-these margins.
+routing, as long as the input keeps 10 ps of hold slack. In S22 that gave
+three inputs their LVT buffer. Before the swap ``dma_east_ready`` was 15.7 ps
+short with 12.4 ps of hold slack, ``dma_west_data[64]`` 13.4 ps short with
+36.5 ps, and ``rdreq_ready`` 11.9 ps short with 56.7 ps. The delivered
+constraints carry the budgets of the table above without these margins.
 
 The plain-number constraints, ``ivfs_top_MODE_CORNER.sdc`` (see Views and
 corners), are the contract for your chip-level budgets. Each of their delays
@@ -177,7 +184,7 @@ slacks under these counts are not budgets. Inputs take no credit in any of
 them, and differ only by the reference register's late arrival and the
 extraction.
 
-.. list-table:: Reference of the ``clk`` budgets at SS (S19)
+.. list-table:: Reference of the ``clk`` budgets at SS (S22)
    :header-rows: 1
    :widths: 28 40 16 16
 
@@ -186,29 +193,29 @@ extraction.
      - Early / late (ps)
      - Output credit (ps)
    * - Plain-number constraints (contract)
-     - ``u_stream_buffer.requested[119]``, resolved into numbers
-     - 553.4 / 634.4
+     - ``u_directory.u_lists.entries[4][70]``, resolved into numbers
+     - 535.9 / 617.2
      - 0
    * - Constraints with reference pins
-     - ``u_stream_buffer.requested[119]``
-     - 553.4 / 634.4
-     - 40.6 to 64.8
+     - ``u_directory.u_lists.entries[4][70]``
+     - 535.9 / 617.2
+     - 40.3 to 49.5
    * - Sign-off (partitions as models, sign-off's extraction)
-     - ``u_stream_buffer.location[104][5]``
-     - 598.7 (mean)
+     - ``u_directory.transit_mask[8]``
+     - 585.2 (mean)
      - not reported
    * - Flat timing (``make port-budgets``)
-     - ``u_group0/u_lane_control.beat_data[54]``
-     - 557.0 / 644.6
-     - 19.6
+     - ``u_group2/g_bank[3].u_bank.g_fifo[7].u_fifo.g_entry[2].stored[14]``
+     - 539.1 / 629.9
+     - 20.1
 
 Sign-off reports its reference register's mean arrival alone, so its credit
 is not given. At the worst port of each output group its slack exceeds the
-contract's by 74.9 to 83.9 ps.
+contract's by 76.1 to 82.5 ps.
 The reference of the ``reg_clk`` budgets is
-``u_register_port.request_address[1]`` in all four (571.3 / 653.4 ps in the
-delivered constraints, 620.7 ps mean in sign-off). The credit on ``reg_ack``
-and ``reg_rdata`` is 70.7 to 77.5 ps with reference pins and 70.7 ps in flat
+``u_register_port.reg_rdata[18]`` in all four (547.6 / 627.7 ps in the
+delivered constraints, 597.9 ps mean in sign-off). The credit on ``reg_ack``
+and ``reg_rdata`` is 71.0 to 80.1 ps with reference pins and 79.9 ps in flat
 timing, because the delay chain of ``reg_clk`` (see Clock) is common to every
 register of the port. In S14, before that chain, it was 10.7 ps with
 reference pins and in flat timing.
@@ -218,7 +225,7 @@ count, with the credit in brackets where it is known. The delivered
 constraints were timed on the netlists with the views' parasitics
 (``make views``).
 
-.. list-table:: Worst setup slack of each group of ports at SS, in ps (S19)
+.. list-table:: Worst setup slack of each group of ports at SS, in ps (S22)
    :header-rows: 1
    :widths: 32 17 17 17 17
 
@@ -228,94 +235,93 @@ constraints were timed on the netlists with the views' parasitics
      - Sign-off
      - Flat timing
    * - ``rdresp_valid``, ``rdresp_tag``, ``rdresp_data``
-     - +36.7
-     - +36.7
-     - +36.4
-     - +26.4
+     - +35.0
+     - +35.0
+     - +30.6
+     - +22.3
    * - ``rdreq_ready``
-     - +34.4
-     - +34.4
-     - +33.8
-     - +24.1
+     - +38.9
+     - +38.9
+     - +35.8
+     - +26.2
    * - ``rdreq_valid``, ``rdreq_addr``, ``rdreq_tag``
-     - +53.5
-     - +118.3 (64.8)
-     - +128.4
-     - +76.7 (19.6)
+     - +51.7
+     - +92.0 (40.3)
+     - +130.2
+     - +75.0 (20.1)
    * - ``rdresp_ready``
-     - +57.0
-     - +121.8 (64.8)
-     - +135.0
-     - +80.3 (19.6)
+     - +53.8
+     - +94.1 (40.3)
+     - +129.9
+     - +77.1 (20.1)
    * - ``fill_valid``, ``fill_first``, ``fill_last``, ``fill_data``
-     - +45.1
-     - +45.1
-     - +43.0
-     - +34.9
+     - +41.5
+     - +41.5
+     - +42.7
+     - +28.7
    * - ``fill_ready``
-     - +47.5
-     - +88.1 (40.6)
-     - +123.8
-     - +70.7 (19.6)
+     - +41.8
+     - +82.1 (40.3)
+     - +118.5
+     - +65.1 (20.1)
    * - ``probe_valid``, ``probe_data``
-     - +52.3
-     - +52.3
-     - +56.9
-     - +42.1
+     - +99.0
+     - +99.0
+     - +95.2
+     - +86.3
    * - ``result_ready``
-     - +52.4
-     - +52.4
-     - +51.4
-     - +42.2
+     - +56.8
+     - +56.8
+     - +54.4
+     - +44.1
    * - ``probe_ready``
-     - +43.2
-     - +100.1 (56.9)
-     - +120.0
-     - +66.4 (19.6)
+     - +43.6
+     - +83.9 (40.3)
+     - +120.7
+     - +66.9 (20.1)
    * - ``result_valid``, ``result_data``
-     - +61.5
-     - +118.4 (56.9)
-     - +137.6
-     - +84.7 (19.6)
+     - +58.9
+     - +99.2 (40.3)
+     - +135.2
+     - +82.2 (20.1)
    * - ``dma_west_valid``, ``dma_west_data``
-     - +45.5
-     - +45.5
-     - +48.1
-     - +35.2
+     - +34.3
+     - +34.3
+     - +36.2
+     - +21.6
    * - ``dma_east_ready``
-     - +36.9
-     - +36.9
-     - +37.1
-     - +26.6
+     - +38.6
+     - +38.6
+     - +41.3
+     - +25.9
    * - ``dma_west_ready``
-     - +80.7
-     - +121.3 (40.6)
-     - +164.6
-     - +103.9 (19.6)
+     - +68.4
+     - +108.7 (40.3)
+     - +150.9
+     - +91.7 (20.1)
    * - ``dma_east_valid``, ``dma_east_data``
-     - +24.6
-     - +65.7 (40.6)
-     - +100.6
-     - +47.9 (19.6)
+     - +17.1
+     - +57.4 (40.3)
+     - +93.7
+     - +40.4 (20.1)
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-     - +1,397.7
-     - +1,397.7
-     - +1,399.6
-     - +1,397.7
+     - +1,397.2
+     - +1,397.2
+     - +1,398.5
+     - +1,397.2
    * - ``reg_ack``, ``reg_rdata``
-     - +1,349.6
-     - +1,420.3 (70.7)
-     - +1,437.8
-     - +1,420.3 (70.7)
+     - +1,366.6
+     - +1,446.5 (79.9)
+     - +1,446.2
+     - +1,446.5 (79.9)
 
-Under the contract every group keeps at least +24.6 ps at SS
-(``dma_east_data[334]``), and every port meets its budget at SS and FF in
-setup and hold. The least hold slack is +10.6 ps, at ``dma_east_ready`` at
-FF (S19). The Liberty model reads the contract's slack within 0.8 ps of the
-netlist at every group but the register port's (+24.0 ps at
-``dma_east_data[334]``, +10.5 ps of hold at ``dma_east_ready``). At the
-register port it reads up to 14.7 ps away from the netlist (see Views and
-corners).
+Under the contract every group keeps at least +17.1 ps at SS
+(``dma_east_valid``), and every port meets its budget at SS and FF in setup
+and hold. The least hold slack is +5.1 ps, at ``fill_data[190]`` at FF
+(S22), and sign-off reads that port at +3.0 ps. The Liberty model reads the
+contract's slack within 0.9 ps of the netlist at every group, the register
+port's included (+16.8 ps at ``dma_east_valid``, +5.0 ps of hold at
+``fill_data[190]``, see Views and corners).
 
 Clock
 -----
@@ -323,69 +329,70 @@ Clock
 ``clk`` enters at the middle of the south edge. A scripted H-tree carries it
 up the channel between the south partitions to the centre of the band, and
 from there to one tap for each partition. Each partition has its own tree,
-and the top's registers hang on a branch that is delayed to meet them
-(Specification, sections Clocks and Top tree). ``reg_clk`` has a small tree
-of its own behind a chain of 22 ``BUFx12f`` buffers, which delays it to the
-top's registers so that one scan clock can drive both pins in shift (see Scan
-test).
+built to a skew bound of 40 ps, and the top's registers hang on a branch that
+is delayed to meet them (Specification, sections Clocks, Partition tree and
+Top tree). ``reg_clk`` has a small tree of its own behind a chain of 24
+``BUFx12f`` buffers, which delays it to the top's registers so that one scan
+clock can drive both pins in shift (see Scan test). The chain's first stage
+stands beside the pin and the other 23 in the band.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 18 12 18
 
-   * - Figure (ps), S19
+   * - Figure (ps), S22
      - SS
      - TT
      - FF
    * - Mean arrival of ``clk`` at the top's registers
-     - 593.9
-     - 453.2
-     - 373.8
+     - 576.5
+     - 438.3
+     - 361.0
    * - Mean arrival of ``reg_clk`` at its registers
-     - 612.3
-     - 465.2
-     - 383.4
+     - 587.6
+     - 450.6
+     - 372.7
    * - Mean arrival of ``clk`` at the partitions' registers (flat)
-     - 601.5
+     - 585.2
      -
-     - 378.7
+     - 369.5
    * - ``clk`` pin to every register of both levels (flat)
-     - 575.6 to 632.1
+     - 552.2 to 614.2
      -
-     - 355.0 to 404.5
+     - 344.0 to 385.7
    * - ``clk`` pin to the partitions' ``clk`` pins (flat)
-     - 233.9 to 234.2
+     - 239.7 to 240.3
      -
-     - 153.5 to 153.9
+     - 157.2 to 157.7
    * - A partition's ``clk`` pin to its registers (flat)
-     - 343.4 to 397.9
+     - 323.5 to 374.0
      -
-     - 208.1 to 250.6
+     - 196.8 to 228.0
    * - Skew over a partition's registers (flat)
-     - 54.5
+     - 50.4
      -
-     - 42.6
+     - 31.2
    * - Skew over every register of the block (flat)
-     - 56.5
+     - 62.0
      -
-     - 49.5
+     - 41.7
    * - Spread of the H's four taps (flat)
-     - 0.3
+     - 0.6
      -
-     - 0.4
+     - 0.5
 
 The mean arrivals at the top's registers are those of the registers that the
 delivered constraints count from (see Port budgets), and at SS and FF they
 agree with flat timing's mean over the top's 10,612 registers within 0.1 ps.
-Sign-off's own extraction reads them later, at 598.7, 459.2 and 380.2 ps for
-``clk`` and 620.7, 474.8 and 393.5 ps for ``reg_clk`` (S19).
+Sign-off's own extraction reads them later, at 585.2, 447.6 and 370.4 ps for
+``clk`` and 597.9, 460.5 and 382.4 ps for ``reg_clk`` (S22).
 
 Your tree must deliver ``clk`` to the block's pin earlier than to your own
-sinks by the mean arrival at the top's registers, 593.9 ps at SS and 373.8 ps
-at FF (S19), because every budget counts from it. The ``reg_clk`` budgets
-count from the register port's mean arrival in the same way, 612.3 ps at SS
-and 383.4 ps at FF. The partitions' registers come 7.7 ps later than the
-top's at SS and 4.9 ps later at FF on average. The insertion shrinks by more
+sinks by the mean arrival at the top's registers, 576.5 ps at SS and 361.0 ps
+at FF (S22), because every budget counts from it. The ``reg_clk`` budgets
+count from the register port's mean arrival in the same way, 587.6 ps at SS
+and 372.7 ps at FF. The partitions' registers come 8.7 ps later than the
+top's at SS and 8.5 ps later at FF on average. The insertion shrinks by more
 than a third from SS to FF. The block's trees are built from LVT buffers, and
 the partitions' trees carry long M5 wires whose delay does not shrink at FF
 (Specification, sections Partition tree and Top tree). A chip tree that
@@ -395,16 +402,21 @@ figures above count a ``BUFx4`` driving the ``clk`` pin, as the constraints
 set. The Liberty views are written without the constraints' port drivers, so
 give your timer your own drivers' transitions at the pins.
 
-The insertion from the ``clk`` pin is 632.1 ps at SS, 17.9 ps inside its
-650 ps limit (flat, S19). It was 611.8 ps in S11, 628.2 ps in S12 and 643.5 ps
-in S14. In S14 the router led one net of the H's trunk around a crowded
-stretch of the channel between the south partitions on M5 and M3, and that
-net alone delayed every register of the block by 12.2 ps at SS. The trunk now
-stands in a column of that channel that is kept free of cells, midway between
-two M5 supply straps, and the arms midway between two M8 straps
-(Specification, section Top tree). The route stops when a net of the H runs
-below M6 beyond its pin stubs. The H reaches the partitions' pins at 233.9 to
-234.2 ps, against 248.9 to 251.9 ps in S14.
+The insertion from the ``clk`` pin is 614.2 ps at SS, 35.8 ps inside its
+650 ps limit (flat, S22). It was 611.8 ps in S11, 628.2 ps in S12, 643.5 ps
+in S14 and 632.1 ps in S19. In S14 the router led one net of the H's trunk
+around a crowded stretch of the channel between the south partitions on M5
+and M3, and that net alone delayed every register of the block by 12.2 ps at
+SS. The trunk now stands in a column of that channel that is kept free of
+cells, midway between two M5 supply straps, and the arms midway between two
+M8 straps (Specification, section Top tree). The trunk's nets are routed at
+normal spacing, because at double spacing the channel's own clock and port
+nets crowded M7 there and the router again took a trunk net down to M5 and
+M3. Global routing counts only half of M7's capacity above the trunk, so
+that fewer other nets are guided onto its track. The route stops when a net of the H runs below M6 beyond
+its pin stubs. The H reaches the partitions' pins at 239.7 to 240.3 ps
+(flat, S22), against 233.9 to 234.2 ps in S19, whose trunk ran at double
+spacing, and 248.9 to 251.9 ps in S14.
 
 H-tree script
 ~~~~~~~~~~~~~
@@ -414,7 +426,10 @@ top's clock tree step. The chain that delays the top's registers is added
 after the tree by the step's post-tree hook, which measures both corners. The
 same hook then puts a second chain of the same cells between the ``reg_clk``
 pin and its tree, fitted to the top's registers at SS and FF, and moves that
-tree's root beside the chain's last stage.
+tree's root beside the chain's last stage. The chain's first stage,
+``reg_clk_delay_0``, stands in the port strip beside the pin, so that the
+pin's own net is a few microns long and the wire up the channel lies behind
+a cell, inside the timing model's arcs.
 
 .. list-table::
    :header-rows: 1
@@ -435,7 +450,12 @@ tree's root beside the chain's last stage.
        placement estimate
    * - ``MIN_CLK_ROUTING_LAYER``
      - M6
-     - The H's nets are routed on M6 and M7 at double spacing
+     - The H's nets are routed on M6 and M7, the arms and taps at double
+       spacing and the trunk at normal spacing
+   * - ``HTREE_M7_ADJUSTMENT``, ``HTREE_M7_HALF_WIDTH``
+     - 0.5, 0.6 um
+     - Global routing counts half of M7's capacity within 0.6 um of the
+       trunk's centre line, from the pin to the band's centre
    * - ``HTREE_COLUMN``
      - 4.0 um
      - Width of the column along the trunk that is kept free of cells
@@ -448,18 +468,19 @@ tree's root beside the chain's last stage.
      - Longest chain tried on ``reg_clk``, with the branch's spacing and
        tolerance
 
-In the S19 layout the trunk stands at x = 291.6 um and the arms at
+In the S22 layout the trunk stands at x = 291.6 um and the arms at
 y = 309.69 um, each between two supply straps. The taps stand at x = 142.57
 and 439.36 um, in the first band rows at y = 224.78 and 397.31 um. The clock
 step estimated them at 250.7 to 251.2 ps at SS and 163.7 to 164.2 ps at FF.
-It chose a chain of four stages 90 um apart, which was to put the top's
-registers 3.8 ps after the partitions' registers at SS and 6.7 ps before them
-at FF, and a ``reg_clk`` chain of 22 stages 10 um apart, which was to put the
-register port's registers 2.0 ps after the top's registers at SS and 1.2 ps
-after them at FF (clock step). On the routed wires the top's registers come
-7.7 ps before the partitions' registers at SS and 4.9 ps before them at FF
-(flat), and the register port's registers 18.4 ps after the top's at SS and
-9.6 ps after them at FF (delivered constraints).
+It chose a chain of four stages 80 um apart, which was to put the top's
+registers 3.8 ps after the partitions' registers at SS and 4.5 ps before them
+at FF. On ``reg_clk`` it chose ``reg_clk_delay_0`` beside the pin and 23 more
+stages 10 um apart, which were to put the register port's registers 6.0 ps
+before the top's registers at SS and 3.6 ps after them at FF (clock step). On
+the routed wires the top's registers come 8.7 ps before the partitions'
+registers at SS and 8.5 ps before them at FF (flat), and the register port's
+registers 11.1 ps after the top's at SS and 11.7 ps after them at FF
+(delivered constraints).
 
 The script reads every position from the layout: the die's centre lines, the
 four partitions' ``clk`` pins and the rows beside them. It assumes that
@@ -499,7 +520,8 @@ assert them together or in any order.
      - Clears
    * - ``rst_n``
      - 32 ``clk`` cycles
-     - The engine. The register port and the DMA stages are not affected.
+     - The engine. The directory and ``DIR_BASE`` keep their contents, and
+       the register port and the DMA stages are not affected.
    * - ``reg_rst_n``
      - 8 ``reg_clk`` cycles, 13 on the shift clocks
      - The register port's handshake alone.
@@ -599,8 +621,8 @@ depend on the tables and the codes, come on top.
 
 These figures are for returns in request order, and returns out of order add
 cycles. With round trips drawn from 21 to 81 cycles, sign-off's bench run
-measured 1,037 cycles a list at release 1.4. So keep the round trip at or
-below 122 cycles, and allow for one list in several hundred taking a few
+measured 1,037 cycles a list (S22). So keep the round trip at or below
+122 cycles, and allow for one list in several hundred taking a few
 cycles over 1,100. The Specification, section Rates, gives the sweeps, which
 ``make latency-sweep`` and ``make latency-draws`` repeat.
 
@@ -638,7 +660,7 @@ has both 4 ns budgets. The table gives each enable's worst paths in the
 release run. The delivered ``ivfs_top_shift_CORNER.sdc`` files begin with each
 enable's worst setup paths at their corner, to registers and to outputs.
 
-.. list-table:: Worst paths of the shift enables from their pins (flat, S19)
+.. list-table:: Worst paths of the shift enables from their pins (flat, S22)
    :header-rows: 1
    :widths: 13 23 8 14 14 28
 
@@ -651,91 +673,93 @@ enable's worst setup paths at their corner, to registers and to outputs.
    * - ``scan_en``
      - Setup to registers
      - SS
-     - +1,840.4
-     - 3,962.6
-     - ``u_group0/g_lane[1].u_lane.catch_data[7][20]``, scan enable
+     - +2,584.6
+     - 3,230.3
+     - ``u_group0/u_code_input.g_entry[17].stored[233]``, scan enable
    * - ``scan_en``
      - Setup to registers
      - FF
-     - +3,951.4
-     - 1,924.0
-     - ``u_group0/g_lane[2].u_lane.catch_data[7][18]``, scan enable
+     - +4,306.6
+     - 1,566.2
+     - ``u_group0/g_lane[1].u_lane.catch_data[6][27]``, scan enable
    * - ``scan_en``
      - Setup to outputs
      - SS
-     - +1,185.4
-     - 700.4
+     - +1,116.2
+     - 771.4
      - ``reg_ack``
    * - ``scan_en``
      - Setup to outputs
      - FF
-     - +1,538.7
-     - 382.9
-     - ``rdresp_ready``
+     - +1,516.2
+     - 405.3
+     - ``reg_ack``
    * - ``scan_en``
      - Hold to registers
      - FF
-     - +71.2
-     - 144.1
+     - +107.2
+     - 179.8
      - ``u_register_isolation.u_isolate``
    * - ``scan_en``
      - Hold to outputs
      - FF
-     - +224.0
-     - 283.2
+     - +211.6
+     - 271.4
      - ``result_valid``
    * - ``scan_dma_en``
      - Setup to registers
      - SS
-     - +4,251.4
-     - 1,569.7
-     - ``u_dma_west.head_data[16]``, scan enable
+     - +4,000.3
+     - 1,820.9
+     - ``u_dma_west.capture_data[289]``, scan enable
    * - ``scan_dma_en``
      - Setup to registers
      - FF
-     - +5,124.2
-     - 760.6
-     - ``u_dma_west.head_data[16]``, scan enable
+     - +5,005.0
+     - 876.6
+     - ``u_dma_west.tail_data[0]``, scan enable
    * - ``scan_dma_en``
      - Setup to outputs
      - SS
-     - +965.1
-     - 923.4
-     - ``dma_east_valid``
+     - +1,055.2
+     - 834.6
+     - ``dma_west_ready``
    * - ``scan_dma_en``
      - Setup to outputs
      - FF
-     - +1,421.3
-     - 501.5
-     - ``dma_east_valid``
+     - +1,500.4
+     - 422.0
+     - ``dma_west_ready``
    * - ``scan_dma_en``
      - Hold to registers
      - FF
-     - +178.9
-     - 242.2
-     - ``u_west_isolation.u_isolate``
+     - +241.7
+     - 299.0
+     - ``u_dma_west.capture_data[244]``, scan enable
    * - ``scan_dma_en``
      - Hold to outputs
      - FF
-     - +205.7
-     - 266.0
-     - ``dma_west_ready``
+     - +202.6
+     - 263.2
+     - ``dma_east_valid``
 
-Hold is least at FF, and at SS it keeps +179.8 ps (``scan_en``) and
-+352.1 ps (``scan_dma_en``) to registers. A path to the partitions' flops
+Hold is least at FF, and at SS it keeps +226.0 ps (``scan_en``) and
++466.4 ps (``scan_dma_en``) to registers. A path to the partitions' flops
 runs through the top's tree to the partition's ``scan_en`` pin and on
 through the partition's own tree. The headers of the delivered shift files
 time the partitions as their models, so their paths to registers end at a
-partition's ``scan_en`` pin, and they read 0.6 to 8.4 ps more setup slack
-than flat timing.
+partition's ``scan_en`` pin. To registers they read 7.6 to 8.0 ps more setup
+slack than flat timing for both enables, and to outputs within 0.5 ps of it
+(S22).
 
-The top's sign-off (S19) times the partitions as their models as well. At SS
+The top's sign-off (S22) times the partitions as their models as well. At SS
 its worst setup paths from ``scan_en`` reach ``u_group0/scan_en`` with
-+1,866.6 ps and ``reg_ack`` with +1,277.2 ps, and those from ``scan_dma_en``
-reach ``u_dma_west.head_data[16]`` with +4,266.0 ps and ``dma_east_valid``
-with +1,049.3 ps. Its output slacks include sign-off's credit on the output
++2,627.5 ps and ``reg_ack`` with +1,199.4 ps, and those from ``scan_dma_en``
+reach ``u_dma_west.capture_data[62]`` with +4,043.2 ps and ``dma_west_ready``
+with +1,149.7 ps. Its output slacks include sign-off's credit on the output
 budgets (see Port budgets). Over every path of ``shift`` the top's sign-off
-keeps +676.4 ps of setup at SS and +11.3 ps of hold at FF.
+keeps +632.9 ps at SS, at the recovery check of the ``rst_n`` synchronizer,
+and +3.1 ps of hold at FF, at ``fill_data[190]``.
 
 Power
 -----
@@ -746,12 +770,14 @@ one change: the DMA bus carries a word of random data in every cycle
 (``+dma_valid_percent=100``), where the workload on its own offers one in 30%
 of its cycles. A full bus is the most that the fabric can bring, so the
 sign-off figures bound the block's power and IR drop for any DMA traffic. The
-partition's own power check reads 261.4 mW on the delivered partition layout
-(S19), as it did in S14. The top's sign-off counts each partition at
-262.2 mW and reads the block at 1,190.7 mW with the full bus (S19; 1,190.4 mW
-in S14). Runs I1
-and I2 give the full bus and the workload's own activity on release 1.0's
-layout with the grid and bump map below.
+partition's own power check reads 263.8 mW on the delivered partition layout
+(S22), against 261.4 mW in S19 and S14. The top's sign-off reads the block at
+1,190.3 mW with the full bus (S22), against 1,190.7 mW in S19 and 1,190.4 mW
+in S14. It counts each partition at a fixed 262.2 mW from its configuration,
+1.6 mW below the partition's own figure, so with S22's partition the block
+would read about 6 mW more. Runs I1 and I2 give the full bus and the
+workload's own activity on release 1.0's layout with the grid and bump map
+below.
 
 .. list-table::
    :header-rows: 1
@@ -833,8 +859,8 @@ Each rail may drop 2%. The partition takes 0.3%, measured from its M5 supply
 pins, and the top 1.7%, measured from the bumps (Specification, section Power
 grid). The 2% starts at the bumps, so the drop in your package and bumps comes
 on top of it. Both analyses are static, at 0.7 V with the power above. The
-partition dropped 0.257% (1.80 mV) on VDD and 0.262% (1.83 mV) on VSS in S19,
-as in S14, both at a heap bank memory. In S12 it dropped 0.318% on VSS at one
+partition dropped 0.257% (1.80 mV) on VDD and 0.262% (1.83 mV) on VSS in S22,
+as in S19 and S14, both at a heap bank memory. In S12 it dropped 0.318% on VSS at one
 row end beside a table macro, where the M5 strap pair nearest the macro's edge
 lay in the macro grid's halo and got no rail vias. Each such row end now has a
 strap pair of its own (Specification, section Partition grid). The top dropped
@@ -845,31 +871,33 @@ as follows.
    :widths: 12 18 18 18 17 17
 
    * - Rail
-     - DMA bus full, delivered layout (S19)
+     - DMA bus full, delivered layout (S22)
      - DMA bus full, release 1.1 (S14)
      - DMA bus full, first release run (S12)
      - DMA bus full (I1)
      - Workload (I2)
    * - VDD
-     - 1.28% (8.99 mV)
+     - 1.21% (8.49 mV)
      - 1.10% (7.71 mV)
      - 1.41% (9.87 mV)
      - 0.97% (6.82 mV)
      - 0.95% (6.66 mV)
    * - VSS
-     - 1.10% (7.71 mV)
+     - 1.08% (7.53 mV)
      - 1.07% (7.48 mV)
      - 1.06% (7.39 mV)
      - 1.18% (8.25 mV)
      - 1.16% (8.10 mV)
 
-On the delivered layout, with the bus full, VDD keeps 0.42 and VSS 0.60
-percentage points of the top's 1.7%. The worst VDD node is a memory clock
-buffer beside the mask table (x = 29.1 um), as it was in S12 at 9.87 mV, and
-the worst VSS node a DMA port buffer in the west column (x = 0.3 um), as in
-S14. In S14 the worst VDD node was an H-tree branch buffer in the band
-(x = 72.6 um). The layouts differ in the top's placement, and the change at
-that node was not analysed further.
+On the delivered layout, with the bus full, VDD keeps 0.49 and VSS 0.62
+percentage points of the top's 1.7%. The worst VDD node is a leaf buffer of
+the top's register tree among the mask table memories (x = 66.6 um), and the
+worst VSS node the port buffer of ``dma_west_data[25]`` in the west column
+(x = 0.3 um). The worst VSS node lay in that column in S14 and S19 as well.
+The worst VDD node was a memory clock buffer beside the mask table
+(x = 29.1 um) in S19 and S12, and an H-tree branch buffer in the band
+(x = 72.6 um) in S14. The layouts differ in the top's placement, and the
+moves of that node were not analysed further.
 
 The S11 layout had the same M8 straps, M9 straps only under its bump columns
 (four of one rail at a 4 um pitch), and a map whose columns alternated
@@ -997,26 +1025,29 @@ pins timed by their bounds file. It also fails on any negative port slack,
 under the plain-number SDC with the model and under each SDC file with the
 netlist.
 
-On the databases of S19 the partition's model in a wrapper agrees with flat
-timing of the netlist within 4.9 ps (``code_data[245]``, hold at SS), and the
-top's within 3.9 ps at every port that ``clk`` clocks (``scan_out[1]``, hold
-at SS). At the ports that ``reg_clk`` clocks (the register port,
-``scan_in[36]`` and ``scan_out[36]``) the top's model differs by up to
-14.7 ps (``reg_rdata[27]``, setup at SS), both ways, so the read-back failed
-there::
+On the databases of S22 the partition's model in a wrapper agrees with flat
+timing of the netlist within 3.7 ps (``code_data[105]``, setup at SS). The
+top's functional model agrees within 2.5 ps at every port (``scan_in[28]``,
+hold at FF), and its shift model within 3.8 ps (``scan_out[9]``, setup at
+SS). The ports that ``reg_clk`` clocks (the register port, ``scan_in[36]``
+and ``scan_out[36]``) read within 1.4 ps (``reg_ack``, hold at SS), because
+the first stage of the ``reg_clk`` chain stands beside the pin and the pin's
+net no longer carries the wire up the channel (see Clock). In S19, with
+224 um of wire on that net, the model read these ports up to 14.7 ps away
+and the read-back failed there. On S22's databases every step of
+``make views`` passed::
 
-  [views-timing] ivfs_top FAIL SS setup model inputs: model minus flat: -0.22 ps (fill_data[225]) to +11.45 ps (reg_addr[8]) over 1104 ports (allowed -5.0 to +5.0 ps)
-  [views-timing] ivfs_top FAIL SS setup model outputs: model minus flat: -14.70 ps (reg_rdata[27]) to -0.29 ps (rdreq_addr[10]) over 649 ports (allowed -5.0 to +5.0 ps)
-  views-timing: 36 passed, 8 failed
+  [views-timing] ivfs_top PASS SS setup model inputs: model minus flat: -0.16 ps (fill_data[159]) to +0.25 ps (rst_n) over 1104 ports (allowed -5.0 to +5.0 ps)
+  [views-timing] ivfs_top PASS SS setup model outputs: model minus flat: -1.02 ps (reg_rdata[21]) to -0.26 ps (dma_east_valid) over 649 ports (allowed -5.0 to +5.0 ps)
+  [views] every step passed
 
-The ``reg_clk`` pin's net runs 224 um from the pin to the first stage of the
-chain that delays that clock (see Clock), and the model takes a pin's net as
-one load without its resistance, so it reads the register port's clock about
-12 ps late. The target stopped at that failure, and the shift model's
-read-back, run by hand on the same reports, passes every port but the same
-register port pins. Under the model these ports keep at least +1,335.1 ps of setup at SS and
-+57.3 ps of hold at FF, so the differences do not bring any port near its
-budget (see Open items).
+The read-back also times the top's own constraints on the layout, which
+times the partitions by their model, and on the flat netlist, which times
+their gates. Paths into a partition differ there by the partition model's
+error, so that comparison allows the partition model's 5 ps tolerance. The
+partition's ``scan_in[4]``, whose net carries about 60 um of wire to its
+input buffer, reads up to 2.9 ps apart (the top's ``scan_in[28]``, setup in
+``shift`` at FF, S22).
 
 The top buffers each partition's scan output beside the partition's pin. The
 partition's model lumps the load at that pin, and on the databases of S15,
@@ -1040,41 +1071,38 @@ what the models give. Of the block's 1,187 mW with the DMA bus full, about
 power and its IR drop rest mostly on these estimates.
 
 The fakeram macros have no layout in the kit. The merged GDS draws them from
-their LEF abstracts, and sign-off's DRC took them from their LEF pins (S19 at
-the partition, S14 at the top). Your memories must replace them in the GDS,
-and any change in their timing or power changes the figures above. Each macro
+their LEF abstracts, and sign-off's DRC took them from their LEF pins at
+both levels (S22). Your memories must replace them in the GDS, and any
+change in their timing or power changes the figures above. Each macro
 stands behind one wrapper, so the change is made in one place at each level
 (Specification, section Memories).
 
 Open items
 ----------
 
-* The top's Liberty model reads up to 14.7 ps away from flat timing at the
-  ports that ``reg_clk`` clocks, against the read-back's 5 ps, so
-  ``make views`` fails on S19's databases (see Views and corners). A chain
-  stage beside the ``reg_clk`` pin mends it in a later layout. Every other port of both levels agrees within
-  4.9 ps in ``func``. Time the register port with the netlist, or keep 15 ps
-  of its model's slack in reserve.
 * Sign-off's DRC samples windows of the die, and the markers of the rules
   that the kit's stock blocks break too are not judged. Your DRC of the chip
-  will see them. In S19 the partition's deck ran on 128 of its 638 windows
-  and left 78,577 markers in 10 stock rules unjudged, and two further draws
-  of 128 windows each found none beyond them. The top's deck ran on 744 of
-  its 3,717 windows in S19 and left 447,159 markers in 15 stock rules
-  unjudged. No further draw of the top was run on S19's layout.
+  will see them. In S22 the partition's deck ran on 128 of its 638 windows
+  and left 86,702 markers in 11 stock rules unjudged, and the top's deck ran
+  on 744 of its 3,717 windows and left 457,815 markers in 16 stock rules
+  unjudged. Two further draws of 128 partition windows each found no marker
+  beyond the stock rules on S19's partition layout. No further draw was run
+  on S22's layout at either level, nor on S19's top.
 * Sign-off times the top with the partitions' Liberty views, and each
-  partition on its own. Only the project's flat timing times both levels
-  together (+12.5 ps setup at SS, +7.3 ps hold at FF, flat, S19).
-* The insertion from the top's ``clk`` pin reaches 632.1 ps at SS (flat,
-  S19), 17.9 ps inside its 650 ps limit.
+  partition on its own (partition +21.7 ps setup at SS and +4.4 ps hold at
+  FF, top +24.8 ps and +3.0 ps, S22). Only the project's flat timing times
+  both levels together (+11.5 ps setup at SS, +10.6 ps hold at FF, flat,
+  S22).
 * The list time of 1,100 cycles holds only while your memory's round trip is
   at most 122 cycles with returns in order, well short of the 1,000 cycles
   that the Interface document allows, and even then one random draw in 800
   took 1,107 cycles (run D1, see Memory round trip).
-* The block has 453,380 cells as placed (S19), 59% over the first estimate.
-  They are in every figure here already.
+* The block has 503,038 cells as placed (S22), 112,866 in each partition
+  and 51,574 in the top's own level, 77% over the first estimate of about
+  285,000. Of these, 27,696 are hold buffers, 2.79% of the block's cell
+  area. They are in every figure here already.
 * The block's sign-off, the layout and the project's flat timing read the
   output budgets with a credit on the block's own clock path, which your chip
   does not give. The plain-number constraints are the contract, and under
-  them the worst port is ``dma_east_data[334]`` at +24.6 ps at SS (S19, see
+  them the worst port is ``dma_east_valid`` at +17.1 ps at SS (S22, see
   Port budgets).
