@@ -1085,9 +1085,10 @@ Open items
   will see them. In S22 the partition's deck ran on 128 of its 638 windows
   and left 86,702 markers in 11 stock rules unjudged, and the top's deck ran
   on 744 of its 3,717 windows and left 457,815 markers in 16 stock rules
-  unjudged. Two further draws of 128 partition windows each found no marker
-  beyond the stock rules on S19's partition layout. No further draw was run
-  on S22's layout at either level, nor on S19's top.
+  unjudged. Two further draws of 128 partition windows each (seeds 3 and 4
+  of ``make drc-draws``, on a build whose partition DEF is byte-equal to
+  S22's) found no marker beyond the stock rules, as two draws did on S19's
+  partition. No further draw of the top was run on S22's or S19's layout.
 * Sign-off times the top with the partitions' Liberty views, and each
   partition on its own (partition +21.7 ps setup at SS and +4.4 ps hold at
   FF, top +24.8 ps and +3.0 ps, S22). Only the project's flat timing times
