@@ -590,7 +590,7 @@ cycles, 1,096 at 131. The Interface document allows 1,000 cycles, at which a
 list takes 8,048 cycles. Stalls of the partitions' survivor queues, which
 depend on the tables and the codes, come on top.
 
-.. list-table:: Workload list time at a fixed round trip over random draws (run D1, 25 December 2026, RTL of commit b19bd43)
+.. list-table:: Workload list time at a fixed round trip over random draws (run L3, 25 December 2026, RTL of commit b19bd43)
    :header-rows: 1
    :widths: 25 15 30 30
 
@@ -897,7 +897,7 @@ worst VSS node the port buffer of ``dma_west_data[25]`` in the west column
 The worst VDD node was a memory clock buffer beside the mask table
 (x = 29.1 um) in S19 and S12, and an H-tree branch buffer in the band
 (x = 72.6 um) in S14. The layouts differ in the top's placement, and the
-moves of that node were not analysed further.
+change of the worst node was not analysed further.
 
 The S11 layout had the same M8 straps, M9 straps only under its bump columns
 (four of one rail at a 4 um pitch), and a map whose columns alternated
@@ -1097,7 +1097,7 @@ Open items
 * The list time of 1,100 cycles holds only while your memory's round trip is
   at most 122 cycles with returns in order, well short of the 1,000 cycles
   that the Interface document allows, and even then one random draw in 800
-  took 1,107 cycles (run D1, see Memory round trip).
+  took 1,107 cycles (run L3, see Memory round trip).
 * The block has 503,038 cells as placed (S22), 112,866 in each partition
   and 51,574 in the top's own level, 77% over the first estimate of about
   285,000. Of these, 27,696 are hold buffers, 2.79% of the block's cell

@@ -293,7 +293,7 @@ cycles, and above that a list takes 8 x (round trip + 6) cycles. At the 1,000
 cycles that the Interface document allows a list takes 8,048 cycles. Stalls
 of the survivor queues come on top of the slot turn. They depend on the
 tables and the codes, so the list time is judged over many random draws
-(run D1 below).
+(run L3 below).
 
 The table gives run L1 (23 December 2026, RTL of commit ``4ef258e``), made
 by ``make latency-sweep``. It runs the workload with the memory's latency
@@ -357,7 +357,7 @@ of order, and sign-off's bench run of the same commit measured 1,048 cycles a
 list against 1,024 at any fixed latency in that range. Reordering adds cycles
 that the table does not show.
 
-Run D1 (25 December 2026, RTL of commit ``b19bd43``) ran the workload at
+Run L3 (25 December 2026, RTL of commit ``b19bd43``) ran the workload at
 fixed round trips over many seeds, each with its own tables and codes, with
 ``make latency-draws`` (round trips 100 and 131) and the same sweep at the
 other round trips:
@@ -409,9 +409,9 @@ other round trips:
 
 One draw in 800 (seed 735) misses the 1,100 cycles at every round trip up to
 122, by 7 cycles, because its survivor queues stall the lanes for 83 cycles of
-one list. With four-entry queues (run D0, RTL of commit ``044d6e2``), 2 of
+one list. With four-entry queues (run L2, RTL of commit ``044d6e2``), 2 of
 800 draws missed at a round trip of 100 (worst 1,134) and 226 of 800 at 131
-(worst 1,179). In a trial with sixteen entries (run D2), seed 735 took 1,039
+(worst 1,179). In a trial with sixteen entries (run L4), seed 735 took 1,039
 cycles, but 10 of the 73 seeds that miss at 131 still missed. Sixteen entries
 would add about another 2,000 um2 of cells to each partition and were not laid
 out. The miss stands in signoff/pending.
@@ -1395,9 +1395,12 @@ scale alike between corners.
 
 The east half mirrors the west and the south taps mirror the north ones, so
 the four taps see the same cells and the same wire. The H's cells and nets are
-kept as built, and its nets are routed on M6 and M7 at double spacing, with
-the widths left as they are because the estimates would not see a wider
-wire. The tree step stops if the taps spread over more than 15 ps in its
+kept as built, and its nets are routed on M6 and M7, the arms and taps at
+double spacing and the trunk at normal spacing, with the widths left as they
+are because the estimates would not see a wider wire. The fill port's
+registers, clock tree and port nets crowd M7 in the south channel, where a
+trunk net at double spacing was led round on M5 and M3, so M7 also keeps
+half its capacity over the trunk's track in global routing. The tree step stops if the taps spread over more than 15 ps in its
 placement estimate.
 
 The trunk crosses the channel between the south partitions, which it shares

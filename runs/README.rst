@@ -783,7 +783,7 @@ paths and the reasons.
      - 0
      - 361,991
      - Release 1.3, shift isolation in the RTL
-   * - D0
+   * - L2
      - 044d6e2
      - RTL, workload over 800 seeds at round trips 100 and 131, four-entry queues
      -
@@ -793,7 +793,7 @@ paths and the reasons.
      -
      -
      - Release 1.4, register reset cuts, survivor queues and the partition's skew bound
-   * - D1
+   * - L3
      - b19bd43
      - RTL, workload over 800 seeds at round trips 21 to 131 (400 at 141), eight-entry queues
      -
@@ -803,9 +803,9 @@ paths and the reasons.
      -
      -
      - Release 1.4, register reset cuts, survivor queues and the partition's skew bound
-   * - D2
+   * - L4
      - b19bd43, sixteen entries (trial)
-     - RTL, seed 735 and D1's 73 failing seeds at 131
+     - RTL, seed 735 and L3's 73 failing seeds at 131
      -
      -
      -

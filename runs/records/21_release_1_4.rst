@@ -44,20 +44,20 @@ draw above 1,100 cycles:
      - Round trip 100: worst, over 1,100
      - Round trip 131: worst, over 1,100
      - Verdict
-   * - D0
+   * - L2
      - ``044d6e2``, four entries
      - 1,134, 2 of 800
      - 1,179, 226 of 800
      - ``latency-draws: FAIL, 228 of 1600 draws above 1100 cycles`` (604 s)
-   * - D1
+   * - L3
      - ``b19bd43``, eight entries
      - 1,107, 1 of 800
      - 1,167, 73 of 800
      - ``latency-draws: FAIL, 74 of 1600 draws above 1100 cycles`` (822 s)
-   * - D2
+   * - L4
      - ``b19bd43`` with sixteen entries, a trial
      - seed 735: 1,039
-     - 10 of D1's 73 failing seeds still over
+     - 10 of L3's 73 failing seeds still over
      - not run over every seed
 
 Seed 735 takes 1,107 cycles at every round trip from 21 to 122, so the miss
