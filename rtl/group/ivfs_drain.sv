@@ -151,7 +151,8 @@ module ivfs_drain
     .pop       (own_pop),
     .head_data (own_head),
     .not_empty (own_not_empty),
-    .high      (own_high)
+    .high      (own_high),
+    .level     ()
   );
 
   always_ff @(posedge clk) begin
@@ -188,7 +189,8 @@ module ivfs_drain
     .pop       (forward_pop),
     .head_data (forward_head),
     .not_empty (forward_not_empty),
-    .high      (forward_high)
+    .high      (forward_high),
+    .level     ()
   );
 
   // Forward until query 8G-1 has ended, then send the own queries

@@ -17,7 +17,8 @@ module ivfs_gated_fifo
   input  logic             pop,
   output logic [WIDTH-1:0] head_data,
   output logic             not_empty,
-  output logic             high
+  output logic             high,
+  output logic [$clog2(DEPTH+1)-1:0] level
 );
 
   localparam int POINTER_BITS = $clog2(DEPTH);
@@ -67,6 +68,7 @@ module ivfs_gated_fifo
 
   assign head_data = entry[read_pointer];
   assign not_empty = (count != '0);
+  assign level = count;
 
   // Keep room for the pushes that pass before the writer sees high. Counting
   // this cycle's push lets a writer that stops one cycle after high use the

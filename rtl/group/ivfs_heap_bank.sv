@@ -29,6 +29,8 @@ module ivfs_heap_bank
   localparam int FIRST_MACRO_NODE = HEAP_FLOP_NODES - 1;
   localparam int MACRO_NODES = HEAP_SIZE - HEAP_FLOP_NODES;
   localparam int MACRO_INDEX_BITS = $clog2(MACRO_NODES);
+  localparam int LEVEL_BITS = $clog2(SURVIVOR_DEPTH + 1);
+  localparam int URGENT_LEVEL = 2;
 
   typedef logic [KEY_BITS-1:0] key_t;
 
@@ -51,6 +53,7 @@ module ivfs_heap_bank
   logic [BANK_FIFOS-1:0]  fifo_not_empty;
   logic [BANK_FIFOS-1:0]  fifo_high_each;
   key_t                   fifo_head [BANK_FIFOS];
+  logic [LEVEL_BITS-1:0]  fifo_level [BANK_FIFOS];
 
   for (genvar fifo = 0; fifo < BANK_FIFOS; fifo++) begin : g_fifo
     ivfs_gated_fifo #(
@@ -64,7 +67,8 @@ module ivfs_heap_bank
       .pop       (fifo_pop[fifo]),
       .head_data (fifo_head[fifo]),
       .not_empty (fifo_not_empty[fifo]),
-      .high      (fifo_high_each[fifo])
+      .high      (fifo_high_each[fifo]),
+      .level     (fifo_level[fifo])
     );
   end
 
@@ -72,10 +76,11 @@ module ivfs_heap_bank
 
   // Heap state. Empty nodes hold the all-ones key, which is above every real
   // key, so a heap that is not yet full takes the same replace-root insert and
-  // loses one empty node each time. Nodes 0 to 14 and 63 are flops (index 15
-  // is node 63), nodes 15 to 62 are macro words that count as empty until
-  // written. Bit i of node_written stands for node 15 + i.
+  // loses one empty node each time. Nodes 0 to 30 and 63 are flops (index 31
+  // is node 63), nodes 31 to 62 are macro words that count as empty until
+  // written. Bit i of node_written stands for node 31 + i.
   key_t                   node [BANK_QUERIES][HEAP_FLOP_NODES];
+  key_t                   last_node [BANK_QUERIES];
   logic [MACRO_NODES-1:0] node_written [BANK_QUERIES];
   logic [HEAP_SIZE-1:0]   written_by_node [BANK_QUERIES];
   logic [6:0]             count [BANK_QUERIES];
@@ -86,7 +91,7 @@ module ivfs_heap_bank
     assign written_by_node[query] = {1'b0, node_written[query], FIRST_MACRO_NODE'(0)};
   end
 
-  // Candidate register and round-robin pick
+  // Candidate register and queue pick
   logic                    next_valid;
   logic                    next_query;
   key_t                    next_key;
@@ -99,11 +104,23 @@ module ivfs_heap_bank
   logic                    start;
   logic                    load_next;
 
+  // Serve the queues that hold two or more keys first, in round-robin order
+  // within each class, so that the bank's backlog spreads over all eight
+  // queues before one of them raises the stall
+  logic [BANK_FIFOS-1:0]  fifo_urgent;
+  logic [BANK_FIFOS-1:0]  pick_from;
+
+  for (genvar fifo = 0; fifo < BANK_FIFOS; fifo++) begin : g_urgent
+    assign fifo_urgent[fifo] = fifo_level[fifo] >= LEVEL_BITS'(URGENT_LEVEL);
+  end
+
+  assign pick_from = (fifo_urgent != '0) ? fifo_urgent : fifo_not_empty;
+
   always_comb begin
     pick = round_robin;
     pick_valid = 1'b0;
     for (int offset = BANK_FIFOS - 1; offset >= 0; offset--) begin
-      if (fifo_not_empty[(int'(round_robin) + offset) % BANK_FIFOS]) begin
+      if (pick_from[(int'(round_robin) + offset) % BANK_FIFOS]) begin
         pick = SELECT_BITS'((int'(round_robin) + offset) % BANK_FIFOS);
         pick_valid = 1'b1;
       end
@@ -144,7 +161,8 @@ module ivfs_heap_bank
     end
   end
 
-  // Three-cycle frame, with macro writes in phase 0 and reads in phases 1 and 2
+  // Four-cycle frame: macro write in phase 0, reads in phases 1 and 2, and
+  // the level-5 decision in phase 3
   logic [1:0] frame_phase;
   logic       phase_zero;
 
@@ -152,92 +170,85 @@ module ivfs_heap_bank
     if (!reset_n) begin
       frame_phase <= '0;
     end else begin
-      frame_phase <= (frame_phase == 2'd2) ? 2'd0 : frame_phase + 1'b1;
+      frame_phase <= frame_phase + 1'b1;
     end
   end
 
   assign phase_zero = (frame_phase == 2'd0);
 
-  // Pending macro writes of levels 4 and 5, one in each phase 0, level 5
-  // first. The level-5 slot is therefore written before the next insert reads
-  // level 5, but the level-4 slot can still be pending while that insert reads
-  // level 4, so such a read takes the key from the slot instead of the macro.
-  slot_t slot4;
+  // Pending level-5 write. It is written in the phase 0 after the decision,
+  // before the next insert reads level 5.
   slot_t slot5;
-  slot_t write_slot;
   logic  write_now;
 
-  assign write_slot = slot5.valid ? slot5 : slot4;
-  assign write_now = phase_zero && write_slot.valid;
+  assign write_now = phase_zero && slot5.valid;
 
   // Insert engine
   logic       active;
-  logic [2:0] step;
   logic       insert_query;
   key_t       insert_key;
   logic [5:0] path;
   key_t       left_key;
   logic       below_left;
   logic       read_from_macro;
-  logic       read_bypass;
   key_t       ram_read_data;
   key_t       read_key;
 
-  assign start = next_valid && next_below && phase_zero && (!active || step == 3'd6);
+  assign start = next_valid && next_below && phase_zero;
 
-  // Levels 0 to 3 in flops, decided in one cycle and written in the next
-  key_t        top [LAST_INDEX];
-  logic [6:0]  left_first;
-  logic [14:1] below_top;
-  logic [3:0]  level1_node;
-  logic [3:0]  level2_node;
-  logic [3:0]  level3_node;
-  logic        descend1;
-  logic        descend2;
-  logic        descend3;
+  // The start takes the path of larger children down to level 4, which
+  // depends on the heap alone. The sibling orders of nodes 0 to 6 are
+  // registered for both heaps. Levels 0 to 3 are written only in phase 2,
+  // so in phase 0 these orders are those of the heap that the start reads. Level 4 is written in phase 3, so its orders are compared in the
+  // start cycle.
+  logic [6:0]  order [BANK_QUERIES];
+  logic [14:7] level4_order [BANK_QUERIES];
+  logic [4:0]  level1_node;
+  logic [4:0]  level2_node;
+  logic [4:0]  level3_node;
+  logic [4:0]  level4_node;
 
-  always_comb begin
-    for (int i = 0; i < LAST_INDEX; i++) begin
-      top[i] = node[next_query][i];
+  always_ff @(posedge clk) begin
+    for (int query = 0; query < BANK_QUERIES; query++) begin
+      for (int parent = 0; parent < 7; parent++) begin
+        order[query][parent] <= !(node[query][2*parent+1] < node[query][2*parent+2]);
+      end
     end
-    for (int i = 1; i < LAST_INDEX; i++) begin
-      below_top[i] = next_key < top[i];
-    end
-
-    // Bit n orders the children of node n
-    for (int parent = 0; parent < 7; parent++) begin
-      left_first[parent] = !(top[2*parent+1] < top[2*parent+2]);
-    end
-
-    level1_node = left_first[0] ? 4'd1 : 4'd2;
-    level2_node = {level1_node[2:0], !left_first[level1_node[2:0]]} + 4'd1;
-    level3_node = {level2_node[2:0], !left_first[level2_node[2:0]]} + 4'd1;
-    descend1 = below_top[level1_node];
-    descend2 = descend1 && below_top[level2_node];
-    descend3 = descend2 && below_top[level3_node];
   end
 
-  // Levels 0 to 2 are written in the cycle after the start, to keep the node
-  // write fan-out off the compare path. No start or level-3 write can fall in
-  // that cycle, and a discard decided against the old root still holds because
-  // the new root is lower.
+  always_comb begin
+    for (int query = 0; query < BANK_QUERIES; query++) begin
+      for (int parent = 7; parent < 15; parent++) begin
+        level4_order[query][parent] = !(node[query][2*parent+1] < node[query][2*parent+2]);
+      end
+    end
+    level1_node = order[next_query][0] ? 5'd1 : 5'd2;
+    level2_node = {level1_node[3:0], !order[next_query][level1_node[2:0]]} + 5'd1;
+    level3_node = {level2_node[3:0], !order[next_query][level2_node[2:0]]} + 5'd1;
+    level4_node = {level3_node[3:0], !level4_order[next_query][level3_node[3:0]]} + 5'd1;
+  end
+
+  // In the settle cycle (phase 1) the new key meets the four path nodes, and
+  // in phase 2 levels 0 to 3 move up and take it. Level 4 and below follow in
+  // phase 3. A discard decided against the old root still holds because the
+  // new root is lower.
   logic       settle;
-  logic [3:0] settle_reach;
-  logic [3:0] path_code;
+  logic       settle_write;
+  logic [4:0] settle_reach;
+  logic [4:0] reach;
+  logic [4:0] path_code;
+  logic       deep;
+
+  assign deep = reach[4];
 
   // Counting nodes from 1, the top k + 1 bits give the ancestor at level k
-  assign path_code = path[3:0] + 4'd1;
+  assign path_code = path[4:0] + 5'd1;
 
-  function automatic int level_of(int index);
-    return $clog2(index + 2) - 1;
-  endfunction
-
-  // Read both children of a macro level, then compare them and the new key in
+  // Read both children on level 5, then compare them and the new key in
   // parallel so that a single compare follows the macro output
   logic [5:0] left_child;
   logic [5:0] right_child;
   logic [5:0] read_node;
-  logic       slot_hit;
   logic       left_larger;
   key_t       larger_key;
   logic [5:0] larger_child;
@@ -250,22 +261,22 @@ module ivfs_heap_bank
   assign left_child = {path[4:0], 1'b1};
   assign right_child = left_child + 1'b1;
   assign read_node = read_left ? left_child : right_child;
-  assign slot_hit = slot4.valid && slot4.query == insert_query && slot4.node == read_node;
-  assign read_key = read_from_macro ? ram_read_data : read_bypass ? slot4.key : KEY_SENTINEL;
+  assign read_key = read_from_macro ? ram_read_data : KEY_SENTINEL;
   assign left_larger = !(left_key < read_key);
   assign larger_key = left_larger ? left_key : read_key;
   assign larger_child = left_larger ? left_child : right_child;
   assign descend = left_larger ? below_left : (insert_key < read_key);
   assign below_last = insert_key < node[insert_query][LAST_INDEX];
 
-  assign read_left = active && (step == 3'd1 || step == 3'd4);
-  assign read_right = active && (step == 3'd2 || step == 3'd5);
-  assign decide = active && (step == 3'd3 || step == 3'd6);
+  assign read_left = active && (frame_phase == 2'd1);
+  assign read_right = active && (frame_phase == 2'd2);
+  assign decide = active && deep && (frame_phase == 2'd3);
 
   // Drain sequence
   drain_state_t                drain_state;
   logic                        drain_q;
   logic [INDEX_BITS-1:0]       flop_index;
+  logic                        drain_flops;
   logic [MACRO_NODES-1:0]      pending;
   logic [MACRO_INDEX_BITS-1:0] pending_index;
   logic [5:0]                  pending_node;
@@ -284,8 +295,47 @@ module ivfs_heap_bank
     end
   end
 
+  assign drain_flops = (drain_state == DRAIN_FLOPS);
+
   assign drain_read = (drain_state == DRAIN_MACRO) && !drain_hold && (pending != '0);
   assign drain_clear = (drain_state == DRAIN_FINISH) && !drain_hold && !drain_read_inflight;
+
+  // One read port a level gives the node on the path. The drain walks the
+  // flop nodes through the same ports while the bank is idle.
+  logic       port_query;
+  logic [4:0] port_code;
+  logic [4:0] drain_code;
+  logic [2:0] drain_level;
+  key_t       path_key [5];
+  key_t       drain_flop_key;
+
+  assign port_query = drain_flops ? drain_q : insert_query;
+  assign port_code = drain_flops ? drain_code : path_code;
+
+  always_comb begin
+    for (int level = 0; level < 5; level++) begin
+      path_key[level] = node[port_query][int'(port_code >> (4 - level)) - 1];
+    end
+  end
+
+  always_comb begin
+    settle_reach[0] = 1'b1;
+    for (int level = 1; level < 5; level++) begin
+      settle_reach[level] = settle_reach[level - 1] && (insert_key < path_key[level]);
+    end
+  end
+
+  // Node index + 1 shifted up to bit 4 gives the port code of its level
+  always_comb begin
+    drain_level = '0;
+    for (int level = 1; level < 5; level++) begin
+      if (((int'(flop_index) + 1) >> level) != 0) begin
+        drain_level = 3'(level);
+      end
+    end
+    drain_code = 5'((int'(flop_index) + 1) << (4 - int'(drain_level)));
+    drain_flop_key = (flop_index == INDEX_BITS'(LAST_INDEX)) ? last_node[drain_q] : path_key[drain_level];
+  end
 
   // Macro port
   logic        ram_enable;
@@ -297,12 +347,12 @@ module ivfs_heap_bank
     ram_enable = 1'b1;
     ram_write = 1'b0;
     ram_address = {insert_query, read_node};
-    ram_write_data = write_slot.key;
+    ram_write_data = slot5.key;
     if (drain_read) begin
       ram_address = {drain_q, pending_node};
     end else if (write_now) begin
       ram_write = 1'b1;
-      ram_address = {write_slot.query, write_slot.node};
+      ram_address = {slot5.query, slot5.node};
     end else if (!(read_left || read_right)) begin
       ram_enable = 1'b0;
     end
@@ -321,63 +371,102 @@ module ivfs_heap_bank
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       active <= 1'b0;
-      step <= '0;
       settle <= 1'b0;
+      settle_write <= 1'b0;
     end else begin
       settle <= start;
-      if (decide && !descend) begin
-        active <= 1'b0;
-      end else if (decide && step == 3'd6) begin
-        active <= 1'b0;
-      end else if (active) begin
-        step <= step + 1'b1;
-      end
+      settle_write <= settle;
       if (start) begin
-        active <= descend3;
-        step <= 3'd1;
+        active <= 1'b1;
+      end else if (frame_phase == 2'd3) begin
+        active <= 1'b0;
       end
     end
   end
 
   always_ff @(posedge clk) begin
-    read_bypass <= slot_hit;
-    read_from_macro <= written_by_node[insert_query][read_node] && !slot_hit;
+    read_from_macro <= written_by_node[insert_query][read_node];
     if (read_right) begin
       left_key <= read_key;
       below_left <= insert_key < read_key;
     end
-    if (decide && descend) begin
-      path <= larger_child;
+    if (settle) begin
+      reach <= settle_reach;
     end
     if (start) begin
       insert_query <= next_query;
       insert_key <= next_key;
-      path <= {2'd0, level3_node};
-      settle_reach <= {descend3, descend2, descend1, 1'b1};
+      path <= {1'b0, level4_node};
     end
   end
 
-  // Flop nodes, macro write slots and fill counts
+  // Flop nodes. Each node of levels 0 to 4 loads from the bus of its level,
+  // which carries the all-ones key while a heap is cleared, so that a node's
+  // input selects only between the bus and its own value.
+  key_t                    stored [BANK_QUERIES][LAST_INDEX];
+  key_t                    level_bus [5];
+  logic [BANK_QUERIES-1:0] clear;
+  logic                    clearing;
+
+  for (genvar query = 0; query < BANK_QUERIES; query++) begin : g_clear
+    assign clear[query] = !reset_n || (drain_clear && drain_q == 1'(query));
+  end
+
+  assign clearing = !reset_n || drain_clear;
+
+  always_comb begin
+    for (int level = 0; level < 4; level++) begin
+      level_bus[level] = clearing ? KEY_SENTINEL
+        : reach[level + 1] ? path_key[level + 1] : insert_key;
+    end
+    level_bus[4] = clearing ? KEY_SENTINEL : descend ? larger_key : insert_key;
+  end
+
+  for (genvar query = 0; query < BANK_QUERIES; query++) begin : g_heap
+    for (genvar i = 0; i < LAST_INDEX; i++) begin : g_node
+      localparam int LEVEL = $clog2(i + 2) - 1;
+
+      logic load;
+
+      // Levels 0 to 3 load in phase 2, level 4 at the decision
+      if (LEVEL < 4) begin : g_settled
+        assign load = clear[query] || (settle_write && reach[LEVEL] && insert_query == 1'(query)
+                                       && (path_code >> (4 - LEVEL)) == 5'(i + 1));
+      end else begin : g_decided
+        assign load = clear[query] || (decide && insert_query == 1'(query) && path[4:0] == 5'(i));
+      end
+
+      always_ff @(posedge clk) begin
+        if (load) begin
+          stored[query][i] <= level_bus[LEVEL];
+        end
+      end
+    end
+  end
+
+  always_comb begin
+    for (int query = 0; query < BANK_QUERIES; query++) begin
+      for (int i = 0; i < LAST_INDEX; i++) begin
+        node[query][i] = stored[query][i];
+      end
+      node[query][LAST_INDEX] = last_node[query];
+    end
+  end
+
+  // Node 63, the macro write slot and fill counts
   always_ff @(posedge clk) begin
     if (!reset_n) begin
       for (int query = 0; query < BANK_QUERIES; query++) begin
-        for (int i = 0; i < HEAP_FLOP_NODES; i++) begin
-          node[query][i] <= KEY_SENTINEL;
-        end
+        last_node[query] <= KEY_SENTINEL;
         node_written[query] <= '0;
         count[query] <= '0;
       end
-      slot4 <= '0;
       slot5 <= '0;
     end else begin
       // Retire the slot written this cycle
       if (write_now) begin
-        node_written[write_slot.query][MACRO_INDEX_BITS'(write_slot.node - 6'(FIRST_MACRO_NODE))] <= 1'b1;
-        if (slot5.valid) begin
-          slot5.valid <= 1'b0;
-        end else begin
-          slot4.valid <= 1'b0;
-        end
+        node_written[slot5.query][MACRO_INDEX_BITS'(slot5.node - 6'(FIRST_MACRO_NODE))] <= 1'b1;
+        slot5.valid <= 1'b0;
       end
 
       // Count the insert
@@ -385,45 +474,20 @@ module ivfs_heap_bank
         count[next_query] <= count[next_query] + 1'b1;
       end
 
-      // Replace the root and move down through levels 1 and 2
-      for (int query = 0; query < BANK_QUERIES; query++) begin
-        for (int i = 0; i < 7; i++) begin
-          if (settle && settle_reach[level_of(i)] && insert_query == 1'(query)
-              && (path_code >> (3 - level_of(i))) == 4'(i + 1)) begin
-            node[query][i] <= settle_reach[level_of(i) + 1]
-              ? node[query][2 * i + 1 + int'(path_code[2 - level_of(i)])] : insert_key;
-          end
-        end
-      end
-
-      // Settle level 3
-      for (int query = 0; query < BANK_QUERIES; query++) begin
-        for (int i = 7; i < LAST_INDEX; i++) begin
-          if (decide && step == 3'd3 && insert_query == 1'(query) && path[3:0] == 4'(i)) begin
-            node[query][i] <= descend ? larger_key : insert_key;
-          end
-        end
-      end
-
-      // Settle levels 4 to 6
-      if (decide && step == 3'd6) begin
-        slot4 <= '{valid: 1'b1, query: insert_query, node: path, key: descend ? larger_key : insert_key};
-        if (descend) begin
-          // Node 31 is the only level-5 node with a child
-          if (larger_child == 6'd31 && below_last) begin
-            slot5 <= '{valid: 1'b1, query: insert_query, node: larger_child, key: node[insert_query][LAST_INDEX]};
-            node[insert_query][LAST_INDEX] <= insert_key;
-          end else begin
-            slot5 <= '{valid: 1'b1, query: insert_query, node: larger_child, key: insert_key};
-          end
+      // Settle levels 5 and 6
+      if (decide && descend) begin
+        // Node 31 is the only level-5 node with a child
+        if (larger_child == 6'd31 && below_last) begin
+          slot5 <= '{valid: 1'b1, query: insert_query, node: larger_child, key: last_node[insert_query]};
+          last_node[insert_query] <= insert_key;
+        end else begin
+          slot5 <= '{valid: 1'b1, query: insert_query, node: larger_child, key: insert_key};
         end
       end
 
       // Empty the drained query
       if (drain_clear) begin
-        for (int i = 0; i < HEAP_FLOP_NODES; i++) begin
-          node[drain_q][i] <= KEY_SENTINEL;
-        end
+        last_node[drain_q] <= KEY_SENTINEL;
         node_written[drain_q] <= '0;
         count[drain_q] <= '0;
       end
@@ -452,7 +516,7 @@ module ivfs_heap_bank
         end
         DRAIN_FLOPS: begin
           if (!drain_hold) begin
-            drain_key_valid <= (node[drain_q][flop_index] != KEY_SENTINEL);
+            drain_key_valid <= (drain_flop_key != KEY_SENTINEL);
             if (flop_index == INDEX_BITS'(LAST_INDEX)) begin
               drain_state <= DRAIN_MACRO;
             end
@@ -488,11 +552,11 @@ module ivfs_heap_bank
     if (drain_read_inflight) begin
       drain_key <= ram_read_data;
     end else begin
-      drain_key <= node[drain_q][flop_index];
+      drain_key <= drain_flop_key;
     end
   end
 
-  assign idle = (fifo_not_empty == '0) && !next_valid && !active && !settle && !slot4.valid && !slot5.valid;
+  assign idle = (fifo_not_empty == '0) && !next_valid && !active && !settle && !settle_write && !slot5.valid;
 
   // Arm the checks at the first reset. Only the checks read this flop, so
   // synthesis removes it.
@@ -507,10 +571,20 @@ module ivfs_heap_bank
 
   // Check the port schedule
   bank_no_slot_overwrite : assert property (@(posedge clk) disable iff (!assertions_armed)
-    reset_n !== 1'b1 || !(decide && step == 3'd6) || (!slot5.valid && (!slot4.valid || write_now)));
+    reset_n !== 1'b1 || !(decide && descend) || !slot5.valid);
 
   bank_level5_written : assert property (@(posedge clk) disable iff (!assertions_armed)
-    reset_n !== 1'b1 || !(read_left || read_right) || step < 3'd4 || !slot5.valid);
+    reset_n !== 1'b1 || !(read_left || read_right) || !slot5.valid);
+
+  // The registered sibling orders lag a drain's clear by one cycle
+  logic cleared_last_cycle;
+
+  always_ff @(posedge clk) begin
+    cleared_last_cycle <= drain_clear;
+  end
+
+  bank_order_after_clear : assert property (@(posedge clk) disable iff (!assertions_armed)
+    reset_n !== 1'b1 || !start || !cleared_last_cycle);
 
   bank_no_drain_during_scan : assert property (@(posedge clk) disable iff (!assertions_armed)
     reset_n !== 1'b1 || !drain_start || idle);
