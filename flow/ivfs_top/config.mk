@@ -206,8 +206,10 @@ export SETUP_SLACK_MARGIN = 10
 # each ps of hold margin at FF costs two to three ps of setup at SS there.
 export HOLD_SLACK_MARGIN = 5
 # Cap on the hold buffers of one repair call, in percent of the instances,
-# held under the specification's 7% of cell area. One call adds a few hundred.
-export HOLD_BUFFER_PERCENT = 6
+# held under the specification's 7% of cell area. At 8% of the instances the
+# tree step's call took 4.7% of the cell area with the four-cycle heap banks,
+# whose partition views moved the top's tree, and at 6% it stopped at the cap.
+export HOLD_BUFFER_PERCENT = 8
 
 # Global route
 # The stock repair after global routing reads the constraints as the tree step
