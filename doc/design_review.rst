@@ -44,7 +44,7 @@ handed off, and rows 54 to 58 from a reading of release 1.3.
      - Levels 0 to 5 of a heap hold 63 keys. The root is then the 63rd best,
        and a query with 64 or more candidates returns 63 words.
      - serious
-     - Node 63 (level 6) is kept in flops with the root and levels 1 and 2.
+     - Node 63 (level 6) is kept in flops with the root and levels 1 to 4.
      - Every run compares each query's 64 keys with the scoreboard
    * - 4
      - A list of 4,093 codes ends with a beat of one code. The other lanes
@@ -547,18 +547,18 @@ handed off, and rows 54 to 58 from a reading of release 1.3.
      - ``test=registers``: both writes cut by ``rst_n`` at every ``clk``
        offset from the request to the acknowledge
    * - 55
-     - On the list after the one that fills the heaps, a query keeps most of
-       its survivors early in the list, so one lane and query's FIFO of four
-       entries fills and stalls all four partitions. Over 800 random draws,
-       226 lists passed 1,100 cycles at a round trip of 131 cycles and 2 at
-       100.
+     - A bank's 6-cycle insert holds the lanes until about code 3,072 of the
+       list that fills the heaps, and the backlog it leaves stalls all four
+       partitions early in the next list. Over 800 random draws, 226 lists
+       passed 1,100 cycles at a round trip of 131 cycles and 2 at 100 with
+       four-entry FIFOs, and 73 and 1 with eight.
      - serious
-     - Eight entries in every survivor FIFO, at every lane count. One draw in
-       800 still takes 1,107 cycles at round trips up to 122, and 73 pass
-       1,100 at 131 (Specification, section Rates), listed in
-       signoff/pending.
+     - Levels 0 to 4 of each heap in flops, so an insert takes 4 cycles, and
+       a bank serves the FIFOs that hold two or more keys first. Four
+       entries a FIFO (Specification, sections Rates and Lanes and survivor
+       queues).
      - ``make latency-draws``: the workload at round trips of 100 and 131
-       cycles over 800 seeds each, which still fails
+       cycles over 800 seeds each
    * - 56
      - The partition's tree settings said that the tree had a skew bound, and
        had none, so only ``make clock-targets`` would see a rebuild that

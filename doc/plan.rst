@@ -217,7 +217,7 @@ one place.
    * - ``ivfs_heap_ram``
      - ``fakeram7_128x64``
      - 16
-     - Levels 4 and 5 of two queries' heaps (nodes 15 to 62), one key a word.
+     - Level 5 of two queries' heaps (nodes 31 to 62), one key a word.
    * - ``ivfs_mask_ram``
      - ``fakeram_256x128``
      - 8
@@ -264,16 +264,22 @@ cycles, less than two lists of full length.
 With independent scores, a query that has seen n codes keeps about
 64 ln((n + 4,096) / n) of the next 4,096, which is 44 on its second list of
 4,096 codes. When every query probes a list, a heap bank (two queries) then
-receives about 90 inserts in 1,024 cycles, so a bank must average at most
-11 cycles an insert. Levels 0 to 3 (nodes 0 to 14) and node 63 are flops,
-and levels 4 and 5 are in the macro. An insert into a full heap then takes at
-most four macro reads and two writes, in a 6-cycle period.
+receives about 90 inserts in 1,024 cycles, an average of 11 cycles an insert.
+The average is not what sets the bank's speed. While the heaps fill, two
+queries that have seen n codes each send a bank about 512 / n survivors a
+cycle, so a bank that takes one insert every c cycles holds the lanes up until
+n reaches 512 c, and its backlog must be gone by the end of the list, or it
+stalls the first cycles of the next one. Levels 0 to 4 (nodes 0 to 30) and
+node 63 are therefore flops, and only level 5 is in the macro. An insert
+takes two macro reads and at most one write in a 4-cycle frame, whatever depth
+it reaches, so the lanes run freely from about code 2,048 of the heap-filling
+list on.
 
-With levels 3 to 5 in the macro, as first planned, an insert took six reads
-and three writes (9 cycles), and the list after the heap-filling list took up
-to 1,197 cycles in a scratch workload over 20 seeds, over the 1,100-cycle
-limit. With level 3 in flops the same 20 seeds gave at most 1,060 cycles (mean
-1,028), for about 1,900 more flops a partition.
+With levels 4 and 5 in the macro (four reads and two writes in a 6-cycle
+period, release 1.4), the lanes were held up to code 3,072 and the backlog
+reached into the next list, so one draw in 800 took 1,107 cycles at round trips
+up to 122 and 73 of 800 took up to 1,167 at 131 (run L3). With levels 3 to 5 in
+the macro, as first planned, an insert took nine cycles.
 
 The workload run of the testbench sends a batch in which every list holds
 4,096 codes and all 32 queries probe the same five lists. It prints
@@ -291,12 +297,13 @@ plus 6 cycles in the block. A list of 1,024 beats needs eight turns of every
 slot. At one beat a cycle the slots therefore cover a round trip of up to 122
 cycles, and above that a list takes 8 x (round trip + 6) cycles. At the 1,000
 cycles that the Interface document allows a list takes 8,048 cycles. Stalls
-of the survivor queues come on top of the slot turn. They depend on the
+of the survivor queues would come on top of the slot turn. They depend on the
 tables and the codes, so the list time is judged over many random draws
-(run L3 below).
+(run L5 below).
 
-The table gives run L1 (23 December 2026, RTL of commit ``4ef258e``), made
-by ``make latency-sweep``. It runs the workload with the memory's latency
+The table gives run L6 (25 December 2026, RTL of commit ``08a9896``), made
+by ``make latency-sweep``, whose figures are those of run L1 (RTL of commit
+``4ef258e``). It runs the workload with the memory's latency
 fixed by ``+memory_latency=N``, so that the testbench's memory presents each
 return N cycles after the request and the return is transferred one cycle
 later. The simulator of the sweep and sign-off's simulator gave the same
@@ -357,9 +364,9 @@ of order, and sign-off's bench run of the same commit measured 1,048 cycles a
 list against 1,024 at any fixed latency in that range. Reordering adds cycles
 that the table does not show.
 
-Run L3 (25 December 2026, RTL of commit ``b19bd43``) ran the workload at
+Run L5 (25 December 2026, RTL of commit ``08a9896``) ran the workload at
 fixed round trips over many seeds, each with its own tables and codes, with
-``make latency-draws`` (round trips 100 and 131) and the same sweep at the
+``make latency-draws`` (round trips 100 and 131) and the same runs at the
 other round trips:
 
 .. list-table::
@@ -373,48 +380,44 @@ other round trips:
      - Draws over 1,100
    * - 21
      - 800
-     - 1,107 (735)
-     - 1,028.8
-     - 1
+     - 1,063 (82)
+     - 1,024.1
+     - 0
    * - 100
      - 800
-     - 1,107 (735)
-     - 1,028.7
-     - 1
+     - 1,024
+     - 1,024.0
+     - 0
    * - 122
      - 800
-     - 1,107 (735)
-     - 1,028.7
-     - 1
+     - 1,024
+     - 1,024.0
+     - 0
    * - 123
      - 800
-     - 1,113 (735)
-     - 1,036.2
-     - 3
+     - 1,032
+     - 1,032.0
+     - 0
    * - 126
      - 800
-     - 1,131 (735)
-     - 1,059.2
-     - 8
+     - 1,056
+     - 1,056.0
+     - 0
    * - 131
      - 800
-     - 1,167 (290)
-     - 1,098.0
-     - 73
+     - 1,096
+     - 1,096.0
+     - 0
    * - 141
      - 400
-     - 1,219 (391)
-     - 1,176.6
+     - 1,176
+     - 1,176.0
      - 400
 
-One draw in 800 (seed 735) misses the 1,100 cycles at every round trip up to
-122, by 7 cycles, because its survivor queues stall the lanes for 83 cycles of
-one list. With four-entry queues (run L2, RTL of commit ``044d6e2``), 2 of
-800 draws missed at a round trip of 100 (worst 1,134) and 226 of 800 at 131
-(worst 1,179). In a trial with sixteen entries (run L4), seed 735 took 1,039
-cycles, but 10 of the 73 seeds that miss at 131 still missed. Sixteen entries
-would add about another 2,000 um2 of cells to each partition and were not laid
-out. The miss stands in signoff/pending.
+From a round trip of 100 up, every draw takes the slot turn of the table
+above. At 21, four draws took 1,032 to 1,063 cycles with no stall of the
+survivor queues, and their cause has not been traced. A list stays within
+1,100 cycles up to a round trip of 131 cycles.
 
 The stream buffer's two macros are single-port, so at one beat a cycle they
 must take one read and one write every cycle. With slot s fixed in macro s[0],
@@ -649,21 +652,21 @@ code a cycle through eight registers:
      - centre
      - compare with the heap root, mask and code count
 
-Each bank has one FIFO for each lane and query (eight at four lanes), eight
-entries deep, so 64 entries a bank. A FIFO takes at most one key a cycle. Its
+Each bank has one FIFO for each lane and query (eight at four lanes), four
+entries deep, so 32 entries a bank. A FIFO takes at most one key a cycle. Its
 high flag counts the push of the same cycle and is ORed into the stall
 register, which holds every lane stage one cycle later, so a FIFO must keep one
 entry free for the key that arrives while the stall register loads. It
-therefore raises its flag at seven entries and never overflows, which an
+therefore raises its flag at three entries and never overflows, which an
 assertion checks in every FIFO.
 
-The depth is set by the list after the one that fills the heaps. There a query
-keeps about 44 of the 4,096 codes, most of them early in the list, so one
-lane and query's FIFO receives bursts faster than its bank inserts, and any
-FIFO's flag stalls all four partitions. With four entries these stalls alone
-took some lists past the 76 cycles of the budget (Design review, row 55).
-Eight entries cost each partition about 4,500 flops and 2,000 um2 of cells
-in the centre column.
+A bank takes its next key from the FIFOs that hold two or more keys, in
+round-robin order among them, and from the others only when none does. A
+backlog then spreads over the eight FIFOs before one of them raises its flag,
+and any flag stalls all four partitions. With the 4-cycle insert and this
+order, four entries stalled no list after the heap-filling one in 1,600 random
+draws (run L5). In round-robin order over all eight FIFOs, 4 of 300 draws
+still passed 1,100 cycles at a round trip of 131.
 
 Partition port budgets
 ----------------------
@@ -938,13 +941,17 @@ Causes of the large units
    * - Unit
      - What sets its size
    * - Heap bank
-     - 3,836 flops a bank. Levels 0 to 3 and node 63 of two heaps are 1,120
-       flops (2 x 16 nodes of 35 bits), and the eight survivor queues twice
-       as many (8 x 8 entries of 35 bits). An insert decides levels 0 to 3
-       in one cycle with 23 compares of 35 bits (the new key against the two
-       roots and nodes 1 to 14, and the seven sibling orders), behind a
-       two-way query select of 15 nodes (525 bits). The compares and the node
-       write paths take 6,230 setup repair cells over four banks.
+     - 3,757 flops and 94 clock gates a bank at synthesis. Levels 0 to 4
+       and node 63 of two heaps are 2,240 flops (2 x 32 nodes of 35 bits),
+       and the eight survivor queues 1,120 (8 x 4 entries of 35 bits). Each
+       node and each queue entry loads through its own clock gate from a
+       shared bus, so none has an input mux. A start follows registered
+       sibling orders down to level 3 and compares the eight level-4 sibling
+       pairs of each heap (16 compares of 35 bits). In the settle cycle one
+       read port a level, which the drain also uses, gives the four nodes on
+       the path, and four compares set how far the new key goes down. An
+       input mux on every node made the bank 24,000 cells and left the centre
+       column at 380% of what the router could fill (run G7).
    * - Lane
      - 1,706 flops a lane: the table read and its catch register (2 x 512
        bits), the adder tree registers (288, 160 and 88 bits) and the lookup
