@@ -90,6 +90,36 @@ if {[env_var_exists_and_non_empty SHIFT_SDC]} {
   route_eco_functional
 }
 
+# Repair setup once more on the contract's port budgets
+# The layout's port budgets carry the port margin, so the repairs above go by
+# the ports first and can leave short an internal path that sign-off counts.
+# With ROUTE_CONTRACT_SETUP = 1 the functional constraints are read again
+# without the margins, and one more repair goes by the worst path under them,
+# with the same hold margin.
+if {[env_var_exists_and_non_empty ROUTE_CONTRACT_SETUP] && $::env(ROUTE_CONTRACT_SETUP)} {
+  set saved_margins {}
+  foreach name {SDC_INPUT_MARGIN SDC_OUTPUT_MARGIN} {
+    if {[info exists ::env($name)]} {
+      dict set saved_margins $name $::env($name)
+    }
+    set ::env($name) 0
+  }
+  route_eco_functional
+  puts [format "route eco: contract budgets, setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
+  log_cmd repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] {*}$hold_args
+  puts [format "route eco: contract budgets after the repair, setup WNS %.1f ps, hold WNS %.1f ps" \
+    [worst_slack -max] [worst_slack -min]]
+  foreach name {SDC_INPUT_MARGIN SDC_OUTPUT_MARGIN} {
+    if {[dict exists $saved_margins $name]} {
+      set ::env($name) [dict get $saved_margins $name]
+    } else {
+      unset ::env($name)
+    }
+  }
+  route_eco_functional
+}
+
 # Mend what the router left and check the wiring
 finish_route
 detailed_route -check_only -output_drc $::env(REPORTS_DIR)/5_route_drc.rpt
