@@ -230,5 +230,8 @@ export HTREE_STUB_REACH = 2.0
 export HTREE_STRAY_MAX = 1.0
 
 # Detailed route
+# After its repairs the route ECO repairs setup once more on the contract's
+# port budgets, where the internal paths that sign-off counts come first.
+export ROUTE_CONTRACT_SETUP = 1
 # The hook before the fillers runs on the routed database, after the route ECO.
 export PRE_FILLCELL_TCL = $(TOP_DIR)/pre_fillcell.tcl
