@@ -10,21 +10,14 @@ MUTANT_THREADS := 4
 MUTANT_CELL_LIBS = $(synth_cell_libs)
 MUTANT_PROVE = tools/prove_mutant.sh --threads $(MUTANT_THREADS) $(addprefix --lib ,$(MUTANT_CELL_LIBS))
 
-# The drain's spare word loaded in a cycle that pops the output (top #91)
+# The drain's spare word loaded in a cycle that pops the output (top #90,
+# #91 in draws before the four-cycle heap banks)
 MUTANT_drain_91 = --top ivfs_drain \
 	--rtl rtl/common/ivfs_pkg.sv --rtl rtl/common/ivfs_clock_gate.sv \
 	--rtl rtl/group/ivfs_gated_fifo.sv --rtl rtl/group/ivfs_drain.sv
 
-# A heap node write that reset does not block (top #90), on the bank and the
-# drain behind the top's core reset path. No verdict within 900 s yet.
-MUTANT_heap_node_90 = --top bank_behind_core_reset \
-	--rtl rtl/common/ivfs_pkg.sv --rtl rtl/common/ivfs_clock_gate.sv --rtl rtl/common/ivfs_reset_sync.sv \
-	--rtl rtl/group/ivfs_gated_fifo.sv --rtl rtl/group/ivfs_heap_ram.sv \
-	--rtl rtl/group/ivfs_heap_bank.sv --rtl rtl/group/ivfs_drain.sv \
-	--source tests/cases/mutants/bank_behind_core_reset.sv --lib $(call synth_macro_libs,fakeram7_128x64) \
-	--reset rst_n=0 --reset-cycles 8 --wall 900
-
-# Lane 2 reads its tables for slots without a code (top #93, group #104), on
+# Lane 2 reads its tables for slots without a code (top #91, group #104; top
+# #93 before the four-cycle heap banks), on
 # lane 2 with the lane control, its filter and its eight survivor queues. The
 # table arrays are boxes behind the macro's read register. No verdict within
 # 600 s each way yet.
@@ -37,7 +30,7 @@ MUTANT_lane_93 = $(MUTANT_LANE_TO_QUEUES)
 MUTANT_lane_control_104 = $(MUTANT_LANE_TO_QUEUES)
 
 MUTANT_PROVED := drain_91
-MUTANT_CASES := drain_91 heap_node_90 lane_93 lane_control_104
+MUTANT_CASES := drain_91 lane_93 lane_control_104
 
 .PHONY: mutant-proofs mutant-proof-bad-input $(addprefix mutant-proof-,$(MUTANT_CASES))
 mutant-proofs: $(addprefix mutant-proof-,$(MUTANT_PROVED))
