@@ -1538,6 +1538,15 @@ floor first, which leaves the shift repair little to do. In the other order
 the shift repair padded ``dma_east_ready`` and ``fill_data`` for hold in
 shift and left 750 functional endpoints short of the port margins.
 
+The top's repairs after routing go by the worst path in the layout's count,
+where the port paths come first because the budgets carry the port margin.
+The top therefore ends the step with one more setup repair on the functional
+constraints read without the margins, under the same hold margin, so that the
+internal paths that sign-off counts are not left short. In trial T6 this
+repair took the worst internal path from -50.9 ps to +4.0 ps, three stream
+buffer address paths that carried hold buffers from the tree step (run record
+"Four-cycle heap insert and the top's layout after it").
+
 The top's hold repair stops at 2 ps in the layout's own count. Its worst hold
 path in S14 is ``fill_data[178]`` to ``u_fill.port_data[178]`` at +5.6 ps at FF
 (sign-off), and the delivered plain-number constraints read it at +9.0 ps.
