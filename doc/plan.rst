@@ -416,7 +416,9 @@ other round trips:
 
 From a round trip of 100 up, every draw takes the slot turn of the table
 above. At 21, four draws took 1,032 to 1,063 cycles with no stall of the
-survivor queues, and their cause has not been traced. A list stays within
+survivor queues. In the worst of them (seed 82) the read issue held all 128
+slots for 39 cycles while the stream buffer waited 37 of them for the beat of
+its oldest slot, and the cause was not traced further. A list stays within
 1,100 cycles up to a round trip of 131 cycles.
 
 The stream buffer's two macros are single-port, so at one beat a cycle they
