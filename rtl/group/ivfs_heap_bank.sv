@@ -427,6 +427,7 @@ module ivfs_heap_bank
       localparam int LEVEL = $clog2(i + 2) - 1;
 
       logic load;
+      key_t key;
 
       // Levels 0 to 3 load in phase 2, level 4 at the decision
       if (LEVEL < 4) begin : g_settled
@@ -438,9 +439,11 @@ module ivfs_heap_bank
 
       always_ff @(posedge clk) begin
         if (load) begin
-          stored[query][i] <= level_bus[LEVEL];
+          key <= level_bus[LEVEL];
         end
       end
+
+      assign stored[query][i] = key;
     end
   end
 
