@@ -943,3 +943,153 @@ paths and the reasons.
      - 0
      - 361,991
      - Release 1.4, register reset cuts, survivor queues and the partition's skew bound
+   * - L5
+     - 08a9896
+     - RTL, workload over 800 seeds at round trips 21 to 131 (400 at 141), four-cycle heap banks
+     -
+     -
+     -
+     -
+     -
+     -
+     - Four-cycle heap insert and the top's layout after it
+   * - L6
+     - 08a9896
+     - RTL, latency sweep
+     -
+     -
+     -
+     -
+     -
+     -
+     - Four-cycle heap insert and the top's layout after it
+   * - G7
+     - heap trial, a mux on every node
+     - partition, global route failed
+     -
+     -
+     -
+     - failed
+     -
+     - 62,587
+     - Four-cycle heap insert and the top's layout after it
+   * - G8
+     - heap trial, a clock gate on every node
+     - partition, global route failed
+     -
+     -
+     -
+     - failed
+     -
+     - 62,587
+     - Four-cycle heap insert and the top's layout after it
+   * - G9
+     - heap trial, read port a level
+     - partition, routed
+     - -66.4 (flow)
+     - -99,296
+     - +35.1 (flow)
+     - 1,953 tracks
+     -
+     - 62,587
+     - Four-cycle heap insert and the top's layout after it
+   * - G10
+     - heap trial, settle a cycle later
+     - partition, routed
+     - -0.1 (flow)
+     -
+     - +35.0 (flow)
+     - 1,791 tracks
+     -
+     - 62,587
+     - Four-cycle heap insert and the top's layout after it
+   * - G11
+     - 08a9896
+     - partition, routed
+     - +6.9 (flow)
+     - 0
+     - +37.0 (flow)
+     - 771
+     -
+     - 62,587
+     - Four-cycle heap insert and the top's layout after it
+   * - T3
+     - 08a9896
+     - top, tree step stopped at the 6% hold buffer cap
+     -
+     -
+     - -4.0 (flow)
+     -
+     -
+     - 361,991
+     - Four-cycle heap insert and the top's layout after it
+   * - T4
+     - 27fcae8
+     - top, routed; sign-off slack
+     - -38.4
+     - -74
+     - +4.3
+     - 114
+     -
+     - 361,991
+     - Four-cycle heap insert and the top's layout after it
+   * - T5
+     - 27fcae8 with the branch skew bound at 25 ps (trial)
+     - top, routed
+     - -93.4 (flow, port margins)
+     -
+     - +35.4 (flow)
+     -
+     -
+     - 361,991
+     - Four-cycle heap insert and the top's layout after it
+   * - T6
+     - d3644c4
+     - top, routed, last repair on the contract's port budgets; sign-off slack
+     - +14.0
+     - 0
+     - +7.1
+     - 114
+     -
+     - 361,991
+     - Four-cycle heap insert and the top's layout after it
+   * - S23
+     - e8cc442
+     - whole sign-off, stopped in the partition's sign-off after T6
+     -
+     -
+     -
+     -
+     -
+     -
+     - Four-cycle heap insert and the top's layout after it
+   * - S24
+     - d3644c4
+     - whole sign-off; partition failed rtl, top killed for memory after 19 checks; own checks
+     - +18.5 (partition)
+     - 0
+     - +6.9 (partition)
+     - 771, 114
+     - 0
+     - 361,991
+     - Four-cycle heap insert and the top's layout after it
+   * - G12
+     - 9066cb1
+     - partition, routed; routed checks and rtl
+     - +21.2
+     - 0
+     - +6.3
+     -
+     - 0
+     - 62,587
+     - Four-cycle heap insert and the top's layout after it
+   * - T7
+     - 9066cb1
+     - top, routed; routed checks, own checks
+     - +18.1
+     - 0
+     - +6.9
+     -
+     - 0
+     - 361,991
+     - Four-cycle heap insert and the top's layout after it
