@@ -943,17 +943,20 @@ Causes of the large units
    * - Unit
      - What sets its size
    * - Heap bank
-     - 3,757 flops and 94 clock gates a bank at synthesis. Levels 0 to 4
-       and node 63 of two heaps are 2,240 flops (2 x 32 nodes of 35 bits),
-       and the eight survivor queues 1,120 (8 x 4 entries of 35 bits). Each
-       node and each queue entry loads through its own clock gate from a
-       shared bus, so none has an input mux. A start follows registered
-       sibling orders down to level 3 and compares the eight level-4 sibling
-       pairs of each heap (16 compares of 35 bits). In the settle cycle one
-       read port a level, which the drain also uses, gives the four nodes on
-       the path, and four compares set how far the new key goes down. An
-       input mux on every node made the bank 24,000 cells and left the centre
-       column at 380% of what the router could fill (run G7).
+     - 3,757 flops, 32 clock gates and about 15,400 cells a bank at
+       synthesis (commit ``9066cb1``). Levels 0 to 4 and node 63 of two heaps
+       are 2,240 flops (2 x 32 nodes of 35 bits), and the eight survivor
+       queues 1,120 (8 x 4 entries of 35 bits). Each queue entry loads
+       through its own clock gate, and each node selects between its level's
+       bus and its own value, so no node reads its children. A start follows
+       registered sibling orders down to level 3 and compares the eight
+       level-4 sibling pairs of each heap (16 compares of 35 bits). In the
+       settle cycle one read port a level, which the drain also uses, gives
+       the four nodes on the path, and four compares set how far the new key
+       goes down. A mux on every node from its children made the bank about
+       24,000 cells and left the centre column at 380% of what the router
+       could fill (run G7), and a clock gate on every node added two levels
+       to the partition's tree (run G10).
    * - Lane
      - 1,706 flops a lane: the table read and its catch register (2 x 512
        bits), the adder tree registers (288, 160 and 88 bits) and the lookup
