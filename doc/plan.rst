@@ -1603,7 +1603,7 @@ count at SS (S14).
 Every port path must keep +20 ps in flat timing (``make port-budgets``) and
 under the contract, and sign-off must keep 0 ps. From release 1.3 the top
 carries this margin in the budgets alone. ``SETUP_SLACK_MARGIN`` is the
-partition's 10 ps for every path, and ``SDC_INPUT_MARGIN`` (55 ps) and
+partition's 10 ps for every path, and ``SDC_INPUT_MARGIN`` (45 ps) and
 ``SDC_OUTPUT_MARGIN`` (85 ps) tighten the core ports' budgets in the layout
 alone. Flat timing reads the inputs about 11 ps and the outputs 10 to 20 ps
 below the layout's count, and the contract reads the outputs 44 to 53 ps below
@@ -1611,9 +1611,14 @@ it. The route repair closes an input only to its tightened budget, and the
 final extraction with metal fill takes up to 8 ps more, so 30 ps at the inputs
 (trial T1) left ``dma_east_ready`` at +11.0 ps in flat timing. With 45 ps
 the route repair still left that input 18.9 ps short of its tightened budget
-on the layout of release candidate S16, +15.9 ps in flat timing, and 55 ps
-keeps every port group at +20 ps or more. The outputs would keep +20 ps with about 65 ps, and 85 ps is the
-value that was tried.
+on the layout of release candidate S16, +15.9 ps in flat timing. With 55 ps
+every port group kept +20 ps or more, but a clean run placed the top
+differently and its route repair ended 40.7 ps short, so the inputs stay at
+45 ps, and the final report's hook swaps the input buffer of each port still
+10 ps short of its tightened budget to its LVT twin of the same footprint
+while its hold keeps 10 ps (``PORT_SWAP_SLACK``). On S16's layout that took
+``dma_east_ready`` to +26.6 ps in flat timing. The outputs would keep +20 ps
+with about 65 ps, and 85 ps is the value that was tried.
 
 The layout also bounds the reset pins at 500 ps once the tree stands, where
 the delivered and sign-off constraints give 833 ps. The ``dma_rst_n`` path is
