@@ -248,12 +248,25 @@ costs no cycle on lists of 64 codes (16 beats) or more.
 
 Shorter lists lose cycles at each change, because the stream buffer has 16
 list descriptors. A list holds one from its first read request until its last
-beat has been broadcast, which takes about the memory's round trip plus 6
-cycles, and longer when the returns come back out of order. So at most 16
-lists are in flight, and a change of list after a list of B beats costs about
-(round trip + 6) / 16 - B cycles where that is positive. At a round trip of
-41 cycles that is 1.9 cycles after a list of one beat, 0.9 after two beats
-and none after four.
+beat has been broadcast, which takes about the memory's round trip plus the
+list's B beats plus 7 cycles, and longer when the returns come back out of
+order. So at most 16 lists are in flight, and over a run of lists of B beats a
+change costs at most (round trip + 8 + B) / 16 - B cycles on average, where
+that is positive. After one-beat lists a change can also cost up to one cycle
+where the rule gives less, because the walker takes two cycles for each mask
+word and lists in separate words follow each other no faster than that. Right
+after a long list, whose beats fill the stream buffer, the first 16 short
+lists also wait for those beats, and the 17th starts up to 128 - 15 B cycles
+late, once.
+
+Run L7 (26 December 2026, RTL of commit ``8abba3f``) read 400 lists of 1 to 16
+beats after a list of 1,024 codes that filled the heaps, with one, two and
+four lists to a mask word. No later code reached a heap, and every return came
+back in request order at a fixed round trip, at 21 round trips from 1 to 122
+cycles. Every point stayed within these bounds. At a round trip of 41 cycles a
+change cost 2.0 cycles after lists of one beat, 1.1 after two, 0.1 after three
+and none after four, and 2.2, 1.3, 0.3 and 0.2 with the late start spread over
+the 399 changes.
 
 A probe holds its mask bank for a read and a write, so the probe port takes
 one probe a cycle only while consecutive probes fall in different banks, and

@@ -1093,3 +1093,13 @@ paths and the reasons.
      - 0
      - 361,991
      - Four-cycle heap insert and the top's layout after it
+   * - L7
+     - 8abba3f
+     - RTL, 400 lists of 1 to 16 beats after a heap-filling list, 21 fixed round trips from 1 to 122: every change within the Specification's rule
+     -
+     -
+     -
+     -
+     -
+     -
+     - List changes after short lists
