@@ -587,11 +587,10 @@ A list of 4,096 codes (1,024 beats) therefore scans at one beat a cycle only
 while your memory's round trip, from the transfer of a request to that of its
 return, is at most 122 cycles. Above that a list takes 8 x (round trip + 6)
 cycles, 1,096 at 131. The Interface document allows 1,000 cycles, at which a
-list takes 8,048 cycles. A heap bank inserts a survivor every 4 cycles, fast
-enough that the survivor queues stall no list after the one that fills the
-heaps.
+list takes 8,048 cycles. Stalls of the partitions' survivor queues, which
+depend on the tables and the codes, come on top.
 
-.. list-table:: Workload list time at a fixed round trip over random draws (run L5, 25 December 2026, RTL of commit 08a9896)
+.. list-table:: Workload list time at a fixed round trip over random draws (run L3, 25 December 2026, RTL of commit b19bd43)
    :header-rows: 1
    :widths: 25 15 30 30
 
@@ -599,39 +598,34 @@ heaps.
      - Draws
      - Worst ``list_cycles``
      - Draws over 1,100
-   * - 21
-     - 800
-     - 1,063
-     - 0
-   * - 100 and 122
+   * - 21, 100 and 122
      - 800 each
-     - 1,024
-     - 0
+     - 1,107
+     - 1 (the same seed)
    * - 123
      - 800
-     - 1,032
-     - 0
+     - 1,113
+     - 3
    * - 126
      - 800
-     - 1,056
-     - 0
+     - 1,131
+     - 8
    * - 131
      - 800
-     - 1,096
-     - 0
+     - 1,167
+     - 73
    * - 141
      - 400
-     - 1,176
+     - 1,219
      - 400
 
 These figures are for returns in request order, and returns out of order add
-cycles. So keep the round trip at or below 122 cycles, where a list in order
-takes its 1,024 beats and leaves room for reordering. At 131 a list in order
-has 4 cycles left. The layout of release
-1.4 (S22) carries the earlier heap banks, whose 6-cycle insert let one draw in
-800 take 1,107 cycles at round trips up to 122 and 73 of 800 pass 1,100 at 131
-(run L3). The Specification, section Rates, gives the sweeps, which
-``make latency-sweep`` and ``make latency-draws`` repeat.
+cycles. With round trips drawn from 21 to 81 cycles, sign-off's bench run
+measured 1,037 cycles a list (S22). So keep the round trip at or below
+122 cycles, and allow for one list in several hundred taking a few
+cycles over 1,100. The Specification, section Rates, derives the slot turn.
+At the release's commit ``make latency-draws`` repeats the draws at round
+trips of 100 and 131 cycles, and it fails on the draws over 1,100.
 
 Scan test
 ---------

@@ -373,9 +373,9 @@ figures.
 
 At a fixed latency the returns come back in request order. With the latency
 drawn from 20 to 80 cycles, as the workload run draws it, they come back out
-of order, and sign-off's bench run of the same commit measured 1,048 cycles a
-list against 1,024 at any fixed latency in that range. Reordering adds cycles
-that the table does not show.
+of order, and sign-off's bench run of S24 (commit ``d3644c4``) measured 1,077
+cycles a list against 1,024 at any fixed latency in that range. Reordering
+adds cycles that the table does not show.
 
 Run L5 (25 December 2026, RTL of commit ``08a9896``) ran the workload at
 fixed round trips over many seeds, each with its own tables and codes, with
