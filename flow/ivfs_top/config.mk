@@ -118,10 +118,13 @@ export BUMP_SIZE = 16.0
 export POST_PDN_TCL = $(TOP_DIR)/bumps.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl
 # The final report's hook swaps the input buffer of each port whose setup
-# slack in the layout's count lies under PORT_SWAP_SLACK to LVT, while its
-# hold keeps PORT_SWAP_HOLD_MARGIN (ps).
-export PORT_SWAP_SLACK = -10
-export PORT_SWAP_HOLD_MARGIN = 10
+# slack in the layout's count lies under PORT_SWAP_SLACK to LVT, where its
+# hold keeps PORT_SWAP_HOLD_MARGIN (ps) after the swap. Flat timing read the
+# inputs up to 24 ps lower than the layout, whose input budgets are 45 ps
+# tighter, so an input that misses its layout budget at all can miss the
+# 20 ps port margin.
+export PORT_SWAP_SLACK = 0
+export PORT_SWAP_HOLD_MARGIN = 5
 export BUMP_MAP = $(TOP_DIR)/bumps.toml
 
 # Placement
@@ -221,6 +224,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(TOP_DIR)/pre_global_route.tcl
 export HTREE_M7_ADJUSTMENT = 0.5
 export HTREE_M7_HALF_WIDTH = 0.6
 export POST_GLOBAL_ROUTE_TCL = $(TOP_DIR)/post_global_route.tcl
+# The repair after global routing times the wires as placed. The global
+# routes put the tree's upper nets that also reach a clock gate partly on M2
+# to M5, where the detailed router takes M6 and M7, and their estimate made
+# the west quarter's registers about 25 ps later at FF than extraction does.
+# Hold repair then padded every DMA input there, and the padding cost those
+# inputs their setup budget. The placement estimate prices the tree on M6
+# and M7 and came within 2 ps of extraction on those nets.
+export GRT_REPAIR_ESTIMATE = placement
 # Clock nets above the leaves stay on M6 and M7, with the H.
 export MIN_CLK_ROUTING_LAYER = M6
 # The global route and the detailed route stop if a net of the H has more

@@ -1,14 +1,13 @@
 # Timing repair on global routes
 
 # Read the functional constraints again, so that the port budgets count from
-# the mean clock arrival that the global routes give. The database keeps the
-# reference register that the tree step picked, and on these wires it lies
-# off the mean, which showed as hold misses at every port input.
+# the mean clock arrival on the wires that the repair times
+# (GRT_REPAIR_ESTIMATE, see the settings).
 set ::clock_tree_built 1
+estimate_parasitics -$::env(GRT_REPAIR_ESTIMATE)
 source $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-estimate_parasitics -global_routing
-puts "post grt: functional constraints read again on global routes"
+puts "post grt: functional constraints read again, wires estimated by $::env(GRT_REPAIR_ESTIMATE)"
 report_worst_slack -max
 report_worst_slack -min
 

@@ -12,7 +12,7 @@ set_layer_rc -layer M9 -resistance 8.89465e-03
 # timing then fell under the 20 ps port margin. The input buffer beside each
 # such pin is RVT, and its LVT twin has the same footprint and pins, so the
 # swap needs no new placement or routing. A port is swapped only while its
-# hold slack keeps PORT_SWAP_HOLD_MARGIN over both corners.
+# hold slack keeps PORT_SWAP_HOLD_MARGIN over both corners after the swap.
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
@@ -43,9 +43,18 @@ foreach port [get_ports -filter "direction == input"] {
   set kept [$inst isDoNotTouch]
   $inst setDoNotTouch 0
   $inst swapMaster $twin
+
+  # Take the swap back where it leaves less hold than the margin
+  set hold_after [get_property $output slack_min]
+  if {$hold_after < $::env(PORT_SWAP_HOLD_MARGIN)} {
+    $inst swapMaster [$db findMaster ${base}_ASAP7_75t_R]
+    $inst setDoNotTouch $kept
+    puts [format "pre final: %s kept RVT, hold %.1f ps after the swap" [get_full_name $port] $hold_after]
+    continue
+  }
   $inst setDoNotTouch $kept
   incr swapped
-  puts [format "pre final: %s buffer %s to %s, setup %.1f ps, hold %.1f ps before" \
-    [get_full_name $port] [$inst getName] [$twin getName] $setup $hold]
+  puts [format "pre final: %s buffer %s to %s, setup %.1f ps, hold %.1f ps before and %.1f ps after" \
+    [get_full_name $port] [$inst getName] [$twin getName] $setup $hold $hold_after]
 }
 puts "pre final: $swapped input buffers swapped to LVT"
