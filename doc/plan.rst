@@ -1556,6 +1556,17 @@ floor first, which leaves the shift repair little to do. In the other order
 the shift repair padded ``dma_east_ready`` and ``fill_data`` for hold in
 shift and left 750 functional endpoints short of the port margins.
 
+The top's repair on global routes times the wires on placement estimates.
+Its global routes lay the tree's upper nets that also reach a clock gate
+partly on M2 to M5, where the detailed router lays them on M6 and M7, and on
+those routes the registers of the top's west half read about 25 ps late at
+FF. Hold repair there padded every DMA input for misses that were not real.
+In trial T7 it added 2,990 buffers, the top's hold buffers came to 7.11% of
+its cell area, and the padding left ``dma_west_data`` at +9.0 ps in flat
+timing. On placement estimates the repair added none (trial T12), and the
+top came to 5.37% (run record "The top's hold buffers and port budgets on
+the four-cycle partition").
+
 The top's repairs after routing go by the worst path in the layout's count,
 where the port paths come first because the budgets carry the port margin.
 The top therefore ends the step with one more setup repair on the functional
@@ -1618,7 +1629,7 @@ under the contract, and sign-off must keep 0 ps. From release 1.3 the top
 carries this margin in the budgets alone. ``SETUP_SLACK_MARGIN`` is the
 partition's 10 ps for every path, and ``SDC_INPUT_MARGIN`` (45 ps) and
 ``SDC_OUTPUT_MARGIN`` (85 ps) tighten the core ports' budgets in the layout
-alone. Flat timing reads the inputs about 11 ps and the outputs 10 to 20 ps
+alone. Flat timing reads the inputs 11 to 24 ps and the outputs 10 to 20 ps
 below the layout's count, and the contract reads the outputs 44 to 53 ps below
 it. The route repair closes an input only to its tightened budget, and the
 final extraction with metal fill takes up to 8 ps more, so 30 ps at the inputs
@@ -1628,9 +1639,12 @@ on the layout of release candidate S16, +15.9 ps in flat timing. With 55 ps
 every port group kept +20 ps or more, but a clean run placed the top
 differently and its route repair ended 40.7 ps short, so the inputs stay at
 45 ps, and the final report's hook swaps the input buffer of each port still
-10 ps short of its tightened budget to its LVT twin of the same footprint
-while its hold keeps 10 ps (``PORT_SWAP_SLACK``). On S16's layout that took
-``dma_east_ready`` to +26.6 ps in flat timing. The outputs would keep +20 ps
+short of its tightened budget to its LVT twin of the same footprint, where
+its hold keeps the layout's 5 ps margin after the swap (``PORT_SWAP_SLACK``
+and ``PORT_SWAP_HOLD_MARGIN``). In trial T12 flat timing read the inputs up
+to 24 ps below the layout's count, so ``rdreq_ready`` and ``dma_east_ready``,
+9.8 and 9.5 ps short in the layout, kept +11.2 and +11.5 ps. The swap took
+them to +23.4 and +21.2 ps. The outputs would keep +20 ps
 with about 65 ps, and 85 ps is the value that was tried.
 
 The layout also bounds the reset pins at 500 ps once the tree stands, where

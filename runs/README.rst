@@ -1103,3 +1103,53 @@ paths and the reasons.
      -
      -
      - List changes after short lists
+   * - T8
+     - 8abba3f, repair after global routing on placement estimates
+     - top from the tree step, routed; sign-off slack, own checks: hold share 5.37%, rdreq_ready and dma_east_ready +11 ps in flat timing
+     - +17.6
+     - 0
+     - +6.9
+     - 111
+     - 0
+     - 361,991
+     - The top's hold buffers and port budgets on the four-cycle partition
+   * - T9
+     - T8 with a BUFx12f at each ready input and pin nets kept from repair
+     - top from placement, routed; own checks: flat timing -2.6 ps at SS, five port groups under 20 ps
+     - -2.6 (flat)
+     -
+     -
+     -
+     - 0
+     - 361,991
+     - The top's hold buffers and port budgets on the four-cycle partition
+   * - T10
+     - T8 with a BUFx12f at each ready input and the LVT swap under 0 ps
+     - top from placement, routed; own checks: three port groups under 20 ps
+     -
+     -
+     -
+     -
+     - 0
+     - 361,991
+     - The top's hold buffers and port budgets on the four-cycle partition
+   * - T11
+     - T8 with the LVT swap under 0 ps
+     - final report on T8's route; dma_east_ready +11.5 ps in flat timing, not swapped for hold
+     -
+     -
+     -
+     -
+     - 0
+     - 361,991
+     - The top's hold buffers and port budgets on the four-cycle partition
+   * - T12
+     - 41ab3c7 (T11 with hold checked after the swap)
+     - final report on T8's route; sign-off slack, own checks: every port group +21.2 ps or more, hold share 5.37%
+     - +24.2
+     - 0
+     - +6.9
+     - 111
+     - 0
+     - 361,991
+     - The top's hold buffers and port budgets on the four-cycle partition
