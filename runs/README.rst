@@ -1153,3 +1153,13 @@ paths and the reasons.
      - 0
      - 361,991
      - The top's hold buffers and port budgets on the four-cycle partition
+   * - S25
+     - 41ab3c7
+     - whole sign-off: SIGNOFF PASS at both levels, every own step passed; make views failed the partition model's timing read-back (code_data[176], 5.35 ps)
+     - +21.2 (partition), +24.2 (top)
+     - 0
+     - +6.3 (partition), +6.9 (top)
+     - 136, 111
+     - 0
+     - 361,991
+     - Run S25, four-cycle heap banks
