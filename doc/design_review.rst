@@ -271,7 +271,8 @@ handed off, and rows 54 to 58 from a reading of release 1.3.
      - moderate
      - The memory sizes are fixed by the requirements. The specification,
        the integration notes and the README give the list time against the
-       round trip, within 1,100 cycles up to 131 cycles.
+       round trip. The slot turn keeps it within 1,100 cycles up to a round
+       trip of 131 cycles and at 8 x (round trip + 6) above.
      - ``make latency-sweep`` (run L1)
    * - 29
      - Sign-off's DRC judges a sample of windows, 134 of 667 at the partition
