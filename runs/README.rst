@@ -1163,3 +1163,23 @@ paths and the reasons.
      - 0
      - 361,991
      - Run S25, four-cycle heap banks
+   * - G13
+     - 9f5434c with the partition's port buffers stood at their pins (not committed)
+     - partition, routed; views: every read-back passes
+     - +20.7 (flow)
+     - 0
+     - +8.3 (flow)
+     -
+     - 0
+     - 62,587
+     - Run S25, four-cycle heap banks
+   * - T13
+     - 9f5434c with the partition's port buffers stood at their pins (not committed)
+     - top on G13's views, routed; own checks: six port groups under 20 ps, flat timing -21.5 ps
+     - -6.0 (contract, flow)
+     -
+     - +9.7 (flow)
+     -
+     - 0
+     - 361,991
+     - Run S25, four-cycle heap banks

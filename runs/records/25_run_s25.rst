@@ -128,3 +128,32 @@ The top's timing read-back was not judged, and the top's ports under the
 plain-number constraints got no verdict in S25. The further DRC draws of ``make drc-draws`` were not run on S25's layouts.
 The workload's random draws (``make latency-draws``) were not run again in
 S25, whose RTL is that of run L5.
+
+
+Trials after S25
+----------------
+
+Trials G13 and T13 (from ``9f5434c``, not committed) stood every port buffer
+of the partition in the row nearest to its pin, at the pin's x, right after
+global placement and before it is kept from the repairs. The partition's
+post-global-placement script already places its scan input buffers that way;
+the trial did the same for the single buffer on each input and output pin
+net (513 buffers), and detailed placement then took each to the nearest free
+site. The partition routed with +20.7 ps of setup and +8.3 ps
+of hold in the flow's count (S25: +19.8 and +11.7). Its output buffers came
+to 15.1 um of their pins at most (119.3 um in S25) and its inputs to 30.5 um
+(39.8 and 45.5 um in S25), since 446 inputs share a few rows along the pin
+edge. ``make views`` on G13 and T13 passed every read-back::
+
+  [views-timing] ivfs_group PASS SS setup model inputs: model minus flat: -3.01 ps (code_data[142]) to +0.12 ps (fill_data[49]) over 436 ports (allowed -5.0 to +5.0 ps)
+  [views-timing] ivfs_top PASS SS hold model outputs: model minus flat: -1.33 ps (scan_out[16]) to +0.23 ps (scan_out[25]) over 690 ports (allowed -5.0 to +5.0 ps)
+  [views] 829 s
+
+The top laid out on G13's views (T13) lost its port paths again. Its route
+ECO ended at -6.0 ps of setup under the contract's budgets, flat timing read
+-21.5 ps at SS, and ``make port-budgets`` read six port groups under 20 ps:
+``dma_east_ready`` -21.4, ``fill`` -19.9, ``dma_west`` -13.4,
+``result_ready`` -4.2, ``rdresp`` +2.7 and ``rdreq_ready`` +3.9 ps. Its hold
+buffers took 4.65% of its cell area. The change was therefore not committed:
+it mends the views, and the top must be closed again on the partition that
+it makes before a whole run.
