@@ -93,7 +93,10 @@ stage of its delay chain (see Clock). Every other pin drives, or is driven
 by, one ``BUFx4f`` port buffer within 10 um of it, which stands in a strip of
 15 rows along the north and south edges, outside the partitions, or in a
 4.32 um column at each end of the band, so that each pin's load is the
-buffer's pin and a few microns of wire. The port buffers of ``scan_en`` and
+buffer's pin and a few microns of wire. The top's own scan outputs
+(``scan_out[36:32]`` and ``scan_dma_out[3:0]``) are driven by an
+``HB1xp67`` instead. At 325 inputs hold repair put a buffer or delay cell
+between the pin and its port buffer, within 7.5 um of the pin (S22). The port buffers of ``scan_en`` and
 ``scan_dma_en`` each drive two more buffers, a tree buffer for the flops' scan
 enables and the partitions and a feed buffer for the port isolation. The
 port buffers of ``dma_east_ready``, ``dma_west_data[64]`` and ``rdreq_ready``
