@@ -26,6 +26,8 @@ pnr_make = POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/hooks/route_eco.tcl \
 	ROUTE_SETUP_MARGIN='$$$$(SETUP_SLACK_MARGIN)' \
 	ROUTE_HOLD_MARGIN='$$$$(HOLD_SLACK_MARGIN)' \
 	ROUTE_HOLD_ARGS='$(ROUTE_HOLD_ARGS_$(1))' \
+	ROUTE_CONTRACT_ARGS='$(ROUTE_CONTRACT_ARGS_$(1))' \
+	LAYER_PARASITICS_FILE='$(SESSION_SETTINGS_$(1))' \
 	PROJECT_ROOT=$(ROOT) \
 	GROUP_ABSTRACT=$(ROOT)/$(BUILD)/ivfs_group/views \
 	WORK_HOME=$(call pnr_work,$(1)) \
@@ -43,6 +45,15 @@ pnr_make = POST_DETAIL_ROUTE_TCL=$(ROOT)/tools/hooks/route_eco.tcl \
 # hold end missed by 4 ps it added 1,567 cells, which took 16 ps from the
 # setup slack.
 ROUTE_HOLD_ARGS_ivfs_group := -hold_missed_only
+
+# The top's repair on the contract's budgets also takes gains that close no
+# miss, and at the end of a narrow miss moves the clocks of late registers.
+ROUTE_CONTRACT_ARGS_ivfs_top := -all_gains
+
+# Settings that every layout session of a level reads after the design, by
+# level: the top's estimates foretell extraction, because its tree is balanced
+# between the partitions' taps and its own registers on placement estimates.
+SESSION_SETTINGS_ivfs_top := $(ROOT)/tools/hooks/top_settings.tcl
 
 # Each stage target starts its stage again: the flow's own rules look only at
 # dates, and a changed hook script is not among them. $(2) holds the prefixes

@@ -95,7 +95,9 @@ if {[env_var_exists_and_non_empty SHIFT_SDC]} {
 # the ports first and can leave short an internal path that sign-off counts.
 # With ROUTE_CONTRACT_SETUP = 1 the functional constraints are read again
 # without the margins, and one more repair goes by the worst path under them,
-# with the same hold margin.
+# with the same hold margin. A level's config can set this repair's setup
+# margin in ROUTE_CONTRACT_MARGIN, and pnr.mk gives its own options in
+# ROUTE_CONTRACT_ARGS.
 if {[env_var_exists_and_non_empty ROUTE_CONTRACT_SETUP] && $::env(ROUTE_CONTRACT_SETUP)} {
   set saved_margins {}
   foreach name {SDC_INPUT_MARGIN SDC_OUTPUT_MARGIN} {
@@ -106,8 +108,16 @@ if {[env_var_exists_and_non_empty ROUTE_CONTRACT_SETUP] && $::env(ROUTE_CONTRACT
   }
   route_eco_functional
   puts [format "route eco: contract budgets, setup WNS %.1f ps, hold WNS %.1f ps" [worst_slack -max] [worst_slack -min]]
-  log_cmd repair_routed_timing -setup_margin 0 -hold_margin $hold_margin \
-    -extract_args [list -ext_model_file $rules] {*}$hold_args
+  set contract_margin 0
+  if {[env_var_exists_and_non_empty ROUTE_CONTRACT_MARGIN]} {
+    set contract_margin $::env(ROUTE_CONTRACT_MARGIN)
+  }
+  set contract_args {}
+  if {[env_var_exists_and_non_empty ROUTE_CONTRACT_ARGS]} {
+    set contract_args $::env(ROUTE_CONTRACT_ARGS)
+  }
+  log_cmd repair_routed_timing -setup_margin $contract_margin -hold_margin $hold_margin \
+    -extract_args [list -ext_model_file $rules] {*}$hold_args {*}$contract_args
   puts [format "route eco: contract budgets after the repair, setup WNS %.1f ps, hold WNS %.1f ps" \
     [worst_slack -max] [worst_slack -min]]
   foreach name {SDC_INPUT_MARGIN SDC_OUTPUT_MARGIN} {
