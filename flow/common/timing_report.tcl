@@ -18,7 +18,11 @@ read_sdc $sdc
 if {[info exists ::clock_tree_built]} {
   set_propagated_clock [all_clocks]
 }
-source $::env(PLATFORM_DIR)/setRC.tcl
+if {[info exists ::env(LAYER_PARASITICS_FILE)] && $::env(LAYER_PARASITICS_FILE) ne ""} {
+  source $::env(LAYER_PARASITICS_FILE)
+} else {
+  source $::env(PLATFORM_DIR)/setRC.tcl
+}
 
 # Take wires from the latest step that has them
 if {[string match {[56]_*} $stage] && ![string match 5_1_* $stage]} {

@@ -118,11 +118,12 @@ export BUMP_SIZE = 16.0
 export POST_PDN_TCL = $(TOP_DIR)/bumps.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl
 # The final report's hook swaps the input buffer of each port whose setup
-# slack in the layout's count lies under PORT_SWAP_SLACK to LVT, where its
-# hold keeps PORT_SWAP_HOLD_MARGIN (ps) after the swap. Flat timing read the
-# inputs up to 24 ps lower than the layout, whose input budgets are 45 ps
-# tighter, so an input that misses its layout budget at all can miss the
-# 20 ps port margin.
+# slack in the layout's count lies under PORT_SWAP_SLACK to LVT, and the
+# register at the far end of each port path that does, where hold keeps
+# PORT_SWAP_HOLD_MARGIN (ps) after the swap. The route repair can leave an
+# input with a wide fanout (dma_east_ready) about 40 ps short of its budget,
+# which the layout tightens by 45 ps, so such an input can miss the 20 ps port
+# margin without the swaps.
 export PORT_SWAP_SLACK = 0
 export PORT_SWAP_HOLD_MARGIN = 5
 export BUMP_MAP = $(TOP_DIR)/bumps.toml
@@ -156,8 +157,7 @@ export SDC_SCAN_EN_FREE = 1
 # so that every port keeps 20 ps under both the plain-number constraints and
 # flat timing. The layout credits an output with the clock path that its
 # register shares with a reference register of the top, which the plain
-# numbers do not, and flat timing reads the inputs later than the layout.
-# The route repair can leave an input some 20 ps short of its tightened
+# numbers do not. The route repair can leave an input short of its tightened
 # budget, which the final report's hook mends (see PORT_SWAP_SLACK).
 export SDC_INPUT_MARGIN = 45
 export SDC_OUTPUT_MARGIN = 85
@@ -244,5 +244,8 @@ export HTREE_STRAY_MAX = 1.0
 # After its repairs the route ECO repairs setup once more on the contract's
 # port budgets, where the internal paths that sign-off counts come first.
 export ROUTE_CONTRACT_SETUP = 1
+# That repair aims at the port margin of flat timing, which reads the port
+# paths within a few ps of the layout once the estimates foretell extraction.
+export ROUTE_CONTRACT_MARGIN = 20
 # The hook before the fillers runs on the routed database, after the route ECO.
 export PRE_FILLCELL_TCL = $(TOP_DIR)/pre_fillcell.tcl

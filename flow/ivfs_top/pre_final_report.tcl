@@ -13,10 +13,14 @@ set_layer_rc -layer M9 -resistance 8.89465e-03
 # such pin is RVT, and its LVT twin has the same footprint and pins, so the
 # swap needs no new placement or routing. A port is swapped only while its
 # hold slack keeps PORT_SWAP_HOLD_MARGIN over both corners after the swap.
+# The constraints are read after extraction, because their port budgets count
+# from the register at the mean clock arrival, which the wires decide. Read
+# before it, they counted from another register and read dma_east_ready's
+# hold 8 to 10 ps short, so its swap was taken back.
+extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set db [ord::get_db]
 set swapped 0
 foreach port [get_ports -filter "direction == input"] {
@@ -58,3 +62,54 @@ foreach port [get_ports -filter "direction == input"] {
     [get_full_name $port] [$inst getName] [$twin getName] $setup $hold $hold_after]
 }
 puts "pre final: $swapped input buffers swapped to LVT"
+
+# Swap the registers of short port paths to LVT
+# The scan swap gives each register the flavour that synthesis chose, and the
+# repairs leave scan registers alone, so no step changes their threshold. A
+# port path still short of its budget gets the LVT twin of its capture
+# register (inputs) or its launch register (outputs), of the same footprint
+# and pins, while hold at the register's pins keeps PORT_SWAP_HOLD_MARGIN.
+proc register_hold {name} {
+  set worst ""
+  foreach pin [get_pins -of_objects [get_cells $name]] {
+    set slack [get_property $pin slack_min]
+    if {$slack ne "INF" && ($worst eq "" || $slack < $worst)} {
+      set worst $slack
+    }
+  }
+  return $worst
+}
+set registers {}
+foreach path [find_timing_paths -from [all_inputs -no_clocks] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $::env(PORT_SWAP_SLACK)] {
+  lappend registers [get_full_name [[get_property $path endpoint] instance]]
+}
+foreach path [find_timing_paths -to [all_outputs] -path_delay max -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max $::env(PORT_SWAP_SLACK)] {
+  set start [get_property $path startpoint]
+  if {[get_property $start is_port]} {
+    continue
+  }
+  lappend registers [get_full_name [$start instance]]
+}
+set swapped 0
+set kept 0
+foreach name [lsort -unique $registers] {
+  set inst [[ord::get_db_block] findInst $name]
+  if {$inst eq "NULL" || ![regexp {^(SDF\w+)_ASAP7_75t_R$} [[$inst getMaster] getName] -> base]} {
+    continue
+  }
+  set twin [$db findMaster ${base}_ASAP7_75t_L]
+  if {$twin eq "NULL"} {
+    continue
+  }
+  $inst swapMaster $twin
+  set hold_after [register_hold $name]
+  if {$hold_after ne "" && $hold_after < $::env(PORT_SWAP_HOLD_MARGIN)} {
+    $inst swapMaster [$db findMaster ${base}_ASAP7_75t_R]
+    incr kept
+    continue
+  }
+  incr swapped
+}
+puts "pre final: $swapped port registers swapped to LVT, $kept kept RVT for hold"
