@@ -40,8 +40,9 @@ set register_port [at_mean_arrival reg_clk]
 # margin. The layout sees the partitions as models, so its mean arrival falls
 # on a register of the top, which shares most of its clock path with the port
 # registers. Flat timing and the port budget check take a register inside a
-# partition, which shares only the trunk, and read the inputs 11 to 24 ps and
-# the outputs 10 to 20 ps lower than the layout. The plain-number constraints
+# partition, which shares only the trunk, and read the outputs 32 to 48 ps
+# lower than the layout, and the inputs within a few ps of it while the top's
+# registers meet the partitions' registers. The plain-number constraints
 # give the outputs no reconvergence credit at all. The delivered constraints
 # have no margin.
 set input_margin 0

@@ -1467,14 +1467,16 @@ branch matched at SS alone would be mostly cells and would come early at FF,
 where the partitions' long M5 wires do not speed up (Design review, row 9).
 In S14 the step chose four stages 100 um apart and expected the top's
 registers 2.3 ps after the partitions' registers at SS and 7.5 ps before
-them at FF. The step measures on placement estimates, and on the routed wires
-the chain and the register tree behind it came out about 22 ps faster at SS
-and 7 ps faster at FF, so the top's registers came 16.3 ps before the
-partitions' registers at SS and 12.0 ps before them at FF (flat, S14). The
-skew over the block (58.4 ps) stays well inside its limit, but the mean
-arrival that the port budgets count from then lies among the top's
-registers, 14.7 ps before the mean over the whole block, which is why flat
-timing reads the inputs later than the layout (see Port margin).
+them at FF. The step measures on placement estimates, which the top's layout
+sessions take from the platform's extraction rules. On them the mean
+arrivals at the taps, at the top's registers and at the register port's
+registers come within 3.4 ps of the routed layout. With the platform's wire
+values alone the estimates read the chain and the H's arms 10 to 24 ps slower
+at SS than the router lays them, so the top's registers came 11 to 22 ps
+ahead of the partitions' after routing (S25, T13), and flat timing, whose
+reference register lies in a partition, read every input that much lower
+than the layout (run record "The top on the partition with its port buffers
+at the pins"; see Port margin).
 
 Before the tree builder runs, the script takes every load off the port's net,
 builds the trees behind the top's clock gates (24 gated nets, skew bound
@@ -1571,9 +1573,10 @@ The top's repairs after routing go by the worst path in the layout's count,
 where the port paths come first because the budgets carry the port margin.
 The top therefore ends the step with one more setup repair on the functional
 constraints read without the margins, under the same hold margin, so that the
-internal paths that sign-off counts are not left short. In trial T6 this
-repair took the worst internal path from -50.9 ps to +4.0 ps, three stream
-buffer address paths that carried hold buffers from the tree step (run record
+internal paths that sign-off counts are not left short. It aims at the 20 ps
+port margin (see Port margin). In trial T6 this repair, then aimed at 0 ps,
+took the worst internal path from -50.9 ps to +4.0 ps, three stream buffer
+address paths that carried hold buffers from the tree step (run record
 "Four-cycle heap insert and the top's layout after it").
 
 The top's hold repair stops at 2 ps in the layout's own count. Its worst hold
@@ -1605,7 +1608,8 @@ port-budgets``) takes its reference inside a partition, where the mean
 arrival of all registers lies, and credits the outputs only with the H-tree
 that both share. Sign-off reads the inputs with its own extraction. The
 table gives how much lower each count reads a port than the layout's own
-count at SS (S14).
+count at SS in S14, when the top's registers still ran ahead of the
+partitions' (see Top tree).
 
 .. list-table::
    :header-rows: 1
@@ -1625,27 +1629,29 @@ count at SS (S14).
      - none
 
 Every port path must keep +20 ps in flat timing (``make port-budgets``) and
-under the contract, and sign-off must keep 0 ps. From release 1.3 the top
-carries this margin in the budgets alone. ``SETUP_SLACK_MARGIN`` is the
-partition's 10 ps for every path, and ``SDC_INPUT_MARGIN`` (45 ps) and
-``SDC_OUTPUT_MARGIN`` (85 ps) tighten the core ports' budgets in the layout
-alone. Flat timing reads the inputs 11 to 24 ps and the outputs 10 to 20 ps
-below the layout's count, and the contract reads the outputs 44 to 53 ps below
-it. The route repair closes an input only to its tightened budget, and the
-final extraction with metal fill takes up to 8 ps more, so 30 ps at the inputs
-(trial T1) left ``dma_east_ready`` at +11.0 ps in flat timing. With 45 ps
-the route repair still left that input 18.9 ps short of its tightened budget
-on the layout of release candidate S16, +15.9 ps in flat timing. With 55 ps
-every port group kept +20 ps or more, but a clean run placed the top
-differently and its route repair ended 40.7 ps short, so the inputs stay at
-45 ps, and the final report's hook swaps the input buffer of each port still
-short of its tightened budget to its LVT twin of the same footprint, where
-its hold keeps the layout's 5 ps margin after the swap (``PORT_SWAP_SLACK``
-and ``PORT_SWAP_HOLD_MARGIN``). In trial T12 flat timing read the inputs up
-to 24 ps below the layout's count, so ``rdreq_ready`` and ``dma_east_ready``,
-9.8 and 9.5 ps short in the layout, kept +11.2 and +11.5 ps. The swap took
-them to +23.4 and +21.2 ps. The outputs would keep +20 ps
-with about 65 ps, and 85 ps is the value that was tried.
+under the contract, and sign-off must keep 0 ps. The top carries this margin
+in the budgets alone. ``SETUP_SLACK_MARGIN`` is 10 ps for every path, and
+``SDC_INPUT_MARGIN`` (45 ps) and ``SDC_OUTPUT_MARGIN`` (85 ps) tighten the core
+ports' budgets in the layout alone. Flat timing reads the inputs within a few
+ps of the layout's count once the top's registers meet the partitions' (3 ps
+above it in trials T16 and T20, see Top tree), and the outputs 32 to 48 ps
+below it (T20), and the contract read the outputs 44 to 53 ps below it in
+S14. The route repair
+closes an input only as far as it can. On an input with a wide fanout it
+stops short: ``dma_east_ready`` reaches 512 enables through ``OAI322xp33``
+cells into RVT scan registers, which no repair changes, and it ended about
+40 ps short of its tightened budget, +8.7 ps in flat timing (T16). The route
+ECO therefore ends with a repair on the contract's budgets that aims at the
+20 ps port margin (``ROUTE_CONTRACT_MARGIN``), and the final report's hook
+swaps the input buffer of each port still short of its tightened budget, and
+the register at the far end of each such port path, to its LVT twin of the
+same footprint, where hold keeps the layout's 5 ps margin after the swap
+(``PORT_SWAP_SLACK`` and ``PORT_SWAP_HOLD_MARGIN``). The hook reads the
+constraints after it extracts the wires, because the register that the
+budgets count from depends on them. In trial T20 it swapped 251 input buffers
+and 394 registers, and ``dma_east_ready`` kept +25.5 ps in flat timing. The
+outputs would keep +20 ps with about 65 ps, and 85 ps is the value that was
+tried.
 
 The layout also bounds the reset pins at 500 ps once the tree stands, where
 the delivered and sign-off constraints give 833 ps. The ``dma_rst_n`` path is
