@@ -72,8 +72,8 @@ define prove_layout
 		-o $(6)/in/ref.v --findings $(6)/in/ref.found $(2)
 	$(call equiv_layout_copy,$(5),$(1)) > $(6)/in/net.v
 	if [ -n "$(8)" ] && [ -d "$(8)" ]; then cp -r $(8) $(6)/in/stages; hints=; else hints='/^hints:/d'; fi; \
-	sed -e "s|@LIBRARIES@|$(call equiv_quoted,$(synth_cell_libs) $(3))|" -e "s|@THREADS@|$(EQUIV_THREADS)|" \
-		-e "$$hints" $(7) > $(6)/job.yaml
+	sed -e "s|@LIBRARIES@|$(call equiv_quoted,$(synth_cell_libs) $(3) $(EQUIV_LAYOUT_LIBS_$(1)))|" \
+		-e "s|@THREADS@|$(EQUIV_THREADS)|" -e "$$hints" $(7) > $(6)/job.yaml
 	cd $(6) && /usr/bin/time -f "equivalence: %e s" $(EQUIV_EXE) --config job.yaml 2>&1 | tee run.log; \
 	status=$${PIPESTATUS[0]}; \
 	case $$status in \
@@ -85,6 +85,10 @@ define prove_layout
 endef
 
 equiv_layout_work = $(realpath $(BUILD))/$(1)/equiv_final/$(EQUIV_RUN)
+
+# Cells of a level's layout that synthesis does not use: the top's H trunk
+# is built from SLVT buffers.
+EQUIV_LAYOUT_LIBS_ivfs_top := $(ASAP7_LIB_DIR)/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz
 
 # The damaged-input test calls these targets again with EQUIV_NETLIST set, so
 # it runs only after the proof of the layout's own netlist.
