@@ -283,16 +283,17 @@ def platform_models(flow_home):
 
 
 def write_lvt_models(rvt_paths, output):
-    # The kit ships RVT models only. The LVT cells behave alike, so their
-    # models are the RVT ones under the LVT names, without the primitives,
+    # The kit ships RVT models only. The LVT and SLVT cells behave alike, so
+    # their models are the RVT ones under their names, without the primitives,
     # which the RVT files already define.
     parts = []
     for path in rvt_paths:
         with open(path) as handle:
             text = PRIMITIVE_BLOCK.sub('', handle.read())
-        parts.append(re.sub(r'_ASAP7_75t_R\b', '_ASAP7_75t_L', text))
+        for flavour in ('L', 'SL'):
+            parts.append(re.sub(r'_ASAP7_75t_R\b', '_ASAP7_75t_' + flavour, text))
     with open(output, 'w') as handle:
-        handle.write('// LVT cell models, generated from the RVT models of the kit\n')
+        handle.write('// LVT and SLVT cell models, generated from the RVT models of the kit\n')
         handle.write('\n'.join(parts))
     return output
 
@@ -370,4 +371,5 @@ def with_lvt_names(directions):
     for name, pins in directions.items():
         if name.endswith('_ASAP7_75t_R'):
             result.setdefault(name[:-1] + 'L', pins)
+            result.setdefault(name[:-1] + 'SL', pins)
     return result

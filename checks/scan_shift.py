@@ -10,9 +10,9 @@ import simulator
 from gate_netlist import (Connectivity, NetlistError, model_directions, platform_models,
                           read_netlist, with_lvt_names, write_lvt_models)
 
-SCAN_FLOP = re.compile(r'^SDF[HL]x\d+_ASAP7_75t_[RL]$')
-BUFFER = re.compile(r'^(BUF|HB)\w+_ASAP7_75t_[RL]$')
-INVERTER = re.compile(r'^(INV|CKINV)\w+_ASAP7_75t_[RL]$')
+SCAN_FLOP = re.compile(r'^SDF[HL]x\d+_ASAP7_75t_(R|L|SL)$')
+BUFFER = re.compile(r'^(BUF|HB)\w+_ASAP7_75t_(R|L|SL)$')
+INVERTER = re.compile(r'^(INV|CKINV)\w+_ASAP7_75t_(R|L|SL)$')
 HEAD_LENGTH = 64
 
 
