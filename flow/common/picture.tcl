@@ -13,6 +13,9 @@ read_lef $::env(SC_LEF)
 foreach lef $::env(ADDITIONAL_LEFS) {
   read_lef $lef
 }
+if {[info exists ::env(HTREE_TRUNK_LEF)]} {
+  read_lef $::env(HTREE_TRUNK_LEF)
+}
 read_def $def
 
 # Draw cells, macros and pins without the nets

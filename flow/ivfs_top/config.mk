@@ -24,26 +24,15 @@ export CORNER = WC
 export CORNERS = slow fast
 MACROS = fakeram_256x128 fakeram7_2048x39 fakeram7_64x256
 MACRO_LIBS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lib/NLDM/$(macro).lib)
-# The SLVT buffers and inverters are read for the H's trunk alone (see
-# HTREE_TRUNK_BUFFER), and no step may use them otherwise.
-SLVT_LIB = $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_CORNER_nldm_220122.lib.gz
-export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(GROUP_LEF) \
-	$(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export ADDITIONAL_LEFS = $(foreach macro,$(MACROS),$(PLATFORM_DIR)/lef/$(macro).lef) $(GROUP_LEF)
 export ADDITIONAL_GDS = $(GROUP_ABSTRACT)/ivfs_group.gds $(PLATFORM_DIR)/gds/asap7sc7p5t_28_SL_220121a.gds
-export ADDITIONAL_LIBS = $(MACRO_LIBS) $(GROUP_ABSTRACT)/ivfs_group_slow.lib $(subst CORNER,SS,$(SLVT_LIB))
-export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(GROUP_ABSTRACT)/ivfs_group_slow.lib \
-	$(subst CORNER,SS,$(SLVT_LIB))
-export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(GROUP_ABSTRACT)/ivfs_group_fast.lib \
-	$(subst CORNER,FF,$(SLVT_LIB))
+export ADDITIONAL_LIBS = $(MACRO_LIBS) $(GROUP_ABSTRACT)/ivfs_group_slow.lib
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(MACRO_LIBS) $(GROUP_ABSTRACT)/ivfs_group_slow.lib
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(MACRO_LIBS) $(GROUP_ABSTRACT)/ivfs_group_fast.lib
 
 # The platform sets this list after the design's settings are read, so it is
 # overridden here. DFFHQx4 and DFFLQx4 have no scan twin.
-override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4* *_ASAP7_75t_SL
-# The fillers beside an SLVT cell must be SLVT ones, which the platform's list
-# lacks, so the whole list is given here.
-FILL_KINDS = FILLERxp5 FILLER DECAPx1 DECAPx2 DECAPx4 DECAPx6 DECAPx10
-override export FILL_CELLS = $(foreach flavour,R L,$(addsuffix _ASAP7_75t_$(flavour),$(FILL_KINDS))) \
-	FILLERxp5_ASAP7_75t_SL FILLER_ASAP7_75t_SL
+override export DONT_USE_CELLS = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* DFFLQx4*
 
 # Outline
 # Two rows of partitions with the band between them. The east partitions start
@@ -186,10 +175,14 @@ export TIMING_SDC = $(TOP_DIR)/ideal_clock.sdc
 # between corners.
 export PRE_CTS_TCL = $(TOP_DIR)/htree.tcl
 export HTREE_BUFFER = BUFx12f_ASAP7_75t_L
-# The trunk, which every sink shares, is built from the SLVT twin of that
-# buffer, of the same footprint. With LVT trunk cells the partitions' latest
+# The final report's hook swaps the trunk, which every sink of clk shares, to
+# the SLVT twin of that buffer. With LVT trunk cells the partitions' latest
 # registers came 659.5 ps after the pin at SS, over the 650 ps insertion.
+# The SLVT cells are read in that hook alone, so that no other step uses them.
 export HTREE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
+export HTREE_TRUNK_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
+export HTREE_TRUNK_LIBS = slow:$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
+	fast:$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz
 export HTREE_SEGMENT = 150
 export HTREE_TAP_SPREAD = 15
 export CLOCK_MAX_SKEW = 40

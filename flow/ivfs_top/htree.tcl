@@ -114,20 +114,6 @@ for {set step 0} {$step < $steps} {incr step} {
 set net [add_buffer htree_trunk_$steps $net $centre_x $arm_y 0]
 set centre_net $net
 
-# Swap the trunk to its own buffer
-# The trunk is common to the partitions and the top's registers, so a faster
-# trunk shortens the insertion and keeps the two in step.
-if {[info exists ::env(HTREE_TRUNK_BUFFER)] && $::env(HTREE_TRUNK_BUFFER) ne ""} {
-  set trunk_master [$db findMaster $::env(HTREE_TRUNK_BUFFER)]
-  if {$trunk_master eq "NULL" || [$trunk_master getWidth] != [$buffer_master getWidth]} {
-    utl::error FLW 977 "htree: no cell $::env(HTREE_TRUNK_BUFFER) of the width of $::env(HTREE_BUFFER)"
-  }
-  for {set step 0} {$step <= $steps} {incr step} {
-    [$block findInst htree_trunk_$step] swapMaster $trunk_master
-  }
-  puts "htree: [expr {$steps + 1}] trunk buffers are $::env(HTREE_TRUNK_BUFFER)"
-}
-
 # Run the arms west and east to the x of the clock pins
 # The east half mirrors the west and the south taps the north ones, so the
 # four taps see the same cells and the same wire.

@@ -6,6 +6,38 @@
 set_layer_rc -layer M8 -resistance 8.44656e-03
 set_layer_rc -layer M9 -resistance 8.89465e-03
 
+# Swap the H trunk to SLVT
+# The trunk is common to every sink of clk, so a faster trunk shortens the
+# insertion and moves no sink against another. Its SLVT twin has the same
+# footprint and pins, so the swap needs no new placement or routing. The SLVT
+# cells are read here alone, so that no repair can take them.
+set db [ord::get_db]
+set trunk_master [$db findMaster $::env(HTREE_TRUNK_BUFFER)]
+if {$trunk_master eq "NULL"} {
+  read_lef -library $::env(HTREE_TRUNK_LEF)
+  set trunk_master [$db findMaster $::env(HTREE_TRUNK_BUFFER)]
+}
+foreach entry $::env(HTREE_TRUNK_LIBS) {
+  lassign [split $entry :] corner lib
+  read_liberty -corner $corner $lib
+}
+set trunk {}
+foreach inst [[ord::get_db_block] getInsts] {
+  if {[string match htree_trunk_* [$inst getName]]} {
+    if {$trunk_master eq "NULL" || [$trunk_master getWidth] != [[$inst getMaster] getWidth]} {
+      utl::error FLW 977 "pre final: no cell $::env(HTREE_TRUNK_BUFFER) of the width of [[$inst getMaster] getName]"
+    }
+    $inst setDoNotTouch 0
+    $inst swapMaster $trunk_master
+    $inst setDoNotTouch 1
+    lappend trunk [$inst getName]
+  }
+}
+if {![llength $trunk]} {
+  utl::error FLW 978 "pre final: no htree_trunk buffers"
+}
+puts "pre final: [llength $trunk] trunk buffers swapped to $::env(HTREE_TRUNK_BUFFER)"
+
 # Swap the buffers of short input ports to LVT
 # The route repair closes an input only as far as its tightened budget and
 # can stop short of it on a wide fanout, as on dma_east_ready, whose flat
@@ -21,7 +53,6 @@ extract_parasitics -for_timing -ext_model_file $::env(RCX_RULES)
 set ::clock_tree_built 1
 read_sdc $::env(FUNC_SDC)
 set_propagated_clock [all_clocks]
-set db [ord::get_db]
 set swapped 0
 foreach port [get_ports -filter "direction == input"] {
   set net [[ord::get_db_block] findNet [get_full_name [get_nets -of_objects $port]]]
