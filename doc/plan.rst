@@ -1408,7 +1408,16 @@ Top tree
 
 The H-tree is built by script before the tree builder runs, from ``BUFx12f``
 LVT cells (``HTREE_BUFFER``), the tree builder's own family, so that both
-scale alike between corners.
+scale alike between corners. Once the top is routed, the final report's hook
+swaps the trunk's four buffers to their SLVT twins of the same footprint
+(``HTREE_TRUNK_BUFFER``). The trunk is common to every sink of ``clk``, so the
+swap shortens the insertion without moving one sink against another. With
+the partition whose port buffers stand at their pins the latest registers
+came 659.5 ps after the pin with the LVT trunk (trial T20), over the 650 ps
+limit, and 636.1 ps with the SLVT trunk (T23). The SLVT cells are read in
+that hook alone, because in every layout session they changed the top's
+placement and the tree builder and the route repair took them for other
+buffers (trials T21 and T22). These four are the block's only SLVT cells.
 
 * The trunk runs from the ``clk`` pin up the channel between the south
   partitions to the centre of the band, with its buffers at equal steps at
@@ -1643,9 +1652,11 @@ cells into RVT scan registers, which no repair changes, and it ended about
 40 ps short of its tightened budget, +8.7 ps in flat timing (T16). The route
 ECO therefore ends with a repair on the contract's budgets that aims at the
 20 ps port margin (``ROUTE_CONTRACT_MARGIN``), and the final report's hook
-swaps the input buffer of each port still short of its tightened budget, and
-the register at the far end of each such port path, to its LVT twin of the
-same footprint, where hold keeps the layout's 5 ps margin after the swap
+swaps the first buffer behind each input pin still short of its tightened
+budget (its port buffer, or the first hold buffer where hold cells stand
+before it), and the register at the far end of each such port path, to its
+LVT twin of the same footprint, where hold keeps the layout's 5 ps margin
+after the swap
 (``PORT_SWAP_SLACK`` and ``PORT_SWAP_HOLD_MARGIN``). The hook reads the
 constraints after it extracts the wires, because the register that the
 budgets count from depends on them. In trial T20 it swapped 251 input buffers

@@ -211,9 +211,7 @@ VIEWS_TOLERANCE_ivfs_group := 5
 VIEWS_TOLERANCE_ivfs_top := 5
 # At the top the layout times the partitions by their model and the flat
 # netlist by their gates, so paths into them differ by the partition model's
-# error, which the partition's own read-back holds to its tolerance. The
-# partition's scan_in[4], whose net carries about 60 um of wire round
-# congestion to its input buffer, reads 2.2 to 2.9 ps apart.
+# error, which the partition's own read-back holds to its tolerance.
 VIEWS_EXACT_ivfs_group := 0.05
 VIEWS_EXACT_ivfs_top := $(VIEWS_TOLERANCE_ivfs_group)
 # The top's reset pins are bounded by max-delay exceptions, which go with the

@@ -667,9 +667,9 @@ paths and the reasons.
      - dd5bae6, partition from the tree on
      - partition, pin nets kept free of repair, sign-off slack
      - +9.0
-     - 
+     -
      - +8.1
-     - 
+     -
      - 0
      - 62,587
      - Release 1.3, shift isolation in the RTL
@@ -677,7 +677,7 @@ paths and the reasons.
      - 3584c2e, partition from the tree on
      - partition, global route repairs setup only, route step pads missing hold ends, 7 ps shift margin, 20 ps setup floor; sign-off slack
      - +24.1
-     - 
+     -
      - +6.2
      - 127
      - 0
@@ -687,9 +687,9 @@ paths and the reasons.
      - 16dbbc3, top
      - one shift clock, reg_clk chain with its root at the pin; sign-off slack, constrained, crossings, clocks
      - +25.6
-     - 
+     -
      - +2.8
-     - 
+     -
      - 0
      - 361,991
      - Release 1.3, shift isolation in the RTL
@@ -697,19 +697,19 @@ paths and the reasons.
      - 6ab0fb7, top
      - reg_clk chain with its root beside its last stage, enable feeds; sign-off as N1
      - +26.9
-     - 
+     -
      - +3.8
-     - 
+     -
      - 0
      - 361,991
      - Release 1.3, shift isolation in the RTL
    * - M1
      - f363e44, top
      - H trunk column, margins 30 ps in and 85 ps out; flat port budgets
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
      - 0
      - 361,991
      - Release 1.3, shift isolation in the RTL
@@ -717,7 +717,7 @@ paths and the reasons.
      - 4e7c5a0, top
      - input margin 45 ps, reset bound in the layout; sign-off slack, electrical, clocks, views
      - +34.1
-     - 
+     -
      - +5.9
      - 70
      - 0
@@ -739,7 +739,7 @@ paths and the reasons.
      - +23.0 (top)
      - 0
      - +7.7
-     - 
+     -
      - 0
      - 361,991
      - Release 1.3, shift isolation in the RTL
@@ -749,8 +749,8 @@ paths and the reasons.
      - -40.7 (top, layout's budgets)
      - -13,358
      - +6.2
-     - 
-     - 
+     -
+     -
      - 361,991
      - Release 1.3, shift isolation in the RTL
    * - W1
@@ -759,18 +759,18 @@ paths and the reasons.
      - +12.5 (flat)
      - 0
      - +7.3 (flat, FF)
-     - 
+     -
      - 0
      - 361,991
      - Release 1.3, shift isolation in the RTL
    * - S18
      - 63d3edc
      - whole sign-off, stopped by a full disk in the partition's global route
-     - 
-     - 
-     - 
-     - 
-     - 
+     -
+     -
+     -
+     -
+     -
      - 361,991
      - Release 1.3, shift isolation in the RTL
    * - S19
@@ -1183,3 +1183,113 @@ paths and the reasons.
      - 0
      - 361,991
      - Run S25, four-cycle heap banks
+   * - T14
+     - 9f5434c, T13's route with the shift repair first (not committed)
+     - top, routed; route ECO contract -101.8 ps
+     - -101.8 (contract, flow)
+     -
+     - +9.4 (flow)
+     -
+     - 0
+     - 361,991
+     - The top on the partition with its port buffers at the pins
+   * - T15
+     - 9f5434c, T13 with a clock wire value of M6 and M7 (not committed)
+     - top, routed; equal to T13
+     - -6.0 (contract, flow)
+     -
+     - +9.7 (flow)
+     -
+     - 0
+     - 361,991
+     - The top on the partition with its port buffers at the pins
+   * - T16
+     - 975a4a3's estimates on G13's views
+     - top, routed; own checks: dma_east_ready +8.7 ps, the other port groups +26.5 ps or more, flat timing +8.65 / +11.29 ps, hold share 5.36%
+     - +6.2 (contract, flow)
+     -
+     - +11.7 (flow)
+     -
+     - 0
+     - 361,991
+     - The top on the partition with its port buffers at the pins
+   * - T17
+     - T16 with a higher price of area and ends within reach closed (not committed)
+     - top, routed; own checks: fill -0.2, dma_east_ready +5.0, dma_west +5.5 ps
+     - +1.3 (contract, flow)
+     -
+     - +11.1 (flow)
+     -
+     - 0
+     - 361,991
+     - The top on the partition with its port buffers at the pins
+   * - T18
+     - T16 with the contract repair aimed at 20 ps
+     - top, routed; own checks: dma_east_ready +9.4 ps
+     - +6.3 (contract, flow)
+     -
+     - +11.7 (flow)
+     -
+     - 0
+     - 361,991
+     - The top on the partition with its port buffers at the pins
+   * - T19
+     - T18 with the DMA valid and ready pins in the middle of the bus (not committed)
+     - top, routed; own checks: five port groups under 20 ps, dma_east_ready +0.6 ps
+     - -8.0 (contract, flow)
+     -
+     - +8.8 (flow)
+     -
+     - 0
+     - 361,991
+     - The top on the partition with its port buffers at the pins
+   * - T20
+     - 68a2b8c
+     - top, routed; own checks: every port group +25.5 ps or more, flat timing +17.94 / +8.29 ps, hold share 5.37%, clock insertion 659.5 ps (650 allowed); sign-off slack +25.7 / +8.2 ps; make views passed
+     - +25.7 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     -
+     - 0
+     - 361,991
+     - The top on the partition with its port buffers at the pins
+   * - S26
+     - 68a2b8c
+     - whole sign-off from a clean clone, stopped in the partition's sign-off: clock-targets failed (insertion 659.5 ps); layouts byte-equal to G13 and T20
+     -
+     -
+     -
+     -
+     -
+     - 361,991
+     - The top on the partition with its port buffers at the pins
+   * - T21
+     - 9f9c774, SLVT trunk at the tree step
+     - top, routed; own checks: every port group 20 ps or more, insertion 631.8 ps, but 282 SLVT cells, flat hold +0.96 ps at FF, sign-off hold +2.9 ps
+     - +25.2 (sign-off)
+     - 0
+     - +2.9 (sign-off)
+     -
+     - 0
+     - 361,991
+     - The top on the partition with its port buffers at the pins
+   * - T22
+     - T21 with the SLVT cells kept from the other steps (not committed)
+     - top, routed; own checks: four port groups under 20 ps (dma_east_ready +11.8 ps)
+     - -2.1 (contract, flow)
+     -
+     - +10.7 (flow)
+     -
+     - 0
+     - 361,991
+     - The top on the partition with its port buffers at the pins
+   * - T23
+     - d244340, T20's route with the SLVT trunk swapped in the final report
+     - top, final stage; own checks: every port group +28.4 ps or more, insertion 593.6 to 636.1 ps, flat timing +17.94 / +8.29 ps, hold share 5.37%, 4 SLVT cells, equivalence proved; sign-off slack +28.3 / +8.2 ps
+     - +28.3 (sign-off)
+     - 0
+     - +8.2 (sign-off)
+     -
+     - 0
+     - 361,991
+     - The top on the partition with its port buffers at the pins

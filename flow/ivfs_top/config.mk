@@ -117,8 +117,8 @@ export BUMP_PITCH = 40.0
 export BUMP_SIZE = 16.0
 export POST_PDN_TCL = $(TOP_DIR)/bumps.tcl
 export PRE_FINAL_REPORT_TCL = $(TOP_DIR)/pre_final_report.tcl
-# The final report's hook swaps the input buffer of each port whose setup
-# slack in the layout's count lies under PORT_SWAP_SLACK to LVT, and the
+# The final report's hook swaps the first buffer behind each input pin whose
+# setup slack in the layout's count lies under PORT_SWAP_SLACK to LVT, and the
 # register at the far end of each port path that does, where hold keeps
 # PORT_SWAP_HOLD_MARGIN (ps) after the swap. The route repair can leave an
 # input with a wide fanout (dma_east_ready) about 40 ps short of its budget,

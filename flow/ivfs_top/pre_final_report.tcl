@@ -41,8 +41,9 @@ puts "pre final: [llength $trunk] trunk buffers swapped to $::env(HTREE_TRUNK_BU
 # Swap the buffers of short input ports to LVT
 # The route repair closes an input only as far as its tightened budget and
 # can stop short of it on a wide fanout, as on dma_east_ready, whose flat
-# timing then fell under the 20 ps port margin. The input buffer beside each
-# such pin is RVT, and its LVT twin has the same footprint and pins, so the
+# timing then fell under the 20 ps port margin. The first buffer behind each
+# such pin, its port buffer or the first hold buffer where hold cells stand
+# before it, is RVT, and its LVT twin has the same footprint and pins, so the
 # swap needs no new placement or routing. A port is swapped only while its
 # hold slack keeps PORT_SWAP_HOLD_MARGIN over both corners after the swap.
 # The constraints are read after extraction, because their port budgets count
