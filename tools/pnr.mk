@@ -55,6 +55,10 @@ ROUTE_CONTRACT_ARGS_ivfs_top := -all_gains
 # between the partitions' taps and its own registers on placement estimates.
 SESSION_SETTINGS_ivfs_top := $(ROOT)/tools/hooks/top_settings.tcl
 
+# The final step runs with LAYOUT_FINISH=1, so that a level's config can give
+# the merge the LEF of cells that only its final report's hook puts in. The
+# merge's technology file is written again each time, since it lists the LEFs.
+
 # Each stage target starts its stage again: the flow's own rules look only at
 # dates, and a changed hook script is not among them. $(2) holds the prefixes
 # of the results to remove.
@@ -119,7 +123,8 @@ route-$(2):
 final-$(2):
 	@test -f $(call pnr_results,$(1))/5_route.odb || { echo "pnr: $(1) is not routed"; exit 1; }
 	$(call pnr_clear,$(1),6_)
-	$(call pnr_make,$(1)) finish
+	rm -f $(call pnr_work,$(1))/objects/asap7/$(1)/$(call pnr_variant,$(1))/klayout.lyt
+	$(call pnr_make,$(1)) finish LAYOUT_FINISH=1
 
 # Write the stitched netlist of the latest stage into the scan checks' folder
 netlist-$(2):
