@@ -183,6 +183,12 @@ export HTREE_TRUNK_BUFFER = BUFx12f_ASAP7_75t_SL
 export HTREE_TRUNK_LEF = $(PLATFORM_DIR)/lef/asap7sc7p5t_28_SL_1x_220121a.lef
 export HTREE_TRUNK_LIBS = slow:$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_SS_nldm_220122.lib.gz \
 	fast:$(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_INVBUF_SLVT_FF_nldm_220122.lib.gz
+# The merge places the trunk's SLVT cells by their LEF, which the final step
+# alone reads. Without it the merge placed the flipped ones by their GDS
+# outline, and sign-off's LVS found two trunk cells off their places (S27).
+ifeq ($(LAYOUT_FINISH),1)
+export ADDITIONAL_LEFS += $(HTREE_TRUNK_LEF)
+endif
 export HTREE_SEGMENT = 150
 export HTREE_TAP_SPREAD = 15
 export CLOCK_MAX_SKEW = 40
