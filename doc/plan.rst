@@ -1361,8 +1361,8 @@ has its own tree from its pin to its registers. The top's own registers hang
 on a branch that is delayed so that they meet the partitions' registers.
 
 The limits below are judged at SS by the project's clock check, which reads
-the flat timing of both routed levels in release 1.4's sign-off run (S22).
-The partition tree's estimate by the tree builder is that of run C4.
+the flat timing of both routed levels, here in run S27 (commit ``d244340``).
+The partition tree's estimate is the tree builder's own in the same run.
 
 .. list-table::
    :header-rows: 1
@@ -1373,25 +1373,25 @@ The partition tree's estimate by the tree builder is that of run C4.
      - Measured
    * - Insertion, top ``clk`` pin to any register
      - 650 ps
-     - 552.2 to 614.2 ps
+     - 593.6 to 636.1 ps
    * - Skew over the block
      - 120 ps
-     - 62.0 ps
+     - 42.5 ps
    * - Skew inside a partition
      - 60 ps
-     - 50.4 ps
+     - 41.4 ps
    * - Spread of the four H-tree taps
      - 15 ps
-     - 0.6 ps
+     - 1.1 ps
    * - Top ``clk`` pin to a partition's ``clk`` pin
      -
-     - 239.7 to 240.3 ps
+     - 217.4 to 218.5 ps
    * - Partition ``clk`` pin to its registers
      -
-     - 323.5 to 374.0 ps
+     - 376.2 to 417.6 ps
    * - Partition tree, tree builder's estimate
      -
-     - 367.8 to 394.5 ps, skew 26.7 ps
+     - 411.4 to 439.5 ps, skew 28.2 ps
 
 Partition tree
 ~~~~~~~~~~~~~~

@@ -1293,3 +1293,23 @@ paths and the reasons.
      - 0
      - 361,991
      - The top on the partition with its port buffers at the pins
+   * - S27
+     - d244340
+     - whole sign-off from a clean clone: SIGNOFF PASS at the partition, every own step passed; the top failed drc, lvs (two SLVT trunk cells off their places in the merged GDS) and electrical (one pin's slew 343.9 ps, 320 allowed); layouts byte-equal to G13 and T23
+     - +17.5 (partition), +28.3 (top)
+     - 0
+     - +9.2 (partition), +8.2 (top)
+     - 176, 190
+     - 0
+     - 361,991
+     - The top on the partition with its port buffers at the pins
+   * - T24
+     - ae8807c, S27's route with the final step again
+     - top, final stage; sign-off's LVS passes
+     -
+     -
+     -
+     -
+     - 0
+     - 361,991
+     - The top on the partition with its port buffers at the pins

@@ -96,8 +96,8 @@ foreach port [get_ports -filter "direction == input"] {
 puts "pre final: $swapped input buffers swapped to LVT"
 
 # Swap the registers of short port paths to LVT
-# The scan swap gives each register the flavour that synthesis chose, and the
-# repairs leave scan registers alone, so no step changes their threshold. A
+# The scan swap gives each register the flavour that synthesis chose, and no
+# repair may choose a scan register, so most keep it. A
 # port path still short of its budget gets the LVT twin of its capture
 # register (inputs) or its launch register (outputs), of the same footprint
 # and pins, while hold at the register's pins keeps PORT_SWAP_HOLD_MARGIN.

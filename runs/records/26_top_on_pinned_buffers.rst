@@ -191,6 +191,50 @@ the top's final netlist was proved equal to its RTL, its scan chains shifted,
 the top kept 4 SLVT cells (0.01%) and 5.37% of hold buffers, and sign-off's
 slack check passed at +28.3 and +8.2 ps.
 
+Release run S27
+---------------
+
+S27 ran ``make signoff`` from a clean clone of ``d244340`` (10:01 to 11:48
+UTC). Both layouts are byte-equal to those of G13 and T23. Every one of the
+project's own steps passed, and the partition signed off::
+
+  SIGNOFF PASS ivfs_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  SIGNOFF FAIL ivfs_top (not signed off): 26 passed; failed: drc, lvs, electrical; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top failed three checks:
+
+* LVS and DRC: the merge placed the two trunk buffers that stand flipped
+  (``htree_trunk_1`` and ``htree_trunk_3``) by their GDS outline instead of
+  their LEF, because the final step had not given the merge the SLVT LEF::
+
+    fail gds/cells: 4 cells differ between the GDS and the database: htree_trunk_1 (BUFx12f_ASAP7_75t_SL) is not at its place in the GDS, ...
+    fail rule/VT.AUX.2: 2 of 'VT layers (LVT, SLVT, and SRAMVT) may not overlap' at (291.41, 309.56) in ivfs_top, ...
+
+  Every one of the 16 DRC markers lies at these two cells. The final step now
+  gives the merge that LEF (commits ``200d87b`` and ``ae8807c``). Trial T24,
+  S27's top with the final step again, gave a byte-equal DEF, and sign-off's
+  LVS passed on it (7 of 7 items).
+* Electrical: one pin is over the slew limit at SS::
+
+    fail slew/func/SS: 1 pins over; worst load_slew21981/A 0.3439 ns (at most 0.32)
+
+  The net ``net21680`` runs 220 um on M7 over ``u_group3``, from a
+  ``BUFx5`` in the south port strip to an ``HB1xp67`` that drives
+  ``u_group3/scan_in[1]``. It carries 44.3 fF in the layout's extraction,
+  where the layout reads 233 ps of slew at that pin and 265 ps at its worst
+  pin, so no repair saw it. A swap of the driver to LVT would not mend it,
+  because the wire's own RC sets most of that slew. This is not mended.
+
+Other figures of S27: top setup +28.3 ps at SS and hold +8.2 ps at FF in
+sign-off; partition +17.5 ps (``code_data[245]``, under the partition's own
+20 ps) and +9.2 ps; static IR drop at the top 1.45% on VDD (10.1 mV) and
+1.22% on VSS; partition 0.26%; power 1,190 mW (block) and 271.0 mW (partition);
+mutants 96.7% and 85% at the top with the same survivors as S25.
+
+.. image:: ../pictures/ivfs_group_route.png
+   :width: 420
+   :alt: The routed partition of S27
+
 Not changed
 -----------
 
@@ -204,3 +248,7 @@ Not changed
   not looked into.
 * The route repair still leaves ``dma_east_ready`` some 35 to 40 ps short of
   its tightened budget, and only the final swaps take it over 20 ps.
+* The partition's port buffers stand 2.3 to 35.2 um (inputs) and 2.3 to
+  26.1 um (outputs) from their pins in S27, measured from pin centre to cell
+  centre. Commit ``52b4401`` gave 30.5 and 15.1 um for G13, measured to the
+  cells' nearest edges.
