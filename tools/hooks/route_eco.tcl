@@ -9,6 +9,17 @@ proc ::route_eco_functional {} {
   unset_case_analysis [get_ports $::env(SCAN_ENABLE_PORT)]
   read_sdc $::env(FUNC_SDC)
   set_propagated_clock [all_clocks]
+  route_eco_slew_limit
+}
+
+# Tighten the slew limit in this step
+# A level's config can set ROUTE_MAX_SLEW (ps), which then bounds every pin,
+# so that the repairs buffer long wires whose slew the layout reads lower
+# than sign-off does.
+proc ::route_eco_slew_limit {} {
+  if {[env_var_exists_and_non_empty ROUTE_MAX_SLEW]} {
+    set_max_transition $::env(ROUTE_MAX_SLEW) [current_design]
+  }
 }
 
 proc ::route_eco_summary {stage violations} {
@@ -58,6 +69,7 @@ proc ::route_eco_shift {rules hold_args} {
   }
   read_sdc $::env(SHIFT_SDC)
   set_propagated_clock [all_clocks]
+  route_eco_slew_limit
   puts [format "route eco: shift mode, hold WNS %.1f ps" [worst_slack -min]]
   set shift_margin 0
   if {[env_var_exists_and_non_empty ROUTE_SHIFT_HOLD_MARGIN]} {
