@@ -261,5 +261,9 @@ export ROUTE_CONTRACT_SETUP = 1
 # That repair aims at the port margin of flat timing, which reads the port
 # paths within a few ps of the layout once the estimates foretell extraction.
 export ROUTE_CONTRACT_MARGIN = 20
+# Sign-off reads the slew of a long net up to 1.5 times the layout's (net21680,
+# 220 um over a partition: 233 ps in the layout, 343.9 ps in sign-off, S27),
+# so the route ECO keeps every slew under 200 ps, against the 320 ps limit.
+export ROUTE_MAX_SLEW = 200
 # The hook before the fillers runs on the routed database, after the route ECO.
 export PRE_FILLCELL_TCL = $(TOP_DIR)/pre_fillcell.tcl
