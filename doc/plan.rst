@@ -1583,7 +1583,10 @@ where the port paths come first because the budgets carry the port margin.
 The top therefore ends the step with one more setup repair on the functional
 constraints read without the margins, under the same hold margin, so that the
 internal paths that sign-off counts are not left short. It aims at the 20 ps
-port margin (see Port margin). In trial T6 this repair, then aimed at 0 ps,
+port margin (see Port margin). The top's route ECO also bounds every slew at
+200 ps, because the layout reads the slew of a long wire up to 1.5 times
+lower than sign-off does (run S27: 233 against 343.9 ps at the end of a
+220 um scan net over a partition, where the limit is 320 ps). In trial T6 this repair, then aimed at 0 ps,
 took the worst internal path from -50.9 ps to +4.0 ps, three stream buffer
 address paths that carried hold buffers from the tree step (run record
 "Four-cycle heap insert and the top's layout after it").

@@ -1313,3 +1313,13 @@ paths and the reasons.
      - 0
      - 361,991
      - The top on the partition with its port buffers at the pins
+   * - T25
+     - 23d90ce, S27's route step again with every slew bounded at 200 ps
+     - top, routed; own checks: every port group +24.6 ps or more, flat timing +17.89 / +8.35 ps, insertion 634.2 ps, hold share 5.36%; sign-off electrical, slack and LVS pass; DRC's rule run stopped on a full disk
+     - +26.8 (sign-off)
+     - 0
+     - +8.4 (sign-off)
+     -
+     - 0
+     - 361,991
+     - The top on the partition with its port buffers at the pins

@@ -223,7 +223,7 @@ The top failed three checks:
   ``u_group3/scan_in[1]``. It carries 44.3 fF in the layout's extraction,
   where the layout reads 233 ps of slew at that pin and 265 ps at its worst
   pin, so no repair saw it. A swap of the driver to LVT would not mend it,
-  because the wire's own RC sets most of that slew. This is not mended.
+  because the wire's own RC sets most of that slew (see After S27).
 
 Other figures of S27: top setup +28.3 ps at SS and hold +8.2 ps at FF in
 sign-off; partition +17.5 ps (``code_data[245]``, under the partition's own
@@ -234,6 +234,30 @@ mutants 96.7% and 85% at the top with the same survivors as S25.
 .. image:: ../pictures/ivfs_group_route.png
    :width: 420
    :alt: The routed partition of S27
+
+After S27
+---------
+
+The route ECO now bounds every slew at 200 ps at the top (``ROUTE_MAX_SLEW``,
+commit ``23d90ce``), about two thirds of the 320 ps limit, since the layout
+read net21680's slew 1.48 times lower than sign-off. Trial T25 laid out S27's
+top again from the route step with it. The ECO's first repair found 149 pins
+over 200 ps and left none::
+
+  [INFO RCX-0910] Routed: setup slack -39.300, total -13655.411, hold slack -14.372, pins at or over limits 149.
+  [INFO RCX-0911] Round 1 kept: setup slack -31.299, total -8893.691, hold slack 3.726, pins at or over limits 0.
+  PASS  electrical   13 of 13 items passed, 157 s
+  PASS  slack        42 of 42 items passed, 158 s
+
+On T25 every port group kept +24.6 ps or more in flat timing
+(``dma_east_ready``), flat timing read +17.89 ps of setup at SS and +8.35 ps
+of hold at FF, the insertion was 591.7 to 634.2 ps, the top's hold buffers
+5.36% of its cell area, and sign-off's slack +26.8 and +8.4 ps. Its final
+netlist was proved equal to the RTL and its chains shifted. Sign-off's LVS
+passed on it (7 of 7), and its DRC passed the two GDS items (every cell and
+wire at its place) but its run of the DRC rules stopped when the disk filled
+(errno 28 writing a window's GDS) and was not run again. No whole ``make
+signoff`` and ``make views`` has run on the main branch.
 
 Not changed
 -----------
