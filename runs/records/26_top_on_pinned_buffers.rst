@@ -50,7 +50,7 @@ With the router's estimates taken from the platform's extraction rules, the
 same stored tree stages read 241.2, 613.2 and 631.3 ps (T13) and 241.5, 612.8
 and 637.2 ps (S25), within 3.4 ps of the routed layouts. A wire value set for
 clock nets alone (trial T15) changed nothing, because the router prices clock
-trunks by their routing layers (tools/README.rst, Session settings).
+trunks by their routing layers (Team tools, section Session settings).
 
 ``dma_east_ready`` reaches the enables of the east DMA stage's 512 output
 registers. With the estimates mended (T16) it was the one port under 20 ps,
