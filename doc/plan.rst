@@ -244,20 +244,23 @@ Four lanes take one beat a cycle, so a list of 4,096 codes takes 1,024
 cycles. The requirement of 1,100 cycles a list therefore leaves 76 cycles a
 list for list changes, stalls and heap back-pressure. The walker, the
 directory and the read issue run ahead of the broadcast, so a change of list
-costs no cycle on lists of 64 codes (16 beats) or more.
+costs no cycle on lists of 64 codes (16 beats) or more that lie at most 8 mask
+words apart.
 
 Shorter lists lose cycles at each change, because the stream buffer has 16
 list descriptors. A list holds one from its first read request until its last
 beat has been broadcast, which takes about the memory's round trip plus the
 list's B beats plus 7 cycles, and longer when the returns come back out of
-order. So at most 16 lists are in flight, and over a run of lists of B beats a
-change costs at most (round trip + 8 + B) / 16 - B cycles on average, where
-that is positive. After one-beat lists a change can also cost up to one cycle
-where the rule gives less, because the walker takes two cycles for each mask
-word and lists in separate words follow each other no faster than that. Right
-after a long list, whose beats fill the stream buffer, the first 16 short
-lists also wait for those beats, and the 17th starts up to 128 - 15 B cycles
-late, once.
+order. So at most 16 lists are in flight. The walker reads and writes back
+every mask word, empty words included, and takes two cycles for each. A list
+therefore starts no sooner than 2 d cycles after the one before, where d is the
+number of mask words from that list's word to its own. For each change of a
+run of lists of B beats, take the largest of 0, (round trip + 8 + B) / 16 - B
+and 2 d - B cycles. A change costs at most the average of these over the run.
+Take the largest for each change before you average, because the gaps between
+probed lists vary and the mean of d alone gives too little. Right after a long
+list, whose beats fill the stream buffer, the next 15 lists also wait for
+those beats, and the 16th starts up to 128 - 15 B cycles late, once.
 
 Run L7 (26 December 2026, RTL of commit ``8abba3f``) read 400 lists of 1 to 16
 beats after a list of 1,024 codes that filled the heaps, with one, two and
@@ -267,6 +270,14 @@ cycles. Every point stayed within these bounds. At a round trip of 41 cycles a
 change cost 2.0 cycles after lists of one beat, 1.1 after two, 0.1 after three
 and none after four, and 2.2, 1.3, 0.3 and 0.2 with the late start spread over
 the 399 changes.
+
+Run L8 (26 December 2026, RTL of commit ``08197e8``) read batches like those
+of L7 with the short lists spread over the mask words, 1 to 64 list numbers
+apart, after lists of 1 to 16 beats at round trips from 2 to 122 cycles. Every
+one of its 129 cases stayed within these bounds. With lists 8 apart and a round
+trip of 41 cycles, a change from the 33rd list on cost 3.0 cycles after
+one-beat lists and 2.0 after two-beat lists. Lists of 16 beats 64 apart took
+32 cycles each there, two cycles for each of 16 mask words.
 
 A probe holds its mask bank for a read and a write, so the probe port takes
 one probe a cycle only while consecutive probes fall in different banks, and

@@ -1103,6 +1103,16 @@ paths and the reasons.
      -
      -
      - List changes after short lists
+   * - L8
+     - 08197e8
+     - RTL, 63 to 400 lists of 1 to 16 beats 1 to 64 list numbers apart after a heap-filling list, fixed round trips from 2 to 122: every change within the Specification's rule
+     -
+     -
+     -
+     -
+     -
+     -
+     - List changes with the short lists spread
    * - T8
      - 8abba3f, repair after global routing on placement estimates
      - top from the tree step, routed; sign-off slack, own checks: hold share 5.37%, rdreq_ready and dma_east_ready +11 ps in flat timing
