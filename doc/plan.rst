@@ -1372,7 +1372,7 @@ has its own tree from its pin to its registers. The top's own registers hang
 on a branch that is delayed so that they meet the partitions' registers.
 
 The limits below are judged at SS by the project's clock check, which reads
-the flat timing of both routed levels, here in run S27 (commit ``d244340``).
+the flat timing of both routed levels, here in run S28 (commit ``08197e8``).
 The partition tree's estimate is the tree builder's own in the same run.
 
 .. list-table::
@@ -1384,7 +1384,7 @@ The partition tree's estimate is the tree builder's own in the same run.
      - Measured
    * - Insertion, top ``clk`` pin to any register
      - 650 ps
-     - 593.6 to 636.1 ps
+     - 591.7 to 634.2 ps
    * - Skew over the block
      - 120 ps
      - 42.5 ps
@@ -1396,7 +1396,7 @@ The partition tree's estimate is the tree builder's own in the same run.
      - 1.1 ps
    * - Top ``clk`` pin to a partition's ``clk`` pin
      -
-     - 217.4 to 218.5 ps
+     - 215.5 to 216.6 ps
    * - Partition ``clk`` pin to its registers
      -
      - 376.2 to 417.6 ps

@@ -1333,3 +1333,13 @@ paths and the reasons.
      - 0
      - 361,991
      - The top on the partition with its port buffers at the pins
+   * - S28
+     - 08197e8
+     - whole sign-off from a clean clone: SIGNOFF PASS at both levels (28 and 29 checks), every own step passed, make views passed every read-back; layouts byte-equal to G13 and T25; release 1.5
+     - +17.5 (partition), +26.8 (top)
+     - 0
+     - +9.2 (partition), +8.4 (top)
+     - 176, 190
+     - 0
+     - 361,991
+     - Release 1.5

@@ -1,0 +1,128 @@
+Release 1.5
+===========
+
+Run S28 ran ``make signoff`` from a clean clone of commit ``08197e8`` with an
+empty build folder and the locked limits beside it, from 14:53:31 to
+16:57:38 UTC on 26 December 2026 (2 h 4 min), and then ``make views`` on its
+databases (12 min 35 s). Both levels gave SIGNOFF PASS, every one of the
+project's own steps passed, and every read-back of the views passed. Release
+1.5 is this run.
+
+The layouts are byte-equal to those of trials G13 (partition) and T25 (top),
+which were built stage by stage in used builds. The partition is S27's. The
+top differs from S27's from the route step on, where the route ECO now keeps
+every slew under 200 ps (run record "The top on the partition with its port
+buffers at the pins", sections Release run S27 and After S27). The merge reads
+the LEF of the SLVT trunk buffers, so the GDS holds them at their places.
+
+Result
+------
+
+Sign-off's last lines::
+
+  SIGNOFF PASS ivfs_group: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+  PASS  lvs          7 of 7 items passed, 1592 s
+  PASS  electrical   13 of 13 items passed, 210 s
+  PASS  drc          3 of 3 items passed, 4004 s
+          note: the deck ran on 744 of the die's 3717 windows; --seed draws others
+  SIGNOFF PASS ivfs_top: 29 passed; not applicable: frozen, antenna, rebuilt, faults, record
+
+The top's worst slew and its electrical items::
+
+  electrical slew/func/SS pass 0 pins over; worst rebuffer13512/A 0.2997 ns (at most 0.32)
+  electrical slew/func/TT pass 0 pins over; worst u_group3/scan_in[1] 0.2868 ns (at most 0.3195)
+  lvs opens pass 0 of 52964 nets open
+
+The project's steps, from ``build/signoff_steps.txt`` and the log::
+
+  flat: func   SS     setup       17.89         0.00                  0
+  flat: func   FF     hold         8.35         0.00                  0
+  clock: SS: insertion 591.7 to 634.2 (at most 650)
+  clock: SS: tap spread 1.1 (at most 15)
+  port-budgets: every group of ports has at least 20.0 ps of setup slack
+  hold: ivfs_top (top): hold buffers 5504, 398.6 um2 of 7431.4 um2 cell area, 5.36%
+  slvt: ivfs_top (top): 4 SLVT of 49869 cells, 0.01%
+  [views] every step passed
+
+.. list-table:: S27 and S28
+   :header-rows: 1
+
+   * - Figure
+     - S27 (``d244340``)
+     - S28 (``08197e8``)
+   * - Sign-off, partition / top
+     - PASS / FAIL (drc, lvs, electrical)
+     - PASS / PASS
+   * - Top DRC beyond the stock rules
+     - 16 markers at two trunk cells
+     - 0
+   * - Top worst slew at SS
+     - 343.9 ps (320 allowed)
+     - 299.7 ps
+   * - Top setup / hold (sign-off)
+     - +28.3 / +8.2 ps
+     - +26.8 / +8.4 ps
+   * - Partition setup / hold (sign-off)
+     - +17.5 / +9.2 ps
+     - +17.5 / +9.2 ps
+   * - Worst port group (``dma_east_ready``, flat)
+     - +28.4 ps
+     - +24.6 ps
+   * - Flat timing, setup at SS / hold at FF
+     - +17.94 / +8.29 ps
+     - +17.89 / +8.35 ps
+   * - Insertion at SS
+     - 593.6 to 636.1 ps
+     - 591.7 to 634.2 ps
+   * - Top hold buffers
+     - 5.37%
+     - 5.36%
+   * - Top IR drop, VDD / VSS
+     - 1.45% / 1.22%
+     - 1.45% / 1.22%
+   * - Block power (typical corner, DMA bus full)
+     - 1,190.0 mW
+     - 1,190.0 mW
+   * - Cells as placed, top / block
+     - 49,819 / 480,255
+     - 49,869 / 480,305
+   * - Contract (``make views``), setup / hold
+     - +26.9 / +9.2 ps
+     - +25.9 / +8.7 ps
+
+In ``make views`` the partition's model reads -3.01 to +2.62 ps against flat
+timing (``code_data[142]`` setup at SS, ``code_data[6]`` hold at SS), and the
+top's within -3.21 to +0.94 ps (``scan_out[6]`` in ``shift``), every one
+within the 5 ps tolerance.
+
+The shift enable's delay
+------------------------
+
+In ``shift`` the path from the ``scan_en`` pin to the partitions' registers
+takes 5,320 ps at SS (+487.5 ps of slack) and 2,503 ps at FF, against
+3,230 ps at SS in S22. The worst path, to
+``u_group3/g_lane[1].u_lane.catch_data[6][46]``, passes 59 buffers, 24 at the
+top and 35 in the partition, mostly BUFx2 and BUFx3 at 63 to 113 ps each, and
+about 400 ps of wire. It holds no hold buffer or delay cell, and its slews
+stay under 153 ps. The trees are large: 490 buffers at the top for 8,123 scan
+enables and four partition pins, and 1,937 in each partition for 29,896.
+
+The cause is the layout's constraints. The functional constraints that the
+layout reads drop setup from ``scan_en``, and the shift constraints serve only
+hold repair, so no step gives the enable's trees a delay target. Global
+placement builds them for slew, capacitance and fanout at least area, and
+each later setup repair, which sizes every cell for slack and area, re-chains
+them. In the partition the depth to the example register grew from 16
+buffers after global placement to 30 after the placement repair and 35 after
+the clock tree step's repair. At the top u_group3's pin went from 8 to 22.
+This was traced on the databases of T25 and G13, which are S28's. A delay
+target for ``scan_en`` in the layout's constraints would build shorter trees.
+That changes both layouts, so it is left for a later release, and the shift
+slack of +487.5 ps stands.
+
+Not run
+-------
+
+``make drc-draws`` was not run on S28's layouts, so sign-off's DRC saw 128 of
+the partition's 638 windows and 744 of the top's 3,717. The integration notes
+take S28's figures where S28 measured them, and name the run of any other.
