@@ -5,8 +5,10 @@ Run S28 ran ``make signoff`` from a clean clone of commit ``08197e8`` with an
 empty build folder and the locked limits beside it, from 14:53:31 to
 16:57:38 UTC on 26 December 2026 (2 h 4 min), and then ``make views`` on its
 databases (12 min 35 s). Both levels gave SIGNOFF PASS, every one of the
-project's own steps passed, and every read-back of the views passed. Release
-1.5 is this run.
+project's own steps passed, and every read-back of the views passed. Sign-off
+ran with ``--record`` and wrote the figures of both levels into
+runs/signoff.csv, which is committed with this record. Release 1.5 is this
+run.
 
 The layouts are byte-equal to those of trials G13 (partition) and T25 (top),
 which were built stage by stage in used builds. The partition is S27's. The
