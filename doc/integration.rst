@@ -8,18 +8,31 @@ and memories between them (Specification, sections Sizes and Top floorplan).
 The chip places 32 of these blocks, eight for each HBM stack.
 
 Every figure names the run of the Runs table that made it. The layout that you
-receive is that of run S22 (commit 38db251), the release 1.4 run, which built
-both levels from a clean clone. Release 1.4 deepens the partition's survivor
-queues to eight entries, bounds the skew of the partition's clock tree to
-40 ps, starts the top's ``reg_clk`` chain with a stage beside its pin and
-routes the H trunk at normal spacing (Specification, sections Lanes and
-survivor queues, Partition tree and Top tree). Figures marked S19 are those of
-release 1.3's layout, kept where S22 did not measure them. Figures marked S14
-are those of release 1.1's layout, and release 1.1's first run, S12, is named
-where its figures are compared. Figures marked S11 are those of release 1.0
-and were not measured again. Figures marked *flat* come from the project's own
-flat timing and clock checks of S22, and figures marked *clock step* from the
-layout flow's clock tree step of S22.
+receive is that of run S28 (commit 08197e8), the release 1.5 run, which built
+both levels from a clean clone and then wrote and read back the views.
+Sign-off passed at both levels (28 checks at ``ivfs_group`` and 29 at
+``ivfs_top``), as did every one of the project's own steps and every read-back
+of ``make views``. The layouts of S28 are byte-equal to those of trials G13
+(the partition) and T25 (the top).
+
+Release 1.5 keeps levels 0 to 4 of each heap in flops, so that a heap bank
+inserts a survivor in four cycles, and its survivor queues are four entries
+deep again. The list time then stays within 1,100 cycles in every random draw
+up to a memory round trip of 131 cycles (run L5, Specification, sections Rates
+and Lanes and survivor queues). The partition stands each port buffer at its
+pin. The top's layout takes its wire estimates from the extraction rules, and
+its route ends with a repair toward the 20 ps port margin that also keeps
+every slew under 200 ps. Its final step swaps the first buffer of each short
+input and the far-end registers of short port paths to LVT, and the H trunk's
+four buffers to SLVT (Specification, sections Clocks, Top tree, After the tree
+and Port margin).
+
+Figures marked S22 are those of release 1.4's layout, given where they are
+compared. Figures marked S19, S14 and S11 are those of releases 1.3, 1.1 and
+1.0, and release 1.1's first run, S12, is named where its figures are
+compared. Figures marked *flat* come from the project's own flat timing and
+clock checks of S28, and figures marked *clock step* from the layout flow's
+clock tree step of S28.
 
 Outline
 -------
@@ -42,7 +55,7 @@ wide. The 300 north pins and the 529 south pins are on M7 at a pitch of
 0.256 um, across the band. The bits of a bus run in ascending order from
 west to east, or from south to north. The table lists the ports along each
 edge in the order in which they lie, with the positions of the delivered
-layout (S22), which are those of S14 and S19.
+layout (S28), which are those of S14, S19 and S22.
 The meaning of each port is given in the Interface document, section Ports.
 
 .. list-table::
@@ -87,20 +100,24 @@ The meaning of each port is given in the Interface document, section Ports.
      - East, y = 245.264 to 376.592
 
 ``clk`` is at x = 290.960 um and drives a single ``BUFx12f`` beside its pin,
-the first buffer of the H-tree. ``reg_clk`` is at x = 280.080 um and likewise
-drives a single ``BUFx12f`` beside its pin, ``reg_clk_delay_0``, the first
-stage of its delay chain (see Clock). Every other pin drives, or is driven
-by, one ``BUFx4f`` port buffer within 10 um of it, which stands in a strip of
-15 rows along the north and south edges, outside the partitions, or in a
-4.32 um column at each end of the band, so that each pin's load is the
-buffer's pin and a few microns of wire. The top's own scan outputs
-(``scan_out[36:32]`` and ``scan_dma_out[3:0]``) are driven by an
-``HB1xp67`` instead. At 325 inputs hold repair put a buffer or delay cell
-between the pin and its port buffer, within 7.5 um of the pin (S22). The port buffers of ``scan_en`` and
-``scan_dma_en`` each drive two more buffers, a tree buffer for the flops' scan
-enables and the partitions and a feed buffer for the port isolation. The
-port buffers of ``dma_east_ready``, ``dma_west_data[64]`` and ``rdreq_ready``
-are the LVT ``BUFx4f`` (see Port budgets).
+``htree_trunk_0``, the first buffer of the H-tree, which is one of the block's
+four SLVT cells (see Clock). ``reg_clk`` is at x = 280.080 um and likewise
+drives a single LVT ``BUFx12f`` beside its pin, ``reg_clk_delay_0``, the first
+stage of its delay chain. Every other pin that the block uses drives, or is
+driven by, one ``BUFx4f`` port buffer within 10 um of it, which stands in a
+strip of 15 rows along the north and south edges, outside the partitions, or
+in a 4.32 um column at each end of the band, so that each pin's load is the
+buffer's pin and a few microns of wire. The inputs ``probe_data[28:17]`` and
+``reg_wdata[31:26]``, which the block does not read, connect to nothing inside
+it. The top's own scan outputs (``scan_out[36:32]`` and ``scan_dma_out[3:0]``)
+are driven by an ``HB1xp67`` instead. At 540 inputs, 447 of them in
+``dma_west_data``, hold repair put a chain of one to six buffers or delay
+cells between the pin and its port buffer, whose first cell stands within
+3.5 um of the pin (S28, against 325 inputs in S22). The port buffers of
+``scan_en`` and ``scan_dma_en`` each drive two more buffers, a tree buffer for
+the flops' scan enables and the partitions and a feed buffer for the port
+isolation. The first buffer behind 203 inputs is the LVT twin of its cell, the
+port buffer at 46 of them and the first hold buffer at 157 (see Port budgets).
 Each east DMA pin lies at the height of its west twin, so two blocks placed
 side by side in the same orientation meet pin to pin.
 
@@ -157,15 +174,20 @@ The 5% derate on about 600 ps of clock latency takes about 60 ps from every
 budget, so a budget overrun of a few tens of picoseconds fails.
 
 The layout works to tighter budgets than these. It takes 45 ps from every
-input budget and 85 ps from every output budget, and it repairs setup to
-10 ps and hold to 5 ps of slack beyond them. The final report then gives the
-port buffer of each input that is still more than 10 ps short of its
-tightened budget its LVT twin, which has the same footprint and needs no new
-routing, as long as the input keeps 10 ps of hold slack. In S22 that gave
-three inputs their LVT buffer. Before the swap ``dma_east_ready`` was 15.7 ps
-short with 12.4 ps of hold slack, ``dma_west_data[64]`` 13.4 ps short with
-36.5 ps, and ``rdreq_ready`` 11.9 ps short with 56.7 ps. The delivered
-constraints carry the budgets of the table above without these margins.
+input budget and 85 ps from every output budget, and it repairs setup to 10 ps
+and hold to 5 ps of slack beyond them. The route ends with one more setup
+repair on the budgets without these margins, which aims at the 20 ps port
+margin, and it keeps every slew under 200 ps. The final step then gives the
+first buffer behind each input that is still short of its tightened budget
+(its port buffer, or the first hold buffer where hold cells stand before it),
+and the register at the far end of each such port path, its LVT twin, which
+has the same footprint and needs no new routing, as long as hold keeps 5 ps of
+slack after the swap. In S28 that gave 203 inputs an LVT first buffer and 366
+port registers their LVT twin. Before the swap ``dma_east_ready`` was 37.6 ps
+short of its tightened budget, with 16.5 ps of hold slack before and 14.2 ps
+after, and the next two inputs, ``fill_data[195]`` and ``fill_data[65]``, were
+24.7 and 24.0 ps short. The delivered constraints carry the budgets of the
+table above without these margins.
 
 The plain-number constraints, ``ivfs_top_MODE_CORNER.sdc`` (see Views and
 corners), are the contract for your chip-level budgets. Each of their delays
@@ -187,7 +209,7 @@ slacks under these counts are not budgets. Inputs take no credit in any of
 them, and differ only by the reference register's late arrival and the
 extraction.
 
-.. list-table:: Reference of the ``clk`` budgets at SS (S22)
+.. list-table:: Reference of the ``clk`` budgets at SS (S28)
    :header-rows: 1
    :widths: 28 40 16 16
 
@@ -196,39 +218,42 @@ extraction.
      - Early / late (ps)
      - Output credit (ps)
    * - Plain-number constraints (contract)
-     - ``u_directory.u_lists.entries[4][70]``, resolved into numbers
-     - 535.9 / 617.2
+     - ``u_dma_east.out_data[320]``, resolved into numbers
+     - 571.3 / 654.0
      - 0
    * - Constraints with reference pins
-     - ``u_directory.u_lists.entries[4][70]``
-     - 535.9 / 617.2
-     - 40.3 to 49.5
+     - ``u_dma_east.out_data[320]``
+     - 571.3 / 654.0
+     - 47.6 to 82.7
    * - Sign-off (partitions as models, sign-off's extraction)
-     - ``u_directory.transit_mask[8]``
-     - 585.2 (mean)
+     - ``u_batch_control.scan_count[18]``
+     - 619.6 (mean)
      - not reported
    * - Flat timing (``make port-budgets``)
-     - ``u_group2/g_bank[3].u_bank.g_fifo[7].u_fifo.g_entry[2].stored[14]``
-     - 539.1 / 629.9
-     - 20.1
+     - ``u_group1/g_bank[1].u_bank.g_fifo[0].u_fifo.g_entry[3].stored[28]``
+     - 566.1 / 655.2
+     - 16.8
 
-Sign-off reports its reference register's mean arrival alone, so its credit
-is not given. At the worst port of each output group its slack exceeds the
-contract's by 76.1 to 82.5 ps.
-The reference of the ``reg_clk`` budgets is
-``u_register_port.reg_rdata[18]`` in all four (547.6 / 627.7 ps in the
-delivered constraints, 597.9 ps mean in sign-off). The credit on ``reg_ack``
-and ``reg_rdata`` is 71.0 to 80.1 ps with reference pins and 79.9 ps in flat
-timing, because the delay chain of ``reg_clk`` (see Clock) is common to every
-register of the port. In S14, before that chain, it was 10.7 ps with
-reference pins and in flat timing.
+With reference pins every output of ``clk`` takes 47.6 ps of credit, except
+those of the east DMA stage, whose registers share more of their tree with
+the reference register and take 57.9 to 82.7 ps. Sign-off reports its
+reference register's mean arrival alone, so its credit is not given. At the
+worst port of each output group its slack exceeds the contract's by 72.3 to
+87.1 ps. The reference of the ``reg_clk`` budgets is
+``u_register_port.request_data[25]`` in the delivered constraints and in
+flat timing (567.6 / 650.1 ps) and ``u_register_port.request_data[23]`` in
+sign-off (619.5 ps mean). The credit on ``reg_ack`` and ``reg_rdata`` is
+70.9 to 79.0 ps with reference pins and 71.0 ps in flat timing, because the
+delay chain of ``reg_clk`` (see Clock) is common to every register of the
+port. In S14, before that chain, it was 10.7 ps with reference pins and in
+flat timing.
 
 The table below gives the worst setup slack of each group at SS under each
 count, with the credit in brackets where it is known. The delivered
 constraints were timed on the netlists with the views' parasitics
 (``make views``).
 
-.. list-table:: Worst setup slack of each group of ports at SS, in ps (S22)
+.. list-table:: Worst setup slack of each group of ports at SS, in ps (S28)
    :header-rows: 1
    :widths: 32 17 17 17 17
 
@@ -238,201 +263,215 @@ constraints were timed on the netlists with the views' parasitics
      - Sign-off
      - Flat timing
    * - ``rdresp_valid``, ``rdresp_tag``, ``rdresp_data``
-     - +35.0
-     - +35.0
-     - +30.6
-     - +22.3
+     - +46.0
+     - +46.0
+     - +26.8
+     - +44.7
    * - ``rdreq_ready``
-     - +38.9
-     - +38.9
-     - +35.8
-     - +26.2
+     - +49.8
+     - +49.8
+     - +43.1
+     - +48.6
    * - ``rdreq_valid``, ``rdreq_addr``, ``rdreq_tag``
-     - +51.7
-     - +92.0 (40.3)
-     - +130.2
-     - +75.0 (20.1)
+     - +55.5
+     - +103.0 (47.6)
+     - +127.8
+     - +67.1 (16.8)
    * - ``rdresp_ready``
-     - +53.8
-     - +94.1 (40.3)
-     - +129.9
-     - +77.1 (20.1)
+     - +69.6
+     - +117.2 (47.6)
+     - +147.2
+     - +81.3 (16.8)
    * - ``fill_valid``, ``fill_first``, ``fill_last``, ``fill_data``
-     - +41.5
-     - +41.5
-     - +42.7
-     - +28.7
+     - +35.0
+     - +35.0
+     - +39.3
+     - +33.8
    * - ``fill_ready``
-     - +41.8
-     - +82.1 (40.3)
-     - +118.5
-     - +65.1 (20.1)
+     - +54.3
+     - +101.9 (47.6)
+     - +133.5
+     - +65.9 (16.8)
    * - ``probe_valid``, ``probe_data``
-     - +99.0
-     - +99.0
-     - +95.2
-     - +86.3
-   * - ``result_ready``
-     - +56.8
-     - +56.8
-     - +54.4
-     - +44.1
-   * - ``probe_ready``
+     - +49.9
+     - +49.9
      - +43.6
-     - +83.9 (40.3)
-     - +120.7
-     - +66.9 (20.1)
+     - +48.7
+   * - ``result_ready``
+     - +60.7
+     - +60.7
+     - +62.0
+     - +59.4
+   * - ``probe_ready``
+     - +40.7
+     - +88.3 (47.6)
+     - +116.4
+     - +52.3 (16.8)
    * - ``result_valid``, ``result_data``
-     - +58.9
-     - +99.2 (40.3)
-     - +135.2
-     - +82.2 (20.1)
+     - +68.8
+     - +116.3 (47.6)
+     - +148.4
+     - +80.4 (16.8)
    * - ``dma_west_valid``, ``dma_west_data``
-     - +34.3
-     - +34.3
-     - +36.2
-     - +21.6
+     - +36.6
+     - +36.6
+     - +36.7
+     - +35.3
    * - ``dma_east_ready``
-     - +38.6
-     - +38.6
-     - +41.3
      - +25.9
+     - +25.9
+     - +28.1
+     - +24.6
    * - ``dma_west_ready``
-     - +68.4
-     - +108.7 (40.3)
-     - +150.9
-     - +91.7 (20.1)
+     - +64.7
+     - +112.2 (47.6)
+     - +151.8
+     - +76.3 (16.8)
    * - ``dma_east_valid``, ``dma_east_data``
-     - +17.1
-     - +57.4 (40.3)
-     - +93.7
-     - +40.4 (20.1)
+     - +43.7
+     - +107.9 (64.2)
+     - +125.9
+     - +55.4 (16.8)
    * - ``reg_req``, ``reg_write``, ``reg_addr``, ``reg_wdata``
-     - +1,397.2
-     - +1,397.2
-     - +1,398.5
-     - +1,397.2
+     - +1,388.8
+     - +1,388.8
+     - +1,394.2
+     - +1,388.8
    * - ``reg_ack``, ``reg_rdata``
-     - +1,366.6
-     - +1,446.5 (79.9)
-     - +1,446.2
-     - +1,446.5 (79.9)
+     - +1,362.0
+     - +1,432.9 (70.9)
+     - +1,436.1
+     - +1,432.9 (71.0)
 
-Under the contract every group keeps at least +17.1 ps at SS
-(``dma_east_valid``), and every port meets its budget at SS and FF in setup
-and hold. The least hold slack is +5.1 ps, at ``fill_data[190]`` at FF
-(S22), and sign-off reads that port at +3.0 ps. The Liberty model reads the
-contract's slack within 0.9 ps of the netlist at every group, the register
-port's included (+16.8 ps at ``dma_east_valid``, +5.0 ps of hold at
-``fill_data[190]``, see Views and corners).
+Under the contract every group keeps at least +25.9 ps at SS
+(``dma_east_ready``), and every port meets its budget at SS and FF in setup
+and hold. The least hold slack is +8.9 ps, at ``dma_east_data[342]`` at FF,
+and the least at an input is +14.1 ps, at ``dma_east_ready`` at FF (S28),
+which sign-off reads at +13.3 ps. The Liberty model reads the contract's
+slack within 0.9 ps of the netlist at every group, the register port's
+included (+25.9 ps at ``dma_east_ready``, +8.7 ps of hold at
+``dma_east_data[342]``, see Views and corners).
 
 Clock
 -----
 
 ``clk`` enters at the middle of the south edge. A scripted H-tree carries it
 up the channel between the south partitions to the centre of the band, and
-from there to one tap for each partition. Each partition has its own tree,
-built to a skew bound of 40 ps, and the top's registers hang on a branch that
-is delayed to meet them (Specification, sections Clocks, Partition tree and
-Top tree). ``reg_clk`` has a small tree of its own behind a chain of 24
-``BUFx12f`` buffers, which delays it to the top's registers so that one scan
-clock can drive both pins in shift (see Scan test). The chain's first stage
-stands beside the pin and the other 23 in the band.
+from there to one tap for each partition. The trunk's four buffers, from the
+pin to the centre of the band, are SLVT, and the rest of the H is LVT. Each
+partition has its own tree, built to a skew bound of 40 ps, and the top's
+registers hang on a branch that is delayed to meet them (Specification,
+sections Clocks, Partition tree and Top tree). ``reg_clk`` has a small tree of
+its own behind a chain of 26 ``BUFx12f`` buffers, which delays it to the top's
+registers so that one scan clock can drive both pins in shift (see Scan test).
+The chain's first stage stands beside the pin and the other 25 in the band.
 
 .. list-table::
    :header-rows: 1
    :widths: 52 18 12 18
 
-   * - Figure (ps), S22
+   * - Figure (ps), S28
      - SS
      - TT
      - FF
    * - Mean arrival of ``clk`` at the top's registers
-     - 576.5
-     - 438.3
-     - 361.0
+     - 612.6
+     - 470.4
+     - 391.5
    * - Mean arrival of ``reg_clk`` at its registers
-     - 587.6
-     - 450.6
-     - 372.7
+     - 608.8
+     - 469.1
+     - 390.0
    * - Mean arrival of ``clk`` at the partitions' registers (flat)
-     - 585.2
+     - 610.5
      -
-     - 369.5
+     - 388.6
    * - ``clk`` pin to every register of both levels (flat)
-     - 552.2 to 614.2
+     - 591.7 to 634.2
      -
-     - 344.0 to 385.7
+     - 374.9 to 412.7
    * - ``clk`` pin to the partitions' ``clk`` pins (flat)
-     - 239.7 to 240.3
+     - 215.5 to 216.6
      -
-     - 157.2 to 157.7
+     - 148.8 to 149.7
    * - A partition's ``clk`` pin to its registers (flat)
-     - 323.5 to 374.0
+     - 376.2 to 417.6
      -
-     - 196.8 to 228.0
+     - 226.1 to 263.0
    * - Skew over a partition's registers (flat)
-     - 50.4
+     - 41.4
      -
-     - 31.2
+     - 36.9
    * - Skew over every register of the block (flat)
-     - 62.0
+     - 42.5
      -
-     - 41.7
+     - 37.8
    * - Spread of the H's four taps (flat)
-     - 0.6
+     - 1.1
      -
-     - 0.5
+     - 1.0
 
 The mean arrivals at the top's registers are those of the registers that the
 delivered constraints count from (see Port budgets), and at SS and FF they
 agree with flat timing's mean over the top's 10,612 registers within 0.1 ps.
-Sign-off's own extraction reads them later, at 585.2, 447.6 and 370.4 ps for
-``clk`` and 597.9, 460.5 and 382.4 ps for ``reg_clk`` (S22).
+Sign-off's own extraction reads them later, at 619.6, 478.5 and 400.2 ps for
+``clk`` and 619.5, 479.3 and 399.7 ps for ``reg_clk`` (S28).
 
 Your tree must deliver ``clk`` to the block's pin earlier than to your own
-sinks by the mean arrival at the top's registers, 576.5 ps at SS and 361.0 ps
-at FF (S22), because every budget counts from it. The ``reg_clk`` budgets
-count from the register port's mean arrival in the same way, 587.6 ps at SS
-and 372.7 ps at FF. The partitions' registers come 8.7 ps later than the
-top's at SS and 8.5 ps later at FF on average. The insertion shrinks by more
-than a third from SS to FF. The block's trees are built from LVT buffers, and
-the partitions' trees carry long M5 wires whose delay does not shrink at FF
-(Specification, sections Partition tree and Top tree). A chip tree that
-scales differently leaves the difference as skew at FF, where hold has the
-least margin, so balance at SS and at FF as the block's own branch is. The
-figures above count a ``BUFx4`` driving the ``clk`` pin, as the constraints
-set. The Liberty views are written without the constraints' port drivers, so
-give your timer your own drivers' transitions at the pins.
+sinks by the mean arrival at the top's registers, 612.6 ps at SS and 391.5 ps
+at FF (S28), because every budget counts from it. The ``reg_clk`` budgets
+count from the register port's mean arrival in the same way, 608.8 ps at SS
+and 390.0 ps at FF. The partitions' registers come 2.1 ps earlier than the
+top's at SS and 2.9 ps earlier at FF on average. The insertion shrinks by more
+than a third from SS to FF. The H and the partitions' trees are built from LVT
+buffers, apart from the trunk's four SLVT cells, and the partitions' trees
+carry long M5 wires whose delay does not shrink at FF (Specification, sections
+Partition tree and Top tree). A chip tree that scales differently leaves the
+difference as skew at FF, where hold has the least margin, so balance at SS
+and at FF as the block's own branch is. The figures above count a ``BUFx4``
+driving the ``clk`` pin, as the constraints set. The Liberty views are written
+without the constraints' port drivers, so give your timer your own drivers'
+transitions at the pins.
 
-The insertion from the ``clk`` pin is 614.2 ps at SS, 35.8 ps inside its
-650 ps limit (flat, S22). It was 611.8 ps in S11, 628.2 ps in S12, 643.5 ps
-in S14 and 632.1 ps in S19. In S14 the router led one net of the H's trunk
-around a crowded stretch of the channel between the south partitions on M5
-and M3, and that net alone delayed every register of the block by 12.2 ps at
-SS. The trunk now stands in a column of that channel that is kept free of
-cells, midway between two M5 supply straps, and the arms midway between two
-M8 straps (Specification, section Top tree). The trunk's nets are routed at
-normal spacing, because at double spacing the channel's own clock and port
-nets crowded M7 there and the router again took a trunk net down to M5 and
-M3. Global routing counts only half of M7's capacity above the trunk, so
-that fewer other nets are guided onto its track. The route stops when a net of the H runs below M6 beyond
-its pin stubs. The H reaches the partitions' pins at 239.7 to 240.3 ps
-(flat, S22), against 233.9 to 234.2 ps in S19, whose trunk ran at double
-spacing, and 248.9 to 251.9 ps in S14.
+The insertion from the ``clk`` pin is 634.2 ps at SS, 15.8 ps inside its
+650 ps limit (flat, S28). It was 611.8 ps in S11, 628.2 ps in S12, 643.5 ps
+in S14, 632.1 ps in S19 and 614.2 ps in S22. With its port buffers at their
+pins the partition's tree takes up to 417.6 ps from its pin (374.0 ps in
+S22), and with the trunk in LVT buffers the latest register came 659.5 ps
+after the pin (trial T20). The trunk's SLVT buffers take about 6 ps less a
+stage at SS (see H-tree script). In S14 the router led one net of the H's
+trunk around a crowded stretch of the channel between the south partitions
+on M5 and M3, and that net alone delayed every register of the block by
+12.2 ps at SS. The trunk now stands in a column of that channel that is kept
+free of cells, midway between two M5 supply straps, and the arms midway
+between two M8 straps (Specification, section Top tree). The trunk's nets are
+routed at normal spacing, because at double spacing the channel's own clock
+and port nets crowded M7 there and the router again took a trunk net down to
+M5 and M3. Global routing counts only half of M7's capacity above the trunk,
+so that fewer other nets are guided onto its track. The route stops when a
+net of the H runs below M6 beyond its pin stubs. The H reaches the
+partitions' pins at 215.5 to 216.6 ps (flat, S28), against 239.7 to 240.3 ps
+with the LVT trunk in S22, 233.9 to 234.2 ps in S19, whose trunk ran at
+double spacing, and 248.9 to 251.9 ps in S14.
 
 H-tree script
 ~~~~~~~~~~~~~
 
 The H is built by flow/ivfs_top/htree.tcl ahead of the tree builder, in the
-top's clock tree step. The chain that delays the top's registers is added
-after the tree by the step's post-tree hook, which measures both corners. The
-same hook then puts a second chain of the same cells between the ``reg_clk``
-pin and its tree, fitted to the top's registers at SS and FF, and moves that
-tree's root beside the chain's last stage. The chain's first stage,
-``reg_clk_delay_0``, stands in the port strip beside the pin, so that the
-pin's own net is a few microns long and the wire up the channel lies behind
-a cell, inside the timing model's arcs.
+top's clock tree step, from LVT buffers. The chain that delays the top's
+registers is added after the tree by the step's post-tree hook, which
+measures both corners. The same hook then puts a second chain of the same
+cells between the ``reg_clk`` pin and its tree, fitted to the top's registers
+at SS and FF, and moves that tree's root beside the chain's last stage. The
+chain's first stage, ``reg_clk_delay_0``, stands in the port strip beside
+the pin, so that the pin's own net is a few microns long and the wire up the
+channel lies behind a cell, inside the timing model's arcs. Once the top is
+routed, the final step's hook swaps the trunk's four buffers
+(``htree_trunk_0`` to ``htree_trunk_3``) to their SLVT twins of the same
+footprint. The trunk carries every sink of ``clk``, so the swap shortens the
+insertion and moves no sink against another. The SLVT library is read in
+that hook alone, because any earlier step would take its cells for other
+buffers too.
 
 .. list-table::
    :header-rows: 1
@@ -443,7 +482,11 @@ a cell, inside the timing model's arcs.
      - Effect
    * - ``HTREE_BUFFER``
      - ``BUFx12f_ASAP7_75t_L``
-     - Cell of the trunk, the arms, the taps and the delay chain
+     - Cell of the arms, the taps and both delay chains, and of the trunk
+       until the final step
+   * - ``HTREE_TRUNK_BUFFER``
+     - ``BUFx12f_ASAP7_75t_SL``
+     - Cell of the trunk's four buffers after the final step's swap
    * - ``HTREE_SEGMENT``
      - 150 um
      - Longest step between two buffers of the trunk or an arm
@@ -471,19 +514,22 @@ a cell, inside the timing model's arcs.
      - Longest chain tried on ``reg_clk``, with the branch's spacing and
        tolerance
 
-In the S22 layout the trunk stands at x = 291.6 um and the arms at
-y = 309.69 um, each between two supply straps. The taps stand at x = 142.57
-and 439.36 um, in the first band rows at y = 224.78 and 397.31 um. The clock
-step estimated them at 250.7 to 251.2 ps at SS and 163.7 to 164.2 ps at FF.
-It chose a chain of four stages 80 um apart, which was to put the top's
-registers 3.8 ps after the partitions' registers at SS and 4.5 ps before them
-at FF. On ``reg_clk`` it chose ``reg_clk_delay_0`` beside the pin and 23 more
-stages 10 um apart, which were to put the register port's registers 6.0 ps
-before the top's registers at SS and 3.6 ps after them at FF (clock step). On
-the routed wires the top's registers come 8.7 ps before the partitions'
-registers at SS and 8.5 ps before them at FF (flat), and the register port's
-registers 11.1 ps after the top's at SS and 11.7 ps after them at FF
-(delivered constraints).
+In the S28 layout the trunk stands at x = 291.6 um and the arms at y =
+309.69 um, each between two supply straps. The taps stand at x = 142.57 and
+439.36 um, in the first band rows at y = 224.78 and 397.31 um. The clock step,
+with the trunk still in LVT buffers, estimated them at 239.2 to 239.9 ps at SS
+and 156.5 to 157.1 ps at FF. It chose a chain of seven stages 70 um apart,
+which was to put the top's registers 2.1 ps after the partitions' registers at
+SS and 5.2 ps before them at FF. On ``reg_clk`` it chose ``reg_clk_delay_0``
+beside the pin and 25 more stages in consecutive rows, which were to put the
+register port's registers 3.9 ps before the top's registers at SS and 10.8 ps
+after them at FF (clock step), so the hook warned of a miss over its 10 ps
+tolerance at FF. The step measures on placement estimates, which the top's
+layout sessions take from the platform's extraction rules (Specification,
+section Top tree). On the routed wires, with the SLVT trunk, the top's
+registers come 2.1 ps after the partitions' registers at SS and 2.9 ps after
+them at FF (flat), and the register port's registers 3.8 ps before the top's
+at SS and 1.5 ps before them at FF (delivered constraints).
 
 The script reads every position from the layout: the die's centre lines, the
 four partitions' ``clk`` pins and the rows beside them. It assumes that
@@ -590,10 +636,17 @@ A list of 4,096 codes (1,024 beats) therefore scans at one beat a cycle only
 while your memory's round trip, from the transfer of a request to that of its
 return, is at most 122 cycles. Above that a list takes 8 x (round trip + 6)
 cycles, 1,096 at 131. The Interface document allows 1,000 cycles, at which a
-list takes 8,048 cycles. Stalls of the partitions' survivor queues, which
-depend on the tables and the codes, come on top.
+list takes 8,048 cycles. The Specification, section Rates, derives this slot
+turn.
 
-.. list-table:: Workload list time at a fixed round trip over random draws (run L3, 25 December 2026, RTL of commit b19bd43)
+Stalls of the partitions' survivor queues come on top, and they depend on the
+tables and the codes. Each heap bank inserts a survivor in four cycles and
+takes its next key from the queues that hold two or more keys first
+(Specification, sections Rates and Lanes and survivor queues). The lanes then
+run freely from about code 2,048 of the list that fills the heaps, and no
+list after it was held up by the survivor queues in the random draws below.
+
+.. list-table:: Workload list time at a fixed round trip over random draws (run L5, 25 December 2026, RTL of commit 08a9896)
    :header-rows: 1
    :widths: 25 15 30 30
 
@@ -601,34 +654,52 @@ depend on the tables and the codes, come on top.
      - Draws
      - Worst ``list_cycles``
      - Draws over 1,100
-   * - 21, 100 and 122
+   * - 21
+     - 800
+     - 1,063
+     - 0
+   * - 100 and 122
      - 800 each
-     - 1,107
-     - 1 (the same seed)
+     - 1,024
+     - 0
    * - 123
      - 800
-     - 1,113
-     - 3
+     - 1,032
+     - 0
    * - 126
      - 800
-     - 1,131
-     - 8
+     - 1,056
+     - 0
    * - 131
      - 800
-     - 1,167
-     - 73
+     - 1,096
+     - 0
    * - 141
      - 400
-     - 1,219
+     - 1,176
      - 400
 
-These figures are for returns in request order, and returns out of order add
-cycles. With round trips drawn from 21 to 81 cycles, sign-off's bench run
-measured 1,037 cycles a list (S22). So keep the round trip at or below
-122 cycles, and allow for one list in several hundred taking a few
-cycles over 1,100. The Specification, section Rates, derives the slot turn.
-At the release's commit ``make latency-draws`` repeats the draws at round
-trips of 100 and 131 cycles, and it fails on the draws over 1,100.
+These figures are for returns in request order. From a round trip of 100
+cycles up every draw takes exactly the slot turn. At 21 cycles four draws took
+1,032 to 1,063 cycles with no stall of the survivor queues, for a cause that
+was not traced further (Specification, section Rates). Returns out of order
+add cycles on top of the slot turn. With round trips drawn from 21 to 81
+cycles, sign-off's bench run measured 1,077 cycles a list (S28). So keep the
+round trip at or below 131 cycles, and note that there the slot turn leaves
+only 4 of the 1,100 cycles for returns out of order. The release's RTL is that
+of commit 8abba3f, on which ``make latency-draws`` repeated the draws at round
+trips of 100 and 131 cycles with the same figures, and the target fails on any
+draw over 1,100 cycles.
+
+A change of list costs no cycle on lists of 64 codes (16 beats) or more that
+lie at most 8 mask words apart, and a mask word holds four consecutive list
+numbers. Shorter lists, or lists farther apart, lose cycles at each change.
+The stream buffer holds 16 list descriptors, and the walker reads and writes
+back every mask word, empty words included, in two cycles each. A list
+therefore starts no sooner than two cycles for each mask word from the word
+of the list before it to its own. The Specification, section Rates, gives the
+bound on the cost of a change over a run of lists, and run L8 stayed within
+it in every one of its 129 cases.
 
 Scan test
 ---------
@@ -664,7 +735,7 @@ has both 4 ns budgets. The table gives each enable's worst paths in the
 release run. The delivered ``ivfs_top_shift_CORNER.sdc`` files begin with each
 enable's worst setup paths at their corner, to registers and to outputs.
 
-.. list-table:: Worst paths of the shift enables from their pins (flat, S22)
+.. list-table:: Worst paths of the shift enables from their pins (flat, S28)
    :header-rows: 1
    :widths: 13 23 8 14 14 28
 
@@ -677,93 +748,107 @@ enable's worst setup paths at their corner, to registers and to outputs.
    * - ``scan_en``
      - Setup to registers
      - SS
-     - +2,584.6
-     - 3,230.3
-     - ``u_group0/u_code_input.g_entry[17].stored[233]``, scan enable
+     - +487.5
+     - 5,320.2
+     - ``u_group3/g_lane[1].u_lane.catch_data[6][46]``, scan enable
    * - ``scan_en``
      - Setup to registers
      - FF
-     - +4,306.6
-     - 1,566.2
-     - ``u_group0/g_lane[1].u_lane.catch_data[6][27]``, scan enable
+     - +3,374.5
+     - 2,502.8
+     - ``u_group3/g_lane[1].u_lane.catch_data[6][46]``, scan enable
    * - ``scan_en``
      - Setup to outputs
      - SS
-     - +1,116.2
-     - 771.4
-     - ``reg_ack``
+     - +1,185.3
+     - 695.9
+     - ``rdresp_ready``
    * - ``scan_en``
      - Setup to outputs
      - FF
-     - +1,516.2
-     - 405.3
-     - ``reg_ack``
+     - +1,523.5
+     - 396.1
+     - ``rdreq_valid``
    * - ``scan_en``
      - Hold to registers
      - FF
-     - +107.2
-     - 179.8
+     - +28.5
+     - 96.5
      - ``u_register_isolation.u_isolate``
    * - ``scan_en``
      - Hold to outputs
      - FF
-     - +211.6
-     - 271.4
-     - ``result_valid``
+     - +40.8
+     - 102.6
+     - ``reg_ack``
    * - ``scan_dma_en``
      - Setup to registers
      - SS
-     - +4,000.3
-     - 1,820.9
-     - ``u_dma_west.capture_data[289]``, scan enable
+     - +4,057.8
+     - 1,763.3
+     - ``u_dma_west.capture_data[8]``, scan enable
    * - ``scan_dma_en``
      - Setup to registers
      - FF
-     - +5,005.0
-     - 876.6
-     - ``u_dma_west.tail_data[0]``, scan enable
+     - +5,038.5
+     - 850.4
+     - ``u_dma_west.capture_data[8]``, scan enable
    * - ``scan_dma_en``
      - Setup to outputs
      - SS
-     - +1,055.2
-     - 834.6
+     - +1,213.4
+     - 669.4
      - ``dma_west_ready``
    * - ``scan_dma_en``
      - Setup to outputs
      - FF
-     - +1,500.4
-     - 422.0
+     - +1,560.9
+     - 359.5
      - ``dma_west_ready``
    * - ``scan_dma_en``
      - Hold to registers
      - FF
-     - +241.7
-     - 299.0
-     - ``u_dma_west.capture_data[244]``, scan enable
+     - +167.5
+     - 238.6
+     - ``u_east_isolation.u_isolate``
    * - ``scan_dma_en``
      - Hold to outputs
      - FF
-     - +202.6
-     - 263.2
+     - +223.7
+     - 286.3
      - ``dma_east_valid``
 
-Hold is least at FF, and at SS it keeps +226.0 ps (``scan_en``) and
-+466.4 ps (``scan_dma_en``) to registers. A path to the partitions' flops
+Hold is least at FF, and at SS it keeps +105.2 ps (``scan_en``) and
++328.7 ps (``scan_dma_en``) to registers. A path to the partitions' flops
 runs through the top's tree to the partition's ``scan_en`` pin and on
-through the partition's own tree. The headers of the delivered shift files
-time the partitions as their models, so their paths to registers end at a
-partition's ``scan_en`` pin. To registers they read 7.6 to 8.0 ps more setup
-slack than flat timing for both enables, and to outputs within 0.5 ps of it
-(S22).
+through the partition's own tree.
 
-The top's sign-off (S22) times the partitions as their models as well. At SS
-its worst setup paths from ``scan_en`` reach ``u_group0/scan_en`` with
-+2,627.5 ps and ``reg_ack`` with +1,199.4 ps, and those from ``scan_dma_en``
-reach ``u_dma_west.capture_data[62]`` with +4,043.2 ps and ``dma_west_ready``
-with +1,149.7 ps. Its output slacks include sign-off's credit on the output
-budgets (see Port budgets). Over every path of ``shift`` the top's sign-off
-keeps +632.9 ps at SS, at the recovery check of the ``rst_n`` synchronizer,
-and +3.1 ps of hold at FF, at ``fill_data[190]``.
+The delay from ``scan_en`` to the partitions' registers, 5,320 ps at SS with
++487.5 ps of slack, is far longer than in S22 (3,230 ps and +2,584.6 ps),
+and its cause is known. Both levels build the fan-out trees of ``scan_en``
+with no setup requirement, because their functional constraints drop setup
+from ``scan_en`` in the layout. The buffering therefore meets only the
+slew, capacitance and fanout limits, at the least area, and the later setup
+repairs re-chain it into long serial chains. The worst path runs through 59
+buffers in series, 24 at the top and 35 in the partition, at about 90 ps a
+stage. It meets its 4 ns budget, but no step of the layout times it against
+that budget.
+
+The headers of the delivered shift files time the partitions as their
+models, so their paths to registers end at a partition's ``scan_en`` pin.
+To registers they read 0.3 ps less setup slack than flat timing for both
+enables at SS and 2.5 to 2.6 ps less at FF, and to outputs 3.2 ps more at SS
+and 0.3 ps more at FF (S28).
+
+The top's sign-off (S28) times the partitions as their models as well. At SS
+its worst setup paths from ``scan_en`` reach ``u_group3/scan_en`` with
++534.3 ps and ``rdresp_ready`` with +1,266.3 ps, and those from
+``scan_dma_en`` reach ``u_dma_east.skid_data[41]`` with +4,087.8 ps and
+``dma_west_ready`` with +1,311.2 ps. Its output slacks include sign-off's
+credit on the output budgets (see Port budgets). Over every path of ``shift``
+the top's sign-off keeps +381.6 ps at SS, at the recovery check of the
+``dma_rst_n`` synchronizer, and +8.4 ps of hold at FF, at the scan input of
+``u_dma_east.out_data[421]``.
 
 Power
 -----
@@ -774,14 +859,14 @@ one change: the DMA bus carries a word of random data in every cycle
 (``+dma_valid_percent=100``), where the workload on its own offers one in 30%
 of its cycles. A full bus is the most that the fabric can bring, so the
 sign-off figures bound the block's power and IR drop for any DMA traffic. The
-partition's own power check reads 263.8 mW on the delivered partition layout
-(S22), against 261.4 mW in S19 and S14. The top's sign-off reads the block at
-1,190.3 mW with the full bus (S22), against 1,190.7 mW in S19 and 1,190.4 mW
-in S14. It counts each partition at a fixed 262.2 mW from its configuration,
-1.6 mW below the partition's own figure, so with S22's partition the block
-would read about 6 mW more. Runs I1 and I2 give the full bus and the
-workload's own activity on release 1.0's layout with the grid and bump map
-below.
+partition's own power check reads 271.0 mW on the delivered partition layout
+(S28), against 263.8 mW in S22 and 261.4 mW in S19 and S14. The top's
+sign-off reads the block at 1,190.0 mW with the full bus (S28), of which
+38.8 mW are the top's cells, against 1,190.3 mW in S22. It counts each
+partition at a fixed 262.2 mW from its configuration, 8.8 mW below the
+partition's own figure, so with S28's partition the block would read about
+35 mW more. Runs I1 and I2 give the full bus and the workload's own activity
+on release 1.0's layout with the grid and bump map below.
 
 .. list-table::
    :header-rows: 1
@@ -863,45 +948,46 @@ Each rail may drop 2%. The partition takes 0.3%, measured from its M5 supply
 pins, and the top 1.7%, measured from the bumps (Specification, section Power
 grid). The 2% starts at the bumps, so the drop in your package and bumps comes
 on top of it. Both analyses are static, at 0.7 V with the power above. The
-partition dropped 0.257% (1.80 mV) on VDD and 0.262% (1.83 mV) on VSS in S22,
-as in S19 and S14, both at a heap bank memory. In S12 it dropped 0.318% on VSS at one
-row end beside a table macro, where the M5 strap pair nearest the macro's edge
-lay in the macro grid's halo and got no rail vias. Each such row end now has a
-strap pair of its own (Specification, section Partition grid). The top dropped
-as follows.
+partition dropped 0.257% (1.80 mV) on VDD and 0.261% (1.83 mV) on VSS in S28,
+within 0.001 percentage points of S22, S19 and S14, both at a heap bank
+memory. In S12 it dropped 0.318% on VSS at one row end beside a table macro,
+where the M5 strap pair nearest the macro's edge lay in the macro grid's halo
+and got no rail vias. Each such row end now has a strap pair of its own
+(Specification, section Partition grid). The top dropped as follows.
 
 .. list-table::
    :header-rows: 1
    :widths: 12 18 18 18 17 17
 
    * - Rail
-     - DMA bus full, delivered layout (S22)
+     - DMA bus full, delivered layout (S28)
+     - DMA bus full, release 1.4 (S22)
      - DMA bus full, release 1.1 (S14)
-     - DMA bus full, first release run (S12)
      - DMA bus full (I1)
      - Workload (I2)
    * - VDD
+     - 1.45% (10.1 mV)
      - 1.21% (8.49 mV)
      - 1.10% (7.71 mV)
-     - 1.41% (9.87 mV)
      - 0.97% (6.82 mV)
      - 0.95% (6.66 mV)
    * - VSS
+     - 1.22% (8.57 mV)
      - 1.08% (7.53 mV)
      - 1.07% (7.48 mV)
-     - 1.06% (7.39 mV)
      - 1.18% (8.25 mV)
      - 1.16% (8.10 mV)
 
-On the delivered layout, with the bus full, VDD keeps 0.49 and VSS 0.62
-percentage points of the top's 1.7%. The worst VDD node is a leaf buffer of
-the top's register tree among the mask table memories (x = 66.6 um), and the
-worst VSS node the port buffer of ``dma_west_data[25]`` in the west column
-(x = 0.3 um). The worst VSS node lay in that column in S14 and S19 as well.
-The worst VDD node was a memory clock buffer beside the mask table
+On the delivered layout, with the bus full, VDD keeps 0.25 and VSS 0.48
+percentage points of the top's 1.7%. The worst VDD node is a buffer of the
+top's register tree in the band (x = 72.5 um), and the worst VSS node the
+port buffer of ``dma_west_data[337]`` in the west column (x = 0.3 um). The
+worst VSS node lay in that column in S14, S19 and S22 as well. The worst VDD
+node was a leaf buffer of the same tree among the mask table memories
+(x = 66.6 um) in S22, a memory clock buffer beside the mask table
 (x = 29.1 um) in S19 and S12, and an H-tree branch buffer in the band
 (x = 72.6 um) in S14. The layouts differ in the top's placement, and the
-change of the worst node was not analysed further.
+rise of the VDD drop since S22 was not analysed.
 
 The S11 layout had the same M8 straps, M9 straps only under its bump columns
 (four of one rail at a 4 um pitch), and a map whose columns alternated
@@ -1018,7 +1104,19 @@ and FF (0.77 V, 0 C).
        every instance of ``ivfs_top`` in your design.
 
 The kit has one extraction model, so the three SPEF files hold the same
-values. S11 read 176.8 pF of wire capacitance at the top at every corner.
+values. Sign-off read 175.5 pF of wire capacitance at the top at every corner
+(S28).
+
+The block uses all three of the kit's threshold voltages. Its netlists hold
+the H trunk's four ``BUFx12f_ASAP7_75t_SL`` cells beside the RVT and LVT
+cells, and the merged GDS holds their layout, taken from the kit's SLVT cell
+library. The block's Liberty models and abstracts need no cell library, but a
+flow that reads the block's netlist, times it flat or merges its layout again
+needs the kit's SLVT library beside the RVT and LVT ones. That is the LEF
+``asap7sc7p5t_28_SL_1x_220121a.lef``, the GDS ``asap7sc7p5t_28_SL_220121a.gds``
+and the Liberty ``asap7sc7p5t_INVBUF_SLVT_CORNER_nldm_220122.lib.gz`` for SS,
+TT and FF, which ``make views`` reads as well. Your chip's DRC will see the
+SLVT layer at these four cells.
 
 The Liberty's arcs carry the corner's delays without the block's 5% derate,
 as a cell's arcs do. Give the block's model the derates that you give your
@@ -1029,34 +1127,38 @@ pins timed by their bounds file. It also fails on any negative port slack,
 under the plain-number SDC with the model and under each SDC file with the
 netlist.
 
-On the databases of S22 the partition's model in a wrapper agrees with flat
-timing of the netlist within 3.7 ps (``code_data[105]``, setup at SS). The
-top's functional model agrees within 2.5 ps at every port (``scan_in[28]``,
-hold at FF), and its shift model within 3.8 ps (``scan_out[9]``, setup at
-SS). The ports that ``reg_clk`` clocks (the register port, ``scan_in[36]``
-and ``scan_out[36]``) read within 1.4 ps (``reg_ack``, hold at SS), because
-the first stage of the ``reg_clk`` chain stands beside the pin and the pin's
-net no longer carries the wire up the channel (see Clock). In S19, with
-224 um of wire on that net, the model read these ports up to 14.7 ps away
-and the read-back failed there. On S22's databases every step of
-``make views`` passed::
+On the databases of S28 the partition's model in a wrapper agrees with flat
+timing of the netlist within 3.01 ps (``code_data[142]``, setup at SS). The
+top's functional model agrees within 1.47 ps at every port (``scan_out[24]``,
+hold at SS), and its shift model within 3.21 ps (``scan_out[6]``, setup at
+SS). The ports that ``reg_clk`` clocks read within 1.0 ps (``reg_rdata[14]``,
+setup at SS), because the first stage of the ``reg_clk`` chain stands beside
+the pin and the pin's net does not carry the wire up the channel (see Clock).
+In S19, with 224 um of wire on that net, the model read these ports up to
+14.7 ps away and the read-back failed there. The partition stands its port
+buffers at their pins, so that each pin's net carries little wire, which a
+model can only lump as a load. In run S25, with input buffers up to 46 um from
+their pins, the partition's model read ``code_data[176]`` 5.35 ps from flat
+timing and the read-back failed. On S28's databases every step of ``make
+views`` passed::
 
-  [views-timing] ivfs_top PASS SS setup model inputs: model minus flat: -0.16 ps (fill_data[159]) to +0.25 ps (rst_n) over 1104 ports (allowed -5.0 to +5.0 ps)
-  [views-timing] ivfs_top PASS SS setup model outputs: model minus flat: -1.02 ps (reg_rdata[21]) to -0.26 ps (dma_east_valid) over 649 ports (allowed -5.0 to +5.0 ps)
+  [views-timing] ivfs_group PASS SS setup model inputs: model minus flat: -3.01 ps (code_data[142]) to +0.12 ps (fill_data[49]) over 436 ports (allowed -5.0 to +5.0 ps)
+  [views-timing] ivfs_top shift PASS SS setup model outputs: model minus flat: -3.21 ps (scan_out[6]) to -0.20 ps (rdreq_addr[20]) over 690 ports (allowed -5.0 to +5.0 ps)
   [views] every step passed
 
 The read-back also times the top's own constraints on the layout, which
 times the partitions by their model, and on the flat netlist, which times
 their gates. Paths into a partition differ there by the partition model's
-error, so that comparison allows the partition model's 5 ps tolerance. The
-partition's ``scan_in[4]``, whose net carries about 60 um of wire to its
-input buffer, reads up to 2.9 ps apart (the top's ``scan_in[28]``, setup in
-``shift`` at FF, S22).
+error, so that comparison allows the partition model's 5 ps tolerance. Every
+input of the top reads within 0.17 ps in that comparison (``scan_in[22]``,
+hold at SS, S28), where in S22 the partition's ``scan_in[4]``, whose net
+carried about 60 um of wire to its input buffer, read up to 2.9 ps apart.
 
 The top buffers each partition's scan output beside the partition's pin. The
 partition's model lumps the load at that pin, and on the databases of S15,
 release 1.2's layout, it read the top's long wire behind the pin 5.55 ps late
-at ``scan_out[16]``.
+at ``scan_out[16]``. The top's scan outputs read within 3.21 ps in S28 (see
+above).
 
 Estimates
 ---------
@@ -1070,13 +1172,13 @@ results).
 
 The memories' power is an estimate too. Sign-off adds a fixed figure for each
 macro (3 mW for each partition memory and 5 to 6 mW for each band memory) to
-what the models give. Of the block's 1,187 mW with the DMA bus full, about
-1,020 mW are memory power (4 x 229.4 mW and 102.3 mW, run I1), so the block's
+what the models give. Of the block's 1,190 mW with the DMA bus full, about
+1,020 mW are memory power (4 x 229.4 mW and 102.3 mW, S28), so the block's
 power and its IR drop rest mostly on these estimates.
 
 The fakeram macros have no layout in the kit. The merged GDS draws them from
 their LEF abstracts, and sign-off's DRC took them from their LEF pins at
-both levels (S22). Your memories must replace them in the GDS, and any
+both levels (S28). Your memories must replace them in the GDS, and any
 change in their timing or power changes the figures above. Each macro
 stands behind one wrapper, so the change is made in one place at each level
 (Specification, section Memories).
@@ -1084,30 +1186,65 @@ stands behind one wrapper, so the change is made in one place at each level
 Open items
 ----------
 
+* The partition's sign-off reads +17.5 ps of setup at SS
+  (``code_data[245]`` to ``code_data_q[245]``), 2.5 ps under the 20 ps that
+  the partition keeps for the top, while sign-off's own limit of 0 ps is met
+  (S28). Its input buffers stand at their pins, so the wire to each input
+  register lies behind the buffer. The partition's own layout ends its route
+  at +20.7 ps of setup in its count (S28).
+* The route ECO reads the functional constraints before it extracts the
+  wires, so its first repair counts the port budgets from a register chosen
+  without wires, at both levels. The final step's hook had the same fault
+  and extracts first now.
+* The ``shift`` paths from ``scan_en`` run through serial chains of up to
+  59 buffers, because the layout buffers the enable's net with no setup
+  requirement (see Scan test). The delay to the partitions' registers is
+  5,320 ps at SS with +487.5 ps of slack (flat, S28).
+* ``dma_east_ready`` keeps its margin only through the final swaps. The
+  route's repair left it 37.6 ps short of its tightened budget (S28), since
+  it reaches the enables of the east stage's 512 output registers through
+  ``OAI322xp33`` cells into RVT scan registers, which no repair changes. It
+  keeps +25.9 ps under the contract and +24.6 ps in flat timing only after
+  the LVT swap of its port buffer and of the registers at the far end of its
+  paths.
+* Five mutant survivors are neither killed by a test nor proved
+  equivalent: partition #22 and #104 and top #26, #91 and #106, as sign-off
+  drew them in S28. Each is argued to be unobservable at the ports. A sixth,
+  top #90, is proved equal at the ports of the drain. The equivalence tool
+  gave no verdict on the lane 2 mutant and the heap count when they were
+  tried, and the others were not tried by proof.
+* The memories are the kit's fakeram macros, with a single typical timing
+  model and no layout, so every timing figure through a memory and the
+  block's power and IR drop are estimates (see Estimates).
 * Sign-off's DRC samples windows of the die, and the markers of the rules
   that the kit's stock blocks break too are not judged. Your DRC of the chip
-  will see them. In S22 the partition's deck ran on 128 of its 638 windows
-  and left 86,702 markers in 11 stock rules unjudged, and the top's deck ran
-  on 744 of its 3,717 windows and left 457,815 markers in 16 stock rules
-  unjudged. Two further draws of 128 partition windows each (seeds 3 and 4
-  of ``make drc-draws``, on a build whose partition DEF is byte-equal to
-  S22's) found no marker beyond the stock rules, as two draws did on S19's
-  partition. No further draw of the top was run on S22's or S19's layout.
+  will see them. In S28 the partition's deck ran on 128 of its 638 windows
+  and left 83,702 markers in 11 stock rules unjudged, and the top's deck ran
+  on 744 of its 3,717 windows and left 449,749 markers in 15 stock rules
+  unjudged. No further draw of ``make drc-draws`` was run on S28's layouts.
 * Sign-off times the top with the partitions' Liberty views, and each
-  partition on its own (partition +21.7 ps setup at SS and +4.4 ps hold at
-  FF, top +24.8 ps and +3.0 ps, S22). Only the project's flat timing times
-  both levels together (+11.5 ps setup at SS, +10.6 ps hold at FF, flat,
-  S22).
-* The list time of 1,100 cycles holds only while your memory's round trip is
-  at most 122 cycles with returns in order, well short of the 1,000 cycles
-  that the Interface document allows, and even then one random draw in 800
-  took 1,107 cycles (run L3, see Memory round trip).
-* The block has 503,038 cells as placed (S22), 112,866 in each partition
-  and 51,574 in the top's own level, 77% over the first estimate of about
-  285,000. Of these, 27,696 are hold buffers, 2.79% of the block's cell
+  partition on its own (partition +17.5 ps setup at SS and +9.2 ps hold at
+  FF, top +26.8 ps and +8.4 ps, S28). Only the project's flat timing times
+  both levels together (+17.9 ps setup at SS, +8.35 ps hold at FF, flat,
+  S28).
+* Sign-off read the slew at the end of a long scan net 1.48 times higher
+  than the layout in S27, so the route now keeps every slew under 200 ps in
+  the layout's count. Sign-off reads the worst pin at 299.7 ps at SS
+  (``rebuffer13512/A``), 20.3 ps inside the 320 ps limit (S28).
+* Sign-off's power and IR drop of the top count each partition at a fixed
+  262.2 mW, 8.8 mW under the partition's own figure in S28, so both read the
+  block slightly low, by about 35 mW of its 1,190 mW (see Power).
+* The list time of 1,100 cycles holds up to a memory round trip of 131
+  cycles with returns in order, where the slot turn leaves 4 cycles for
+  anything else, well short of the 1,000 cycles that the Interface document
+  allows. At 141 cycles every draw took 1,176 cycles (run L5, see Memory
+  round trip).
+* The block has 480,305 cells as placed (S28), 107,609 in each partition
+  and 49,869 in the top's own level, 69% over the first estimate of about
+  285,000. Of these, 18,452 are hold buffers, 1.87% of the block's cell
   area. They are in every figure here already.
 * The block's sign-off, the layout and the project's flat timing read the
   output budgets with a credit on the block's own clock path, which your chip
   does not give. The plain-number constraints are the contract, and under
-  them the worst port is ``dma_east_valid`` at +17.1 ps at SS (S22, see
-  Port budgets).
+  them the worst port is ``dma_east_ready`` at +25.9 ps at SS, and the worst
+  output is ``probe_ready`` at +40.7 ps (S28, see Port budgets).

@@ -1489,8 +1489,8 @@ In S14 the step chose four stages 100 um apart and expected the top's
 registers 2.3 ps after the partitions' registers at SS and 7.5 ps before
 them at FF. The step measures on placement estimates, which the top's layout
 sessions take from the platform's extraction rules. On them the mean
-arrivals at the taps, at the top's registers and at the register port's
-registers come within 3.4 ps of the routed layout. With the platform's wire
+arrivals at SS at the taps, at the top's registers and at the register port's
+registers came within 3.4 ps of the routed layout (T13, S25). With the platform's wire
 values alone the estimates read the chain and the H's arms 10 to 24 ps slower
 at SS than the router lays them, so the top's registers came 11 to 22 ps
 ahead of the partitions' after routing (S25, T13), and flat timing, whose
