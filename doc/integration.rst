@@ -861,11 +861,11 @@ of its cycles. A full bus is the most that the fabric can bring, so the
 sign-off figures bound the block's power and IR drop for any DMA traffic. The
 partition's own power check reads 271.0 mW on the delivered partition layout
 (S28), against 263.8 mW in S22 and 261.4 mW in S19 and S14. The top's
-sign-off reads the block at 1,190.0 mW with the full bus (S28), of which
-38.8 mW are the top's cells, against 1,190.3 mW in S22. It counts each
-partition at a fixed 262.2 mW from its configuration, 8.8 mW below the
-partition's own figure, so with S28's partition the block would read about
-35 mW more. Runs I1 and I2 give the full bus and the workload's own activity
+sign-off read the block at 1,190.0 mW with the full bus (S28), of which
+38.8 mW are the top's cells, against 1,190.3 mW in S22. S28 counted each
+partition at 262.2 mW, a figure of release 1.1 that the top's configuration
+still held. With each partition at its S28 figure of 271.0 mW, sign-off reads
+the block at 1,225.0 mW (run I6, on S28's databases). Runs I1 and I2 give the full bus and the workload's own activity
 on release 1.0's layout with the grid and bump map below.
 
 .. list-table::
@@ -960,7 +960,7 @@ and got no rail vias. Each such row end now has a strap pair of its own
    :widths: 12 18 18 18 17 17
 
    * - Rail
-     - DMA bus full, delivered layout (S28)
+     - DMA bus full, delivered layout (I6)
      - DMA bus full, release 1.4 (S22)
      - DMA bus full, release 1.1 (S14)
      - DMA bus full (I1)
@@ -972,14 +972,16 @@ and got no rail vias. Each such row end now has a strap pair of its own
      - 0.97% (6.82 mV)
      - 0.95% (6.66 mV)
    * - VSS
-     - 1.22% (8.57 mV)
+     - 1.23% (8.59 mV)
      - 1.08% (7.53 mV)
      - 1.07% (7.48 mV)
      - 1.18% (8.25 mV)
      - 1.16% (8.10 mV)
 
-On the delivered layout, with the bus full, VDD keeps 0.25 and VSS 0.48
-percentage points of the top's 1.7%. The worst VDD node is a buffer of the
+On the delivered layout, with the bus full, VDD keeps 0.25 and VSS 0.47
+percentage points of the top's 1.7%. S28 itself, with each partition at
+262.2 mW, read 1.45% (10.1 mV) on VDD and 1.22% (8.57 mV) on VSS, at the same
+nodes. The worst VDD node is a buffer of the
 top's register tree in the band (x = 72.5 um), and the worst VSS node the
 port buffer of ``dma_west_data[337]`` in the west column (x = 0.3 um). The
 worst VSS node lay in that column in S14, S19 and S22 as well. The worst VDD
@@ -1172,8 +1174,8 @@ results).
 
 The memories' power is an estimate too. Sign-off adds a fixed figure for each
 macro (3 mW for each partition memory and 5 to 6 mW for each band memory) to
-what the models give. Of the block's 1,190 mW with the DMA bus full, about
-1,020 mW are memory power (4 x 229.4 mW and 102.3 mW, S28), so the block's
+what the models give. Of the block's 1,225 mW with the DMA bus full (I6),
+about 1,020 mW are memory power (4 x 229.4 mW and 102.3 mW, S28), so the block's
 power and its IR drop rest mostly on these estimates.
 
 The fakeram macros have no layout in the kit. The merged GDS draws them from
@@ -1231,9 +1233,6 @@ Open items
   than the layout in S27, so the route now keeps every slew under 200 ps in
   the layout's count. Sign-off reads the worst pin at 299.7 ps at SS
   (``rebuffer13512/A``), 20.3 ps inside the 320 ps limit (S28).
-* Sign-off's power and IR drop of the top count each partition at a fixed
-  262.2 mW, 8.8 mW under the partition's own figure in S28, so both read the
-  block slightly low, by about 35 mW of its 1,190 mW (see Power).
 * The list time of 1,100 cycles holds up to a memory round trip of 131
   cycles with returns in order, where the slot turn leaves 4 cycles for
   anything else, well short of the 1,000 cycles that the Interface document

@@ -1343,3 +1343,13 @@ paths and the reasons.
      - 0
      - 361,991
      - Release 1.5
+   * - I6
+     - 08197e8 with the partition's power at its S28 figure in the top's configuration
+     - sign-off's power and IR checks of the top on S28's databases: block 1,225.0 mW, IR drop 1.449% VDD, 1.227% VSS
+     -
+     -
+     -
+     -
+     -
+     - 361,991
+     - Release 1.5

@@ -13,7 +13,7 @@ group_layout = "build/ivfs_group/flow/results/asap7/ivfs_group/base"
 # draw the power that their own sign-off measures on the same layout.
 [power]
 workload = "test=workload +dma_valid_percent=100"
-macro_mw.ivfs_group = 262.21
+macro_mw.ivfs_group = 270.97
 
 [files]
 synth = "build/ivfs_top/synth/ivfs_top.v"

@@ -122,6 +122,33 @@ target for ``scan_en`` in the layout's constraints would build shorter trees.
 That changes both layouts, so it is left for a later release, and the shift
 slack of +487.5 ps stands.
 
+The partitions' power in the top's sign-off
+-------------------------------------------
+
+The top's sign-off counts each partition at the power that its configuration
+states, which was still 262.21 mW from release 1.1, while the partition's own
+sign-off reads 270.97 mW in S28. So S28's block power and IR drop read about
+35 mW low. The configuration now states 270.97 mW, and run I6 ran sign-off's
+power and IR checks again on S28's databases with it::
+
+  PASS  power        4 of 4 items passed, 273 s
+  PASS  ir           2 of 2 items passed, 1340 s
+  drop/VDD 1.4486 % (at most 1.7), 10.1 mV at clkbuf_5_0__f_htree_branch_out (72.468, 309.15)
+  drop/VSS 1.2274 % (at most 1.7), 8.59 mV at input832 (0.324, 332.64)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S28 (262.21 mW a partition)
+     - I6 (270.97 mW a partition)
+   * - Block power
+     - 1,190.0 mW
+     - 1,225.0 mW
+   * - IR drop, VDD / VSS
+     - 1.4457% / 1.2243%
+     - 1.4486% / 1.2274%
+
 Not run
 -------
 
