@@ -1353,3 +1353,23 @@ paths and the reasons.
      -
      - 361,991
      - Release 1.5
+   * - G14
+     - 08197e8 with the route ECO extracting before it reads the constraints
+     - partition from the route step: layout byte-equal to S28's
+     - +20.7 (layout)
+     - 0
+     - +8.3 (layout)
+     -
+     - 0
+     - 62,587
+     - Release 1.5
+   * - T26
+     - G14's change at the top
+     - top from the route step; own checks: flat timing +24.56 ps setup, +4.36 ps hold at FF (under the 5 ps kept), every port group +24.6 ps or more, hold share 4.97%; not signed off
+     - +24.56 (flat)
+     - 0
+     - +4.36 (flat)
+     -
+     - 0
+     - 361,991
+     - Release 1.5

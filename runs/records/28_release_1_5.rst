@@ -149,6 +149,49 @@ power and IR checks again on S28's databases with it::
      - 1.4457% / 1.2243%
      - 1.4486% / 1.2274%
 
+Extracting before the constraints in the route ECO
+---------------------------------------------------
+
+The route ECO reads the functional constraints before it extracts the wires,
+and the port budgets take their reference register by timing when they are
+read, so its first repair counts from a register chosen on no wires. Trials
+G14 and T26 ran the route step again on S28's inputs with the two commands
+in the other order. The partition's layout came out byte-equal to S28's
+(G14), with the same route ECO summary::
+
+  route eco: after  setup WNS   20.7 ps, TNS     0.0 ps, hold WNS    8.3 ps, 0 violations, 115872 cells
+
+The top's changed (T26). Its contract repair ended at +6.4 ps of setup
+against +4.3 ps in S28 and added 1,489 cells against 1,874, and the project's
+checks read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - S28
+     - T26
+   * - Flat timing, setup at SS
+     - +17.89 ps
+     - +24.56 ps
+   * - Flat timing, hold at FF
+     - +8.35 ps
+     - +4.36 ps (``dma_east_ready`` to ``u_dma_east.out_data[157]``)
+   * - Worst port group (``dma_east_ready``)
+     - +24.6 ps
+     - +24.6 ps
+   * - Insertion at SS
+     - 591.7 to 634.2 ps
+     - 592.1 to 634.6 ps
+   * - Top hold buffers
+     - 5.36%
+     - 4.97%
+
+T26 misses the 5 ps of hold that each level keeps, at the registers that the
+final step swaps to LVT behind ``dma_east_ready``, whose hold that step
+judges in the layout's count. So the order was not changed on the main
+branch. Sign-off was not run on T26.
+
 Not run
 -------
 
