@@ -1373,3 +1373,13 @@ paths and the reasons.
      - 0
      - 361,991
      - Release 1.5
+   * - G15
+     - 08197e8 with the partition's route ECO setup margin at 24 ps
+     - partition from the route step; sign-off slack: +17.3 ps setup at ``code_data[245]``, +8.0 ps hold at FF
+     - +17.3 (sign-off)
+     - 0
+     - +8.0 (sign-off)
+     -
+     - 0
+     - 62,587
+     - Release 1.5

@@ -192,6 +192,29 @@ final step swaps to LVT behind ``dma_east_ready``, whose hold that step
 judges in the layout's count. So the order was not changed on the main
 branch. Sign-off was not run on T26.
 
+The partition's setup target
+----------------------------
+
+Sign-off reads the partition's setup at +17.5 ps at ``code_data[245]``,
+under the 20 ps that the partition keeps for the top, while the route ECO
+stops at +20.7 ps in the layout's count. Trial G15 raised the route ECO's
+setup margin (``ROUTE_SETUP_SLACK_MARGIN``) from 20 to 24 ps on S28's
+inputs. The repair stopped at +20.8 ps in the layout's count::
+
+  route eco: after  setup WNS   20.8 ps, TNS     0.0 ps, hold WNS    9.9 ps, 0 violations, 115874 cells
+
+and sign-off's slack check read +17.3 ps of setup at the same port and
++8.0 ps of hold at FF. The path from ``code_data[245]`` holds the port
+buffer, two inverters and five hold buffers (``BUFx2``, 143 ps at SS) that
+keep its hold at FF, since the constraints let a code input arrive from 0
+to 500 ps after the mean clock arrival. At FF the code inputs are also the
+nearest to their hold bound (``code_data[201]``, +8.6 ps). A hold buffer
+costs about 2.4 times as much at SS as it gives at FF, so the window leaves
+no room for both 20 ps of setup and the hold that the repair keeps, and a
+lower functional hold margin took these inputs to +3.2 ps of hold at FF in
+an earlier run (the partition's configuration gives that figure). The
+margin stays at 20 ps, and the target stays open with its best figure.
+
 Not run
 -------
 
