@@ -1193,7 +1193,9 @@ Open items
   the partition keeps for the top, while sign-off's own limit of 0 ps is met
   (S28). Its input buffers stand at their pins, so the wire to each input
   register lies behind the buffer. The partition's own layout ends its route
-  at +20.7 ps of setup in its count (S28).
+  at +20.7 ps of setup in its count (S28). The path carries five hold
+  buffers that keep its hold at FF, and a 24 ps setup margin in the route
+  gave +17.3 ps (trial G15).
 * The route ECO reads the functional constraints before it extracts the
   wires, so its first repair counts the port budgets from a register chosen
   without wires, at both levels. The final step's hook had the same fault
