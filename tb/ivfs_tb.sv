@@ -1441,7 +1441,7 @@ module ivfs_tb;
   // one-beat lists of the last lengths batch
   localparam int ONE_BEAT_LISTS = 40;
 
-  // list lengths at the edges, idle queries and empty batches
+  // list lengths at the edges, idle queries, empty batches and a queue backlog at the drain
   task automatic test_lengths();
     int batch;
 
@@ -1462,6 +1462,7 @@ module ivfs_tb;
     plan_list(4000, 26'h000_3000, 0);
     plan_list(4001, 26'h000_4000, 5);
     plan_list(4090, 26'h001_0000, 8191);
+    plan_list(4095, 26'h000_6000, 64);
     for (int index = 0; index < ONE_BEAT_LISTS; index++) begin
       plan_list(600 + index, 26'h000_5000 + 26'(4 * index), 1 + index % 4);
     end
@@ -1526,6 +1527,26 @@ module ivfs_tb;
       scoreboard.add_probe(4, (7 * index + 3) % QUERIES, 600 + index);
     end
     batch = commit_batch(TABLE_RANDOM, 32'h1E46_0005, 1);
+    push_probes(batch, 1);
+
+    // restore short returns after the one-beat reads
+    wait_reads_done(batch, 40000);
+    memory_latency_min = 4;
+    memory_latency_max = 50;
+
+    // Leave a backlog in bank 1 of partition 0 for the drain. Queries 2 and 3
+    // alone read the last list, and its 64 codes all survive into their empty
+    // heaps. Queries 0 and 1 have no codes, and the drain reaches the bank at once.
+    scoreboard.clear_mask(5);
+    for (int query = 8; query < QUERIES; query++) begin
+      scoreboard.add_probe(5, query, 3);
+    end
+    scoreboard.add_probe(5, 5, 2);
+    scoreboard.add_probe(5, 2, 4095);
+    scoreboard.add_probe(5, 3, 4095);
+    batch = commit_batch(TABLE_RANDOM, 32'h1E46_0006, 1);
+    $display("[ivfs_tb] batch %0d ends on list 4095 for queries 2 and 3, %0d keys each", batch,
+             scoreboard.count[batch % SLOTS][2]);
     push_probes(batch, 1);
     finish_checks(0);
   endtask
