@@ -1212,8 +1212,9 @@ Open items
   the LVT swap of its port buffer and of the registers at the far end of its
   paths.
 * Five mutant survivors are neither killed by a test nor proved
-  equivalent: partition #22 and #104 and top #26, #91 and #106, as sign-off
-  drew them in S28. Each is argued to be unobservable at the ports. A sixth,
+  equivalent in S28: partition #22 and #104 and top #26, #91 and #106, as
+  sign-off drew them. Partition #22 changes when the drain may start, and
+  the testbench's lengths test catches it on the main branch. Each is argued to be unobservable at the ports. A sixth,
   top #90, is proved equal at the ports of the drain. The equivalence tool
   gave no verdict on the lane 2 mutant and the heap count when they were
   tried, and the others were not tried by proof.

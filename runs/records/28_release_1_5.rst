@@ -215,6 +215,34 @@ lower functional hold margin took these inputs to +3.2 ps of hold at FF in
 an earlier run (the partition's configuration gives that figure). The
 margin stays at 20 ps, and the target stays open with its best figure.
 
+Mutant survivors
+----------------
+
+The project tried proofs of two survivors that had never been tried. The
+partition's #22 drops the queue, candidate and engine terms from the heap
+bank's idle (signoff/pending had described it as the settle term). At the
+heap bank's ports it is not equivalent (37 s and 31 s): idle rises while a
+survivor queue still holds a key, so the partition's ``scan_done`` rises
+early and the drain can start before the bank has inserted its backlog. The
+testbench never left such a backlog at the end of a batch. Its lengths test
+now ends with a batch in which queries 2 and 3 alone read list 4095, the last
+in the walk, and all 64 codes survive into their empty heaps, while queries 0
+and 1 have no codes (commit ``099fd09``). With the mutant in ``u_group0``
+the run ends::
+
+  BENCH FAIL batch 5 query 2: 57 words, expected 64
+
+and sign-off's bench and mutants checks of the partition on that commit
+read::
+
+  PASS  bench        15 of 15 items passed, 81 s
+  all 100 % (at least 85), 30 of 30 caught (1 others proved equivalent, 1 set aside)
+
+The top's #106 (reset leaves query 0's heap count) got no verdict in 900 s
+each way on the heap bank behind the four lane filters that read
+``heap_full``, with the macro as registers. Both cases stand in
+Team tools, section Mutant proofs.
+
 Not run
 -------
 
